@@ -1,0 +1,300 @@
+hinterland-lwr interface
+========================
+
+This document gives what is seen at the block's ports and registers, in enough detail to verify
+the block from outside. Units, numbers and clocks are in the specification (``doc/spec.rst``).
+
+Ports
+-----
+
+.. list-table:: West edge
+   :header-rows: 1
+   :widths: 18 6 6 14 56
+
+   * - port
+     - dir
+     - width
+     - clock
+     - function
+   * - ``clk_smp``
+     - in
+     - 1
+     -
+     - 200 MHz ADC clock, the root of every functional clock
+   * - ``adc_data_i``
+     - in
+     - 12
+     - clk_smp
+     - ADC sample, unsigned
+   * - ``seq_chip_o``
+     - out
+     - 1
+     - clk_core
+     - m-sequence chip to the laser driver, 0 while stopped
+   * - ``clk_core_o``
+     - out
+     - 1
+     -
+     - clk_core forwarded to the laser driver, which takes ``seq_chip_o`` on its rising edge
+   * - ``rst_core_n``
+     - in
+     - 1
+     - async
+     - clk_core domain reset, active low
+   * - ``scan_clk``
+     - in
+     - 1
+     -
+     - 25 MHz shift clock
+   * - ``scan_mode``
+     - in
+     - 1
+     - static
+     - selects scan_clk and opens every clock gate; 0 in functional mode
+   * - ``scan_en``
+     - in
+     - 1
+     - scan_clk
+     - shift enable; 0 in functional mode
+   * - ``scan_in``
+     - in
+     - 8
+     - scan_clk
+     - chain inputs
+   * - ``scan_out``
+     - out
+     - 8
+     - scan_clk
+     - chain outputs
+
+.. list-table:: East edge
+   :header-rows: 1
+   :widths: 18 6 6 14 56
+
+   * - port
+     - dir
+     - width
+     - clock
+     - function
+   * - ``clk_cfg_o``
+     - out
+     - 1
+     -
+     - clk_cfg forwarded to the host bridge, high 2.5 ns of 20 ns
+   * - ``rst_cfg_n``
+     - in
+     - 1
+     - async
+     - clk_cfg domain reset, active low
+   * - ``reg_req_i``
+     - in
+     - 1
+     - clk_cfg
+     - register request
+   * - ``reg_we_i``
+     - in
+     - 1
+     - clk_cfg
+     - 1 for a write
+   * - ``reg_addr_i``
+     - in
+     - 12
+     - clk_cfg
+     - word address
+   * - ``reg_wdata_i``
+     - in
+     - 32
+     - clk_cfg
+     - write data
+   * - ``reg_ack_o``
+     - out
+     - 1
+     - clk_cfg
+     - one-cycle acknowledgement
+   * - ``reg_err_o``
+     - out
+     - 1
+     - clk_cfg
+     - error response, valid with ``reg_ack_o``
+   * - ``reg_rdata_o``
+     - out
+     - 32
+     - clk_cfg
+     - read data, valid with ``reg_ack_o``
+   * - ``rpt_valid_o``
+     - out
+     - 1
+     - clk_cfg
+     - report beat offered
+   * - ``rpt_ready_i``
+     - in
+     - 1
+     - clk_cfg
+     - report beat accepted
+   * - ``rpt_data_o``
+     - out
+     - 32
+     - clk_cfg
+     - report beat
+   * - ``rpt_last_o``
+     - out
+     - 1
+     - clk_cfg
+     - last beat of a record
+   * - ``rpt_abort_o``
+     - out
+     - 1
+     - clk_cfg
+     - with ``rpt_last_o``: the record was cut by ``rst_core_n``
+
+Every input is registered at the pins and every output comes from a register at the pins.
+``clk_cfg_o`` and ``clk_core_o`` are taken from their trees at the depth of the port registers.
+
+Register port
+-------------
+
+A transfer starts when ``reg_req_i`` is high at a clk_cfg edge while the port is idle. The host
+holds ``reg_req_i``, ``reg_we_i``, ``reg_addr_i`` and ``reg_wdata_i`` until it sees
+``reg_ack_o``. The block answers with ``reg_ack_o`` high for exactly one cycle, at least two and
+at most 12 cycles after the request, with ``reg_err_o`` and ``reg_rdata_o`` valid in that cycle.
+The host lowers ``reg_req_i``, or presents the next request, in the cycle after the
+acknowledgement; the block never takes the request of that cycle as a new one. ``reg_rdata_o``
+is 0 for a write and for an error, and ``reg_err_o`` is 0 outside an acknowledgement. An
+access with an error has no effect.
+
+A request is answered with an error when its address is not in the map, when it writes a
+read-only register, when it accesses the table, the kernel or ``SHIFT`` while the ranger is not
+stopped and idle, and when it needs clk_core state while ``rst_core_n`` is in effect. The
+ranger is stopped and idle when ``CTRL.RUN`` is 0 and ``STATUS.BUSY`` is 0.
+
+.. list-table:: Register map (word addresses)
+   :header-rows: 1
+   :widths: 14 16 8 12 50
+
+   * - address
+     - name
+     - access
+     - reset
+     - fields
+   * - 0x000
+     - ``CTRL``
+     - RW
+     - 0
+     - [0] ``RUN``: 1 runs records, 0 stops at once
+   * - 0x001
+     - ``STATUS``
+     - RO
+     -
+     - [0] ``RUNNING``: the sequence is sent. [1] ``BUSY``: a record is in the accumulator,
+       correlator, deconvolver or report. [2] ``CORE_RESET``: the clk_core side is in reset.
+   * - 0x002
+     - ``SHIFT``
+     - RW
+     - 8
+     - [4:0] correlation shift
+   * - 0x003
+     - ``RECORDS``
+     - RO
+     - 0
+     - [15:0] complete records sent on the report port, wrapping
+   * - 0x004
+     - ``DROPS``
+     - RO, core
+     - 0
+     - [15:0] records dropped by the accumulator, wrapping
+   * - 0x005
+     - ``DECONV_DEPTH``
+     - RO, core
+     - 0
+     - [7:0] cycles from the read of estimate word 0 to the write of the next estimate's word 0,
+       measured in the last iteration
+   * - 0x040 + t
+     - ``KERNEL[t]``
+     - RW, idle
+     - 0
+     - [15:0] tap ``t`` of ``KERNEL_TAPS``, Q1.15. Addresses from ``0x040 + KERNEL_TAPS`` to
+       0x047 are not in the map.
+   * - 0x400 + k
+     - ``TABLE[k]``
+     - RW, idle, core
+     -
+     - [9:0] ``in`` index, [25:16] ``out`` index; a read returns the word as written
+
+"core" marks an access that needs clk_core state; "idle" marks one that needs the ranger
+stopped and idle. Reads of unused fields return 0. The table is kept through both resets.
+``SHIFT`` and ``KERNEL`` are clk_cfg registers and return to their reset values with
+``rst_cfg_n``, so the host loads the kernel after that reset.
+
+Writing ``CTRL.RUN`` from 0 to 1 is record start, at the acknowledgement. Writing 1 while it is
+1, or 0 while it is 0, changes nothing. Clearing it stops the sequence at once and discards the
+partial record; completed records drain to the report port.
+
+Report port
+-----------
+
+A beat is transferred at a clk_cfg edge where ``rpt_valid_o`` and ``rpt_ready_i`` are both high.
+Once offered, a beat stays offered with the same data, ``rpt_last_o`` and ``rpt_abort_o`` until
+it is transferred. ``rpt_ready_i`` is registered at the pins and the port is a skid buffer, so
+the block may offer a beat whatever ``rpt_ready_i`` was.
+
+A record is one header beat and 1,023 data beats. ``rpt_last_o`` is 1 on the last data beat and
+``rpt_abort_o`` is 0.
+
+.. list-table:: Header beat
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - [31:24]
+     - marker, 0xA5
+   * - [23:8]
+     - record number since record start, counting dropped records
+   * - [7:2]
+     - 0
+   * - [1]
+     - deconvolution flag: an estimate saturated in some iteration
+   * - [0]
+     - correlation flag: a correlation value saturated
+
+Data beat ``j`` (``j = 0 .. 1022``) carries bin ``2j`` in [15:0] and bin ``2j + 1`` in [31:16]
+of the final estimate.
+
+When ``rst_core_n`` takes effect while a record is on the port, the beat already offered stays
+offered until it is transferred, and any beat held in the skid buffer is discarded. If the
+transferred beat was the record's last, the record is complete. Otherwise the block then offers
+one closing beat with data 0, ``rpt_last_o`` = 1 and ``rpt_abort_o`` = 1, and the record is
+aborted. A record that has not started on the port when the reset takes effect is never sent.
+While ``rst_cfg_n`` is in effect ``rpt_valid_o`` is 0, and a record cut by it gets no closing
+beat.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - requests
+     - outcome
+   * - table or kernel access while a record runs or drains
+     - error response, no effect; the record uses the table and kernel it started with
+   * - ``SHIFT`` write while a record runs or drains
+     - error response, no effect
+   * - write setting ``CTRL.RUN`` while ``rst_core_n`` is in effect, or while the clk_core copy
+       of ``rst_cfg_n`` still is
+     - error response, ``CTRL.RUN`` stays 0, no record starts
+   * - write clearing ``CTRL.RUN`` mid-record
+     - the sequence stops at the next clk_core edge, the partial record is discarded, completed
+       records drain
+   * - write setting ``CTRL.RUN`` during a drain
+     - a new record starts with the normal latency; its numbers start at 0
+   * - report beat offered when ``rst_core_n`` takes effect
+     - the beat stays until taken, then the closing beat unless it was the last
+   * - report beat offered when ``rst_cfg_n`` takes effect
+     - ``rpt_valid_o`` falls; no closing beat
+   * - register request when ``rst_cfg_n`` takes effect
+     - no acknowledgement; the host repeats the request after the reset
+   * - ``rst_core_n`` and ``rst_cfg_n`` together
+     - both domains reset; the register and report ports are silent until ``rst_cfg_n`` ends
+   * - ACC bank completes while the correlator holds the other bank
+     - the record is dropped, ``DROPS`` increments, the bank refills

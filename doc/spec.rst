@@ -1,0 +1,473 @@
+hinterland-lwr specification
+============================
+
+hinterland-lwr is the maximum-length-sequence waveform ranger of one receive channel of a
+full-waveform APD mapping lidar. It sends a 1,023-chip m-sequence to the laser driver, sums 16
+sequence periods of ADC samples, correlates the sum with the sequence by a fast Hadamard transform,
+sharpens the result with six Richardson-Lucy iterations against a programmable system response,
+and streams the estimate to the host. It is one flat block in IHP SG13G2 with eight SRAM macros,
+clocked at 100 MHz in its core.
+
+The ports and registers are specified in the interface document (``doc/interface.rst``). This
+document gives the units, the numbers, the clocks, the resets, the test mode and the floorplan.
+
+Units and data flow
+-------------------
+
+A bin is one ADC sample position within a sequence period. There are 1,023 chips of two samples
+each, so 2,046 bins, and bin ``n = 2c + p`` is sample phase ``p`` of chip ``c``. Every memory
+word holds the two phases of one chip, phase 0 in bits [15:0] and phase 1 in bits [31:16]. A
+record is 16 accumulated sequence periods, ``T = 16 x 1,023 = 16,368`` clk_core cycles.
+
+.. list-table:: Units
+   :header-rows: 1
+   :widths: 16 12 72
+
+   * - instance
+     - clock
+     - function
+   * - ``u_clocks``
+     - clk_smp
+     - scan clock mux, 2-bit phase counter, dividing clock gates, forwarded clocks
+   * - ``u_resets``
+     - each
+     - reset synchronisers and the clk_core copy of the clk_cfg reset
+   * - ``u_capture``
+     - clk_smp, clk_core
+     - registers each sample at the west pins and pairs the two newest samples on each clk_core
+       edge
+   * - ``u_sequence``
+     - clk_core
+     - LFSR, ``seq_chip_o``, chip and period counters, record start and stop
+   * - ``u_accumulator``
+     - clk_core
+     - read-modify-write of one word a cycle into the filling bank, bank swap and record drop
+   * - ``u_correlator``
+     - clk_core
+     - in-gather, ten Hadamard stages, out-gather with negation, clamp, shift and saturation
+   * - ``u_deconvolver``
+     - clk_core
+     - six Richardson-Lucy iterations, one bin a cycle
+   * - ``u_report``
+     - clk_core, clk_cfg
+     - reads the final estimate and streams it on the report port
+   * - ``u_regs``
+     - clk_cfg
+     - register port, control and status, kernel, table access
+
+The stages pass whole records by handshakes on the memories that they share. Each producer
+raises a ``full`` level and holds the record's number and flags with it; the consumer returns a
+one-cycle ``free`` pulse when it has finished reading the memory.
+
+.. list-table:: Record handshakes (all clk_core)
+   :header-rows: 1
+
+   * - memory
+     - producer
+     - consumer
+     - freed when
+   * - ACC bank
+     - accumulator
+     - correlator
+     - the in-gather has read the bank
+   * - CORR
+     - correlator
+     - deconvolver
+     - the sixth iteration has read CORR
+   * - EST0
+     - deconvolver
+     - report
+     - the report has read the last word
+
+The accumulator never waits. When a record ends and the correlator still holds the other bank,
+the record just completed is discarded, the same bank fills again and the drop counter
+increments. This is the only place where a record is lost. The correlator waits for CORR to be
+free before its out-gather, and the deconvolver waits for EST0 to be free before its second
+iteration, which is the first to write EST0. With ``rpt_ready_i`` high the chain keeps up: a
+report may start about ``2T + 8,600`` cycles after the record's first sample and must free EST0
+before the next record's second iteration, about ``2T + 14,500``. That leaves 5,900 clk_core
+cycles for the 2,048 that the report needs.
+
+Capture
+~~~~~~~
+
+Each sample is registered at the west pins on clk_smp. On every clk_core edge the two newest
+samples form a pair: the older is phase 0, the newer phase 1. Bins are aligned to the pin: while
+``seq_chip_o`` shows chip ``c``, the samples taken at the next two clk_smp edges are phases 0
+and 1 of chip ``c``. A return with no delay therefore lands in bins ``2c`` and ``2c+1``, and a
+delay of ``d`` clk_smp cycles moves it by ``d`` bins.
+
+Sequence
+~~~~~~~~
+
+The LFSR is a 10-bit Fibonacci register for ``x^10 + x^7 + 1``. Its state ``r`` starts at
+``10'h3FF`` at chip 0 of every period, the chip is ``r[9]``, and the next state is
+``{r[8:0], r[9] ^ r[2]}``. The sequence has a period of 1,023 chips and chip 0 is 1.
+
+Record start is the acknowledgement of the register write that sets ``CTRL.RUN``. The first chip
+of the sequence reaches ``seq_chip_o`` at most 4 clk_core cycles after the clk_core edge that
+launches that acknowledgement, and the count is the same in every phase of the clock counter.
+While the ranger is stopped or in reset, ``seq_chip_o`` is 0.
+
+The first sequence period after record start is sent but not accumulated, so every accumulated
+period sees a periodic sequence, also for a return from beyond one period. Records then follow
+back to back: record ``r`` accumulates periods ``16r + 1`` to ``16r + 16`` after the start.
+
+Clearing ``CTRL.RUN`` stops the sequence at once: ``seq_chip_o`` returns to 0 and the partial
+record in the filling bank is discarded. Records that the accumulator has completed drain
+through the correlator, deconvolver and report as usual. Setting ``CTRL.RUN`` again, during
+the drain or after it, starts a new record with the latency above, and record numbers start
+again at 0.
+
+Accumulator
+~~~~~~~~~~~
+
+Two two-port macros, ``u_mem_acc0`` and ``u_mem_acc1``, are the banks. The filling bank is read
+on port A and written on port B two or three cycles later, one word a cycle. The first period
+of a record writes the pair without adding. Sums are 16-bit unsigned per phase, and
+``16 x 4,095 = 65,520`` cannot overflow. Word 1023 is never written. A record's number counts
+the records that the accumulator has completed since the start, dropped ones included, so a gap
+in the numbers on the report port shows a drop.
+
+Correlator
+~~~~~~~~~~
+
+The correlator computes, for every lag ``t`` and each phase, the circular correlation of the
+sum with the ±1 sequence, in which chip 1 stands for -1. The permutation table ``PERM`` maps the
+sequence onto the Hadamard transform:
+
+1. In-gather: for ``k = 0 .. 1023``, word ``k`` of XFA is ``ACC[PERM[k].in]``, each phase
+   zero-extended to 32 bits. An ``in`` index of 1023 gives 0.
+2. Ten radix-2 stages. Stage ``s`` (``s = 0 .. 9``) pairs words ``i`` and ``i + 2^s`` with bit
+   ``s`` of ``i`` clear and writes ``a + b`` to word ``i`` and ``a - b`` to word ``i + 2^s``,
+   each phase in 32-bit two's complement. Stage 0 reads XFA and writes XFB, and the stages
+   alternate, so the tenth writes XFA. Values need 27 bits and never overflow.
+3. Out-gather: for ``j = 0 .. 1022``, word ``j`` of CORR is ``scale(-XFA[PERM[j].out])``,
+   per phase, where ``scale(v) = 0`` for ``v <= 0`` and otherwise
+   ``min(v >> SHIFT, 65535)``. ``SHIFT`` is the correlation shift register.
+
+The negation is needed because the transform maps chip 1 to -1 and an m-sequence has 512 ones:
+without it every return comes out negative and the clamp removes it. With it, a target of
+amplitude ``A`` over a background ``B`` gives ``16 (512 A + B)`` at its lag and ``16 B``
+elsewhere. A record's correlation flag is set when any value saturated at 65535.
+
+The table is computed offline from the LFSR. ``PERM[k].in`` is the chip index ``c`` whose LFSR
+state equals ``k`` (1023 for ``k = 0``), and ``PERM[t].out`` is the mask ``a_t`` for which
+``parity(a_t & r_c)`` equals the chip ``t`` places earlier, for every ``c``. The reference model
+computes both and checks the transform against a direct correlation.
+
+Deconvolver
+~~~~~~~~~~~
+
+The deconvolver runs six Richardson-Lucy iterations over the 2,046 bins, circularly, one bin a
+cycle. ``y`` is CORR, ``x0 = y``, ``h`` is the kernel of ``KERNEL_TAPS`` 16-bit taps in Q1.15
+(32768 is 1.0), and all arithmetic is on unsigned integers:
+
+.. code-block:: text
+
+   F[n]  = sum over t of h[t] * x[(n - t) mod 2046]
+   f[n]  = F[n] >> 15
+   q[n]  = 0                                   if f[n] = 0
+         = min(floor(y[n] * 2^14 / f[n]), 2^18 - 1)   otherwise
+   G[n]  = sum over t of h[t] * q[(n + t) mod 2046]
+   g[n]  = G[n] >> 15
+   x'[n] = min((x[n] * g[n]) >> 14, 65535)
+
+``q`` and ``g`` are Q4.14. The result for a zero denominator is 0, so a bin whose window holds
+no estimate stays at 0 as the algorithm requires. A record's deconvolution flag is set when any
+``x'`` of any iteration saturated at 65535.
+
+Iteration 1 reads CORR for both ``x`` and ``y`` and writes EST1. Each later iteration reads CORR
+and the estimate memory that the previous one wrote, and writes the other, so iteration 6
+writes EST0, which holds the final estimate. Because a word holds two bins, each memory is
+accessed at most once every two cycles by each stream, and a single-port macro serves both the
+window read and the later read of ``x[n]`` for the product. An iteration first reads the last
+``KERNEL_TAPS - 1`` bins for the circular window, and the backward sum keeps the first
+``KERNEL_TAPS - 1`` ratios for its wrap-around.
+
+The depth from the read of an estimate word to the write of the same word of the next estimate
+is at most 40 clk_core cycles: 2 for the macro and its output register, ``KERNEL_TAPS - 1`` for
+the window, about 3 for the forward sum, at most 12 for the divider, about 3 for the backward
+sum, 2 for the final product and 2 to write. The divider is a restoring divider, pipelined with
+a fixed latency and one result a cycle. The deconvolver measures this depth on word 0 of each
+iteration and reports it in the ``DECONV_DEPTH`` register. Six iterations take about
+``6 x (2,046 + pre-roll + depth) = 12,600`` cycles of the 13,000 budget.
+
+Report
+~~~~~~
+
+The report reads EST0 on clk_core and streams one header beat and 1,023 data beats on clk_cfg.
+Data beat ``j`` is EST0 word ``j``. The framing, the abort rule and the header are in the
+interface document.
+
+Numbers
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - format
+   * - ADC sample
+     - 12-bit unsigned
+   * - accumulated sum
+     - 16-bit unsigned per phase
+   * - transform value
+     - 32-bit two's complement per phase, 27 bits used
+   * - correlation ``y``
+     - 16-bit unsigned: clamped at 0, shifted right by ``SHIFT``, saturated
+   * - kernel tap ``h``
+     - 16-bit unsigned, Q1.15
+   * - ratio ``q``, back-projection ``g``
+     - 18 and 22 bits unsigned, Q4.14
+   * - estimate ``x``
+     - 16-bit unsigned, saturated
+
+Every shift truncates toward zero and every saturation is to the largest value of the format.
+The reference model uses the same integer operations and is bit-exact with the RTL.
+
+Sizing
+------
+
+``KERNEL_TAPS`` in ``lwr_pkg`` sets the kernel length, which moves the cell count most: each
+tap adds two 16-bit multipliers and their registers to the deconvolver. The architecture
+accepts 5 to 7 taps. The value is set from the cell count at the first synthesis so that the
+block comes nearest the estimate of 32,000 cells.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - macro
+     - use
+   * - ``u_mem_acc0``, ``u_mem_acc1``
+     - RM_IHPSG13_2P_1024x32_c2_bm_bist
+     - accumulator banks. Port A reads the filling bank, or the full bank for the in-gather;
+       port B writes the filling bank.
+   * - ``u_mem_perm``
+     - RM_IHPSG13_1P_1024x32_c2_bm_bist
+     - permutation table: ``in`` in [9:0], ``out`` in [25:16]. Read by both gathers; written
+       and read by the register port while the ranger is stopped and idle.
+   * - ``u_mem_xfa``, ``u_mem_xfb``
+     - RM_IHPSG13_1P_1024x64_c2_bm_bist
+     - Hadamard ping-pong, phase 1 in [63:32], phase 0 in [31:0]
+   * - ``u_mem_corr``
+     - RM_IHPSG13_1P_1024x32_c2_bm_bist
+     - correlation ``y``, written by the out-gather and read by every iteration
+   * - ``u_mem_est0``, ``u_mem_est1``
+     - RM_IHPSG13_1P_1024x32_c2_bm_bist
+     - estimate ping-pong. EST0 holds the final estimate.
+
+Each macro sits behind a wrapper (``lwr_sram_2p_1024x32``, ``lwr_sram_1p_1024x32``,
+``lwr_sram_1p_1024x64``) at the top level. A wrapper drives every macro input from a flop next to
+the macro, registers every data output next to the macro, ties the BIST inputs to 0, ``A_DLY``
+and ``B_DLY`` to 1 and the bit masks to all ones, and holds ``MEN`` low in scan mode. A request
+presented to a wrapper in cycle ``t`` gives read data in cycle ``t + 3``: the input flop, the
+macro and the output register. The address and data flops have no reset; the ``MEN``, ``WEN``
+and ``REN`` flops do. At the slow corner the macro's clock to ``DOUT`` is 7.25 to 7.41 ns, so
+nothing but the output register follows a read, and its input hold is 0.85 ns (address) to 1.05
+ns (data).
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - source
+   * - ``clk_smp``
+     - 5 ns
+     - port, the ADC clock from the chip clock generator
+   * - ``clk_core``
+     - 10 ns
+     - clock gate on clk_smp passing one pulse in two, high 2.5 ns
+   * - ``clk_cfg``
+     - 20 ns
+     - clock gate on clk_smp passing one pulse in four, high 2.5 ns
+   * - ``clk_cfg_o``
+     - 20 ns
+     - output port, clk_cfg forwarded to the host bridge
+   * - ``clk_core_o``
+     - 10 ns
+     - output port, clk_core forwarded to the laser driver
+   * - ``scan_clk``
+     - 40 ns
+     - port, scan shift only
+
+``clk_smp`` passes the scan clock mux (``lwr_clk_mux``) and runs along the centre line of the
+logic band to the clock root at the band centre. There a 2-bit counter on clk_smp, which has no
+reset and counts from any state, drives the enables of two clock gates (``lwr_clk_gate`` around
+``sg13g2_slgcp_1``). The clk_core gate is enabled by counter bit 0 and the clk_cfg gate by both
+bits, so clk_core rises only with clk_smp and clk_cfg only with clk_core. The clk_smp branch
+leaves the root through a third clock gate that is always enabled, so that the three trees start
+at one point within one cell delay. A block reset never stops a clock. The SDC defines clk_core
+and clk_cfg with ``create_generated_clock -edges`` on the gate outputs.
+
+``clk_cfg_o`` is taken from the clk_cfg tree at the east edge at the depth of the east port
+registers, and ``clk_core_o`` from the clk_core tree at the west edge at the depth of the chip
+register. Each is a generated clock on its port, and the data beside it count from it.
+
+Below the root, unit clock gates stop the clocks of idle logic: the correlator, the deconvolver
+and the report's clk_core side on clk_core, the kernel and control registers on clk_cfg. Their
+test enable is ``scan_en``. All eight macros, ten clock pins, hang on the ungated clk_core tree,
+0.1 to 0.3 ns ahead of their interface registers.
+
+All functional paths between clk_smp, clk_core and clk_cfg are timed as synchronous single-cycle
+paths, register to register. There is no data path from clk_core to clk_smp. A path from
+clk_core to clk_cfg is timed over one clk_core period, because every clk_cfg edge is also a
+clk_core edge.
+
+.. list-table:: Clock-tree targets, slow corner
+   :header-rows: 1
+
+   * - figure
+     - design
+     - limit
+   * - insertion from the clk_smp pin to clk_smp sinks
+     - 2.0 to 2.6 ns
+     - 2.7 ns
+   * - insertion to divided-clock sinks and macro clock pins
+     - 2.0 to 2.6 ns
+     - 3.0 ns
+   * - skew within a domain, counter registers and macro pins included
+     - 0.4 ns
+     - 0.6 ns
+   * - arrival difference at launch and capture of a cross-domain path
+     - 0.3 ns
+     - 0.6 ns
+
+Resets
+------
+
+``rst_core_n`` and ``rst_cfg_n`` are asynchronous, active-low inputs. Each goes only to a
+two-stage synchroniser (``lwr_reset_sync``) in its own clock, which asserts and releases the
+internal reset on clock edges. The clocks never stop, and an asynchronous assertion inside an
+SRAM's input window could write a wrong word. The synchronised ``rst_cfg_n`` is also retimed by
+one clk_core flop and resets the clk_core record state, so the clk_core side aborts to idle
+while the register side is in reset. In scan mode both synchronised resets are held inactive.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 22 33 33
+
+   * - reset
+     - resets
+     - while asserted
+     - after release
+   * - ``rst_core_n``
+     - every clk_core register but the memory address and data flops
+     - ``seq_chip_o`` is 0 and samples are ignored. Accesses that need clk_core state (the
+       table, ``DROPS``, ``DECONV_DEPTH``, a write that sets ``CTRL.RUN``) are answered with
+       ``reg_err_o`` and no effect. A report beat already offered stays offered until taken;
+       the record is then closed by a beat with ``rpt_last_o`` and ``rpt_abort_o``, unless the
+       offered beat was the last one.
+     - Records in flight are gone. Registers, kernel and table are kept. If ``CTRL.RUN``
+       is 1, a new record starts, numbered 0.
+   * - ``rst_cfg_n``
+     - every clk_cfg register; through its clk_core copy, the same clk_core state as
+       ``rst_core_n``
+     - ``reg_ack_o`` and ``rpt_valid_o`` are 0. The record on the report port is cut without
+       a closing beat. The clk_core side aborts to idle.
+     - Registers hold their reset values (``CTRL.RUN`` = 0). The table is kept.
+
+Each reset takes effect at the second edge of its clock after the input falls, and ends at the
+second edge after it rises. The minimum length is 4 cycles of its own clock: 40 ns for
+``rst_core_n`` and 80 ns for ``rst_cfg_n``. That covers the synchroniser, the clk_core copy of
+``rst_cfg_n`` and one cycle of margin. A shorter pulse may be missed.
+
+The 2-bit clock counter and the capture pipeline have no reset. The counter counts from any
+power-up state, and the capture pipeline is flushed by two clk_smp cycles. The project's
+simulations are two-state (Verilator) from random starts, which model the counter's power-up
+state. A four-state simulation cannot resolve a register without a reset, so the short Icarus
+check of control outputs after reset sets the counter's start value by force.
+
+Test mode
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - scan_mode
+     - scan_en
+     - clocks
+   * - ``func``
+     - 0
+     - 0
+     - clk_smp, clk_core, clk_cfg
+   * - ``shift``
+     - 1
+     - 1
+     - scan_clk on every register
+
+Every flop becomes a scan flop (``sg13g2_sdfrbp_1``) in 8 chains on ``scan_in[7:0]`` and
+``scan_out[7:0]``, ordered by placement. In shift mode the root mux selects scan_clk, the
+dividing gates' test enable opens them and the unit gates' test enable (``scan_en``) opens
+those, so every register is on one tree from scan_clk and no lockup latch is needed. No chain
+ends on a synchroniser's first stage. The flow leaves ``scan_en`` free so that shift paths get
+hold repair; the sign-off modes hold it by case analysis. The RTL declares the scan ports and
+ties ``scan_out`` low; scan insertion connects them.
+
+Floorplan
+---------
+
+The outline is 1.5:1, landscape, with the acquisition ports on the west edge and the host ports
+on the east edge. Until RTL freeze the die is 2,460 x 1,640 um with a 10 um core margin. At
+freeze the outline is set so that (synthesised standard-cell area + macro area) / core area is
+56%.
+
+The macros stand in two rows, flush with the north and south core edges, with their pins facing
+the logic band between the rows (north row R0, south row MX), in data-flow order from west to
+east: north ACC0, PERM, XFA, EST0; south ACC1, XFB, CORR, EST1. Each row holds 2,303 um of macro.
+The channels between macros in a row carry only the power grid and are blocked for placement.
+
+The logic band, about 850 um tall, holds from west to east: capture and sequence at the west
+pins, the accumulator between ACC0 and ACC1, the correlator between PERM/XFA and XFB, the
+deconvolver between EST0 and CORR/EST1, and the report and registers at the east pins. Every
+SRAM's output registers sit at its pin edge. The clock trunk runs along the band's centre line
+and never through a macro channel.
+
+If the 56% outline is narrower than the two rows need (a core width under about 2,380 um),
+PERM and CORR leave the rows and stand in the band at the accumulator-correlator and
+correlator-deconvolver boundaries, with their pins facing the band centre.
+
+Power grid
+----------
+
+Metal1 rails feed the rows. Metal5 horizontal straps run over the band and across the macros'
+Metal4 supply pins (``VDD!``, ``VDDARRAY!``, ``VSS!``). TopMetal1 vertical straps are the
+block's supply pins. Nothing is drawn on TopMetal2, which belongs to the chip grid. Signals and
+clocks route on Metal2 to Metal5. The chip feeds the block where its TopMetal2 grid, at the pitch
+given in the integration notes, crosses the TopMetal1 straps, and the static drop on each rail
+is at most 3%.
+
+Timing plan
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - plan
+   * - SRAM read, 7.41 ns at slow
+     - DOUT straight into a register at the pin edge, macro clock early by 0.1 to 0.3 ns
+   * - SRAM input hold, 0.85 to 1.05 ns at slow
+     - macro clock early, delay cells on data, address and control, constant bit mask
+   * - gathers, PERM read then ACC or XF read
+     - index registered at PERM's output and again at the target macro's pins
+   * - clk_smp to clk_core, 5 ns
+     - register to register, trees balanced, no return path
+   * - deconvolver arithmetic
+     - multipliers in two stages, adder trees registered, divider pipelined
+   * - ports
+     - ADC and chip registers at the west pins, register and report ports registered at the
+       east pins, ready through a skid buffer
+
+Setup uncertainty is 3% of each period and hold uncertainty 50 ps. Derates are 5% early and
+late on cells and nets. Before routing, at global placement and the slow corner, with scan flops,
+clock gates, derates and uncertainty in, the worst setup slack must be within 5% of each period.
