@@ -1,0 +1,150 @@
+Design review
+=============
+
+The plan was reviewed before any RTL was written, and a second set of cases was worked through
+the plan later. Each finding below has its failing case, the fix that the specification now
+carries, and the test or run that shows it. The state column says what has been run; a row stays
+open until its test passes on the current RTL or layout.
+
+Severity: high means wrong data or a broken interface in normal use, medium a wrong result in a
+corner that a host can reach, low a budget or bookkeeping fault.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 28 7 25 20 15
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+     - state
+   * - R1
+     - One target of 100 LSB over 200 LSB background: after 16 periods the transform at the
+       target's lag is -822,400 and -3,200 elsewhere, so the clamp at 0 leaves an all-zero
+       report. The transform maps chip 1 to -1.
+     - high
+     - The out-gather negates before the clamp: CORR = scale(-XF), in the RTL and the model.
+     - Model self-test of the sign; bench run ``single``: the report peaks, positive, at the
+       model's bins.
+     - open
+   * - R2
+     - A return from 1 km (about 667 chips) fills the first period of record 0 with chips that
+       were never sent: the peak is about 4% low and the sidelobes grow.
+     - medium
+     - The first period after record start is sent and not accumulated.
+     - Bench run ``far``: a target beyond 900 chips; record 0 equals the model's periodic
+       result, which the generator asserts.
+     - open
+   * - R3
+     - ``CTRL.RUN`` written while ``rst_core_n`` is held, or just after ``rst_cfg_n``, is
+       acknowledged long before the first chip.
+     - high
+     - Such a write is answered with ``reg_err_o`` and no effect; ``rst_cfg_n`` clears the
+       clk_core record state through a clk_core copy within its minimum length.
+     - Bench runs ``reset_core``, ``reset_cfg``, ``reset_both``: RUN written in the first cycle
+       after release gives the first chip within 4 cycles or an error response.
+     - open
+   * - R4
+     - ``rst_core_n`` falls just before the edge at which a table write presents its enables;
+       the flops clear inside the macro's hold window and a wrong word is written.
+     - high
+     - Both edges of each reset are synchronised, the clocks never stop, and the SRAM address
+       and data flops have no reset.
+     - Bench reset runs assert each reset in each cycle of a table write and read the whole
+       table back; sign-off ``crossings`` with an entry for each reset input.
+     - open
+   * - R5
+     - Beat 500 offered with ready low when ``rst_core_n`` falls: valid is withdrawn, stale beats
+       follow, no ``rpt_last_o``, and the host joins two records.
+     - high
+     - An offered beat stays until taken; a cut record ends with a closing beat with
+       ``rpt_last_o`` and ``rpt_abort_o``; the skid buffer is flushed.
+     - Bench run ``reset_core`` with ready low and toggling; the report protocol checker runs
+       in every bench run.
+     - open
+   * - R6
+     - A 1,024-word table load spans records, and a kernel written during an iteration mixes
+       taps, so no model can predict the report.
+     - medium
+     - Table, kernel and ``SHIFT`` accesses only while the ranger is stopped and idle, otherwise
+       an error response with no effect.
+     - Bench run ``registers``: such writes get the error, and the next report equals the
+       model's with the old table and kernel.
+     - open
+   * - R7
+     - Start latencies of 3, 3, 4 and 3 cycles over the four counter phases printed as 4 and
+       passed.
+     - medium
+     - The bench releases the resets in each of the four counter phases, fails if the counts
+       differ, and prints the spread; the goals bound the spread at 0.
+     - Bench run ``phases``.
+     - open
+   * - R8
+     - A flop divider puts clk_core sinks 1.7 ns behind the divider, so the 3.0 ns insertion
+       limit and the 0.6 ns skew to the capture registers cannot both hold.
+     - high
+     - Division by clock gates at one root on clk_smp; the counter registers are ordinary
+       clk_smp sinks and all trees start within one cell delay.
+     - The project's clock report from the routed database at every corner: insertion by sink
+       class, skew per domain with the counter, arrival difference on cross-domain paths.
+     - open, needs the clock tree
+   * - R9
+     - The counter's phase is random after power-up and the west edge carries only clk_smp, so a
+       laser driver cannot tell which clk_smp edge starts a chip.
+     - high
+     - First fixed by ``seq_phase_o``; that port could not be sampled reliably (R13) and was
+       replaced by the forwarded clock ``clk_core_o``.
+     - Bench: ``seq_chip_o`` changes only after rising edges of ``clk_core_o`` and follows the
+       LFSR; sign-off port budget on ``seq_*``.
+     - open
+   * - R10
+     - A ceiling of 64,000 cells allows 96,000 synthesised cells.
+     - low
+     - Not taken: synthesis settings alone move the count by half, so the locked figure is a
+       ceiling at twice the estimate. The estimate of 32,000 is met through ``KERNEL_TAPS`` and
+       stands as its own row in the table of targets.
+     - Cell count at the first synthesis.
+     - not taken
+   * - R11
+     - An auxiliary generated clock such as ``clk_core_g`` matches no exact name in the limits
+       and fails for want of an uncertainty.
+     - low
+     - The limits match ``clk_smp*``, ``clk_core*``, ``clk_cfg*`` and ``scan_clk*``.
+     - ``signoff run --early`` on both modes' constraints in CI.
+     - open
+   * - R12
+     - The goal on the spread over runs could not fail when only the largest count was printed.
+     - low
+     - See R7: the within-run spread figure and its goal.
+     - Bench run ``phases``.
+     - open
+   * - R13
+     - ``seq_phase_o`` changes about 3 ns after a clk_core edge at the slow corner; with the
+       4.5 ns allowed outside, a clk_smp driver sampling at 5 ns sees it late on a slow die and
+       early on a fast one, so the inferred chip boundary moves by one range bin.
+     - high
+     - ``clk_core_o``, taken from the clk_core tree at the chip register's depth, replaces
+       ``seq_phase_o``; the driver takes ``seq_chip_o`` on it, with the same 4.5 ns budget.
+     - Bench checks ``seq_chip_o`` against ``clk_core_o``; sign-off times ``seq_chip_o``
+       against the forwarded clock.
+     - open
+   * - R14
+     - ``rst_core_n`` when the header and 1,021 data beats are taken and the 1,022nd is
+       offered: that beat and the closing beat make 1,024 beats with the last in place, and
+       the host stores the abort word as two bins of a good record.
+     - high
+     - A separate ``rpt_abort_o``, valid with ``rpt_last_o``, marks the closing beat; no closing
+       beat follows an offered beat that already carries ``rpt_last_o``.
+     - Bench run ``abort_last``: the reset with the 1,022nd beat offered, and with the last
+       beat offered.
+     - open
+   * - R15
+     - The host clears ``CTRL.RUN`` in period 8 and sets it 20 clk_cfg cycles later: letting
+       the record finish breaks the 4-cycle start, stopping at once loses a record where the
+       plan said none is lost.
+     - medium
+     - Clearing ``CTRL.RUN`` stops the sequence at once and discards the partial record;
+       completed records drain; setting it again starts a new record with the normal latency.
+     - Bench run ``stop_start``.
+     - open
