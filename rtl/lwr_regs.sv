@@ -114,9 +114,11 @@ module lwr_regs (
                   || sel_kernel || sel_table;
   assign read_only = sel_status || sel_records || sel_drops || sel_depth;
   assign needs_idle = sel_shift || sel_kernel || sel_table;
-  assign needs_core = sel_table || sel_drops || sel_depth || (sel_ctrl && we_q && wdata_q[0] && !run_q);
+  assign needs_core = sel_table || sel_drops || sel_depth
+                      || (sel_ctrl && we_q && wdata_q[0] && !run_q);
   assign idle = !run_q && !busy_q;
-  assign error = !mapped || (we_q && read_only) || (needs_idle && !idle) || (needs_core && core_reset);
+  assign error = !mapped || (we_q && read_only) || (needs_idle && !idle)
+                 || (needs_core && core_reset);
 
   // READ DATA
   logic [4:0]  shift_q;
