@@ -36,23 +36,23 @@ module hinterland_lwr (
   logic rst_record_n;
 
   // CONTROL
-  logic                              run;
-  logic                              running;
-  logic [4:0]                        shift;
+  logic                               run;
+  logic                               running;
+  logic [4:0]                         shift;
   logic [16*lwr_pkg::KERNEL_TAPS-1:0] kernel;
-  logic [15:0]                       drops;
-  logic [7:0]                        depth;
-  logic [15:0]                       records;
-  logic                              busy_acc;
-  logic                              busy_corr;
-  logic                              busy_deconv;
-  logic                              busy_report;
-  logic                              tbl_req;
-  logic                              tbl_we;
-  logic [9:0]                        tbl_addr;
-  logic [31:0]                       tbl_wdata;
-  logic                              tbl_done;
-  logic [31:0]                       tbl_rdata;
+  logic [15:0]                        drops;
+  logic [7:0]                         depth;
+  logic [15:0]                        records;
+  logic                               busy_acc;
+  logic                               busy_corr;
+  logic                               busy_deconv;
+  logic                               busy_report;
+  logic                               tbl_req;
+  logic                               tbl_we;
+  logic [9:0]                         tbl_addr;
+  logic [31:0]                        tbl_wdata;
+  logic                               tbl_done;
+  logic [31:0]                        tbl_rdata;
 
   // ACQUISITION
   logic [23:0] pair;

@@ -35,21 +35,21 @@ module lwr_accumulator (
 
   localparam int DEPTH = lwr_pkg::MEM_LATENCY;
 
-  logic             fill_bank;
-  logic             rmw_read;
-  logic             record_end;
-  logic             swap;
-  logic             drop;
-  logic [15:0]      record;
-  logic [DEPTH-1:0] pipe_valid;
-  logic [DEPTH-1:0] pipe_first;
-  logic [DEPTH-1:0] pipe_handover;
-  logic [DEPTH-1:0] pipe_bank;
+  logic                  fill_bank;
+  logic                  rmw_read;
+  logic                  record_end;
+  logic                  swap;
+  logic                  drop;
+  logic [15:0]           record;
+  logic [DEPTH-1:0]      pipe_valid;
+  logic [DEPTH-1:0]      pipe_first;
+  logic [DEPTH-1:0]      pipe_handover;
+  logic [DEPTH-1:0]      pipe_bank;
   logic [DEPTH-1:0][9:0] pipe_addr;
-  logic [DEPTH-1:0] gather_valid;
-  logic [DEPTH-1:0] gather_bank;
-  logic [31:0]      read_word;
-  logic [31:0]      base_word;
+  logic [DEPTH-1:0]      gather_valid;
+  logic [DEPTH-1:0]      gather_bank;
+  logic [31:0]           read_word;
+  logic [31:0]           base_word;
 
   // BANK SWAP AND DROP
   // The correlator holds the other bank while acc_full_o is high; a record that ends then is
