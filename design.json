@@ -70,7 +70,7 @@
   "flow": {
     "config": "flow/config.mk",
     "sdc": [
-      "flow/hinterland_lwr.sdc"
+      "constraints/hinterland_lwr_flow.sdc"
     ]
   },
   "goal": {
