@@ -147,8 +147,10 @@ Ports
      - clk_cfg
      - with ``rpt_last_o``: the record was cut by ``rst_core_n``
 
-Every input is registered at the pins and every output comes from a register at the pins.
-``clk_cfg_o`` and ``clk_core_o`` are taken from their trees at the depth of the port registers.
+Every output comes from a register at the pins, and every input but ``rpt_ready_i`` is
+registered at the pins. ``rpt_ready_i`` enables the report port's output and skid registers
+through one mux level, so that a beat can be offered in every cycle. ``clk_cfg_o`` and
+``clk_core_o`` are taken from their trees at the depth of the port registers.
 
 Register port
 -------------
@@ -234,8 +236,8 @@ Report port
 
 A beat is transferred at a clk_cfg edge where ``rpt_valid_o`` and ``rpt_ready_i`` are both high.
 Once offered, a beat stays offered with the same data, ``rpt_last_o`` and ``rpt_abort_o`` until
-it is transferred. ``rpt_ready_i`` is registered at the pins and the port is a skid buffer, so
-the block may offer a beat whatever ``rpt_ready_i`` was.
+it is transferred. The port is a skid buffer, so the block may offer a beat whatever
+``rpt_ready_i`` was, and with ``rpt_ready_i`` high it sends one beat a cycle.
 
 A record is one header beat and 1,023 data beats. ``rpt_last_o`` is 1 on the last data beat and
 ``rpt_abort_o`` is 0.
