@@ -91,10 +91,10 @@ cycles for the 2,048 that the report needs.
 Capture
 ~~~~~~~
 
-Each sample is registered at the west pins on clk_smp. On every clk_core edge the two newest
-samples form a pair: the older is phase 0, the newer phase 1. Bins are aligned to the pin: while
-``seq_chip_o`` shows chip ``c``, the samples taken at the next two clk_smp edges are phases 0
-and 1 of chip ``c``. A return with no delay therefore lands in bins ``2c`` and ``2c+1``, and a
+Each sample is registered at the west pins on clk_smp, and the capture pairs them into one word
+a clk_core cycle. Bins are aligned to the pin: while ``seq_chip_o`` shows chip ``c``, the samples
+taken at the next two clk_smp edges are phases 0 and 1 of chip ``c``. Phase 0 is thus the sample
+taken midway through the chip and phase 1 the one taken at the clk_core edge that ends it. A return with no delay therefore lands in bins ``2c`` and ``2c+1``, and a
 delay of ``d`` clk_smp cycles moves it by ``d`` bins.
 
 Sequence
