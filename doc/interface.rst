@@ -296,7 +296,7 @@ Where requests meet
      - ``rpt_valid_o`` falls; no closing beat
    * - register request when ``rst_cfg_n`` takes effect
      - no acknowledgement; the host repeats the request after the reset
-   * - table access when ``rst_core_n`` or ``rst_cfg_n``'s clk_core copy takes effect
+   * - table access when ``rst_core_n`` takes effect
      - error response; a write may or may not have reached the table, and the word then holds
        either its old or its new value, never another
    * - ``rst_core_n`` and ``rst_cfg_n`` together
