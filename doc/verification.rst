@@ -1,0 +1,214 @@
+hinterland-lwr verification plan
+================================
+
+The top-level bench ``hinterland_lwr_tb`` drives the block only at its ports, from the
+specification and the interface document, and compares every report with the bit-exact
+reference model through the shared cases of the Test cases document. Each run is chosen by
+``+test=NAME``; ``+seed=N`` sets the random choices (beats, phases, ready patterns) and
+``+period_ns=P`` the clk_smp period (default 5 ns). A run ends with ``BENCH PASS`` as its last
+line, or with ``BENCH FAIL`` and the reason at the first miss. Every run has a watchdog on
+simulated time that fails it when the run does not finish.
+
+Bench structure
+---------------
+
+Clocks and sampling
+~~~~~~~~~~~~~~~~~~~
+
+The bench drives clk_smp and nothing else as a clock. It counts the rising edges of
+``clk_core_o`` and ``clk_cfg_o`` and does all its work at clk_smp falling edges: it drives the
+inputs there, and it samples the outputs there, so that the values seen for a clk_cfg_o or
+clk_core_o edge are those before the edge. The inputs that the block took at a clk_cfg_o edge
+are recorded at that edge. No input changes at a clock edge, so the bench has no race with the
+block in a zero-delay simulation of RTL or netlist.
+
+Resets are driven at clk_smp falling edges, for exactly their minimum length (8 clk_smp
+periods for ``rst_core_n``, 16 for ``rst_cfg_n``). The bench counts the edges after each fall and
+rise: a reset is in effect after the second edge of its clock after the fall, up to the second
+edge after the rise (Resets). Checks of outputs start after the power-on reset has acted.
+
+ADC scene
+~~~~~~~~~
+
+The scene of the Test cases document is driven on ``adc_data_i``. Sample ``u = 0`` is driven
+after the clk_core_o edge at which ``seq_chip_o`` first shows chip 0 of a record start, so it is
+the first sample taken while that chip is shown (Capture). Before a start, and after a stop or a
+reset, the background ``B`` is driven, and the next start restarts the scene at ``u = 0``.
+
+Checkers, on in every run
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Chip checker
+   On every clk_core_o rising edge ``seq_chip_o`` is compared with the m-sequence from
+   ``10'h3FF``. It is 0 while stopped or in reset. A start is accepted only after a write setting
+   ``CTRL.RUN`` was taken (first chip at most 4 clk_core cycles after the edge that launched its
+   acknowledgement, and not before it) or after the release of ``rst_core_n`` with ``CTRL.RUN``
+   at 1 (first chip at most 6 cycles after the release edge). After a write clearing
+   ``CTRL.RUN`` the chip is 0 at most 4 cycles after the acknowledgement; after ``rst_core_n``
+   from the edge at which it takes effect, and after ``rst_cfg_n`` one clk_core edge after it
+   takes effect. ``seq_chip_o`` may change only at the time of a clk_core_o rising edge
+   (R9, R13).
+
+Register port checker
+   A request is taken at the first clk_cfg edge with ``reg_req_i`` high while no request is
+   open and outside ``rst_cfg_n``; the edge of its acknowledgement is not taken as a new
+   request. ``reg_ack_o`` comes 2 to 12 cycles after the request and only for an open request.
+   ``reg_err_o`` is 0 outside an acknowledgement, and ``reg_rdata_o`` is 0 with a write or an
+   error. While ``rst_cfg_n`` is in effect ``reg_ack_o`` and ``reg_err_o`` are 0, and an open
+   request is dropped. The host holds the request until the acknowledgement.
+
+Report port checker
+   An offered beat stays, with the same data, ``rpt_last_o`` and ``rpt_abort_o``, until it is
+   taken. A record is a header (marker 0xA5, bits [7:2] 0, no ``rpt_last_o``) and 1,023 data
+   beats with ``rpt_last_o`` on the last only. Each header and data beat is compared with the
+   model's word of the record with that number; a record number beyond the case fails. With
+   ``rpt_ready_i`` held high a record is sent one beat a cycle. When ``rst_core_n`` takes effect,
+   the beat offered at the next clk_cfg edge may be taken, and then exactly one closing beat
+   (data 0, ``rpt_last_o``, ``rpt_abort_o``) must follow unless that beat was the record's last;
+   with no beat offered and a record open, the closing beat is the next one. A closing beat at
+   any other time fails. While ``rst_cfg_n`` is in effect ``rpt_valid_o`` is 0 and the record is
+   cut with no closing beat. After either reset a new header before 17 x 1,023 clk_core cycles
+   fails, so a record that was in flight is never sent (R5, R14).
+
+The bench also keeps the count of complete records since the last ``rst_cfg_n`` and compares it
+with ``RECORDS`` at the end of the runs that read it.
+
+Runs
+----
+
+All runs load the table of the case files, the kernel and ``SHIFT`` of their case through the
+register port, and check that the case was made for ``lwr_pkg::KERNEL_TAPS``. The runtimes are
+those of the RTL simulation (Verilator, one thread) at 5 ns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 52 18 12
+
+   * - plusargs
+     - drives and checks
+     - prints
+     - runtime
+   * - ``+test=workload``
+     - Case ``workload``, ready high: three records back to back, stopped in the middle of the
+       fourth. Records 0, 1, 2 equal the model; ``RECORDS`` is 3, ``DROPS`` 0. ``DECONV_DEPTH``
+       is read after the records and must be between 1 and 255. The power workload.
+     - ``FIGURE record_cycles``: largest interval between consecutive ``rpt_last_o`` transfers
+       in clk_core cycles. ``FIGURE deconv_depth_cycles``
+     - 0.22 s
+   * - ``+test=drops``
+     - Case ``drops``, six records. Ready toggles until record 0 is in, then stays low until the
+       middle of the seventh record, then comes in random stretches (low 200 to 1,000 cycles,
+       toggling 300 to 1,500). Record numbers increase, every record received equals the
+       model's of its number, ``DROPS`` is at least 1, received plus ``DROPS`` is 6, and
+       ``RECORDS`` equals the received count.
+     -
+     - 0.37 s
+   * - ``+test=registers``
+     - Reset values of every register and kernel tap; errors for 16 fixed and up to 8 random
+       unmapped addresses and the kernel addresses beyond ``KERNEL_TAPS``, read and write;
+       errors for writes to the read-only registers, with no effect; unused fields read 0
+       (``CTRL``, ``SHIFT``, ``KERNEL``); table load and read-back. While running: ``STATUS``
+       shows running and busy, writing ``RUN`` again changes nothing, table and kernel reads and
+       writes and ``SHIFT`` writes are refused (R6), a ``SHIFT`` read returns the value or an
+       error. During the drain after the stop ``STATUS`` shows busy only, and table, kernel and
+       ``SHIFT`` writes are refused. Record 0 equals the model with the old table and kernel;
+       afterwards table, kernel and ``SHIFT`` read back unchanged, ``RECORDS`` is 1 and
+       ``DECONV_DEPTH`` is non-zero.
+     -
+     - 0.19 s
+   * - ``+test=reset_core +seed=1``
+     - See Reset runs; ``rst_core_n`` alone. Adds a ``rst_core_n`` held 6 cycles and more:
+       ``STATUS`` shows ``CORE_RESET`` only; ``DROPS``, ``DECONV_DEPTH``, table read and write
+       and setting ``RUN`` are refused (R3), ``CTRL`` stays 0, the table word is unchanged, the
+       kernel and ``SHIFT`` stay readable. Eight report-port resets: each clk_smp phase with
+       ready toggling and with ready low.
+     -
+     - 1.22 s
+   * - ``+test=reset_cfg +seed=2``
+     - See Reset runs; ``rst_cfg_n`` alone. After each reset ``CTRL``, ``SHIFT``, ``RECORDS`` and
+       the kernel hold their reset values and the bench loads the kernel again. Four
+       report-port resets, one per clk_smp phase, ready alternately toggling and low.
+     -
+     - 0.67 s
+   * - ``+test=reset_both +seed=3``
+     - See Reset runs; both resets falling together, each for its own minimum length.
+     -
+     - 0.63 s
+   * - ``+test=phases``
+     - Four times: both resets, released together in clk_smp phase 0, 1, 2, 3 after a
+       clk_cfg_o rising edge; kernel loaded; ``RUN`` set and the first chip measured from the
+       clk_core edge that launched the acknowledgement; the sequence checked for 3,000 cycles
+       and stopped. After the fourth start record 0 equals the model. Fails when a count exceeds
+       4 or the counts differ (R7, R12).
+     - ``FIGURE start_chip_cycles`` (largest of the four), ``FIGURE start_chip_spread_cycles``
+       (largest minus smallest)
+     - 0.14 s
+   * - ``+test=far``
+     - Case ``far``: a target beyond 900 chips; record 0 equals the model's periodic result
+       (R2). Ready toggling.
+     -
+     - 0.15 s
+   * - ``+test=single``
+     - Cases ``single`` (R1), ``quiet`` (all zeros) and ``saturate`` (both header flags set,
+       two records) one after the other, each started anew after the ranger is idle. Ready
+       toggling.
+     -
+     - 0.40 s
+   * - ``+test=stop_start``
+     - Case ``workload``, ready high. ``RUN`` cleared in period 8 of record 1: the chip stops;
+       set again 20 clk_cfg cycles after the acknowledgement: first chip within 4 cycles. Record
+       0 of the first start drains, the partial record 1 never appears, record 0 of the second
+       start equals the model; ``RECORDS`` is 2 (R15).
+     -
+     - 0.20 s
+   * - ``+test=abort_last``
+     - Case ``workload``. Ready is stepped so that the 1,022nd data beat (beat 1,021) is offered
+       with ready low, ``rst_core_n`` is pulsed, and ready rises 8 cycles later: that beat and one
+       closing beat are taken, 1,022 data beats in all. After the restart the last beat is
+       offered likewise: it completes the record and no closing beat follows; no beat comes for
+       500 cycles. ``RECORDS`` is 1 (R14).
+     -
+     - 0.23 s
+
+Together the eleven runs take about 4.4 s of simulation.
+
+Reset runs
+~~~~~~~~~~
+
+``reset_core``, ``reset_cfg`` and ``reset_both`` run the same steps with their reset:
+
+1. Table writes cut by the reset (R4). A normal table write measures the acknowledgement
+   latency ``L``; then for each clk_smp offset ``s`` from 0 to ``4 (L + 2) - 1`` a table word is
+   written with a new value and the reset falls ``s`` clk_smp cycles after the request. A word
+   answered without error must hold the new value; one answered with an error or not answered
+   may hold the old or the new one (interface document, Where requests meet). In the first
+   cycle after the release the word is read: the read must be answered, and an answer without
+   error fixes the word's value. Then the whole table is read back against these values, and
+   the words are written back.
+2. ``RUN`` written in the first cycle after the release of the reset, in each of the four
+   clk_smp phases: either the first chip comes within 4 cycles of the acknowledgement, or the
+   answer is an error, ``CTRL`` reads 0 and no chip follows (R3).
+3. A reset at a random time within the first two records; after ``rst_core_n`` alone the ranger
+   restarts by itself, after ``rst_cfg_n`` the bench loads the kernel and sets ``RUN``.
+4. Resets while record 0 is on the report port, at a random beat (R5).
+5. A complete record 0 afterwards equals the model; ``RECORDS`` and ``DROPS`` are checked.
+
+Checks seen to fail
+-------------------
+
+Each of these was run once on a scratch copy with a fault, and the run failed with the reason
+shown:
+
+- one expected word of ``workload`` record 1 changed: ``record 1 beat 299 is 026d020e, the
+  model gives 026d020f``;
+- LFSR feedback from bit 3 instead of bit 2: ``seq_chip_o is 0 at clk_core edge 16471, the
+  m-sequence (state 389) gives 1``;
+- ``rpt_abort_o`` tied to 0 (``abort_last``): ``beat 00000000 after rst_core_n is not the
+  closing beat``;
+- ``rpt_data_o`` inverted while ``rpt_ready_i`` is low (``drops``): ``offered beat changed ...
+  before it was taken``;
+- ``reg_err_o`` raised with some read data (``registers``): ``read of register 002 answered an
+  error, expected ok``;
+- the report input withheld in one cycle of sixteen at random (``workload``): ``no beat offered
+  after data beat 13 of record 0 with rpt_ready_i high``;
+- ``clk_cfg_o`` tied to 0 (``far``): the watchdog.
