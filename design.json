@@ -56,7 +56,17 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=drops",
+      "+test=registers",
+      "+test=reset_core +seed=1",
+      "+test=reset_cfg +seed=2",
+      "+test=reset_both +seed=3",
+      "+test=phases",
+      "+test=far",
+      "+test=single",
+      "+test=stop_start",
+      "+test=abort_last"
     ]
   },
   "spec": "doc/spec.rst",
