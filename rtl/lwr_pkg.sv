@@ -2,7 +2,7 @@
 package lwr_pkg;
 
   // KERNEL SIZE
-  localparam int KERNEL_TAPS = 6;        // system-response taps, 5 to 7
+  localparam int KERNEL_TAPS = 5;        // system-response taps, 5 to 7
 
   // RECORD GEOMETRY
   localparam int CHIPS = 1023;           // chips per sequence period
