@@ -1,0 +1,118 @@
+NUM_CORES := 8
+FLOW_HOME ?= /opt/orfs/flow
+PYTHON ?= python3
+VARIANT ?= base
+
+WORK := build/flow
+RESULTS := $(WORK)/results/ihp-sg13g2/hinterland_lwr/$(VARIANT)
+LOGS := $(WORK)/logs/ihp-sg13g2/hinterland_lwr/$(VARIANT)
+STAMPS := $(WORK)/stamps/$(VARIANT)
+REPORTS := $(WORK)/reports/ihp-sg13g2/hinterland_lwr/$(VARIANT)
+
+SDC ?= constraints/hinterland_lwr_flow.sdc
+FUNC_SDC ?= constraints/func.sdc
+SHIFT_SDC ?= constraints/shift.sdc
+RTL := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
+# Global placement: timing-driven with the scan flops in place; target
+# density in the logic band.
+GPL_TIMING_DRIVEN ?= 1
+PLACE_DENSITY ?= 0.60
+
+export FLOW_DIR := flow
+export RESULTS_DIR := $(RESULTS)
+export SDC_FILE := $(SDC)
+export GPL_TIMING_DRIVEN PLACE_DENSITY
+
+OPENROAD := openroad -exit -no_init -threads $(NUM_CORES)
+STAGE := $(PYTHON) flow/stage.py
+ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk \
+  WORK_HOME=$(WORK) FLOW_VARIANT=$(VARIANT) NUM_CORES=$(NUM_CORES) SDC_FILE=$(abspath $(SDC))
+LIBRARIES := flow/libraries.tcl
+
+.PHONY: synth cell-counts floorplan scan pdn global-place place report record check-plan check-constraints ci-flow flow clean-flow
+
+flow: report check-plan
+
+# SYNTHESIS
+synth:
+	@$(STAGE) --stamp $(STAMPS)/synth --log $(LOGS)/synth.log \
+	  --inputs $(RTL) design.json flow/config.mk --outputs $(RESULTS)/1_2_yosys.v \
+	  -- sh -c '$(ORFS) clean_synth && $(ORFS) synth && cp $(RESULTS)/1_2_yosys.v $(WORK)/results/1_synth.v'
+	@$(MAKE) --no-print-directory cell-counts
+
+cell-counts:
+	@$(STAGE) --stamp $(STAMPS)/cell_counts --log $(LOGS)/cell_counts.log \
+	  --inputs $(RESULTS)/1_2_yosys.v flow/cell_counts.tcl $(LIBRARIES) --outputs runs/cell_counts.txt \
+	  -- env COUNT_FILE=runs/cell_counts.txt $(OPENROAD) flow/cell_counts.tcl
+
+# FLOORPLAN, SCAN FLOPS, POWER GRID
+floorplan: synth
+	@$(STAGE) --stamp $(STAMPS)/floorplan --log $(LOGS)/2_floorplan.log \
+	  --inputs $(RESULTS)/1_2_yosys.v $(SDC) flow/floorplan.tcl $(LIBRARIES) --outputs $(RESULTS)/2_floorplan.odb \
+	  -- $(OPENROAD) flow/floorplan.tcl
+
+scan: floorplan
+	@$(STAGE) --stamp $(STAMPS)/scan --log $(LOGS)/2_scan.log \
+	  --inputs $(RESULTS)/2_floorplan.odb $(SDC) flow/scan.tcl $(LIBRARIES) --outputs $(RESULTS)/2_scan.odb \
+	  -- $(OPENROAD) flow/scan.tcl
+
+pdn: scan
+	@$(STAGE) --stamp $(STAMPS)/pdn --log $(LOGS)/2_pdn.log \
+	  --inputs $(RESULTS)/2_scan.odb flow/pdn.tcl $(LIBRARIES) --outputs $(RESULTS)/2_pdn.odb \
+	  -- $(OPENROAD) flow/pdn.tcl
+
+# PLACEMENT
+global-place: pdn
+	@$(STAGE) --stamp $(STAMPS)/global_place --log $(LOGS)/3_1_global_place.log \
+	  --inputs $(RESULTS)/2_pdn.odb $(SDC) flow/global_place.tcl $(LIBRARIES) \
+	  --settings GPL_TIMING_DRIVEN PLACE_DENSITY --outputs $(RESULTS)/3_1_place_gp.odb \
+	  -- $(OPENROAD) flow/global_place.tcl
+
+place: global-place
+	@$(STAGE) --stamp $(STAMPS)/place --log $(LOGS)/3_place.log \
+	  --inputs $(RESULTS)/3_1_place_gp.odb $(SDC) flow/place.tcl $(LIBRARIES) \
+	  --outputs $(RESULTS)/3_place.odb $(RESULTS)/3_place.def $(RESULTS)/3_place.v \
+	  -- sh -c '$(OPENROAD) flow/place.tcl && mkdir -p $(WORK)/placed && \
+	  cp $(RESULTS)/3_place.odb $(WORK)/placed/hinterland_lwr.odb && \
+	  cp $(RESULTS)/3_place.def $(WORK)/placed/hinterland_lwr.def && \
+	  cp $(RESULTS)/3_place.v $(WORK)/placed/hinterland_lwr_scan.v'
+
+# REPORTS
+report: place
+	@$(STAGE) --stamp $(STAMPS)/report_func --log $(LOGS)/3_report_func.log \
+	  --inputs $(RESULTS)/3_place.odb $(FUNC_SDC) flow/report.tcl $(LIBRARIES) \
+	  --outputs runs/timing_place_func.txt $(REPORTS)/placement.txt \
+	  -- env MODE=func MODE_SDC=$(FUNC_SDC) REPORT_FILE=runs/timing_place_func.txt \
+	  METRICS_FILE=$(REPORTS)/place_func.metrics PLACEMENT_DUMP=$(REPORTS)/placement.txt $(OPENROAD) flow/report.tcl
+	$(PYTHON) flow/placement_png.py $(REPORTS)/placement.txt runs/placement.png
+	@$(STAGE) --stamp $(STAMPS)/report_shift --log $(LOGS)/3_report_shift.log \
+	  --inputs $(RESULTS)/3_place.odb $(SHIFT_SDC) flow/report.tcl $(LIBRARIES) \
+	  --outputs runs/timing_place_shift.txt \
+	  -- env MODE=shift MODE_SDC=$(SHIFT_SDC) REPORT_FILE=runs/timing_place_shift.txt \
+	  METRICS_FILE=$(REPORTS)/place_shift.metrics $(OPENROAD) flow/report.tcl
+
+# A row of runs/runs.csv for the run in the build folder: make record RUN=name
+record:
+	@test -n "$(RUN)" || { echo "record: name the run with RUN=..."; exit 1; }
+	$(PYTHON) flow/record_run.py $(RUN) $(WORK) $(LOGS)
+
+# CHECKS
+# The floorplan and scan targets on the placed design; then the constraints:
+# unconstrained endpoints and names that match nothing, in the flow's SDC and
+# in both sign-off modes.
+PLACED ?= $(RESULTS)/3_place.odb
+ROUTING_LAYERS := $(shell sed -n 's/^export \(M[AI][XN]_ROUTING_LAYER\) = /\1=/p' flow/config.mk)
+check-plan:
+	env PLACED_DB=$(PLACED) $(ROUTING_LAYERS) $(OPENROAD) flow/check_plan.tcl
+
+check-constraints:
+	env PLACED_DB=$(PLACED) CHECK_SDC=$(SDC) $(OPENROAD) flow/check_constraints.tcl
+	env PLACED_DB=$(PLACED) CHECK_SDC=$(FUNC_SDC) $(OPENROAD) flow/check_constraints.tcl
+	env PLACED_DB=$(PLACED) CHECK_SDC=$(SHIFT_SDC) $(OPENROAD) flow/check_constraints.tcl
+
+ci-flow: place
+	@$(MAKE) --no-print-directory check-plan check-constraints
+
+clean-flow:
+	rm -rf $(WORK)

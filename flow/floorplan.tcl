@@ -1,0 +1,256 @@
+set corners {slow}
+source $::env(FLOW_DIR)/libraries.tcl
+
+# NETLIST
+read_lef $platform_dir/lef/sg13g2_tech.lef
+read_lef $platform_dir/lef/sg13g2_stdcell.lef
+foreach sram $srams {
+  read_lef $sram_dir/lef/$sram.lef
+}
+read_verilog $::env(RESULTS_DIR)/1_2_yosys.v
+link_design hinterland_lwr
+set_dont_use $dont_use_cells
+read_sdc $::env(SDC_FILE)
+source $platform_dir/setRC.tcl
+
+# OUTLINE
+# The floorplanner snaps the 10 um margin to the site grid: the core runs
+# from (10.08, 11.34) to (2449.92, 1629.18), 428 rows of 3.78 um.
+initialize_floorplan -die_area {0 0 2460 1640} -core_area {10 10 2450 1630} -site CoreSite
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+set core [$block getCoreArea]
+set core_x0 [expr {[$core xMin] / double($dbu)}]
+set core_y0 [expr {[$core yMin] / double($dbu)}]
+set core_x1 [expr {[$core xMax] / double($dbu)}]
+set core_y1 [expr {[$core yMax] / double($dbu)}]
+set site_width 0.48
+
+# TRACKS
+# The cells' pins lie on a 0.48 um grid across and 0.42 um along the rows,
+# and the core origin is on both grids, so every routing layer up to Metal5
+# carries both pitches from the die origin.
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+  make_tracks $layer -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
+}
+make_tracks TopMetal1 -x_offset 1.46 -x_pitch 2.28 -y_offset 1.46 -y_pitch 2.28
+make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
+
+# SYNTHESIS BUFFERS AND TIES
+# Only the buffers that ABC added go: they carry its numbered names.
+set abc_buffers {}
+foreach inst [$block getInsts] {
+  if {[string match sg13g2_buf_* [[$inst getMaster] getName]] && [regexp {(^|/)_[0-9]+_$} [$inst getName]]} {
+    lappend abc_buffers [$inst getName]
+  }
+}
+if {[llength $abc_buffers] > 0} {
+  remove_buffers {*}$abc_buffers
+}
+puts "removed [llength $abc_buffers] synthesis buffers"
+repair_tie_fanout -separation 5 [get_lib_pins */sg13g2_tielo/L_LO]
+repair_tie_fanout -separation 5 [get_lib_pins */sg13g2_tiehi/L_HI]
+
+# MACROS
+# Two rows flush with the north and south core edges, west to east in the
+# order of the data flow. An SRAM has all its pins on the lower edge of its
+# outline, so the north row stands in R0 and the south row in MX, both with
+# pins towards the logic band. The channels between macros share the width
+# that the macros leave: (2,439.84 - 2,303.25) / 3 = 45.5 um each.
+set north_row {u_mem_acc0 u_mem_perm u_mem_xfa u_mem_est0}
+set south_row {u_mem_acc1 u_mem_xfb u_mem_corr u_mem_est1}
+set macro_of {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] && [regexp {^(u_mem_[a-z0-9]+)/} [$inst getName] -> wrapper]} {
+    dict set macro_of $wrapper $inst
+  }
+}
+foreach wrapper [concat $north_row $south_row] {
+  if {![dict exists $macro_of $wrapper]} {
+    utl::error FLW 1 "no SRAM macro under $wrapper"
+  }
+}
+if {[dict size $macro_of] != 8} {
+  utl::error FLW 2 "expected 8 SRAM macros, found [dict size $macro_of]"
+}
+
+proc place_macro_row {wrappers orientation edge} {
+  global macro_of core_x0 core_x1 core_y0 core_y1 site_width dbu
+  set total 0.0
+  foreach wrapper $wrappers {
+    set total [expr {$total + [[[dict get $macro_of $wrapper] getMaster] getWidth] / double($dbu)}]
+  }
+  set channel [expr {($core_x1 - $core_x0 - $total) / ([llength $wrappers] - 1)}]
+  set left 0.0
+  foreach wrapper $wrappers {
+    set inst [dict get $macro_of $wrapper]
+    set width [expr {[[$inst getMaster] getWidth] / double($dbu)}]
+    set height [expr {[[$inst getMaster] getHeight] / double($dbu)}]
+    set x [expr {$core_x0 + floor(($left + 1e-6) / $site_width) * $site_width}]
+    if {$edge eq "north"} {
+      set y [expr {$core_y1 - $height}]
+    } else {
+      set y $core_y0
+    }
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
+    $inst setPlacementStatus FIRM
+    set left [expr {$left + $width + $channel}]
+  }
+}
+place_macro_row $north_row R0 north
+place_macro_row $south_row MX south
+
+# KEEP-OUTS
+# A hard blockage covers each macro and its halo, and each channel between
+# two macros down to the band edge of the deeper one, so that the channels
+# carry only the power grid. The halo leaves room to reach the SRAM pins.
+set halo 10.0
+proc block_out {x0 y0 x1 y1} {
+  global block dbu core_x0 core_y0 core_x1 core_y1
+  set x0 [expr {max($x0, $core_x0)}]
+  set y0 [expr {max($y0, $core_y0)}]
+  set x1 [expr {min($x1, $core_x1)}]
+  set y1 [expr {min($y1, $core_y1)}]
+  odb::dbBlockage_create $block [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
+}
+foreach row [list $north_row $south_row] {
+  set previous {}
+  foreach wrapper $row {
+    set box [[dict get $macro_of $wrapper] getBBox]
+    set x0 [expr {[$box xMin] / double($dbu)}]
+    set y0 [expr {[$box yMin] / double($dbu)}]
+    set x1 [expr {[$box xMax] / double($dbu)}]
+    set y1 [expr {[$box yMax] / double($dbu)}]
+    block_out [expr {$x0 - $halo}] [expr {$y0 - $halo}] [expr {$x1 + $halo}] [expr {$y1 + $halo}]
+    if {$previous ne {}} {
+      lassign $previous px1 py0 py1
+      if {$row eq $north_row} {
+        block_out $px1 [expr {min($py0, $y0) - $halo}] $x0 $core_y1
+      } else {
+        block_out $px1 $core_y0 $x0 [expr {max($py1, $y1) + $halo}]
+      }
+    }
+    set previous [list $x1 $y0 $y1]
+  }
+}
+# Rows stop at the halo on the band side and leave the channels entirely:
+# half the widest channel either side of each macro.
+set widest_channel 0.0
+foreach row [list $north_row $south_row] {
+  for {set i 1} {$i < [llength $row]} {incr i} {
+    set west [[dict get $macro_of [lindex $row [expr {$i - 1}]]] getBBox]
+    set east [[dict get $macro_of [lindex $row $i]] getBBox]
+    set widest_channel [expr {max($widest_channel, ([$east xMin] - [$west xMax]) / double($dbu))}]
+  }
+}
+cut_rows -halo_width_x [expr {ceil($widest_channel / 2.0 / $site_width) * $site_width}] -halo_width_y $halo
+
+# BAND
+# The logic band lies between the deepest macro of each row.
+set band_y0 $core_y0
+set band_y1 $core_y1
+foreach wrapper $south_row {
+  set band_y0 [expr {max($band_y0, [[[dict get $macro_of $wrapper] getBBox] yMax] / double($dbu))}]
+}
+foreach wrapper $north_row {
+  set band_y1 [expr {min($band_y1, [[[dict get $macro_of $wrapper] getBBox] yMin] / double($dbu))}]
+}
+set band_centre_x [expr {($core_x0 + $core_x1) / 2.0}]
+set band_centre_y [expr {($band_y0 + $band_y1) / 2.0}]
+puts [format "band %.2f to %.2f um, centre (%.2f, %.2f)" $band_y0 $band_y1 $band_centre_x $band_centre_y]
+
+# PINS
+# Acquisition and test ports on the west edge, host ports on the east edge,
+# listed south to north and spread evenly over the band between the macro
+# halos, on Metal3 tracks. clk_smp sits at the centre line, where its trunk
+# runs to the clock root.
+proc bus {pattern} {
+  set ports [get_ports $pattern]
+  if {[llength $ports] == 0} {
+    utl::error FLW 3 "no port matches $pattern"
+  }
+  set names {}
+  foreach port $ports {
+    lappend names [get_full_name $port]
+  }
+  return [lsort -dictionary $names]
+}
+set west_pins [concat [bus scan_out*] [bus scan_en] [bus scan_mode] [bus scan_clk] [bus rst_core_n] \
+  [lrange [bus adc_data_i*] 0 5] [bus clk_smp] [lrange [bus adc_data_i*] 6 end] \
+  [bus seq_chip_o] [bus clk_core_o] [bus scan_in*]]
+set east_pins [concat [bus rpt_valid_o] [bus rpt_ready_i] [bus rpt_data_o*] [bus rpt_last_o] [bus rpt_abort_o] \
+  [bus clk_cfg_o] [bus rst_cfg_n] \
+  [bus reg_req_i] [bus reg_we_i] [bus reg_addr_i*] [bus reg_wdata_i*] [bus reg_ack_o] [bus reg_err_o] [bus reg_rdata_o*]]
+set all_pins [concat $west_pins $east_pins]
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] eq "SIGNAL" && [lsearch -exact $all_pins [$bterm getName]] < 0} {
+    utl::error FLW 4 "port [$bterm getName] has no edge"
+  }
+}
+set track 0.42
+proc place_edge {pins x y0 y1} {
+  global track
+  set step [expr {($y1 - $y0) / [llength $pins]}]
+  set y [expr {$y0 + $step / 2.0}]
+  foreach pin $pins {
+    set y_track [expr {round($y / $track) * $track}]
+    place_pin -pin_name $pin -layer Metal3 -location [list $x $y_track] -pin_size {0.72 0.2} -force_to_die_boundary
+    set y [expr {$y + $step}]
+  }
+}
+set pin_y0 [expr {$band_y0 + $halo}]
+set pin_y1 [expr {$band_y1 - $halo}]
+place_edge $west_pins 0 $pin_y0 $pin_y1
+place_edge $east_pins 2460 $pin_y0 $pin_y1
+
+# CLOCK ROOT
+# The scan clock mux and the three dividing gates stand at the band centre,
+# where the trees for clk_smp, clk_core and clk_cfg start together. The
+# buffer that drives each forwarded clock stands beside its port.
+proc row_at {x y} {
+  global block dbu
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box xMin] <= $x * $dbu && $x * $dbu < [$box xMax] && [$box yMin] <= $y * $dbu && $y * $dbu < [$box yMax]} {
+      return $row
+    }
+  }
+  utl::error FLW 7 "no row at ($x, $y)"
+}
+proc fix_cell {inst x y} {
+  global dbu core_x0 site_width
+  set row [row_at $x $y]
+  set x [expr {$core_x0 + floor(($x - $core_x0) / $site_width + 1e-6) * $site_width}]
+  $inst setOrient [$row getOrient]
+  $inst setLocation [expr {round($x * $dbu)}] [lindex [$row getOrigin] 1]
+  $inst setPlacementStatus FIRM
+  return [expr {$x + [[$inst getMaster] getWidth] / double($dbu)}]
+}
+set dividers {}
+foreach inst [$block getInsts] {
+  if {[regexp {^u_clocks/} [$inst getName]] && [[$inst getMaster] getName] eq "sg13g2_slgcp_1"} {
+    lappend dividers $inst
+  }
+}
+if {[llength $dividers] != 3} {
+  utl::error FLW 6 "expected 3 dividing clock gates in u_clocks, found [llength $dividers]"
+}
+set mux [[[[lindex $dividers 0] findITerm CLK] getNet] getFirstDriverInst]
+set x $band_centre_x
+foreach inst [concat [list $mux] $dividers] {
+  set x [fix_cell $inst $x $band_centre_y]
+}
+foreach port {clk_core_o clk_cfg_o} {
+  set bterm [$block findBTerm $port]
+  set driver [[$bterm getNet] getFirstDriverInst]
+  set pin_box [[lindex [$bterm getBPins] 0] getBBox]
+  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2.0 / $dbu}]
+  if {[$pin_box xMin] == 0} {
+    fix_cell $driver $core_x0 $pin_y
+  } else {
+    fix_cell $driver [expr {$core_x1 - [[$driver getMaster] getWidth] / double($dbu)}] $pin_y
+  }
+  utl::info FLW 8 "[$driver getName] drives $port"
+}
+
+write_db $::env(RESULTS_DIR)/2_floorplan.odb
