@@ -116,3 +116,13 @@ ci-flow: place
 
 clean-flow:
 	rm -rf $(WORK)
+
+# PROJECT CHECKS OUTSIDE SIGN-OFF
+CHECKS_WORK ?= /var/cache/hinterland-lwr/checks
+
+.PHONY: xcheck
+
+# Four-state Icarus run of the RTL: control outputs known after reset, once for each start
+# value of the clock phase counter.
+xcheck:
+	$(PYTHON) tests/xcheck/run.py --work $(CHECKS_WORK)/xcheck
