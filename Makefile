@@ -23,6 +23,8 @@ export FLOW_DIR := flow
 export RESULTS_DIR := $(RESULTS)
 export SDC_FILE := $(SDC)
 export GPL_TIMING_DRIVEN PLACE_DENSITY
+export MIN_ROUTING_LAYER := $(shell sed -n 's/^export MIN_ROUTING_LAYER = //p' flow/config.mk)
+export MAX_ROUTING_LAYER := $(shell sed -n 's/^export MAX_ROUTING_LAYER = //p' flow/config.mk)
 
 OPENROAD := openroad -exit -no_init -threads $(NUM_CORES)
 STAGE := $(PYTHON) flow/stage.py
@@ -30,7 +32,7 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow
   WORK_HOME=$(WORK) FLOW_VARIANT=$(VARIANT) NUM_CORES=$(NUM_CORES) SDC_FILE=$(abspath $(SDC))
 LIBRARIES := flow/libraries.tcl
 
-.PHONY: synth cell-counts floorplan scan pdn global-place place report record check-plan check-constraints ci-flow flow clean-flow
+.PHONY: early synth cell-counts floorplan scan pdn global-place place report record check-plan check-constraints ci-flow flow clean-flow
 
 flow: report check-plan
 
@@ -66,7 +68,7 @@ pdn: scan
 global-place: pdn
 	@$(STAGE) --stamp $(STAMPS)/global_place --log $(LOGS)/3_1_global_place.log \
 	  --inputs $(RESULTS)/2_pdn.odb $(SDC) flow/global_place.tcl $(LIBRARIES) \
-	  --settings GPL_TIMING_DRIVEN PLACE_DENSITY --outputs $(RESULTS)/3_1_place_gp.odb \
+	  --settings GPL_TIMING_DRIVEN PLACE_DENSITY MIN_ROUTING_LAYER MAX_ROUTING_LAYER --outputs $(RESULTS)/3_1_place_gp.odb \
 	  -- $(OPENROAD) flow/global_place.tcl
 
 place: global-place
@@ -102,14 +104,17 @@ record:
 # unconstrained endpoints and names that match nothing, in the flow's SDC and
 # in both sign-off modes.
 PLACED ?= $(RESULTS)/3_place.odb
-ROUTING_LAYERS := $(shell sed -n 's/^export \(M[AI][XN]_ROUTING_LAYER\) = /\1=/p' flow/config.mk)
 check-plan:
-	env PLACED_DB=$(PLACED) $(ROUTING_LAYERS) $(OPENROAD) flow/check_plan.tcl
+	env PLACED_DB=$(PLACED) $(OPENROAD) flow/check_plan.tcl
 
 check-constraints:
 	env PLACED_DB=$(PLACED) CHECK_SDC=$(SDC) $(OPENROAD) flow/check_constraints.tcl
 	env PLACED_DB=$(PLACED) CHECK_SDC=$(FUNC_SDC) $(OPENROAD) flow/check_constraints.tcl
 	env PLACED_DB=$(PLACED) CHECK_SDC=$(SHIFT_SDC) $(OPENROAD) flow/check_constraints.tcl
+
+# Sign-off's early run on the placed design: constraints in both modes.
+early: place
+	signoff run signoff/hinterland_lwr.toml --early $(WORK)/placed/hinterland_lwr.odb
 
 ci-flow: place
 	@$(MAKE) --no-print-directory check-plan check-constraints

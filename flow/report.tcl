@@ -84,7 +84,11 @@ foreach clock $clocks {
   if {[llength $hold_ends] > 0} {
     set hold [format %.3f [get_property [lindex $hold_ends 0] slack]]
   }
-  set worst [expr {$worst eq "" ? "-" : [format %.3f $worst]}]
+  if {$worst eq ""} {
+    set worst "-"
+  } else {
+    set worst [format %.3f $worst]
+  }
   puts $out [format "%-12s %10s %10.3f %10d %10s" $clock $worst $tns $violations $hold]
   dict set metrics "${clock}_wns_ns" $worst
   dict set metrics "${clock}_tns_ns" [format %.3f $tns]
