@@ -56,7 +56,9 @@ repair_tie_fanout -separation 5 [get_lib_pins */sg13g2_tiehi/L_HI]
 # order of the data flow. An SRAM has all its pins on the lower edge of its
 # outline, so the north row stands in R0 and the south row in MX, both with
 # pins towards the logic band. The channels between macros share the width
-# that the macros leave: (2,439.84 - 2,303.25) / 3 = 45.5 um each.
+# that the macros leave: (2,439.84 - 2,303.25) / 3 = 45.5 um each. Each macro
+# stands on the site grid in x and flush with the core edge in y; the macro
+# heights are no multiple of the 3.78 um row.
 set north_row {u_mem_acc0 u_mem_perm u_mem_xfa u_mem_est0}
 set south_row {u_mem_acc1 u_mem_xfb u_mem_corr u_mem_est1}
 set macro_of {}
@@ -162,8 +164,8 @@ puts [format "band %.2f to %.2f um, centre (%.2f, %.2f)" $band_y0 $band_y1 $band
 # PINS
 # Acquisition and test ports on the west edge, host ports on the east edge,
 # listed south to north and spread evenly over the band between the macro
-# halos, on Metal3 tracks. clk_smp sits at the centre line, where its trunk
-# runs to the clock root.
+# halos, on Metal3 tracks. clk_smp sits on the centre line, 17 pins either
+# side, where its trunk runs to the clock root.
 proc bus {pattern} {
   set ports [get_ports $pattern]
   if {[llength $ports] == 0} {
@@ -175,9 +177,9 @@ proc bus {pattern} {
   }
   return [lsort -dictionary $names]
 }
-set west_pins [concat [bus scan_out*] [bus scan_en] [bus scan_mode] [bus scan_clk] [bus rst_core_n] \
+set west_pins [concat [bus scan_out*] [bus scan_en] [bus scan_mode] [bus scan_clk] \
   [lrange [bus adc_data_i*] 0 5] [bus clk_smp] [lrange [bus adc_data_i*] 6 end] \
-  [bus seq_chip_o] [bus clk_core_o] [bus scan_in*]]
+  [bus seq_chip_o] [bus clk_core_o] [bus rst_core_n] [bus scan_in*]]
 set east_pins [concat [bus rpt_valid_o] [bus rpt_ready_i] [bus rpt_data_o*] [bus rpt_last_o] [bus rpt_abort_o] \
   [bus clk_cfg_o] [bus rst_cfg_n] \
   [bus reg_req_i] [bus reg_we_i] [bus reg_addr_i*] [bus reg_wdata_i*] [bus reg_ack_o] [bus reg_err_o] [bus reg_rdata_o*]]

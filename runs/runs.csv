@@ -1,3 +1,4 @@
 run,rtl,stage,cells,cell_area_um2,utilization_pct,wns_clk_smp_ns,wns_clk_core_ns,wns_clk_cfg_ns,wns_scan_clk_ns,tns_ns,hold_wns_ns,routing_overflow,congestion,placement_violations,minutes
 taps5-first,c62ebfc,report_func,40060,565521,55.3,0.089,0.716,3.627,14.264,0.000,-0.684,0.0000,0.9219,0,2.3
 taps5-layer-adjust,c62ebfc,report_func,40051,565371,55.3,0.052,0.710,3.634,14.184,0.000,-0.689,4.2825,1.0057,0,2.1
+taps5-clk-pin-centred,c62ebfc,report_func,40001,565048,55.3,0.174,0.599,3.955,14.354,0.000,-0.689,3.6441,1.0049,0,2.2
