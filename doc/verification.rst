@@ -54,8 +54,8 @@ Register port checker
    open and outside ``rst_cfg_n``; the edge of its acknowledgement is not taken as a new
    request. ``reg_ack_o`` comes 2 to 12 cycles after the request and only for an open request.
    ``reg_err_o`` is 0 outside an acknowledgement, and ``reg_rdata_o`` is 0 with a write or an
-   error. While ``rst_cfg_n`` is in effect ``reg_ack_o`` and ``reg_err_o`` are 0, and an open
-   request is dropped. The host holds the request until the acknowledgement.
+   error. While ``rst_cfg_n`` is in effect ``reg_ack_o``, ``reg_err_o`` and ``reg_rdata_o`` are 0,
+   and an open request is dropped. The host holds the request until the acknowledgement.
 
 Report port checker
    An offered beat stays, with the same data, ``rpt_last_o`` and ``rpt_abort_o``, until it is
@@ -66,8 +66,8 @@ Report port checker
    the beat offered at the next clk_cfg edge may be taken, and then exactly one closing beat
    (data 0, ``rpt_last_o``, ``rpt_abort_o``) must follow unless that beat was the record's last;
    with no beat offered and a record open, the closing beat is the next one. A closing beat at
-   any other time fails. While ``rst_cfg_n`` is in effect ``rpt_valid_o`` is 0 and the record is
-   cut with no closing beat. After either reset a new header before 17 x 1,023 clk_core cycles
+   any other time fails. While ``rst_cfg_n`` is in effect every report output is 0 (the port
+   registers are clk_cfg registers) and the record is cut with no closing beat. After either reset a new header before 17 x 1,023 clk_core cycles
    fails, so a record that was in flight is never sent (R5, R14).
 
 The bench also keeps the count of complete records since the last ``rst_cfg_n`` and compares it
@@ -94,7 +94,7 @@ those of the RTL simulation (Verilator, one thread) at 5 ns.
        is read after the records and must be between 1 and 255. The power workload.
      - ``FIGURE record_cycles``: largest interval between consecutive ``rpt_last_o`` transfers
        in clk_core cycles. ``FIGURE deconv_depth_cycles``
-     - 0.22 s
+     - 0.19 s
    * - ``+test=drops``
      - Case ``drops``, six records. Ready toggles until record 0 is in, then stays low until the
        middle of the seventh record, then comes in random stretches (low 200 to 1,000 cycles,
@@ -102,7 +102,7 @@ those of the RTL simulation (Verilator, one thread) at 5 ns.
        model's of its number, ``DROPS`` is at least 1, received plus ``DROPS`` is 6, and
        ``RECORDS`` equals the received count.
      -
-     - 0.37 s
+     - 0.36 s
    * - ``+test=registers``
      - Reset values of every register and kernel tap; errors for 16 fixed and up to 8 random
        unmapped addresses and the kernel addresses beyond ``KERNEL_TAPS``, read and write;
@@ -115,25 +115,28 @@ those of the RTL simulation (Verilator, one thread) at 5 ns.
        afterwards table, kernel and ``SHIFT`` read back unchanged, ``RECORDS`` is 1 and
        ``DECONV_DEPTH`` is non-zero.
      -
-     - 0.19 s
+     - 0.18 s
    * - ``+test=reset_core +seed=1``
      - See Reset runs; ``rst_core_n`` alone. Adds a ``rst_core_n`` held 6 cycles and more:
        ``STATUS`` shows ``CORE_RESET`` only; ``DROPS``, ``DECONV_DEPTH``, table read and write
        and setting ``RUN`` are refused (R3), ``CTRL`` stays 0, the table word is unchanged, the
-       kernel and ``SHIFT`` stay readable. Eight report-port resets: each clk_smp phase with
-       ready toggling and with ready low.
+       kernel and ``SHIFT`` stay readable. Twenty report-port resets: in each clk_smp phase with
+       ready toggling at random, held low, held high, and alternating with both levels at the
+       first clk_cfg edge after the reset takes effect (a full skid buffer with ready high).
      -
-     - 1.22 s
+     - 2.07 s
    * - ``+test=reset_cfg +seed=2``
      - See Reset runs; ``rst_cfg_n`` alone. After each reset ``CTRL``, ``SHIFT``, ``RECORDS`` and
        the kernel hold their reset values and the bench loads the kernel again. Four
-       report-port resets, one per clk_smp phase, ready alternately toggling and low.
+       report-port resets, one per clk_smp phase, ready alternately toggling and low. Then
+       ``rst_core_n`` with a beat offered, that beat taken, and ``rst_cfg_n`` while the closing
+       beat is offered: the port shows its reset values and the closing beat is never taken.
      -
-     - 0.67 s
+     - 0.66 s
    * - ``+test=reset_both +seed=3``
      - See Reset runs; both resets falling together, each for its own minimum length.
      -
-     - 0.63 s
+     - 0.57 s
    * - ``+test=phases``
      - Four times: both resets, released together in clk_smp phase 0, 1, 2, 3 after a
        clk_cfg_o rising edge; kernel loaded; ``RUN`` set and the first chip measured from the
@@ -147,20 +150,20 @@ those of the RTL simulation (Verilator, one thread) at 5 ns.
      - Case ``far``: a target beyond 900 chips; record 0 equals the model's periodic result
        (R2). Ready toggling.
      -
-     - 0.15 s
+     - 0.12 s
    * - ``+test=single``
      - Cases ``single`` (R1), ``quiet`` (all zeros) and ``saturate`` (both header flags set,
        two records) one after the other, each started anew after the ranger is idle. Ready
        toggling.
      -
-     - 0.40 s
+     - 0.34 s
    * - ``+test=stop_start``
      - Case ``workload``, ready high. ``RUN`` cleared in period 8 of record 1: the chip stops;
        set again 20 clk_cfg cycles after the acknowledgement: first chip within 4 cycles. Record
        0 of the first start drains, the partial record 1 never appears, record 0 of the second
        start equals the model; ``RECORDS`` is 2 (R15).
      -
-     - 0.20 s
+     - 0.17 s
    * - ``+test=abort_last``
      - Case ``workload``. Ready is stepped so that the 1,022nd data beat (beat 1,021) is offered
        with ready low, ``rst_core_n`` is pulsed, and ready rises 8 cycles later: that beat and one
@@ -168,9 +171,9 @@ those of the RTL simulation (Verilator, one thread) at 5 ns.
        offered likewise: it completes the record and no closing beat follows; no beat comes for
        500 cycles. ``RECORDS`` is 1 (R14).
      -
-     - 0.23 s
+     - 0.22 s
 
-Together the eleven runs take about 4.4 s of simulation.
+Together the eleven runs take about 5.2 s of simulation.
 
 Reset runs
 ~~~~~~~~~~
@@ -190,7 +193,8 @@ Reset runs
    answer is an error, ``CTRL`` reads 0 and no chip follows (R3).
 3. A reset at a random time within the first two records; after ``rst_core_n`` alone the ranger
    restarts by itself, after ``rst_cfg_n`` the bench loads the kernel and sets ``RUN``.
-4. Resets while record 0 is on the report port, at a random beat (R5).
+4. Resets while record 0 is on the report port, at a random beat, in each clk_smp phase after
+   a clk_cfg_o edge (R5).
 5. A complete record 0 afterwards equals the model; ``RECORDS`` and ``DROPS`` are checked.
 
 Checks seen to fail
@@ -203,6 +207,8 @@ shown:
   model gives 026d020f``;
 - LFSR feedback from bit 3 instead of bit 2: ``seq_chip_o is 0 at clk_core edge 16471, the
   m-sequence (state 389) gives 1``;
+- ``seq_chip_o`` taken through one more clk_smp register: ``seq_chip_o changed away from a
+  clk_core_o rising edge``;
 - ``rpt_abort_o`` tied to 0 (``abort_last``): ``beat 00000000 after rst_core_n is not the
   closing beat``;
 - ``rpt_data_o`` inverted while ``rpt_ready_i`` is low (``drops``): ``offered beat changed ...
@@ -211,4 +217,8 @@ shown:
   error, expected ok``;
 - the report input withheld in one cycle of sixteen at random (``workload``): ``no beat offered
   after data beat 13 of record 0 with rpt_ready_i high``;
+- the report's record-reset pulse one clk_cfg cycle late (``reset_core``): ``beat 00160026
+  after rst_core_n is not the closing beat``;
+- ``rpt_abort_o``'s register without reset (``reset_cfg``): ``report port shows 00000000, last
+  0, abort 1, valid 0 while rst_cfg_n is in effect``;
 - ``clk_cfg_o`` tied to 0 (``far``): the watchdog.

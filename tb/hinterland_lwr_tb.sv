@@ -29,6 +29,7 @@ module hinterland_lwr_tb;
   localparam int READY_RANDOM = 2;
   localparam int READY_STRETCH = 3;
   localparam int READY_MANUAL = 4;
+  localparam int READY_ALTERNATE = 5;
 
   // DEVICE UNDER TEST
   logic        clk_smp = 1'b0;
@@ -84,8 +85,11 @@ module hinterland_lwr_tb;
   );
 
   // VERDICT
+  bit failed = 1'b0;
+
   function automatic void fail(string reason);
-    $display("BENCH FAIL at %0.1f ns: %s", $realtime, reason);
+    if (!failed) $display("BENCH FAIL at %0.1f ns: %s", $realtime, reason);
+    failed = 1'b1;
     $finish;
   endfunction
 
@@ -314,7 +318,7 @@ module hinterland_lwr_tb;
     k = cfg_edges;
     acked = 1'b0;
     if (k >= cfg_fall + 3 && k <= cfg_rise + 3) begin
-      if (s_ack || s_err) fail("reg_ack_o or reg_err_o high while rst_cfg_n is in effect");
+      if (s_ack || s_err || s_rdata != 32'd0) fail("register port outputs not 0 while rst_cfg_n is in effect");
     end else if (s_ack) begin
       if (!request_open) fail("reg_ack_o without an open request");
       if (k - request_edge < 2 || k - request_edge > 12)
@@ -428,7 +432,9 @@ module hinterland_lwr_tb;
     longint k;
     k = cfg_edges;
     if (k >= cfg_fall + 3 && k <= cfg_rise + 3) begin
-      if (s_valid) fail("rpt_valid_o high while rst_cfg_n is in effect");
+      if (s_valid || s_last || s_abort || s_data != 32'd0)
+        fail($sformatf("report port shows %08h, last %0d, abort %0d, valid %0d while rst_cfg_n is in effect", s_data,
+                       s_last, s_abort, s_valid));
       beat_index = -1;
       abort_state = 0;
       ready_steady = 1'b0;
@@ -478,6 +484,7 @@ module hinterland_lwr_tb;
       READY_HIGH: rpt_ready_i = 1'b1;
       READY_LOW: rpt_ready_i = 1'b0;
       READY_RANDOM: rpt_ready_i = random_word()[16];
+      READY_ALTERNATE: rpt_ready_i = !rpt_ready_i;
       READY_STRETCH: begin
         if (stretch_left == 0) begin
           stretch_low = !stretch_low;
@@ -1065,15 +1072,17 @@ module hinterland_lwr_tb;
   endtask
 
   // A reset while a record is on the report port, at a random beat, in the given clk_smp phase
-  // after a clk_cfg_o edge, with ready toggling or low.
-  task automatic report_reset(bit core, bit cfg, bit hold_ready_low, int phase);
+  // after a clk_cfg_o edge, with ready toggling at random, alternating, high, or held low.
+  task automatic report_reset(bit core, bit cfg, int mode, int phase, bit parity = 1'b0);
     string ready_text;
+    bit hold_ready_low;
     int target;
     int before_aborted;
     int before_complete;
     longint limit;
     target = random_range(0, CHIPS - 1);
-    ready_mode = READY_RANDOM;
+    hold_ready_low = mode == READY_LOW;
+    ready_mode = hold_ready_low ? READY_RANDOM : mode;
     limit = core_edges + 4 * RECORD_CYCLES;
     while (beat_index < target) begin
       @(cfg_tick);
@@ -1086,10 +1095,17 @@ module hinterland_lwr_tb;
       wait_cfg(random_range(0, 4));
     end
     @(cfg_tick);
+    // The ready level at the first clk_cfg edge after the reset takes effect follows the parity.
+    if (mode == READY_ALTERNATE) while (rpt_ready_i != parity) @(cfg_tick);
     repeat (phase) @(negedge clk_smp);
     before_aborted = records_aborted;
     before_complete = records_complete;
-    ready_text = hold_ready_low ? "low" : "toggling";
+    case (mode)
+      READY_LOW: ready_text = "low";
+      READY_HIGH: ready_text = "high";
+      READY_ALTERNATE: ready_text = "alternating";
+      default: ready_text = "toggling";
+    endcase
     $display("reset (core %0d, cfg %0d) in phase %0d at data beat %0d of record %0d, ready %s", core, cfg, phase,
              beat_index, record_number, ready_text);
     reset_pulse(core, cfg);
@@ -1105,6 +1121,40 @@ module hinterland_lwr_tb;
     end
     if (beat_index >= 0) fail("the record on the report port went on after the reset");
     restart_after(core, cfg);
+  endtask
+
+  // rst_core_n with a beat offered and ready low, the beat taken, then rst_cfg_n while the closing
+  // beat is offered: the port goes to its reset values and the closing beat is never taken.
+  task automatic closing_then_cfg_reset();
+    int previous_aborted;
+    longint limit;
+    limit = core_edges + 4 * RECORD_CYCLES;
+    ready_mode = READY_RANDOM;
+    while (beat_index < 100) begin
+      @(cfg_tick);
+      if (core_edges > limit) fail("no record reached the report port");
+    end
+    ready_mode = READY_MANUAL;
+    rpt_ready_i = 1'b0;
+    while (!rpt_valid_o) @(cfg_tick);
+    @(negedge clk_smp);
+    reset_pulse(1'b1, 1'b0);
+    wait_cfg(8);
+    if (!rpt_valid_o || rpt_abort_o) fail("the offered beat was withdrawn after rst_core_n");
+    rpt_ready_i = 1'b1;
+    @(cfg_tick);
+    rpt_ready_i = 1'b0;
+    wait_cfg(6);
+    if (!rpt_valid_o || !rpt_last_o || !rpt_abort_o || abort_state != 2)
+      fail("no closing beat offered after rst_core_n");
+    previous_aborted = records_aborted;
+    @(negedge clk_smp);
+    $display("rst_cfg_n with the closing beat offered");
+    reset_pulse(1'b0, 1'b1);
+    ready_mode = READY_RANDOM;
+    wait_cfg(40);
+    if (records_aborted != previous_aborted || abort_state != 0) fail("the closing beat was taken after rst_cfg_n");
+    restart_after(1'b0, 1'b1);
   endtask
 
   task automatic test_reset(bit core, bit cfg);
@@ -1123,9 +1173,15 @@ module hinterland_lwr_tb;
     restart_after(core, cfg);
     // ON THE REPORT PORT
     for (int phase = 0; phase < 4; phase++) begin
-      report_reset(core, cfg, phase[0], phase);
-      if (core && !cfg) report_reset(core, cfg, !phase[0], phase);
+      report_reset(core, cfg, phase[0] ? READY_LOW : READY_RANDOM, phase);
+      if (core && !cfg) begin
+        report_reset(core, cfg, phase[0] ? READY_RANDOM : READY_LOW, phase);
+        report_reset(core, cfg, READY_ALTERNATE, phase, 1'b0);
+        report_reset(core, cfg, READY_ALTERNATE, phase, 1'b1);
+        report_reset(core, cfg, READY_HIGH, phase);
+      end
     end
+    if (cfg && !core) closing_then_cfg_reset();
     // COMPLETE RECORD AFTERWARDS
     ready_mode = READY_RANDOM;
     finish_records(1, records_complete + 1);
@@ -1278,7 +1334,7 @@ module hinterland_lwr_tb;
     case (test)
       "drops": budget = 260_000;
       "registers", "far", "phases": budget = 130_000;
-      "reset_core": budget = 700_000;
+      "reset_core": budget = 1_500_000;
       "reset_cfg", "reset_both": budget = 450_000;
       "single": budget = 260_000;
       "stop_start", "abort_last": budget = 160_000;
