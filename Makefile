@@ -125,9 +125,26 @@ clean-flow:
 # PROJECT CHECKS OUTSIDE SIGN-OFF
 CHECKS_WORK ?= /var/cache/hinterland-lwr/checks
 
-.PHONY: xcheck
+SCAN_NETLIST ?= $(WORK)/placed/hinterland_lwr_scan.v
+
+.PHONY: xcheck scan-flush
 
 # Four-state Icarus run of the RTL: control outputs known after reset, once for each start
 # value of the clock phase counter.
 xcheck:
 	$(PYTHON) tests/xcheck/run.py --work $(CHECKS_WORK)/xcheck
+
+# Verilator shift of a pattern through the 8 scan chains of the stitched netlist.
+scan-flush:
+	$(PYTHON) tests/scan/run.py --netlist $(SCAN_NETLIST) --work $(CHECKS_WORK)/scan --threads 4
+
+# CONTINUOUS INTEGRATION
+.PHONY: ci cases
+
+# The test command: model tests, function checks, flow through placement, early sign-off and
+# the project's own checks, with a closing count of passed and failed checks.
+ci:
+	bash tests/ci.sh
+
+cases:
+	$(PYTHON) model/gen_cases.py
