@@ -1,0 +1,83 @@
+# hinterland-lwr
+
+hinterland-lwr is the maximum-length-sequence waveform ranger of one receive channel of an
+airborne full-waveform APD mapping lidar. It sends a 1,023-chip m-sequence to the laser driver,
+sums 16 periods of 12-bit ADC samples at 200 MHz, correlates the sum with the sequence through a
+fast Hadamard transform, sharpens it with six Richardson-Lucy iterations against a programmable
+system response, and streams the estimate to the host. It is one flat block in IHP SG13G2 with
+eight SRAM macros and a 100 MHz core clock.
+
+![Placed layout](runs/placement.png)
+
+The layout above is the placed design at the provisional outline (run `taps5-clk-pin-centred`,
+RTL c62ebfc): SRAM rows north and south, the deconvolver (blue) in the band centre.
+
+**The block is not signed off.** The flow runs through placement; clock tree, routing, GDS and
+the whole sign-off run are open.
+
+## Documents
+
+- `doc/spec.rst`: the specification: units, numbers, memories, clocks, resets, test mode,
+  floorplan, power grid and timing plan.
+- `doc/interface.rst`: ports, registers, the register and report protocols, and the outcome
+  wherever requests meet.
+- `doc/units.rst`: the ports between units.
+- `doc/design_review.rst`: the review findings with their fixes and tests.
+- `doc/verification.rst`: the bench runs and the project's own checks.
+- `doc/integration.rst`: clocks, resets, power and scan for the chip.
+
+## Targets against measured results
+
+| target | limit | measured | run, commit |
+|---|---|---|---|
+| bench on the RTL, 11 runs | all pass | all pass | `signoff --only design,bench`, c62ebfc |
+| record interval, sustained | 16,368 clk_core cycles or less | 16,368 | bench `workload`, c62ebfc |
+| record start to first chip | 4 cycles or less | 2 | bench `phases`, c62ebfc |
+| start latency spread over the four counter phases | 0 | 0 | bench `phases`, c62ebfc |
+| deconvolver depth | 40 cycles or less | 28 | bench, `DECONV_DEPTH`, c62ebfc |
+| line and branch coverage | 90% each | 98.7% lines, 97.9% branches | `signoff --only coverage`, c62ebfc |
+| mutants caught | 26 of 30, 14 of 20 in control | 26 of 30, 17 of 20 | `signoff --only mutants`, c62ebfc |
+| cell count (estimate) | about 32,000 | 32,995 logic cells (38,801 with ABC's buffers and ties) | synthesis, `KERNEL_TAPS` = 5, c62ebfc |
+| cell ceiling | 64,000 | 38,801 | synthesis, c62ebfc |
+| setup at placement, slow corner, ideal clocks | within 5% of each period | clk_smp +0.174 ns, clk_core +0.599 ns, clk_cfg +3.955 ns, scan_clk +14.354 ns | `taps5-clk-pin-centred`, c62ebfc RTL, 2854f55 flow |
+| constraints, both modes | sdc, constrained, exceptions clean | pass | `signoff --early` on the placed database, 2854f55 |
+| setup and hold after routing, both modes, slow with OCV, hold also fast | no negative slack | open | needs routing |
+| skew within each domain | 0.6 ns or less | open | needs the clock tree |
+| cross-domain arrival difference | 0.6 ns or less | open | needs the clock tree |
+| insertion from the clk_smp pin | 2.7 ns (clk_smp sinks), 3.0 ns (divided) | open | needs the clock tree |
+| outline | 1.5:1 at 56% starting utilization | open; provisional 2,460 x 1,640 um, 55.3% placed | `taps5-clk-pin-centred` |
+| layers | Metal1 to Metal5 and TopMetal1, nothing on TopMetal2 | grid on Metal1, Metal5, TopMetal1; routing open | `taps5-clk-pin-centred` |
+| static IR drop | 3% or less per rail | open | needs the routed database |
+| DRC and LVS | no marker | open | needs the GDS |
+
+`KERNEL_TAPS` was set from the first synthesis: with 6 taps the block synthesised to 37,162
+logic cells (43,769 with ABC's buffers and ties), and each tap costs about 3,500 cells in the
+deconvolver's multipliers. Five taps gives about 33,600 and seven about 40,700, so 5 is nearest
+the estimate of 32,000; the synthesis with 5 taps gave 32,995 (`runs/cell_counts.txt`).
+
+## Tools
+
+The project needs the installed `signoff` command (its sign-off: only `SIGNOFF PASS` is signed
+off), OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys with its slang front end,
+Verilator 5, Icarus Verilog, KLayout, Python 3 with pytest, and the IHP SG13G2 kit in
+`$PDK_ROOT`.
+
+## Use
+
+The test command, which CI runs through `.ci/run`:
+
+    make ci
+
+It runs the model's tests, `signoff run signoff/hinterland_lwr.toml --only
+lock,design,bench,coverage,mutants`, the flow from synthesis through placement with its floorplan
+and constraint checks, sign-off's early run on the placed database, the four-state check and the
+scan flush test, and closes with a count of passed and failed checks.
+
+Other targets: `make cases` regenerates `tests/cases` from the model; `make synth`, `floorplan`,
+`scan`, `pdn`, `global-place`, `place` and `report` build the flow stage by stage under
+`build/`, each rebuilt when the content of its inputs changes; `make early` runs sign-off's
+early check.
+
+## Open items
+
+Items that fail or have not run stand in `tb/pending` and `signoff/pending` with their reasons.
