@@ -222,3 +222,44 @@ shown:
 - ``rpt_abort_o``'s register without reset (``reset_cfg``): ``report port shows 00000000, last
   0, abort 1, valid 0 while rst_cfg_n is in effect``;
 - ``clk_cfg_o`` tied to 0 (``far``): the watchdog.
+
+Project checks outside sign-off
+-------------------------------
+
+Two checks that sign-off does not make, each with its own make target.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 56 30
+
+   * - target
+     - what it does
+     - last result
+   * - ``make xcheck``
+     - Four-state Icarus Verilog run of the RTL top with the kit's models of the clock gate, mux
+       and buffer cells and the SRAMs' functional models. Both resets are held low for their
+       minimum length, then the ports idle for 400 clk_smp cycles with ``rpt_ready_i`` high,
+       ``RUN`` is written and the first chip awaited, and 200 cycles follow. From the release,
+       1 ns after every clk_smp edge, no control output (``seq_chip_o``, ``clk_core_o``,
+       ``clk_cfg_o``, ``reg_ack_o``, ``reg_err_o``, ``rpt_valid_o``, ``rpt_last_o``,
+       ``rpt_abort_o``) may be X or Z, and ``reg_rdata_o`` must be known and 0 outside an
+       acknowledgement. The clock phase counter has no reset (specification, Resets), so the
+       bench forces its start value; the check runs once for each of the four values.
+     - RTL of commit c62ebfc: passes in all four phases, about 1,225 samples each, 0.3 s.
+       Seen to fail on a copy of the report unit without the reset of ``rpt_last_o``: ``rpt_last_o
+       x`` at 81 ns in every phase.
+   * - ``make scan-flush``
+     - Traces the 8 chains of the scan-stitched netlist (``SCAN_NETLIST``, by default the placed
+       one) from each ``scan_out`` port through scan flops to its ``scan_in`` port, and requires
+       every register to be a scan flop on exactly one chain. Then Verilator shifts, with
+       ``scan_mode`` and ``scan_en`` high, both resets asserted, clk_smp running and scan_clk
+       at 40 ns, a different phase of the m-sequence into each chain, 64 bits longer than the
+       longest chain, and each ``scan_out`` must show it after exactly its chain's length in
+       cycles. Cells come from the kit's Liberty functions, the clock gate from an own model,
+       the SRAMs from the kit's functional models.
+     - Placed netlist of 3,374 scan flops (MD5 40196c63): chains of 422 flops (0 to 6) and 420
+       (7), each pattern out after its chain's length; 22 s, nearly all of it the Verilator
+       build. Seen to fail on copies of that netlist with ``scan_in[2]`` and ``scan_in[5]``
+       swapped (chain 2 traced from ``scan_in[5]``), one flop's ``SCE`` tied low (chain 7's
+       pattern never out whole) and one flop clocked from the clk_smp port (chain 0's pattern
+       out after 421 cycles).
