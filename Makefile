@@ -123,7 +123,7 @@ clean-flow:
 	rm -rf $(WORK)
 
 # PROJECT CHECKS OUTSIDE SIGN-OFF
-CHECKS_WORK ?= /var/cache/hinterland-lwr/checks
+CHECKS_WORK ?= build/checks
 
 SCAN_NETLIST ?= $(WORK)/placed/hinterland_lwr_scan.v
 
