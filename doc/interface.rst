@@ -191,7 +191,7 @@ ranger is stopped and idle when ``CTRL.RUN`` is 0 and ``STATUS.BUSY`` is 0.
        correlator, deconvolver or report. [2] ``CORE_RESET``: the clk_core side is in reset.
    * - 0x002
      - ``SHIFT``
-     - RW
+     - RW, idle
      - 8
      - [4:0] correlation shift
    * - 0x003
@@ -220,7 +220,7 @@ ranger is stopped and idle when ``CTRL.RUN`` is 0 and ``STATUS.BUSY`` is 0.
      - ``TABLE[k]``
      - RW, idle, core
      -
-     - [9:0] ``in`` index, [25:16] ``out`` index; a read returns the word as written
+     - [9:0] ``in`` index, [25:16] ``out`` index
 
 "core" marks an access that needs clk_core state; "idle" marks one that needs the ranger
 stopped and idle. Reads of unused fields return 0. The table is kept through both resets.

@@ -80,4 +80,4 @@ early check.
 
 ## Open items
 
-Items that fail or have not run stand in `tb/pending` and `signoff/pending` with their reasons.
+Items that fail or have not run stand in `tb/pending` with their reasons; sign-off reads that one list.
