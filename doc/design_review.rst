@@ -27,7 +27,7 @@ corner that a host can reach, low a budget or bookkeeping fault.
      - The out-gather negates before the clamp: CORR = scale(-XF), in the RTL and the model.
      - Model self-test of the sign; bench run ``single``: the report peaks, positive, at the
        model's bins.
-     - open
+     - bench passes (run ``single``, e933553)
    * - R2
      - A return from 1 km (about 667 chips) fills the first period of record 0 with chips that
        were never sent: the peak is about 4% low and the sidelobes grow.
@@ -35,7 +35,7 @@ corner that a host can reach, low a budget or bookkeeping fault.
      - The first period after record start is sent and not accumulated.
      - Bench run ``far``: a target beyond 900 chips; record 0 equals the model's periodic
        result, which the generator asserts.
-     - open
+     - bench passes (run ``far``, e933553)
    * - R3
      - ``CTRL.RUN`` written while ``rst_core_n`` is held, or just after ``rst_cfg_n``, is
        acknowledged long before the first chip.
@@ -44,7 +44,7 @@ corner that a host can reach, low a budget or bookkeeping fault.
        clk_core record state through a clk_core copy within its minimum length.
      - Bench runs ``reset_core``, ``reset_cfg``, ``reset_both``: RUN written in the first cycle
        after release gives the first chip within 4 cycles or an error response.
-     - open
+     - bench passes (reset runs, e933553)
    * - R4
      - ``rst_core_n`` falls just before the edge at which a table write presents its enables;
        the flops clear inside the macro's hold window and a wrong word is written.
@@ -53,7 +53,7 @@ corner that a host can reach, low a budget or bookkeeping fault.
        and data flops have no reset.
      - Bench reset runs assert each reset in each cycle of a table write and read the whole
        table back; sign-off ``crossings`` with an entry for each reset input.
-     - open
+     - bench passes (reset runs, e933553); the crossing check waits for the final netlist
    * - R5
      - Beat 500 offered with ready low when ``rst_core_n`` falls: valid is withdrawn, stale beats
        follow, no ``rpt_last_o``, and the host joins two records.
@@ -62,7 +62,7 @@ corner that a host can reach, low a budget or bookkeeping fault.
        ``rpt_last_o`` and ``rpt_abort_o``; the skid buffer is flushed.
      - Bench run ``reset_core`` with ready low and toggling; the report protocol checker runs
        in every bench run.
-     - open
+     - bench passes (run ``reset_core``, e933553)
    * - R6
      - A 1,024-word table load spans records, and a kernel written during an iteration mixes
        taps, so no model can predict the report.
@@ -71,7 +71,7 @@ corner that a host can reach, low a budget or bookkeeping fault.
        an error response with no effect.
      - Bench run ``registers``: such writes get the error, and the next report equals the
        model's with the old table and kernel.
-     - open
+     - bench passes (run ``registers``, e933553)
    * - R7
      - Start latencies of 3, 3, 4 and 3 cycles over the four counter phases printed as 4 and
        passed.
@@ -79,7 +79,7 @@ corner that a host can reach, low a budget or bookkeeping fault.
      - The bench releases the resets in each of the four counter phases, fails if the counts
        differ, and prints the spread; the goals bound the spread at 0.
      - Bench run ``phases``.
-     - open
+     - bench passes (run ``phases``: 2 cycles in each phase, spread 0, e933553)
    * - R8
      - A flop divider puts clk_core sinks 1.7 ns behind the divider, so the 3.0 ns insertion
        limit and the 0.6 ns skew to the capture registers cannot both hold.
@@ -97,7 +97,7 @@ corner that a host can reach, low a budget or bookkeeping fault.
        replaced by the forwarded clock ``clk_core_o``.
      - Bench: ``seq_chip_o`` changes only after rising edges of ``clk_core_o`` and follows the
        LFSR; sign-off port budget on ``seq_*``.
-     - open
+     - bench passes (every run, e933553); the port budget passes sign-off's early check on the placed database
    * - R10
      - A ceiling of 64,000 cells allows 96,000 synthesised cells.
      - low
@@ -112,13 +112,13 @@ corner that a host can reach, low a budget or bookkeeping fault.
      - low
      - The limits match ``clk_smp*``, ``clk_core*``, ``clk_cfg*`` and ``scan_clk*``.
      - ``signoff run --early`` on both modes' constraints in CI.
-     - open
+     - passes sign-off's early check in both modes on the placed database (2854f55)
    * - R12
      - The goal on the spread over runs could not fail when only the largest count was printed.
      - low
      - See R7: the within-run spread figure and its goal.
      - Bench run ``phases``.
-     - open
+     - bench passes (run ``phases``, e933553)
    * - R13
      - ``seq_phase_o`` changes about 3 ns after a clk_core edge at the slow corner; with the
        4.5 ns allowed outside, a clk_smp driver sampling at 5 ns sees it late on a slow die and
@@ -128,7 +128,7 @@ corner that a host can reach, low a budget or bookkeeping fault.
        ``seq_phase_o``; the driver takes ``seq_chip_o`` on it, with the same 4.5 ns budget.
      - Bench checks ``seq_chip_o`` against ``clk_core_o``; sign-off times ``seq_chip_o``
        against the forwarded clock.
-     - open
+     - bench passes (every run, e933553); ``seq_chip_o`` is timed against ``clk_core_o`` in the constraints, which pass sign-off's early check; routed timing is open
    * - R14
      - ``rst_core_n`` when the header and 1,021 data beats are taken and the 1,022nd is
        offered: that beat and the closing beat make 1,024 beats with the last in place, and
@@ -138,7 +138,7 @@ corner that a host can reach, low a budget or bookkeeping fault.
        beat follows an offered beat that already carries ``rpt_last_o``.
      - Bench run ``abort_last``: the reset with the 1,022nd beat offered, and with the last
        beat offered.
-     - open
+     - bench passes (run ``abort_last``, e933553)
    * - R15
      - The host clears ``CTRL.RUN`` in period 8 and sets it 20 clk_cfg cycles later: letting
        the record finish breaks the 4-cycle start, stopping at once loses a record where the
@@ -147,4 +147,4 @@ corner that a host can reach, low a budget or bookkeeping fault.
      - Clearing ``CTRL.RUN`` stops the sequence at once and discards the partial record;
        completed records drain; setting it again starts a new record with the normal latency.
      - Bench run ``stop_start``.
-     - open
+     - bench passes (run ``stop_start``, e933553)
