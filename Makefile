@@ -32,7 +32,7 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow
   WORK_HOME=$(WORK) FLOW_VARIANT=$(VARIANT) NUM_CORES=$(NUM_CORES) SDC_FILE=$(abspath $(SDC))
 LIBRARIES := flow/libraries.tcl
 
-.PHONY: early synth cell-counts floorplan scan pdn global-place place report record check-plan check-constraints ci-flow flow clean-flow
+.PHONY: early synth cell-counts utilization floorplan scan pdn global-place place report record check-plan check-constraints ci-flow flow clean-flow
 
 flow: report check-plan
 
@@ -49,10 +49,22 @@ cell-counts:
 	  -- env COUNT_FILE=runs/cell_counts.txt $(OPENROAD) flow/cell_counts.tcl
 
 # FLOORPLAN, SCAN FLOPS, POWER GRID
+# The outline before RTL freeze; make utilization computes the one at 56%.
+DIE_WIDTH ?= 2460
+DIE_HEIGHT ?= 1640
+export DIE_WIDTH DIE_HEIGHT
+
 floorplan: synth
 	@$(STAGE) --stamp $(STAMPS)/floorplan --log $(LOGS)/2_floorplan.log \
-	  --inputs $(RESULTS)/1_2_yosys.v $(SDC) flow/floorplan.tcl $(LIBRARIES) --outputs $(RESULTS)/2_floorplan.odb \
+	  --inputs $(RESULTS)/1_2_yosys.v $(SDC) flow/floorplan.tcl $(LIBRARIES) --settings DIE_WIDTH DIE_HEIGHT \
+	  --outputs $(RESULTS)/2_floorplan.odb \
 	  -- $(OPENROAD) flow/floorplan.tcl
+
+# Starting utilization of the synthesised netlist, the outline at 56% that it
+# gives, and the utilization of the outline in use at each stage built.
+utilization:
+	env NETLIST=$(RESULTS)/1_2_yosys.v FLOORPLAN_DB=$(RESULTS)/2_floorplan.odb PLACED_DB=$(RESULTS)/3_place.odb \
+	  $(OPENROAD) flow/utilization.tcl
 
 scan: floorplan
 	@$(STAGE) --stamp $(STAMPS)/scan --log $(LOGS)/2_scan.log \

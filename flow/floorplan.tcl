@@ -14,9 +14,14 @@ read_sdc $::env(SDC_FILE)
 source $platform_dir/setRC.tcl
 
 # OUTLINE
-# The floorplanner snaps the 10 um margin to the site grid: the core runs
-# from (10.08, 11.34) to (2449.92, 1629.18), 428 rows of 3.78 um.
-initialize_floorplan -die_area {0 0 2460 1640} -core_area {10 10 2450 1630} -site CoreSite
+# The die is DIE_WIDTH x DIE_HEIGHT from the flow settings. The floorplanner
+# snaps the 10 um margin to the site grid and to whole rows: for 2,460 x
+# 1,640 um the core runs from (10.08, 11.34) to (2449.92, 1629.18), 428 rows
+# of 3.78 um.
+set die_width $::env(DIE_WIDTH)
+set die_height $::env(DIE_HEIGHT)
+initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list 10 10 [expr {$die_width - 10}] [expr {$die_height - 10}]] -site CoreSite
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 set core [$block getCoreArea]
@@ -203,7 +208,7 @@ proc place_edge {pins x y0 y1} {
 set pin_y0 [expr {$band_y0 + $halo}]
 set pin_y1 [expr {$band_y1 - $halo}]
 place_edge $west_pins 0 $pin_y0 $pin_y1
-place_edge $east_pins 2460 $pin_y0 $pin_y1
+place_edge $east_pins $die_width $pin_y0 $pin_y1
 
 # CLOCK ROOT
 # The scan clock mux and the three dividing gates stand at the band centre,
