@@ -32,7 +32,8 @@ def last_match(path, pattern):
 
 def main():
     run, work, logs = sys.argv[1], sys.argv[2], sys.argv[3]
-    stamps = os.path.join(work, "stamps", "base")
+    variant = os.path.basename(os.path.normpath(logs))
+    stamps = os.path.join(work, "stamps", variant)
     reached = ""
     seconds = 0
     for stage in STAGES:
@@ -42,8 +43,8 @@ def main():
         with open(stamp) as handle:
             seconds += json.load(handle)["seconds"]
         reached = stage
-    func = metrics(os.path.join(work, "reports", "ihp-sg13g2", "hinterland_lwr", "base", "place_func.metrics"))
-    shift = metrics(os.path.join(work, "reports", "ihp-sg13g2", "hinterland_lwr", "base", "place_shift.metrics"))
+    func = metrics(os.path.join(work, "reports", "ihp-sg13g2", "hinterland_lwr", variant, "place_func.metrics"))
+    shift = metrics(os.path.join(work, "reports", "ihp-sg13g2", "hinterland_lwr", variant, "place_shift.metrics"))
     tns = sum(float(value) for key, value in func.items() if key.endswith("_tns_ns"))
     holds = [float(value) for key, value in func.items() if key.endswith("_hold_ns") and value != "-"]
     gpl_log = os.path.join(logs, "3_1_global_place.log")
