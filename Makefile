@@ -160,3 +160,16 @@ ci:
 
 cases:
 	$(PYTHON) model/gen_cases.py
+
+# CLOCK-TREE REPORT
+# Insertion by sink class, skew per domain and arrival difference on cross-domain paths, at the
+# slow, typical and fast corners, from the tree database or, with CLOCK_STAGE=route, the routed one.
+CLOCK_STAGE ?= cts
+CLOCK_DB ?= $(if $(filter route,$(CLOCK_STAGE)),$(WORK)/final/hinterland_lwr.odb,$(RESULTS)/4_cts.odb)
+CLOCK_WORK ?= $(CHECKS_WORK)/clock_report/$(CLOCK_STAGE)
+CLOCK_OUT ?= runs/clock_report_$(CLOCK_STAGE).txt
+
+.PHONY: clock-report
+
+clock-report:
+	env FLOW_DIR=flow FLOW_HOME=$(FLOW_HOME) sh flow/clock_report.sh $(CLOCK_DB) $(FUNC_SDC) $(CLOCK_WORK) $(CLOCK_OUT)
