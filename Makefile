@@ -49,9 +49,10 @@ cell-counts:
 	  -- env COUNT_FILE=runs/cell_counts.txt $(OPENROAD) flow/cell_counts.tcl
 
 # FLOORPLAN, SCAN FLOPS, POWER GRID
-# The outline before RTL freeze; make utilization computes the one at 56%.
-DIE_WIDTH ?= 2460
-DIE_HEIGHT ?= 1640
+# The outline at RTL freeze, as make utilization computes it: 1.5:1, with
+# (synthesised cell area + macro area) / core area at 56%.
+DIE_WIDTH ?= 2381.76
+DIE_HEIGHT ?= 1591.38
 export DIE_WIDTH DIE_HEIGHT
 
 floorplan: synth

@@ -14,26 +14,32 @@ proc um {value} {
 }
 
 # OUTLINE
-# 2,460 x 1,640 um with a 10 um margin, which the floorplanner snaps to the
-# site grid and to whole rows.
+# DIE_WIDTH x DIE_HEIGHT from the flow settings, 1.5:1, with a 10 um margin,
+# which the floorplanner snaps to the site grid and to whole rows.
 set die [$block getDieArea]
 set core [$block getCoreArea]
-if {[$die xMin] != 0 || [$die yMin] != 0 || [um [$die xMax]] != 2460.0 || [um [$die yMax]] != 1640.0} {
-  fail "die is not 2,460 x 1,640 um"
+set die_width $::env(DIE_WIDTH)
+set die_height $::env(DIE_HEIGHT)
+if {[$die xMin] != 0 || [$die yMin] != 0 || abs([um [$die xMax]] - $die_width) > 1e-6 || abs([um [$die yMax]] - $die_height) > 1e-6} {
+  fail "die is [um [$die dx]] x [um [$die dy]] um, not $die_width x $die_height um"
+}
+if {abs([$die dx] / double([$die dy]) - 1.5) > 0.01} {
+  fail [format "outline is %.3f:1, not 1.5:1" [expr {[$die dx] / double([$die dy])}]]
 }
 foreach {name margin} [list west [um [$core xMin]] south [um [$core yMin]] \
-    east [expr {2460.0 - [um [$core xMax]]}] north [expr {1640.0 - [um [$core yMax]]}]] {
+    east [expr {[um [$die xMax]] - [um [$core xMax]]}] north [expr {[um [$die yMax]] - [um [$core yMax]]}]] {
   if {$margin < 10.0 || $margin > 10.0 + 3.78} {
     fail "core margin on the $name side is $margin um"
   }
 }
 
 # MACROS
-# Two rows flush with the north and south core edges, west to east in the
-# order of the data flow, on the site grid, pins facing the band.
+# The core is narrower than 2,380 um, so the rows hold three macros each,
+# flush with the north and south core edges, west to east in the order of the
+# data flow, on the site grid, pins facing the band.
 set site_width 0.48
-set north_row {u_mem_acc0 u_mem_perm u_mem_xfa u_mem_est0}
-set south_row {u_mem_acc1 u_mem_xfb u_mem_corr u_mem_est1}
+set north_row {u_mem_acc0 u_mem_xfa u_mem_est0}
+set south_row {u_mem_acc1 u_mem_xfb u_mem_est1}
 set macro_of {}
 set macros {}
 foreach inst [$block getInsts] {
@@ -116,8 +122,55 @@ set gaps {}
 foreach {gap region} $channels {
   lappend gaps $gap
 }
-if {[llength $gaps] == 6 && [tcl::mathfunc::max {*}$gaps] - [tcl::mathfunc::min {*}$gaps] > 2 * $site_width} {
+if {[llength $gaps] == 4 && [tcl::mathfunc::max {*}$gaps] - [tcl::mathfunc::min {*}$gaps] > 2 * $site_width} {
   fail "channels are not evenly spread: $gaps um"
+}
+
+# BAND MACROS
+# PERM and CORR stand inside the band between the rows: PERM north of the
+# centre line in R0, across the mouth of the channel between ACC0 and XFA;
+# CORR south of it in MX, across the mouth of the channel between XFB and
+# EST1; both with pins facing the centre line.
+set band_y0 [$core yMin]
+set band_y1 [$core yMax]
+foreach wrapper $south_row {
+  if {[dict exists $macro_of $wrapper]} {
+    set band_y0 [expr {max($band_y0, [[[dict get $macro_of $wrapper] getBBox] yMax])}]
+  }
+}
+foreach wrapper $north_row {
+  if {[dict exists $macro_of $wrapper]} {
+    set band_y1 [expr {min($band_y1, [[[dict get $macro_of $wrapper] getBBox] yMin])}]
+  }
+}
+set centre_y [expr {($band_y0 + $band_y1) / 2.0}]
+foreach {wrapper orientation facing west east} {u_mem_perm R0 south u_mem_acc0 u_mem_xfa u_mem_corr MX north u_mem_xfb u_mem_est1} {
+  if {![dict exists $macro_of $wrapper] || ![dict exists $macro_of $west] || ![dict exists $macro_of $east]} {
+    fail "no macro under $wrapper or its neighbours $west and $east"
+    continue
+  }
+  set inst [dict get $macro_of $wrapper]
+  set box [$inst getBBox]
+  if {[$inst getOrient] ne $orientation} {
+    fail "$wrapper stands in [$inst getOrient], not $orientation"
+  }
+  if {[pin_side $inst] ne $facing} {
+    fail "$wrapper has its pins on the [pin_side $inst] edge, not facing the band centre"
+  }
+  if {[$box yMin] < $band_y0 || [$box yMax] > $band_y1 || [$box xMin] < [$core xMin] || [$box xMax] > [$core xMax]} {
+    fail "$wrapper leaves the band"
+  }
+  if {($facing eq "south" && [$box yMin] <= $centre_y) || ($facing eq "north" && [$box yMax] >= $centre_y)} {
+    fail "$wrapper crosses the band's centre line"
+  }
+  set mouth [expr {([[[dict get $macro_of $west] getBBox] xMax] + [[[dict get $macro_of $east] getBBox] xMin]) / 2.0}]
+  if {$mouth < [$box xMin] || $mouth > [$box xMax]} {
+    fail "$wrapper does not stand at the boundary between $west and $east"
+  }
+  set offset [expr {([$box xMin] - [$core xMin]) / ($site_width * $dbu)}]
+  if {abs($offset - round($offset)) > 1e-6} {
+    fail "$wrapper is off the site grid"
+  }
 }
 
 # KEEP-OUTS
@@ -179,16 +232,6 @@ if {$utilization > 70.0} {
 # PINS
 # West: acquisition and test ports; east: host ports. Signal pins on Metal2
 # or Metal3 within the band between the macro rows; supply pins on TopMetal1.
-set band_y0 [$core yMin]
-set band_y1 [$core yMax]
-foreach inst $macros {
-  set box [$inst getBBox]
-  if {[$box yMin] == [$core yMin]} {
-    set band_y0 [expr {max($band_y0, [$box yMax])}]
-  } else {
-    set band_y1 [expr {min($band_y1, [$box yMin])}]
-  }
-}
 set west_patterns {clk_smp adc_data_i* seq_chip_o clk_core_o rst_core_n scan_*}
 set east_patterns {clk_cfg_o rst_cfg_n reg_* rpt_*}
 foreach bterm [$block getBTerms] {

@@ -14,10 +14,10 @@ read_sdc $::env(SDC_FILE)
 source $platform_dir/setRC.tcl
 
 # OUTLINE
-# The die is DIE_WIDTH x DIE_HEIGHT from the flow settings. The floorplanner
-# snaps the 10 um margin to the site grid and to whole rows: for 2,460 x
-# 1,640 um the core runs from (10.08, 11.34) to (2449.92, 1629.18), 428 rows
-# of 3.78 um.
+# The die is DIE_WIDTH x DIE_HEIGHT from the flow settings, the outline at
+# RTL freeze. The floorplanner snaps the 10 um margin to the site grid and to
+# whole rows: for 2,381.76 x 1,591.38 um the core runs from (10.08, 11.34) to
+# (2371.68, 1580.04), 415 rows of 3.78 um.
 set die_width $::env(DIE_WIDTH)
 set die_height $::env(DIE_HEIGHT)
 initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
@@ -57,28 +57,33 @@ repair_tie_fanout -separation 5 [get_lib_pins */sg13g2_tielo/L_LO]
 repair_tie_fanout -separation 5 [get_lib_pins */sg13g2_tiehi/L_HI]
 
 # MACROS
-# Two rows flush with the north and south core edges, west to east in the
-# order of the data flow. An SRAM has all its pins on the lower edge of its
-# outline, so the north row stands in R0 and the south row in MX, both with
-# pins towards the logic band. The channels between macros share the width
-# that the macros leave: (2,439.84 - 2,303.25) / 3 = 45.5 um each. Each macro
-# stands on the site grid in x and flush with the core edge in y; the macro
-# heights are no multiple of the 3.78 um row.
-set north_row {u_mem_acc0 u_mem_perm u_mem_xfa u_mem_est0}
-set south_row {u_mem_acc1 u_mem_xfb u_mem_corr u_mem_est1}
+# Four macros a row need a core of about 2,380 um; this one is narrower, so
+# PERM and CORR leave the rows and stand in the band (specification,
+# Floorplan). The rows hold the other six, flush with the north and south core
+# edges, west to east in the order of the data flow. An SRAM has all its pins
+# on the lower edge of its outline, so the north row stands in R0 and the
+# south row in MX, both with pins towards the logic band. The two channels of
+# a row share the width that the macros leave: (2,361.60 - 1,886.61) / 2 =
+# 237.5 um each. Each macro stands on the site grid in x and flush with the
+# core edge in y; the macro heights are no multiple of the 3.78 um row.
+set north_row {u_mem_acc0 u_mem_xfa u_mem_est0}
+set south_row {u_mem_acc1 u_mem_xfb u_mem_est1}
 set macro_of {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock] && [regexp {^(u_mem_[a-z0-9]+)/} [$inst getName] -> wrapper]} {
     dict set macro_of $wrapper $inst
   }
 }
-foreach wrapper [concat $north_row $south_row] {
+foreach wrapper [concat $north_row $south_row u_mem_perm u_mem_corr] {
   if {![dict exists $macro_of $wrapper]} {
     utl::error FLW 1 "no SRAM macro under $wrapper"
   }
 }
 if {[dict size $macro_of] != 8} {
   utl::error FLW 2 "expected 8 SRAM macros, found [dict size $macro_of]"
+}
+if {$core_x1 - $core_x0 >= 2380.0} {
+  utl::error FLW 9 [format "core %.2f um wide holds four macros a row; this floorplan puts PERM and CORR in the band" [expr {$core_x1 - $core_x0}]]
 }
 
 proc place_macro_row {wrappers orientation edge} {
@@ -107,51 +112,6 @@ proc place_macro_row {wrappers orientation edge} {
 place_macro_row $north_row R0 north
 place_macro_row $south_row MX south
 
-# KEEP-OUTS
-# A hard blockage covers each macro and its halo, and each channel between
-# two macros down to the band edge of the deeper one, so that the channels
-# carry only the power grid. The halo leaves room to reach the SRAM pins.
-set halo 10.0
-proc block_out {x0 y0 x1 y1} {
-  global block dbu core_x0 core_y0 core_x1 core_y1
-  set x0 [expr {max($x0, $core_x0)}]
-  set y0 [expr {max($y0, $core_y0)}]
-  set x1 [expr {min($x1, $core_x1)}]
-  set y1 [expr {min($y1, $core_y1)}]
-  odb::dbBlockage_create $block [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
-}
-foreach row [list $north_row $south_row] {
-  set previous {}
-  foreach wrapper $row {
-    set box [[dict get $macro_of $wrapper] getBBox]
-    set x0 [expr {[$box xMin] / double($dbu)}]
-    set y0 [expr {[$box yMin] / double($dbu)}]
-    set x1 [expr {[$box xMax] / double($dbu)}]
-    set y1 [expr {[$box yMax] / double($dbu)}]
-    block_out [expr {$x0 - $halo}] [expr {$y0 - $halo}] [expr {$x1 + $halo}] [expr {$y1 + $halo}]
-    if {$previous ne {}} {
-      lassign $previous px1 py0 py1
-      if {$row eq $north_row} {
-        block_out $px1 [expr {min($py0, $y0) - $halo}] $x0 $core_y1
-      } else {
-        block_out $px1 $core_y0 $x0 [expr {max($py1, $y1) + $halo}]
-      }
-    }
-    set previous [list $x1 $y0 $y1]
-  }
-}
-# Rows stop at the halo on the band side and leave the channels entirely:
-# half the widest channel either side of each macro.
-set widest_channel 0.0
-foreach row [list $north_row $south_row] {
-  for {set i 1} {$i < [llength $row]} {incr i} {
-    set west [[dict get $macro_of [lindex $row [expr {$i - 1}]]] getBBox]
-    set east [[dict get $macro_of [lindex $row $i]] getBBox]
-    set widest_channel [expr {max($widest_channel, ([$east xMin] - [$west xMax]) / double($dbu))}]
-  }
-}
-cut_rows -halo_width_x [expr {ceil($widest_channel / 2.0 / $site_width) * $site_width}] -halo_width_y $halo
-
 # BAND
 # The logic band lies between the deepest macro of each row.
 set band_y0 $core_y0
@@ -165,6 +125,89 @@ foreach wrapper $north_row {
 set band_centre_x [expr {($core_x0 + $core_x1) / 2.0}]
 set band_centre_y [expr {($band_y0 + $band_y1) / 2.0}]
 puts [format "band %.2f to %.2f um, centre (%.2f, %.2f)" $band_y0 $band_y1 $band_centre_x $band_centre_y]
+
+# BAND MACROS
+# PERM stands at the accumulator-correlator boundary, centred on the mouth of
+# the north channel between ACC0 and XFA; CORR at the correlator-deconvolver
+# boundary, centred on the mouth of the south channel between XFB and EST1.
+# Each stands midway
+# between the band's centre line and its row's band edge, with its pin edge on
+# a row boundary and its pins towards the centre line: PERM in R0, CORR in MX.
+set row_height 3.78
+proc place_band_macro {wrapper west east orientation} {
+  global macro_of core_x0 core_y0 site_width row_height dbu band_y0 band_y1 band_centre_y
+  set inst [dict get $macro_of $wrapper]
+  set width [expr {[[$inst getMaster] getWidth] / double($dbu)}]
+  set height [expr {[[$inst getMaster] getHeight] / double($dbu)}]
+  set mouth [expr {([[[dict get $macro_of $west] getBBox] xMax] + [[[dict get $macro_of $east] getBBox] xMin]) / 2.0 / $dbu}]
+  set x [expr {$core_x0 + round(($mouth - $width / 2.0 - $core_x0) / $site_width) * $site_width}]
+  if {$orientation eq "R0"} {
+    set pin_edge [expr {$band_centre_y + ($band_y1 - $band_centre_y - $height) / 2.0}]
+    set y [expr {$core_y0 + round(($pin_edge - $core_y0) / $row_height) * $row_height}]
+  } else {
+    set pin_edge [expr {$band_centre_y - ($band_centre_y - $band_y0 - $height) / 2.0}]
+    set y [expr {$core_y0 + round(($pin_edge - $core_y0) / $row_height) * $row_height - $height}]
+  }
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
+  $inst setPlacementStatus FIRM
+}
+place_band_macro u_mem_perm u_mem_acc0 u_mem_xfa R0
+place_band_macro u_mem_corr u_mem_xfb u_mem_est1 MX
+
+# KEEP-OUTS
+# A hard blockage covers each macro and its halo, and each channel between
+# two macros of a row down to the band edge of the deeper one, so that the
+# channels carry only the power grid. The halo leaves room to reach the SRAM
+# pins. Rows leave every blockage, so that none runs under a macro or through
+# a channel.
+set halo 10.0
+proc block_out {x0 y0 x1 y1} {
+  global block dbu core_x0 core_y0 core_x1 core_y1
+  set x0 [expr {round(max($x0, $core_x0) * $dbu)}]
+  set y0 [expr {round(max($y0, $core_y0) * $dbu)}]
+  set x1 [expr {round(min($x1, $core_x1) * $dbu)}]
+  set y1 [expr {round(min($y1, $core_y1) * $dbu)}]
+  odb::dbBlockage_create $block $x0 $y0 $x1 $y1
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box xMax] <= $x0 || [$box xMin] >= $x1 || [$box yMax] <= $y0 || [$box yMin] >= $y1} {
+      continue
+    }
+    set name [$row getName]
+    set site [$row getSite]
+    set orient [$row getOrient]
+    set pitch [$row getSpacing]
+    lassign [$row getOrigin] row_x row_y
+    set west_sites [expr {max(0, ($x0 - $row_x) / $pitch)}]
+    set east_x [expr {$row_x + max(0, ($x1 - $row_x + $pitch - 1) / $pitch) * $pitch}]
+    set east_sites [expr {max(0, ([$box xMax] - $east_x) / $pitch)}]
+    odb::dbRow_destroy $row
+    if {$west_sites > 0} {
+      odb::dbRow_create $block ${name}_w $site $row_x $row_y $orient HORIZONTAL $west_sites $pitch
+    }
+    if {$east_sites > 0} {
+      odb::dbRow_create $block ${name}_e $site $east_x $row_y $orient HORIZONTAL $east_sites $pitch
+    }
+  }
+}
+foreach wrapper [dict keys $macro_of] {
+  set box [[dict get $macro_of $wrapper] getBBox]
+  block_out [expr {[$box xMin] / double($dbu) - $halo}] [expr {[$box yMin] / double($dbu) - $halo}] \
+    [expr {[$box xMax] / double($dbu) + $halo}] [expr {[$box yMax] / double($dbu) + $halo}]
+}
+foreach row [list $north_row $south_row] {
+  for {set i 1} {$i < [llength $row]} {incr i} {
+    set west [[dict get $macro_of [lindex $row [expr {$i - 1}]]] getBBox]
+    set east [[dict get $macro_of [lindex $row $i]] getBBox]
+    if {$row eq $north_row} {
+      block_out [expr {[$west xMax] / double($dbu)}] [expr {min([$west yMin], [$east yMin]) / double($dbu) - $halo}] \
+        [expr {[$east xMin] / double($dbu)}] $core_y1
+    } else {
+      block_out [expr {[$west xMax] / double($dbu)}] $core_y0 \
+        [expr {[$east xMin] / double($dbu)}] [expr {max([$west yMax], [$east yMax]) / double($dbu) + $halo}]
+    }
+  }
+}
 
 # PINS
 # Acquisition and test ports on the west edge, host ports on the east edge,

@@ -2,3 +2,4 @@ run,rtl,stage,cells,cell_area_um2,utilization_pct,wns_clk_smp_ns,wns_clk_core_ns
 taps5-first,c62ebfc,report_func,40060,565521,55.3,0.089,0.716,3.627,14.264,0.000,-0.684,0.0000,0.9219,0,2.3
 taps5-layer-adjust,c62ebfc,report_func,40051,565371,55.3,0.052,0.710,3.634,14.184,0.000,-0.689,4.2825,1.0057,0,2.1
 taps5-clk-pin-centred,c62ebfc,report_func,40001,565048,55.3,0.174,0.599,3.955,14.354,0.000,-0.689,3.6441,1.0049,0,2.2
+taps5-freeze-outline,c62ebfc,report_func,40007,564534,58.9,0.053,0.884,4.473,14.465,0.000,-0.691,252.0920,1.1520,0,4.5
