@@ -9,8 +9,9 @@ eight SRAM macros and a 100 MHz core clock.
 
 ![Placed layout](runs/placement.png)
 
-The layout above is the placed design at the provisional outline (run `taps5-clk-pin-centred`,
-RTL c62ebfc): SRAM rows north and south, the deconvolver (blue) in the band centre.
+The layout above is the placed design at the RTL-freeze outline (run `taps5-freeze-outline`,
+RTL c62ebfc, flow ea61a7c): three SRAMs in each row, PERM and CORR in the band, the deconvolver
+(blue) across the band centre. The RTL proposed for freeze is c62ebfc.
 
 **The block is not signed off.** The flow runs through placement; clock tree, routing, GDS and
 the whole sign-off run are open.
@@ -39,14 +40,14 @@ the whole sign-off run are open.
 | mutants caught | 26 of 30, 14 of 20 in control | 26 of 30, 17 of 20 | `signoff --only mutants`, c62ebfc |
 | cell count (estimate) | about 32,000 | 32,995 logic cells (38,801 with ABC's buffers and ties) | synthesis, `KERNEL_TAPS` = 5, c62ebfc |
 | cell ceiling | 64,000 | 38,801 | synthesis, c62ebfc |
-| setup at placement, slow corner, ideal clocks | within 5% of each period | clk_smp +0.174 ns, clk_core +0.599 ns, clk_cfg +3.955 ns, scan_clk +14.354 ns | `taps5-clk-pin-centred`, c62ebfc RTL, 2854f55 flow |
+| setup at placement, slow corner, ideal clocks | within 5% of each period | clk_smp +0.053 ns, clk_core +0.884 ns, clk_cfg +4.473 ns, scan_clk +14.465 ns | `taps5-freeze-outline`, c62ebfc RTL, ea61a7c flow |
 | constraints, both modes | sdc, constrained, exceptions clean | pass | `signoff --early` on the placed database, 2854f55 |
 | setup and hold after routing, both modes, slow with OCV, hold also fast | no negative slack | open | needs routing |
 | skew within each domain | 0.6 ns or less | open | needs the clock tree |
 | cross-domain arrival difference | 0.6 ns or less | open | needs the clock tree |
 | insertion from the clk_smp pin | 2.7 ns (clk_smp sinks), 3.0 ns (divided) | open | needs the clock tree |
-| outline | 1.5:1 at 56% starting utilization | open; provisional 2,460 x 1,640 um, 55.3% placed | `taps5-clk-pin-centred` |
-| layers | Metal1 to Metal5 and TopMetal1, nothing on TopMetal2 | grid on Metal1, Metal5, TopMetal1; routing open | `taps5-clk-pin-centred` |
+| outline | 1.5:1 at 56% starting utilization | die 2,381.76 x 1,591.38 um (3,790,285 um2), core 2,361.60 x 1,568.70 um; 56.0% at synthesis, 56.8% at the floorplan, 58.9% placed | `make utilization`, `taps5-freeze-outline`, ea61a7c |
+| layers | Metal1 to Metal5 and TopMetal1, nothing on TopMetal2 | grid on Metal1, Metal5, TopMetal1; routing open | `taps5-freeze-outline` |
 | static IR drop | 3% or less per rail | open | needs the routed database |
 | DRC and LVS | no marker | open | needs the GDS |
 
