@@ -165,6 +165,8 @@ cases:
 # CLOCK-TREE REPORT
 # Insertion by sink class, skew per domain and arrival difference on cross-domain paths, at the
 # slow, typical and fast corners, from the tree database or, with CLOCK_STAGE=route, the routed one.
+# It fails on the placed database, which has no tree, and on a copy of a tree database with two
+# delay cells before one register's clock pin, as flow/clock_report_fault.tcl writes it.
 CLOCK_STAGE ?= cts
 CLOCK_DB ?= $(if $(filter route,$(CLOCK_STAGE)),$(WORK)/final/hinterland_lwr.odb,$(RESULTS)/4_cts.odb)
 CLOCK_WORK ?= $(CHECKS_WORK)/clock_report/$(CLOCK_STAGE)
