@@ -8,7 +8,7 @@ set block [ord::get_db_block]
 # fault that the clock-tree report must fail on.
 set sink [$block findITerm $::env(FAULT_PIN)]
 if {$sink eq "NULL"} {
-  utl::error FLW 70 "no pin $::env(FAULT_PIN)"
+  utl::error FLW 90 "no pin $::env(FAULT_PIN)"
 }
 set master [[ord::get_db] findMaster sg13g2_dlygate4sd3_1]
 set location [[$sink getInst] getLocation]
@@ -25,5 +25,5 @@ for {set i 1} {$i <= 2} {incr i} {
 }
 $sink disconnect
 $sink connect $driven
-utl::info FLW 71 "two delay cells before $::env(FAULT_PIN)"
+utl::info FLW 91 "two delay cells before $::env(FAULT_PIN)"
 write_db $::env(FAULT_DB)
