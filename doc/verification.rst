@@ -15,12 +15,12 @@ Bench structure
 Clocks and sampling
 ~~~~~~~~~~~~~~~~~~~
 
-The bench drives clk_smp and nothing else as a clock. It counts the rising edges of
-``clk_core_o`` and ``clk_cfg_o`` and does all its work at clk_smp falling edges: it drives the
-inputs there, and it samples the outputs there, so that the values seen for a clk_cfg_o or
-clk_core_o edge are those before the edge. The inputs that the block took at a clk_cfg_o edge
-are recorded at that edge. No input changes at a clock edge, so the bench has no race with the
-block in a zero-delay simulation of RTL or netlist.
+The bench drives clk_smp as the clock, and one ``scan_clk`` pulse in the ``phases`` run. It
+counts the rising edges of ``clk_core_o`` and ``clk_cfg_o`` and does all its work at clk_smp
+falling edges: it drives the inputs there, and it samples the outputs there, so that the
+values seen for a clk_cfg_o or clk_core_o edge are those before the edge. The inputs that the
+block took at a clk_cfg_o edge are recorded at that edge. No input changes at a clock edge, so
+the bench has no race with the block in a zero-delay simulation of RTL or netlist.
 
 Resets are driven at clk_smp falling edges, for exactly their minimum length (8 clk_smp
 periods for ``rst_core_n``, 16 for ``rst_cfg_n``). The bench counts the edges after each fall and
@@ -91,7 +91,8 @@ those of the RTL simulation (Verilator, one thread) at 5 ns.
    * - ``+test=workload``
      - Case ``workload``, ready high: three records back to back, stopped in the middle of the
        fourth. Records 0, 1, 2 equal the model; ``RECORDS`` is 3, ``DROPS`` 0. ``DECONV_DEPTH``
-       is read after the records and must be between 1 and 255. The power workload.
+       is read after the records and must be between 1 and 40 (specification, Deconvolver).
+       The power workload.
      - ``FIGURE record_cycles``: largest interval between consecutive ``rpt_last_o`` transfers
        in clk_core cycles. ``FIGURE deconv_depth_cycles``
      - 0.19 s
@@ -113,7 +114,7 @@ those of the RTL simulation (Verilator, one thread) at 5 ns.
        error. During the drain after the stop ``STATUS`` shows busy only, and table, kernel and
        ``SHIFT`` writes are refused. Record 0 equals the model with the old table and kernel;
        afterwards table, kernel and ``SHIFT`` read back unchanged, ``RECORDS`` is 1 and
-       ``DECONV_DEPTH`` is non-zero.
+       ``DECONV_DEPTH`` is between 1 and 40.
      -
      - 0.18 s
    * - ``+test=reset_core +seed=1``
@@ -138,11 +139,14 @@ those of the RTL simulation (Verilator, one thread) at 5 ns.
      -
      - 0.57 s
    * - ``+test=phases``
-     - Four times: both resets, released together in clk_smp phase 0, 1, 2, 3 after a
-       clk_cfg_o rising edge; kernel loaded; ``RUN`` set and the first chip measured from the
-       clk_core edge that launched the acknowledgement; the sequence checked for 3,000 cycles
-       and stopped. After the fourth start record 0 equals the model. Fails when a count exceeds
-       4 or the counts differ (R7, R12).
+     - First, under the power-on resets, shift mode (``scan_mode`` and ``scan_en`` high) for
+       8 clk_smp cycles without a clk_core_o or clk_cfg_o edge, then one ``scan_clk`` pulse,
+       with which both forwarded clocks must rise, and 8 more clk_smp cycles without an edge
+       (Test mode). Then four times: both resets, released together in clk_smp phase 0, 1, 2,
+       3 after a clk_cfg_o rising edge; kernel loaded; ``RUN`` set and the first chip measured
+       from the clk_core edge that launched the acknowledgement; the sequence checked for 3,000
+       cycles and stopped. After the fourth start record 0 equals the model. Fails when a
+       count exceeds 4 or the counts differ (R7, R12).
      - ``FIGURE start_chip_cycles`` (largest of the four), ``FIGURE start_chip_spread_cycles``
        (largest minus smallest)
      - 0.14 s
@@ -221,7 +225,65 @@ shown:
   after rst_core_n is not the closing beat``;
 - ``rpt_abort_o``'s register without reset (``reset_cfg``): ``report port shows 00000000, last
   0, abort 1, valid 0 while rst_cfg_n is in effect``;
-- ``clk_cfg_o`` tied to 0 (``far``): the watchdog.
+- ``clk_cfg_o`` tied to 0 (``far``): the watchdog;
+- the scan clock mux input tied low (``phases``): ``clk_core_o did not rise with scan_clk in
+  shift mode``;
+- the scan clock mux select held at 0 (``phases``): ``clk_core_o or clk_cfg_o rose from clk_smp
+  in shift mode``;
+- ``DECONV_DEPTH`` 13 too high (``workload``, ``registers``): ``DECONV_DEPTH reads 41, not 1 to
+  40``.
+
+Mutants
+-------
+
+Sign-off's mutant check draws 30 mutants over all modules and 20 more in control logic, and
+the eleven runs must catch 26 and 14 of them. At the last run of the function checks (lock,
+design, bench, coverage, mutants), with the shift-mode check in ``phases``, the runs caught 27
+of 30 and 17 of 20 (two control mutants set aside by sign-off's rule for RAM pins and unused
+reads), and reached 98.7% of the lines and 97.9% of the branches. The six survivors are below. Each was simulated
+in a scratch copy of the RTL with the mutant applied by hand and compared with the unmutated
+RTL in the runs ``far``, ``workload``, ``drops`` and ``reset_core``, at the outputs of the
+correlator and the deconvolver: the CORR, EST0 and EST1 writes, the record handshakes and
+``DECONV_DEPTH``.
+
+Mutants that survive
+~~~~~~~~~~~~~~~~~~~~
+
+These are weaknesses of the bench, not covered logic: no port-level behaviour that the
+specification defines shows them, or only with a parameter that the bench may not change.
+
+``u_correlator.u_clk_gate``, test enable (``SCE``) inverted
+   In functional mode the correlator's clock then runs in every cycle. Every correlator
+   register holds its value by its own logic in the cycles that the gate removes, so the gate
+   only saves power: the CORR writes and handshakes are the same, and only ``cw_data`` between
+   writes differs. In shift mode the inverted pin closes the gate, which only a shift through
+   the scan chains shows; the chains exist in the netlist alone.
+
+``lwr_deconvolver``, ``run`` stuck at 1 in ``replay``; ``if (corr_full_i)`` stuck at 1 for ``cycle``
+   ``cycle`` is 0 whenever the state is not ``RUN``: it resets to 0 and every exit from
+   ``RUN`` clears it. ``cycle >= REPLAY_FIRST`` therefore implies ``RUN``, and clearing
+   ``cycle`` in ``IDLE`` writes the value it already holds. Both terms are redundant; the
+   deconvolver's outputs are the same in every cycle.
+
+``lwr_correlator``, bit 7 of ``OUT_READ_LAST`` inverted in ``out_read``
+   The bound becomes 1,154, but the out-gather ends at count ``OUT_LAST`` = 1,031, so the only
+   change is five more XFA reads at counts 1,027 to 1,031. Their data would be written to CORR
+   from count 1,032, after the last write; nothing takes them. The state's end is the bound that
+   acts.
+
+``lwr_deconvolver``, bit 1 of ``depth_count`` inverted
+   The count then runs 3, 6, 5, 4, 7, 10, 9, 8, ... from the read of word 0: it equals the true
+   count whenever that is a multiple of 4. With ``KERNEL_TAPS`` = 5 the depth is 28, a multiple of 4, so
+   ``DECONV_DEPTH`` reads 28 either way. The depth is fixed by the pipeline for a tap count,
+   and the specification bounds it (at most 40) without an exact value, so the bench checks 1
+   to 40. Another tap count would show the mutant, but the bench may not override parameters.
+
+``u_mem_corr``, ``we_i`` stuck at 0 in the read enable
+   CORR's ``REN`` is then also high on its writes. The kit's macro reads the written word
+   through, so each out-gather write also returns a read valid and that word. CORR is written
+   only while the deconvolver does not read it, and the valid of the last write arrives in
+   cycle 1 of iteration 1, in a window slot that has left the window before the first bin uses
+   it. EST0 and EST1 get the same writes.
 
 Project checks outside sign-off
 -------------------------------

@@ -124,6 +124,7 @@ module hinterland_lwr_tb;
   longint core_edges = 0;
   longint cfg_edges = 0;
   realtime core_rise_time = 0.0;
+  realtime cfg_rise_time = 0.0;
   realtime chip_change_time = 0.0;
   logic e_req = 1'b0;
   logic e_we = 1'b0;
@@ -138,6 +139,7 @@ module hinterland_lwr_tb;
 
   always @(posedge clk_cfg_o) begin
     cfg_edges = cfg_edges + 1;
+    cfg_rise_time = $realtime;
     e_req = reg_req_i;
     e_we = reg_we_i;
     e_addr = reg_addr_i;
@@ -809,7 +811,7 @@ module hinterland_lwr_tb;
     for (int i = 1; i < 3; i++)
       if (record_ends[i] - record_ends[i - 1] > interval) interval = record_ends[i] - record_ends[i - 1];
     reg_read(ADDR_DEPTH, OK, depth);
-    if (depth[31:8] != 0 || depth[7:0] == 0) fail($sformatf("DECONV_DEPTH reads %08h", depth));
+    if (depth == 0 || depth > 40) fail($sformatf("DECONV_DEPTH reads %0d, not 1 to 40", depth));
     reg_expect(ADDR_RECORDS, 32'd3);
     reg_expect(ADDR_DROPS, 32'd0);
     $display("FIGURE record_cycles %0d", interval);
@@ -941,7 +943,7 @@ module hinterland_lwr_tb;
     reg_expect(ADDR_RECORDS, 32'd1);
     reg_expect(ADDR_DROPS, 32'd0);
     reg_read(ADDR_DEPTH, OK, rdata);
-    if (rdata[31:8] != 0 || rdata[7:0] == 0) fail($sformatf("DECONV_DEPTH reads %08h", rdata));
+    if (rdata == 0 || rdata > 40) fail($sformatf("DECONV_DEPTH reads %0d, not 1 to 40", rdata));
     check_kernel();
     check_table();
   endtask
@@ -1190,11 +1192,49 @@ module hinterland_lwr_tb;
     reg_expect(ADDR_DROPS, 32'd0);
   endtask
 
+  // SHIFT MODE CLOCKS
+  // In shift mode the root mux selects scan_clk and the dividing gates are open, so one scan_clk
+  // pulse gives one pulse on each forwarded clock, and clk_smp gives none (Test mode). The mode
+  // changes at a clk_smp falling edge with scan_clk low, so the root clock gets no extra edge.
+  // One pulse checks the path; the bench runs no scan_clk period.
+  task automatic shift_mode_clocks();
+    longint core_before;
+    longint cfg_before;
+    realtime rise;
+    @(negedge clk_smp);
+    scan_mode = 1'b1;
+    scan_en = 1'b1;
+    core_before = core_edges;
+    cfg_before = cfg_edges;
+    repeat (8) @(negedge clk_smp);
+    if (core_edges != core_before || cfg_edges != cfg_before)
+      fail("clk_core_o or clk_cfg_o rose from clk_smp in shift mode");
+    #1.0;
+    scan_clk = 1'b1;
+    rise = $realtime;
+    #1.0;
+    if (core_edges != core_before + 1 || core_rise_time != rise)
+      fail("clk_core_o did not rise with scan_clk in shift mode");
+    if (cfg_edges != cfg_before + 1 || cfg_rise_time != rise)
+      fail("clk_cfg_o did not rise with scan_clk in shift mode");
+    #19.0;
+    scan_clk = 1'b0;
+    repeat (8) @(negedge clk_smp);
+    if (core_edges != core_before + 1 || cfg_edges != cfg_before + 1)
+      fail("clk_core_o or clk_cfg_o rose in shift mode without a scan_clk edge");
+    scan_mode = 1'b0;
+    scan_en = 1'b0;
+    core_before = core_edges;
+    cfg_before = cfg_edges;
+    while (cfg_edges < cfg_before + 4 || core_edges < core_before + 8) @(negedge clk_smp);
+  endtask
+
   // RUN: PHASES
   task automatic test_phases();
     int latency [0:3];
     int worst;
     int best;
+    shift_mode_clocks();
     bring_up("workload");
     ready_mode = READY_HIGH;
     for (int phase = 0; phase < 4; phase++) begin
