@@ -236,14 +236,14 @@ shown:
 Mutants
 -------
 
-Sign-off's mutant check draws 30 mutants over all modules and 20 more in control logic, and
-the eleven runs must catch 26 and 14 of them. At the last run of the function checks (lock,
-design, bench, coverage, mutants), with the shift-mode check in ``phases``, the runs caught 27
-of 30 and 17 of 20 (two control mutants set aside by sign-off's rule for RAM pins and unused
-reads), and reached 98.7% of the lines and 97.9% of the branches. The six survivors are below. Each was simulated
-in a scratch copy of the RTL with the mutant applied by hand and compared with the unmutated
-RTL in the runs ``far``, ``workload``, ``drops`` and ``reset_core``, at the outputs of the
-correlator and the deconvolver: the CORR, EST0 and EST1 writes, the record handshakes and
+Sign-off's mutant check draws 30 mutants over all modules and 20 more in control logic, and the
+eleven runs must catch 26 and 14 of them. At the last run of the function checks (lock, design,
+bench, coverage, mutants), with the shift-mode check in ``phases``, the runs caught 27 of 30 and
+17 of 20 (two control mutants set aside by sign-off's rule for RAM pins and unused reads), and
+reached 98.7% of the lines and 97.9% of the branches. The six survivors are below. Each was
+simulated in a scratch copy of the RTL with the mutant applied by hand and compared with the
+unmutated RTL in the runs ``far``, ``workload``, ``drops`` and ``reset_core``, at the outputs of
+the correlator and the deconvolver: the CORR, EST0 and EST1 writes, the record handshakes and
 ``DECONV_DEPTH``.
 
 Mutants that survive
@@ -273,10 +273,11 @@ specification defines shows them, or only with a parameter that the bench may no
 
 ``lwr_deconvolver``, bit 1 of ``depth_count`` inverted
    The count then runs 3, 6, 5, 4, 7, 10, 9, 8, ... from the read of word 0: it equals the true
-   count whenever that is a multiple of 4. With ``KERNEL_TAPS`` = 5 the depth is 28, a multiple of 4, so
-   ``DECONV_DEPTH`` reads 28 either way. The depth is fixed by the pipeline for a tap count,
-   and the specification bounds it (at most 40) without an exact value, so the bench checks 1
-   to 40. Another tap count would show the mutant, but the bench may not override parameters.
+   count whenever that is a multiple of 4. With ``KERNEL_TAPS`` = 5 the depth is 28, a multiple
+   of 4, so ``DECONV_DEPTH`` reads 28 either way. The depth is fixed by the pipeline for a tap
+   count, and the specification bounds it (at most 40) without an exact value, so the bench
+   checks 1 to 40. Another tap count would show the mutant, but the bench may not override
+   parameters.
 
 ``u_mem_corr``, ``we_i`` stuck at 0 in the read enable
    CORR's ``REN`` is then also high on its writes. The kit's macro reads the written word
