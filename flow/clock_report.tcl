@@ -59,6 +59,7 @@ foreach net [$block getNets] {
 if {$routed} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  file delete [$block getName].totCap
   set spef $::env(CLOCK_WORK)/[file rootname [file tail $database]]_$corner.spef
   write_spef $spef
   read_spef $spef
