@@ -239,8 +239,10 @@ Mutants
 Sign-off's mutant check draws 30 mutants over all modules and 20 more in control logic, and the
 eleven runs must catch 26 and 14 of them. At the last run of the function checks (lock, design,
 bench, coverage, mutants), with the shift-mode check in ``phases``, the runs caught 27 of 30 and
-17 of 20 (two control mutants set aside by sign-off's rule for RAM pins and unused reads), and
-reached 98.7% of the lines and 97.9% of the branches. The six survivors are below. Each was
+18 of 20, and reached 98.7% of the lines and 97.9% of the branches. In the control draw two
+mutants were set aside by sign-off's rule for RAM pins and unused reads, and the ``depth_count``
+mutant below was proved to change no output; in the run before it was still undecided at the
+proof's time limit and counted as a survivor (17 of 20). The survivors are below. Each was
 simulated in a scratch copy of the RTL with the mutant applied by hand and compared with the
 unmutated RTL in the runs ``far``, ``workload``, ``drops`` and ``reset_core``, at the outputs of
 the correlator and the deconvolver: the CORR, EST0 and EST1 writes, the record handshakes and
