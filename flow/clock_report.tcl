@@ -80,6 +80,7 @@ say ""
 # Register clock pins (clock gates aside) and macro pins that a clock
 # reaches, each with its clock and arrival in ns.
 set sinks {}
+set sink_iterms {}
 set unclocked {}
 set ambiguous {}
 set fanout_worst 0
@@ -130,6 +131,7 @@ foreach inst [$block getInsts] {
       set fanout_net [$net getName]
     }
     dict set sinks $pin_name [list $clock $kind $time]
+    dict set sink_iterms $pin_name $iterm
   }
 }
 if {[dict size $sinks] == 0} {
@@ -198,8 +200,30 @@ foreach entry [dict get $classes clk_smp] {
     incr capture
   }
 }
-set macro_clocks [lsort -unique [lmap entry [dict get $classes macro] {lindex [dict get $sinks [lindex $entry 1]] 0}]]
-say "clk_smp registers include $counter phase counter and $capture capture registers; the SRAM clock pins carry $macro_clocks"
+# The first clock gate or mux upstream of a pin, through buffers.
+proc gate_behind {iterm} {
+  set net [$iterm getNet]
+  while {1} {
+    set driver [$net getFirstDriverInst]
+    if {$driver eq "NULL"} {
+      return "(port)"
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match sg13g2_*lgcp_* $master] || [string match sg13g2_mux2_* $master]} {
+      return [$driver getName]
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+}
+set macro_clocks {}
+set macro_gates {}
+foreach entry [dict get $classes macro] {
+  set pin [lindex $entry 1]
+  lappend macro_clocks [lindex [dict get $sinks $pin] 0]
+  lappend macro_gates [gate_behind [dict get $sink_iterms $pin]]
+}
+say "clk_smp registers include $counter phase counter and $capture capture registers."
+say "SRAM clock pins carry [lsort -unique $macro_clocks] from [join [lsort -unique $macro_gates] {, }]."
 say ""
 foreach class {clk_smp clk_core clk_cfg macro} {
   lassign [extremes [dict get $classes $class]] first last mean
