@@ -36,8 +36,8 @@ the whole sign-off run are open.
 | record start to first chip | 4 cycles or less | 2 | bench `phases`, c62ebfc |
 | start latency spread over the four counter phases | 0 | 0 | bench `phases`, c62ebfc |
 | deconvolver depth | 40 cycles or less | 28 | bench, `DECONV_DEPTH`, c62ebfc |
-| line and branch coverage | 90% each | 98.7% lines, 97.9% branches | `signoff --only coverage`, c62ebfc |
-| mutants caught | 26 of 30, 14 of 20 in control | 26 of 30, 17 of 20 | `signoff --only mutants`, c62ebfc |
+| line and branch coverage | 90% each | 98.7% lines, 97.9% branches | `signoff --only coverage`, 6522674 |
+| mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20; five survivors listed in doc/verification.rst | `signoff --only mutants`, 6522674 |
 | cell count (estimate) | about 32,000 | 32,995 logic cells (38,801 with ABC's buffers and ties) | synthesis, `KERNEL_TAPS` = 5, c62ebfc |
 | cell ceiling | 64,000 | 38,801 | synthesis, c62ebfc |
 | setup at placement, slow corner, ideal clocks | within 5% of each period | clk_smp +0.053 ns, clk_core +0.884 ns, clk_cfg +4.473 ns, scan_clk +14.465 ns | `taps5-freeze-outline`, c62ebfc RTL, ea61a7c flow |
