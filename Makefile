@@ -34,7 +34,7 @@ LIBRARIES := flow/libraries.tcl
 
 .PHONY: early synth cell-counts utilization floorplan scan pdn global-place place report record check-plan check-constraints ci-flow flow clean-flow
 
-flow: report check-plan
+flow: report check-plan route-report
 
 # SYNTHESIS
 synth:
@@ -176,3 +176,69 @@ CLOCK_OUT ?= runs/clock_report_$(CLOCK_STAGE).txt
 
 clock-report:
 	env FLOW_DIR=flow FLOW_HOME=$(FLOW_HOME) sh flow/clock_report.sh $(CLOCK_DB) $(FUNC_SDC) $(CLOCK_WORK) $(CLOCK_OUT)
+
+# CLOCK TREE, ROUTING, FILL AND GDS
+# Each stage saves a database in the results folder; finish writes the views
+# that sign-off reads into the final folder.
+FINAL := $(WORK)/final
+PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_GDS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds
+SRAM_LEF := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef
+SRAMS := RM_IHPSG13_2P_1024x32_c2_bm_bist RM_IHPSG13_1P_1024x32_c2_bm_bist RM_IHPSG13_1P_1024x64_c2_bm_bist
+ROUTE_ENV := env REPORTS_DIR=$(REPORTS) FINAL_DIR=$(FINAL)
+
+.PHONY: cts global-route detail-route finish gds route-report
+
+cts: place
+	@$(STAGE) --stamp $(STAMPS)/cts --log $(LOGS)/4_cts.log \
+	  --inputs $(RESULTS)/3_place.odb $(SDC) flow/cts.tcl flow/clock_latency.tcl flow/timing_summary.tcl $(LIBRARIES) \
+	  --settings MIN_ROUTING_LAYER MAX_ROUTING_LAYER --outputs $(RESULTS)/4_cts.odb \
+	  -- $(ROUTE_ENV) $(OPENROAD) flow/cts.tcl
+
+global-route: cts
+	@$(STAGE) --stamp $(STAMPS)/global_route --log $(LOGS)/5_1_global_route.log \
+	  --inputs $(RESULTS)/4_cts.odb $(SDC) flow/global_route.tcl flow/timing_summary.tcl $(LIBRARIES) \
+	  --settings MIN_ROUTING_LAYER MAX_ROUTING_LAYER --outputs $(RESULTS)/5_1_grt.odb $(RESULTS)/route.guide \
+	  -- $(ROUTE_ENV) $(OPENROAD) flow/global_route.tcl
+	$(PYTHON) flow/congestion_png.py $(RESULTS)/route.guide runs/congestion.png
+
+detail-route: global-route
+	@$(STAGE) --stamp $(STAMPS)/detail_route --log $(LOGS)/5_2_detail_route.log \
+	  --inputs $(RESULTS)/5_1_grt.odb flow/detail_route.tcl $(LIBRARIES) \
+	  --settings MIN_ROUTING_LAYER MAX_ROUTING_LAYER --outputs $(RESULTS)/5_2_route.odb \
+	  -- $(ROUTE_ENV) $(OPENROAD) flow/detail_route.tcl
+
+finish: detail-route
+	@$(STAGE) --stamp $(STAMPS)/finish --log $(LOGS)/6_finish.log \
+	  --inputs $(RESULTS)/5_2_route.odb flow/finish.tcl $(LIBRARIES) \
+	  --outputs $(FINAL)/hinterland_lwr.odb $(FINAL)/hinterland_lwr.def $(FINAL)/hinterland_lwr.v \
+	  -- $(ROUTE_ENV) $(OPENROAD) flow/finish.tcl
+
+# The KLayout technology finds the LEFs relative to the DEF's folder, so it is
+# written for the final folder; the kit's cell and SRAM layouts are merged in.
+gds: finish
+	@$(STAGE) --stamp $(STAMPS)/gds --log $(LOGS)/6_gds.log \
+	  --inputs $(FINAL)/hinterland_lwr.def $(PLATFORM_DIR)/sg13g2.lyt $(PLATFORM_DIR)/sg13g2.map \
+	  --outputs $(FINAL)/hinterland_lwr.gds \
+	  -- sh -c '$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/sg13g2.lyt \
+	  --output $(WORK)/objects/klayout.lyt --lef-files $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+	  $(foreach m,$(SRAMS),$(SRAM_LEF)/$(m).lef) --reference-dir $(FINAL) --map-files $(PLATFORM_DIR)/sg13g2.map && \
+	  klayout -zz -rd design_name=hinterland_lwr -rd in_def=$(FINAL)/hinterland_lwr.def \
+	  -rd in_files="$(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(foreach m,$(SRAMS),$(SRAM_GDS)/$(m).gds)" \
+	  -rd seal_file="" -rd out_file=$(FINAL)/hinterland_lwr.gds -rd tech_file=$(WORK)/objects/klayout.lyt \
+	  -rd layer_map=$(PLATFORM_DIR)/sg13g2.map -r $(FLOW_HOME)/util/def2stream.py'
+
+# Routed timing of each sign-off mode, one corner a session, with parasitics
+# from OpenROAD's extraction by the platform's rules.
+route-report: gds
+	@for mode in func shift; do \
+	  $(STAGE) --stamp $(STAMPS)/route_report_$$mode --log $(LOGS)/6_report_$$mode.log \
+	    --inputs $(FINAL)/hinterland_lwr.odb constraints/$$mode.sdc constraints/environment.sdc flow/route_report.tcl \
+	    flow/timing_summary.tcl $(LIBRARIES) --outputs runs/timing_route_$$mode.txt \
+	    -- sh -c "for corner in slow fast; do env MODE=$$mode MODE_SDC=constraints/$$mode.sdc CORNER=\$$corner \
+	    REPORT_FILE=$(REPORTS)/timing_route_$${mode}_\$$corner.txt REPORTS_DIR=$(REPORTS) FINAL_DIR=$(FINAL) \
+	    $(OPENROAD) flow/route_report.tcl || exit 1; done; \
+	    cat $(REPORTS)/timing_route_$${mode}_slow.txt $(REPORTS)/timing_route_$${mode}_fast.txt > runs/timing_route_$$mode.txt" \
+	    || exit 1; \
+	done
+	$(PYTHON_EXE) flow/routed_png.py $(FINAL)/hinterland_lwr.gds runs/routed.png

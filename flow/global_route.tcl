@@ -1,0 +1,49 @@
+set corners {slow fast}
+source $::env(FLOW_DIR)/libraries.tcl
+read_db $::env(RESULTS_DIR)/4_cts.odb
+set_dont_use $dont_use_cells
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+source $platform_dir/setRC.tcl
+
+# ROUTING LAYERS
+# Signals and clocks on Metal2 to Metal5; TopMetal1 carries only the grid.
+# The adjustments are those that global placement estimated with.
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4-$::env(MAX_ROUTING_LAYER) 0.15
+
+# GLOBAL ROUTE
+global_route -congestion_iterations 50 -congestion_report_file $::env(REPORTS_DIR)/congestion.rpt -verbose
+
+# REPAIR
+# Setup reads about 0.6 ns worse on global-route parasitics than after the
+# tree: setup and hold again at both corners, with the routes kept up to date
+# around the moved cells. The forwarded-clock ports are left out of hold as
+# in the tree stage.
+estimate_parasitics -global_routing
+set_false_path -hold -from [get_clocks {clk_core_o clk_cfg_o}]
+set_false_path -hold -to [get_clocks {clk_core_o clk_cfg_o}]
+global_route -start_incremental
+repair_timing -setup -setup_margin 0.05 -repair_tns 100 -verbose
+repair_timing -hold -hold_margin 0.05 -verbose
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_repair.rpt
+
+# ANTENNAS
+# The SRAM views give their inputs' gate area and their outputs' diffusion,
+# so nets into and out of the macros are judged like any other.
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
+check_antennas
+
+# TIMING
+estimate_parasitics -global_routing
+source $::env(FLOW_DIR)/timing_summary.tcl
+set summary [open $::env(REPORTS_DIR)/global_route_timing.txt w]
+timing_summary "After global route, its parasitics; forwarded-clock ports without hold" $summary
+close $summary
+
+write_db $::env(RESULTS_DIR)/5_1_grt.odb
+write_guides $::env(RESULTS_DIR)/route.guide
