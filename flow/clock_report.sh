@@ -6,7 +6,7 @@ report=$4
 mkdir -p "$work" "$(dirname "$report")"
 {
   echo "Clock-tree report of $database"
-  echo "database modified $(date -u -r "$database" '+%Y-%m-%d %H:%M UTC' 2>/dev/null || echo '(unreadable)'), commit $(git rev-parse --short HEAD)"
+  echo "database modified $(date -u -r "$database" '+%Y-%m-%d %H:%M UTC' 2>/dev/null || echo '(unreadable)'), md5 $(md5sum "$database" 2>/dev/null | cut -c1-12), commit $(git rev-parse --short HEAD)"
   echo
 } > "$report"
 
