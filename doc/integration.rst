@@ -59,3 +59,78 @@ Scan
 Every register is on one of eight chains between ``scan_in[7:0]`` and ``scan_out[7:0]``, shifted
 by ``scan_clk`` with ``scan_mode`` = 1 and ``scan_en`` = 1. No lockup latches are needed,
 because all registers share the scan_clk tree in shift.
+
+Clock-tree report
+-----------------
+
+``make clock-report`` measures the clock tree of the tree stage's database, or of the routed one
+with ``CLOCK_STAGE=route``, in one OpenROAD session for each of the slow, typical and fast
+corners, since with several corners loaded a generated clock's latency mixes them. It reads the
+functional mode's constraints with propagated clocks, and parasitics estimated from placement or,
+once routed, extracted with the platform's rules. A sink's arrival is the mean of its early and
+late arrival from the ``clk_smp`` pin. The report gives the insertion delay by sink class
+(clk_smp registers with the phase counter and capture registers, clk_core registers, clk_cfg
+registers, the ten SRAM clock pins, the ports ``clk_core_o`` and ``clk_cfg_o``), the skew in
+each domain with the counter and macro clock pins, and for every register pair of a
+cross-domain path the capture arrival minus the launch arrival, functional and scan data pins
+apart, each with its worst pins named. The specification's clock-tree targets (Clocks) are
+slow-corner figures; the report holds every corner to their limits and exits non-zero on a
+miss, on a net of more than 8 loads at the sinks (no tree) and on a figure it cannot compute.
+It was seen to fail on the placed database and on a copy of a tree database with two delay
+cells before the clock pin of ``u_regs/busy_q`` (clk_cfg skew 1.15 ns at slow).
+
+Last result, tree database of commit 0aec8cf (MD5 d8b5a538), placement parasitics:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 12 12 12 12
+
+   * - figure (ns)
+     - slow
+     - typical
+     - fast
+     - limit
+   * - insertion to clk_smp registers, max
+     - 3.82
+     - 2.51
+     - 1.78
+     - 2.7
+   * - insertion to clk_core registers, max
+     - 4.06
+     - 2.78
+     - 2.05
+     - 3.0
+   * - insertion to clk_cfg registers, max
+     - 3.64
+     - 2.39
+     - 1.70
+     - 3.0
+   * - insertion to SRAM clock pins, max
+     - 3.65
+     - 2.38
+     - 1.70
+     - 3.0
+   * - insertion to ``clk_core_o`` / ``clk_cfg_o``
+     - 3.88 / 3.68
+     - 2.55 / 2.41
+     - 1.81 / 1.69
+     - none
+   * - skew clk_smp / clk_core / clk_cfg
+     - 0.12 / 0.69 / 0.10
+     - 0.11 / 0.58 / 0.08
+     - 0.10 / 0.51 / 0.12
+     - 0.6
+   * - cross-domain arrival difference, functional / scan data
+     - 0.52 / 0.19
+     - 0.46 / 0.26
+     - 0.43 / 0.27
+     - 0.6
+
+At the slow corner every insertion limit and the clk_core skew fail. The trunk from the
+``clk_smp`` pin to the root gates takes 1.1 ns, and the tree builder balances the three trees
+with chains of delay buffers: 14 ahead of the clk_smp gate, 8 ahead of the clk_cfg gate and 7
+below the clk_core gate on the way to its registers. The clk_core skew lies between
+``u_mem_perm/wdata_q[30]`` (4.06 ns, behind a leaf buffer of 0.52 ns) and the clock pin of
+``u_mem_acc0`` (3.36 ns); the largest cross-domain difference is from
+``u_regs/table_rdata_q[22]`` (clk_core) to ``u_regs/reg_rdata_o[22]`` (clk_cfg), the capture
+0.52 ns early.
