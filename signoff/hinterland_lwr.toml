@@ -1,4 +1,4 @@
-include = "signoff/hinterland_lwr.limits.toml"
+include = ["signoff/hinterland_lwr.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 patience = 4
 
