@@ -122,7 +122,7 @@ foreach inst [$block getInsts] {
     set net [$iterm getNet]
     set loads 0
     foreach load [$net getITerms] {
-      if {[$load isInputSignal]} {
+      if {[$load isInputSignal] && ![string match sg13g2_antenna* [[[$load getInst] getMaster] getName]]} {
         incr loads
       }
     }
@@ -145,8 +145,9 @@ if {[llength $ambiguous] > 0} {
 }
 
 # CLOCK TREE
-# A leaf of a built tree drives at most 8 loads, the kit's fanout limit;
-# without a tree the root gates drive the sinks directly.
+# A leaf of a built tree drives at most 8 loads, the kit's fanout limit,
+# antenna diodes aside; without a tree the root gates drive the sinks
+# directly.
 say [format "largest fanout of a net at the sinks: %d (%s)" $fanout_worst $fanout_net]
 if {$fanout_worst > 8} {
   say "FAIL $corner clock tree: $fanout_net drives $fanout_worst loads, more than a leaf of a tree (8)"
