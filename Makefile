@@ -216,6 +216,8 @@ finish: detail-route
 
 # The KLayout technology finds the LEFs relative to the DEF's folder, so it is
 # written for the final folder; the kit's cell and SRAM layouts are merged in.
+# The SRAM layouts hold empty placeholder cells, which the platform lists.
+GDS_ALLOW_EMPTY := $(shell sed -n 's/^export GDS_ALLOW_EMPTY = //p' $(PLATFORM_DIR)/config.mk)
 gds: finish
 	@$(STAGE) --stamp $(STAMPS)/gds --log $(LOGS)/6_gds.log \
 	  --inputs $(FINAL)/hinterland_lwr.def $(PLATFORM_DIR)/sg13g2.lyt $(PLATFORM_DIR)/sg13g2.map \
@@ -223,7 +225,7 @@ gds: finish
 	  -- sh -c '$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/sg13g2.lyt \
 	  --output $(WORK)/objects/klayout.lyt --lef-files $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
 	  $(foreach m,$(SRAMS),$(SRAM_LEF)/$(m).lef) --reference-dir $(FINAL) --map-files $(PLATFORM_DIR)/sg13g2.map && \
-	  klayout -zz -rd design_name=hinterland_lwr -rd in_def=$(FINAL)/hinterland_lwr.def \
+	  env GDS_ALLOW_EMPTY='"'"'$(GDS_ALLOW_EMPTY)'"'"' klayout -zz -rd design_name=hinterland_lwr -rd in_def=$(FINAL)/hinterland_lwr.def \
 	  -rd in_files="$(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(foreach m,$(SRAMS),$(SRAM_GDS)/$(m).gds)" \
 	  -rd seal_file="" -rd out_file=$(FINAL)/hinterland_lwr.gds -rd tech_file=$(WORK)/objects/klayout.lyt \
 	  -rd layer_map=$(PLATFORM_DIR)/sg13g2.map -r $(FLOW_HOME)/util/def2stream.py'
@@ -242,3 +244,16 @@ route-report: gds
 	    || exit 1; \
 	done
 	$(PYTHON_EXE) flow/routed_png.py $(FINAL)/hinterland_lwr.gds runs/routed.png
+
+# SIGN-OFF
+.PHONY: power-sources signoff
+
+# IR-drop feed points where the chip's TopMetal2 grid crosses the block's TopMetal1 straps.
+power-sources:
+	env POWER_DB=build/flow/final/hinterland_lwr.odb POWER_SOURCES=signoff/power_sources.toml \
+	  openroad -exit -no_init flow/power_sources.tcl
+
+# The whole sign-off run on the routed layout, and the project's own checks beside it.
+signoff:
+	signoff run signoff/hinterland_lwr.toml -j 8
+	$(MAKE) --no-print-directory clock-report xcheck scan-flush

@@ -7,9 +7,8 @@ if {![grt::have_routes]} {
 
 # DETAILED ROUTE
 # On the global route's layers, Metal2 to Metal5.
-set route_arguments [list -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt \
-  -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
-  -drc_report_iter_step 10 -verbose 1]
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set route_arguments [list -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -drc_report_iter_step 10 -verbose 1]
 detailed_route {*}$route_arguments
 
 # ANTENNAS
