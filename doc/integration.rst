@@ -79,58 +79,71 @@ miss, on a net of more than 8 loads at the sinks (no tree) and on a figure it ca
 It was seen to fail on the placed database and on a copy of a tree database with two delay
 cells before the clock pin of ``u_regs/busy_q`` (clk_cfg skew 1.15 ns at slow).
 
-Last result, tree database of commit 0aec8cf (MD5 d8b5a538), placement parasitics:
+Last results: the tree database of the flow of commit 0aec8cf (MD5 d8b5a538) with placement
+parasitics at the slow corner, and the routed database built from it (written 19:02 UTC on
+23 December 2026, MD5 fd27e516) with extracted parasitics at every corner, reported at commit
+106bd81.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 12 12 12 12
+   :widths: 36 12 12 12 12 10
 
    * - figure (ns)
-     - slow
-     - typical
-     - fast
+     - tree, slow
+     - routed, slow
+     - routed, typical
+     - routed, fast
      - limit
    * - insertion to clk_smp registers, max
      - 3.82
-     - 2.51
-     - 1.78
+     - 3.74
+     - 2.40
+     - 1.65
      - 2.7
    * - insertion to clk_core registers, max
      - 4.06
-     - 2.78
-     - 2.05
+     - 3.77
+     - 2.46
+     - 1.72
      - 3.0
    * - insertion to clk_cfg registers, max
      - 3.64
-     - 2.39
-     - 1.70
+     - 3.79
+     - 2.42
+     - 1.64
      - 3.0
    * - insertion to SRAM clock pins, max
      - 3.65
-     - 2.38
-     - 1.70
+     - 3.63
+     - 2.33
+     - 1.61
      - 3.0
    * - insertion to ``clk_core_o`` / ``clk_cfg_o``
      - 3.88 / 3.68
-     - 2.55 / 2.41
-     - 1.81 / 1.69
+     - 3.72 / 3.75
+     - 2.39 / 2.41
+     - 1.64 / 1.64
      - none
    * - skew clk_smp / clk_core / clk_cfg
      - 0.12 / 0.69 / 0.10
-     - 0.11 / 0.58 / 0.08
-     - 0.10 / 0.51 / 0.12
+     - 0.07 / 0.51 / 0.20
+     - 0.05 / 0.33 / 0.11
+     - 0.05 / 0.25 / 0.06
      - 0.6
    * - cross-domain arrival difference, functional / scan data
      - 0.52 / 0.19
-     - 0.46 / 0.26
-     - 0.43 / 0.27
+     - 0.49 / 0.25
+     - 0.26 / 0.15
+     - 0.14 / 0.09
      - 0.6
 
-At the slow corner every insertion limit and the clk_core skew fail. The trunk from the
-``clk_smp`` pin to the root gates takes 1.1 ns, and the tree builder balances the three trees
-with chains of delay buffers: 14 ahead of the clk_smp gate, 8 ahead of the clk_cfg gate and 7
-below the clk_core gate on the way to its registers. The clk_core skew lies between
-``u_mem_perm/wdata_q[30]`` (4.06 ns, behind a leaf buffer of 0.52 ns) and the clock pin of
-``u_mem_acc0`` (3.36 ns); the largest cross-domain difference is from
-``u_regs/table_rdata_q[22]`` (clk_core) to ``u_regs/reg_rdata_o[22]`` (clk_cfg), the capture
-0.52 ns early.
+At the slow corner every insertion limit fails on both databases, by up to 1.1 ns; the typical
+and fast corners pass every limit. The trunk from the ``clk_smp`` pin to the root gates takes
+1.1 ns, and the tree builder balances the three trees with chains of delay buffers: 14 ahead of
+the clk_smp gate, 8 ahead of the clk_cfg gate and 7 below the clk_core gate on the way to its
+registers. On the routed database the clk_core skew of 0.51 ns lies between
+``u_mem_corr/wdata_q[27]`` (3.77 ns) and ``u_correlator/table_pipe[0]`` (3.26 ns), and the
+largest cross-domain difference is from ``u_regs/shift_o[4]`` (clk_cfg) to
+``u_correlator/cw_data_o[29]`` (clk_core), the capture 0.49 ns early. On the tree database the
+clk_core skew failed at 0.69 ns, between ``u_mem_perm/wdata_q[30]`` behind a leaf buffer of
+0.52 ns and the clock pin of ``u_mem_acc0``.
