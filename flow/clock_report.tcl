@@ -3,10 +3,6 @@ set corners [list $corner]
 source $::env(FLOW_DIR)/libraries.tcl
 set out [open $::env(CLOCK_REPORT) w]
 set failures 0
-set domains {clk_smp clk_core clk_cfg}
-set insertion_limit {clk_smp 2.7 clk_core 3.0 clk_cfg 3.0 macro 3.0}
-set skew_limit 0.6
-set cross_limit 0.6
 
 proc say {line} {
   puts $::out $line
@@ -226,6 +222,7 @@ foreach entry [dict get $classes macro] {
 say "clk_smp registers include $counter phase counter and $capture capture registers."
 say "SRAM clock pins carry [lsort -unique $macro_clocks] from [join [lsort -unique $macro_gates] {, }]."
 say ""
+set insertion_limit {clk_smp 2.7 clk_core 3.0 clk_cfg 3.0 macro 3.0}
 foreach class {clk_smp clk_core clk_cfg macro} {
   lassign [extremes [dict get $classes $class]] first last mean
   judge "insertion to [dict get $labels $class]" $corner [lindex $last 0] [dict get $insertion_limit $class] [lindex $last 1]
@@ -235,6 +232,8 @@ say ""
 # SKEW PER DOMAIN
 # Registers of the domain, counter and macro clock pins included; the
 # forwarded-clock ports are not sinks of a domain.
+set domains {clk_smp clk_core clk_cfg}
+set skew_limit 0.6
 foreach domain $domains {
   set entries {}
   dict for {pin sink} $sinks {
@@ -278,6 +277,7 @@ proc keep_worst {key difference launch_pin endpoint} {
 }
 set worst {}
 set pairs {}
+set cross_limit 0.6
 foreach launch $domains {
   foreach capture $domains {
     if {$launch eq $capture} {
