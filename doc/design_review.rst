@@ -88,7 +88,7 @@ corner that a host can reach, low a budget or bookkeeping fault.
        clk_smp sinks and all trees start within one cell delay.
      - The project's clock report from the routed database at every corner: insertion by sink
        class, skew per domain with the counter, arrival difference on cross-domain paths.
-     - open, needs the clock tree
+     - skew (0.51 ns) and cross-domain difference (0.49 ns) within limits at every corner on the routed database; insertion at slow 3.63 to 3.79 ns, over 2.7 and 3.0 ns (``make clock-report``, 106bd81)
    * - R9
      - The counter's phase is random after power-up and the west edge carries only clk_smp, so a
        laser driver cannot tell which clk_smp edge starts a chip.

@@ -46,3 +46,9 @@ name = "RM_IHPSG13_1P_1024x32_c2_bm_bist"
 
 [[macro]]
 name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
+
+# STRUCTURE
+[[allow]]
+what = "constant_output"
+names = ["reg_rdata_o[26]", "reg_rdata_o[27]", "reg_rdata_o[28]", "reg_rdata_o[29]", "reg_rdata_o[30]", "reg_rdata_o[31]"]
+reason = "no register has a field above bit 25 (the table's out index ends there), so these read-data bits are always 0"
