@@ -24,7 +24,8 @@ source $::env(FLOW_DIR)/timing_summary.tcl
 set out [open $::env(REPORT_FILE) w]
 timing_summary "Routed timing, mode $mode, corner $corner, constraints [file tail $::env(MODE_SDC)], extracted parasitics" $out
 close $out
-foreach clock [lsort [get_full_name [all_clocks]]] {
+foreach clock [all_clocks] {
+  set clock [get_full_name $clock]
   report_checks -path_delay max -path_group $clock -group_path_count 1 -format end -digits 3 >> $::env(REPORT_FILE)
   report_checks -path_delay min -path_group $clock -group_path_count 1 -format end -digits 3 >> $::env(REPORT_FILE)
 }
