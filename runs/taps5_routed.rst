@@ -118,7 +118,7 @@ electrical fail::
    fail hold/func/fast_1p32V_m40C: -0.071425 ns (at least 0), u_correlator/cw_data_o[24]$_SDFF_PP0_/Q to u_mem_corr/wdata_q[24]$_DFF_P_/D; 18 of 7202 endpoints miss, by 0.3917 ns in all
    fail hold/shift/slow_1p08V_125C: -0.20261 ns (at least 0), adc_data_i[1] to u_capture/sample_pin[1]$_DFF_P_/D; 36 of 6755 endpoints miss, by 4.229 ns in all
    fail slew/func/slow_1p08V_125C: 16 pins over; worst u_deconvolver/place8398/A 3.043 ns (at most 2.507), u_deconvolver/_54683_/Y 3.039 ns (at most 2.507)
-   fail capacitance/func/slow_1p08V_125C: 14 pins over; worst u_mem_corr/u_macro/A_DOUT[9] 116.3 fF (at most 64), u_mem_corr/u_macro/A_DOUT[14] 81.6 fF (at most 64)
+   fail capacitance/func/slow_1p08V_125C: 14 pins over; worst u_mem_corr/u_macro/A_DOUT[9] 116.3 fF (at most 64), u_mem_corr/u_macro/A_DOUT[14] 90.8 fF (at most 64)
 
 - The shift misses are input ports against scan_clk: shift.sdc gives every clocked port a
   minimum delay of 0 against scan_clk, and the flow's constraints time the acquisition and host
