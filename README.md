@@ -7,14 +7,16 @@ fast Hadamard transform, sharpens it with six Richardson-Lucy iterations against
 system response, and streams the estimate to the host. It is one flat block in IHP SG13G2 with
 eight SRAM macros and a 100 MHz core clock.
 
-![Placed layout](runs/placement.png)
+![Routed layout](runs/routed.png)
 
-The layout above is the placed design at the RTL-freeze outline (run `taps5-freeze-outline`,
-RTL c62ebfc, flow ea61a7c): three SRAMs in each row, PERM and CORR in the band, the deconvolver
-(blue) across the band centre. The RTL proposed for freeze is c62ebfc.
+The layout above is the routed design at the RTL-freeze outline (run `taps5-routed`, RTL c62ebfc,
+flow 9cdd2b4): three SRAMs in each row, PERM and CORR in the band, Metal5 and TopMetal1 straps
+over the logic. The RTL proposed for freeze is c62ebfc.
 
-**The block is not signed off.** The flow runs through placement; clock tree, routing, GDS and
-the whole sign-off run are open.
+**The block is not signed off.** The whole sign-off run on the routed layout
+(`runs/signoff_routed.rst`) passes 25 checks, DRC and LVS among them, and fails four: hold and
+electrical limits after routing, two read-data bits that are constant, and the names of 37
+divider registers. The clock insertion delay at the slow corner is over its limit.
 
 ## Documents
 
@@ -42,14 +44,16 @@ the whole sign-off run are open.
 | cell ceiling | 64,000 | 38,801 | synthesis, c62ebfc |
 | setup at placement, slow corner, ideal clocks | within 5% of each period | clk_smp +0.053 ns, clk_core +0.884 ns, clk_cfg +4.473 ns, scan_clk +14.465 ns | `taps5-freeze-outline`, c62ebfc RTL, ea61a7c flow |
 | constraints, both modes | sdc, constrained, exceptions clean | pass | `signoff --early` on the placed database, 2854f55 |
-| setup and hold after routing, both modes, slow with OCV, hold also fast | no negative slack | open | needs routing |
-| skew within each domain | 0.6 ns or less | open | needs the clock tree |
-| cross-domain arrival difference | 0.6 ns or less | open | needs the clock tree |
-| insertion from the clk_smp pin | 2.7 ns (clk_smp sinks), 3.0 ns (divided) | open | needs the clock tree |
+| setup and hold after routing, both modes, slow with OCV, hold also fast | no negative slack | setup +0.097 ns; hold -0.203 ns (shift, input ports) and -0.071 ns (func, fast) | whole sign-off run, 9cdd2b4 |
+| slew, capacitance, fanout | Liberty and SDC limits | 16 slew and 14 capacitance pins over | whole sign-off run, 9cdd2b4 |
+| skew within each domain | 0.6 ns or less | 0.51 ns (clk_core, slow) | `make clock-report` on the routed database, 8a27cbb |
+| cross-domain arrival difference | 0.6 ns or less | 0.49 ns (slow) | `make clock-report`, 8a27cbb |
+| insertion from the clk_smp pin | 2.7 ns (clk_smp sinks), 3.0 ns (divided) | missed at slow: 3.74 ns and 3.79 ns; typical 2.46 ns, fast 1.72 ns | `make clock-report`, 8a27cbb |
 | outline | 1.5:1 at 56% starting utilization | die 2,381.76 x 1,591.38 um (3,790,285 um2), core 2,361.60 x 1,568.70 um; 56.0% at synthesis, 56.8% at the floorplan, 58.9% placed | `make utilization`, `taps5-freeze-outline`, ea61a7c |
-| layers | Metal1 to Metal5 and TopMetal1, nothing on TopMetal2 | grid on Metal1, Metal5, TopMetal1; routing open | `taps5-freeze-outline` |
-| static IR drop | 3% or less per rail | open | needs the routed database |
-| DRC and LVS | no marker | open | needs the GDS |
+| layers | Metal1 to Metal5 and TopMetal1, nothing on TopMetal2 | signals on Metal2 to Metal5, supply on Metal1, Metal5 and TopMetal1, nothing on TopMetal2 | whole sign-off run, 9cdd2b4 |
+| static IR drop | 3% or less per rail | 0.11% (1.36 mV), fed at the chip grid's crossings | whole sign-off run, 9cdd2b4 |
+| DRC and LVS | no marker | 0 DRC markers; LVS clean (SRAMs as black boxes) | whole sign-off run, 9cdd2b4 |
+| power, workload run, typical | reported | 33.9 mW | whole sign-off run, 9cdd2b4 |
 
 `KERNEL_TAPS` was set from the first synthesis: with 6 taps the block synthesised to 37,162
 logic cells (43,769 with ABC's buffers and ties), and each tap costs about 3,500 cells in the
