@@ -79,9 +79,12 @@ and constraint checks, sign-off's early run on the placed database, the four-sta
 scan flush test, and closes with a count of passed and failed checks.
 
 Other targets: `make cases` regenerates `tests/cases` from the model; `make synth`, `floorplan`,
-`scan`, `pdn`, `global-place`, `place` and `report` build the flow stage by stage under
-`build/`, each rebuilt when the content of its inputs changes; `make early` runs sign-off's
-early check.
+`scan`, `pdn`, `global-place`, `place`, `cts`, `global-route`, `detail-route`, `finish` and `gds`
+build the flow stage by stage under `build/`, each rebuilt when the content of its inputs
+changes; `make utilization` gives the starting utilization and the 56% outline; `make early`
+runs sign-off's early check; `make clock-report` is the hand-off clock-tree report; `make
+signoff` builds everything to GDS and runs the whole sign-off and the project's own checks. A
+run from a clean checkout to the sign-off verdict takes about 65 minutes on 8 threads.
 
 ## Open items
 
