@@ -328,3 +328,5 @@ Two checks that sign-off does not make, each with its own make target.
        swapped (chain 2 traced from ``scan_in[5]``), one flop's ``SCE`` tied low (chain 7's
        pattern never out whole) and one flop clocked from the clk_smp port (chain 0's pattern
        out after 421 cycles).
+       The routed netlist of 9cdd2b4 (``build/flow/final/hinterland_lwr.v``) passes the same
+       way: chains of 422 and 420 flops, 28 s.
