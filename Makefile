@@ -245,6 +245,44 @@ route-report: gds
 	done
 	$(PYTHON_EXE) flow/routed_png.py $(FINAL)/hinterland_lwr.gds runs/routed.png
 
+# ECO
+# Rounds on the routed, filled database, one sign-off mode and corner a
+# session: buffers at SRAM pins, slew and capacitance, then hold. The changed
+# nets are routed again, the design filled and its views written to the ECO
+# folder, which sign-off reads in place of the final one; its GDS is streamed
+# as the final one is.
+ECO := $(WORK)/eco
+ECO_ROUNDS := func/slow func/fast shift/slow shift/fast
+ECO_LAST := $(RESULTS)/7_eco_$(subst /,_,$(lastword $(ECO_ROUNDS))).odb
+
+.PHONY: eco
+
+eco: gds
+	@input=$(FINAL)/hinterland_lwr.odb; \
+	for round in $(ECO_ROUNDS); do \
+	  mode=$${round%/*}; corner=$${round#*/}; output=$(RESULTS)/7_eco_$${mode}_$$corner.odb; \
+	  $(STAGE) --stamp $(STAMPS)/eco_$${mode}_$$corner --log $(LOGS)/7_eco_$${mode}_$$corner.log \
+	    --inputs $$input constraints/$$mode.sdc constraints/environment.sdc flow/eco.tcl flow/timing_summary.tcl \
+	    $(LIBRARIES) --settings MIN_ROUTING_LAYER MAX_ROUTING_LAYER --outputs $$output \
+	    -- env MODE=$$mode MODE_SDC=constraints/$$mode.sdc CORNER=$$corner ECO_INPUT=$$input ECO_OUTPUT=$$output \
+	    REPORTS_DIR=$(REPORTS) $(OPENROAD) flow/eco.tcl || exit 1; \
+	  input=$$output; \
+	done
+	@$(STAGE) --stamp $(STAMPS)/eco_route --log $(LOGS)/7_eco_route.log \
+	  --inputs $(ECO_LAST) flow/eco_route.tcl $(LIBRARIES) --settings MIN_ROUTING_LAYER MAX_ROUTING_LAYER \
+	  --outputs $(ECO)/hinterland_lwr.odb $(ECO)/hinterland_lwr.def $(ECO)/hinterland_lwr.v \
+	  -- env REPORTS_DIR=$(REPORTS) ECO_INPUT=$(ECO_LAST) ECO_DIR=$(ECO) $(OPENROAD) flow/eco_route.tcl
+	@$(STAGE) --stamp $(STAMPS)/eco_gds --log $(LOGS)/7_eco_gds.log \
+	  --inputs $(ECO)/hinterland_lwr.def $(PLATFORM_DIR)/sg13g2.lyt $(PLATFORM_DIR)/sg13g2.map \
+	  --outputs $(ECO)/hinterland_lwr.gds \
+	  -- sh -c '$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/sg13g2.lyt \
+	  --output $(WORK)/objects/klayout_eco.lyt --lef-files $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+	  $(foreach m,$(SRAMS),$(SRAM_LEF)/$(m).lef) --reference-dir $(ECO) --map-files $(PLATFORM_DIR)/sg13g2.map && \
+	  env GDS_ALLOW_EMPTY='"'"'$(GDS_ALLOW_EMPTY)'"'"' klayout -zz -rd design_name=hinterland_lwr -rd in_def=$(ECO)/hinterland_lwr.def \
+	  -rd in_files="$(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(foreach m,$(SRAMS),$(SRAM_GDS)/$(m).gds)" \
+	  -rd seal_file="" -rd out_file=$(ECO)/hinterland_lwr.gds -rd tech_file=$(WORK)/objects/klayout_eco.lyt \
+	  -rd layer_map=$(PLATFORM_DIR)/sg13g2.map -r $(FLOW_HOME)/util/def2stream.py'
+
 # SIGN-OFF
 .PHONY: power-sources signoff
 

@@ -1,0 +1,153 @@
+set corners [list $::env(CORNER)]
+source $::env(FLOW_DIR)/libraries.tcl
+read_db $::env(ECO_INPUT)
+set_dont_use $dont_use_cells
+source $platform_dir/setRC.tcl
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set block [ord::get_db_block]
+set mode $::env(MODE)
+set corner $::env(CORNER)
+remove_fillers
+
+# PARASITICS
+# Extracted by the platform's rules over placement estimates: the resizer
+# estimates the nets that it changes by placement.
+estimate_parasitics -placement
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+set spef $::env(REPORTS_DIR)/eco_${mode}_${corner}.spef
+write_spef $spef
+read_spef -corner $corner $spef
+
+# CONSTRAINTS
+# One sign-off mode and one corner a session, so that the divided and
+# forwarded clocks take this corner's latency alone.
+set ::clock_tree_built 1
+read_sdc $::env(MODE_SDC)
+set_propagated_clock [all_clocks]
+
+source $::env(FLOW_DIR)/timing_summary.tcl
+set summary [open $::env(REPORTS_DIR)/eco_${mode}_${corner}.txt w]
+timing_summary "Before the ECO round, mode $mode, corner $corner, extracted parasitics" $summary
+report_check_types -max_slew -max_capacitance -violators > $::env(REPORTS_DIR)/eco_${mode}_${corner}_before.rpt
+
+# SNAPSHOT
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins [$iterm getName]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+foreach inst [$block getInsts] {
+  set cells([$inst getName]) [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    set pins([$net getName]) [net_pins $net]
+  }
+}
+
+global_route -start_incremental
+
+# SRAM PINS
+# An SRAM output pin drives 64 fF at most. Each whose net carries more than
+# 48 fF gets a buffer at the pin, which then sees the buffer alone; the margin
+# covers sign-off's 12% more wire capacitance at the slow corner. An input pin
+# at the end of a long wire from a small driver, such as a scan flop, sees a
+# slower edge than the driver: one over 80% of the macro's limit, 0.5952 ns
+# slow, 0.476 typical and 0.38 fast, gets a buffer at the pin as well.
+set sram_slew_limit [dict get {slow 0.5952 typ 0.476 fast 0.38} $corner]
+set sram_outputs 0
+set sram_inputs 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$iterm isClocked] || [$net getITermCount] < 2 || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set pin [get_pins [$iterm getName]]
+    set box [$iterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / [$block getDefUnits]}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / [$block getDefUnits]}]
+    if {[$iterm isOutputSignal] && [[get_nets -of_objects $pin] capacitance [sta::cmd_scene] max] > 48e-15} {
+      incr sram_outputs
+      insert_buffer -buffer_cell sg13g2_buf_4 -net [$net getName] -location [list $x $y] \
+        -buffer_name sram_output_buffer_${mode}_${corner}_$sram_outputs -net_name sram_output_${mode}_${corner}_$sram_outputs
+    } elseif {[$iterm isInputSignal] && [get_property $pin slew_max] > 0.8 * $sram_slew_limit} {
+      incr sram_inputs
+      insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [list [$iterm getName]] -location [list $x $y] \
+        -buffer_name sram_input_buffer_${mode}_${corner}_$sram_inputs -net_name sram_input_${mode}_${corner}_$sram_inputs
+    }
+  }
+}
+utl::info FLW 82 "buffers at $sram_outputs SRAM outputs and $sram_inputs SRAM inputs"
+
+# REPAIR
+# Slew and capacitance with sign-off's 12% more wire capacitance at the
+# slow corner in the margin, then hold with a small margin.
+repair_design -slew_margin 20 -cap_margin 20 -verbose
+repair_timing -hold -hold_margin 0.05 -skip_buffer_removal -verbose
+timing_summary "After the ECO round, placement estimates on changed nets" $summary
+close $summary
+report_check_types -max_slew -max_capacitance -violators > $::env(REPORTS_DIR)/eco_${mode}_${corner}_after.rpt
+
+# LEGALISATION
+# Only new and resized cells move: the others are locked around the placer.
+set held {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [info exists cells($name)]
+      && [lindex $cells($name) 0] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend held $inst
+  }
+}
+detailed_placement
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
+set violations [check_placement -verbose]
+if {$violations > 0} {
+  utl::error FLW 80 "$violations placement violations after the ECO round"
+}
+
+# CHANGED NETS
+# Nets on new, resized or moved cells and nets whose pins changed lose their
+# old wires, so that later rounds estimate them by placement; the incremental
+# global route gives them new guides.
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[info exists cells($name)] && $cells($name) eq [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set changed [$net getName] $net
+    }
+  }
+}
+foreach net [$block getNets] {
+  if {![$net isSpecial] && !([info exists pins([$net getName])] && $pins([$net getName]) eq [net_pins $net])} {
+    dict set changed [$net getName] $net
+  }
+}
+set unrouted 0
+dict for {name net} $changed {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr unrouted
+  }
+}
+utl::info FLW 81 "[dict size $changed] nets changed, $unrouted of them lost their wires"
+global_route -end_incremental
+
+write_db $::env(ECO_OUTPUT)
