@@ -287,8 +287,8 @@ eco: gds
 .PHONY: power-sources signoff
 
 # IR-drop feed points where the chip's TopMetal2 grid crosses the block's TopMetal1 straps.
-power-sources: gds
-	env POWER_DB=build/flow/final/hinterland_lwr.odb POWER_SOURCES=signoff/power_sources.toml \
+power-sources: eco
+	env POWER_DB=build/flow/eco/hinterland_lwr.odb POWER_SOURCES=signoff/power_sources.toml \
 	  openroad -exit -no_init flow/power_sources.tcl
 
 # The whole sign-off run on the routed layout, and the project's own checks beside it.

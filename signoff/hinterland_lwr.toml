@@ -4,8 +4,8 @@ patience = 4
 
 [files]
 synth = "build/flow/results/1_synth.v"
-odb = "build/flow/final/hinterland_lwr.odb"
-gds = "build/flow/final/hinterland_lwr.gds"
+odb = "build/flow/eco/hinterland_lwr.odb"
+gds = "build/flow/eco/hinterland_lwr.gds"
 
 # MODES
 [[mode]]
