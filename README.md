@@ -13,10 +13,11 @@ The layout above is the routed design at the RTL-freeze outline (run `taps5-rout
 flow 9cdd2b4): three SRAMs in each row, PERM and CORR in the band, Metal5 and TopMetal1 straps
 over the logic. The RTL proposed for freeze is c62ebfc.
 
-**The block is not signed off.** The whole sign-off run on the routed layout
-(`runs/signoff_routed.rst`) passes 25 checks, DRC and LVS among them, and fails four: hold and
-electrical limits after routing, two read-data bits that are constant, and the names of 37
-divider registers. The clock insertion delay at the slow corner is over its limit.
+**The block is not signed off.** The whole sign-off run after the ECO stage
+(`runs/signoff_eco.rst`, configuration 3acdd13) passes 26 checks, DRC, LVS, IR drop and timing
+among them once its stale pending row for hold is removed (`--only slack,electrical` then gives
+slack PASS). Open: one net at 314.6 fF against 300 fF at the slow corner, the names of 37 divider
+registers in the rtl check, and the clock insertion delay at the slow corner (`tb/pending`).
 
 ## Documents
 
@@ -44,16 +45,16 @@ divider registers. The clock insertion delay at the slow corner is over its limi
 | cell ceiling | 64,000 | 38,801 | synthesis, c62ebfc |
 | setup at placement, slow corner, ideal clocks | within 5% of each period | clk_smp +0.053 ns, clk_core +0.884 ns, clk_cfg +4.473 ns, scan_clk +14.465 ns | `taps5-freeze-outline`, c62ebfc RTL, ea61a7c flow |
 | constraints, both modes | sdc, constrained, exceptions clean | pass | `signoff --early` on the placed database, 2854f55 |
-| setup and hold after routing, both modes, slow with OCV, hold also fast | no negative slack | setup +0.097 ns; hold -0.203 ns (shift, input ports) and -0.071 ns (func, fast) | whole sign-off run, 9cdd2b4 |
-| slew, capacitance, fanout | Liberty and SDC limits | 16 slew and 14 capacitance pins over | whole sign-off run, 9cdd2b4 |
+| setup and hold after routing, both modes, slow with OCV, hold also fast | no negative slack | setup +0.210 ns (func, slow), hold +0.001 ns (func, fast), shift +4.48 / +0.019 ns | whole sign-off run and `--only slack` after the ECO stage, 3acdd13 |
+| slew, capacitance, fanout | Liberty and SDC limits | slew and fanout met; 1 pin at 314.6 fF against 300 fF (slow) | `--only slack,electrical`, 3acdd13 |
 | skew within each domain | 0.6 ns or less | 0.51 ns (clk_core, slow) | `make clock-report` on the routed database, 8a27cbb |
 | cross-domain arrival difference | 0.6 ns or less | 0.49 ns (slow) | `make clock-report`, 8a27cbb |
 | insertion from the clk_smp pin | 2.7 ns (clk_smp sinks), 3.0 ns (divided) | missed at slow: 3.74 ns and 3.79 ns; typical 2.46 ns, fast 1.72 ns | `make clock-report`, 8a27cbb |
 | outline | 1.5:1 at 56% starting utilization | die 2,381.76 x 1,591.38 um (3,790,285 um2), core 2,361.60 x 1,568.70 um; 56.0% at synthesis, 56.8% at the floorplan, 58.9% placed | `make utilization`, `taps5-freeze-outline`, ea61a7c |
-| layers | Metal1 to Metal5 and TopMetal1, nothing on TopMetal2 | signals on Metal2 to Metal5, supply on Metal1, Metal5 and TopMetal1, nothing on TopMetal2 | whole sign-off run, 9cdd2b4 |
-| static IR drop | 3% or less per rail | 0.11% (1.36 mV), fed at the chip grid's crossings | whole sign-off run, 9cdd2b4 |
-| DRC and LVS | no marker | 0 DRC markers; LVS clean (SRAMs as black boxes) | whole sign-off run, 9cdd2b4 |
-| power, workload run, typical | reported | 33.9 mW | whole sign-off run, 9cdd2b4 |
+| layers | Metal1 to Metal5 and TopMetal1, nothing on TopMetal2 | signals on Metal2 to Metal5, supply on Metal1, Metal5 and TopMetal1, nothing on TopMetal2 | whole sign-off run after the ECO stage, 3acdd13 |
+| static IR drop | 3% or less per rail | 0.11% (1.36 mV), fed at the chip grid's crossings | whole sign-off run after the ECO stage, 3acdd13 |
+| DRC and LVS | no marker | 0 DRC markers (main and extra rules; density not checked); LVS clean (SRAMs as black boxes) | whole sign-off run after the ECO stage, 3acdd13 |
+| power, workload run, typical | reported | 33.9 mW | whole sign-off run after the ECO stage, 3acdd13 |
 
 `KERNEL_TAPS` was set from the first synthesis: with 6 taps the block synthesised to 37,162
 logic cells (43,769 with ABC's buffers and ties), and each tap costs about 3,500 cells in the
