@@ -25,6 +25,7 @@ export SDC_FILE := $(SDC)
 export GPL_TIMING_DRIVEN PLACE_DENSITY
 export MIN_ROUTING_LAYER := $(shell sed -n 's/^export MIN_ROUTING_LAYER = //p' flow/config.mk)
 export MAX_ROUTING_LAYER := $(shell sed -n 's/^export MAX_ROUTING_LAYER = //p' flow/config.mk)
+export MIN_CLOCK_ROUTING_LAYER := $(shell sed -n 's/^export MIN_CLOCK_ROUTING_LAYER = //p' flow/config.mk)
 
 OPENROAD := openroad -exit -no_init -threads $(NUM_CORES)
 STAGE := $(PYTHON) flow/stage.py
@@ -51,7 +52,7 @@ cell-counts:
 # FLOORPLAN, SCAN FLOPS, POWER GRID
 # The outline at RTL freeze, as make utilization computes it: 1.5:1, with
 # (synthesised cell area + macro area) / core area at 56%.
-DIE_WIDTH ?= 2381.76
+DIE_WIDTH ?= 2383.20
 DIE_HEIGHT ?= 1591.38
 export DIE_WIDTH DIE_HEIGHT
 
@@ -192,25 +193,25 @@ ROUTE_ENV := env REPORTS_DIR=$(REPORTS) FINAL_DIR=$(FINAL)
 cts: place
 	@$(STAGE) --stamp $(STAMPS)/cts --log $(LOGS)/4_cts.log \
 	  --inputs $(RESULTS)/3_place.odb $(SDC) flow/cts.tcl flow/clock_latency.tcl flow/timing_summary.tcl $(LIBRARIES) \
-	  --settings MIN_ROUTING_LAYER MAX_ROUTING_LAYER --outputs $(RESULTS)/4_cts.odb \
+	  --settings MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_ROUTING_LAYER --outputs $(RESULTS)/4_cts.odb \
 	  -- $(ROUTE_ENV) $(OPENROAD) flow/cts.tcl
 
 global-route: cts
 	@$(STAGE) --stamp $(STAMPS)/global_route --log $(LOGS)/5_1_global_route.log \
 	  --inputs $(RESULTS)/4_cts.odb $(SDC) flow/global_route.tcl flow/timing_summary.tcl $(LIBRARIES) \
-	  --settings MIN_ROUTING_LAYER MAX_ROUTING_LAYER --outputs $(RESULTS)/5_1_grt.odb $(RESULTS)/route.guide \
+	  --settings MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_ROUTING_LAYER --outputs $(RESULTS)/5_1_grt.odb $(RESULTS)/route.guide \
 	  -- $(ROUTE_ENV) $(OPENROAD) flow/global_route.tcl
 	$(PYTHON) flow/congestion_png.py $(RESULTS)/route.guide runs/congestion.png
 
 detail-route: global-route
 	@$(STAGE) --stamp $(STAMPS)/detail_route --log $(LOGS)/5_2_detail_route.log \
 	  --inputs $(RESULTS)/5_1_grt.odb flow/detail_route.tcl $(LIBRARIES) \
-	  --settings MIN_ROUTING_LAYER MAX_ROUTING_LAYER --outputs $(RESULTS)/5_2_route.odb \
+	  --settings MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_ROUTING_LAYER --outputs $(RESULTS)/5_2_route.odb \
 	  -- $(ROUTE_ENV) $(OPENROAD) flow/detail_route.tcl
 
 finish: detail-route
 	@$(STAGE) --stamp $(STAMPS)/finish --log $(LOGS)/6_finish.log \
-	  --inputs $(RESULTS)/5_2_route.odb flow/finish.tcl $(LIBRARIES) \
+	  --inputs $(RESULTS)/5_2_route.odb flow/finish.tcl flow/fill_views.tcl $(LIBRARIES) \
 	  --outputs $(FINAL)/hinterland_lwr.odb $(FINAL)/hinterland_lwr.def $(FINAL)/hinterland_lwr.v \
 	  -- $(ROUTE_ENV) $(OPENROAD) flow/finish.tcl
 
@@ -218,17 +219,23 @@ finish: detail-route
 # written for the final folder; the kit's cell and SRAM layouts are merged in.
 # The SRAM layouts hold empty placeholder cells, which the platform lists.
 GDS_ALLOW_EMPTY := $(shell sed -n 's/^export GDS_ALLOW_EMPTY = //p' $(PLATFORM_DIR)/config.mk)
+# stream_gds FOLDER: the GDS of FOLDER/hinterland_lwr.def, with a KLayout
+# technology written for that folder.
+define stream_gds
+$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/sg13g2.lyt \
+  --output $(1)/klayout.lyt --lef-files $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+  $(foreach m,$(SRAMS),$(SRAM_LEF)/$(m).lef) --reference-dir $(1) --map-files $(PLATFORM_DIR)/sg13g2.map && \
+env GDS_ALLOW_EMPTY='"'"'$(GDS_ALLOW_EMPTY)'"'"' klayout -zz -rd design_name=hinterland_lwr -rd in_def=$(1)/hinterland_lwr.def \
+  -rd in_files="$(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(foreach m,$(SRAMS),$(SRAM_GDS)/$(m).gds)" \
+  -rd seal_file="" -rd out_file=$(1)/hinterland_lwr.gds -rd tech_file=$(1)/klayout.lyt \
+  -rd layer_map=$(PLATFORM_DIR)/sg13g2.map -r $(FLOW_HOME)/util/def2stream.py
+endef
+
 gds: finish
 	@$(STAGE) --stamp $(STAMPS)/gds --log $(LOGS)/6_gds.log \
 	  --inputs $(FINAL)/hinterland_lwr.def $(PLATFORM_DIR)/sg13g2.lyt $(PLATFORM_DIR)/sg13g2.map \
 	  --outputs $(FINAL)/hinterland_lwr.gds \
-	  -- sh -c '$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/sg13g2.lyt \
-	  --output $(WORK)/objects/klayout.lyt --lef-files $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
-	  $(foreach m,$(SRAMS),$(SRAM_LEF)/$(m).lef) --reference-dir $(FINAL) --map-files $(PLATFORM_DIR)/sg13g2.map && \
-	  env GDS_ALLOW_EMPTY='"'"'$(GDS_ALLOW_EMPTY)'"'"' klayout -zz -rd design_name=hinterland_lwr -rd in_def=$(FINAL)/hinterland_lwr.def \
-	  -rd in_files="$(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(foreach m,$(SRAMS),$(SRAM_GDS)/$(m).gds)" \
-	  -rd seal_file="" -rd out_file=$(FINAL)/hinterland_lwr.gds -rd tech_file=$(WORK)/objects/klayout.lyt \
-	  -rd layer_map=$(PLATFORM_DIR)/sg13g2.map -r $(FLOW_HOME)/util/def2stream.py'
+	  -- sh -c '$(call stream_gds,$(FINAL))'
 
 # Routed timing of each sign-off mode, one corner a session, with parasitics
 # from OpenROAD's extraction by the platform's rules.
@@ -248,40 +255,44 @@ route-report: gds
 # ECO
 # Rounds on the routed, filled database, one sign-off mode and corner a
 # session: buffers at SRAM pins, slew and capacitance, then hold. The changed
-# nets are routed again, the design filled and its views written to the ECO
-# folder, which sign-off reads in place of the final one; its GDS is streamed
-# as the final one is.
+# nets are routed again, the design filled and its views written. A second
+# pass of the same rounds on the routed result mends what the new route moved
+# (where it finds nothing to change, the route stands); its views in the ECO
+# folder are what sign-off reads in place of the final ones, and its GDS is
+# streamed as the final one is.
 ECO := $(WORK)/eco
+ECO_FIRST := $(WORK)/eco_first
 ECO_ROUNDS := func/slow func/fast shift/slow shift/fast
-ECO_LAST := $(RESULTS)/7_eco_$(subst /,_,$(lastword $(ECO_ROUNDS))).odb
+
+# eco_pass PASS,INPUT,FOLDER: the rounds on INPUT, the route, and the views
+# in FOLDER.
+define eco_pass
+@input=$(2); \
+for round in $(ECO_ROUNDS); do \
+  mode=$${round%/*}; corner=$${round#*/}; output=$(RESULTS)/7_eco$(1)_$${mode}_$$corner.odb; \
+  $(STAGE) --stamp $(STAMPS)/eco$(1)_$${mode}_$$corner --log $(LOGS)/7_eco$(1)_$${mode}_$$corner.log \
+    --inputs $$input constraints/$$mode.sdc constraints/environment.sdc flow/eco.tcl flow/timing_summary.tcl \
+    $(LIBRARIES) --settings MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_ROUTING_LAYER --outputs $$output \
+    -- env MODE=$$mode MODE_SDC=constraints/$$mode.sdc CORNER=$$corner ECO_INPUT=$$input ECO_OUTPUT=$$output \
+    ECO_PASS=$(1) REPORTS_DIR=$(REPORTS) $(OPENROAD) flow/eco.tcl || exit 1; \
+  input=$$output; \
+done
+@$(STAGE) --stamp $(STAMPS)/eco$(1)_route --log $(LOGS)/7_eco$(1)_route.log \
+  --inputs $(RESULTS)/7_eco$(1)_shift_fast.odb flow/eco_route.tcl flow/fill_views.tcl $(LIBRARIES) \
+  --settings MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_ROUTING_LAYER \
+  --outputs $(3)/hinterland_lwr.odb $(3)/hinterland_lwr.def $(3)/hinterland_lwr.v \
+  -- env REPORTS_DIR=$(REPORTS) ECO_INPUT=$(RESULTS)/7_eco$(1)_shift_fast.odb ECO_DIR=$(3) $(OPENROAD) flow/eco_route.tcl
+endef
 
 .PHONY: eco
 
 eco: gds
-	@input=$(FINAL)/hinterland_lwr.odb; \
-	for round in $(ECO_ROUNDS); do \
-	  mode=$${round%/*}; corner=$${round#*/}; output=$(RESULTS)/7_eco_$${mode}_$$corner.odb; \
-	  $(STAGE) --stamp $(STAMPS)/eco_$${mode}_$$corner --log $(LOGS)/7_eco_$${mode}_$$corner.log \
-	    --inputs $$input constraints/$$mode.sdc constraints/environment.sdc flow/eco.tcl flow/timing_summary.tcl \
-	    $(LIBRARIES) --settings MIN_ROUTING_LAYER MAX_ROUTING_LAYER --outputs $$output \
-	    -- env MODE=$$mode MODE_SDC=constraints/$$mode.sdc CORNER=$$corner ECO_INPUT=$$input ECO_OUTPUT=$$output \
-	    REPORTS_DIR=$(REPORTS) $(OPENROAD) flow/eco.tcl || exit 1; \
-	  input=$$output; \
-	done
-	@$(STAGE) --stamp $(STAMPS)/eco_route --log $(LOGS)/7_eco_route.log \
-	  --inputs $(ECO_LAST) flow/eco_route.tcl $(LIBRARIES) --settings MIN_ROUTING_LAYER MAX_ROUTING_LAYER \
-	  --outputs $(ECO)/hinterland_lwr.odb $(ECO)/hinterland_lwr.def $(ECO)/hinterland_lwr.v \
-	  -- env REPORTS_DIR=$(REPORTS) ECO_INPUT=$(ECO_LAST) ECO_DIR=$(ECO) $(OPENROAD) flow/eco_route.tcl
+	$(call eco_pass,1,$(FINAL)/hinterland_lwr.odb,$(ECO_FIRST))
+	$(call eco_pass,2,$(ECO_FIRST)/hinterland_lwr.odb,$(ECO))
 	@$(STAGE) --stamp $(STAMPS)/eco_gds --log $(LOGS)/7_eco_gds.log \
 	  --inputs $(ECO)/hinterland_lwr.def $(PLATFORM_DIR)/sg13g2.lyt $(PLATFORM_DIR)/sg13g2.map \
 	  --outputs $(ECO)/hinterland_lwr.gds \
-	  -- sh -c '$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/sg13g2.lyt \
-	  --output $(WORK)/objects/klayout_eco.lyt --lef-files $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
-	  $(foreach m,$(SRAMS),$(SRAM_LEF)/$(m).lef) --reference-dir $(ECO) --map-files $(PLATFORM_DIR)/sg13g2.map && \
-	  env GDS_ALLOW_EMPTY='"'"'$(GDS_ALLOW_EMPTY)'"'"' klayout -zz -rd design_name=hinterland_lwr -rd in_def=$(ECO)/hinterland_lwr.def \
-	  -rd in_files="$(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(foreach m,$(SRAMS),$(SRAM_GDS)/$(m).gds)" \
-	  -rd seal_file="" -rd out_file=$(ECO)/hinterland_lwr.gds -rd tech_file=$(WORK)/objects/klayout_eco.lyt \
-	  -rd layer_map=$(PLATFORM_DIR)/sg13g2.map -r $(FLOW_HOME)/util/def2stream.py'
+	  -- sh -c '$(call stream_gds,$(ECO))'
 
 # SIGN-OFF
 .PHONY: power-sources signoff

@@ -70,14 +70,19 @@ functional mode's constraints with propagated clocks, and parasitics estimated f
 once routed, extracted with the platform's rules. A sink's arrival is the mean of its early and
 late arrival from the ``clk_smp`` pin. The report gives the insertion delay by sink class
 (clk_smp registers with the phase counter and capture registers, clk_core registers, clk_cfg
-registers, the ten SRAM clock pins, the ports ``clk_core_o`` and ``clk_cfg_o``), the skew in
-each domain with the counter and macro clock pins, and for every register pair of a
-cross-domain path the capture arrival minus the launch arrival, functional and scan data pins
-apart, each with its worst pins named. The specification's clock-tree targets (Clocks) are
-slow-corner figures; the report holds every corner to their limits and exits non-zero on a
-miss, on a net of more than 8 loads at the sinks (no tree) and on a figure it cannot compute.
-It was seen to fail on the placed database and on a copy of a tree database with two delay
-cells before the clock pin of ``u_regs/busy_q`` (clk_cfg skew 1.15 ns at slow).
+registers, the ten SRAM clock pins, the ports ``clk_core_o`` and ``clk_cfg_o``), each SRAM
+clock pin's advance on the mean arrival of its wrapper's registers, the skew in each domain with
+the counter and macro clock pins, and for every register pair of a cross-domain path the capture
+arrival minus the launch arrival, functional and scan data pins apart, each with its worst pins
+named. The specification's clock-tree targets (Clocks) are slow-corner figures; the report
+holds every corner to the limits of insertion, skew and arrival difference, judges the SRAM
+advance (0.1 to 0.3 ns) at the slow corner only and shows it at the others, and exits non-zero
+on a miss, on a net of more than 8 loads at the sinks (no tree) and on a figure it cannot
+compute. It was seen to fail on the placed database, on a copy of a tree database with two
+delay cells before the clock pin of ``u_regs/busy_q`` (clk_cfg skew 1.15 ns at slow), and on a
+copy of the tree database of this session's flow with two delay cells before
+``u_mem_xfa/u_macro/A_CLK`` (``flow/clock_report_fault.tcl`` with ``FAULT_PIN`` set to that
+pin): advance -1.549 ns, clk_core skew 1.90 ns and SRAM insertion 4.35 ns at slow.
 
 Last results: the tree database of the flow of commit 0aec8cf (MD5 d8b5a538) with placement
 parasitics at the slow corner, and the routed database built from it (written 19:02 UTC on

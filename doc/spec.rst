@@ -322,6 +322,27 @@ paths, register to register. There is no data path from clk_core to clk_smp. A p
 clk_core to clk_cfg is timed over one clk_core period, because every clk_cfg edge is also a
 clk_core edge.
 
+The tree stage (``flow/cts.tcl``) builds this structure as follows.
+
+- The scan clock mux stands at the west edge beside the ``clk_smp`` and ``scan_clk`` pins. Three
+  ``sg13g2_buf_16`` carry its output along the band's centre line to the root, the first beside
+  the mux and the others at even steps of about 394 um.
+- The dividing gates stand at the band centre with the counter in the row below; the unit gates
+  stand in the row above them, so that every tree starts at the centre and no unit gate waits
+  for a branch of another tree. ``sg13g2_slgcp_1`` drives little, so each gate drives one
+  ``sg13g2_buf_16`` beside it, which drives its tree.
+- The tree builder balances all trees from ``clk_smp`` with fanout 8 at most, clusters of 7 at
+  the leaves and buffers at most 400 um apart. Clock nets route on Metal4 and Metal5, whose
+  resistance is a quarter of Metal2's, and the tree is estimated with their values.
+- The builder delays the short clk_smp branch to the latest divided sink. Its delay buffers
+  ahead of the clk_smp gate are then taken off until the clk_smp registers' mean arrival is
+  0.3 ns before the clk_core registers' mean, since clk_smp sinks have the tighter limit.
+- Where the builder leaves a net of more than 8 loads (the root of the report's clk_core tree),
+  its loads are split into groups of at most 8, each behind an ``sg13g2_buf_16``.
+- The ten SRAM clock pins stay off the tree while it is built. Each then gets a buffer of its own
+  (``sg13g2_buf_4``) beside the macro, fed from the branch that clocks most of its wrapper's
+  registers, from the net that brings the pin nearest to 0.2 ns before their mean arrival.
+
 .. list-table:: Clock-tree targets, slow corner
    :header-rows: 1
 

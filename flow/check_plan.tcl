@@ -72,6 +72,21 @@ proc pin_side {inst} {
   }
   return [expr {$low > 0 && $high == 0 ? "south" : ($high > 0 && $low == 0 ? "north" : "mixed")}]
 }
+# Orientation, pin edge and site grid of one wrapper's macro.
+proc check_macro {inst wrapper orientation facing} {
+  global core dbu site_width
+  set box [$inst getBBox]
+  if {[$inst getOrient] ne $orientation} {
+    fail "$wrapper stands in [$inst getOrient], not $orientation"
+  }
+  if {[pin_side $inst] ne $facing} {
+    fail "$wrapper has its pins on the [pin_side $inst] edge, not facing $facing"
+  }
+  set offset [expr {([$box xMin] - [$core xMin]) / ($site_width * $dbu)}]
+  if {abs($offset - round($offset)) > 1e-6} {
+    fail "$wrapper is off the site grid"
+  }
+}
 set channels {}
 foreach {row orientation edge facing} [list $north_row R0 north south $south_row MX south north] {
   set previous ""
@@ -82,18 +97,9 @@ foreach {row orientation edge facing} [list $north_row R0 north south $south_row
     }
     set inst [dict get $macro_of $wrapper]
     set box [$inst getBBox]
-    if {[$inst getOrient] ne $orientation} {
-      fail "$wrapper stands in [$inst getOrient], not $orientation"
-    }
-    if {[pin_side $inst] ne $facing} {
-      fail "$wrapper has its pins on the [pin_side $inst] edge, not facing the band"
-    }
+    check_macro $inst $wrapper $orientation $facing
     if {($edge eq "north" && [$box yMax] != [$core yMax]) || ($edge eq "south" && [$box yMin] != [$core yMin])} {
       fail "$wrapper is not flush with the $edge core edge"
-    }
-    set offset [expr {([$box xMin] - [$core xMin]) / ($site_width * $dbu)}]
-    if {abs($offset - round($offset)) > 1e-6} {
-      fail "$wrapper is off the site grid"
     }
     if {[$box xMin] < [$core xMin] || [$box xMax] > [$core xMax]} {
       fail "$wrapper leaves the core"
@@ -151,12 +157,7 @@ foreach {wrapper orientation facing west east} {u_mem_perm R0 south u_mem_acc0 u
   }
   set inst [dict get $macro_of $wrapper]
   set box [$inst getBBox]
-  if {[$inst getOrient] ne $orientation} {
-    fail "$wrapper stands in [$inst getOrient], not $orientation"
-  }
-  if {[pin_side $inst] ne $facing} {
-    fail "$wrapper has its pins on the [pin_side $inst] edge, not facing the band centre"
-  }
+  check_macro $inst $wrapper $orientation $facing
   if {[$box yMin] < $band_y0 || [$box yMax] > $band_y1 || [$box xMin] < [$core xMin] || [$box xMax] > [$core xMax]} {
     fail "$wrapper leaves the band"
   }
@@ -166,10 +167,6 @@ foreach {wrapper orientation facing west east} {u_mem_perm R0 south u_mem_acc0 u
   set mouth [expr {([[[dict get $macro_of $west] getBBox] xMax] + [[[dict get $macro_of $east] getBBox] xMin]) / 2.0}]
   if {$mouth < [$box xMin] || $mouth > [$box xMax]} {
     fail "$wrapper does not stand at the boundary between $west and $east"
-  }
-  set offset [expr {([$box xMin] - [$core xMin]) / ($site_width * $dbu)}]
-  if {abs($offset - round($offset)) > 1e-6} {
-    fail "$wrapper is off the site grid"
   }
 }
 

@@ -40,8 +40,10 @@ if {$block eq "NULL"} {
 # CONSTRAINTS AND PARASITICS
 # One corner per session: with several loaded, a generated clock's latency
 # mixes them. A routed database is extracted with the platform's rules, at
-# their one (nominal) corner; a placed one gets placement estimates.
+# their one (nominal) corner; a placed one gets placement estimates, with
+# clock nets on Metal4 and Metal5 as the flow routes them.
 source $platform_dir/setRC.tcl
+set_wire_rc -clock -layers {Metal4 Metal5}
 set ::clock_tree_built 1
 read_sdc $::env(CLOCK_SDC)
 set_propagated_clock [all_clocks]
@@ -197,27 +199,14 @@ foreach entry [dict get $classes clk_smp] {
     incr capture
   }
 }
-# The first clock gate or mux upstream of a pin, through buffers.
-proc gate_behind {iterm} {
-  set net [$iterm getNet]
-  while {1} {
-    set driver [$net getFirstDriverInst]
-    if {$driver eq "NULL"} {
-      return "(port)"
-    }
-    set master [[$driver getMaster] getName]
-    if {[string match sg13g2_*lgcp_* $master] || [string match sg13g2_mux2_* $master]} {
-      return [$driver getName]
-    }
-    set net [[$driver findITerm A] getNet]
-  }
-}
+# The first clock gate or mux upstream of a pin, through buffers: branch_of.
+source $::env(FLOW_DIR)/clock_latency.tcl
 set macro_clocks {}
 set macro_gates {}
 foreach entry [dict get $classes macro] {
   set pin [lindex $entry 1]
   lappend macro_clocks [lindex [dict get $sinks $pin] 0]
-  lappend macro_gates [gate_behind [dict get $sink_iterms $pin]]
+  lappend macro_gates [branch_of [dict get $sink_iterms $pin]]
 }
 say "clk_smp registers include $counter phase counter and $capture capture registers."
 say "SRAM clock pins carry [lsort -unique $macro_clocks] from [join [lsort -unique $macro_gates] {, }]."
@@ -226,6 +215,46 @@ set insertion_limit {clk_smp 2.7 clk_core 3.0 clk_cfg 3.0 macro 3.0}
 foreach class {clk_smp clk_core clk_cfg macro} {
   lassign [extremes [dict get $classes $class]] first last mean
   judge "insertion to [dict get $labels $class]" $corner [lindex $last 0] [dict get $insertion_limit $class] [lindex $last 1]
+}
+say ""
+
+# SRAM CLOCK ADVANCE
+# Each SRAM clock pin against the mean arrival of its wrapper's registers,
+# which drive its inputs and take its outputs. The plan sets 0.1 to 0.3 ns
+# ahead at the slow corner; the other corners are shown and not judged.
+set advance_low 0.1
+set advance_high 0.3
+say [format "%-36s %8s %8s %8s" "SRAM clock pin" arrival registers advance]
+set advance_failures {}
+foreach entry [lsort -index 1 [dict get $classes macro]] {
+  set pin [lindex $entry 1]
+  set wrapper [file dirname [file dirname $pin]]
+  set times {}
+  dict for {sink_pin sink} $sinks {
+    if {[string match $wrapper/* $sink_pin] && [string match */CLK $sink_pin] && ![string match */*_CLK $sink_pin]} {
+      lappend times [lindex $sink 2]
+    }
+  }
+  if {[llength $times] == 0} {
+    stop "no registers of $wrapper beside $pin"
+  }
+  set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+  set advance [expr {$mean - [lindex $entry 0]}]
+  say [format "%-36s %8.3f %8.3f %+8.3f" $pin [lindex $entry 0] $mean $advance]
+  if {$advance < $advance_low - 1e-9 || $advance > $advance_high + 1e-9} {
+    lappend advance_failures [format "%s %+.3f" $pin $advance]
+  }
+}
+if {$corner eq "slow"} {
+  if {[llength $advance_failures] == 0} {
+    say [format "PASS slow SRAM clock advance: every pin %.1f to %.1f ns ahead of its wrapper's registers" $advance_low $advance_high]
+  } else {
+    incr failures
+    say [format "FAIL slow SRAM clock advance: %d pins outside %.1f to %.1f ns: %s" [llength $advance_failures] \
+      $advance_low $advance_high [join $advance_failures {, }]]
+  }
+} else {
+  say "SRAM clock advance not judged at the $corner corner"
 }
 say ""
 

@@ -36,3 +36,5 @@ export ABC_CLOCK_PERIOD_IN_PS = 10000
 # TopMetal2 belongs to the chip.
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
+# Clock nets on Metal4 and Metal5 only, a quarter of Metal2's resistance.
+export MIN_CLOCK_ROUTING_LAYER = Metal4

@@ -3,7 +3,11 @@ source $::env(FLOW_DIR)/libraries.tcl
 read_db $::env(RESULTS_DIR)/3_place.odb
 set_dont_use $dont_use_cells
 source $platform_dir/setRC.tcl
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+# Clock nets route on Metal4 and Metal5, whose resistance is a quarter of
+# Metal2's: their estimates take those layers' values.
+set_wire_rc -clock -layers {Metal4 Metal5}
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(MIN_CLOCK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 set core [$block getCoreArea]
@@ -33,16 +37,39 @@ proc row_at {x y} {
   }
   return $best
 }
+# Cells fixed here keep clear of each other: one that would overlap an
+# earlier one in its row moves east past it.
+set fixed_spans {}
 proc fix_cell {inst x y} {
-  global dbu core site_width
+  global dbu core site_width fixed_spans
   set row [row_at $x $y]
+  set row_y [lindex [$row getOrigin] 1]
   set x0 [um [$core xMin]]
   set x [expr {$x0 + floor(($x - $x0) / $site_width + 1e-6) * $site_width}]
+  set width [um [[$inst getMaster] getWidth]]
+  set moved 1
+  while {$moved} {
+    set moved 0
+    foreach span $fixed_spans {
+      lassign $span span_y span_x0 span_x1 span_name
+      if {$span_name ne [$inst getName] && $span_y == $row_y && $x < $span_x1 - 1e-6 && $x + $width > $span_x0 + 1e-6} {
+        set x $span_x1
+        set moved 1
+      }
+    }
+  }
+  lappend fixed_spans [list $row_y $x [expr {$x + $width}] [$inst getName]]
   $inst setPlacementStatus PLACED
   $inst setOrient [$row getOrient]
   $inst setLocation [expr {round($x * $dbu)}] [lindex [$row getOrigin] 1]
   $inst setPlacementStatus FIRM
-  return [expr {$x + [um [[$inst getMaster] getWidth]]}]
+  return [expr {$x + $width}]
+}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "FIRM" && ![[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend fixed_spans [list [$box yMin] [um [$box xMin]] [um [$box xMax]] [$inst getName]]
+  }
 }
 proc find_inst {name} {
   global block
@@ -108,10 +135,10 @@ foreach port {clk_core_o clk_cfg_o} {
 # TRUNK
 # Buffers at even steps along the centre line carry clk_root from the mux to
 # the gates; the tree builder leaves nets of one sink as they are.
-set trunk_buffers 4
+set trunk_buffers 3
 set mux_x [um [lindex [$mux getLocation] 0]]
-set step [expr {($root_x - $mux_x) / ($trunk_buffers + 1)}]
-set buffer_master [[ord::get_db] findMaster sg13g2_buf_8]
+set step [expr {($root_x - $mux_x) / ($trunk_buffers)}]
+set buffer_master [[ord::get_db] findMaster sg13g2_buf_16]
 set driven [$block findNet u_clocks/clk_root]
 set loads {}
 foreach iterm [$driven getITerms] {
@@ -130,29 +157,64 @@ for {set i $trunk_buffers} {$i >= 1} {incr i -1} {
   [$inst findITerm X] connect $net
   [$inst findITerm A] connect $driven
   set loads [list [$inst findITerm A]]
-  fix_cell $inst [expr {$mux_x + $i * $step}] $root_y
+  fix_cell $inst [expr {$mux_x + 5.0 + ($i - 1) * $step}] $root_y
 }
 
 # UNIT CLOCK GATES
-# sg13g2_slgcp_1 is the kit's only gating cell and drives little: each unit
-# gate stands at the centre of its registers, where the tree builder puts
-# the root of its tree, rather than beside its enable logic.
+# The unit gates stand in the rows above the dividing gates, so that every
+# tree starts at the band centre and no gate waits for a branch of another
+# tree; their enables come from their units' registers, a clk_core or clk_cfg
+# period away.
+set unit_gates {}
 foreach inst [$block getInsts] {
-  if {![string match sg13g2_slgcp_* [[$inst getMaster] getName]] || [string match u_clocks/* [$inst getName]]} {
+  if {[string match sg13g2_slgcp_* [[$inst getMaster] getName]] && ![string match u_clocks/* [$inst getName]]} {
+    lappend unit_gates $inst
+  }
+}
+# Each leaves room east of it for its driver.
+set driver_master [[ord::get_db] findMaster sg13g2_buf_16]
+set row_height 3.78
+set x $root_x
+foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $unit_gates] {
+  set x [expr {[fix_cell $inst $x [expr {$root_y + 1.5 * $row_height}]] + [um [$driver_master getWidth]]}]
+}
+
+# GATE DRIVERS
+# sg13g2_slgcp_1 is the kit's only gating cell and drives little: each gate,
+# dividing or unit, drives one sg13g2_buf_16 beside it, which drives the
+# gate's tree.
+set gate_drivers 0
+foreach inst [concat $gates $unit_gates] {
+  set gclk [$inst findITerm GCLK]
+  set tree_net [$gclk getNet]
+  incr gate_drivers
+  set stub [odb::dbNet_create $block clock_gate_stub_$gate_drivers]
+  $stub setSigType CLOCK
+  $gclk disconnect
+  $gclk connect $stub
+  set driver [odb::dbInst_create $block $driver_master clock_gate_driver_$gate_drivers]
+  [$driver findITerm A] connect $stub
+  [$driver findITerm X] connect $tree_net
+  set box [$inst getBBox]
+  fix_cell $driver [um [$box xMax]] [um [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+utl::info FLW 61 "[llength $unit_gates] unit gates at the band centre, $gate_drivers gate drivers"
+
+# SRAM CLOCK PINS
+# The SRAM clock pins (A_CLK, B_CLK; the wrappers tie the BIST clocks low)
+# leave the tree while it is built, which then holds registers and gates
+# alone; each pin joins it afterwards ahead of its wrapper's registers.
+set sram_clock_pins {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
     continue
   }
-  set x 0.0
-  set y 0.0
-  set count 0
-  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
-    if {[$iterm isInputSignal]} {
-      set box [[$iterm getInst] getBBox]
-      set x [expr {$x + [um [expr {([$box xMin] + [$box xMax]) / 2}]]}]
-      set y [expr {$y + [um [expr {([$box yMin] + [$box yMax]) / 2}]]}]
-      incr count
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getName] in {A_CLK B_CLK} && [$iterm getNet] ne "NULL"} {
+      lappend sram_clock_pins $iterm
+      $iterm disconnect
     }
   }
-  fix_cell $inst [expr {$x / $count}] [expr {$y / $count}]
 }
 
 # The forwarded-clock buffers leave the tree while it is built; each then
@@ -170,7 +232,56 @@ foreach name {u_fwd_core u_fwd_cfg} {
 create_clock -name clk_smp -period 5.0 [get_ports clk_smp]
 clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
   -sink_clustering_enable -sink_clustering_size 7 -sink_clustering_max_diameter 60 \
-  -distance_between_buffers 200 -repair_clock_nets -apply_ndr none
+  -distance_between_buffers 400 -repair_clock_nets -apply_ndr none
+
+# FANOUT
+# The builder can leave a tree's root driving more than 8 clusters (32 on
+# the report's clk_core tree). Such a net's loads are split, along the
+# longer side of their spread, into groups of at most 8, each behind a
+# sg13g2_buf_16 at its group's centre.
+set split_master [[ord::get_db] findMaster sg13g2_buf_16]
+set split_buffers 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      set box [[$iterm getInst] getBBox]
+      lappend loads [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $iterm]
+    }
+  }
+  if {[llength $loads] <= 8} {
+    continue
+  }
+  set xs [lmap load $loads {lindex $load 0}]
+  set ys [lmap load $loads {lindex $load 1}]
+  set axis [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) >= ([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) ? 0 : 1}]
+  set loads [lsort -integer -index $axis $loads]
+  set groups [expr {([llength $loads] + 7) / 8}]
+  set size [expr {([llength $loads] + $groups - 1) / $groups}]
+  for {set first 0} {$first < [llength $loads]} {incr first $size} {
+    set group [lrange $loads $first [expr {$first + $size - 1}]]
+    incr split_buffers
+    set buffer [odb::dbInst_create $block $split_master clock_split_buffer_$split_buffers]
+    set group_net [odb::dbNet_create $block clock_split_$split_buffers]
+    $group_net setSigType CLOCK
+    set x 0
+    set y 0
+    foreach load $group {
+      set x [expr {$x + [lindex $load 0]}]
+      set y [expr {$y + [lindex $load 1]}]
+      [lindex $load 2] disconnect
+      [lindex $load 2] connect $group_net
+    }
+    $buffer setLocation [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $group_net
+  }
+  utl::info FLW 67 "[$net getName]: [llength $loads] loads split into $groups groups"
+}
 
 # FORWARDED CLOCKS
 # clk_core_o leaves from the leaf that clocks the seq_chip_o register,
@@ -251,6 +362,160 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 detailed_placement
+estimate_parasitics -placement
+
+# CLK_SMP BRANCH
+# The tree builder delays the short clk_smp branch to the latest divided
+# sink, but the capture and counter registers have the tighter limit (2.7 ns
+# against 3.0). Delay buffers come off the branch ahead of the clk_smp gate,
+# the nearest first, until the clk_smp registers' mean arrival at the slow
+# corner, on placement estimates, is no later than that of the clk_core
+# registers. Routed, the clk_smp branch comes out earlier than estimated
+# against the divided trees: with 0.3 ns before the clk_core mean here, the
+# routed clk_smp registers came 0.6 ns before it and the capture pairs'
+# arrival difference reached 0.52 ns of the 0.6 ns limit.
+proc clock_rise {pin_name {clock clk_core}} {
+  sta::worst_slack_cmd max
+  set vertex [lindex [[sta::find_pin $pin_name] vertices] 0]
+  set arrivals [::clock_arrival::at_vertex $vertex rise 1]
+  if {![dict exists $arrivals $clock slow]} {
+    utl::error FLW 59 "no $clock arrival at the slow corner on $pin_name"
+  }
+  return [dict get $arrivals $clock slow]
+}
+proc mean_latency {clock} {
+  set means [lindex [::clock_arrival::measure $clock] 2]
+  if {![dict exists $means slow]} {
+    utl::error FLW 64 "no latency of $clock at the slow corner"
+  }
+  return [dict get $means slow]
+}
+proc bypass_buffer {inst} {
+  set input_net [[$inst findITerm A] getNet]
+  set output_net [[$inst findITerm X] getNet]
+  foreach iterm [$output_net getITerms] {
+    if {[$iterm getInst] ne $inst} {
+      $iterm disconnect
+      $iterm connect $input_net
+    }
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output_net
+}
+set smp_gate [find_inst u_clocks/u_gate_smp/u_cell]
+set removed 0
+set offset [expr {[mean_latency clk_smp] - [mean_latency clk_core]}]
+set start_offset $offset
+while {$offset > 0.0 && $removed < 12} {
+  set net [[$smp_gate findITerm CLK] getNet]
+  set delay_buffer "NULL"
+  while {1} {
+    set driver [$net getFirstDriverInst]
+    if {$driver eq "NULL" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+      break
+    }
+    if {[string match delaybuf_* [$driver getName]]} {
+      set delay_buffer $driver
+      break
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  if {$delay_buffer eq "NULL"} {
+    break
+  }
+  bypass_buffer $delay_buffer
+  incr removed
+  set previous $offset
+  set offset [expr {[mean_latency clk_smp] - [mean_latency clk_core]}]
+  if {$offset >= $previous} {
+    utl::error FLW 65 "removing a delay buffer ahead of the clk_smp gate did not advance clk_smp"
+  }
+}
+utl::info FLW 66 [format "%d delay buffers off the clk_smp branch: clk_smp registers %+.3f ns from the clk_core mean, %+.3f before" \
+  $removed [expr {$offset * 1e9}] [expr {$start_offset * 1e9}]]
+estimate_parasitics -placement
+
+# SRAM CLOCK ADVANCE
+# Each SRAM clock pin is driven by a buffer of its own (sg13g2_buf_4) beside
+# the macro, fed from the branch that clocks most of its wrapper's registers,
+# from the net on that branch that brings the pin nearest to 0.2 ns before
+# the mean arrival of those registers at the slow corner (the middle of the
+# plan's 0.1 to 0.3 ns), among nets with room under the fanout limit. The two
+# nets whose drivers' arrivals lie nearest the target less the buffer's delay
+# are tried. A pin straight on a tree net came out up to 0.13 ns further
+# ahead once routed than placement estimates gave, since those put the
+# leaves early; through its buffer it came out within 0.06 ns of the estimate.
+proc pin_error {iterm target} {
+  estimate_parasitics -placement
+  return [expr {abs([clock_rise [$iterm getName]] - $target)}]
+}
+set sram_advance 0.2e-9
+set sram_buffer_delay 0.1e-9
+set sram_buffers 0
+set sram_buffer_master [[ord::get_db] findMaster sg13g2_buf_4]
+foreach iterm $sram_clock_pins {
+  set macro [$iterm getInst]
+  set wrapper [file dirname [$macro getName]]
+  set times {}
+  set leaves {}
+  foreach inst [$block getInsts] {
+    if {[string match $wrapper/* [$inst getName]] && [[$inst getMaster] isSequential] && ![[$inst getMaster] isBlock]} {
+      lappend times [clock_rise [$inst getName]/CLK]
+      set leaf_net [[$inst findITerm CLK] getNet]
+      dict incr leaves [$leaf_net getName]
+      set leaf_nets([$leaf_net getName]) $leaf_net
+    }
+  }
+  if {[llength $times] == 0} {
+    utl::error FLW 62 "no registers in $wrapper"
+  }
+  set target [expr {[tcl::mathop::+ {*}$times] / [llength $times] - $sram_advance}]
+  set leaf ""
+  dict for {name count} $leaves {
+    if {$leaf eq "" || $count > [dict get $leaves $leaf]} {
+      set leaf $name
+    }
+  }
+  set net $leaf_nets($leaf)
+  set candidates {}
+  while {1} {
+    set driver [$net getFirstDriverInst]
+    if {$driver eq "NULL" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+      break
+    }
+    if {[sink_count $net] < 8} {
+      set arrival [clock_rise [$driver getName]/X]
+      lappend candidates [list [expr {abs($arrival + $sram_buffer_delay - $target)}] $net]
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  if {[llength $candidates] == 0} {
+    utl::error FLW 63 "no net with room on the branch of $wrapper for [$iterm getName]"
+  }
+  incr sram_buffers
+  set buffer [odb::dbInst_create $block $sram_buffer_master sram_clock_buffer_$sram_buffers]
+  set pin_net [odb::dbNet_create $block sram_clock_$sram_buffers]
+  $pin_net setSigType CLOCK
+  set box [$iterm getBBox]
+  $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm X] connect $pin_net
+  $iterm connect $pin_net
+  set best "NULL"
+  foreach candidate [lrange [lsort -real -index 0 $candidates] 0 1] {
+    set net [lindex $candidate 1]
+    [$buffer findITerm A] connect $net
+    set error [pin_error $iterm $target]
+    [$buffer findITerm A] disconnect
+    if {$best eq "NULL" || $error < $best_error} {
+      set best $net
+      set best_error $error
+    }
+  }
+  [$buffer findITerm A] connect $best
+  utl::info FLW 60 [format "%s through sram_clock_buffer_%d from %s, %.3f ns from its registers' mean less 0.2 ns" \
+    [$iterm getName] $sram_buffers [$best getName] [expr {$best_error * 1e9}]]
+}
 estimate_parasitics -placement
 source $::env(FLOW_DIR)/clock_latency.tcl
 set latency_file [open $::env(REPORTS_DIR)/cts_latency.txt w]

@@ -7,7 +7,8 @@ if {![grt::have_routes]} {
 
 # DETAILED ROUTE
 # On the global route's layers, Metal2 to Metal5.
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(MIN_CLOCK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set route_arguments [list -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -drc_report_iter_step 10 -verbose 1]
 detailed_route {*}$route_arguments
 

@@ -3,19 +3,28 @@ source $::env(FLOW_DIR)/libraries.tcl
 read_db $::env(ECO_INPUT)
 set_dont_use $dont_use_cells
 source $platform_dir/setRC.tcl
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+# Clock nets route on Metal4 and Metal5, whose resistance is a quarter of
+# Metal2's: their estimates take those layers' values.
+set_wire_rc -clock -layers {Metal4 Metal5}
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(MIN_CLOCK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set block [ord::get_db_block]
 set mode $::env(MODE)
 set corner $::env(CORNER)
+set round ${mode}_${corner}_pass$::env(ECO_PASS)
 remove_fillers
 
 # PARASITICS
 # Extracted by the platform's rules over placement estimates: the resizer
-# estimates the nets that it changes by placement.
+# estimates the nets that it changes by placement. The rules are nominal;
+# sign-off takes their capacitance times 1.12 at the slow corner and 0.88 at
+# the fast one, and so do the rounds.
 estimate_parasitics -placement
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-set spef $::env(REPORTS_DIR)/eco_${mode}_${corner}.spef
+set capacitance_factor [dict get {slow 1.12 typ 1.0 fast 0.88} $corner]
+adjust_rc -cc_factor $capacitance_factor -gndc_factor $capacitance_factor
+set spef $::env(REPORTS_DIR)/eco_$round.spef
 write_spef $spef
 read_spef -corner $corner $spef
 
@@ -27,9 +36,9 @@ read_sdc $::env(MODE_SDC)
 set_propagated_clock [all_clocks]
 
 source $::env(FLOW_DIR)/timing_summary.tcl
-set summary [open $::env(REPORTS_DIR)/eco_${mode}_${corner}.txt w]
+set summary [open $::env(REPORTS_DIR)/eco_$round.txt w]
 timing_summary "Before the ECO round, mode $mode, corner $corner, extracted parasitics" $summary
-report_check_types -max_slew -max_capacitance -violators > $::env(REPORTS_DIR)/eco_${mode}_${corner}_before.rpt
+report_check_types -max_slew -max_capacitance -violators > $::env(REPORTS_DIR)/eco_${round}_before.rpt
 
 # SNAPSHOT
 proc net_pins {net} {
@@ -55,8 +64,7 @@ global_route -start_incremental
 
 # SRAM PINS
 # An SRAM output pin drives 64 fF at most. Each whose net carries more than
-# 48 fF gets a buffer at the pin, which then sees the buffer alone; the margin
-# covers sign-off's 12% more wire capacitance at the slow corner. An input pin
+# 48 fF gets a buffer at the pin, which then sees the buffer alone. An input pin
 # at the end of a long wire from a small driver, such as a scan flop, sees a
 # slower edge than the driver: one over 80% of the macro's limit, 0.5952 ns
 # slow, 0.476 typical and 0.38 fast, gets a buffer at the pin as well.
@@ -79,24 +87,26 @@ foreach inst [$block getInsts] {
     if {[$iterm isOutputSignal] && [[get_nets -of_objects $pin] capacitance [sta::cmd_scene] max] > 48e-15} {
       incr sram_outputs
       insert_buffer -buffer_cell sg13g2_buf_4 -net [$net getName] -location [list $x $y] \
-        -buffer_name sram_output_buffer_${mode}_${corner}_$sram_outputs -net_name sram_output_${mode}_${corner}_$sram_outputs
+        -buffer_name sram_output_buffer_${round}_$sram_outputs -net_name sram_output_${round}_$sram_outputs
     } elseif {[$iterm isInputSignal] && [get_property $pin slew_max] > 0.8 * $sram_slew_limit} {
       incr sram_inputs
       insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [list [$iterm getName]] -location [list $x $y] \
-        -buffer_name sram_input_buffer_${mode}_${corner}_$sram_inputs -net_name sram_input_${mode}_${corner}_$sram_inputs
+        -buffer_name sram_input_buffer_${round}_$sram_inputs -net_name sram_input_${round}_$sram_inputs
     }
   }
 }
 utl::info FLW 82 "buffers at $sram_outputs SRAM outputs and $sram_inputs SRAM inputs"
 
 # REPAIR
-# Slew and capacitance with sign-off's 12% more wire capacitance at the
-# slow corner in the margin, then hold with a small margin.
-repair_design -slew_margin 20 -cap_margin 20 -verbose
-repair_timing -hold -hold_margin 0.05 -skip_buffer_removal -verbose
+# The margins hold the new route of every net: with 20% for slew and
+# capacitance and 0.05 ns for hold, on nominal capacitance, a flop output read
+# 315 fF against 300 at sign-off, and an SRAM input's fast hold 0.03 ns less
+# than here.
+repair_design -slew_margin 30 -cap_margin 30 -verbose
+repair_timing -hold -hold_margin 0.08 -skip_buffer_removal -verbose
 timing_summary "After the ECO round, placement estimates on changed nets" $summary
 close $summary
-report_check_types -max_slew -max_capacitance -violators > $::env(REPORTS_DIR)/eco_${mode}_${corner}_after.rpt
+report_check_types -max_slew -max_capacitance -violators > $::env(REPORTS_DIR)/eco_${round}_after.rpt
 
 # LEGALISATION
 # Only new and resized cells move: the others are locked around the placer.

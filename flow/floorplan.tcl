@@ -16,8 +16,8 @@ source $platform_dir/setRC.tcl
 # OUTLINE
 # The die is DIE_WIDTH x DIE_HEIGHT from the flow settings, the outline at
 # RTL freeze. The floorplanner snaps the 10 um margin to the site grid and to
-# whole rows: for 2,381.76 x 1,591.38 um the core runs from (10.08, 11.34) to
-# (2371.68, 1580.04), 415 rows of 3.78 um.
+# whole rows: for 2,383.20 x 1,591.38 um the core runs from (10.08, 11.34) to
+# (2373.12, 1580.04), 415 rows of 3.78 um.
 set die_width $::env(DIE_WIDTH)
 set die_height $::env(DIE_HEIGHT)
 initialize_floorplan -die_area [list 0 0 $die_width $die_height] \

@@ -6,11 +6,15 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 source $platform_dir/setRC.tcl
+# Clock nets route on Metal4 and Metal5, whose resistance is a quarter of
+# Metal2's: their estimates take those layers' values.
+set_wire_rc -clock -layers {Metal4 Metal5}
 
 # ROUTING LAYERS
 # Signals and clocks on Metal2 to Metal5; TopMetal1 carries only the grid.
 # The adjustments are those that global placement estimated with.
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(MIN_CLOCK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4-$::env(MAX_ROUTING_LAYER) 0.15
@@ -21,16 +25,19 @@ global_route -congestion_iterations 50 -congestion_report_file $::env(REPORTS_DI
 # REPAIR
 # Setup reads about 0.6 ns worse on global-route parasitics than after the
 # tree: setup and hold again at both corners, with the routes kept up to date
-# around the moved cells. The forwarded-clock ports are left out of hold as
-# in the tree stage.
+# by a second global route. The forwarded-clock ports are left out of hold
+# as in the tree stage.
 estimate_parasitics -global_routing
 set_false_path -hold -from [get_clocks {clk_core_o clk_cfg_o}]
 set_false_path -hold -to [get_clocks {clk_core_o clk_cfg_o}]
-global_route -start_incremental
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -verbose
 repair_timing -hold -hold_margin 0.05 -verbose
 detailed_placement
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_repair.rpt
+
+# GLOBAL ROUTE AGAIN
+# The whole design, about a quarter of a minute: the incremental route after
+# the repair once ended with an edge usage of 65,535 (GRT-0229).
+global_route -congestion_iterations 50 -congestion_report_file $::env(REPORTS_DIR)/congestion_repair.rpt -verbose
 
 # ANTENNAS
 # The SRAM views give their inputs' gate area and their outputs' diffusion,

@@ -337,7 +337,7 @@ module lwr_deconvolver (
   logic [15:0] y_next;
   logic [19:0] divide_remainder [DIVIDE];
   logic [19:0] divide_denominator [DIVIDE];
-  logic [17:0] divide_quotient [DIVIDE];
+  logic [DIVIDE-1:0][17:0] divide_quotient;
   logic        divide_zero [DIVIDE];
   logic        divide_saturate [DIVIDE];
   logic [1:0]  divide_numerator;
