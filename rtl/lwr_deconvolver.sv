@@ -385,16 +385,26 @@ module lwr_deconvolver (
     y_bin <= y_next;
     divide_remainder[0] <= step_second[0][20:1];
     divide_denominator[0] <= denominator;
-    divide_quotient[0] <= {16'h0000, step_first[0][0], step_second[0][0]};
     divide_zero[0] <= denominator == 20'd0;
     divide_saturate[0] <= {8'h00, y_bin} >= {denominator, 4'h0};
     divide_numerator <= y_bin[1:0];
     for (int s = 1; s < DIVIDE; s++) begin
       divide_remainder[s] <= step_second[s][20:1];
       divide_denominator[s] <= divide_denominator[s-1];
-      divide_quotient[s] <= {divide_quotient[s-1][15:0], step_first[s][0], step_second[s][0]};
       divide_zero[s] <= divide_zero[s-1];
       divide_saturate[s] <= divide_saturate[s-1];
+    end
+  end
+
+  // Quotient words by stage: each stage shifts in its two bits. A generate loop gives
+  // each word a constant index, which the four-state simulator needs on a packed array.
+  always_ff @(posedge gclk) begin
+    divide_quotient[0] <= {16'h0000, step_first[0][0], step_second[0][0]};
+  end
+
+  for (genvar s = 1; s < DIVIDE; s++) begin : g_quotient
+    always_ff @(posedge gclk) begin
+      divide_quotient[s] <= {divide_quotient[s-1][15:0], step_first[s][0], step_second[s][0]};
     end
   end
 
