@@ -165,11 +165,13 @@ cases:
 
 # CLOCK-TREE REPORT
 # Insertion by sink class, skew per domain and arrival difference on cross-domain paths, at the
-# slow, typical and fast corners, from the tree database or, with CLOCK_STAGE=route, the routed one.
+# slow, typical and fast corners, from the tree database or, with CLOCK_STAGE=route or eco, the
+# routed one before or after the ECO stage.
 # It fails on the placed database, which has no tree, and on a copy of a tree database with two
 # delay cells before one register's clock pin, as flow/clock_report_fault.tcl writes it.
 CLOCK_STAGE ?= cts
-CLOCK_DB ?= $(if $(filter route,$(CLOCK_STAGE)),$(WORK)/final/hinterland_lwr.odb,$(RESULTS)/4_cts.odb)
+CLOCK_DATABASES := cts=$(RESULTS)/4_cts.odb route=$(WORK)/final/hinterland_lwr.odb eco=$(WORK)/eco/hinterland_lwr.odb
+CLOCK_DB ?= $(patsubst $(CLOCK_STAGE)=%,%,$(filter $(CLOCK_STAGE)=%,$(CLOCK_DATABASES)))
 CLOCK_WORK ?= $(CHECKS_WORK)/clock_report/$(CLOCK_STAGE)
 CLOCK_OUT ?= runs/clock_report_$(CLOCK_STAGE).txt
 
@@ -294,6 +296,23 @@ eco: gds
 	  --outputs $(ECO)/hinterland_lwr.gds \
 	  -- sh -c '$(call stream_gds,$(ECO))'
 
+# HAND-OFF VIEWS
+# From the ECO folder's database: abstract LEF, netlist, and for each corner in
+# a session of its own the SPEF, the flat functional SDC and the Liberty
+# timing model; the GDS is the ECO folder's.
+VIEWS := $(WORK)/views
+.PHONY: views
+
+views: eco
+	@for corner in slow typ fast; do \
+	  $(STAGE) --stamp $(STAMPS)/views_$$corner --log $(LOGS)/8_views_$$corner.log \
+	    --inputs $(ECO)/hinterland_lwr.odb $(FUNC_SDC) constraints/environment.sdc flow/views.tcl $(LIBRARIES) \
+	    --outputs $(VIEWS)/hinterland_lwr_$$corner.lib $(VIEWS)/hinterland_lwr_$$corner.spef \
+	    -- env VIEW_CORNER=$$corner VIEW_DB=$(ECO)/hinterland_lwr.odb VIEW_SDC=$(FUNC_SDC) VIEW_DIR=$(VIEWS) \
+	    $(OPENROAD) flow/views.tcl || exit 1; \
+	done
+	cp $(ECO)/hinterland_lwr.gds $(VIEWS)/hinterland_lwr.gds
+
 # SIGN-OFF
 .PHONY: power-sources signoff
 
@@ -305,4 +324,6 @@ power-sources: eco
 # The whole sign-off run on the routed layout, and the project's own checks beside it.
 signoff: power-sources
 	signoff run signoff/hinterland_lwr.toml -j 8
-	$(MAKE) --no-print-directory clock-report xcheck scan-flush
+	$(MAKE) --no-print-directory clock-report CLOCK_STAGE=eco
+	$(MAKE) --no-print-directory xcheck
+	$(MAKE) --no-print-directory scan-flush SCAN_NETLIST=$(ECO)/hinterland_lwr.v

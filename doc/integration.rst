@@ -60,6 +60,20 @@ Every register is on one of eight chains between ``scan_in[7:0]`` and ``scan_out
 by ``scan_clk`` with ``scan_mode`` = 1 and ``scan_en`` = 1. No lockup latches are needed,
 because all registers share the scan_clk tree in shift.
 
+Hand-off views
+--------------
+
+``make views`` writes, from the database that sign-off reads (after the ECO stage), into
+``build/flow/views``: the layout abstract ``hinterland_lwr.lef`` (pins and obstructions on the
+layers the block uses), the netlist ``hinterland_lwr.v`` without fill cells, the GDS, and for
+each of the slow, typical and fast corners, in an OpenROAD session of its own, the extracted
+``hinterland_lwr_CORNER.spef`` (capacitance times 1.12 at slow and 0.88 at fast, as sign-off
+scales the nominal rules), the functional mode's constraints written flat
+(``hinterland_lwr_func_CORNER.sdc``, with the port budgets resolved against this layout's clock
+arrival) and the Liberty timing model ``hinterland_lwr_CORNER.lib``. The models' input arcs
+include the SDC's driving cell, ``sg13g2_buf_4``. The scan-shift constraints are
+``constraints/shift.sdc``.
+
 Clock-tree report
 -----------------
 

@@ -457,15 +457,17 @@ If the 56% outline is narrower than the two rows need (a core width under about 
 PERM and CORR leave the rows and stand in the band at the accumulator-correlator and
 correlator-deconvolver boundaries, with their pins facing the band centre.
 
-At RTL freeze the synthesised standard cells take 457,493 um2 at the slow corner, without ABC's
-buffers and the tie cells, and the eight SRAMs 1,616,958 um2. The 56% outline is a die of
-2,381.76 x 1,591.38 um (3,790,285 um2) around a core of 2,361.60 x 1,568.70 um, 4,920 sites by
-415 rows, with margins of 10.08 and 11.34 um on the site and row grids. The core is narrower
-than 2,380 um, so the rows hold ACC0, XFA, EST0 and ACC1, XFB, EST1, 1,886.6 um of macro each
-with two 237 um channels, and the band is 798 um tall. PERM stands in R0 across the mouth of the
-ACC0-XFA channel, north of the band's centre line, and CORR in MX across the mouth of the
-XFB-EST1 channel, south of it, each midway between the centre line and its row. Utilization is
-56.8% after the floorplan and 58.9% after placement with the scan flops and repair.
+At RTL freeze (RTL of commit f04b2e3) the synthesised standard cells, 33,050 without ABC's
+buffers and the tie cells (38,831 with them), take 458,717 um2 at the slow corner, and the
+eight SRAMs 1,616,958 um2 (``make utilization``). The 56% outline is a die of 2,383.20 x
+1,591.38 um (3,792,577 um2) around a core of 2,363.04 x 1,568.70 um, 4,923 sites by 415 rows,
+with margins of 10.08 and 11.34 um on the site and row grids. The core is narrower than
+2,380 um, so the rows hold ACC0, XFA, EST0 and ACC1, XFB, EST1, 1,886.6 um of macro each with
+two channels of about 238 um, and the band is 798 um tall. PERM stands in R0 across the mouth
+of the ACC0-XFA channel, north of the band's centre line, and CORR in MX across the mouth of
+the XFB-EST1 channel, south of it, each midway between the centre line and its row.
+Utilization is 56.0% at synthesis, 56.8% after the floorplan and 58.9% after placement with the
+scan flops and repair.
 
 Power grid
 ----------
