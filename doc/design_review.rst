@@ -88,7 +88,7 @@ corner that a host can reach, low a budget or bookkeeping fault.
        clk_smp sinks and all trees start within one cell delay.
      - The project's clock report from the routed database at every corner: insertion by sink
        class, skew per domain with the counter, arrival difference on cross-domain paths.
-     - skew (0.51 ns) and cross-domain difference (0.49 ns) within limits at every corner on the routed database; insertion at slow 3.63 to 3.79 ns, over 2.7 and 3.0 ns (``make clock-report``, 106bd81)
+     - passes at every corner after the ECO stage: insertion at slow 2.37 ns (clk_smp sinks) and 2.78 ns (divided), skew 0.42 ns, cross-domain difference 0.37 ns, SRAM advance 0.13 to 0.21 ns (``make clock-report CLOCK_STAGE=eco``, a0ac9ad)
    * - R9
      - The counter's phase is random after power-up and the west edge carries only clk_smp, so a
        laser driver cannot tell which clk_smp edge starts a chip.

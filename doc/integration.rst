@@ -98,10 +98,10 @@ copy of the tree database of this session's flow with two delay cells before
 ``u_mem_xfa/u_macro/A_CLK`` (``flow/clock_report_fault.tcl`` with ``FAULT_PIN`` set to that
 pin): advance -1.549 ns, clk_core skew 1.90 ns and SRAM insertion 4.35 ns at slow.
 
-Last results: the tree database of the flow of commit 0aec8cf (MD5 d8b5a538) with placement
-parasitics at the slow corner, and the routed database built from it (written 19:02 UTC on
-23 December 2026, MD5 fd27e516) with extracted parasitics at every corner, reported at commit
-106bd81.
+Last results (``runs/clock_report_cts.txt`` and ``runs/clock_report_eco.txt``, reported at
+commit a0ac9ad): the tree database of the flow of RTL f04b2e3 and flow 83508f6 with placement
+parasitics, and the database after the ECO stage, which sign-off reads, with extracted
+parasitics. Every figure passes at every corner.
 
 .. list-table::
    :header-rows: 1
@@ -109,60 +109,67 @@ parasitics at the slow corner, and the routed database built from it (written 19
 
    * - figure (ns)
      - tree, slow
-     - routed, slow
-     - routed, typical
-     - routed, fast
+     - after ECO, slow
+     - after ECO, typical
+     - after ECO, fast
      - limit
    * - insertion to clk_smp registers, max
-     - 3.82
-     - 3.74
-     - 2.40
-     - 1.65
+     - 2.26
+     - 2.37
+     - 1.57
+     - 1.13
      - 2.7
    * - insertion to clk_core registers, max
-     - 4.06
-     - 3.77
-     - 2.46
-     - 1.72
+     - 2.57
+     - 2.78
+     - 1.84
+     - 1.33
      - 3.0
    * - insertion to clk_cfg registers, max
-     - 3.64
-     - 3.79
-     - 2.42
-     - 1.64
+     - 2.50
+     - 2.65
+     - 1.77
+     - 1.28
      - 3.0
    * - insertion to SRAM clock pins, max
-     - 3.65
-     - 3.63
-     - 2.33
-     - 1.61
+     - 2.34
+     - 2.52
+     - 1.68
+     - 1.21
      - 3.0
    * - insertion to ``clk_core_o`` / ``clk_cfg_o``
-     - 3.88 / 3.68
-     - 3.72 / 3.75
-     - 2.39 / 2.41
-     - 1.64 / 1.64
+     - 2.57 / 2.55
+     - 2.68 / 2.74
+     - 1.76 / 1.82
+     - 1.24 / 1.30
      - none
+   * - SRAM clock advance on the wrapper's registers, min to max
+     - 0.12 to 0.20
+     - 0.13 to 0.21
+     - shown
+     - shown
+     - 0.1 to 0.3 (slow)
    * - skew clk_smp / clk_core / clk_cfg
-     - 0.12 / 0.69 / 0.10
-     - 0.07 / 0.51 / 0.20
-     - 0.05 / 0.33 / 0.11
-     - 0.05 / 0.25 / 0.06
+     - 0.14 / 0.39 / 0.30
+     - 0.07 / 0.42 / 0.35
+     - 0.06 / 0.31 / 0.27
+     - 0.05 / 0.26 / 0.24
      - 0.6
    * - cross-domain arrival difference, functional / scan data
-     - 0.52 / 0.19
-     - 0.49 / 0.25
-     - 0.26 / 0.15
-     - 0.14 / 0.09
+     - 0.29 / 0.29
+     - 0.37 / 0.30
+     - 0.28 / 0.21
+     - 0.24 / 0.16
      - 0.6
 
-At the slow corner every insertion limit fails on both databases, by up to 1.1 ns; the typical
-and fast corners pass every limit. The trunk from the ``clk_smp`` pin to the root gates takes
-1.1 ns, and the tree builder balances the three trees with chains of delay buffers: 14 ahead of
-the clk_smp gate, 8 ahead of the clk_cfg gate and 7 below the clk_core gate on the way to its
-registers. On the routed database the clk_core skew of 0.51 ns lies between
-``u_mem_corr/wdata_q[27]`` (3.77 ns) and ``u_correlator/table_pipe[0]`` (3.26 ns), and the
-largest cross-domain difference is from ``u_regs/shift_o[4]`` (clk_cfg) to
-``u_correlator/cw_data_o[29]`` (clk_core), the capture 0.49 ns early. On the tree database the
-clk_core skew failed at 0.69 ns, between ``u_mem_perm/wdata_q[30]`` behind a leaf buffer of
-0.52 ns and the clock pin of ``u_mem_acc0``.
+The plan's design figures (Clocks) are 2.0 to 2.6 ns of insertion, 0.4 ns of skew and 0.3 ns of
+cross-domain difference: after the ECO stage the clk_core and clk_cfg registers reach 2.78 and
+2.65 ns, the clk_core skew is 0.42 ns and the largest cross-domain difference 0.37 ns (from
+``u_regs/run_o`` to ``u_accumulator/pipe_handover[0]``), over those figures and within the
+limits. The latest clk_core register is ``u_deconvolver/backward_low[0][87]``, at the end of the
+deconvolver's tree of 1,523 registers.
+
+Earlier structure, for the record: the trunk of four ``sg13g2_buf_8``, unit gates at their
+registers and clock nets estimated as Metal2 gave 3.63 to 3.79 ns at slow on the routed
+database (commit 106bd81), every insertion limit missed. The changes of the tree stage
+(specification, Clocks) took it to the figures above.

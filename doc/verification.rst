@@ -237,12 +237,12 @@ Mutants
 -------
 
 Sign-off's mutant check draws 30 mutants over all modules and 20 more in control logic, and the
-eleven runs must catch 26 and 14 of them. At the last run of the function checks (lock, design,
-bench, coverage, mutants), with the shift-mode check in ``phases``, the runs caught 27 of 30 and
-18 of 20, and reached 98.7% of the lines and 97.9% of the branches. In the control draw two
-mutants were set aside by sign-off's rule for RAM pins and unused reads, and the ``depth_count``
-mutant below was proved to change no output; in the run before it was still undecided at the
-proof's time limit and counted as a survivor (17 of 20). The survivors are below. Each was
+eleven runs must catch 26 and 14 of them. In the whole sign-off run of RTL f04b2e3 (flow a0ac9ad,
+``runs/signoff_final.rst``) the runs caught 27 of 30 and 17 of 20, and reached 98.7% of the
+lines (619 of 627) and 97.9% of the branches (276 of 282). In the control draw two mutants
+were set aside by sign-off's rule for RAM pins and unused reads, and the ``depth_count`` mutant
+below counted as a survivor; in an earlier run (6522674) it was proved to change no output and
+the count was 18 of 20. The survivors are below. Each was
 simulated in a scratch copy of the RTL with the mutant applied by hand and compared with the
 unmutated RTL in the runs ``far``, ``workload``, ``drops`` and ``reset_core``, at the outputs of
 the correlator and the deconvolver: the CORR, EST0 and EST1 writes, the record handshakes and
@@ -310,7 +310,10 @@ Two checks that sign-off does not make, each with its own make target.
        ``rpt_abort_o``) may be X or Z, and ``reg_rdata_o`` must be known and 0 outside an
        acknowledgement. The clock phase counter has no reset (specification, Resets), so the
        bench forces its start value; the check runs once for each of the four values.
-     - RTL of commit c62ebfc: passes in all four phases, about 1,225 samples each, 0.3 s.
+     - RTL of commit f04b2e3: passes in all four phases, about 1,225 samples each, 0.2 s. At
+       83508f6 Icarus Verilog 13 refused to compile the divider's packed quotient array
+       written with a loop index, and the check failed; f04b2e3 writes it from a generate loop.
+       Earlier: RTL of commit c62ebfc passed the same way.
        Seen to fail on a copy of the report unit without the reset of ``rpt_last_o``: ``rpt_last_o
        x`` at 81 ns in every phase.
    * - ``make scan-flush``
@@ -328,5 +331,7 @@ Two checks that sign-off does not make, each with its own make target.
        swapped (chain 2 traced from ``scan_in[5]``), one flop's ``SCE`` tied low (chain 7's
        pattern never out whole) and one flop clocked from the clk_smp port (chain 0's pattern
        out after 421 cycles).
+       The netlist after the ECO stage of a0ac9ad (``build/flow/eco/hinterland_lwr.v``, MD5
+       6daa93cc) passes the same way: chains of 422 and 420 flops, 32 s.
        The routed netlist of 9cdd2b4 (``build/flow/final/hinterland_lwr.v``) passes the same
        way: chains of 422 and 420 flops, 28 s.

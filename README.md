@@ -9,15 +9,15 @@ eight SRAM macros and a 100 MHz core clock.
 
 ![Routed layout](runs/routed.png)
 
-The layout above is the routed design at the RTL-freeze outline (run `taps5-routed`, RTL c62ebfc,
-flow 9cdd2b4): three SRAMs in each row, PERM and CORR in the band, Metal5 and TopMetal1 straps
-over the logic. The RTL proposed for freeze is c62ebfc.
+The layout above is the routed design at the RTL-freeze outline (RTL f04b2e3, flow 83508f6, built
+by `make` at a0ac9ad): three SRAMs in each row, PERM and CORR in the band, Metal5 and TopMetal1
+straps over the logic. The RTL proposed for freeze is f04b2e3.
 
-**The block is not signed off.** The whole sign-off run after the ECO stage
-(`runs/signoff_eco.rst`, configuration 3acdd13) passes 26 checks, DRC, LVS, IR drop and timing
-among them once its stale pending row for hold is removed (`--only slack,electrical` then gives
-slack PASS). Open: one net at 314.6 fF against 300 fF at the slow corner, the names of 37 divider
-registers in the rtl check, and the clock insertion delay at the slow corner (`tb/pending`).
+**Sign-off passes.** The whole sign-off run of the layout after the ECO stage, both modes and
+every corner, ends `SIGNOFF PASS hinterland_lwr: 29 passed` (`runs/signoff_final.rst`, commit
+a0ac9ad); the project's own clock-tree report, scan flush and four-state check pass on the same
+layout. Nothing stands open in a pending list. The thinnest margin is hold at the fast corner in
+functional mode, +1.8 ps at one SRAM data input.
 
 ## Documents
 
@@ -34,32 +34,33 @@ registers in the rtl check, and the clock insertion delay at the slow corner (`t
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| bench on the RTL, 11 runs | all pass | all pass | `signoff --only design,bench`, c62ebfc |
-| record interval, sustained | 16,368 clk_core cycles or less | 16,368 | bench `workload`, c62ebfc |
-| record start to first chip | 4 cycles or less | 2 | bench `phases`, c62ebfc |
-| start latency spread over the four counter phases | 0 | 0 | bench `phases`, c62ebfc |
-| deconvolver depth | 40 cycles or less | 28 | bench, `DECONV_DEPTH`, c62ebfc |
-| line and branch coverage | 90% each | 98.7% lines, 97.9% branches | `signoff --only coverage`, 6522674 |
-| mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20; five survivors listed in doc/verification.rst | `signoff --only mutants`, 6522674 |
-| cell count (estimate) | about 32,000 | 32,995 logic cells (38,801 with ABC's buffers and ties) | synthesis, `KERNEL_TAPS` = 5, c62ebfc |
-| cell ceiling | 64,000 | 38,801 | synthesis, c62ebfc |
-| setup at placement, slow corner, ideal clocks | within 5% of each period | clk_smp +0.053 ns, clk_core +0.884 ns, clk_cfg +4.473 ns, scan_clk +14.465 ns | `taps5-freeze-outline`, c62ebfc RTL, ea61a7c flow |
-| constraints, both modes | sdc, constrained, exceptions clean | pass | `signoff --early` on the placed database, 2854f55 |
-| setup and hold after routing, both modes, slow with OCV, hold also fast | no negative slack | setup +0.210 ns (func, slow), hold +0.001 ns (func, fast), shift +4.48 / +0.019 ns | whole sign-off run and `--only slack` after the ECO stage, 3acdd13 |
-| slew, capacitance, fanout | Liberty and SDC limits | slew and fanout met; 1 pin at 314.6 fF against 300 fF (slow) | `--only slack,electrical`, 3acdd13 |
-| skew within each domain | 0.6 ns or less | 0.51 ns (clk_core, slow) | `make clock-report` on the routed database, 8a27cbb |
-| cross-domain arrival difference | 0.6 ns or less | 0.49 ns (slow) | `make clock-report`, 8a27cbb |
-| insertion from the clk_smp pin | 2.7 ns (clk_smp sinks), 3.0 ns (divided) | missed at slow: 3.74 ns and 3.79 ns; typical 2.46 ns, fast 1.72 ns | `make clock-report`, 8a27cbb |
-| outline | 1.5:1 at 56% starting utilization | die 2,381.76 x 1,591.38 um (3,790,285 um2), core 2,361.60 x 1,568.70 um; 56.0% at synthesis, 56.8% at the floorplan, 58.9% placed | `make utilization`, `taps5-freeze-outline`, ea61a7c |
-| layers | Metal1 to Metal5 and TopMetal1, nothing on TopMetal2 | signals on Metal2 to Metal5, supply on Metal1, Metal5 and TopMetal1, nothing on TopMetal2 | whole sign-off run after the ECO stage, 3acdd13 |
-| static IR drop | 3% or less per rail | 0.11% (1.36 mV), fed at the chip grid's crossings | whole sign-off run after the ECO stage, 3acdd13 |
-| DRC and LVS | no marker | 0 DRC markers (main and extra rules; density not checked); LVS clean (SRAMs as black boxes) | whole sign-off run after the ECO stage, 3acdd13 |
-| power, workload run, typical | reported | 33.9 mW | whole sign-off run after the ECO stage, 3acdd13 |
+| bench on the RTL, 11 runs | all pass | all pass | whole sign-off run, RTL f04b2e3, a0ac9ad |
+| record interval, sustained | 16,368 clk_core cycles or less | 16,368 | bench `workload`, same run |
+| record start to first chip | 4 cycles or less | 2 | bench `phases`, same run |
+| start latency spread over the four counter phases | 0 | 0 | bench `phases`, same run |
+| deconvolver depth | 40 cycles or less | 28 | bench, `DECONV_DEPTH`, same run |
+| line and branch coverage | 90% each | 98.7% lines, 97.9% branches | whole sign-off run, a0ac9ad |
+| mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 17 of 20; the six survivors are analysed in doc/verification.rst | whole sign-off run, a0ac9ad |
+| cell count (estimate) | about 32,000 | 33,050 logic cells (38,831 with ABC's buffers and ties) | synthesis, `KERNEL_TAPS` = 5, RTL f04b2e3 (`runs/cell_counts.txt`) |
+| cell ceiling | 64,000 | 38,831 | synthesis, f04b2e3 |
+| setup at placement, slow corner, ideal clocks | within 5% of each period | clk_smp +0.511 ns, clk_core +0.947 ns, clk_cfg +4.332 ns, scan_clk +13.922 ns | `make report` (`runs/timing_place_*.txt`), a0ac9ad |
+| setup and hold after routing, both modes, slow, typical and fast with OCV | no negative slack | setup +0.488 ns (func, slow), hold +0.0018 ns (func, fast); shift +4.52 / +0.075 ns | whole sign-off run, a0ac9ad |
+| slew, capacitance, fanout | Liberty and SDC limits | no pin over; slew 0.489 of 0.595 ns, capacitance 42.4 of 64 fF, fanout 8 of 8 | whole sign-off run, a0ac9ad |
+| insertion from the clk_smp pin, slow | 2.7 ns (clk_smp sinks), 3.0 ns (divided) | 2.37 ns and 2.78 ns (typical 1.57 and 1.84, fast 1.13 and 1.33) | `make clock-report CLOCK_STAGE=eco` (`runs/clock_report_eco.txt`), a0ac9ad |
+| skew within each domain | 0.6 ns or less | 0.42 ns (clk_core, slow) | same report |
+| cross-domain arrival difference | 0.6 ns or less | 0.37 ns (slow) | same report |
+| SRAM clock pins ahead of their registers (plan) | 0.1 to 0.3 ns at slow | 0.13 to 0.21 ns | same report |
+| outline | 1.5:1 at 56% starting utilization | die 2,383.20 x 1,591.38 um (3,792,577 um2), core 2,363.04 x 1,568.70 um; 56.0% at synthesis, 56.8% at the floorplan, 58.9% placed, 60.9% after the ECO stage | `make utilization`, whole sign-off run's cell area, a0ac9ad |
+| layers | Metal1 to Metal5 and TopMetal1, nothing on TopMetal2 | signals on Metal2 to Metal5 (clocks on Metal4 and Metal5), supply on Metal1, Metal5 and TopMetal1, nothing on TopMetal2 | whole sign-off run, a0ac9ad |
+| static IR drop | 3% or less per rail | 0.084% (1.01 mV), fed at the chip grid's crossings | whole sign-off run, a0ac9ad |
+| DRC and LVS | no marker | 0 DRC markers (density not checked; SRAMs as black boxes); LVS clean | whole sign-off run, a0ac9ad |
+| power, workload run, typical | reported | 31.5 mW | whole sign-off run, a0ac9ad |
 
 `KERNEL_TAPS` was set from the first synthesis: with 6 taps the block synthesised to 37,162
 logic cells (43,769 with ABC's buffers and ties), and each tap costs about 3,500 cells in the
 deconvolver's multipliers. Five taps gives about 33,600 and seven about 40,700, so 5 is nearest
-the estimate of 32,000; the synthesis with 5 taps gave 32,995 (`runs/cell_counts.txt`).
+the estimate of 32,000; the synthesis with 5 taps gave 32,995 at c62ebfc and 33,050 at the
+freeze RTL f04b2e3 (`runs/cell_counts.txt`).
 
 ## Tools
 
@@ -80,13 +81,21 @@ and constraint checks, sign-off's early run on the placed database, the four-sta
 scan flush test, and closes with a count of passed and failed checks.
 
 Other targets: `make cases` regenerates `tests/cases` from the model; `make synth`, `floorplan`,
-`scan`, `pdn`, `global-place`, `place`, `cts`, `global-route`, `detail-route`, `finish` and `gds`
-build the flow stage by stage under `build/`, each rebuilt when the content of its inputs
-changes; `make utilization` gives the starting utilization and the 56% outline; `make early`
-runs sign-off's early check; `make clock-report` is the hand-off clock-tree report; `make
-signoff` builds everything to GDS and runs the whole sign-off and the project's own checks. A
-run from a clean checkout to the sign-off verdict takes about 65 minutes on 8 threads.
+`scan`, `pdn`, `global-place`, `place`, `cts`, `global-route`, `detail-route`, `finish`, `gds`
+and `eco` build the flow stage by stage under `build/`, each rebuilt when the content of its
+inputs or its command changes (the thread count is part of the command: `NUM_CORES` is 8, and
+another value rebuilds every stage); `make utilization` gives the starting utilization and the 56%
+outline; `make early` runs sign-off's early check; `make clock-report` is the hand-off clock-tree
+report (`CLOCK_STAGE=cts`, `route` or `eco`); `make views` writes the hand-off views (LEF,
+netlist, GDS, and SPEF, flat SDC and Liberty model for each corner); `make signoff` builds
+everything and runs the whole sign-off and the project's own checks. On this machine a clean
+build to the ECO folder took about 40 minutes on 8 threads and the whole sign-off run 25.
 
 ## Open items
 
-Items that fail or have not run stand in `tb/pending` with their reasons; sign-off reads that one list.
+Items that fail or have not run would stand in `tb/pending` with their reasons; sign-off reads
+that list. None stands there now. Known weaknesses: hold at the fast corner in functional mode
+passes by 1.8 ps; six mutants survive the bench (doc/verification.rst); the plan's design figures
+for the clock tree (2.0 to 2.6 ns insertion, 0.4 ns skew, 0.3 ns cross-domain difference) are
+exceeded at the slow corner while the limits hold (doc/integration.rst); DRC does not check
+density.
