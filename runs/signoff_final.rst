@@ -80,3 +80,12 @@ Worst items (from the run's report):
 - power 31.54 mW on the ``workload`` run, func, typical corner.
 - coverage 98.7% of lines, 97.9% of branches; mutants 27 of 30 and 17 of 20.
 - LVS: 140,566 instances, 47,002 nets and 155 ports compared, no fault.
+
+Release run
+-----------
+
+``signoff run signoff/hinterland_lwr.toml --release -j 7`` on the same build at commit a20288e,
+02:30 to 02:53 UTC: ``SIGNOFF PASS hinterland_lwr: 30 passed; not applicable: frozen, rebuilt,
+levels, faults`` (the record check compared the 20 recorded figures and passed). Its DRC ran
+without the kit's extra rules ("this is a release of over 10,000 cells") and without density;
+the whole run above printed no such note.

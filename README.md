@@ -16,7 +16,8 @@ straps over the logic. The RTL proposed for freeze is f04b2e3.
 **Sign-off passes.** The whole sign-off run of the layout after the ECO stage, both modes and
 every corner, ends `SIGNOFF PASS hinterland_lwr: 29 passed` (`runs/signoff_final.rst`, commit
 a0ac9ad); the project's own clock-tree report, scan flush and four-state check pass on the same
-layout. Nothing stands open in a pending list. The thinnest margin is hold at the fast corner in
+layout. The release run (`--release`, a20288e) also ends `SIGNOFF PASS` (30 passed). Nothing stands
+open in a pending list. The thinnest margin is hold at the fast corner in
 functional mode, +1.8 ps at one SRAM data input.
 
 ## Documents
