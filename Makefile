@@ -299,7 +299,7 @@ eco: gds
 # HAND-OFF VIEWS
 # From the ECO folder's database: abstract LEF, netlist, and for each corner in
 # a session of its own the SPEF, the flat functional SDC and the Liberty
-# timing model; the GDS is the ECO folder's.
+# timing model; the netlist and GDS are the ECO folder's.
 VIEWS := $(WORK)/views
 .PHONY: views
 
@@ -311,7 +311,7 @@ views: eco
 	    -- env VIEW_CORNER=$$corner VIEW_DB=$(ECO)/hinterland_lwr.odb VIEW_SDC=$(FUNC_SDC) VIEW_DIR=$(VIEWS) \
 	    $(OPENROAD) flow/views.tcl || exit 1; \
 	done
-	cp $(ECO)/hinterland_lwr.gds $(VIEWS)/hinterland_lwr.gds
+	cp $(ECO)/hinterland_lwr.gds $(ECO)/hinterland_lwr.v $(VIEWS)/
 
 # SIGN-OFF
 .PHONY: power-sources signoff

@@ -3,7 +3,8 @@
 # since with several corners loaded a model's arcs mix them: the extracted
 # SPEF (capacitance scaled as sign-off scales it, 1.12 slow and 0.88 fast),
 # the functional mode's constraints written flat, and the Liberty timing
-# model. The slow session also writes the abstract LEF and the netlist.
+# model. The slow session also writes the abstract LEF; the netlist and GDS
+# are the ECO folder's.
 set corner $::env(VIEW_CORNER)
 set corners [list $corner]
 source $::env(FLOW_DIR)/libraries.tcl
@@ -12,10 +13,9 @@ source $platform_dir/setRC.tcl
 set views $::env(VIEW_DIR)
 file mkdir $views
 
-# LAYOUT ABSTRACT AND NETLIST
+# LAYOUT ABSTRACT
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $views/hinterland_lwr.lef
-  write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8} $views/hinterland_lwr.v
 }
 
 # PARASITICS
