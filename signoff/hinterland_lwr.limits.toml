@@ -106,3 +106,16 @@ max = 0
 [[goal]]
 figure = "bench_max_deconv_depth_cycles"
 max = 40
+
+# Outline at RTL freeze: 1.5:1, from a 56% starting utilization of the freeze RTL
+# (33,050 cells, 458,717 um2, and 1,616,958 um2 of SRAM over a core of 2,363.04 x 1,568.70 um,
+# with a 10 um margin): die 2,383.20 x 1,591.38 um.
+[[goal]]
+figure = "die_area_um2"
+max = 3792577
+
+[[goal]]
+figure = "die_aspect_ratio"
+value = "die_width_um / die_height_um"
+min = 1.49
+max = 1.51
