@@ -194,13 +194,14 @@ ROUTE_ENV := env REPORTS_DIR=$(REPORTS) FINAL_DIR=$(FINAL)
 
 cts: place
 	@$(STAGE) --stamp $(STAMPS)/cts --log $(LOGS)/4_cts.log \
-	  --inputs $(RESULTS)/3_place.odb $(SDC) flow/cts.tcl flow/clock_latency.tcl flow/timing_summary.tcl $(LIBRARIES) \
+	  --inputs $(RESULTS)/3_place.odb $(SDC) flow/cts.tcl flow/clock_latency.tcl flow/parasitics.tcl flow/timing_summary.tcl \
+	  $(LIBRARIES) \
 	  --settings MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_ROUTING_LAYER --outputs $(RESULTS)/4_cts.odb \
 	  -- $(ROUTE_ENV) $(OPENROAD) flow/cts.tcl
 
 global-route: cts
 	@$(STAGE) --stamp $(STAMPS)/global_route --log $(LOGS)/5_1_global_route.log \
-	  --inputs $(RESULTS)/4_cts.odb $(SDC) flow/global_route.tcl flow/timing_summary.tcl $(LIBRARIES) \
+	  --inputs $(RESULTS)/4_cts.odb $(SDC) flow/global_route.tcl flow/parasitics.tcl flow/timing_summary.tcl $(LIBRARIES) \
 	  --settings MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_ROUTING_LAYER --outputs $(RESULTS)/5_1_grt.odb $(RESULTS)/route.guide \
 	  -- $(ROUTE_ENV) $(OPENROAD) flow/global_route.tcl
 	$(PYTHON) flow/congestion_png.py $(RESULTS)/route.guide runs/congestion.png
@@ -240,18 +241,23 @@ gds: finish
 	  -- sh -c '$(call stream_gds,$(FINAL))'
 
 # Routed timing of each sign-off mode, one corner a session, with parasitics
-# from OpenROAD's extraction by the platform's rules.
+# extracted as sign-off extracts them: routed_timing DATABASE,STAMP,REPORT
+# writes runs/REPORT_MODE.txt for both modes and the three corners.
+define routed_timing
+@for mode in func shift; do \
+  $(STAGE) --stamp $(STAMPS)/$(2)_$$mode --log $(LOGS)/$(2)_$$mode.log \
+    --inputs $(1) constraints/$$mode.sdc constraints/environment.sdc flow/route_report.tcl flow/parasitics.tcl \
+    flow/timing_summary.tcl $(LIBRARIES) --settings MIN_CLOCK_ROUTING_LAYER MAX_ROUTING_LAYER --outputs runs/$(3)_$$mode.txt \
+    -- sh -c "for corner in slow typ fast; do env MODE=$$mode MODE_SDC=constraints/$$mode.sdc CORNER=\$$corner \
+    REPORT_DB=$(1) REPORT_FILE=$(REPORTS)/$(3)_$${mode}_\$$corner.txt REPORTS_DIR=$(REPORTS) \
+    $(OPENROAD) flow/route_report.tcl || exit 1; done; \
+    cat $(REPORTS)/$(3)_$${mode}_slow.txt $(REPORTS)/$(3)_$${mode}_typ.txt $(REPORTS)/$(3)_$${mode}_fast.txt > runs/$(3)_$$mode.txt" \
+    || exit 1; \
+done
+endef
+
 route-report: gds
-	@for mode in func shift; do \
-	  $(STAGE) --stamp $(STAMPS)/route_report_$$mode --log $(LOGS)/6_report_$$mode.log \
-	    --inputs $(FINAL)/hinterland_lwr.odb constraints/$$mode.sdc constraints/environment.sdc flow/route_report.tcl \
-	    flow/timing_summary.tcl $(LIBRARIES) --outputs runs/timing_route_$$mode.txt \
-	    -- sh -c "for corner in slow fast; do env MODE=$$mode MODE_SDC=constraints/$$mode.sdc CORNER=\$$corner \
-	    REPORT_FILE=$(REPORTS)/timing_route_$${mode}_\$$corner.txt REPORTS_DIR=$(REPORTS) FINAL_DIR=$(FINAL) \
-	    $(OPENROAD) flow/route_report.tcl || exit 1; done; \
-	    cat $(REPORTS)/timing_route_$${mode}_slow.txt $(REPORTS)/timing_route_$${mode}_fast.txt > runs/timing_route_$$mode.txt" \
-	    || exit 1; \
-	done
+	$(call routed_timing,$(FINAL)/hinterland_lwr.odb,route_report,timing_route)
 	$(PYTHON_EXE) flow/routed_png.py $(FINAL)/hinterland_lwr.gds runs/routed.png
 
 # ECO
@@ -273,8 +279,8 @@ define eco_pass
 for round in $(ECO_ROUNDS); do \
   mode=$${round%/*}; corner=$${round#*/}; output=$(RESULTS)/7_eco$(1)_$${mode}_$$corner.odb; \
   $(STAGE) --stamp $(STAMPS)/eco$(1)_$${mode}_$$corner --log $(LOGS)/7_eco$(1)_$${mode}_$$corner.log \
-    --inputs $$input constraints/$$mode.sdc constraints/environment.sdc flow/eco.tcl flow/timing_summary.tcl \
-    $(LIBRARIES) --settings MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_ROUTING_LAYER --outputs $$output \
+    --inputs $$input constraints/$$mode.sdc constraints/environment.sdc flow/eco.tcl flow/parasitics.tcl \
+    flow/timing_summary.tcl $(LIBRARIES) --settings MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_ROUTING_LAYER --outputs $$output \
     -- env MODE=$$mode MODE_SDC=constraints/$$mode.sdc CORNER=$$corner ECO_INPUT=$$input ECO_OUTPUT=$$output \
     ECO_PASS=$(1) REPORTS_DIR=$(REPORTS) $(OPENROAD) flow/eco.tcl || exit 1; \
   input=$$output; \
@@ -295,6 +301,7 @@ eco: gds
 	  --inputs $(ECO)/hinterland_lwr.def $(PLATFORM_DIR)/sg13g2.lyt $(PLATFORM_DIR)/sg13g2.map \
 	  --outputs $(ECO)/hinterland_lwr.gds \
 	  -- sh -c '$(call stream_gds,$(ECO))'
+	$(call routed_timing,$(ECO)/hinterland_lwr.odb,eco_report,timing_eco)
 
 # HAND-OFF VIEWS
 # From the ECO folder's database: abstract LEF, netlist, and for each corner in
@@ -312,6 +319,17 @@ views: eco
 	    $(OPENROAD) flow/views.tcl || exit 1; \
 	done
 	cp $(ECO)/hinterland_lwr.gds $(ECO)/hinterland_lwr.v $(VIEWS)/
+
+# FLOW-TO-SIGN-OFF CORRELATION
+# The flow's timing beside sign-off's for the 20 worst setup and hold
+# endpoints of each mode and corner: on the ECO database with both timers'
+# parasitics, and the last ECO round's figures against the routed result. It
+# reads the parasitics of the last whole sign-off run.
+.PHONY: correlation
+
+correlation:
+	sh flow/correlation.sh $(ECO)/hinterland_lwr.odb $(RESULTS)/7_eco2_shift_fast.odb build/signoff/hinterland_lwr \
+	  $(CHECKS_WORK)/correlation runs/correlation
 
 # SIGN-OFF
 .PHONY: power-sources signoff

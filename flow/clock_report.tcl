@@ -39,14 +39,11 @@ if {$block eq "NULL"} {
 
 # CONSTRAINTS AND PARASITICS
 # One corner per session: with several loaded, a generated clock's latency
-# mixes them. A routed database is extracted with the platform's rules, at
-# their one (nominal) corner; a placed one gets placement estimates, with
-# clock nets on Metal4 and Metal5 as the flow routes them.
-source $platform_dir/setRC.tcl
-set_wire_rc -clock -layers {Metal4 Metal5}
-set ::clock_tree_built 1
-read_sdc $::env(CLOCK_SDC)
-set_propagated_clock [all_clocks]
+# mixes them. A routed database is extracted as sign-off extracts it, with
+# this corner's capacitance; a placed one gets placement estimates, with
+# clock nets on the clock layers as the flow routes them.
+source $::env(FLOW_DIR)/parasitics.tcl
+set_estimate_rc
 set routed 0
 foreach net [$block getNets] {
   if {[$net getWire] ne "NULL"} {
@@ -55,17 +52,16 @@ foreach net [$block getNets] {
   }
 }
 if {$routed} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  extract_corner $corner $::env(CLOCK_WORK)/[file rootname [file tail $database]]_$corner.spef
   file delete [$block getName].totCap
-  set spef $::env(CLOCK_WORK)/[file rootname [file tail $database]]_$corner.spef
-  write_spef $spef
-  read_spef $spef
-  set parasitics "extracted ([file tail $platform_dir/rcx_patterns.rules])"
+  set parasitics "extracted ([file tail $platform_dir/rcx_patterns.rules], capacitance of the $corner corner)"
 } else {
   estimate_parasitics -placement
   set parasitics "estimated from placement"
 }
+set ::clock_tree_built 1
+read_sdc $::env(CLOCK_SDC)
+set_propagated_clock [all_clocks]
 sta::worst_slack_cmd max
 
 say "Clock-tree report, corner $corner ([dict get $cell_views $corner])"

@@ -2,10 +2,8 @@ set corners {slow fast}
 source $::env(FLOW_DIR)/libraries.tcl
 read_db $::env(RESULTS_DIR)/3_place.odb
 set_dont_use $dont_use_cells
-source $platform_dir/setRC.tcl
-# Clock nets route on Metal4 and Metal5, whose resistance is a quarter of
-# Metal2's: their estimates take those layers' values.
-set_wire_rc -clock -layers {Metal4 Metal5}
+source $::env(FLOW_DIR)/parasitics.tcl
+set_estimate_rc
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLOCK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set block [ord::get_db_block]
@@ -69,6 +67,21 @@ foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "FIRM" && ![[$inst getMaster] isBlock]} {
     set box [$inst getBBox]
     lappend fixed_spans [list [$box yMin] [um [$box xMin]] [um [$box xMax]] [$inst getName]]
+  }
+}
+# BUFFER CHAINS
+# The nets from NET up through the buffers that drive it, NET first, and the
+# driver of the last net, which is not a buffer (or NULL): {nets driver}.
+# Every net in the list but the last has a buffer as its driver.
+proc buffer_chain {net} {
+  set nets [list $net]
+  while {1} {
+    set driver [$net getFirstDriverInst]
+    if {$driver eq "NULL" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+      return [list $nets $driver]
+    }
+    set net [[$driver findITerm A] getNet]
+    lappend nets $net
   }
 }
 proc find_inst {name} {
@@ -287,19 +300,11 @@ foreach net [$block getNets] {
 # clk_core_o leaves from the leaf that clocks the seq_chip_o register,
 # clk_cfg_o from the leaf of east port registers nearest its pin.
 proc register_behind {net} {
-  while {1} {
-    set driver [$net getFirstDriverInst]
-    if {$driver eq "NULL"} {
-      return "NULL"
-    }
-    if {[[$driver getMaster] isSequential]} {
-      return $driver
-    }
-    if {![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
-      return "NULL"
-    }
-    set net [[$driver findITerm A] getNet]
+  set driver [lindex [buffer_chain $net] 1]
+  if {$driver ne "NULL" && [[$driver getMaster] isSequential]} {
+    return $driver
   }
+  return "NULL"
 }
 proc leaf_nets {ports} {
   global block
@@ -407,18 +412,13 @@ set removed 0
 set offset [expr {[mean_latency clk_smp] - [mean_latency clk_core]}]
 set start_offset $offset
 while {$offset > 0.0 && $removed < 12} {
-  set net [[$smp_gate findITerm CLK] getNet]
   set delay_buffer "NULL"
-  while {1} {
+  foreach net [lrange [lindex [buffer_chain [[$smp_gate findITerm CLK] getNet]] 0] 0 end-1] {
     set driver [$net getFirstDriverInst]
-    if {$driver eq "NULL" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
-      break
-    }
     if {[string match delaybuf_* [$driver getName]]} {
       set delay_buffer $driver
       break
     }
-    set net [[$driver findITerm A] getNet]
   }
   if {$delay_buffer eq "NULL"} {
     break
@@ -445,8 +445,15 @@ estimate_parasitics -placement
 # are tried. A pin straight on a tree net came out up to 0.13 ns further
 # ahead once routed than placement estimates gave, since those put the
 # leaves early; through its buffer it came out within 0.06 ns of the estimate.
-proc pin_error {iterm target} {
-  estimate_parasitics -placement
+# A trial changes the loads of one branch net and the pin's own net: those two
+# nets alone are estimated again.
+proc estimate_nets {nets} {
+  foreach net $nets {
+    est::estimate_parasitic_net [sta::find_net [$net getName]]
+  }
+}
+proc pin_error {iterm target nets} {
+  estimate_nets $nets
   return [expr {abs([clock_rise [$iterm getName]] - $target)}]
 }
 set sram_advance 0.2e-9
@@ -476,18 +483,12 @@ foreach iterm $sram_clock_pins {
       set leaf $name
     }
   }
-  set net $leaf_nets($leaf)
   set candidates {}
-  while {1} {
-    set driver [$net getFirstDriverInst]
-    if {$driver eq "NULL" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
-      break
-    }
+  foreach net [lrange [lindex [buffer_chain $leaf_nets($leaf)] 0] 0 end-1] {
     if {[sink_count $net] < 8} {
-      set arrival [clock_rise [$driver getName]/X]
+      set arrival [clock_rise [[$net getFirstDriverInst] getName]/X]
       lappend candidates [list [expr {abs($arrival + $sram_buffer_delay - $target)}] $net]
     }
-    set net [[$driver findITerm A] getNet]
   }
   if {[llength $candidates] == 0} {
     utl::error FLW 63 "no net with room on the branch of $wrapper for [$iterm getName]"
@@ -505,14 +506,16 @@ foreach iterm $sram_clock_pins {
   foreach candidate [lrange [lsort -real -index 0 $candidates] 0 1] {
     set net [lindex $candidate 1]
     [$buffer findITerm A] connect $net
-    set error [pin_error $iterm $target]
+    set error [pin_error $iterm $target [list $net $pin_net]]
     [$buffer findITerm A] disconnect
+    estimate_nets [list $net]
     if {$best eq "NULL" || $error < $best_error} {
       set best $net
       set best_error $error
     }
   }
   [$buffer findITerm A] connect $best
+  estimate_nets [list $best]
   utl::info FLW 60 [format "%s through sram_clock_buffer_%d from %s, %.3f ns from its registers' mean less 0.2 ns" \
     [$iterm getName] $sram_buffers [$best getName] [expr {$best_error * 1e9}]]
 }

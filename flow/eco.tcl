@@ -1,11 +1,9 @@
 set corners [list $::env(CORNER)]
 source $::env(FLOW_DIR)/libraries.tcl
+source $::env(FLOW_DIR)/parasitics.tcl
 read_db $::env(ECO_INPUT)
 set_dont_use $dont_use_cells
-source $platform_dir/setRC.tcl
-# Clock nets route on Metal4 and Metal5, whose resistance is a quarter of
-# Metal2's: their estimates take those layers' values.
-set_wire_rc -clock -layers {Metal4 Metal5}
+set_estimate_rc
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLOCK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set block [ord::get_db_block]
@@ -15,18 +13,10 @@ set round ${mode}_${corner}_pass$::env(ECO_PASS)
 remove_fillers
 
 # PARASITICS
-# Extracted by the platform's rules over placement estimates: the resizer
-# estimates the nets that it changes by placement. The rules are nominal;
-# sign-off takes their capacitance times 1.12 at the slow corner and 0.88 at
-# the fast one, and so do the rounds.
-estimate_parasitics -placement
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-set capacitance_factor [dict get {slow 1.12 typ 1.0 fast 0.88} $corner]
-adjust_rc -cc_factor $capacitance_factor -gndc_factor $capacitance_factor
-set spef $::env(REPORTS_DIR)/eco_$round.spef
-write_spef $spef
-read_spef -corner $corner $spef
+# Routed nets extracted as sign-off extracts them; nets without wires (those
+# that an earlier round changed) and the nets that the repairs change are
+# estimated by placement, calibrated to the extraction.
+extract_with_calibrated_estimates $corner $::env(REPORTS_DIR)/eco_$round.spef
 
 # CONSTRAINTS
 # One sign-off mode and one corner a session, so that the divided and
@@ -98,13 +88,17 @@ foreach inst [$block getInsts] {
 utl::info FLW 82 "buffers at $sram_outputs SRAM outputs and $sram_inputs SRAM inputs"
 
 # REPAIR
-# The margins hold the new route of every net: with 20% for slew and
-# capacitance and 0.05 ns for hold, on nominal capacitance, a flop output read
-# 315 fF against 300 at sign-off, and an SRAM input's fast hold 0.03 ns less
-# than here.
+# The margins cover what the route after the rounds moves. On one database
+# the flow's extraction and sign-off's agree; what differs is a changed net's
+# estimate against its new route. Measured on the last round's database of
+# the build before the calibration against its routed result, the calibrated
+# estimates overstated a changed net's hold slack by up to 0.038 ns at the
+# fast corner (runs/correlation.rst): hold is repaired to 0.08 ns, twice
+# that. Slew and capacitance keep 30%, under which a flop output read 315 fF
+# against 300 at sign-off with 20%.
 repair_design -slew_margin 30 -cap_margin 30 -verbose
 repair_timing -hold -hold_margin 0.08 -skip_buffer_removal -verbose
-timing_summary "After the ECO round, placement estimates on changed nets" $summary
+timing_summary "After the ECO round, calibrated placement estimates on changed nets" $summary
 close $summary
 report_check_types -max_slew -max_capacitance -violators > $::env(REPORTS_DIR)/eco_${round}_after.rpt
 

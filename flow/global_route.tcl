@@ -5,10 +5,8 @@ set_dont_use $dont_use_cells
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
-source $platform_dir/setRC.tcl
-# Clock nets route on Metal4 and Metal5, whose resistance is a quarter of
-# Metal2's: their estimates take those layers' values.
-set_wire_rc -clock -layers {Metal4 Metal5}
+source $::env(FLOW_DIR)/parasitics.tcl
+set_estimate_rc
 
 # ROUTING LAYERS
 # Signals and clocks on Metal2 to Metal5; TopMetal1 carries only the grid.
