@@ -108,10 +108,23 @@ report: place
 	  -- env MODE=shift MODE_SDC=$(SHIFT_SDC) REPORT_FILE=runs/timing_place_shift.txt \
 	  METRICS_FILE=$(REPORTS)/place_shift.metrics $(OPENROAD) flow/report.tcl
 
-# A row of runs/runs.csv for the run in the build folder: make record RUN=name
+# RUN TABLE
+# A row of runs/runs.csv: make record RUN=name records the build folder at the
+# last stage it reached (RECORD_STAGE=name for an earlier one), or with
+# SIGNOFF=path/report.json a sign-off run. A build folder or report from another
+# checkout needs RECORD_WORK, RTL_COMMIT and FLOW_COMMIT. The recorder stops on a
+# log or report that a stage needs and that is missing or unparsed; it did so on
+# links to the a0ac9ad build folder with the DRT-0199 lines taken out of the
+# detailed-route log, with one routed timing report removed, with a letter in a
+# slack figure and without the FLW-0086 line of the last ECO route, and on a
+# sign-off report without its DRC count.
+RECORD_WORK ?= $(WORK)
 record:
 	@test -n "$(RUN)" || { echo "record: name the run with RUN=..."; exit 1; }
-	$(PYTHON) flow/record_run.py $(RUN) $(WORK) $(LOGS)
+	$(PYTHON) flow/record_run.py $(RUN) $(RECORD_WORK) $(RECORD_WORK)/logs/ihp-sg13g2/hinterland_lwr/$(VARIANT) \
+	  $(if $(RECORD_STAGE),--stage $(RECORD_STAGE)) $(if $(SIGNOFF),--signoff $(SIGNOFF)) \
+	  $(if $(RTL_COMMIT),--rtl $(RTL_COMMIT)) $(if $(FLOW_COMMIT),--flow $(FLOW_COMMIT)) \
+	  $(if $(RECORD_NOTE),--note "$(RECORD_NOTE)")
 
 # CHECKS
 # The floorplan and scan targets on the placed design; then the constraints:

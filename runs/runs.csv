@@ -1,9 +1,29 @@
-run,rtl,stage,cells,cell_area_um2,utilization_pct,wns_clk_smp_ns,wns_clk_core_ns,wns_clk_cfg_ns,wns_scan_clk_ns,tns_ns,hold_wns_ns,routing_overflow,congestion,placement_violations,minutes
-taps5-first,c62ebfc,report_func,40060,565521,55.3,0.089,0.716,3.627,14.264,0.000,-0.684,0.0000,0.9219,0,2.3
-taps5-layer-adjust,c62ebfc,report_func,40051,565371,55.3,0.052,0.710,3.634,14.184,0.000,-0.689,4.2825,1.0057,0,2.1
-taps5-clk-pin-centred,c62ebfc,report_func,40001,565048,55.3,0.174,0.599,3.955,14.354,0.000,-0.689,3.6441,1.0049,0,2.2
-taps5-freeze-outline,c62ebfc,report_func,40007,564534,58.9,0.053,0.884,4.473,14.465,0.000,-0.691,252.0920,1.1520,0,4.5
-taps5-routed,c62ebfc,route_report_func,45986,686694,62.2,0.691,0.416,1.312,14.171,0.000,-0.062,0,,0,31.0
-eco-1,c62ebfc,eco,46142,688933,62.2,0.690,0.210,0.873,14.207,0.000,0.001,,,0,26.7
-eco-2,c62ebfc,eco,46219,690230,62.3,0.664,0.235,1.125,14.207,0.000,-0.008,,,0,18.7
-eco-3,c62ebfc,eco,46268,690982,62.3,0.659,0.231,0.878,14.198,0.000,-0.004,,,0,22.5
+# Written by flow/record_run.py (make record RUN=name); do not edit rows whose source is make record.
+# A row whose source names a run record was typed from that record, and its empty fields were not recorded.
+# Slack in ns. WNS and TNS per clock are setup at the slow corner: clk_core and clk_cfg include their
+# forwarded clocks, scan_clk is shift mode. hold_wns_ns is the worst hold of every corner the stage reports.
+# routing_overflow comes from global placement before the global route and from the global route after it.
+# router_violations is the detailed router's last count, drc_markers sign-off's DRC count. A sign-off row
+# gives the sign-off's own figures, which name no clock; minutes is its longest check.
+run,rtl,flow,stage,source,timing_from,cells,cell_area_um2,utilization_pct,wns_clk_smp_ns,wns_clk_core_ns,wns_clk_cfg_ns,wns_scan_clk_ns,tns_clk_smp_ns,tns_clk_core_ns,tns_clk_cfg_ns,tns_scan_clk_ns,setup_wns_ns,hold_wns_ns,routing_overflow,congestion,placement_violations,router_violations,drc_markers,verdict,minutes,note
+taps5-first,c62ebfc,85bdba5,place,make record,"make report, placement parasitics",40060,565521,55.3,0.089,0.716,3.627,14.264,0.000,0.000,0.000,0.000,0.089,-0.684,0.0000,0.9219,0,,,,2.3,"recorded with the commit named as flow, hold from func mode only"
+taps5-layer-adjust,c62ebfc,8aeffa3,place,make record,"make report, placement parasitics",40051,565371,55.3,0.052,0.710,3.634,14.184,0.000,0.000,0.000,0.000,0.052,-0.689,4.2825,1.0057,0,,,,2.1,"recorded with the commit named as flow, hold from func mode only"
+taps5-clk-pin-centred,c62ebfc,2854f55,place,make record,"make report, placement parasitics",40001,565048,55.3,0.174,0.599,3.955,14.354,0.000,0.000,0.000,0.000,0.174,-0.689,3.6441,1.0049,0,,,,2.2,"recorded with the commit named as flow, hold from func mode only"
+taps5-freeze-outline,c62ebfc,ea61a7c,place,make record,"make report, placement parasitics",40007,564534,58.9,0.053,0.884,4.473,14.465,0.000,0.000,0.000,0.000,0.053,-0.691,252.0920,1.1520,0,,,,4.5,"recorded with the commit named as flow, hold from func mode only"
+tree-0aec8cf,c62ebfc,0aec8cf,cts,runs/taps5_routed.rst,"tree stage, both corners loaded, placement parasitics",,,,0.307,-0.201,-0.056,,,,,,-0.201,0.000,,,,,,,9.5,the tree stage of taps5-routed; hold at slow only; insertion 2.9 to 3.8 ns at slow (runs/clock_tree_cts.txt)
+taps5-routed,c62ebfc,9cdd2b4,route_report,runs/taps5_routed.rst,"make route-report, extracted parasitics",45986,686694,62.2,0.691,0.416,1.312,14.171,0.000,0.000,0.000,0.000,0.416,-0.062,0,,0,0,,,31.0,typed in 4154ed7
+signoff-routed,c62ebfc,9cdd2b4,signoff,runs/signoff_routed.rst,sign-off,,,,,,,,,,,,0.097,-0.2026,,,,0,0,"FAIL, 25 passed, failed rtl structure slack electrical",25.2,whole run on the layout of taps5-routed
+eco-1,c62ebfc,fd125e8,eco,runs/eco_1.rst,"sign-off --only timing,routing,antenna",46142,688933,62.2,0.690,0.210,0.873,14.207,0.000,0.000,0.000,0.000,0.210,0.001,,,0,,,,26.7,typed in 96674e3; per-clock slack is not in the record
+signoff-eco,c62ebfc,fd125e8,signoff,runs/signoff_eco.rst,sign-off,,,,,,,,,,,,0.210,0.0011,,,,,0,"FAIL, 26 passed, failed slack, open rtl electrical",26.2,whole run on the layout of eco-1
+eco-2,c62ebfc,fd125e8,eco,runs/eco_2.rst,"sign-off --only timing,routing,antenna",46219,690230,62.3,0.664,0.235,1.125,14.207,0.000,0.000,0.000,0.000,0.235,-0.008,,,0,,,,18.7,typed in 96674e3; per-clock slack is not in the record
+eco-3,c62ebfc,96674e3,eco,runs/eco_3.rst,"sign-off --only timing,routing,antenna",46268,690982,62.3,0.659,0.231,0.878,14.198,0.000,0.000,0.000,0.000,0.231,-0.004,,,0,,,,22.5,typed in 96674e3; per-clock slack is not in the record
+eco-two-pass,83508f6,32c0749,eco,make record,"ECO pass 2 rounds, after each round, before its route",43318,639948,60.9,0.521,0.473,1.136,13.161,0.000,0.000,0.000,0.000,0.473,0.081,0,,0,0,,,44.5,"routed timing report older than the finish stage, not used; working tree after 32c0749 (RTL and most tree and ECO changes later committed in 83508f6), before the split of nets over fanout 8"
+signoff-eco-two-pass,83508f6,32c0749,signoff partial,make record,sign-off,,,,,,,,,,,,0.495,0.0318,,,,,,"FAIL, 1 passed, failed electrical",0.7,"--only slack,electrical on the layout of eco-two-pass: fanout 32 on clkbuf_0_u_report/core_clk; 2 checks ran (electrical slack)"
+route-83508f6-first,83508f6,83508f6,route_report,runs/timing_route_func.txt and runs/timing_route_shift.txt at 83508f6,"make route-report, extracted parasitics",,,,0.674,0.768,1.774,14.042,0.000,0.000,0.000,0.000,0.674,-0.069,,,,,,,,"first build of 83508f6, whose stage logs the second build replaced"
+gds-83508f6,83508f6,83508f6,gds,make record,"global route, its parasitics",43035,635815,60.8,0.333,-0.044,0.877,8.252,0.000,-0.067,0.000,0.000,-0.044,-0.588,0,,0,0,,,15.6,second build of 83508f6
+eco-83508f6,83508f6,83508f6,eco,make record,"ECO pass 2 rounds, after each round, before its route",43287,639688,60.9,0.603,0.481,1.524,13.132,0.000,0.000,0.000,0.000,0.481,0.081,0,,0,0,,,37.6,"routed timing report older than the finish stage, not used; second build of 83508f6"
+signoff-83508f6,f04b2e3,83508f6,signoff,make record,sign-off,43287,639688,60.9,,,,,,,,,0.488,0.0018,,,,0,0,"PASS, 29 passed",24.5,whole run on the layout of eco-83508f6; RTL files read are those committed in f04b2e3
+route-a0ac9ad,f04b2e3,a0ac9ad,route_report,make record,"make route-report, extracted parasitics",43035,635815,60.8,0.662,0.785,1.741,13.956,0.000,0.000,0.000,0.000,0.662,-0.077,0,,0,0,,,20.2,"build of a0ac9ad, source of runs/timing_route_func.txt and runs/timing_route_shift.txt"
+eco-a0ac9ad,f04b2e3,a0ac9ad,eco,make record,"ECO pass 2 rounds, after each round, before its route",43287,639688,60.9,0.603,0.481,1.524,13.132,0.000,0.000,0.000,0.000,0.481,0.081,0,,0,0,,,41.6,"build of a0ac9ad, the layout signed off"
+signoff-a0ac9ad,f04b2e3,a0ac9ad,signoff,make record,sign-off,43287,639688,60.9,,,,,,,,,0.488,0.0018,,,,0,0,"PASS, 29 passed",24.4,runs/signoff_final.rst; whole run on the layout of eco-a0ac9ad
+release-a20288e,f04b2e3,a0ac9ad,signoff release,make record,sign-off,43287,639688,60.9,,,,,,,,,0.488,0.0018,,,,0,0,"PASS, 30 passed",14.5,"runs/signoff_final.rst; --release at commit a20288e on the layout of eco-a0ac9ad, DRC without the kit's extra rules"
