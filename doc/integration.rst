@@ -3,58 +3,417 @@ Integration notes
 
 hinterland-lwr is one of the two rangers of the receiver SoC, one per receive channel. It takes
 its ADC and laser-driver signals on the west edge and its host bridge on the east edge. This
-note gives what the chip must provide and what it can rely on.
+note gives what the chip must provide and what it can rely on. The views that the chip reads
+(GDS, LEF, Liberty models, netlist, SPEF and constraints) are listed in the section "Hand-off
+views" below.
+
+Unless a table names another run, every figure here comes from the signed-off run: the whole
+sign-off run of commit a0ac9ad (RTL f04b2e3), ``SIGNOFF PASS`` with 29 checks
+(``runs/signoff_final.rst``, row ``signoff-a0ac9ad`` of ``runs/runs.csv``), and the database,
+DEF and GDS after the ECO stage that it judged (row ``eco-a0ac9ad``). Each topic has its own
+table with a column for the run, so that a later run can replace the figures one table at a
+time.
+
+Outline, pins and layers
+------------------------
+
+The block is a rectangle with its origin at the lower-left die corner. Every signal pin is a
+0.72 x 0.2 um Metal3 shape on the die edge, spread evenly over the height of the logic band
+between the two SRAM rows. The west edge carries the acquisition, laser-driver and test ports,
+the east edge the host ports (``doc/interface.rst`` lists them). ``clk_smp`` sits on the band's
+centre line, where the clock trunk starts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 44 22
+
+   * - item
+     - value
+     - run
+   * - die
+     - 2,383.20 x 1,591.38 um (3,792,577 um2)
+     - signed-off run
+   * - core
+     - 2,363.04 x 1,568.70 um, from (10.08, 11.34) to (2,373.12, 1,580.04) um
+     - signed-off run
+   * - west pins
+     - 35 on Metal3, y = 417.90 to 1,173.48 um, about 22 um apart; ``clk_smp`` at y = 795.90 um
+     - eco-a0ac9ad (DEF)
+   * - east pins
+     - 118 on Metal3, y = 409.92 to 1,181.46 um, about 6.6 um apart
+     - eco-a0ac9ad (DEF)
+   * - supply pins
+     - ``VDD`` and ``VSS`` on TopMetal1 straps (section Power)
+     - eco-a0ac9ad (GDS)
+   * - signal routing
+     - Metal2 to Metal5; wire length 572,938 / 817,494 / 375,877 / 329,748 um on Metal2 / 3 /
+       4 / 5, none on Metal1, TopMetal1 or TopMetal2; clock nets on Metal4 and Metal5
+     - signed-off run
+   * - supply routing
+     - Metal1 rails, Metal5 straps, TopMetal1 straps; the SRAMs' own supply pins on Metal4
+     - eco-a0ac9ad
+   * - TopMetal2
+     - empty: no shape of the block on it
+     - eco-a0ac9ad (GDS)
+
+Halo and keep-outs
+------------------
+
+The chip places the block as a hard macro and routes nothing of its own inside the outline on
+Metal1 to TopMetal1. The abstract LEF carries the obstructions for those layers. TopMetal2 above
+the block is left to the chip's supply grid. No cell lies within 10.08 um of the west and east
+die edges or within 11.34 um of the south and north edges. Only the pin shapes reach the edge,
+and the chip's wires meet them on Metal3 from outside the outline.
+
+Inside the block, every SRAM carries a 10 um placement halo, and the channels between the
+macros of a row are blocked for cells down to the band edge, so that they carry only the power
+grid. These keep-outs are the block's own and need nothing from the chip. The SRAMs stand as
+follows (lower-left corner of the placed macro):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 36 24 16
+
+   * - instance
+     - macro
+     - at (um), orientation
+     - run
+   * - ``u_mem_acc0``
+     - RM_IHPSG13_2P_1024x32_c2_bm_bist
+     - (10.08, 1,194.67), R0
+     - eco-a0ac9ad
+   * - ``u_mem_acc1``
+     - RM_IHPSG13_2P_1024x32_c2_bm_bist
+     - (10.08, 11.34), MX
+     - eco-a0ac9ad
+   * - ``u_mem_xfa``
+     - RM_IHPSG13_1P_1024x64_c2_bm_bist
+     - (933.60, 1,243.58), R0
+     - eco-a0ac9ad
+   * - ``u_mem_xfb``
+     - RM_IHPSG13_1P_1024x64_c2_bm_bist
+     - (933.60, 11.34), MX
+     - eco-a0ac9ad
+   * - ``u_mem_est0``
+     - RM_IHPSG13_1P_1024x32_c2_bm_bist
+     - (1,956.48, 1,243.58), R0
+     - eco-a0ac9ad
+   * - ``u_mem_est1``
+     - RM_IHPSG13_1P_1024x32_c2_bm_bist
+     - (1,956.48, 11.34), MX
+     - eco-a0ac9ad
+   * - ``u_mem_perm``
+     - RM_IHPSG13_1P_1024x32_c2_bm_bist
+     - (606.24, 827.82), R0, in the band
+     - eco-a0ac9ad
+   * - ``u_mem_corr``
+     - RM_IHPSG13_1P_1024x32_c2_bm_bist
+     - (1,629.12, 427.10), MX, in the band
+     - eco-a0ac9ad
+
+Power
+-----
+
+The block's supply pins are vertical TopMetal1 straps, 3.2 um wide, running from y = 11.12 um
+to y = 1,580.26 um, one net every 37.8 um and each net at a pitch of 75.6 um. Nothing of the
+block is drawn on TopMetal2. The chip's grid must supply horizontal TopMetal2 straps, one net
+at a time, each net at a pitch of 100 um, joined by TopVia2 to every block strap of the same net
+that it crosses. The block's static IR-drop figure rests on exactly those crossings, each taken
+as one feed point, so the width of the chip's straps does not enter it:
+``flow/power_sources.tcl`` places a feed point at each of them and writes
+``signoff/power_sources.toml``, which sign-off reads as ideal supplies. A chip grid at another
+pitch or offset, or the block placed mirrored in y, moves the feed points, and the drop must then
+be computed again: set the pitch and offsets in ``flow/power_sources.tcl``, run ``make
+power-sources`` and sign-off's ``ir`` check. The chip grid's own drop adds to the block's and
+must be budgeted at chip level.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 44 22
+
+   * - item
+     - value
+     - run
+   * - ``VDD`` straps on TopMetal1
+     - 31, x = 65.88 + 75.6 k um (k = 0 to 30, last at 2,333.88 um)
+     - eco-a0ac9ad (GDS)
+   * - ``VSS`` straps on TopMetal1
+     - 32, x = 28.08 + 75.6 k um (k = 0 to 31, last at 2,371.68 um)
+     - eco-a0ac9ad (GDS)
+   * - chip ``VDD`` straps on TopMetal2 assumed
+     - centred at y = 25 + 100 k um from the block origin (k = 0 to 15)
+     - ``flow/power_sources.tcl``
+   * - chip ``VSS`` straps on TopMetal2 assumed
+     - centred at y = 75 + 100 k um from the block origin (k = 0 to 15)
+     - ``flow/power_sources.tcl``
+   * - feed points
+     - 496 on ``VDD``, 512 on ``VSS``
+     - ``make power-sources`` of the signed-off build
+   * - static IR drop, workload run, typical corner
+     - ``VSS`` 0.084% (1.01 mV), ``VDD`` 0.081% (0.97 mV); limit 3% per rail
+     - signed-off run
+   * - power, ``workload`` bench run, func mode, typical corner
+     - 31.54 mW: internal 25.08, switching 6.45, leakage 0.013; clock network 11.46, registers
+       10.59, logic 3.27, SRAMs 6.22
+     - signed-off run
+   * - energy over the workload run
+     - 29,503 nJ in 935,480 ns
+     - signed-off run
+
+The power figure takes its activity from a simulation without cell delays, so glitch power is
+not counted.
+
+Metal fill and density
+----------------------
+
+The block is not filled with metal fill. Its GDS holds the placed cells, the kit's SRAM layouts
+and the routing, and its empty rows hold plain filler cells (``sg13g2_fill_*``), but no fill
+shapes on any metal or via layer. The kit's density rules have not been run on the block. The
+chip must add metal fill over the block with the chip's fill and check density there, keeping
+TopMetal2 fill clear of the supply straps that the IR-drop figure assumes.
 
 Clocks
 ------
 
 ``clk_smp`` is the 200 MHz ADC clock from the chip clock generator and the only functional clock
-input. The block divides it by clock gating: clk_core passes one ``clk_smp`` pulse in two and
+input. The block's constraints define it at the pin with no source latency: a budget against
+``clk_smp`` counts from the clock edge as it reaches the block's registers, taken at the register
+nearest their mean arrival. The chip should therefore deliver ``adc_data_i`` timed against a
+``clk_smp`` edge that is late by the arrival below, or account for the difference in its own
+budget.
+
+The block divides ``clk_smp`` by clock gating: clk_core passes one ``clk_smp`` pulse in two and
 clk_cfg one in four, so both are high for 2.5 ns only. The block forwards both:
 
 - ``clk_cfg_o`` (50 MHz, high 2.5 ns of 20 ns) clocks the host bridge. It is taken from the
   clk_cfg tree at the east edge at the depth of the east port registers, so the bridge sees the
   clock that those registers see. The bridge must take ``reg_*`` and ``rpt_*`` on its rising
-  edge and must accept a 2.5 ns high pulse. The budgets on ``reg_*`` (11 ns, because the bridge
-  sits at the die centre) and ``rpt_*`` (10 ns) count from ``clk_cfg_o`` at the block pin.
+  edge and must accept a 2.5 ns high pulse.
 - ``clk_core_o`` (100 MHz, high 2.5 ns of 10 ns) clocks the laser driver's chip register. It is
   taken from the clk_core tree at the west edge at the chip register's depth. The driver takes
-  ``seq_chip_o`` on the rising edge of ``clk_core_o``; the block leaves 4.5 ns of the period
-  for the board and the driver's setup.
+  ``seq_chip_o`` on the rising edge of ``clk_core_o``.
 
 A laser driver clocked by ``clk_smp`` alone cannot find the chip boundary, because the phase of
 the block's divider is random after power-up and a signal that changes once per clk_core cycle
-cannot be sampled unambiguously on every ``clk_smp`` edge with the budget above.
+cannot be sampled unambiguously on every ``clk_smp`` edge with the budget below.
 
-``scan_clk`` (25 MHz) is used only in scan shift with ``scan_mode`` = 1; ``scan_mode`` is static
-in either mode.
+``scan_clk`` (25 MHz) is used only in scan shift with ``scan_mode`` = 1 (section Scan).
+
+.. list-table:: Clock arrival from the ``clk_smp`` pin edge, ns
+   :header-rows: 1
+   :widths: 40 12 12 12 24
+
+   * - figure
+     - slow
+     - typical
+     - fast
+     - run
+   * - ``clk_core_o`` at its pin (latency of the forwarded clock)
+     - 2.679
+     - 1.757
+     - 1.243
+     - clock report C
+   * - ``clk_cfg_o`` at its pin
+     - 2.737
+     - 1.815
+     - 1.300
+     - clock report C
+   * - ``clk_smp`` registers, mean (reference of the ``clk_smp`` budgets)
+     - 2.352
+     - 1.525
+     - 1.063
+     - signed-off run
+   * - ``clk_smp`` registers, earliest to latest
+     - 2.296 to 2.369
+     - 1.513 to 1.572
+     - 1.075 to 1.127
+     - clock report C
+   * - clk_core registers, latest
+     - 2.778
+     - 1.840
+     - 1.326
+     - clock report C
+   * - clk_cfg registers, latest
+     - 2.649
+     - 1.773
+     - 1.282
+     - clock report C
+   * - skew clk_smp / clk_core / clk_cfg (limit 0.6)
+     - 0.07 / 0.42 / 0.35
+     - 0.06 / 0.31 / 0.27
+     - 0.05 / 0.26 / 0.24
+     - clock report C
+   * - cross-domain arrival difference (limit 0.6)
+     - 0.37
+     - 0.28
+     - 0.24
+     - clock report C
+   * - ``scan_clk`` registers, mean (reference of every shift budget)
+     - 2.704
+     - 1.745
+     - 1.209
+     - signed-off run
+
+Clock report C is ``make clock-report CLOCK_STAGE=eco`` on the database that the signed-off run
+judged (``runs/clock_report_eco.txt``, database MD5 9e15d2fd, commit a0ac9ad); the section
+"Clock-tree report" below says how it measures. Every figure is the mean of the early and late
+arrival with the 5% derates. Sign-off's clock check found the clock slew at most 127 ps at the
+typical corner (limit 150 ps).
 
 Resets
 ------
 
-``rst_core_n`` and ``rst_cfg_n`` are asynchronous and active low. Each must stay low for at least
-4 cycles of its own clock: 40 ns for ``rst_core_n`` and 80 ns for ``rst_cfg_n``. A shorter
-pulse may be missed. Either may be asserted at any time, alone or with the other, and the
-clocks must keep running through a reset.
+``rst_core_n`` and ``rst_cfg_n`` are asynchronous and active low, and each goes only to a
+two-stage synchroniser in its own clock. The constraints bound each from its pin to the first
+stage by 5 ns and check no hold, so the chip needs no timing relation between a reset and any
+clock, only a clean edge. A reset takes effect at the second edge of its clock after the input
+falls, and ends at the second edge after it rises. The clocks must run through a reset, since
+assertion and release are both clocked.
 
-- ``rst_core_n`` clears the record pipeline. Records in flight are lost, a record on the report
-  port is closed with an abort beat, and the registers, kernel and table are kept. If
-  ``CTRL.RUN`` is 1, a new record starts after release.
-- ``rst_cfg_n`` clears the register side and, through the block, the record pipeline. The
-  registers return to their reset values, so the host must load the kernel and ``SHIFT`` again.
-  The permutation table is kept.
+.. list-table::
+   :header-rows: 1
+   :widths: 14 18 68
 
-Power
------
+   * - reset
+     - minimum low time
+     - what it does alone
+   * - ``rst_core_n``
+     - 4 clk_core cycles, 40 ns
+     - Clears the record pipeline. Records in flight are lost, a record on the report port is
+       closed with an abort beat, and the registers, kernel and table are kept. If
+       ``CTRL.RUN`` is 1, a new record starts after release.
+   * - ``rst_cfg_n``
+     - 4 clk_cfg cycles, 80 ns
+     - Clears the register side and, through the block, the record pipeline. The registers
+       return to their reset values (``CTRL.RUN`` = 0), so the host must load the kernel and
+       ``SHIFT`` again. The permutation table is kept. The record on the report port is cut
+       without a closing beat.
 
-The block's supply pins are vertical TopMetal1 straps of ``VDD`` and ``VSS``. Nothing of the
-block is drawn on TopMetal2, which belongs to the chip grid. The block assumes a chip grid of
-horizontal TopMetal2 straps, 10 um wide, of each net at a pitch of 100 um, joined to the
-block's straps wherever they cross; the static drop limit of 3% per rail is measured from those
-crossings. The chip grid's own drop adds to the block's and must be budgeted at chip level.
+A shorter pulse may be missed. No order is required: either reset may be asserted at any time,
+alone or with the other, and released in either order. At power-up both must be asserted with
+``clk_smp`` running. The bench's reset runs (``reset_core``, ``reset_cfg``, ``reset_both``)
+passed on the RTL and on the final netlist in the signed-off run; ``doc/verification.rst`` gives
+what they cover.
+
+Port budgets
+------------
+
+The constraints of the functional mode (``constraints/func.sdc``) and of scan shift
+(``constraints/shift.sdc``) time every clocked port against a clock at the block pin or at the
+block's registers. Both read ``constraints/environment.sdc``: every input is driven by
+``sg13g2_buf_4``, every output drives 10 fF, and cell and net delays are derated by 5% early
+and late. Setup uncertainty is 0.15 ns on clk_smp, 0.30 ns on clk_core and ``clk_core_o``, 0.60
+ns on clk_cfg and ``clk_cfg_o`` and 1.2 ns in shift; hold uncertainty is 0.05 ns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 8 28 15 15
+
+   * - ports
+     - edge
+     - timed against
+     - max (ns)
+     - min (ns)
+   * - ``adc_data_i[11:0]``
+     - west
+     - ``clk_smp`` at the register nearest the mean arrival
+     - input 2.0
+     - input 0.2
+   * - ``seq_chip_o``
+     - west
+     - ``clk_core_o`` at its pin
+     - output 4.5
+     - output 0.0
+   * - ``scan_in[7:0]``, ``scan_out[7:0]`` in functional mode
+     - west
+     - ``clk_smp`` at the register nearest the mean arrival
+     - 2.5
+     - 0.0
+   * - ``reg_req_i``, ``reg_we_i``, ``reg_addr_i``, ``reg_wdata_i``
+     - east
+     - ``clk_cfg_o`` at its pin
+     - input 11.0
+     - input 0.0
+   * - ``reg_ack_o``, ``reg_err_o``, ``reg_rdata_o``
+     - east
+     - ``clk_cfg_o`` at its pin
+     - output 11.0
+     - output 0.0
+   * - ``rpt_ready_i``
+     - east
+     - ``clk_cfg_o`` at its pin
+     - input 10.0
+     - input 0.0
+   * - ``rpt_valid_o``, ``rpt_data_o``, ``rpt_last_o``, ``rpt_abort_o``
+     - east
+     - ``clk_cfg_o`` at its pin
+     - output 10.0
+     - output 0.0
+   * - every clocked port in scan shift
+     - both
+     - ``scan_clk`` at the register nearest the mean arrival
+     - 20.0
+     - 0.0
+   * - ``rst_core_n``, ``rst_cfg_n``
+     - west, east
+     - no clock: 5.0 ns from the pin to the synchroniser, hold not checked
+     - 5.0
+     -
+
+The register port has the longer budget because the bridge sits at the die centre.
+
+Results at the ports, from the signed-off run:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 56 22 22
+
+   * - figure
+     - value
+     - run
+   * - worst setup, any path, func mode (``scan_in[6]`` to a correlator scan input)
+     - +0.488 ns slow, +1.525 ns fast
+     - signed-off run
+   * - worst output setup, func mode (``scan_out[7]``)
+     - +0.602 ns slow
+     - signed-off run
+   * - worst output hold, func mode (``reg_rdata_o[22]``)
+     - +0.068 ns fast
+     - signed-off run
+   * - worst setup and hold, shift mode
+     - +4.522 ns slow, +0.075 ns fast
+     - signed-off run
+   * - spread of the port registers' clock arrival, slow: clk_smp / clk_core / clk_cfg /
+       scan_clk
+     - 0.016 / 0.199 / 0.060 / 0.339 ns (limits 0.5 / 0.5 / 0.6 / 1.2)
+     - signed-off run
 
 Scan
 ----
+
+Every register is a scan flop on one of eight chains, ordered by placement. The chip holds the
+mode pins static in each mode. Only two modes are timed: functional mode and shift.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 38 22
+
+   * - item
+     - value
+     - run
+   * - chains and lengths
+     - 8: chains 0 to 6 of 422 flops, chain 7 of 420 flops (3,374 scan flops)
+     - ``make scan-flush`` on the ECO netlist of the signed-off build
+   * - ``scan_clk``
+     - 25 MHz (40 ns), shift only
+     - ``constraints/shift.sdc``
+   * - functional mode
+     - ``scan_mode`` = 0, ``scan_en`` = 0; ``scan_clk`` unused
+     - ``constraints/func.sdc``
+   * - shift
+     - ``scan_mode`` = 1, ``scan_en`` = 1; ``clk_smp`` may run, ``scan_clk`` clocks every
+       register
+     - ``constraints/shift.sdc``
 
 Every register is on one of eight chains between ``scan_in[7:0]`` and ``scan_out[7:0]``, shifted
 by ``scan_clk`` with ``scan_mode`` = 1 and ``scan_en`` = 1. No lockup latches are needed,
@@ -98,10 +457,11 @@ copy of the tree database of this session's flow with two delay cells before
 ``u_mem_xfa/u_macro/A_CLK`` (``flow/clock_report_fault.tcl`` with ``FAULT_PIN`` set to that
 pin): advance -1.549 ns, clk_core skew 1.90 ns and SRAM insertion 4.35 ns at slow.
 
-Last results (``runs/clock_report_cts.txt`` and ``runs/clock_report_eco.txt``, reported at
-commit a0ac9ad): the tree database of the flow of RTL f04b2e3 and flow 83508f6 with placement
-parasitics, and the database after the ECO stage, which sign-off reads, with extracted
-parasitics. Every figure passes at every corner.
+Last results: ``make clock-report`` with ``CLOCK_STAGE=cts`` and ``CLOCK_STAGE=eco`` on the
+signed-off build of commit a0ac9ad (RTL f04b2e3, flow scripts of 83508f6), committed in a20288e
+as ``runs/clock_report_cts.txt`` (tree database, MD5 bfe3b3da, placement parasitics) and
+``runs/clock_report_eco.txt`` (database after the ECO stage, which sign-off judged, MD5
+9e15d2fd, extracted parasitics). Every figure passes at every corner.
 
 .. list-table::
    :header-rows: 1
@@ -173,3 +533,27 @@ Earlier structure, for the record: the trunk of four ``sg13g2_buf_8``, unit gate
 registers and clock nets estimated as Metal2 gave 3.63 to 3.79 ns at slow on the routed
 database (commit 106bd81), every insertion limit missed. The changes of the tree stage
 (specification, Clocks) took it to the figures above.
+
+What was not checked
+--------------------
+
+The signed-off run passed every check it ran. These were not checked, each for the reason
+given; ``doc/verification.rst`` (What was not checked) has the detail.
+
+- Metal density: no run checked the kit's density rules, because the block carries no metal
+  fill (section Metal fill and density). The chip checks density after its own fill.
+- The kit's extra DRC rules in the release run: ``--release`` at commit a20288e ran 590 rules
+  and left out the extra ones, as sign-off does for a release of over 10,000 cells. The whole
+  run of a0ac9ad ran all 862 rules, the extra ones included, on the same GDS, with no marker.
+- The inside of the SRAMs: DRC and LVS take the three SRAM macros as black boxes. Their pins,
+  and spacing and shorts to their metal, are checked; their own layout and netlist are the
+  kit's.
+- Equivalence of 84 registers: the RTL-to-netlist check proved 3,280 of 3,364 registers' next
+  states; 84 adder and divider bits of the deconvolver rest on 64 random runs of 20,000 cycles.
+- SRAM models at the fast corner: the kit's fast SRAM models are at -55 C, the cells' at -40 C,
+  so every fast-corner figure at an SRAM pin is an estimate. This includes the thinnest margin,
+  hold +1.8 ps at ``u_mem_acc0/u_macro/B_DIN[31]`` (func mode, fast corner).
+- Scan capture: only functional mode and shift are constrained. A capture cycle with
+  ``scan_mode`` = 1 and ``scan_en`` = 0 is not timed.
+- Power integrity beyond the static drop: the IR-drop figure is static, with ideal supplies at
+  the feed points above, and current density is not judged.
