@@ -335,3 +335,149 @@ Two checks that sign-off does not make, each with its own make target.
        6daa93cc) passes the same way: chains of 422 and 420 flops, 32 s.
        The routed netlist of 9cdd2b4 (``build/flow/final/hinterland_lwr.v``) passes the same
        way: chains of 422 and 420 flops, 28 s.
+
+What was not checked
+--------------------
+
+The whole sign-off run of commit a0ac9ad (``runs/signoff_final.rst``) passed every check it ran,
+and its release run at a20288e on the same build passed too. This section lists what those runs
+and the project's own checks left out, and why. The SRAM models were read from the kit as
+installed.
+
+DRC
+~~~
+
+- Density was not checked. Sign-off runs the kit's density rules only when the configuration asks
+  for them, after fill, and the block carries no metal fill: the chip fills it and checks
+  density at chip level (``doc/integration.rst``, Metal fill and density). Every run printed
+  "density was not checked".
+- The release run left out the kit's extra rules. The whole run ran 862 rules of the kit's deck,
+  the extra ones included, with no marker. The ``--release`` run at a20288e ran 590 on the same
+  GDS (SHA-256 6d190dfb), because sign-off leaves the extra rules out of a release of over 10,000
+  cells and says so ("the kit's extra rules were not run"). The extra rules were therefore
+  checked on this layout by the whole run only.
+- The router's own checker in the routing check skips some LEF58_ENCLOSURE rules of the
+  technology LEF, as sign-off notes. The DRC check's KLayout deck runs the kit's own via rules
+  (V1 to V4 and the TopVia rules) on the GDS.
+
+SRAMs in DRC and LVS
+~~~~~~~~~~~~~~~~~~~~
+
+DRC and LVS take RM_IHPSG13_1P_1024x32_c2_bm_bist, RM_IHPSG13_1P_1024x64_c2_bm_bist and
+RM_IHPSG13_2P_1024x32_c2_bm_bist as black boxes. Their pins are compared with the layout, and
+spacing and shorts between the block's metal and theirs are checked, but their inside is not:
+the layouts and netlists are the kit's and are taken as correct. LVS compared 140,566
+instances, 47,002 nets and 155 ports with no fault. The macros check found each macro's Liberty
+and simulation model consistent with its LEF, and that LEF the same as the one the layout was
+made with.
+
+Equivalence
+~~~~~~~~~~~
+
+Both of sign-off's equivalence checks compare in functional mode only (``scan_en`` = 0,
+``scan_mode`` = 0) and leave the eight ``scan_out`` outputs out. Shift is covered by ``make
+scan-flush`` instead (Project checks outside sign-off).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 24 30 30
+
+   * - check
+     - compares
+     - proved
+     - not proved
+   * - equiv
+     - synthesised netlist with the final netlist
+     - 72 of 72 outputs, 3,376 of 3,376 register next states, clocks and resets of 3,374
+       registers, 1,836 of 1,836 SRAM inputs
+     - nothing: the check's list of undecided points (``equiv/points.txt`` of the run) is empty
+   * - rtl
+     - RTL with the final netlist
+     - 72 of 72 outputs, 3,280 of 3,364 register next states, clocks and resets of 3,338
+       registers, 1,836 of 1,836 SRAM inputs
+     - 84 register next states (84 of 11,948 compare points), listed in ``rtl/points.txt`` of
+       the run
+
+The 84 are all in the deconvolver's adder and divider pipeline: 21 bits of
+``u_deconvolver.forward_high_sum``, 19 of ``forward_low_sum``, 19 of ``backward_high_sum``, 19
+of ``backward_low_sum`` and 6 of ``divide_remainder[0]``. ABC left them undecided within its
+limit of 3,000 conflicts (``&fraig -x -C 3000`` and ``&sat -a -z -C 3000``), so for them the
+check is not a proof: it rests on 64 random runs of 20,000 cycles each, which found no
+difference from the RTL.
+
+SRAM Liberty models
+~~~~~~~~~~~~~~~~~~~
+
+The kit has Liberty files at three corners for each of the three macros: slow (1.08 V, 125 C),
+typical (1.20 V, 25 C) and fast (1.32 V, -55 C). We read their headers and compared each timing
+table of the slow and fast files with the same table of the typical file, entry by entry (54
+tables per single-port macro, 108 for the two-port one), with a short script that is not kept.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 18 22 20 22
+
+   * - macro
+     - date, revision (every corner)
+     - clock to ``DOUT`` rise, slow / typical over the table
+     - same, fast / typical
+     - data-input hold, first entry, slow / typical / fast (ns)
+   * - 2P_1024x32
+     - 27 Aug 2025, 1.0.0
+     - 1.6661 to 1.6765
+     - 0.6132 to 0.6162
+     - 1.034 / 0.625 / 0.396
+   * - 1P_1024x32
+     - 21 Aug 2025, 1.0.0
+     - 1.6657 to 1.6767
+     - 0.6141 to 0.6172
+     - 0.908 / 0.552 / 0.358
+   * - 1P_1024x64
+     - 22 Feb 2023, 1.0.4
+     - 1.6664 to 1.6770
+     - 0.6141 to 0.6171
+     - 1.051 / 0.638 / 0.411
+
+- Every file says ``simulation : true`` and carries the comment "IHP Microelectronics GmbH,
+  2023". The three corners of a macro share one date and revision. The kit's SRAM datasheets
+  list the same three conditions as characterisation corners.
+- No table of the slow or fast files is the typical table times one factor. The ratio moves
+  within each table and differs between arcs: clock to ``DOUT`` about 1.67 at slow, address
+  setup 1.77 at its first entry, and several setup tables change sign between corners. Each
+  corner also has its own grid of input slews (8 to 595 ps at slow, 5.6 to 476 ps at typical),
+  which a scaled copy would not have. The files show no sign of being derived from typical, and
+  we take all three corners as characterised, as the kit states. The files alone cannot prove
+  it.
+- 36 of the 54 tables (the address and control constraints and the output transition) hold the
+  same numbers in the 1P_1024x32 file, the 1P_1024x64 file and port A of the 2P_1024x32 file at
+  each corner. Clock to ``DOUT`` and the data-input constraints differ between the macros.
+- Sign-off reads the 2P_1024x32 and 1P_1024x32 files from the kit, and the 1P_1024x64 files
+  from a copy of the OpenROAD flow platform's files (``liberty/`` of the run). The platform's
+  files differ from the kit's in one line at each corner: the ``max_capacitance`` of ``A_DOUT``
+  is ``"6.4e-14"`` in a library whose capacitance unit is 1 pF, where the kit has 0.064. The
+  copy corrects that value to 0.064 and differs from the platform's file nowhere else. The
+  flow's stages read the kit's files. No figure therefore rests on a value other than the
+  kit's.
+- The fast corners do not match: sign-off's fast corner reads the cells at -40 C and the SRAMs
+  at -55 C, since the kit has no SRAM model at -40 C. Every fast-corner figure at an SRAM pin is
+  an estimate. That includes the run's thinnest margin, hold +1.8 ps at
+  ``u_mem_acc0/u_macro/B_DIN[31]`` in functional mode: the macro's data-input hold is 0.625 ns at
+  typical and 0.396 ns at -55 C, and at -40 C it lies in between, so the margin is not assured.
+- No macro has a typical-only model. The power figure (31.5 mW) uses the typical models of
+  cells and SRAMs alike.
+
+Other limits of the signed-off run
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+These are sign-off's own notes on the run, with what they leave out.
+
+- Parasitics: the platform's extraction rules are nominal only, so sign-off takes the maximum
+  and minimum wire capacitance as 1.12 and 0.88 times the nominal one.
+- Power and IR drop: the activity comes from a simulation without cell delays, so glitch power
+  is not counted. The drop is static, with ideal supplies at the feed points that
+  ``doc/integration.rst`` (Power) gives, and current density is not judged.
+- Scan: only functional mode and shift are constrained, so a capture cycle with ``scan_mode`` =
+  1 and ``scan_en`` = 0 is not timed. No bench run toggles ``scan_clk``. Crossings were searched
+  in functional mode only, since shift only shifts the chains.
+- Crossings are checked for structure only. Gray coding, pulse widths and data stability are
+  left to the bench.

@@ -100,3 +100,24 @@ passes by 1.8 ps; six mutants survive the bench (doc/verification.rst); the plan
 for the clock tree (2.0 to 2.6 ns insertion, 0.4 ns skew, 0.3 ns cross-domain difference) are
 exceeded at the slow corner while the limits hold (doc/integration.rst); DRC does not check
 density.
+
+## What was not checked
+
+The whole sign-off run of a0ac9ad passed every check it ran; these were left out
+(doc/verification.rst, What was not checked, gives the detail and the figures).
+
+- DRC density: the block carries no metal fill, so the kit's density rules were not run; the chip
+  fills the block and checks density.
+- The kit's extra DRC rules in the release run: `--release` runs 590 rules and leaves the extra
+  ones out for a design of over 10,000 cells. The whole run ran all 862 on the same GDS, with no
+  marker.
+- The inside of the SRAMs: DRC and LVS take the kit's three SRAM macros as black boxes and check
+  only their pins and the spacing and shorts to their metal.
+- Equivalence is not a full proof: the RTL-to-netlist check left 84 of 3,364 register next
+  states undecided (adder and divider bits of the deconvolver) and covers them with 64 random
+  runs of 20,000 cycles; both equivalence checks compare functional mode only.
+- SRAM models: the kit gives every macro slow, typical and fast Liberty files, and none looks
+  scaled from typical. Their fast corner is at -55 C while the cells' is at -40 C, so every
+  fast-corner figure at an SRAM pin is an estimate, the 1.8 ps hold margin included. Sign-off
+  reads the 1024x64 files from a copy with one `max_capacitance` unit corrected to the kit's
+  value.
