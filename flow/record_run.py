@@ -18,9 +18,10 @@ COLUMNS = ["run", "rtl", "flow", "stage", "source", "timing_from", "cells", "cel
            "router_violations", "drc_markers", "verdict", "minutes", "note"]
 HEADER = """\
 # Written by flow/record_run.py (make record RUN=name); do not edit rows whose source is make record.
-# A row whose source names a run record was typed from that record, and its empty fields were not recorded.
+# A row whose source names a run record was typed from that record, and its empty fields were not recorded;
+# its TNS is 0.000 where the record gives every WNS positive.
 # Slack in ns. WNS and TNS per clock are setup at the slow corner: clk_core and clk_cfg include their
-# forwarded clocks, scan_clk is shift mode. hold_wns_ns is the worst hold of every corner the stage reports.
+# forwarded clocks, scan_clk every scan clock. hold_wns_ns is the worst hold of every corner the stage reports.
 # routing_overflow comes from global placement before the global route and from the global route after it.
 # router_violations is the detailed router's last count, drc_markers sign-off's DRC count. A sign-off row
 # gives the sign-off's own figures, which name no clock; minutes is its longest check.

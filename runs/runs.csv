@@ -1,15 +1,16 @@
 # Written by flow/record_run.py (make record RUN=name); do not edit rows whose source is make record.
-# A row whose source names a run record was typed from that record, and its empty fields were not recorded.
+# A row whose source names a run record was typed from that record, and its empty fields were not recorded;
+# its TNS is 0.000 where the record gives every WNS positive.
 # Slack in ns. WNS and TNS per clock are setup at the slow corner: clk_core and clk_cfg include their
-# forwarded clocks, scan_clk is shift mode. hold_wns_ns is the worst hold of every corner the stage reports.
+# forwarded clocks, scan_clk every scan clock. hold_wns_ns is the worst hold of every corner the stage reports.
 # routing_overflow comes from global placement before the global route and from the global route after it.
 # router_violations is the detailed router's last count, drc_markers sign-off's DRC count. A sign-off row
 # gives the sign-off's own figures, which name no clock; minutes is its longest check.
 run,rtl,flow,stage,source,timing_from,cells,cell_area_um2,utilization_pct,wns_clk_smp_ns,wns_clk_core_ns,wns_clk_cfg_ns,wns_scan_clk_ns,tns_clk_smp_ns,tns_clk_core_ns,tns_clk_cfg_ns,tns_scan_clk_ns,setup_wns_ns,hold_wns_ns,routing_overflow,congestion,placement_violations,router_violations,drc_markers,verdict,minutes,note
-taps5-first,c62ebfc,85bdba5,place,make record,"make report, placement parasitics",40060,565521,55.3,0.089,0.716,3.627,14.264,0.000,0.000,0.000,0.000,0.089,-0.684,0.0000,0.9219,0,,,,2.3,"recorded with the commit named as flow, hold from func mode only"
-taps5-layer-adjust,c62ebfc,8aeffa3,place,make record,"make report, placement parasitics",40051,565371,55.3,0.052,0.710,3.634,14.184,0.000,0.000,0.000,0.000,0.052,-0.689,4.2825,1.0057,0,,,,2.1,"recorded with the commit named as flow, hold from func mode only"
-taps5-clk-pin-centred,c62ebfc,2854f55,place,make record,"make report, placement parasitics",40001,565048,55.3,0.174,0.599,3.955,14.354,0.000,0.000,0.000,0.000,0.174,-0.689,3.6441,1.0049,0,,,,2.2,"recorded with the commit named as flow, hold from func mode only"
-taps5-freeze-outline,c62ebfc,ea61a7c,place,make record,"make report, placement parasitics",40007,564534,58.9,0.053,0.884,4.473,14.465,0.000,0.000,0.000,0.000,0.053,-0.691,252.0920,1.1520,0,,,,4.5,"recorded with the commit named as flow, hold from func mode only"
+taps5-first,c62ebfc,85bdba5,place,make record,"make report, placement parasitics",40060,565521,55.3,0.089,0.716,3.627,14.264,0.000,0.000,0.000,0.000,0.089,-0.684,0.0000,0.9219,0,,,,2.3,recorded by the placement recorder of the commit named as flow (hold from func mode only); TNS per clock and setup_wns_ns taken from its figures when those columns came
+taps5-layer-adjust,c62ebfc,8aeffa3,place,make record,"make report, placement parasitics",40051,565371,55.3,0.052,0.710,3.634,14.184,0.000,0.000,0.000,0.000,0.052,-0.689,4.2825,1.0057,0,,,,2.1,recorded by the placement recorder of the commit named as flow (hold from func mode only); TNS per clock and setup_wns_ns taken from its figures when those columns came
+taps5-clk-pin-centred,c62ebfc,2854f55,place,make record,"make report, placement parasitics",40001,565048,55.3,0.174,0.599,3.955,14.354,0.000,0.000,0.000,0.000,0.174,-0.689,3.6441,1.0049,0,,,,2.2,recorded by the placement recorder of the commit named as flow (hold from func mode only); TNS per clock and setup_wns_ns taken from its figures when those columns came
+taps5-freeze-outline,c62ebfc,ea61a7c,place,make record,"make report, placement parasitics",40007,564534,58.9,0.053,0.884,4.473,14.465,0.000,0.000,0.000,0.000,0.053,-0.691,252.0920,1.1520,0,,,,4.5,recorded by the placement recorder of the commit named as flow (hold from func mode only); TNS per clock and setup_wns_ns taken from its figures when those columns came
 tree-0aec8cf,c62ebfc,0aec8cf,cts,runs/taps5_routed.rst,"tree stage, both corners loaded, placement parasitics",,,,0.307,-0.201,-0.056,,,,,,-0.201,0.000,,,,,,,9.5,the tree stage of taps5-routed; hold at slow only; insertion 2.9 to 3.8 ns at slow (runs/clock_tree_cts.txt)
 taps5-routed,c62ebfc,9cdd2b4,route_report,runs/taps5_routed.rst,"make route-report, extracted parasitics",45986,686694,62.2,0.691,0.416,1.312,14.171,0.000,0.000,0.000,0.000,0.416,-0.062,0,,0,0,,,31.0,typed in 4154ed7
 signoff-routed,c62ebfc,9cdd2b4,signoff,runs/signoff_routed.rst,sign-off,,,,,,,,,,,,0.097,-0.2026,,,,0,0,"FAIL, 25 passed, failed rtl structure slack electrical",25.2,whole run on the layout of taps5-routed
