@@ -58,7 +58,7 @@ export DIE_WIDTH DIE_HEIGHT
 
 floorplan: synth
 	@$(STAGE) --stamp $(STAMPS)/floorplan --log $(LOGS)/2_floorplan.log \
-	  --inputs $(RESULTS)/1_2_yosys.v $(SDC) flow/floorplan.tcl $(LIBRARIES) --settings DIE_WIDTH DIE_HEIGHT \
+	  --inputs $(RESULTS)/1_2_yosys.v $(SDC) flow/floorplan.tcl flow/fixed_cells.tcl $(LIBRARIES) --settings DIE_WIDTH DIE_HEIGHT \
 	  --outputs $(RESULTS)/2_floorplan.odb \
 	  -- $(OPENROAD) flow/floorplan.tcl
 
@@ -207,8 +207,8 @@ ROUTE_ENV := env REPORTS_DIR=$(REPORTS) FINAL_DIR=$(FINAL)
 
 cts: place
 	@$(STAGE) --stamp $(STAMPS)/cts --log $(LOGS)/4_cts.log \
-	  --inputs $(RESULTS)/3_place.odb $(SDC) flow/cts.tcl flow/clock_latency.tcl flow/parasitics.tcl flow/timing_summary.tcl \
-	  $(LIBRARIES) \
+	  --inputs $(RESULTS)/3_place.odb $(SDC) flow/cts.tcl flow/fixed_cells.tcl flow/clock_latency.tcl flow/parasitics.tcl \
+	  flow/timing_summary.tcl $(LIBRARIES) \
 	  --settings MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_ROUTING_LAYER --outputs $(RESULTS)/4_cts.odb \
 	  -- $(ROUTE_ENV) $(OPENROAD) flow/cts.tcl
 
@@ -345,16 +345,21 @@ correlation:
 	  $(CHECKS_WORK)/correlation runs/correlation
 
 # SIGN-OFF
-.PHONY: power-sources signoff
+.PHONY: power-sources signoff release
 
 # IR-drop feed points where the chip's TopMetal2 grid crosses the block's TopMetal1 straps.
 power-sources: eco
 	env POWER_DB=build/flow/eco/hinterland_lwr.odb POWER_SOURCES=signoff/power_sources.toml \
 	  openroad -exit -no_init flow/power_sources.tcl
 
-# The whole sign-off run on the routed layout, and the project's own checks beside it.
-signoff: power-sources
-	signoff run signoff/hinterland_lwr.toml -j 8
+# The whole sign-off run on the routed layout and its hand-off views, with its
+# figures recorded in runs/signoff.csv, and the project's own checks beside it.
+signoff: views power-sources
+	signoff run signoff/hinterland_lwr.toml -j 8 --record
 	$(MAKE) --no-print-directory clock-report CLOCK_STAGE=eco
 	$(MAKE) --no-print-directory xcheck
 	$(MAKE) --no-print-directory scan-flush SCAN_NETLIST=$(ECO)/hinterland_lwr.v
+
+# The release bars on the same build, in a folder of its own.
+release: views power-sources
+	signoff run signoff/hinterland_lwr.toml -j 8 --release --out build/signoff/release

@@ -9,66 +9,11 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 set core [$block getCoreArea]
-set site_width 0.48
+set site_width [expr {[[[lindex [$block getRows] 0] getSite] getWidth] / double($dbu)}]
 
-proc um {value} {
-  global dbu
-  return [expr {$value / double($dbu)}]
-}
-# The row nearest to y among those that hold x: a point in a macro or a
-# channel moves to the closest row beside it.
-proc row_at {x y} {
-  global block dbu
-  set best "NULL"
-  foreach row [$block getRows] {
-    set box [$row getBBox]
-    if {[$box xMin] <= $x * $dbu && $x * $dbu < [$box xMax]} {
-      set distance [expr {abs(([$box yMin] + [$box yMax]) / 2.0 - $y * $dbu)}]
-      if {$best eq "NULL" || $distance < $best_distance} {
-        set best $row
-        set best_distance $distance
-      }
-    }
-  }
-  if {$best eq "NULL"} {
-    utl::error FLW 50 "no row at x = $x um"
-  }
-  return $best
-}
-# Cells fixed here keep clear of each other: one that would overlap an
-# earlier one in its row moves east past it.
-set fixed_spans {}
-proc fix_cell {inst x y} {
-  global dbu core site_width fixed_spans
-  set row [row_at $x $y]
-  set row_y [lindex [$row getOrigin] 1]
-  set x0 [um [$core xMin]]
-  set x [expr {$x0 + floor(($x - $x0) / $site_width + 1e-6) * $site_width}]
-  set width [um [[$inst getMaster] getWidth]]
-  set moved 1
-  while {$moved} {
-    set moved 0
-    foreach span $fixed_spans {
-      lassign $span span_y span_x0 span_x1 span_name
-      if {$span_name ne [$inst getName] && $span_y == $row_y && $x < $span_x1 - 1e-6 && $x + $width > $span_x0 + 1e-6} {
-        set x $span_x1
-        set moved 1
-      }
-    }
-  }
-  lappend fixed_spans [list $row_y $x [expr {$x + $width}] [$inst getName]]
-  $inst setPlacementStatus PLACED
-  $inst setOrient [$row getOrient]
-  $inst setLocation [expr {round($x * $dbu)}] [lindex [$row getOrigin] 1]
-  $inst setPlacementStatus FIRM
-  return [expr {$x + $width}]
-}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "FIRM" && ![[$inst getMaster] isBlock]} {
-    set box [$inst getBBox]
-    lappend fixed_spans [list [$box yMin] [um [$box xMin]] [um [$box xMax]] [$inst getName]]
-  }
-}
+source $::env(FLOW_DIR)/fixed_cells.tcl
+hold_fixed_cells
+
 # BUFFER CHAINS
 # The nets from NET up through the buffers that drive it, NET first, and the
 # driver of the last net, which is not a buffer (or NULL): {nets driver}.

@@ -90,12 +90,14 @@ utl::info FLW 82 "buffers at $sram_outputs SRAM outputs and $sram_inputs SRAM in
 # REPAIR
 # The margins cover what the route after the rounds moves. On one database
 # the flow's extraction and sign-off's agree; what differs is a changed net's
-# estimate against its new route. Measured on the last round's database of
-# the build before the calibration against its routed result, the calibrated
-# estimates overstated a changed net's hold slack by up to 0.038 ns at the
-# fast corner (runs/correlation.rst): hold is repaired to 0.08 ns, twice
-# that. Slew and capacitance keep 30%, under which a flop output read 315 fF
-# against 300 at sign-off with 20%.
+# estimate against its new route, and the new route of every other net.
+# Timed with the calibrated estimates, the last round's database of the build
+# before the calibration overstated the routed hold slack of its 20 worst
+# endpoints at the fast corner by up to 0.038 ns, and the route moved
+# unchanged paths by up to 0.012 ns (runs/correlation.rst): hold is repaired
+# to 0.08 ns, which covers the two with 0.03 ns to spare. Slew and capacitance
+# keep 30%, under which a flop output read 315 fF against 300 at sign-off
+# with 20%.
 repair_design -slew_margin 30 -cap_margin 30 -verbose
 repair_timing -hold -hold_margin 0.08 -skip_buffer_removal -verbose
 timing_summary "After the ECO round, calibrated placement estimates on changed nets" $summary

@@ -29,7 +29,7 @@ set core_x0 [expr {[$core xMin] / double($dbu)}]
 set core_y0 [expr {[$core yMin] / double($dbu)}]
 set core_x1 [expr {[$core xMax] / double($dbu)}]
 set core_y1 [expr {[$core yMax] / double($dbu)}]
-set site_width 0.48
+set site_width [expr {[[[lindex [$block getRows] 0] getSite] getWidth] / double($dbu)}]
 
 # TRACKS
 # The cells' pins lie on a 0.48 um grid across and 0.42 um along the rows,
@@ -257,25 +257,7 @@ place_edge $east_pins $die_width $pin_y0 $pin_y1
 # The scan clock mux and the three dividing gates stand at the band centre,
 # where the trees for clk_smp, clk_core and clk_cfg start together. The
 # buffer that drives each forwarded clock stands beside its port.
-proc row_at {x y} {
-  global block dbu
-  foreach row [$block getRows] {
-    set box [$row getBBox]
-    if {[$box xMin] <= $x * $dbu && $x * $dbu < [$box xMax] && [$box yMin] <= $y * $dbu && $y * $dbu < [$box yMax]} {
-      return $row
-    }
-  }
-  utl::error FLW 7 "no row at ($x, $y)"
-}
-proc fix_cell {inst x y} {
-  global dbu core_x0 site_width
-  set row [row_at $x $y]
-  set x [expr {$core_x0 + floor(($x - $core_x0) / $site_width + 1e-6) * $site_width}]
-  $inst setOrient [$row getOrient]
-  $inst setLocation [expr {round($x * $dbu)}] [lindex [$row getOrigin] 1]
-  $inst setPlacementStatus FIRM
-  return [expr {$x + [[$inst getMaster] getWidth] / double($dbu)}]
-}
+source $::env(FLOW_DIR)/fixed_cells.tcl
 set dividers {}
 foreach inst [$block getInsts] {
   if {[regexp {^u_clocks/} [$inst getName]] && [[$inst getMaster] getName] eq "sg13g2_slgcp_1"} {
