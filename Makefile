@@ -297,21 +297,98 @@ eco: gds
 	  -- sh -c '$(call stream_gds,$(ECO))'
 
 # HAND-OFF VIEWS
-# From the ECO folder's database: abstract LEF, netlist, and for each corner in
-# a session of its own the SPEF, the flat functional SDC and the Liberty
-# timing model; the netlist and GDS are the ECO folder's.
+# From the ECO folder's database, one corner and one mode a session: the
+# functional session of a corner writes its SPEF (and, at slow, the abstract
+# LEF), each session its flat SDC and Liberty model. The netlist and GDS are
+# the ECO folder's, and the clock-tree report is measured on the same
+# database. Every view is then read back (views-check).
 VIEWS := $(WORK)/views
-.PHONY: views
+VIEWS_CHECK := $(VIEWS)/check
+VIEW_CORNERS := slow typ fast
+VIEW_MODES := func shift
+VIEW_OPENROAD := openroad -exit -no_init -threads 4
+VIEW_INPUTS := $(ECO)/hinterland_lwr.odb constraints/environment.sdc flow/views.tcl flow/views_sdc.tcl $(LIBRARIES)
+.PHONY: views views-check views-check-lef views-check-model views-copy
 
 views: eco
-	@for corner in slow typ fast; do \
-	  $(STAGE) --stamp $(STAMPS)/views_$$corner --log $(LOGS)/8_views_$$corner.log \
-	    --inputs $(ECO)/hinterland_lwr.odb $(FUNC_SDC) constraints/environment.sdc flow/views.tcl $(LIBRARIES) \
-	    --outputs $(VIEWS)/hinterland_lwr_$$corner.lib $(VIEWS)/hinterland_lwr_$$corner.spef \
-	    -- env VIEW_CORNER=$$corner VIEW_DB=$(ECO)/hinterland_lwr.odb VIEW_SDC=$(FUNC_SDC) VIEW_DIR=$(VIEWS) \
-	    $(OPENROAD) flow/views.tcl || exit 1; \
+	@for corner in $(VIEW_CORNERS); do \
+	  $(STAGE) --stamp $(STAMPS)/views_func_$$corner --log $(LOGS)/8_views_func_$$corner.log \
+	    --inputs $(VIEW_INPUTS) $(FUNC_SDC) \
+	    --outputs $(VIEWS)/hinterland_lwr_$$corner.spef $(VIEWS)/hinterland_lwr_func_$$corner.sdc $(VIEWS)/hinterland_lwr_func_$$corner.lib \
+	    -- env VIEW_CORNER=$$corner VIEW_MODE=func VIEW_DB=$(ECO)/hinterland_lwr.odb VIEW_SDC=$(FUNC_SDC) VIEW_DIR=$(VIEWS) \
+	    $(VIEW_OPENROAD) flow/views.tcl || exit 1; \
+	  $(STAGE) --stamp $(STAMPS)/views_shift_$$corner --log $(LOGS)/8_views_shift_$$corner.log \
+	    --inputs $(VIEW_INPUTS) $(SHIFT_SDC) $(VIEWS)/hinterland_lwr_$$corner.spef \
+	    --outputs $(VIEWS)/hinterland_lwr_shift_$$corner.sdc $(VIEWS)/hinterland_lwr_shift_$$corner.lib \
+	    -- env VIEW_CORNER=$$corner VIEW_MODE=shift VIEW_DB=$(ECO)/hinterland_lwr.odb VIEW_SDC=$(SHIFT_SDC) VIEW_DIR=$(VIEWS) \
+	    $(VIEW_OPENROAD) flow/views.tcl || exit 1; \
 	done
+	@test -f $(VIEWS)/hinterland_lwr.lef || { echo "views: no abstract LEF; remove $(STAMPS)/views_func_slow"; exit 1; }
 	cp $(ECO)/hinterland_lwr.gds $(ECO)/hinterland_lwr.v $(VIEWS)/
+	@$(STAGE) --stamp $(STAMPS)/views_clock_report --log $(LOGS)/8_views_clock_report.log \
+	  --inputs $(ECO)/hinterland_lwr.odb $(FUNC_SDC) constraints/environment.sdc flow/clock_report.sh flow/clock_report.tcl $(LIBRARIES) \
+	  --outputs $(VIEWS)/hinterland_lwr_clock_report.txt \
+	  -- env FLOW_DIR=flow FLOW_HOME=$(FLOW_HOME) sh flow/clock_report.sh $(ECO)/hinterland_lwr.odb $(FUNC_SDC) \
+	  $(VIEWS_CHECK)/clock_report $(VIEWS)/hinterland_lwr_clock_report.txt
+	@$(MAKE) --no-print-directory views-check
+
+# READ-BACK
+# The abstract in a fresh session with the kit's LEFs; each Liberty model as
+# the one instance of a wrapper in OpenSTA, against the block's flat timing of
+# its corner and mode (flat session, then model session). A failure stops make.
+# model_check CORNER,MODE,MODEL,FOLDER: the read-back of MODEL against the flat
+# timing of CORNER and MODE, with its work files and report in FOLDER.
+define model_check
+rm -f $(4)/flat.txt $(4)/report.txt; \
+env FLOW_DIR=flow CHECK_CORNER=$(1) CHECK_MODE=$(2) CHECK_WORK=$(4) CHECK_DB=$(ECO)/hinterland_lwr.odb \
+  CHECK_SPEF=$(VIEWS)/hinterland_lwr_$(1).spef CHECK_SDC=constraints/$(2).sdc \
+  CHECK_FLAT_SDC=$(VIEWS)/hinterland_lwr_$(2)_$(1).sdc $(VIEW_OPENROAD) flow/views_check_flat.tcl \
+  > $(4)/flat.log 2>&1 || { tail -5 $(4)/flat.log; exit 1; }; \
+env CHECK_CORNER=$(1) CHECK_MODE=$(2) CHECK_WORK=$(4) CHECK_MODEL=$(3) CHECK_FLAT_SDC=$(VIEWS)/hinterland_lwr_$(2)_$(1).sdc \
+  CHECK_REPORT=$(4)/report.txt sta -no_init -exit flow/views_check_model.tcl > $(4)/model.log 2>&1; \
+status=$$?; grep -v " ok$$" $(4)/report.txt 2>/dev/null || tail -5 $(4)/model.log; exit $$status
+endef
+
+views-check:
+	@$(STAGE) --stamp $(STAMPS)/views_check_lef --log $(LOGS)/8_views_check_lef.log \
+	  --inputs $(VIEWS)/hinterland_lwr.lef flow/views_check_lef.tcl --settings DIE_WIDTH DIE_HEIGHT \
+	  --outputs $(VIEWS_CHECK)/lef.txt \
+	  -- env CHECK_LEF=$(VIEWS)/hinterland_lwr.lef CHECK_REPORT=$(VIEWS_CHECK)/lef.txt $(VIEW_OPENROAD) flow/views_check_lef.tcl
+	@cat $(VIEWS_CHECK)/lef.txt
+	@for corner in $(VIEW_CORNERS); do for mode in $(VIEW_MODES); do \
+	  folder=$(VIEWS_CHECK)/$${mode}_$$corner; mkdir -p $$folder; \
+	  $(STAGE) --stamp $(STAMPS)/views_check_$${mode}_$$corner --log $(LOGS)/8_views_check_$${mode}_$$corner.log \
+	    --inputs $(ECO)/hinterland_lwr.odb $(VIEWS)/hinterland_lwr_$$corner.spef $(VIEWS)/hinterland_lwr_$${mode}_$$corner.lib \
+	    $(VIEWS)/hinterland_lwr_$${mode}_$$corner.sdc constraints/$$mode.sdc constraints/environment.sdc \
+	    flow/views_check_flat.tcl flow/views_check_model.tcl flow/views_sdc.tcl $(LIBRARIES) \
+	    --outputs $$folder/report.txt \
+	    -- sh -c '$(call model_check,'$$corner','$$mode',$(VIEWS)/hinterland_lwr_'$${mode}_$$corner'.lib,'$$folder')' || exit 1; \
+	  tail -1 $$folder/report.txt; \
+	done; done
+
+# The LEF check on any abstract, for example a copy with a pin moved to the
+# wrong edge (which must fail): make views-check-lef CHECK_LEF=path
+CHECK_LEF ?= $(VIEWS)/hinterland_lwr.lef
+
+views-check-lef:
+	@mkdir -p $(VIEWS_CHECK)
+	env CHECK_LEF=$(CHECK_LEF) CHECK_REPORT=$(VIEWS_CHECK)/lef_given.txt $(VIEW_OPENROAD) flow/views_check_lef.tcl
+
+# One model against the flat timing of any corner and mode, for example the
+# slow model read as the fast one (which must fail):
+#   make views-check-model CHECK_CORNER=fast CHECK_MODEL=build/flow/views/hinterland_lwr_func_slow.lib
+CHECK_CORNER ?= slow
+CHECK_MODE ?= func
+CHECK_MODEL ?= $(VIEWS)/hinterland_lwr_$(CHECK_MODE)_$(CHECK_CORNER).lib
+CHECK_FOLDER ?= $(VIEWS_CHECK)/given_$(CHECK_MODE)_$(CHECK_CORNER)
+
+views-check-model:
+	@mkdir -p $(CHECK_FOLDER)
+	@$(call model_check,$(CHECK_CORNER),$(CHECK_MODE),$(CHECK_MODEL),$(CHECK_FOLDER))
+
+# The committed views (views/): the abstract LEF and the Liberty models.
+views-copy: views
+	cp $(VIEWS)/hinterland_lwr.lef $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/hinterland_lwr_$(mode)_$(corner).lib)) views/
 
 # SIGN-OFF
 .PHONY: power-sources signoff
