@@ -52,3 +52,13 @@ name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
 what = "constant_output"
 names = ["reg_rdata_o[26]", "reg_rdata_o[27]", "reg_rdata_o[28]", "reg_rdata_o[29]", "reg_rdata_o[30]", "reg_rdata_o[31]"]
 reason = "no register has a field above bit 25 (the table's out index ends there), so these read-data bits are always 0"
+
+# HAND-OFF VIEWS
+# make views writes them from the database above; views/ holds the committed copies.
+[[rebuilt]]
+committed = "views/*.lef"
+built = "build/flow/views/*.lef"
+
+[[rebuilt]]
+committed = "views/*.lib"
+built = "build/flow/views/*.lib"
