@@ -63,16 +63,182 @@ because all registers share the scan_clk tree in shift.
 Hand-off views
 --------------
 
-``make views`` writes, from the database that sign-off reads (after the ECO stage), into
-``build/flow/views``: the layout abstract ``hinterland_lwr.lef`` (pins and obstructions on the
-layers the block uses), the netlist ``hinterland_lwr.v`` without fill cells, the GDS, and for
-each of the slow, typical and fast corners, in an OpenROAD session of its own, the extracted
-``hinterland_lwr_CORNER.spef`` (capacitance times 1.12 at slow and 0.88 at fast, as sign-off
-scales the nominal rules), the functional mode's constraints written flat
-(``hinterland_lwr_func_CORNER.sdc``, with the port budgets resolved against this layout's clock
-arrival) and the Liberty timing model ``hinterland_lwr_CORNER.lib``. The models' input arcs
-include the SDC's driving cell, ``sg13g2_buf_4``. The scan-shift constraints are
-``constraints/shift.sdc``.
+``make views`` writes the views from the database that sign-off judges, the one after the ECO
+stage (``build/flow/eco/hinterland_lwr.odb``), into ``build/flow/views``, and then reads every
+view back (``make views-check``); a view that fails its read-back stops make. Each timing view is
+written in an OpenROAD session of its own, one corner and one mode a session, because with
+several corners loaded a model's arcs mix them. The LEF and the six Liberty models are also
+committed in ``views/`` (``make views-copy`` refreshes them), and every whole sign-off run compares
+them with the ones just built (``[[rebuilt]]`` in ``signoff/hinterland_lwr.toml``). That check
+passed on the copies of commit b20cb34 (``signoff run --only rebuilt``, 7 of 7 items) and was seen
+to fail with one figure of ``views/hinterland_lwr_func_fast.lib`` changed. Neither the LEF nor a
+model holds a date or a path, and two further runs of every session gave byte-identical copies.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 30 46
+
+   * - view
+     - file in ``build/flow/views``
+     - written by, and checked by
+   * - layout abstract
+     - ``hinterland_lwr.lef``
+     - ``write_abstract_lef -bloat_occupied_layers`` in the slow functional session. Read back
+       with the kit's technology and cell LEFs (``flow/views_check_lef.tcl``).
+   * - netlist
+     - ``hinterland_lwr.v``
+     - The ECO folder's netlist, without fill cells, copied. No check of its own.
+   * - layout
+     - ``hinterland_lwr.gds``
+     - The ECO folder's GDS, copied. Sign-off's DRC and LVS judge this file.
+   * - parasitics
+     - ``hinterland_lwr_CORNER.spef``
+     - OpenRCX in the functional session of each corner. Read by the flat timing of the model
+       read-back.
+   * - constraints
+     - ``hinterland_lwr_MODE_CORNER.sdc``
+     - ``write_sdc`` of ``constraints/func.sdc`` or ``constraints/shift.sdc`` with the port
+       budgets resolved against this layout's clock arrival, and the environment's driving cell
+       appended. Read by the model read-back, which fails on a command that it cannot carry over.
+   * - timing models
+     - ``hinterland_lwr_MODE_CORNER.lib``
+     - ``write_timing_model``, functional (``func``) and scan shift (``shift``) at the slow,
+       typical and fast corners. Read back in OpenSTA against flat timing
+       (``flow/views_check_flat.tcl``, ``flow/views_check_model.tcl``).
+   * - clock-tree report
+     - ``hinterland_lwr_clock_report.txt``
+     - ``flow/clock_report.sh`` on the same database, as ``make clock-report CLOCK_STAGE=eco``
+       writes ``runs/clock_report_eco.txt``, with the cross-domain arrival figures. It fails on a
+       figure over its limit (Clock-tree report, below).
+
+What the models assume
+~~~~~~~~~~~~~~~~~~~~~~
+
+- Inputs are ideal. The environment's ``set_driving_cell -lib_cell sg13g2_buf_4`` is held back
+  while the model is written, because ``write_timing_model`` would count the clock port's driving
+  cell into every arc. The chip's own drivers then add their delay at the block pin.
+- Output arcs are tables over the load, from 1 fF to 1.2 pF. The block was signed off with
+  10 fF on every output.
+- Parasitics come from OpenRCX with the platform's ``rcx_patterns.rules``, each cut layer's
+  resistance taken from the kit's technology LEF (Via1 to Via4 20 ohm, TopVia1 4 ohm, TopVia2
+  2.2 ohm, where the platform's ``setRC.tcl`` leaves a tenth), and the capacitance scaled by 1.12
+  at slow, 1.0 at typical and 0.88 at fast, as sign-off scales it. The SPEF came out the same as
+  with the platform's via values apart from its date, since the extractor reads each via's
+  resistance from the LEF's via definitions.
+- Delays are nominal. ``write_timing_model`` leaves out ``set_timing_derate`` and clock
+  uncertainty: every arc of the slow functional model came out the same with the SDC's derates
+  of 0.95 and 1.05, with none, and with 0.80 and 1.20. The block's own derates cost about 5% of its clock
+  insertion on each side of a check (0.12 ns at slow), and the chip must allow for them at the
+  block's ports. The ``signed`` column of each read-back report gives the block's flat slack
+  with derates and uncertainty, beside the model's.
+- Every arc is related to the root clock port, ``clk_smp`` in the functional models and
+  ``scan_clk`` in the shift models. ``write_timing_model`` gives arcs only for a clock whose
+  source is a port, and the divided clocks start on the dividing gates, so the models are
+  written with every register on the root clock, whose arrival through the open gates is the
+  same. ``clk_core_o`` and ``clk_cfg_o`` are clocked outputs of the root clock: they rise on its
+  rising edge and fall on its falling edge (the opposite-transition tables that the tool also
+  writes change from run to run and are removed).
+- The chip defines the forwarded clocks on the instance's output pins from ``clk_smp`` with the
+  block's edges (``-edges {1 2 5}`` for ``clk_core_o``, ``-edges {1 2 9}`` for ``clk_cfg_o``),
+  and gives the paths between a forwarded clock and ``clk_smp`` the divided clock's cycle, as the
+  read-back does for the wrapper::
+
+     set_multicycle_path 4 -setup -end -from [get_clocks clk_cfg_o] -to [get_clocks clk_smp]
+     set_multicycle_path 3 -hold -end -from [get_clocks clk_cfg_o] -to [get_clocks clk_smp]
+     set_multicycle_path 4 -setup -start -from [get_clocks clk_smp] -to [get_clocks clk_cfg_o]
+     set_multicycle_path 3 -hold -start -from [get_clocks clk_smp] -to [get_clocks clk_cfg_o]
+
+  and the same with 2 and 1 for ``clk_core_o``. In shift mode the forwarded clocks are
+  ``scan_clk`` divided by one and need no multicycle path.
+- A clock-to-output arc holds one value, the late one, which also serves hold at the chip. The
+  model's register-to-output hold slack is up to 0.041 ns larger than the block's (shift, slow).
+- The reset inputs have setup arcs to ``clk_smp``. The chip times them as asynchronous inputs, as
+  the block does (``set_max_delay`` 5 ns to the first synchroniser stage), and the read-back does
+  not compare them.
+
+Read-back
+~~~~~~~~~
+
+The LEF check reads the abstract in a fresh session with the kit's ``sg13g2_tech.lef`` and
+``sg13g2_stdcell.lef``. It requires the outline of ``DIE_WIDTH`` x ``DIE_HEIGHT``, every signal
+pin on Metal3 on the edge that the floorplan gives (``clk_smp``, ``adc_data_i``, ``seq_chip_o``,
+``clk_core_o``, ``rst_core_n`` and ``scan_*`` west, ``clk_cfg_o``, ``rst_cfg_n``, ``reg_*`` and
+``rpt_*`` east), obstructions on Metal1 to TopMetal1, ``VDD`` and ``VSS`` only on TopMetal1, and
+nothing on TopMetal2. ``make views-check-lef CHECK_LEF=FILE`` runs it on any abstract. It was seen
+to fail on a copy of the abstract with the pin of ``reg_req_i`` moved to the west edge and a
+TopMetal2 obstruction added (``pin reg_req_i is not on the east edge``, ``obstruction on
+TopMetal2``).
+
+The model check runs two sessions for each mode and corner. The first times the block flat, the
+ECO database with the views' SPEF and the mode's SDC, and writes each data port's worst setup and
+hold slack, twice: with the SDC's derates and clock uncertainty (``signed``) and without them,
+as the model is written, and in both without the driving cell. It also writes a wrapper, a top
+with the block's ports and the model as its one instance. The second reads the model and the
+wrapper in OpenSTA under the flat SDC's port constraints: the clocks on ports, the forwarded
+clocks derived from the root clock with the multicycle paths above, each ``-reference_pin``
+budget counted from the flat clock arrival at that pin, the loads and case analysis. Each port's
+setup and hold slack in the wrapper must agree with the flat slack within 2% of the period of the
+port's clock (0.1 ns for ``clk_smp``, 0.2 ns for ``clk_core_o``, 0.4 ns for ``clk_cfg_o``, 0.8 ns
+for ``scan_clk``), and a port that is constrained on one side only fails. The report is
+``build/flow/views/check/MODE_CORNER/report.txt``.
+
+``make views-check-model CHECK_CORNER=C CHECK_MODE=M CHECK_MODEL=FILE`` reads any model against
+the flat timing of any corner and mode. It was seen to fail on the slow functional model read as
+the fast one, on 231 of 278 slack figures (``adc_data_i[0]`` hold -0.770 ns in the model against
+0.325 ns flat), and on a model written as the stock flow writes it, with the divided clocks kept
+and the driving cell counted, where the host and report ports, ``seq_chip_o`` and the scan ports
+have no arc (252 of 278 slack figures, such as ``reg_req_i`` setup 7.767 ns flat against none).
+
+Last results (``make views`` at commit b20cb34, on the database after the ECO stage of RTL
+f04b2e3): the LEF check and all six model checks pass, each on 278 slack figures, the setup and
+hold of 139 data ports (``reg_rdata_o[31:26]`` are constant and unconstrained on both sides).
+The largest difference between model and flat slack is 0.056 ns (``scan_out[0]`` setup at slow,
+in both modes), 0.035 ns at typical and 0.022 ns at fast. Worst slacks in ns, flat and model,
+with the signed-off flat slack in brackets:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 21 21 21 21
+
+   * - mode, corner
+     - input-to-register setup
+     - input-to-register hold
+     - register-to-output setup
+     - register-to-output hold
+   * - func, slow
+     - 1.180 / 1.180 (0.589)
+     - 0.483 / 0.483 (0.196)
+     - 0.835 / 0.787 (0.602)
+     - 0.356 / 0.384 (0.253)
+   * - func, typical
+     - 1.717 / 1.717 (1.227)
+     - 0.381 / 0.381 (0.178)
+     - 1.424 / 1.394 (1.220)
+     - 0.229 / 0.246 (0.143)
+   * - func, fast
+     - 1.985 / 1.985 (1.556)
+     - 0.269 / 0.269 (0.087)
+     - 1.769 / 1.750 (1.582)
+     - 0.156 / 0.167 (0.068)
+   * - shift, slow
+     - 14.855 / 14.855 (13.156)
+     - 0.607 / 0.607 (0.304)
+     - 18.659 / 18.611 (17.392)
+     - 0.462 / 0.502 (0.388)
+   * - shift, typical
+     - 16.899 / 16.899 (15.387)
+     - 0.388 / 0.388 (0.174)
+     - 19.131 / 19.101 (17.888)
+     - 0.312 / 0.337 (0.247)
+   * - shift, fast
+     - 18.023 / 18.023 (16.612)
+     - 0.238 / 0.238 (0.060)
+     - 19.405 / 19.386 (18.175)
+     - 0.234 / 0.251 (0.172)
+
+The worst input-to-register setup in functional mode is on ``scan_in``, whose budget is set
+against ``clk_smp`` whatever domain the chain starts in, and the worst hold on ``adc_data_i``
+(``scan_in[5]`` at fast). The clock-tree report of the same database passes at every corner.
 
 Clock-tree report
 -----------------
