@@ -14,7 +14,7 @@ proc fail {message} {
   puts "FAIL: $message"
 }
 if {$master eq "NULL"} {
-  utl::error FLW 30 "$::env(CHECK_LEF) holds no macro hinterland_lwr"
+  utl::error FLW 102 "$::env(CHECK_LEF) holds no macro hinterland_lwr"
 }
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set width [$master getWidth]

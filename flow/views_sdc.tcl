@@ -14,7 +14,7 @@ proc read_sdc_ideal_inputs {sdc} {
     error $message
   }
   if {[llength $::held_driving_cells] == 0} {
-    utl::error FLW 21 "$sdc sets no driving cell; the views expect the environment's"
+    utl::error FLW 101 "$sdc sets no driving cell; the views expect the environment's"
   }
   return $::held_driving_cells
 }
