@@ -189,8 +189,8 @@ the fast one, on 231 of 278 slack figures (``adc_data_i[0]`` hold -0.770 ns in t
 and the driving cell counted, where the host and report ports, ``seq_chip_o`` and the scan ports
 have no arc (252 of 278 slack figures, such as ``reg_req_i`` setup 7.767 ns flat against none).
 
-Last results (``make views`` at commit b20cb34, on the database after the ECO stage of RTL
-f04b2e3): the LEF check and all six model checks pass, each on 278 slack figures, the setup and
+Last results (``make views`` at commits b20cb34 and 3a84886, which gave byte-identical views and
+the same figures, on the database after the ECO stage of RTL f04b2e3): the LEF check and all six model checks pass, each on 278 slack figures, the setup and
 hold of 139 data ports (``reg_rdata_o[31:26]`` are constant and unconstrained on both sides).
 The largest difference between model and flat slack is 0.056 ns (``scan_out[0]`` setup at slow,
 in both modes), 0.035 ns at typical and 0.022 ns at fast. Worst slacks in ns, flat and model,
@@ -238,7 +238,9 @@ with the signed-off flat slack in brackets:
 
 The worst input-to-register setup in functional mode is on ``scan_in``, whose budget is set
 against ``clk_smp`` whatever domain the chain starts in, and the worst hold on ``adc_data_i``
-(``scan_in[5]`` at fast). The clock-tree report of the same database passes at every corner.
+(``scan_in[5]`` at fast). The clock-tree report in the views folder passes at every corner and
+equals ``runs/clock_report_eco.txt`` below its header, with the largest cross-domain arrival
+difference 0.365 ns at slow on functional data pins (limit 0.6 ns).
 
 Clock-tree report
 -----------------
