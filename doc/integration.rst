@@ -122,12 +122,13 @@ What the models assume
 - Parasitics come from OpenRCX with the platform's ``rcx_patterns.rules``, each cut layer's
   resistance taken from the kit's technology LEF (Via1 to Via4 20 ohm, TopVia1 4 ohm, TopVia2
   2.2 ohm, where the platform's ``setRC.tcl`` leaves a tenth), and the capacitance scaled by 1.12
-  at slow, 1.0 at typical and 0.88 at fast, as sign-off scales it. The SPEF came out the same as
-  with the platform's via values apart from its date, since the extractor reads each via's
-  resistance from the LEF's via definitions.
+  at slow, 1.0 at typical and 0.88 at fast, as sign-off scales it. In a trial session on the same
+  database the slow SPEF came out the same with the platform's via values, apart from its date,
+  since the extractor reads each via's resistance from the LEF's via definitions.
 - Delays are nominal. ``write_timing_model`` leaves out ``set_timing_derate`` and clock
-  uncertainty: every arc of the slow functional model came out the same with the SDC's derates
-  of 0.95 and 1.05, with none, and with 0.80 and 1.20. The block's own derates cost about 5% of its clock
+  uncertainty: in trial sessions on the same database, every arc of the slow functional model
+  came out the same with the SDC's derates of 0.95 and 1.05, with none, and with 0.80 and 1.20.
+  The block's own derates cost about 5% of its clock
   insertion on each side of a check (0.12 ns at slow), and the chip must allow for them at the
   block's ports. The ``signed`` column of each read-back report gives the block's flat slack
   with derates and uncertainty, beside the model's.
