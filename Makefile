@@ -327,7 +327,8 @@ VIEWS_CHECK := $(VIEWS)/check
 VIEW_CORNERS := slow typ fast
 VIEW_MODES := func shift
 VIEW_OPENROAD := openroad -exit -no_init -threads 4
-VIEW_INPUTS := $(ECO)/hinterland_lwr.odb constraints/environment.sdc flow/views.tcl flow/views_sdc.tcl $(LIBRARIES)
+VIEW_INPUTS := $(ECO)/hinterland_lwr.odb constraints/environment.sdc flow/views.tcl flow/views_sdc.tcl flow/parasitics.tcl \
+  $(LIBRARIES)
 .PHONY: views views-check views-check-lef views-check-model views-copy
 
 views: eco

@@ -6,8 +6,8 @@ set corner $::env(VIEW_CORNER)
 set mode $::env(VIEW_MODE)
 set corners [list $corner]
 source $::env(FLOW_DIR)/libraries.tcl
+source $::env(FLOW_DIR)/parasitics.tcl
 read_db $::env(VIEW_DB)
-source $platform_dir/setRC.tcl
 set views $::env(VIEW_DIR)
 file mkdir $views
 set target "make views"
@@ -29,54 +29,14 @@ if {$corner eq "slow" && $mode eq "func"} {
 }
 
 # PARASITICS
-# extract_signoff_parasitics CORNER: OpenRCX with the platform's rules, as
-# sign-off extracts. The platform's setRC.tcl gives the cut layers a tenth of
-# the kit's via resistance, so each cut layer first takes its RESISTANCE from
-# the kit's technology LEF; the capacitance is scaled as sign-off scales it.
-proc extract_signoff_parasitics {corner} {
-  global platform_dir
-  set tech_lef $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef
-  set handle [open $tech_lef r]
-  set layer ""
-  set cut 0
-  set found {}
-  while {[gets $handle line] >= 0} {
-    regsub {#.*} $line {} line
-    if {[regexp {^\s*LAYER\s+(\S+)\s*$} $line -> name]} {
-      set layer $name
-      set cut 0
-    } elseif {$layer ne "" && [regexp {^\s*TYPE\s+CUT\s*;} $line]} {
-      set cut 1
-    } elseif {$layer ne "" && $cut && [regexp {^\s*RESISTANCE\s+([0-9.eE+-]+)\s*;} $line -> ohms]} {
-      dict set found $layer $ohms
-    } elseif {$layer ne "" && [regexp "^\\s*END\\s+$layer\\s*\$" $line]} {
-      set layer ""
-    }
-  }
-  close $handle
-  foreach db_layer [[ord::get_db_tech] getLayers] {
-    if {[$db_layer getType] ne "CUT"} {
-      continue
-    }
-    set name [$db_layer getName]
-    if {![dict exists $found $name]} {
-      utl::error FLW 100 "cut layer $name has no RESISTANCE in $tech_lef"
-    }
-    set previous [$db_layer getResistance]
-    $db_layer setResistance [dict get $found $name]
-    puts [format "via resistance %s: %.3f ohm (database %.3f)" $name [dict get $found $name] $previous]
-  }
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-  set factor [dict get {slow 1.12 typ 1.0 fast 0.88} $corner]
-  adjust_rc -cc_factor $factor -gndc_factor $factor
-}
+# Extracted as sign-off extracts them, with this corner's capacitance
+# (flow/parasitics.tcl); the shift session reads the functional session's SPEF.
 set spef $views/hinterland_lwr_$corner.spef
 if {$mode eq "func"} {
-  extract_signoff_parasitics $corner
-  write_spef $spef
+  extract_corner $corner $spef
+} else {
+  read_spef -corner $corner $spef
 }
-read_spef $spef
 
 # CONSTRAINTS
 # The model sees ideal inputs, and the chip adds its own drivers.
