@@ -469,6 +469,11 @@ the XFB-EST1 channel, south of it, each midway between the centre line and its r
 Utilization is 56.0% at synthesis, 56.8% after the floorplan and 58.9% after placement with the
 scan flops and repair.
 
+The sign-off limits hold this outline as two goals that every whole sign-off run measures: the die
+area at most 3,792,577 um2 and the width-to-height ratio between 1.49 and 1.51 (2,383.20 /
+1,591.38 = 1.498). The flow takes the outline from ``DIE_WIDTH`` and ``DIE_HEIGHT`` in the
+Makefile; ``make utilization`` derives it again from the synthesised netlist.
+
 Power grid
 ----------
 
