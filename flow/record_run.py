@@ -261,7 +261,13 @@ def flow_row(args):
 
     # TIMING
     seconds = sum(record["seconds"] for stage, record in done.items() if not (stage == "route_report" and reached == "eco"))
-    if reached == "eco":
+    eco_reports = [stamp(stamps, f"eco_report_{mode}") for mode in ("func", "shift")] if reached == "eco" else []
+    if reached == "eco" and all(eco_reports) and all(record["time"] >= done["eco"]["time"] for record in eco_reports):
+        sources = [(path, table(path, "Routed timing"))
+                   for path in (os.path.join(reports, f"timing_eco_{mode}_{corner}.txt")
+                                for mode in ("func", "shift") for corner in ("slow", "typ", "fast"))]
+        timing_from = "make eco, routed timing of the ECO database, extracted parasitics"
+    elif reached == "eco":
         last = eco_passes[-1]
         sources = [(path, table(path, "After the ECO round"))
                    for path in (os.path.join(reports, f"eco_{round}_pass{last}.txt") for round in ECO_ROUNDS)]
