@@ -239,6 +239,9 @@ module hinterland_lwr_tb;
   longint core_rise = NEVER;
   longint cfg_fall = 0;
   longint cfg_rise = NEVER;
+  longint cfg_effect_core = NEVER;  // clk_core edge count when the last rst_cfg_n took effect
+  bit core_pulse_on = 1'b0;
+  bit cfg_pulse_on = 1'b0;
   bit monitors_on = 1'b0;
 
   // EXPECTED REGISTER STATE
@@ -254,6 +257,8 @@ module hinterland_lwr_tb;
   longint stop_by = NEVER;
   longint chip_start_edge = 0;
   int chip_starts = 0;
+  bit race_open = 1'b0;         // a RUN write races a reset: starts are logged and judged afterwards
+  longint race_starts [$];
 
   function automatic void chip_halt();
     chip_running = 1'b0;
@@ -267,7 +272,8 @@ module hinterland_lwr_tb;
     n = core_edges;
     if (!chip_running) begin
       if (seq_chip_o) begin
-        if (!start_allowed || n < start_from)
+        if (race_open) race_starts.push_back(n);
+        else if (!start_allowed || n < start_from)
           fail($sformatf("seq_chip_o is 1 at clk_core edge %0d while the ranger is stopped or in reset", n));
         chip_running = 1'b1;
         lfsr = lfsr_next(10'h3ff);
@@ -277,6 +283,11 @@ module hinterland_lwr_tb;
         start_by = NEVER;
         stop_allowed = 1'b0;
         stop_by = NEVER;
+        if (race_open && core_pulse_on) begin
+          stop_allowed = 1'b1;
+          stop_by = core_fall + 2;
+        end
+        if (race_open && cfg_pulse_on) stop_allowed = 1'b1;
         scene_on = 1'b1;
         scene_u = 0;
       end else if (start_allowed && n >= start_by) begin
@@ -516,6 +527,7 @@ module hinterland_lwr_tb;
     seen_cfg = cfg_edges;
     if (monitors_on) begin
       if (cfg_edge) begin
+        if (cfg_edges == cfg_fall + 2) cfg_effect_core = core_edges;
         if (cfg_edges == cfg_fall + 2 && chip_running && stop_by > core_edges + 1) begin
           stop_allowed = 1'b1;
           stop_by = core_edges + 1;
@@ -719,6 +731,7 @@ module hinterland_lwr_tb;
   // RESETS
   task automatic note_core_fall();
     core_fall = core_edges;
+    core_pulse_on = 1'b1;
     if (chip_running && stop_by > core_fall + 2) begin
       stop_allowed = 1'b1;
       stop_by = core_fall + 2;
@@ -729,6 +742,7 @@ module hinterland_lwr_tb;
 
   task automatic note_core_rise();
     core_rise = core_edges;
+    core_pulse_on = 1'b0;
     if (expect_run && rst_cfg_n) begin
       start_allowed = 1'b1;
       start_from = core_rise + 3;
@@ -739,6 +753,7 @@ module hinterland_lwr_tb;
   task automatic note_cfg_fall();
     cfg_fall = cfg_edges;
     cfg_rise = NEVER;
+    cfg_pulse_on = 1'b1;
     if (chip_running) stop_allowed = 1'b1;
     start_allowed = 1'b0;
     start_by = NEVER;
@@ -747,6 +762,7 @@ module hinterland_lwr_tb;
 
   task automatic note_cfg_rise();
     cfg_rise = cfg_edges;
+    cfg_pulse_on = 1'b0;
   endtask
 
   // Pulses the chosen resets from this clk_smp falling edge, each for exactly its minimum length.
@@ -819,16 +835,40 @@ module hinterland_lwr_tb;
   endtask
 
   // RUN: DROPS
+  // RECORDS and DROPS are read over and over while records complete and drop. A read that meets
+  // an update returns the count before or after it, so RECORDS lies between the counts at the
+  // request and at the acknowledgement, and DROPS never falls.
+  task automatic poll_counts(longint until_edge, inout logic [31:0] drops_seen, inout int reads);
+    logic [31:0] rdata;
+    int low;
+    while (core_edges < until_edge) begin
+      low = records_counted;
+      reg_read(ADDR_RECORDS, OK, rdata);
+      if (rdata < low || rdata > records_counted)
+        fail($sformatf("RECORDS reads %0d, the port completed %0d to %0d records during the read", rdata, low,
+                       records_counted));
+      reg_read(ADDR_DROPS, OK, rdata);
+      if (rdata < drops_seen) fail($sformatf("DROPS fell from %0d to %0d", drops_seen, rdata));
+      drops_seen = rdata;
+      reads = reads + 2;
+    end
+  endtask
+
   task automatic test_drops();
     int latency;
     logic [31:0] drops;
+    logic [31:0] drops_seen;
+    int reads;
     int received;
     bring_up("drops");
     ready_mode = READY_RANDOM;
     start(latency);
-    wait_records(1);
+    drops_seen = 32'd0;
+    reads = 0;
+    poll_counts(chip_start_edge + longint'(16 + 1) * CHIPS, drops_seen, reads);
+    while (records_complete < 1) poll_counts(core_edges + 1, drops_seen, reads);
     ready_mode = READY_LOW;
-    wait_core_until(chip_start_edge + longint'(16 * 6 + 9) * CHIPS);
+    poll_counts(chip_start_edge + longint'(16 * 6 + 9) * CHIPS, drops_seen, reads);
     stop();
     stretch_low_min = 200;
     stretch_low_max = 1000;
@@ -840,7 +880,9 @@ module hinterland_lwr_tb;
     for (int i = 1; i < received; i++)
       if (record_numbers[i] <= record_numbers[i - 1]) fail("record numbers do not increase");
     reg_read(ADDR_DROPS, OK, drops);
-    $display("drops: %0d records received, DROPS %0d", received, drops);
+    if (drops < drops_seen) fail($sformatf("DROPS fell from %0d to %0d", drops_seen, drops));
+    $display("drops: %0d records received, DROPS %0d, %0d reads of RECORDS and DROPS while running", received, drops,
+             reads);
     if (drops == 0) fail("no record was dropped");
     if (received < 2) fail("fewer than two records received");
     if (drops + received != 6) fail($sformatf("%0d received and %0d dropped of 6", received, drops));
@@ -920,9 +962,7 @@ module hinterland_lwr_tb;
       reg_write(ADDR_KERNEL + 12'(t), {16'd0, ~case_kernel[t]}, ERR);
     end
     reg_write(ADDR_SHIFT, {27'd0, ~case_shift}, ERR);
-    reg_access(1'b0, ADDR_SHIFT, 32'd0, status, rdata);
-    if (status == CUT || status == OK && rdata != {27'd0, case_shift})
-      fail($sformatf("SHIFT read while running answered %s with %08h", status_text(status), rdata));
+    reg_read(ADDR_SHIFT, ERR, rdata);
     reg_expect(ADDR_DROPS, 32'd0);
     reg_expect(ADDR_RECORDS, 32'd0);
     reg_read(ADDR_DEPTH, OK, rdata);
@@ -934,7 +974,9 @@ module hinterland_lwr_tb;
     reg_write(ADDR_TABLE + 12'd17, ~table_words[17] & 32'h03ff_03ff, ERR);
     reg_read(ADDR_TABLE + 12'd17, ERR, rdata);
     reg_write(ADDR_KERNEL, 32'd0, ERR);
+    reg_read(ADDR_KERNEL, ERR, rdata);
     reg_write(ADDR_SHIFT, 32'd0, ERR);
+    reg_read(ADDR_SHIFT, ERR, rdata);
     wait_records(1);
     wait_idle();
     // NO EFFECT OF THE REFUSED ACCESSES
@@ -957,14 +999,18 @@ module hinterland_lwr_tb;
     logic [31:0] fresh;
     int status;
     int span;
+    int latency;
     int k;
+    int answers [3];
     for (int i = 0; i < WORDS; i++) begin
       allow_a[i] = table_words[i];
       allow_b[i] = table_words[i];
       touched[i] = 1'b0;
     end
     reg_write(ADDR_TABLE + 12'd5, table_words[5], OK);
+    latency = host_latency;
     span = 4 * (host_latency + 2);
+    answers = '{0, 0, 0};
     for (int s = 0; s < span; s++) begin
       k = (s * 41 + 7) % WORDS;
       fresh = ~table_words[k] & 32'h03ff_03ff;
@@ -976,6 +1022,7 @@ module hinterland_lwr_tb;
           reset_pulse(core, cfg);
         end
       join
+      answers[status]++;
       // A write cut by a reset holds the old or the new word, whether answered with an error or
       // not answered at all.
       if (status == OK) begin
@@ -995,6 +1042,8 @@ module hinterland_lwr_tb;
         allow_b[k] = rdata;
       end
     end
+    $display("table write cut in %0d clk_smp cycles (latency %0d): %0d ok, %0d error, %0d not answered", span,
+             latency, answers[OK], answers[ERR], answers[CUT]);
     for (int i = 0; i < WORDS; i++) begin
       reg_read(ADDR_TABLE + 12'(i), OK, rdata);
       if (rdata != allow_a[i] && rdata != allow_b[i])
@@ -1010,6 +1059,139 @@ module hinterland_lwr_tb;
       check_kernel();
       reg_expect(ADDR_CTRL, 32'd0);
     end
+  endtask
+
+  // A register access that needs clk_core state, acknowledged at clk_core edge ack around a
+  // pulse of rst_core_n alone, is refused exactly when the record reset was in effect in the
+  // cycle before that edge: from the third edge after the fall to the third edge after the rise.
+  // Request to acknowledgement of a register access is 2 clk_cfg cycles; a RUN write's first chip
+  // follows 2 clk_core cycles later. The short sweeps cover 6 clk_cfg cycles from the request.
+  localparam int SHORT_SPAN = 24;
+
+  function automatic bit core_refuses(longint ack);
+    return ack >= core_fall + 3 && ack <= core_rise + 3;
+  endfunction
+
+  task automatic table_read_sweep(bit core, bit cfg);
+    logic [31:0] rdata;
+    int status;
+    int span;
+    int k;
+    int answers [3];
+    reg_expect(ADDR_TABLE + 12'd5, table_words[5]);
+    span = 4 * (host_latency + 2);
+    answers = '{0, 0, 0};
+    for (int s = 0; s < span; s++) begin
+      k = (s * 37 + 11) % WORDS;
+      @(cfg_tick);
+      fork
+        reg_access(1'b0, ADDR_TABLE + 12'(k), 32'd0, status, rdata);
+        begin
+          repeat (s) @(negedge clk_smp);
+          reset_pulse(core, cfg);
+        end
+      join
+      answers[status]++;
+      if (status == OK && rdata != table_words[k])
+        fail($sformatf("TABLE[%0d] read cut by a reset in cycle %0d returned %08h, the word is %08h", k, s, rdata,
+                       table_words[k]));
+      if (!cfg && status == CUT) fail($sformatf("table read cut by rst_core_n in cycle %0d not answered", s));
+      wait_release(core, cfg);
+      reg_access(1'b0, ADDR_TABLE + 12'(k), 32'd0, status, rdata);
+      if (status == CUT) fail("table read in the first cycle after release not answered");
+      if (status == OK && rdata != table_words[k])
+        fail($sformatf("TABLE[%0d] reads %08h after a read cut in cycle %0d, the word is %08h", k, rdata, s,
+                       table_words[k]));
+    end
+    $display("table read cut in %0d clk_smp cycles: %0d ok, %0d error, %0d not answered", span, answers[OK],
+             answers[ERR], answers[CUT]);
+  endtask
+
+  task automatic core_read_sweep(bit core, bit cfg);
+    logic [31:0] rdata;
+    int status;
+    int span;
+    longint ack;
+    int answers [3];
+    span = SHORT_SPAN;
+    answers = '{0, 0, 0};
+    for (int s = 0; s < span; s++) begin
+      @(cfg_tick);
+      fork
+        reg_access(1'b0, ADDR_DROPS, 32'd0, status, rdata);
+        begin
+          repeat (s) @(negedge clk_smp);
+          reset_pulse(core, cfg);
+        end
+      join
+      ack = ack_launch_edge;
+      answers[status]++;
+      if (status == OK && rdata != 32'd0) fail($sformatf("DROPS reads %08h around a reset, expected 0", rdata));
+      if (!cfg && status == CUT) fail($sformatf("DROPS read cut by rst_core_n in cycle %0d not answered", s));
+      if (core && !cfg && (status == ERR) != core_refuses(ack))
+        fail($sformatf("DROPS read acknowledged at clk_core edge %0d answered %s; rst_core_n fell after edge %0d, rose after edge %0d",
+                       ack, status_text(status), core_fall, core_rise));
+      wait_release(core, cfg);
+    end
+    $display("DROPS read cut in %0d clk_smp cycles: %0d ok, %0d error, %0d not answered", span, answers[OK],
+             answers[ERR], answers[CUT]);
+  endtask
+
+  // A write setting RUN cut by the reset. Chip starts are logged while the write and the reset
+  // race, and judged afterwards: only after an acknowledgement without error or the release of
+  // rst_core_n alone, never while a reset is in effect, and CTRL.RUN and the chip agree after.
+  task automatic run_write_sweep(bit core, bit cfg);
+    logic [31:0] rdata;
+    int status;
+    int span;
+    longint ack;
+    longint edge_n;
+    int answers [3];
+    span = SHORT_SPAN;
+    answers = '{0, 0, 0};
+    for (int s = 0; s < span; s++) begin
+      @(cfg_tick);
+      race_starts.delete();
+      race_open = 1'b1;
+      fork
+        reg_access(1'b1, ADDR_CTRL, 32'd1, status, rdata);
+        begin
+          repeat (s) @(negedge clk_smp);
+          reset_pulse(core, cfg);
+        end
+      join
+      ack = ack_launch_edge;
+      answers[status]++;
+      if (!cfg && status == CUT) fail($sformatf("RUN write cut by rst_core_n in cycle %0d not answered", s));
+      if (core && !cfg && (status == ERR) != core_refuses(ack))
+        fail($sformatf("RUN write acknowledged at clk_core edge %0d answered %s; rst_core_n fell after edge %0d, rose after edge %0d",
+                       ack, status_text(status), core_fall, core_rise));
+      wait_release(core, cfg);
+      reg_read(ADDR_CTRL, OK, rdata);
+      if (rdata[0] != (status == OK && !cfg))
+        fail($sformatf("CTRL reads %08h after a RUN write answered %s and a reset (core %0d, cfg %0d) in cycle %0d",
+                       rdata, status_text(status), core, cfg, s));
+      wait_core_until((ack > core_rise ? ack : core_rise) + 12);
+      if (chip_running != rdata[0])
+        fail($sformatf("seq_chip_o %s with CTRL.RUN at %0d after the reset", chip_running ? "runs" : "is stopped",
+                       rdata[0]));
+      race_open = 1'b0;
+      foreach (race_starts[i]) begin
+        edge_n = race_starts[i];
+        if (status == ERR) fail($sformatf("first chip at clk_core edge %0d after RUN was refused", edge_n));
+        if (status == OK && edge_n <= ack)
+          fail($sformatf("first chip at clk_core edge %0d, RUN acknowledged at %0d", edge_n, ack));
+        if (core && edge_n >= core_fall + 2 && edge_n <= core_rise + 2)
+          fail($sformatf("first chip at clk_core edge %0d while rst_core_n is in effect", edge_n));
+        if (cfg && edge_n > cfg_effect_core)
+          fail($sformatf("first chip at clk_core edge %0d after rst_cfg_n took effect at %0d", edge_n, cfg_effect_core));
+      end
+      if (chip_running) stop();
+      expect_run = 1'b0;
+      wait_idle();
+    end
+    $display("RUN write cut in %0d clk_smp cycles: %0d ok, %0d error, %0d not answered", span, answers[OK],
+             answers[ERR], answers[CUT]);
   endtask
 
   task automatic long_core_reset();
@@ -1164,6 +1346,10 @@ module hinterland_lwr_tb;
     logic [31:0] rdata;
     bring_up("workload");
     table_write_sweep(core, cfg);
+    table_read_sweep(core, cfg);
+    core_read_sweep(core, cfg);
+    run_write_sweep(core, cfg);
+    if (cfg) load_kernel();
     if (core && !cfg) long_core_reset();
     start_after_release(core, cfg);
     // MID-RECORD
@@ -1190,6 +1376,176 @@ module hinterland_lwr_tb;
     if (record_numbers[record_numbers.size() - 1] != 0) fail("the record after the resets is not record 0");
     reg_expect(ADDR_RECORDS, records_counted);
     reg_expect(ADDR_DROPS, 32'd0);
+    // RANDOM START STATES
+    open_case("drops");
+    load_kernel();
+    if (core && cfg) random_state_resets(2, 3, RANDOM_RESETS);
+    else random_state_resets(core ? 0 : 1, core ? 0 : 1, RANDOM_RESETS);
+    record_after_resets();
+  endtask
+
+  // RUN: RESET_RANDOM
+  // Runs with +verilator+rand+reset+2, so that every register of the block and every variable of
+  // the bench without an initial value starts at random. power_up_word is such a variable.
+  logic [63:0] power_up_word;
+
+  // Both resets for exactly their minimum length, rst_core_n for 8 clk_smp cycles and rst_cfg_n for
+  // 16, falling together or rising together. They fall after 12 clk_smp cycles of the random
+  // state, or with +power_up=held are low from time 0, so that a register whose clock does not
+  // run then sees no falling edge of its reset.
+  task automatic power_on_minimum(bit together, bit held);
+    if (!held) begin
+      rst_core_n = 1'b1;
+      rst_cfg_n = 1'b1;
+      repeat (12) @(negedge clk_smp);
+    end
+    for (int i = 0; i < 16; i++) begin
+      if (!held && i == 0) begin
+        rst_cfg_n = 1'b0;
+        note_cfg_fall();
+      end
+      if (!held && i == (together ? 8 : 0)) begin
+        rst_core_n = 1'b0;
+        note_core_fall();
+      end
+      if (!together && i == 8) begin
+        rst_core_n = 1'b1;
+        note_core_rise();
+      end
+      @(negedge clk_smp);
+    end
+    monitors_on = 1'b1;
+    if (together) begin
+      rst_core_n = 1'b1;
+      note_core_rise();
+    end
+    rst_cfg_n = 1'b1;
+    note_cfg_rise();
+    wait_release(1'b1, 1'b1);
+  endtask
+
+  // rst_cfg_n for its minimum length with rst_core_n inside it for its own, both released together.
+  task automatic reset_pulse_aligned();
+    rst_cfg_n = 1'b0;
+    note_cfg_fall();
+    repeat (8) @(negedge clk_smp);
+    rst_core_n = 1'b0;
+    note_core_fall();
+    repeat (8) @(negedge clk_smp);
+    rst_core_n = 1'b1;
+    note_core_rise();
+    rst_cfg_n = 1'b1;
+    note_cfg_rise();
+  endtask
+
+  task automatic check_reset_values();
+    reg_expect(ADDR_CTRL, 32'd0);
+    reg_expect(ADDR_STATUS, 32'd0);
+    reg_expect(ADDR_SHIFT, 32'd8);
+    reg_expect(ADDR_RECORDS, 32'd0);
+    reg_expect(ADDR_DROPS, 32'd0);
+    reg_expect(ADDR_DEPTH, 32'd0);
+    for (int t = 0; t < KERNEL_TAPS; t++) reg_expect(ADDR_KERNEL + 12'(t), 32'd0);
+  endtask
+
+  // Each pulse follows a run of the current case with a random ready pattern to a random point
+  // within five records of the start (accumulation, transform, deconvolution, report port,
+  // drops), or to a random data beat on the report port, with a register read in flight. Kinds:
+  // 0 rst_core_n, 1 rst_cfg_n, 2 both falling together, 3 both rising together.
+  task automatic random_state_resets(int first_kind, int last_kind, int count);
+    logic [31:0] rdata;
+    int status;
+    int latency;
+    int kind;
+    int k;
+    int pulses [4];
+    logic [11:0] probe;
+    pulses = '{0, 0, 0, 0};
+    for (int i = 0; i < count; i++) begin
+      kind = first_kind + i % (last_kind - first_kind + 1);
+      case (random_range(0, 3))
+        0: ready_mode = READY_HIGH;
+        1: ready_mode = READY_LOW;
+        2: ready_mode = READY_STRETCH;
+        default: ready_mode = READY_RANDOM;
+      endcase
+      if (!chip_running) start(latency);
+      if (random_range(0, 2) == 0) begin
+        if (ready_mode == READY_LOW || ready_mode == READY_HIGH) ready_mode = READY_RANDOM;
+        k = random_range(0, CHIPS - 1);
+        while (beat_index < k) begin
+          @(cfg_tick);
+          if (core_edges > chip_start_edge + 6 * RECORD_CYCLES) fail("no record reached the report port");
+        end
+      end else begin
+        wait_core_until(chip_start_edge + random_range(0, 5 * RECORD_CYCLES));
+      end
+      repeat (random_range(0, 3)) @(negedge clk_smp);
+      $display("reset kind %0d at clk_core cycle %0d of the start, ready mode %0d, data beat %0d", kind,
+               core_edges - chip_start_edge, ready_mode, beat_index);
+      pulses[kind]++;
+      case (random_range(0, 2))
+        0: probe = ADDR_STATUS;
+        1: probe = ADDR_RECORDS;
+        default: probe = ADDR_DROPS;
+      endcase
+      fork
+        reg_access(1'b0, probe, 32'd0, status, rdata);
+        begin
+          repeat (random_range(0, 12)) @(negedge clk_smp);
+          case (kind)
+            0: reset_pulse(1'b1, 1'b0);
+            1: reset_pulse(1'b0, 1'b1);
+            2: reset_pulse(1'b1, 1'b1);
+            default: reset_pulse_aligned();
+          endcase
+        end
+      join
+      // FIRST CYCLE AFTER THE RELEASE
+      wait_release(kind != 1, kind != 0);
+      if (kind == 0) begin
+        k = random_range(0, WORDS - 1);
+        reg_access(1'b0, ADDR_TABLE + 12'(k), 32'd0, status, rdata);
+        if (status == CUT) fail("table read in the first cycle after rst_core_n not answered");
+        if (status == OK && rdata != table_words[k])
+          fail($sformatf("TABLE[%0d] reads %08h after rst_core_n, the word is %08h", k, rdata, table_words[k]));
+        reg_expect(ADDR_DROPS, 32'd0);
+        reg_expect(ADDR_DEPTH, 32'd0);
+        reg_expect(ADDR_RECORDS, records_counted);
+        reg_expect(ADDR_CTRL, 32'd1);
+        restart_after(1'b1, 1'b0);
+      end else begin
+        check_reset_values();
+        if (chip_running) fail("seq_chip_o runs after rst_cfg_n");
+        load_kernel();
+      end
+    end
+    $display("random-state resets: %0d rst_core_n, %0d rst_cfg_n, %0d falling together, %0d rising together",
+             pulses[0], pulses[1], pulses[2], pulses[3]);
+  endtask
+
+  // A complete record 0 after the resets, then the table.
+  task automatic record_after_resets();
+    int latency;
+    ready_mode = READY_RANDOM;
+    if (!chip_running) start(latency);
+    finish_records(1, records_complete + 1);
+    if (record_numbers[record_numbers.size() - 1] != 0) fail("the record after the resets is not record 0");
+    reg_expect(ADDR_RECORDS, records_counted);
+    check_table();
+  endtask
+
+  localparam int RANDOM_RESETS = 8;
+
+  task automatic test_reset_random();
+    if (power_up_word == 64'd0) fail("the block and the bench did not start at random (+verilator+rand+reset+2)");
+    open_case("drops");
+    power_on_minimum(random_range(0, 1) == 1, $test$plusargs("power_up=held"));
+    check_reset_values();
+    load_table();
+    load_kernel();
+    random_state_resets(0, 3, 2 * RANDOM_RESETS);
+    record_after_resets();
   endtask
 
   // SHIFT MODE CLOCKS
@@ -1292,13 +1648,51 @@ module hinterland_lwr_tb;
   endtask
 
   // RUN: STOP_START
+  // Clears RUN with its acknowledgement launched at the given clk_core edge, driving the request
+  // lead edges before it.
+  task automatic stop_at(longint target, longint lead);
+    longint drive;
+    wait_core_until(target - lead);
+    drive = core_edges;
+    if (drive != target - lead) fail($sformatf("stop request driven at clk_core edge %0d, aimed at %0d", drive,
+                                               target - lead));
+    stop();
+    if (ack_launch_edge != target)
+      fail($sformatf("stop acknowledged at clk_core edge %0d, aimed at %0d", ack_launch_edge, target));
+  endtask
+
+  // The stop's acknowledgement at clk_core edges around the edge that shows the last chip of
+  // record 0: the record is complete, drains and is reported exactly when that chip was sent.
+  task automatic stop_at_record_end(longint lead);
+    int latency;
+    int reported;
+    longint last_chip;
+    for (int offset = -2; offset <= 2; offset += 2) begin
+      start(latency);
+      last_chip = chip_start_edge + 17 * CHIPS - 1;
+      reported = records_complete;
+      stop_at(last_chip + offset, lead);
+      wait_idle();
+      $display("stop acknowledged %0d clk_core edges from the last chip of record 0: %0d record", offset,
+               records_complete - reported);
+      if (records_complete - reported != (offset >= 0 ? 1 : 0))
+        fail($sformatf("stop acknowledged %0d edges from the last chip of record 0: %0d records reported", offset,
+                       records_complete - reported));
+      if (offset >= 0 && record_numbers[record_numbers.size() - 1] != 0) fail("the record reported is not record 0");
+    end
+  endtask
+
   task automatic test_stop_start();
     int latency;
+    longint drive;
+    longint lead;
     bring_up("workload");
     ready_mode = READY_HIGH;
     start(latency);
     wait_core_until(chip_start_edge + longint'(17 + 7) * CHIPS + 400);
+    drive = core_edges;
     stop();
+    lead = ack_launch_edge - drive;
     wait_cfg(20);
     start(latency);
     $display("restart: first chip %0d clk_core cycles after the acknowledgement", latency);
@@ -1306,6 +1700,8 @@ module hinterland_lwr_tb;
     if (record_numbers.size() != 2 || record_numbers[0] != 0 || record_numbers[1] != 0)
       fail("expected record 0 of each start and nothing else");
     reg_expect(ADDR_RECORDS, 32'd2);
+    stop_at_record_end(lead);
+    reg_expect(ADDR_RECORDS, 32'd4);
   endtask
 
   // RUN: ABORT_LAST
@@ -1364,6 +1760,97 @@ module hinterland_lwr_tb;
   endtask
 
   // RUN SELECTION
+  // Each group of runs has its own initial block, so that the simulator's code for one run stays
+  // apart from the others and builds in parts.
+  localparam int RUN_WORKLOAD = 0;
+  localparam int RUN_DROPS = 1;
+  localparam int RUN_REGISTERS = 2;
+  localparam int RUN_RESET = 3;
+  localparam int RUN_PHASES = 4;
+  localparam int RUN_CASES = 5;
+  localparam int RUN_STOP_START = 6;
+  localparam int RUN_ABORT_LAST = 7;
+  localparam int RUN_RESET_RANDOM = 8;
+
+  int selected = -1;
+  event run_go;
+  event run_done;
+  bit reset_core_run = 1'b0;
+  bit reset_cfg_run = 1'b0;
+  string case_names [$];
+
+  initial begin
+    @(run_go);
+    if (selected == RUN_WORKLOAD) begin
+      test_workload();
+      ->run_done;
+    end
+  end
+
+  initial begin
+    @(run_go);
+    if (selected == RUN_DROPS) begin
+      test_drops();
+      ->run_done;
+    end
+  end
+
+  initial begin
+    @(run_go);
+    if (selected == RUN_REGISTERS) begin
+      test_registers();
+      ->run_done;
+    end
+  end
+
+  initial begin
+    @(run_go);
+    if (selected == RUN_RESET) begin
+      test_reset(reset_core_run, reset_cfg_run);
+      ->run_done;
+    end
+  end
+
+  initial begin
+    @(run_go);
+    if (selected == RUN_PHASES) begin
+      test_phases();
+      ->run_done;
+    end
+  end
+
+  initial begin
+    @(run_go);
+    if (selected == RUN_CASES) begin
+      foreach (case_names[i]) run_case(case_names[i], i == 0);
+      ->run_done;
+    end
+  end
+
+  initial begin
+    @(run_go);
+    if (selected == RUN_STOP_START) begin
+      test_stop_start();
+      ->run_done;
+    end
+  end
+
+  initial begin
+    @(run_go);
+    if (selected == RUN_ABORT_LAST) begin
+      test_abort_last();
+      ->run_done;
+    end
+  end
+
+  initial begin
+    @(run_go);
+    if (selected == RUN_RESET_RANDOM) begin
+      test_reset_random();
+      ->run_done;
+    end
+  end
+
   initial begin
     string test;
     int seed;
@@ -1374,10 +1861,12 @@ module hinterland_lwr_tb;
     case (test)
       "drops": budget = 260_000;
       "registers", "far", "phases": budget = 130_000;
-      "reset_core": budget = 1_500_000;
-      "reset_cfg", "reset_both": budget = 450_000;
+      "reset_core": budget = 2_000_000;
+      "reset_cfg", "reset_both": budget = 1_000_000;
       "single": budget = 260_000;
-      "stop_start", "abort_last": budget = 160_000;
+      "abort_last": budget = 160_000;
+      "stop_start": budget = 300_000;
+      "reset_random": budget = 1_500_000;
       default: budget = 140_000;
     endcase
     fork
@@ -1386,24 +1875,32 @@ module hinterland_lwr_tb;
         fail($sformatf("watchdog: run %s not finished within %0d clk_core cycles", test, budget));
       end
     join_none
+    reset_core_run = test == "reset_core" || test == "reset_both";
+    reset_cfg_run = test == "reset_cfg" || test == "reset_both";
     case (test)
-      "workload": test_workload();
-      "drops": test_drops();
-      "registers": test_registers();
-      "reset_core": test_reset(1'b1, 1'b0);
-      "reset_cfg": test_reset(1'b0, 1'b1);
-      "reset_both": test_reset(1'b1, 1'b1);
-      "phases": test_phases();
-      "far": run_case("far", 1'b1);
-      "single": begin
-        run_case("single", 1'b1);
-        run_case("quiet", 1'b0);
-        run_case("saturate", 1'b0);
+      "workload": selected = RUN_WORKLOAD;
+      "drops": selected = RUN_DROPS;
+      "registers": selected = RUN_REGISTERS;
+      "reset_core", "reset_cfg", "reset_both": selected = RUN_RESET;
+      "phases": selected = RUN_PHASES;
+      "far": begin
+        case_names = '{"far"};
+        selected = RUN_CASES;
       end
-      "stop_start": test_stop_start();
-      "abort_last": test_abort_last();
+      "single": begin
+        case_names = '{"single", "quiet", "saturate"};
+        selected = RUN_CASES;
+      end
+      "stop_start": selected = RUN_STOP_START;
+      "abort_last": selected = RUN_ABORT_LAST;
+      "reset_random": selected = RUN_RESET_RANDOM;
       default: fail($sformatf("unknown test %s", test));
     endcase
+    // The run's block waits at run_go from time 0; the event is triggered once this block waits.
+    fork
+      ->run_go;
+    join_none
+    @(run_done);
     if (chip_running || beat_index >= 0 || abort_state != 0) fail("the run ended with a record open");
     $display("run %s: %0d records, %0d aborted, %0d clk_core cycles", test, records_complete, records_aborted,
              core_edges);
