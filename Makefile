@@ -141,12 +141,17 @@ CHECKS_WORK ?= build/checks
 
 SCAN_NETLIST ?= $(WORK)/placed/hinterland_lwr_scan.v
 
-.PHONY: xcheck scan-flush
+.PHONY: xcheck scan-flush reset-random
 
 # Four-state Icarus run of the RTL: control outputs known after reset, once for each start
 # value of the clock phase counter.
 xcheck:
 	$(PYTHON) tests/xcheck/run.py --work $(CHECKS_WORK)/xcheck
+
+# The bench's run reset_random from random power-up states of the RTL, one for each seed: both
+# resets at their minimum length, then 16 resets from random running states.
+reset-random:
+	$(PYTHON) tests/reset_random/run.py --work $(CHECKS_WORK)/reset_random --threads 4
 
 # Verilator shift of a pattern through the 8 scan chains of the stitched netlist.
 scan-flush:

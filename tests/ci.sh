@@ -28,6 +28,7 @@ check function signoff run signoff/hinterland_lwr.toml --only lock,design,bench,
 check flow make ci-flow
 check early signoff run signoff/hinterland_lwr.toml --early build/flow/placed/hinterland_lwr.odb --out build/signoff/ci-early -j 8
 check xcheck make xcheck
+check reset-random make reset-random
 check scan-flush make scan-flush
 
 [ -n "$failures" ] && echo "ci: failed:$failures"

@@ -1,0 +1,123 @@
+import argparse
+import json
+import os
+import shutil
+import subprocess
+import sys
+import time
+from concurrent.futures import ThreadPoolExecutor
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parents[2]
+BENCH = ROOT / "tb/hinterland_lwr_tb.sv"
+CLOCK_GATE = ROOT / "tests/scan/sg13g2_slgcp_1_model.v"
+SECONDS = 300
+
+
+def fail(reason):
+    print(f"RESET FAIL {reason}")
+    sys.exit(1)
+
+
+def run(command, log, timeout=SECONDS):
+    try:
+        result = subprocess.run(command, capture_output=True, text=True, timeout=timeout)
+    except (OSError, subprocess.TimeoutExpired) as error:
+        fail(f"{command[0]} did not finish: {error}")
+    log.write_text(result.stdout + result.stderr)
+    if result.returncode != 0:
+        fail(f"{command[0]} exit {result.returncode}, see {log}")
+    return result.stdout
+
+
+# SOURCES
+# The bench's run reset_random from random power-up states: Verilator fills every register of
+# the block and every bench variable without an initial value from +verilator+seed, and the
+# bench fails when its own such variable is 0. --rtl takes the RTL files from another folder,
+# for a copy with a fault.
+parser = argparse.ArgumentParser()
+parser.add_argument("--work", required=True)
+parser.add_argument("--rtl")
+parser.add_argument("--seeds", type=int, default=4)
+parser.add_argument("--fill", type=int, default=2)
+parser.add_argument("--threads", type=int, default=4)
+args = parser.parse_args()
+
+started = time.time()
+work = Path(args.work)
+work.mkdir(parents=True, exist_ok=True)
+design = json.loads((ROOT / "design.json").read_text())
+rtl = [ROOT / name for name in design["files"]]
+if args.rtl:
+    rtl = [Path(args.rtl) / Path(name).name for name in design["files"]]
+kit = Path(os.environ.get("PDK_ROOT", "")) / "ihp-sg13g2/libs.ref"
+liberty = kit / "sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib"
+sram = kit / "sg13g2_sram/verilog"
+srams = [sram / f"{macro}.v" for macro in design["macros"]]
+srams += [sram / "RM_IHPSG13_1P_core_behavioral_bm_bist.v",
+          sram / "RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"]
+for path in [BENCH, CLOCK_GATE, liberty] + rtl + srams:
+    if not path.is_file():
+        fail(f"missing file {path}")
+for tool in ["yosys", "verilator"]:
+    if shutil.which(tool) is None:
+        fail(f"{tool} not found")
+
+# CELLS
+# The clock mux and buffer come from the kit's Liberty functions, the clock gate from the scan
+# flush's own model.
+cells = work / "cells.v"
+run(["yosys", "-q", "-p", f"read_liberty -ignore_miss_func {liberty}; write_verilog -noattr {cells}"],
+    work / "yosys.log")
+
+# BUILD
+build = work / "obj"
+shutil.rmtree(build, ignore_errors=True)
+command = ["verilator", "--binary", "--timing", "-j", str(args.threads), "--Mdir", str(build),
+           "--top-module", "hinterland_lwr_tb", "-DFUNCTIONAL", "-Wno-fatal", "-Wno-lint", "-Wno-style",
+           "--x-initial", "unique", "--x-assign", "unique", "--output-split-cfuncs", "1000",
+           "--output-groups", str(args.threads), "-MAKEFLAGS", "OPT_FAST=-O1 OPT_GLOBAL=-O1", str(BENCH)]
+command += [str(path) for path in rtl] + [str(cells), str(CLOCK_GATE)] + [str(path) for path in srams]
+run(command, work / "build.log")
+built = time.time()
+
+
+# RUNS
+# Each seed twice: the resets fall after 12 clk_smp cycles of the random state, and they are
+# held low from time 0 (+power_up=held).
+RUNS = [(mode, seed) for mode in ("falling", "held") for seed in range(1, args.seeds + 1)]
+
+
+def simulate(run_key):
+    mode, seed = run_key
+    name = f"{mode} seed {seed}"
+    log = work / f"{mode}_seed{seed}.log"
+    command = [str(build / "Vhinterland_lwr_tb"), f"+verilator+seed+{seed}", f"+verilator+rand+reset+{args.fill}",
+               "+test=reset_random", f"+seed={seed}", "+period_ns=5"]
+    if mode == "held":
+        command.append("+power_up=held")
+    try:
+        result = subprocess.run(command, capture_output=True, text=True, timeout=SECONDS, cwd=ROOT)
+    except (OSError, subprocess.TimeoutExpired) as error:
+        return f"RESET FAIL {name}: the bench did not finish: {error}"
+    log.write_text(result.stdout + result.stderr)
+    verdicts = [line for line in result.stdout.splitlines() if line.startswith("BENCH ")]
+    summary = [line for line in result.stdout.splitlines() if line.startswith("random-state resets")]
+    if result.returncode != 0 or "%Error" in result.stdout + result.stderr or not verdicts \
+            or verdicts[-1] != "BENCH PASS" or not summary:
+        reason = verdicts[-1] if verdicts else f"no verdict (exit {result.returncode})"
+        return f"RESET FAIL {name}: {reason}, see {log}"
+    return f"RESET PASS {name}: {summary[-1]}"
+
+
+with ThreadPoolExecutor(max_workers=args.threads) as pool:
+    results = list(pool.map(simulate, RUNS))
+
+for line in results:
+    print(line)
+failed = [line for line in results if not line.startswith("RESET PASS")]
+elapsed = time.time() - started
+if failed:
+    fail(f"{len(failed)} of {len(RUNS)} runs ({elapsed:.0f} s)")
+print(f"RESET PASS {len(RUNS)} random power-up states, each followed by 16 resets from random running states "
+      f"({elapsed:.0f} s, {built - started:.0f} s to build)")
