@@ -272,34 +272,164 @@ beat.
 Where requests meet
 -------------------
 
-.. list-table::
+These are all the places where two requests can meet on one register, memory port or record in
+the RTL, with the outcome, or the statement that the order is free, and the bench run that checks
+it. Edge numbers count clk_core edges from the last edge before a reset input falls or rises
+(``fall`` and ``rise``). "every run" means a checker that is on in every bench run (verification
+plan, Checkers).
+
+.. list-table:: Register port and registers
    :header-rows: 1
-   :widths: 35 65
+   :widths: 30 45 25
 
    * - requests
      - outcome
-   * - table or kernel access while a record runs or drains
-     - error response, no effect; the record uses the table and kernel it started with
-   * - ``SHIFT`` write while a record runs or drains
-     - error response, no effect
-   * - write setting ``CTRL.RUN`` while ``rst_core_n`` is in effect, or while the clk_core copy
-       of ``rst_cfg_n`` still is
-     - error response, ``CTRL.RUN`` stays 0, no record starts
+     - checked by
+   * - a new request presented in the cycle after an acknowledgement
+     - not taken in that cycle; the held request is taken when the port is idle and answered
+       once
+     - every run: the host presents its next request in that cycle, and a second
+       acknowledgement or one without a request fails
+   * - write of ``CTRL.RUN`` equal to its value (1 while running, 0 while stopped)
+     - no change
+     - ``registers``
+   * - table, kernel or ``SHIFT`` read or write while ``CTRL.RUN`` is 1 or ``STATUS.BUSY`` is 1
+     - error response, no effect; the record uses the table, kernel and shift it started with
+     - ``registers`` (running and during the drain)
+   * - ``STATUS`` read while the ranger changes state
+     - order free: the value of the clk_cfg cycle before the acknowledgement
+     - not checked at a change; ``registers`` and ``wait_idle`` read it in steady states
+   * - ``RECORDS`` read in the cycle a record completes on the report port
+     - order free: the count before or after that record; a read returns a count between those
+       at its request and at its acknowledgement
+     - ``drops``: about 6,700 reads of ``RECORDS`` while records complete, each within those
+       bounds
+   * - ``DROPS`` read in the cycle the accumulator drops a record
+     - order free: the count before or after the drop; it never falls between resets
+     - ``drops``: about 6,700 reads of ``DROPS`` while records drop, none below the one before
+   * - ``DECONV_DEPTH`` read in the cycle the last iteration writes it
+     - order free: the old or the new depth
+     - not checked at the write; ``registers`` reads it while running and checks it afterwards
+
+.. list-table:: Record start and stop
+   :header-rows: 1
+   :widths: 30 45 25
+
+   * - requests
+     - outcome
+     - checked by
    * - write clearing ``CTRL.RUN`` mid-record
      - the sequence stops at the next clk_core edge, the partial record is discarded, completed
        records drain
+     - ``stop_start``
+   * - write clearing ``CTRL.RUN`` near the end of a record
+     - the record is complete, drains and is reported exactly when its last chip was sent,
+       which is when the acknowledgement is launched at or after the edge that shows that chip
+     - ``stop_start``: acknowledgement 2 edges before, at and 2 edges after that edge (odd
+       offsets cannot occur, as ``RUN`` changes on clk_cfg edges)
    * - write setting ``CTRL.RUN`` during a drain
      - a new record starts with the normal latency; its numbers start at 0
+     - ``stop_start``
+   * - write setting ``CTRL.RUN`` while ``rst_core_n`` is in effect, or while the clk_core copy
+       of ``rst_cfg_n`` still is
+     - error response, ``CTRL.RUN`` stays 0, no record starts
+     - ``reset_core`` (held reset), all reset runs (``RUN`` in the first cycle after the release)
+   * - write setting ``CTRL.RUN`` and ``rst_core_n`` alone
+     - error response exactly when the acknowledgement is launched at an edge from ``fall`` + 3
+       to ``rise`` + 3; otherwise ``CTRL.RUN`` is 1 and the sequence runs after the release.
+       No first chip while the reset is in effect
+     - ``reset_core``: reset falling in each of 24 clk_smp cycles from the request
+   * - write setting ``CTRL.RUN`` and ``rst_cfg_n``
+     - answered or not; ``CTRL.RUN`` is 0 after the reset and no chip follows once the reset
+       has taken effect
+     - ``reset_cfg``, ``reset_both``: 24 clk_smp cycles as above
+   * - ``rst_core_n`` while ``CTRL.RUN`` is 1
+     - the record in flight is gone; the ranger starts again after the release with record 0
+     - ``reset_core``
+   * - ``rst_cfg_n`` while the ranger runs
+     - the sequence stops one clk_core edge after the reset takes effect; ``CTRL.RUN`` is 0
+     - ``reset_cfg``, ``reset_both``
+
+.. list-table:: Memories and units
+   :header-rows: 1
+   :widths: 30 45 25
+
+   * - requests
+     - outcome
+     - checked by
+   * - ACC0 or ACC1 read port: the accumulator's read of the filling bank and the correlator's
+       gather of the full bank
+     - never the same bank; the bank is handed over after its last write was presented
+     - every record against the model (``workload``, ``drops``, ``far``, ``single``)
+   * - a record ends while the correlator holds the other bank
+     - the record is dropped, ``DROPS`` increments, the bank refills
+     - ``drops``
+   * - a record ends in the cycle the correlator frees the other bank
+     - the banks swap and the record is kept
+     - not reached by a directed run
+   * - PERM: a table access and the correlator's gathers
+     - never in one cycle: the register port accesses the table only while the ranger is
+       stopped and idle
+     - ``registers``
+   * - CORR: the correlator's out-gather writes and the deconvolver's reads
+     - never in one cycle: the out-gather waits until the deconvolver frees CORR at the end of
+       its last iteration
+     - every record against the model, ``drops`` with back-pressure
+   * - EST0: the report's reads and the deconvolver's next record
+     - the report holds EST0 until its last read; the deconvolver writes EST1 in its first
+       iteration and waits at its end while EST0 is held
+     - ``drops`` (ready held low), every record against the model
+   * - XFA and XFB
+     - used by the correlator alone, one phase after another
+     -
+
+.. list-table:: Report port
+   :header-rows: 1
+   :widths: 30 45 25
+
+   * - requests
+     - outcome
+     - checked by
+   * - ``rpt_ready_i`` low while records complete
+     - records wait in the estimate memory, then the accumulator drops records; the offered
+       beat stays until taken
+     - ``drops``; every run for the offered beat
    * - report beat offered when ``rst_core_n`` takes effect
      - the beat stays until taken, then the closing beat unless it was the last
-   * - report beat offered when ``rst_cfg_n`` takes effect
+     - ``reset_core`` (20 resets on the port), ``abort_last``
+   * - report beat offered when ``rst_cfg_n`` takes effect, or the closing beat offered
      - ``rpt_valid_o`` falls; no closing beat
+     - ``reset_cfg``
+   * - a record in the pipeline when either reset takes effect
+     - never sent
+     - every run: a header less than 17 x 1,023 cycles after a reset fails
+
+.. list-table:: Resets and accesses
+   :header-rows: 1
+   :widths: 30 45 25
+
+   * - requests
+     - outcome
+     - checked by
    * - register request when ``rst_cfg_n`` takes effect
      - no acknowledgement; the host repeats the request after the reset
-   * - table access when ``rst_core_n`` takes effect
-     - error response; a write may or may not have reached the table, and the word then holds
-       either its old or its new value, never another
+     - every run; reset runs (the sweeps below)
+   * - table write when either reset takes effect
+     - error response or no acknowledgement; a write may or may not have reached the table,
+       and the word then holds either its old or its new value, never another
+     - reset runs: reset falling in each of 36 clk_smp cycles from the request, whole table
+       read back
+   * - table read when either reset takes effect
+     - error response, no acknowledgement, or the word; the table is unchanged
+     - reset runs: 36 clk_smp cycles as above
+   * - read of ``DROPS`` or ``DECONV_DEPTH`` and ``rst_core_n`` alone
+     - error response exactly when the acknowledgement is launched at an edge from ``fall`` + 3
+       to ``rise`` + 3, else the value
+     - ``reset_core``: ``DROPS`` with the reset falling in each of 24 clk_smp cycles
+   * - any access in the first cycle after a reset ends
+     - answered; an access that needs clk_core state may still get the error response in the
+       clk_cfg cycle after the release of ``rst_core_n``
+     - reset runs
    * - ``rst_core_n`` and ``rst_cfg_n`` together
      - both domains reset; the register and report ports are silent until ``rst_cfg_n`` ends
-   * - ACC bank completes while the correlator holds the other bank
-     - the record is dropped, ``DROPS`` increments, the bank refills
+     - ``reset_both``, ``phases``
