@@ -297,7 +297,7 @@ plan, Checkers).
      - error response, no effect; the record uses the table, kernel and shift it started with
      - ``registers`` (running and during the drain)
    * - ``STATUS`` read while the ranger changes state
-     - order free: the value of the clk_cfg cycle before the acknowledgement
+     - order free: the state just before the clk_cfg edge that launches the acknowledgement
      - not checked at a change; ``registers`` and ``wait_idle`` read it in steady states
    * - ``RECORDS`` read in the cycle a record completes on the report port
      - order free: the count before or after that record; a read returns a count between those
