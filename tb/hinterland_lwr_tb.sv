@@ -1061,9 +1061,9 @@ module hinterland_lwr_tb;
     end
   endtask
 
-  // A register access that needs clk_core state, acknowledged at clk_core edge ack around a
-  // pulse of rst_core_n alone, is refused exactly when the record reset was in effect in the
-  // cycle before that edge: from the third edge after the fall to the third edge after the rise.
+  // A register access that needs clk_core state, around a pulse of rst_core_n alone, is refused
+  // exactly when its acknowledgement is launched from the third clk_core edge after the fall to
+  // the third after the rise: the register port sees the record reset one edge late.
   // Request to acknowledgement of a register access is 2 clk_cfg cycles; a RUN write's first chip
   // follows 2 clk_core cycles later. The short sweeps cover 6 clk_cfg cycles from the request.
   localparam int SHORT_SPAN = 24;
