@@ -43,17 +43,24 @@ corner that a host can reach, low a budget or bookkeeping fault.
      - Such a write is answered with ``reg_err_o`` and no effect; ``rst_cfg_n`` clears the
        clk_core record state through a clk_core copy within its minimum length.
      - Bench runs ``reset_core``, ``reset_cfg``, ``reset_both``: RUN written in the first cycle
-       after release gives the first chip within 4 cycles or an error response.
-     - bench passes (reset runs, e933553)
+       after release gives the first chip within 4 cycles or an error response; a RUN write cut
+       by the reset in each of 24 clk_smp cycles is refused exactly when its acknowledgement
+       falls from the third clk_core edge after the fall of ``rst_core_n`` to the third after
+       its rise, and ``CTRL.RUN`` and the chip agree after the reset.
+     - bench passes (reset runs, sign-off bench run of 43af2ec)
    * - R4
      - ``rst_core_n`` falls just before the edge at which a table write presents its enables;
        the flops clear inside the macro's hold window and a wrong word is written.
      - high
      - Both edges of each reset are synchronised, the clocks never stop, and the SRAM address
        and data flops have no reset.
-     - Bench reset runs assert each reset in each cycle of a table write and read the whole
-       table back; sign-off ``crossings`` with an entry for each reset input.
-     - bench passes (reset runs, e933553); the crossing check waits for the final netlist
+     - Bench reset runs assert each reset in each cycle of a table write and of a table read
+       and read the whole table back, and pulse it from 8 random running states;
+       ``make reset-random`` from random power-up states; sign-off ``crossings`` with an entry
+       for each reset input.
+     - bench passes (reset runs, sign-off bench run of 43af2ec); ``crossings`` passes in the
+       whole sign-off run of a0ac9ad (``runs/signoff_final.rst``); ``make reset-random`` see
+       R16
    * - R5
      - Beat 500 offered with ready low when ``rst_core_n`` falls: valid is withdrawn, stale beats
        follow, no ``rpt_last_o``, and the host joins two records.
@@ -61,8 +68,9 @@ corner that a host can reach, low a budget or bookkeeping fault.
      - An offered beat stays until taken; a cut record ends with a closing beat with
        ``rpt_last_o`` and ``rpt_abort_o``; the skid buffer is flushed.
      - Bench run ``reset_core`` with ready low and toggling; the report protocol checker runs
-       in every bench run.
-     - bench passes (run ``reset_core``, e933553)
+       in every bench run; the random-state pulses of the reset runs land on the report port
+       one time in three.
+     - bench passes (run ``reset_core``, sign-off bench run of 43af2ec)
    * - R6
      - A 1,024-word table load spans records, and a kernel written during an iteration mixes
        taps, so no model can predict the report.
@@ -146,5 +154,21 @@ corner that a host can reach, low a budget or bookkeeping fault.
      - medium
      - Clearing ``CTRL.RUN`` stops the sequence at once and discards the partial record;
        completed records drain; setting it again starts a new record with the normal latency.
-     - Bench run ``stop_start``.
-     - bench passes (run ``stop_start``, e933553)
+     - Bench run ``stop_start``, which also clears ``RUN`` with the acknowledgement 2 clk_core
+       edges before, at and after the edge that shows the last chip of record 0: the record is
+       reported exactly when that chip was sent.
+     - bench passes (run ``stop_start``, sign-off bench run of 43af2ec)
+   * - R16
+     - Both resets low from time 0 and released at their minimum length, from a random
+       power-up state in the two-state simulation: ``STATUS`` reads ``BUSY`` (seed 2) or
+       ``DECONV_DEPTH`` a random value (seed 33). The deconvolver's clock gate stays closed
+       while the record reset is in effect, so its registers see neither a clock edge nor a
+       falling reset edge. Found by the reset test, not by the plan review.
+     - low
+     - None yet, as the RTL is frozen: opening the deconvolver's gate while the record reset is
+       in effect, as the report unit and the register block do, would clear them in simulation.
+       In silicon the asynchronous clear acts on its level. The correlator's gate has no such
+       term either.
+     - ``make reset-random`` (``held`` runs).
+     - fails on seed 2 (43af2ec); listed in ``tb/pending``; the runs with the resets falling
+       after the random start pass
