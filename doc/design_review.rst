@@ -165,10 +165,9 @@ corner that a host can reach, low a budget or bookkeeping fault.
        while the record reset is in effect, so its registers see neither a clock edge nor a
        falling reset edge. Found by the reset test, not by the plan review.
      - low
-     - None yet, as the RTL is frozen: opening the deconvolver's gate while the record reset is
-       in effect, as the report unit and the register block do, would clear them in simulation.
-       In silicon the asynchronous clear acts on its level. The correlator's gate has no such
-       term either.
+     - The deconvolver's and the correlator's clock gates open while the record reset is in
+       effect, as the report unit's and the register block's do (RTL commit named in the run
+       record of release 1.0). In silicon the asynchronous clear acts on its level either way.
      - ``make reset-random`` (``held`` runs).
-     - fails on seed 2 (43af2ec); listed in ``tb/pending``; the runs with the resets falling
-       after the random start pass
+     - failed on seed 2 at 43af2ec; after the fix the 8 runs of ``make reset-random`` and a
+       sweep of seeds 1 to 40 (80 runs, ``tests/reset_random/run.py --seeds 40``) pass

@@ -82,6 +82,8 @@ module lwr_correlator (
   logic          clock_enable;
 
   // CLOCK GATE
+  // The gate also opens during the record reset, so that the gated registers see clock edges
+  // while it is in effect and a simulation from a random start clears them as the silicon does.
   assign idle = state == IDLE;
   assign clock_enable = (state == GATHER_IN)
                      || (state == TRANSFORM)
@@ -90,7 +92,8 @@ module lwr_correlator (
                      || (idle && acc_full_i)
                      || tbl_req_i
                      || (|table_pipe)
-                     || corr_free_i;
+                     || corr_free_i
+                     || !rst_n_i;
 
   lwr_clk_gate u_clk_gate (
     .clk_i     (clk_i),

@@ -95,10 +95,13 @@ module lwr_deconvolver (
   logic         clock_enable;
 
   // CLOCK GATE
+  // The gate also opens during the record reset, so that the gated registers see clock edges
+  // while it is in effect and a simulation from a random start clears them as the silicon does.
   assign clock_enable = (state == RUN)
                      || (state == IDLE && corr_full_i)
                      || (state == WAIT_EST && !est_full_o)
-                     || est_free_i;
+                     || est_free_i
+                     || !rst_n_i;
 
   lwr_clk_gate u_clk_gate (
     .clk_i     (clk_i),
