@@ -28,3 +28,4 @@ route-a0ac9ad,f04b2e3,a0ac9ad,route_report,make record,"make route-report, extra
 eco-a0ac9ad,f04b2e3,a0ac9ad,eco,make record,"ECO pass 2 rounds, after each round, before its route",43287,639688,60.9,0.603,0.481,1.524,13.132,0.000,0.000,0.000,0.000,0.481,0.081,0,,0,0,,,41.6,"build of a0ac9ad, the layout signed off"
 signoff-a0ac9ad,f04b2e3,a0ac9ad,signoff,make record,sign-off,43287,639688,60.9,,,,,,,,,0.488,0.0018,,,,0,0,"PASS, 29 passed",24.4,runs/signoff_final.rst; whole run on the layout of eco-a0ac9ad
 release-a20288e,f04b2e3,a0ac9ad,signoff release,make record,sign-off,43287,639688,60.9,,,,,,,,,0.488,0.0018,,,,0,0,"PASS, 30 passed",14.5,"runs/signoff_final.rst; --release at commit a20288e on the layout of eco-a0ac9ad, DRC without the kit's extra rules"
+eco-3833ae0,f04b2e3,7ac0b68,eco,make record,"make eco, routed timing of the ECO database, extracted parasitics",43269,639491,60.9,0.618,0.505,1.490,13.142,0.000,0.000,0.000,0.000,0.505,0.078,0,,0,0,,,41.6,"calibrated ECO estimates; rebuilt from the tree stage, whose database is that of a0ac9ad"
