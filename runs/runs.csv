@@ -29,3 +29,7 @@ eco-a0ac9ad,f04b2e3,a0ac9ad,eco,make record,"ECO pass 2 rounds, after each round
 signoff-a0ac9ad,f04b2e3,a0ac9ad,signoff,make record,sign-off,43287,639688,60.9,,,,,,,,,0.488,0.0018,,,,0,0,"PASS, 29 passed",24.4,runs/signoff_final.rst; whole run on the layout of eco-a0ac9ad
 release-a20288e,f04b2e3,a0ac9ad,signoff release,make record,sign-off,43287,639688,60.9,,,,,,,,,0.488,0.0018,,,,0,0,"PASS, 30 passed",14.5,"runs/signoff_final.rst; --release at commit a20288e on the layout of eco-a0ac9ad, DRC without the kit's extra rules"
 eco-3833ae0,f04b2e3,7ac0b68,eco,make record,"make eco, routed timing of the ECO database, extracted parasitics",43269,639491,60.9,0.618,0.505,1.490,13.142,0.000,0.000,0.000,0.000,0.505,0.078,0,,0,0,,,41.6,"calibrated ECO estimates; rebuilt from the tree stage, whose database is that of a0ac9ad"
+eco-1.0,8acaf7b,3833ae0,eco,make record,"make eco, routed timing of the ECO database, extracted parasitics",43234,639055,60.9,0.480,0.225,1.268,12.890,0.000,0.000,0.000,0.000,0.225,0.068,0,,0,0,,,56.5,"release 1.0 build: fresh clone of 688ae83, empty build folder"
+signoff-1.0,8acaf7b,3833ae0,signoff,make record,sign-off,43234,639055,60.9,,,,,,,,,0.225,0.0679,,,,0,0,"PASS, 30 passed",28.6,make signoff at 0ebbe95 on the release 1.0 build; runs/release_1_0.rst
+signoff-3833ae0,f04b2e3,3833ae0,signoff,make record,sign-off,43269,639491,60.9,,,,,,,,,0.505,0.0782,,,,0,0,"PASS, 30 passed",32.3,make signoff on a fresh clone of 3833ae0 with an empty build folder
+release-3833ae0,f04b2e3,3833ae0,signoff release,make record,sign-off,43269,639491,60.9,,,,,,,,,0.505,0.0782,,,,0,0,"PASS, 31 passed",15.8,make release on the same build
