@@ -7,12 +7,22 @@ note gives what the chip must provide and what it can rely on. The views that th
 (GDS, LEF, Liberty models, netlist, SPEF and constraints) are listed in the section "Hand-off
 views" below.
 
-Unless a table names another run, every figure here comes from the signed-off run: the whole
-sign-off run of commit a0ac9ad (RTL f04b2e3), ``SIGNOFF PASS`` with 29 checks
-(``runs/signoff_final.rst``, row ``signoff-a0ac9ad`` of ``runs/runs.csv``), and the database,
-DEF and GDS after the ECO stage that it judged (row ``eco-a0ac9ad``). Each topic has its own
-table with a column for the run, so that a later run can replace the figures one table at a
-time.
+Unless a table names another run, every figure here comes from release 1.0 (commit 0ebbe95,
+whole sign-off run of the fresh-clone build), called release 1.0 below. That build is a fresh
+clone of commit 688ae83 (RTL 8acaf7b) built by ``make views`` from an empty build folder; its
+views were committed as 0ebbe95, and ``make signoff`` on the clone at 0ebbe95 ran the whole
+sign-off (``signoff run signoff/hinterland_lwr.toml -j 8 --record``, 24 December 2026, about
+05:56 to 06:27 UTC): ``SIGNOFF PASS`` with 30 checks passed. The run's report is
+``build/signoff/hinterland_lwr/report.json`` of that build, which is not committed. Rows marked
+DEF, GDS or LEF were read from the database, DEF and GDS after the ECO stage that the run judged
+(``build/flow/eco``, database MD5 d58c5605) and from the abstract in ``build/flow/views``, with
+short scripts that are not kept. Each topic has its own table with a column for the run, so that
+a later run can replace the figures one table at a time.
+
+The floorplan is that of the earlier signed-off run of commit a0ac9ad (RTL f04b2e3): the die,
+the core, the pin positions, the supply straps and the SRAM positions of release 1.0 were
+compared with the figures that this note gave for that run and are the same, and the abstract
+LEF of release 1.0 is byte-identical to the one committed from the view run of b20cb34.
 
 Outline, pins and layers
 ------------------------
@@ -32,29 +42,30 @@ centre line, where the clock trunk starts.
      - run
    * - die
      - 2,383.20 x 1,591.38 um (3,792,577 um2)
-     - signed-off run
+     - release 1.0
    * - core
      - 2,363.04 x 1,568.70 um, from (10.08, 11.34) to (2,373.12, 1,580.04) um
-     - signed-off run
+     - release 1.0; corners from the ECO database
    * - west pins
      - 35 on Metal3, y = 417.90 to 1,173.48 um, about 22 um apart; ``clk_smp`` at y = 795.90 um
-     - eco-a0ac9ad (DEF)
+     - release 1.0 (DEF, LEF)
    * - east pins
      - 118 on Metal3, y = 409.92 to 1,181.46 um, about 6.6 um apart
-     - eco-a0ac9ad (DEF)
+     - release 1.0 (DEF, LEF)
    * - supply pins
      - ``VDD`` and ``VSS`` on TopMetal1 straps (section Power)
-     - eco-a0ac9ad (GDS)
+     - release 1.0 (GDS, LEF)
    * - signal routing
-     - Metal2 to Metal5; wire length 572,938 / 817,494 / 375,877 / 329,748 um on Metal2 / 3 /
-       4 / 5, none on Metal1, TopMetal1 or TopMetal2; clock nets on Metal4 and Metal5
-     - signed-off run
+     - Metal2 to Metal5; wire length 575,597 / 818,212 / 371,419 / 340,305 um on Metal2 / 3 /
+       4 / 5, none on Metal1, TopMetal1 or TopMetal2. Of this, the 834 clock nets have 25,797 /
+       48,014 / 22,344 / 40,302 um on Metal2 / 3 / 4 / 5
+     - release 1.0; clock nets from the DEF
    * - supply routing
      - Metal1 rails, Metal5 straps, TopMetal1 straps; the SRAMs' own supply pins on Metal4
-     - eco-a0ac9ad
+     - release 1.0 (DEF)
    * - TopMetal2
-     - empty: no shape of the block on it
-     - eco-a0ac9ad (GDS)
+     - empty: no shape of the block on it, and none on TopVia2, in any cell
+     - release 1.0 (GDS)
 
 Halo and keep-outs
 ------------------
@@ -81,35 +92,35 @@ follows (lower-left corner of the placed macro):
    * - ``u_mem_acc0``
      - RM_IHPSG13_2P_1024x32_c2_bm_bist
      - (10.08, 1,194.67), R0
-     - eco-a0ac9ad
+     - release 1.0 (DEF)
    * - ``u_mem_acc1``
      - RM_IHPSG13_2P_1024x32_c2_bm_bist
      - (10.08, 11.34), MX
-     - eco-a0ac9ad
+     - release 1.0 (DEF)
    * - ``u_mem_xfa``
      - RM_IHPSG13_1P_1024x64_c2_bm_bist
      - (933.60, 1,243.58), R0
-     - eco-a0ac9ad
+     - release 1.0 (DEF)
    * - ``u_mem_xfb``
      - RM_IHPSG13_1P_1024x64_c2_bm_bist
      - (933.60, 11.34), MX
-     - eco-a0ac9ad
+     - release 1.0 (DEF)
    * - ``u_mem_est0``
      - RM_IHPSG13_1P_1024x32_c2_bm_bist
      - (1,956.48, 1,243.58), R0
-     - eco-a0ac9ad
+     - release 1.0 (DEF)
    * - ``u_mem_est1``
      - RM_IHPSG13_1P_1024x32_c2_bm_bist
      - (1,956.48, 11.34), MX
-     - eco-a0ac9ad
+     - release 1.0 (DEF)
    * - ``u_mem_perm``
      - RM_IHPSG13_1P_1024x32_c2_bm_bist
      - (606.24, 827.82), R0, in the band
-     - eco-a0ac9ad
+     - release 1.0 (DEF)
    * - ``u_mem_corr``
      - RM_IHPSG13_1P_1024x32_c2_bm_bist
      - (1,629.12, 427.10), MX, in the band
-     - eco-a0ac9ad
+     - release 1.0 (DEF)
 
 Power
 -----
@@ -136,10 +147,10 @@ must be budgeted at chip level.
      - run
    * - ``VDD`` straps on TopMetal1
      - 31, x = 65.88 + 75.6 k um (k = 0 to 30, last at 2,333.88 um)
-     - eco-a0ac9ad (GDS)
+     - release 1.0 (GDS, LEF)
    * - ``VSS`` straps on TopMetal1
      - 32, x = 28.08 + 75.6 k um (k = 0 to 31, last at 2,371.68 um)
-     - eco-a0ac9ad (GDS)
+     - release 1.0 (GDS, LEF)
    * - chip ``VDD`` straps on TopMetal2 assumed
      - centred at y = 25 + 100 k um from the block origin (k = 0 to 15)
      - ``flow/power_sources.tcl``
@@ -147,18 +158,18 @@ must be budgeted at chip level.
      - centred at y = 75 + 100 k um from the block origin (k = 0 to 15)
      - ``flow/power_sources.tcl``
    * - feed points
-     - 496 on ``VDD``, 512 on ``VSS``
-     - ``make power-sources`` of the signed-off build
+     - 496 on ``VDD``, 512 on ``VSS``, as for a0ac9ad
+     - ``make power-sources`` of the release 1.0 build
    * - static IR drop, workload run, typical corner
-     - ``VSS`` 0.084% (1.01 mV), ``VDD`` 0.081% (0.97 mV); limit 3% per rail
-     - signed-off run
+     - ``VSS`` 0.088% (1.05 mV), ``VDD`` 0.092% (1.11 mV); limit 3% per rail
+     - release 1.0
    * - power, ``workload`` bench run, func mode, typical corner
-     - 31.54 mW: internal 25.08, switching 6.45, leakage 0.013; clock network 11.46, registers
-       10.59, logic 3.27, SRAMs 6.22
-     - signed-off run
+     - 31.39 mW: internal 24.88, switching 6.50, leakage 0.013; clock network 11.38, registers
+       10.52, logic 3.27, SRAMs 6.22
+     - release 1.0
    * - energy over the workload run
-     - 29,503 nJ in 935,480 ns
-     - signed-off run
+     - 29,363 nJ in 935,480 ns
+     - release 1.0
 
 The power figure takes its activity from a simulation without cell delays, so glitch power is
 not counted.
@@ -209,56 +220,57 @@ cannot be sampled unambiguously on every ``clk_smp`` edge with the budget below.
      - fast
      - run
    * - ``clk_core_o`` at its pin (latency of the forwarded clock)
-     - 2.679
-     - 1.757
-     - 1.243
+     - 2.804
+     - 1.819
+     - 1.269
      - clock report C
    * - ``clk_cfg_o`` at its pin
-     - 2.737
+     - 2.762
      - 1.815
-     - 1.300
+     - 1.285
      - clock report C
    * - ``clk_smp`` registers, mean (reference of the ``clk_smp`` budgets)
-     - 2.352
-     - 1.525
-     - 1.063
-     - signed-off run
+     - 2.373
+     - 1.541
+     - 1.076
+     - release 1.0
    * - ``clk_smp`` registers, earliest to latest
-     - 2.296 to 2.369
-     - 1.513 to 1.572
-     - 1.075 to 1.127
+     - 2.354 to 2.427
+     - 1.528 to 1.581
+     - 1.067 to 1.107
      - clock report C
    * - clk_core registers, latest
-     - 2.778
-     - 1.840
-     - 1.326
+     - 2.875
+     - 1.872
+     - 1.322
      - clock report C
    * - clk_cfg registers, latest
-     - 2.649
-     - 1.773
-     - 1.282
+     - 2.738
+     - 1.765
+     - 1.242
      - clock report C
    * - skew clk_smp / clk_core / clk_cfg (limit 0.6)
-     - 0.07 / 0.42 / 0.35
-     - 0.06 / 0.31 / 0.27
-     - 0.05 / 0.26 / 0.24
+     - 0.073 / 0.462 / 0.354
+     - 0.053 / 0.325 / 0.230
+     - 0.040 / 0.259 / 0.186
      - clock report C
-   * - cross-domain arrival difference (limit 0.6)
-     - 0.37
-     - 0.28
-     - 0.24
+   * - cross-domain arrival difference, functional data pins (limit 0.6)
+     - 0.378
+     - 0.270
+     - 0.211
      - clock report C
    * - ``scan_clk`` registers, mean (reference of every shift budget)
-     - 2.704
-     - 1.745
-     - 1.209
-     - signed-off run
+     - 2.726
+     - 1.767
+     - 1.228
+     - release 1.0
 
-Clock report C is ``make clock-report CLOCK_STAGE=eco`` on the database that the signed-off run
-judged (``runs/clock_report_eco.txt``, database MD5 9e15d2fd, commit a0ac9ad); the section
-"Clock-tree report" below says how it measures. Every figure is the mean of the early and late
-arrival with the 5% derates. Sign-off's clock check found the clock slew at most 127 ps at the
-typical corner (limit 150 ps).
+Clock report C is ``make clock-report CLOCK_STAGE=eco`` on the database that release 1.0 judged,
+as ``make signoff`` ran it in the release 1.0 clone (``runs/clock_report_eco.txt`` of that clone,
+database MD5 d58c5605, commit 0ebbe95; the file committed in ``runs/`` is still that of a0ac9ad);
+the section "Clock-tree report" below says how it measures. Every figure is the mean of the early
+and late arrival with the 5% derates. Sign-off's clock check in release 1.0 found the clock slew
+at most 116 ps at the typical corner (limit 150 ps).
 
 Resets
 ------
@@ -292,7 +304,7 @@ assertion and release are both clocked.
 A shorter pulse may be missed. No order is required: either reset may be asserted at any time,
 alone or with the other, and released in either order. At power-up both must be asserted with
 ``clk_smp`` running. The bench's reset runs (``reset_core``, ``reset_cfg``, ``reset_both``)
-passed on the RTL and on the final netlist in the signed-off run; ``doc/verification.rst`` gives
+passed on the RTL and on the final netlist in release 1.0; ``doc/verification.rst`` gives
 what they cover.
 
 Port budgets
@@ -362,7 +374,7 @@ ns on clk_cfg and ``clk_cfg_o`` and 1.2 ns in shift; hold uncertainty is 0.05 ns
 
 The register port has the longer budget because the bridge sits at the die centre.
 
-Results at the ports, from the signed-off run:
+Results at the ports, from release 1.0:
 
 .. list-table::
    :header-rows: 1
@@ -372,21 +384,21 @@ Results at the ports, from the signed-off run:
      - value
      - run
    * - worst setup, any path, func mode (``scan_in[6]`` to a correlator scan input)
-     - +0.488 ns slow, +1.525 ns fast
-     - signed-off run
-   * - worst output setup, func mode (``scan_out[7]``)
-     - +0.602 ns slow
-     - signed-off run
-   * - worst output hold, func mode (``reg_rdata_o[22]``)
-     - +0.068 ns fast
-     - signed-off run
+     - +0.225 ns slow, +1.434 ns fast
+     - release 1.0
+   * - worst output setup, func mode (``scan_out[5]``)
+     - +0.480 ns slow
+     - release 1.0
+   * - worst output hold, func mode (``reg_rdata_o[25]``)
+     - +0.082 ns fast
+     - release 1.0
    * - worst setup and hold, shift mode
-     - +4.522 ns slow, +0.075 ns fast
-     - signed-off run
+     - +4.497 ns slow, +0.081 ns fast
+     - release 1.0
    * - spread of the port registers' clock arrival, slow: clk_smp / clk_core / clk_cfg /
        scan_clk
-     - 0.016 / 0.199 / 0.060 / 0.339 ns (limits 0.5 / 0.5 / 0.6 / 1.2)
-     - signed-off run
+     - 0.019 / 0.203 / 0.043 / 0.344 ns (limits 0.5 / 0.5 / 0.6 / 1.2)
+     - release 1.0
 
 Scan
 ----
@@ -403,7 +415,7 @@ mode pins static in each mode. Only two modes are timed: functional mode and shi
      - run
    * - chains and lengths
      - 8: chains 0 to 6 of 422 flops, chain 7 of 420 flops (3,374 scan flops)
-     - ``make scan-flush`` on the ECO netlist of the signed-off build
+     - ``make scan-flush`` on the ECO netlist of the release 1.0 build
    * - ``scan_clk``
      - 25 MHz (40 ns), shift only
      - ``constraints/shift.sdc``
