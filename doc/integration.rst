@@ -440,10 +440,11 @@ view back (``make views-check``); a view that fails its read-back stops make. Ea
 written in an OpenROAD session of its own, one corner and one mode a session, because with
 several corners loaded a model's arcs mix them. The LEF and the six Liberty models are also
 committed in ``views/`` (``make views-copy`` refreshes them), and every whole sign-off run compares
-them with the ones just built (``[[rebuilt]]`` in ``signoff/hinterland_lwr.toml``). That check
-passed on the copies of commit b20cb34 (``signoff run --only rebuilt``, 7 of 7 items) and was seen
-to fail with one figure of ``views/hinterland_lwr_func_fast.lib`` changed. Neither the LEF nor a
-model holds a date or a path, and two further runs of every session gave byte-identical copies.
+them with the ones just built (``[[rebuilt]]`` in ``signoff/hinterland_lwr.toml``). In release 1.0
+that check passed on the copies committed in 0ebbe95 (7 of 7 items: the LEF equal, no entry of a
+model different). It was seen to fail, on the copies of commit b20cb34, with one figure of
+``views/hinterland_lwr_func_fast.lib`` changed. Neither the LEF nor a model holds a date or a
+path, and at b20cb34 two further runs of every session gave byte-identical copies.
 
 .. list-table::
    :header-rows: 1
@@ -493,11 +494,12 @@ What the models assume
 - Parasitics come from OpenRCX with the platform's ``rcx_patterns.rules``, each cut layer's
   resistance taken from the kit's technology LEF (Via1 to Via4 20 ohm, TopVia1 4 ohm, TopVia2
   2.2 ohm, where the platform's ``setRC.tcl`` leaves a tenth), and the capacitance scaled by 1.12
-  at slow, 1.0 at typical and 0.88 at fast, as sign-off scales it. In a trial session on the same
-  database the slow SPEF came out the same with the platform's via values, apart from its date,
-  since the extractor reads each via's resistance from the LEF's via definitions.
+  at slow, 1.0 at typical and 0.88 at fast, as sign-off scales it. In a trial session on the
+  database of the view runs of b20cb34 and 3a84886 the slow SPEF came out the same with the
+  platform's via values, apart from its date, since the extractor reads each via's resistance
+  from the LEF's via definitions.
 - Delays are nominal. ``write_timing_model`` leaves out ``set_timing_derate`` and clock
-  uncertainty: in trial sessions on the same database, every arc of the slow functional model
+  uncertainty: in trial sessions on that database, every arc of the slow functional model
   came out the same with the SDC's derates of 0.95 and 1.05, with none, and with 0.80 and 1.20.
   The block's own derates cost about 5% of its clock
   insertion on each side of a check (0.12 ns at slow), and the chip must allow for them at the
@@ -523,7 +525,8 @@ What the models assume
   and the same with 2 and 1 for ``clk_core_o``. In shift mode the forwarded clocks are
   ``scan_clk`` divided by one and need no multicycle path.
 - A clock-to-output arc holds one value, the late one, which also serves hold at the chip. The
-  model's register-to-output hold slack is up to 0.041 ns larger than the block's (shift, slow).
+  model's register-to-output hold slack is up to 0.042 ns larger than the block's (slow corner,
+  both modes, release 1.0).
 - The reset inputs have setup arcs to ``clk_smp``. The chip times them as asynchronous inputs, as
   the block does (``set_max_delay`` 5 ns to the first synchroniser stage), and the read-back does
   not compare them.
@@ -561,12 +564,17 @@ the fast one, on 231 of 278 slack figures (``adc_data_i[0]`` hold -0.770 ns in t
 and the driving cell counted, where the host and report ports, ``seq_chip_o`` and the scan ports
 have no arc (252 of 278 slack figures, such as ``reg_req_i`` setup 7.767 ns flat against none).
 
-Last results (``make views`` at commits b20cb34 and 3a84886, which gave byte-identical views and
-the same figures, on the database after the ECO stage of RTL f04b2e3): the LEF check and all six model checks pass, each on 278 slack figures, the setup and
-hold of 139 data ports (``reg_rdata_o[31:26]`` are constant and unconstrained on both sides).
-The largest difference between model and flat slack is 0.056 ns (``scan_out[0]`` setup at slow,
-in both modes), 0.035 ns at typical and 0.022 ns at fast. Worst slacks in ns, flat and model,
-with the signed-off flat slack in brackets:
+Last results (release 1.0: ``make views`` on the fresh clone of 688ae83 with an empty build
+folder, on the database after the ECO stage of RTL 8acaf7b, MD5 d58c5605; reports
+``build/flow/views/check/MODE_CORNER/report.txt`` and ``build/flow/views/check/lef.txt`` of that
+build). The LEF check passes (35 west pins, 118 east pins, 31 ``VDD`` and 32 ``VSS`` shapes on
+TopMetal1, obstructions on Metal1 to TopMetal1, 0 failures), and all six model checks pass, each
+on 278 slack figures, the setup and hold of 139 data ports (``reg_rdata_o[31:26]`` are constant
+and unconstrained on both sides), with 0 failures. The largest difference between model and flat
+slack is 0.049 ns at slow (``rpt_valid_o`` setup in shift mode; 0.048 ns on ``scan_out[4]`` setup
+in functional mode), 0.032 ns at typical and 0.020 ns at fast. Worst slacks in ns, flat and
+model, with the worst ``signed`` slack of the report (flat, with the SDC's derates and clock
+uncertainty) in brackets:
 
 .. list-table::
    :header-rows: 1
@@ -578,41 +586,45 @@ with the signed-off flat slack in brackets:
      - register-to-output setup
      - register-to-output hold
    * - func, slow
-     - 1.180 / 1.180 (0.589)
-     - 0.483 / 0.483 (0.196)
-     - 0.835 / 0.787 (0.602)
-     - 0.356 / 0.384 (0.253)
+     - 0.961 / 0.961 (0.353)
+     - 0.486 / 0.486 (0.197)
+     - 0.719 / 0.672 (0.480)
+     - 0.429 / 0.458 (0.323)
    * - func, typical
-     - 1.717 / 1.717 (1.227)
-     - 0.381 / 0.381 (0.178)
-     - 1.424 / 1.394 (1.220)
-     - 0.229 / 0.246 (0.143)
+     - 1.586 / 1.586 (1.089)
+     - 0.382 / 0.382 (0.176)
+     - 1.358 / 1.327 (1.151)
+     - 0.262 / 0.279 (0.174)
    * - func, fast
-     - 1.985 / 1.985 (1.556)
-     - 0.269 / 0.269 (0.087)
-     - 1.769 / 1.750 (1.582)
-     - 0.156 / 0.167 (0.068)
+     - 1.906 / 1.906 (1.472)
+     - 0.286 / 0.286 (0.103)
+     - 1.738 / 1.719 (1.550)
+     - 0.171 / 0.183 (0.082)
    * - shift, slow
-     - 14.855 / 14.855 (13.156)
-     - 0.607 / 0.607 (0.304)
-     - 18.659 / 18.611 (17.392)
-     - 0.462 / 0.502 (0.388)
+     - 14.640 / 14.640 (12.928)
+     - 0.611 / 0.611 (0.306)
+     - 18.543 / 18.497 (17.271)
+     - 0.493 / 0.534 (0.418)
    * - shift, typical
-     - 16.899 / 16.899 (15.387)
-     - 0.388 / 0.388 (0.174)
-     - 19.131 / 19.101 (17.888)
-     - 0.312 / 0.337 (0.247)
+     - 16.786 / 16.786 (15.266)
+     - 0.387 / 0.387 (0.155)
+     - 19.072 / 19.041 (17.826)
+     - 0.305 / 0.330 (0.240)
    * - shift, fast
-     - 18.023 / 18.023 (16.612)
-     - 0.238 / 0.238 (0.060)
-     - 19.405 / 19.386 (18.175)
-     - 0.234 / 0.251 (0.172)
+     - 17.951 / 17.951 (16.535)
+     - 0.227 / 0.227 (0.049)
+     - 19.382 / 19.362 (18.151)
+     - 0.196 / 0.213 (0.137)
 
 The worst input-to-register setup in functional mode is on ``scan_in``, whose budget is set
-against ``clk_smp`` whatever domain the chain starts in, and the worst hold on ``adc_data_i``
-(``scan_in[5]`` at fast). The clock-tree report in the views folder passes at every corner and
-equals ``runs/clock_report_eco.txt`` below its header, with the largest cross-domain arrival
-difference 0.365 ns at slow on functional data pins (limit 0.6 ns).
+against ``clk_smp`` whatever domain the chain starts in, and the worst hold on ``adc_data_i[3]``
+at slow and typical and on ``scan_in[5]`` at fast. In shift mode the worst input-to-register
+setup is on ``rpt_ready_i``, and the worst hold on ``adc_data_i[3]`` at slow and on
+``reg_wdata_i[17]`` at typical and fast. The clock-tree report in the views folder passes at
+every corner and equals the release 1.0 clone's ``runs/clock_report_eco.txt`` (clock report C of
+the section Clocks) below its two header lines; the headers give the same database MD5, and
+name commit 688ae83 and 0ebbe95, at which each was written. The largest cross-domain arrival
+difference is 0.378 ns at slow on functional data pins (limit 0.6 ns).
 
 Clock-tree report
 -----------------
