@@ -650,11 +650,13 @@ copy of the tree database of this session's flow with two delay cells before
 ``u_mem_xfa/u_macro/A_CLK`` (``flow/clock_report_fault.tcl`` with ``FAULT_PIN`` set to that
 pin): advance -1.549 ns, clk_core skew 1.90 ns and SRAM insertion 4.35 ns at slow.
 
-Last results: ``make clock-report`` with ``CLOCK_STAGE=cts`` and ``CLOCK_STAGE=eco`` on the
-signed-off build of commit a0ac9ad (RTL f04b2e3, flow scripts of 83508f6), committed in a20288e
-as ``runs/clock_report_cts.txt`` (tree database, MD5 bfe3b3da, placement parasitics) and
-``runs/clock_report_eco.txt`` (database after the ECO stage, which sign-off judged, MD5
-9e15d2fd, extracted parasitics). Every figure passes at every corner.
+Last results, on the release 1.0 build (RTL 8acaf7b): ``make clock-report CLOCK_STAGE=eco``, run
+by ``make signoff`` in the release 1.0 clone at 0ebbe95 (database after the ECO stage, which
+sign-off judged, MD5 d58c5605, extracted parasitics), and ``make clock-report CLOCK_STAGE=cts``
+with ``CLOCK_DB`` set to that build's tree database (MD5 ee80f70f, placement parasitics), run
+from a separate checkout of 0ebbe95 with its own work folder after the release build's sign-off.
+Neither report is committed; ``runs/clock_report_cts.txt`` and ``runs/clock_report_eco.txt``
+still hold those of a0ac9ad (MD5 bfe3b3da and 9e15d2fd). Every figure passes at every corner.
 
 .. list-table::
    :header-rows: 1
@@ -667,60 +669,62 @@ as ``runs/clock_report_cts.txt`` (tree database, MD5 bfe3b3da, placement parasit
      - after ECO, fast
      - limit
    * - insertion to clk_smp registers, max
-     - 2.26
-     - 2.37
-     - 1.57
-     - 1.13
+     - 2.253
+     - 2.427
+     - 1.581
+     - 1.107
      - 2.7
    * - insertion to clk_core registers, max
-     - 2.57
-     - 2.78
-     - 1.84
-     - 1.33
+     - 2.648
+     - 2.875
+     - 1.872
+     - 1.322
      - 3.0
    * - insertion to clk_cfg registers, max
-     - 2.50
-     - 2.65
-     - 1.77
-     - 1.28
+     - 2.487
+     - 2.738
+     - 1.765
+     - 1.242
      - 3.0
    * - insertion to SRAM clock pins, max
-     - 2.34
-     - 2.52
-     - 1.68
-     - 1.21
+     - 2.335
+     - 2.625
+     - 1.726
+     - 1.218
      - 3.0
    * - insertion to ``clk_core_o`` / ``clk_cfg_o``
-     - 2.57 / 2.55
-     - 2.68 / 2.74
-     - 1.76 / 1.82
-     - 1.24 / 1.30
+     - 2.584 / 2.475
+     - 2.804 / 2.762
+     - 1.819 / 1.815
+     - 1.269 / 1.285
      - none
    * - SRAM clock advance on the wrapper's registers, min to max
-     - 0.12 to 0.20
-     - 0.13 to 0.21
+     - 0.133 to 0.198
+     - 0.120 to 0.204
      - shown
      - shown
      - 0.1 to 0.3 (slow)
    * - skew clk_smp / clk_core / clk_cfg
-     - 0.14 / 0.39 / 0.30
-     - 0.07 / 0.42 / 0.35
-     - 0.06 / 0.31 / 0.27
-     - 0.05 / 0.26 / 0.24
+     - 0.131 / 0.477 / 0.283
+     - 0.073 / 0.462 / 0.354
+     - 0.053 / 0.325 / 0.230
+     - 0.040 / 0.259 / 0.186
      - 0.6
    * - cross-domain arrival difference, functional / scan data
-     - 0.29 / 0.29
-     - 0.37 / 0.30
-     - 0.28 / 0.21
-     - 0.24 / 0.16
+     - 0.289 / 0.424
+     - 0.378 / 0.327
+     - 0.270 / 0.226
+     - 0.211 / 0.165
      - 0.6
 
 The plan's design figures (Clocks) are 2.0 to 2.6 ns of insertion, 0.4 ns of skew and 0.3 ns of
-cross-domain difference: after the ECO stage the clk_core and clk_cfg registers reach 2.78 and
-2.65 ns, the clk_core skew is 0.42 ns and the largest cross-domain difference 0.37 ns (from
-``u_regs/run_o`` to ``u_accumulator/pipe_handover[0]``), over those figures and within the
-limits. The latest clk_core register is ``u_deconvolver/backward_low[0][87]``, at the end of the
-deconvolver's tree of 1,523 registers.
+cross-domain difference: after the ECO stage the clk_core and clk_cfg registers reach 2.875 and
+2.738 ns and the SRAM clock pins 2.625 ns, the clk_core skew is 0.462 ns, and the largest
+cross-domain difference is 0.378 ns on functional data pins (from ``u_regs/run_o`` to
+``u_accumulator/pipe_handover[0]``) and 0.327 ns on scan data pins, over those figures and within
+the limits. The latest clk_core register at slow is ``u_deconvolver/forward_high[0][53]``, in the
+deconvolver's tree, which drives 1,523 clock pins in the ECO database (counted through its
+buffers from the deconvolver's clock gate).
 
 Earlier structure, for the record: the trunk of four ``sg13g2_buf_8``, unit gates at their
 registers and clock nets estimated as Metal2 gave 3.63 to 3.79 ns at slow on the routed
