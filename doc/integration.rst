@@ -734,22 +734,24 @@ database (commit 106bd81), every insertion limit missed. The changes of the tree
 What was not checked
 --------------------
 
-The signed-off run passed every check it ran. These were not checked, each for the reason
-given; ``doc/verification.rst`` (What was not checked) has the detail.
+Release 1.0 passed every check it ran, and so did the ``--release`` run of the same build
+(``make release``, 31 checks passed). These were not checked, each for the reason given;
+``doc/verification.rst`` (What was not checked) has the detail.
 
 - Metal density: no run checked the kit's density rules, because the block carries no metal
   fill (section Metal fill and density). The chip checks density after its own fill.
-- The kit's extra DRC rules in the release run: ``--release`` at commit a20288e ran 590 rules
-  and left out the extra ones, as sign-off does for a release of over 10,000 cells. The whole
-  run of a0ac9ad ran all 862 rules, the extra ones included, on the same GDS, with no marker.
+- The kit's extra DRC rules in the release run: the ``--release`` run of release 1.0 ran 590
+  rules and left out the extra ones, as sign-off does for a release of over 10,000 cells. The
+  whole run of release 1.0 ran all 862 rules, the extra ones included, on the same GDS, with no
+  marker.
 - The inside of the SRAMs: DRC and LVS take the three SRAM macros as black boxes. Their pins,
   and spacing and shorts to their metal, are checked; their own layout and netlist are the
   kit's.
-- Equivalence of 84 registers: the RTL-to-netlist check proved 3,280 of 3,364 registers' next
-  states; 84 adder and divider bits of the deconvolver rest on 64 random runs of 20,000 cycles.
+- Equivalence of 76 registers: the RTL-to-netlist check proved 3,288 of 3,364 registers' next
+  states; 76 adder bits of the deconvolver rest on 64 random runs of 20,000 cycles.
 - SRAM models at the fast corner: the kit's fast SRAM models are at -55 C, the cells' at -40 C,
   so every fast-corner figure at an SRAM pin is an estimate. This includes the thinnest margin,
-  hold +1.8 ps at ``u_mem_acc0/u_macro/B_DIN[31]`` (func mode, fast corner).
+  hold +0.068 ns at ``u_mem_acc1/u_macro/B_DIN[31]`` (func mode, fast corner, release 1.0).
 - Scan capture: only functional mode and shift are constrained. A capture cycle with
   ``scan_mode`` = 1 and ``scan_en`` = 0 is not timed.
 - Power integrity beyond the static drop: the IR-drop figure is static, with ideal supplies at
