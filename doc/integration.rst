@@ -7,12 +7,22 @@ note gives what the chip must provide and what it can rely on. The views that th
 (GDS, LEF, Liberty models, netlist, SPEF and constraints) are listed in the section "Hand-off
 views" below.
 
-Unless a table names another run, every figure here comes from the signed-off run: the whole
-sign-off run of commit a0ac9ad (RTL f04b2e3), ``SIGNOFF PASS`` with 29 checks
-(``runs/signoff_final.rst``, row ``signoff-a0ac9ad`` of ``runs/runs.csv``), and the database,
-DEF and GDS after the ECO stage that it judged (row ``eco-a0ac9ad``). Each topic has its own
-table with a column for the run, so that a later run can replace the figures one table at a
-time.
+Unless a table names another run, every figure here comes from release 1.0 (commit 0ebbe95,
+whole sign-off run of the fresh-clone build), called release 1.0 below. That build is a fresh
+clone of commit 688ae83 (RTL 8acaf7b) built by ``make views`` from an empty build folder; its
+views were committed as 0ebbe95, and ``make signoff`` on the clone at 0ebbe95 ran the whole
+sign-off (``signoff run signoff/hinterland_lwr.toml -j 8 --record``, 24 December 2026, about
+05:56 to 06:27 UTC): ``SIGNOFF PASS`` with 30 checks passed. The run's report is
+``build/signoff/hinterland_lwr/report.json`` of that build, which is not committed. Rows marked
+DEF, GDS or LEF were read from the database, DEF and GDS after the ECO stage that the run judged
+(``build/flow/eco``, database MD5 d58c5605) and from the abstract in ``build/flow/views``, with
+short scripts that are not kept. Each topic has its own table with a column for the run, so that
+a later run can replace the figures one table at a time.
+
+The floorplan is that of the earlier signed-off run of commit a0ac9ad (RTL f04b2e3): the die,
+the core, the pin positions, the supply straps and the SRAM positions of release 1.0 were
+compared with the figures that this note gave for that run and are the same, and the abstract
+LEF of release 1.0 is byte-identical to the one committed from the view run of b20cb34.
 
 Outline, pins and layers
 ------------------------
@@ -32,29 +42,30 @@ centre line, where the clock trunk starts.
      - run
    * - die
      - 2,383.20 x 1,591.38 um (3,792,577 um2)
-     - signed-off run
+     - release 1.0
    * - core
      - 2,363.04 x 1,568.70 um, from (10.08, 11.34) to (2,373.12, 1,580.04) um
-     - signed-off run
+     - release 1.0; corners from the ECO database
    * - west pins
      - 35 on Metal3, y = 417.90 to 1,173.48 um, about 22 um apart; ``clk_smp`` at y = 795.90 um
-     - eco-a0ac9ad (DEF)
+     - release 1.0 (DEF, LEF)
    * - east pins
      - 118 on Metal3, y = 409.92 to 1,181.46 um, about 6.6 um apart
-     - eco-a0ac9ad (DEF)
+     - release 1.0 (DEF, LEF)
    * - supply pins
      - ``VDD`` and ``VSS`` on TopMetal1 straps (section Power)
-     - eco-a0ac9ad (GDS)
+     - release 1.0 (GDS, LEF)
    * - signal routing
-     - Metal2 to Metal5; wire length 572,938 / 817,494 / 375,877 / 329,748 um on Metal2 / 3 /
-       4 / 5, none on Metal1, TopMetal1 or TopMetal2; clock nets on Metal4 and Metal5
-     - signed-off run
+     - Metal2 to Metal5; wire length 575,597 / 818,212 / 371,419 / 340,305 um on Metal2 / 3 /
+       4 / 5, none on Metal1, TopMetal1 or TopMetal2. Of this, the 834 clock nets have 25,797 /
+       48,014 / 22,344 / 40,302 um on Metal2 / 3 / 4 / 5
+     - release 1.0; clock nets from the DEF
    * - supply routing
      - Metal1 rails, Metal5 straps, TopMetal1 straps; the SRAMs' own supply pins on Metal4
-     - eco-a0ac9ad
+     - release 1.0 (DEF)
    * - TopMetal2
-     - empty: no shape of the block on it
-     - eco-a0ac9ad (GDS)
+     - empty: no shape of the block on it, and none on TopVia2, in any cell
+     - release 1.0 (GDS)
 
 Halo and keep-outs
 ------------------
@@ -81,35 +92,35 @@ follows (lower-left corner of the placed macro):
    * - ``u_mem_acc0``
      - RM_IHPSG13_2P_1024x32_c2_bm_bist
      - (10.08, 1,194.67), R0
-     - eco-a0ac9ad
+     - release 1.0 (DEF)
    * - ``u_mem_acc1``
      - RM_IHPSG13_2P_1024x32_c2_bm_bist
      - (10.08, 11.34), MX
-     - eco-a0ac9ad
+     - release 1.0 (DEF)
    * - ``u_mem_xfa``
      - RM_IHPSG13_1P_1024x64_c2_bm_bist
      - (933.60, 1,243.58), R0
-     - eco-a0ac9ad
+     - release 1.0 (DEF)
    * - ``u_mem_xfb``
      - RM_IHPSG13_1P_1024x64_c2_bm_bist
      - (933.60, 11.34), MX
-     - eco-a0ac9ad
+     - release 1.0 (DEF)
    * - ``u_mem_est0``
      - RM_IHPSG13_1P_1024x32_c2_bm_bist
      - (1,956.48, 1,243.58), R0
-     - eco-a0ac9ad
+     - release 1.0 (DEF)
    * - ``u_mem_est1``
      - RM_IHPSG13_1P_1024x32_c2_bm_bist
      - (1,956.48, 11.34), MX
-     - eco-a0ac9ad
+     - release 1.0 (DEF)
    * - ``u_mem_perm``
      - RM_IHPSG13_1P_1024x32_c2_bm_bist
      - (606.24, 827.82), R0, in the band
-     - eco-a0ac9ad
+     - release 1.0 (DEF)
    * - ``u_mem_corr``
      - RM_IHPSG13_1P_1024x32_c2_bm_bist
      - (1,629.12, 427.10), MX, in the band
-     - eco-a0ac9ad
+     - release 1.0 (DEF)
 
 Power
 -----
@@ -136,10 +147,10 @@ must be budgeted at chip level.
      - run
    * - ``VDD`` straps on TopMetal1
      - 31, x = 65.88 + 75.6 k um (k = 0 to 30, last at 2,333.88 um)
-     - eco-a0ac9ad (GDS)
+     - release 1.0 (GDS, LEF)
    * - ``VSS`` straps on TopMetal1
      - 32, x = 28.08 + 75.6 k um (k = 0 to 31, last at 2,371.68 um)
-     - eco-a0ac9ad (GDS)
+     - release 1.0 (GDS, LEF)
    * - chip ``VDD`` straps on TopMetal2 assumed
      - centred at y = 25 + 100 k um from the block origin (k = 0 to 15)
      - ``flow/power_sources.tcl``
@@ -147,18 +158,18 @@ must be budgeted at chip level.
      - centred at y = 75 + 100 k um from the block origin (k = 0 to 15)
      - ``flow/power_sources.tcl``
    * - feed points
-     - 496 on ``VDD``, 512 on ``VSS``
-     - ``make power-sources`` of the signed-off build
+     - 496 on ``VDD``, 512 on ``VSS``, as for a0ac9ad
+     - ``make power-sources`` of the release 1.0 build
    * - static IR drop, workload run, typical corner
-     - ``VSS`` 0.084% (1.01 mV), ``VDD`` 0.081% (0.97 mV); limit 3% per rail
-     - signed-off run
+     - ``VSS`` 0.088% (1.05 mV), ``VDD`` 0.092% (1.11 mV); limit 3% per rail
+     - release 1.0
    * - power, ``workload`` bench run, func mode, typical corner
-     - 31.54 mW: internal 25.08, switching 6.45, leakage 0.013; clock network 11.46, registers
-       10.59, logic 3.27, SRAMs 6.22
-     - signed-off run
+     - 31.39 mW: internal 24.88, switching 6.50, leakage 0.013; clock network 11.38, registers
+       10.52, logic 3.27, SRAMs 6.22
+     - release 1.0
    * - energy over the workload run
-     - 29,503 nJ in 935,480 ns
-     - signed-off run
+     - 29,363 nJ in 935,480 ns
+     - release 1.0
 
 The power figure takes its activity from a simulation without cell delays, so glitch power is
 not counted.
@@ -209,56 +220,57 @@ cannot be sampled unambiguously on every ``clk_smp`` edge with the budget below.
      - fast
      - run
    * - ``clk_core_o`` at its pin (latency of the forwarded clock)
-     - 2.679
-     - 1.757
-     - 1.243
+     - 2.804
+     - 1.819
+     - 1.269
      - clock report C
    * - ``clk_cfg_o`` at its pin
-     - 2.737
+     - 2.762
      - 1.815
-     - 1.300
+     - 1.285
      - clock report C
    * - ``clk_smp`` registers, mean (reference of the ``clk_smp`` budgets)
-     - 2.352
-     - 1.525
-     - 1.063
-     - signed-off run
+     - 2.373
+     - 1.541
+     - 1.076
+     - release 1.0
    * - ``clk_smp`` registers, earliest to latest
-     - 2.296 to 2.369
-     - 1.513 to 1.572
-     - 1.075 to 1.127
+     - 2.354 to 2.427
+     - 1.528 to 1.581
+     - 1.067 to 1.107
      - clock report C
    * - clk_core registers, latest
-     - 2.778
-     - 1.840
-     - 1.326
+     - 2.875
+     - 1.872
+     - 1.322
      - clock report C
    * - clk_cfg registers, latest
-     - 2.649
-     - 1.773
-     - 1.282
+     - 2.738
+     - 1.765
+     - 1.242
      - clock report C
    * - skew clk_smp / clk_core / clk_cfg (limit 0.6)
-     - 0.07 / 0.42 / 0.35
-     - 0.06 / 0.31 / 0.27
-     - 0.05 / 0.26 / 0.24
+     - 0.073 / 0.462 / 0.354
+     - 0.053 / 0.325 / 0.230
+     - 0.040 / 0.259 / 0.186
      - clock report C
-   * - cross-domain arrival difference (limit 0.6)
-     - 0.37
-     - 0.28
-     - 0.24
+   * - cross-domain arrival difference, functional data pins (limit 0.6)
+     - 0.378
+     - 0.270
+     - 0.211
      - clock report C
    * - ``scan_clk`` registers, mean (reference of every shift budget)
-     - 2.704
-     - 1.745
-     - 1.209
-     - signed-off run
+     - 2.726
+     - 1.767
+     - 1.228
+     - release 1.0
 
-Clock report C is ``make clock-report CLOCK_STAGE=eco`` on the database that the signed-off run
-judged (``runs/clock_report_eco.txt``, database MD5 9e15d2fd, commit a0ac9ad); the section
-"Clock-tree report" below says how it measures. Every figure is the mean of the early and late
-arrival with the 5% derates. Sign-off's clock check found the clock slew at most 127 ps at the
-typical corner (limit 150 ps).
+Clock report C is ``make clock-report CLOCK_STAGE=eco`` on the database that release 1.0 judged,
+as ``make signoff`` ran it in the release 1.0 clone (``runs/clock_report_eco.txt`` of that clone,
+database MD5 d58c5605, commit 0ebbe95; the file committed in ``runs/`` is still that of a0ac9ad);
+the section "Clock-tree report" below says how it measures. Every figure is the mean of the early
+and late arrival with the 5% derates. Sign-off's clock check in release 1.0 found the clock slew
+at most 116 ps at the typical corner (limit 150 ps).
 
 Resets
 ------
@@ -292,7 +304,7 @@ assertion and release are both clocked.
 A shorter pulse may be missed. No order is required: either reset may be asserted at any time,
 alone or with the other, and released in either order. At power-up both must be asserted with
 ``clk_smp`` running. The bench's reset runs (``reset_core``, ``reset_cfg``, ``reset_both``)
-passed on the RTL and on the final netlist in the signed-off run; ``doc/verification.rst`` gives
+passed on the RTL and on the final netlist in release 1.0; ``doc/verification.rst`` gives
 what they cover.
 
 Port budgets
@@ -362,7 +374,7 @@ ns on clk_cfg and ``clk_cfg_o`` and 1.2 ns in shift; hold uncertainty is 0.05 ns
 
 The register port has the longer budget because the bridge sits at the die centre.
 
-Results at the ports, from the signed-off run:
+Results at the ports, from release 1.0:
 
 .. list-table::
    :header-rows: 1
@@ -372,21 +384,21 @@ Results at the ports, from the signed-off run:
      - value
      - run
    * - worst setup, any path, func mode (``scan_in[6]`` to a correlator scan input)
-     - +0.488 ns slow, +1.525 ns fast
-     - signed-off run
-   * - worst output setup, func mode (``scan_out[7]``)
-     - +0.602 ns slow
-     - signed-off run
-   * - worst output hold, func mode (``reg_rdata_o[22]``)
-     - +0.068 ns fast
-     - signed-off run
+     - +0.225 ns slow, +1.434 ns fast
+     - release 1.0
+   * - worst output setup, func mode (``scan_out[5]``)
+     - +0.480 ns slow
+     - release 1.0
+   * - worst output hold, func mode (``reg_rdata_o[25]``)
+     - +0.082 ns fast
+     - release 1.0
    * - worst setup and hold, shift mode
-     - +4.522 ns slow, +0.075 ns fast
-     - signed-off run
+     - +4.497 ns slow, +0.081 ns fast
+     - release 1.0
    * - spread of the port registers' clock arrival, slow: clk_smp / clk_core / clk_cfg /
        scan_clk
-     - 0.016 / 0.199 / 0.060 / 0.339 ns (limits 0.5 / 0.5 / 0.6 / 1.2)
-     - signed-off run
+     - 0.019 / 0.203 / 0.043 / 0.344 ns (limits 0.5 / 0.5 / 0.6 / 1.2)
+     - release 1.0
 
 Scan
 ----
@@ -403,7 +415,7 @@ mode pins static in each mode. Only two modes are timed: functional mode and shi
      - run
    * - chains and lengths
      - 8: chains 0 to 6 of 422 flops, chain 7 of 420 flops (3,374 scan flops)
-     - ``make scan-flush`` on the ECO netlist of the signed-off build
+     - ``make scan-flush`` on the ECO netlist of the release 1.0 build
    * - ``scan_clk``
      - 25 MHz (40 ns), shift only
      - ``constraints/shift.sdc``
@@ -428,10 +440,11 @@ view back (``make views-check``); a view that fails its read-back stops make. Ea
 written in an OpenROAD session of its own, one corner and one mode a session, because with
 several corners loaded a model's arcs mix them. The LEF and the six Liberty models are also
 committed in ``views/`` (``make views-copy`` refreshes them), and every whole sign-off run compares
-them with the ones just built (``[[rebuilt]]`` in ``signoff/hinterland_lwr.toml``). That check
-passed on the copies of commit b20cb34 (``signoff run --only rebuilt``, 7 of 7 items) and was seen
-to fail with one figure of ``views/hinterland_lwr_func_fast.lib`` changed. Neither the LEF nor a
-model holds a date or a path, and two further runs of every session gave byte-identical copies.
+them with the ones just built (``[[rebuilt]]`` in ``signoff/hinterland_lwr.toml``). In release 1.0
+that check passed on the copies committed in 0ebbe95 (7 of 7 items: the LEF equal, no entry of a
+model different). It was seen to fail, on the copies of commit b20cb34, with one figure of
+``views/hinterland_lwr_func_fast.lib`` changed. Neither the LEF nor a model holds a date or a
+path, and at b20cb34 two further runs of every session gave byte-identical copies.
 
 .. list-table::
    :header-rows: 1
@@ -481,11 +494,12 @@ What the models assume
 - Parasitics come from OpenRCX with the platform's ``rcx_patterns.rules``, each cut layer's
   resistance taken from the kit's technology LEF (Via1 to Via4 20 ohm, TopVia1 4 ohm, TopVia2
   2.2 ohm, where the platform's ``setRC.tcl`` leaves a tenth), and the capacitance scaled by 1.12
-  at slow, 1.0 at typical and 0.88 at fast, as sign-off scales it. In a trial session on the same
-  database the slow SPEF came out the same with the platform's via values, apart from its date,
-  since the extractor reads each via's resistance from the LEF's via definitions.
+  at slow, 1.0 at typical and 0.88 at fast, as sign-off scales it. In a trial session on the
+  database of the view runs of b20cb34 and 3a84886 the slow SPEF came out the same with the
+  platform's via values, apart from its date, since the extractor reads each via's resistance
+  from the LEF's via definitions.
 - Delays are nominal. ``write_timing_model`` leaves out ``set_timing_derate`` and clock
-  uncertainty: in trial sessions on the same database, every arc of the slow functional model
+  uncertainty: in trial sessions on that database, every arc of the slow functional model
   came out the same with the SDC's derates of 0.95 and 1.05, with none, and with 0.80 and 1.20.
   The block's own derates cost about 5% of its clock
   insertion on each side of a check (0.12 ns at slow), and the chip must allow for them at the
@@ -511,7 +525,8 @@ What the models assume
   and the same with 2 and 1 for ``clk_core_o``. In shift mode the forwarded clocks are
   ``scan_clk`` divided by one and need no multicycle path.
 - A clock-to-output arc holds one value, the late one, which also serves hold at the chip. The
-  model's register-to-output hold slack is up to 0.041 ns larger than the block's (shift, slow).
+  model's register-to-output hold slack is up to 0.042 ns larger than the block's (slow corner,
+  both modes, release 1.0).
 - The reset inputs have setup arcs to ``clk_smp``. The chip times them as asynchronous inputs, as
   the block does (``set_max_delay`` 5 ns to the first synchroniser stage), and the read-back does
   not compare them.
@@ -549,12 +564,17 @@ the fast one, on 231 of 278 slack figures (``adc_data_i[0]`` hold -0.770 ns in t
 and the driving cell counted, where the host and report ports, ``seq_chip_o`` and the scan ports
 have no arc (252 of 278 slack figures, such as ``reg_req_i`` setup 7.767 ns flat against none).
 
-Last results (``make views`` at commits b20cb34 and 3a84886, which gave byte-identical views and
-the same figures, on the database after the ECO stage of RTL f04b2e3): the LEF check and all six model checks pass, each on 278 slack figures, the setup and
-hold of 139 data ports (``reg_rdata_o[31:26]`` are constant and unconstrained on both sides).
-The largest difference between model and flat slack is 0.056 ns (``scan_out[0]`` setup at slow,
-in both modes), 0.035 ns at typical and 0.022 ns at fast. Worst slacks in ns, flat and model,
-with the signed-off flat slack in brackets:
+Last results (release 1.0: ``make views`` on the fresh clone of 688ae83 with an empty build
+folder, on the database after the ECO stage of RTL 8acaf7b, MD5 d58c5605; reports
+``build/flow/views/check/MODE_CORNER/report.txt`` and ``build/flow/views/check/lef.txt`` of that
+build). The LEF check passes (35 west pins, 118 east pins, 31 ``VDD`` and 32 ``VSS`` shapes on
+TopMetal1, obstructions on Metal1 to TopMetal1, 0 failures), and all six model checks pass, each
+on 278 slack figures, the setup and hold of 139 data ports (``reg_rdata_o[31:26]`` are constant
+and unconstrained on both sides), with 0 failures. The largest difference between model and flat
+slack is 0.049 ns at slow (``rpt_valid_o`` setup in shift mode; 0.048 ns on ``scan_out[4]`` setup
+in functional mode), 0.032 ns at typical and 0.020 ns at fast. Worst slacks in ns, flat and
+model, with the worst ``signed`` slack of the report (flat, with the SDC's derates and clock
+uncertainty) in brackets:
 
 .. list-table::
    :header-rows: 1
@@ -566,41 +586,45 @@ with the signed-off flat slack in brackets:
      - register-to-output setup
      - register-to-output hold
    * - func, slow
-     - 1.180 / 1.180 (0.589)
-     - 0.483 / 0.483 (0.196)
-     - 0.835 / 0.787 (0.602)
-     - 0.356 / 0.384 (0.253)
+     - 0.961 / 0.961 (0.353)
+     - 0.486 / 0.486 (0.197)
+     - 0.719 / 0.672 (0.480)
+     - 0.429 / 0.458 (0.323)
    * - func, typical
-     - 1.717 / 1.717 (1.227)
-     - 0.381 / 0.381 (0.178)
-     - 1.424 / 1.394 (1.220)
-     - 0.229 / 0.246 (0.143)
+     - 1.586 / 1.586 (1.089)
+     - 0.382 / 0.382 (0.176)
+     - 1.358 / 1.327 (1.151)
+     - 0.262 / 0.279 (0.174)
    * - func, fast
-     - 1.985 / 1.985 (1.556)
-     - 0.269 / 0.269 (0.087)
-     - 1.769 / 1.750 (1.582)
-     - 0.156 / 0.167 (0.068)
+     - 1.906 / 1.906 (1.472)
+     - 0.286 / 0.286 (0.103)
+     - 1.738 / 1.719 (1.550)
+     - 0.171 / 0.183 (0.082)
    * - shift, slow
-     - 14.855 / 14.855 (13.156)
-     - 0.607 / 0.607 (0.304)
-     - 18.659 / 18.611 (17.392)
-     - 0.462 / 0.502 (0.388)
+     - 14.640 / 14.640 (12.928)
+     - 0.611 / 0.611 (0.306)
+     - 18.543 / 18.497 (17.271)
+     - 0.493 / 0.534 (0.418)
    * - shift, typical
-     - 16.899 / 16.899 (15.387)
-     - 0.388 / 0.388 (0.174)
-     - 19.131 / 19.101 (17.888)
-     - 0.312 / 0.337 (0.247)
+     - 16.786 / 16.786 (15.266)
+     - 0.387 / 0.387 (0.155)
+     - 19.072 / 19.041 (17.826)
+     - 0.305 / 0.330 (0.240)
    * - shift, fast
-     - 18.023 / 18.023 (16.612)
-     - 0.238 / 0.238 (0.060)
-     - 19.405 / 19.386 (18.175)
-     - 0.234 / 0.251 (0.172)
+     - 17.951 / 17.951 (16.535)
+     - 0.227 / 0.227 (0.049)
+     - 19.382 / 19.362 (18.151)
+     - 0.196 / 0.213 (0.137)
 
 The worst input-to-register setup in functional mode is on ``scan_in``, whose budget is set
-against ``clk_smp`` whatever domain the chain starts in, and the worst hold on ``adc_data_i``
-(``scan_in[5]`` at fast). The clock-tree report in the views folder passes at every corner and
-equals ``runs/clock_report_eco.txt`` below its header, with the largest cross-domain arrival
-difference 0.365 ns at slow on functional data pins (limit 0.6 ns).
+against ``clk_smp`` whatever domain the chain starts in, and the worst hold on ``adc_data_i[3]``
+at slow and typical and on ``scan_in[5]`` at fast. In shift mode the worst input-to-register
+setup is on ``rpt_ready_i``, and the worst hold on ``adc_data_i[3]`` at slow and on
+``reg_wdata_i[17]`` at typical and fast. The clock-tree report in the views folder passes at
+every corner and equals the release 1.0 clone's ``runs/clock_report_eco.txt`` (clock report C of
+the section Clocks) below its two header lines; the headers give the same database MD5, and
+name commit 688ae83 and 0ebbe95, at which each was written. The largest cross-domain arrival
+difference is 0.378 ns at slow on functional data pins (limit 0.6 ns).
 
 Clock-tree report
 -----------------
@@ -626,11 +650,13 @@ copy of the tree database of this session's flow with two delay cells before
 ``u_mem_xfa/u_macro/A_CLK`` (``flow/clock_report_fault.tcl`` with ``FAULT_PIN`` set to that
 pin): advance -1.549 ns, clk_core skew 1.90 ns and SRAM insertion 4.35 ns at slow.
 
-Last results: ``make clock-report`` with ``CLOCK_STAGE=cts`` and ``CLOCK_STAGE=eco`` on the
-signed-off build of commit a0ac9ad (RTL f04b2e3, flow scripts of 83508f6), committed in a20288e
-as ``runs/clock_report_cts.txt`` (tree database, MD5 bfe3b3da, placement parasitics) and
-``runs/clock_report_eco.txt`` (database after the ECO stage, which sign-off judged, MD5
-9e15d2fd, extracted parasitics). Every figure passes at every corner.
+Last results, on the release 1.0 build (RTL 8acaf7b): ``make clock-report CLOCK_STAGE=eco``, run
+by ``make signoff`` in the release 1.0 clone at 0ebbe95 (database after the ECO stage, which
+sign-off judged, MD5 d58c5605, extracted parasitics), and ``make clock-report CLOCK_STAGE=cts``
+with ``CLOCK_DB`` set to that build's tree database (MD5 ee80f70f, placement parasitics), run
+from a separate checkout of 0ebbe95 with its own work folder after the release build's sign-off.
+Neither report is committed; ``runs/clock_report_cts.txt`` and ``runs/clock_report_eco.txt``
+still hold those of a0ac9ad (MD5 bfe3b3da and 9e15d2fd). Every figure passes at every corner.
 
 .. list-table::
    :header-rows: 1
@@ -643,60 +669,62 @@ as ``runs/clock_report_cts.txt`` (tree database, MD5 bfe3b3da, placement parasit
      - after ECO, fast
      - limit
    * - insertion to clk_smp registers, max
-     - 2.26
-     - 2.37
-     - 1.57
-     - 1.13
+     - 2.253
+     - 2.427
+     - 1.581
+     - 1.107
      - 2.7
    * - insertion to clk_core registers, max
-     - 2.57
-     - 2.78
-     - 1.84
-     - 1.33
+     - 2.648
+     - 2.875
+     - 1.872
+     - 1.322
      - 3.0
    * - insertion to clk_cfg registers, max
-     - 2.50
-     - 2.65
-     - 1.77
-     - 1.28
+     - 2.487
+     - 2.738
+     - 1.765
+     - 1.242
      - 3.0
    * - insertion to SRAM clock pins, max
-     - 2.34
-     - 2.52
-     - 1.68
-     - 1.21
+     - 2.335
+     - 2.625
+     - 1.726
+     - 1.218
      - 3.0
    * - insertion to ``clk_core_o`` / ``clk_cfg_o``
-     - 2.57 / 2.55
-     - 2.68 / 2.74
-     - 1.76 / 1.82
-     - 1.24 / 1.30
+     - 2.584 / 2.475
+     - 2.804 / 2.762
+     - 1.819 / 1.815
+     - 1.269 / 1.285
      - none
    * - SRAM clock advance on the wrapper's registers, min to max
-     - 0.12 to 0.20
-     - 0.13 to 0.21
+     - 0.133 to 0.198
+     - 0.120 to 0.204
      - shown
      - shown
      - 0.1 to 0.3 (slow)
    * - skew clk_smp / clk_core / clk_cfg
-     - 0.14 / 0.39 / 0.30
-     - 0.07 / 0.42 / 0.35
-     - 0.06 / 0.31 / 0.27
-     - 0.05 / 0.26 / 0.24
+     - 0.131 / 0.477 / 0.283
+     - 0.073 / 0.462 / 0.354
+     - 0.053 / 0.325 / 0.230
+     - 0.040 / 0.259 / 0.186
      - 0.6
    * - cross-domain arrival difference, functional / scan data
-     - 0.29 / 0.29
-     - 0.37 / 0.30
-     - 0.28 / 0.21
-     - 0.24 / 0.16
+     - 0.289 / 0.424
+     - 0.378 / 0.327
+     - 0.270 / 0.226
+     - 0.211 / 0.165
      - 0.6
 
 The plan's design figures (Clocks) are 2.0 to 2.6 ns of insertion, 0.4 ns of skew and 0.3 ns of
-cross-domain difference: after the ECO stage the clk_core and clk_cfg registers reach 2.78 and
-2.65 ns, the clk_core skew is 0.42 ns and the largest cross-domain difference 0.37 ns (from
-``u_regs/run_o`` to ``u_accumulator/pipe_handover[0]``), over those figures and within the
-limits. The latest clk_core register is ``u_deconvolver/backward_low[0][87]``, at the end of the
-deconvolver's tree of 1,523 registers.
+cross-domain difference: after the ECO stage the clk_core and clk_cfg registers reach 2.875 and
+2.738 ns and the SRAM clock pins 2.625 ns, the clk_core skew is 0.462 ns, and the largest
+cross-domain difference is 0.378 ns on functional data pins (from ``u_regs/run_o`` to
+``u_accumulator/pipe_handover[0]``) and 0.327 ns on scan data pins, over those figures and within
+the limits. The latest clk_core register at slow is ``u_deconvolver/forward_high[0][53]``, in the
+deconvolver's tree, which drives 1,523 clock pins in the ECO database (counted through its
+buffers from the deconvolver's clock gate).
 
 Earlier structure, for the record: the trunk of four ``sg13g2_buf_8``, unit gates at their
 registers and clock nets estimated as Metal2 gave 3.63 to 3.79 ns at slow on the routed
@@ -706,22 +734,24 @@ database (commit 106bd81), every insertion limit missed. The changes of the tree
 What was not checked
 --------------------
 
-The signed-off run passed every check it ran. These were not checked, each for the reason
-given; ``doc/verification.rst`` (What was not checked) has the detail.
+Release 1.0 passed every check it ran, and so did the ``--release`` run of the same build
+(``make release``, 31 checks passed). These were not checked, each for the reason given;
+``doc/verification.rst`` (What was not checked) has the detail.
 
 - Metal density: no run checked the kit's density rules, because the block carries no metal
   fill (section Metal fill and density). The chip checks density after its own fill.
-- The kit's extra DRC rules in the release run: ``--release`` at commit a20288e ran 590 rules
-  and left out the extra ones, as sign-off does for a release of over 10,000 cells. The whole
-  run of a0ac9ad ran all 862 rules, the extra ones included, on the same GDS, with no marker.
+- The kit's extra DRC rules in the release run: the ``--release`` run of release 1.0 ran 590
+  rules and left out the extra ones, as sign-off does for a release of over 10,000 cells. The
+  whole run of release 1.0 ran all 862 rules, the extra ones included, on the same GDS, with no
+  marker.
 - The inside of the SRAMs: DRC and LVS take the three SRAM macros as black boxes. Their pins,
   and spacing and shorts to their metal, are checked; their own layout and netlist are the
   kit's.
-- Equivalence of 84 registers: the RTL-to-netlist check proved 3,280 of 3,364 registers' next
-  states; 84 adder and divider bits of the deconvolver rest on 64 random runs of 20,000 cycles.
+- Equivalence of 76 registers: the RTL-to-netlist check proved 3,288 of 3,364 registers' next
+  states; 76 adder bits of the deconvolver rest on 64 random runs of 20,000 cycles.
 - SRAM models at the fast corner: the kit's fast SRAM models are at -55 C, the cells' at -40 C,
   so every fast-corner figure at an SRAM pin is an estimate. This includes the thinnest margin,
-  hold +1.8 ps at ``u_mem_acc0/u_macro/B_DIN[31]`` (func mode, fast corner).
+  hold +0.068 ns at ``u_mem_acc1/u_macro/B_DIN[31]`` (func mode, fast corner, release 1.0).
 - Scan capture: only functional mode and shift are constrained. A capture cycle with
   ``scan_mode`` = 1 and ``scan_en`` = 0 is not timed.
 - Power integrity beyond the static drop: the IR-drop figure is static, with ideal supplies at
