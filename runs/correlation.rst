@@ -128,57 +128,61 @@ the slow corner the overstatement reaches 0.119 ns on the same nets, where hold 
 more. The ECO stage repairs hold to 0.08 ns, which covers 0.038 + 0.012 ns with 0.03 ns to
 spare; ``flow/eco.tcl`` says so where it sets the margin.
 
-After: the rebuilt design
--------------------------
+After: release 1.0
+------------------
 
-The flow of commit 3833ae0 (extraction, calibrated estimates and margin as above) rebuilt from the
-tree stage, whose database came out unchanged, and ``make correlation`` after sign-off's whole
-run of that build. On one database the timers still agree to 0.1 ps
-(``runs/correlation_database.txt``, endpoints in ``runs/correlation_database_endpoints.txt``).
-The last ECO round's figures against the routed result (``runs/correlation_round.txt``,
-endpoints in ``runs/correlation_round_endpoints.txt``):
+The flow of commit 3833ae0 (extraction, calibrated estimates and margin as above) built release
+1.0 (RTL of 8acaf7b) from a fresh clone with an empty build folder; ``make correlation`` ran in
+that build after its whole sign-off run (``runs/release_1_0.rst``). On one database the timers
+still agree to 0.1 ps (``runs/correlation_database.txt``, endpoints in
+``runs/correlation_database_endpoints.txt``). The last ECO round's figures against the routed
+result (``runs/correlation_round.txt``, endpoints in ``runs/correlation_round_endpoints.txt``):
 
 .. code-block:: text
 
    ===== ====== ===== ============== ========== ========= ============ ======= ======= =======
    mode  corner check sign-off worst flow worst mean diff largest diff clock   data    library
    ===== ====== ===== ============== ========== ========= ============ ======= ======= =======
-   func  slow   setup 0.5051         0.4866     +0.0025   +0.0772      +0.0009 +0.0017 -0.0000
-   func  slow   hold  0.0835         0.0821     +0.0007   +0.0164      -0.0010 +0.0010 +0.0007
-   func  typ    setup 1.1792         1.1732     +0.0064   +0.0445      +0.0007 +0.0056 -0.0001
-   func  typ    hold  0.0936         0.0915     +0.0035   +0.0650      -0.0008 +0.0042 +0.0001
-   func  fast   setup 1.5282         1.5254     +0.0044   +0.0274      +0.0008 +0.0036 -0.0000
-   func  fast   hold  0.0782         0.0810     +0.0015   +0.0352      -0.0003 +0.0018 +0.0000
-   shift slow   setup 4.5217         4.5217     +0.0062   +0.0148      +0.0088 -0.0026 -0.0000
-   shift slow   hold  0.3036         0.2972     -0.0064   +0.0154      -0.0054 -0.0007 -0.0003
-   shift typ    setup 4.7034         4.7034     +0.0029   +0.0077      +0.0046 -0.0004 -0.0011
-   shift typ    hold  0.1630         0.1590     -0.0022   +0.0100      -0.0020 -0.0002 +0.0000
-   shift fast   setup 4.8132         4.8132     +0.0021   +0.0048      +0.0028 -0.0008 -0.0000
-   shift fast   hold  0.0792         0.0813     +0.0020   +0.0543      -0.0009 +0.0022 +0.0007
+   func  slow   setup 0.2251         0.2124     -0.0021   -0.0649      -0.0000 -0.0021 +0.0001
+   func  slow   hold  0.1611         0.1526     +0.0058   +0.0974      -0.0003 +0.0050 +0.0011
+   func  typ    setup 1.0185         1.0080     +0.0084   +0.0462      +0.0012 +0.0073 -0.0001
+   func  typ    hold  0.0989         0.1167     +0.0035   +0.0530      -0.0003 +0.0025 +0.0013
+   func  fast   setup 1.4342         1.4262     +0.0053   +0.0292      +0.0012 +0.0041 -0.0000
+   func  fast   hold  0.0679         0.0811     +0.0046   +0.0298      -0.0001 +0.0035 +0.0012
+   shift slow   setup 4.4972         4.4973     -0.0715   -0.1129      +0.0021 -0.0723 -0.0013
+   shift slow   hold  0.3048         0.2927     -0.0038   -0.0121      -0.0039 -0.0000 +0.0001
+   shift typ    setup 4.6905         4.6905     -0.0377   -0.0627      +0.0013 -0.0390 -0.0001
+   shift typ    hold  0.1658         0.1644     -0.0019   +0.0127      -0.0015 -0.0004 -0.0001
+   shift fast   setup 4.8058         4.8058     -0.0221   -0.0367      +0.0007 -0.0228 -0.0000
+   shift fast   hold  0.0810         0.0840     +0.0003   +0.0105      +0.0000 +0.0002 +0.0001
    ===== ====== ===== ============== ========== ========= ============ ======= ======= =======
 
-The last round's worst slacks now predict sign-off's within 3 ps for hold at the fast corners and
-19 ps for setup at slow (where the round repairs no setup); single endpoints differ by up to
-0.054 ns, all within the 0.08 ns that hold is repaired to. The routed timing of the ECO database
-at every mode and corner (``make eco`` writes ``runs/timing_eco_func.txt`` and
-``runs/timing_eco_shift.txt``) is the flow's final figure, and equals sign-off's.
+The last round's worst slacks predict sign-off's within 13 ps for hold at func/fast and 3 ps at
+shift/fast, and within 13 ps for setup at slow (where the rounds repair no setup); single
+endpoints at the fast corner differ by up to 0.030 ns, within the 0.08 ns that hold is repaired
+to. At the slow corner a changed net's estimate still overstates its hold by up to 0.097 ns, where
+hold has 0.15 ns and more. The routed timing of the ECO database at every mode and corner
+(``make eco`` writes ``runs/timing_eco_func.txt`` and ``runs/timing_eco_shift.txt``) is the
+flow's final figure and equals sign-off's. The same flow on the RTL of f04b2e3 (a rebuild from the
+tree stage of the a0ac9ad build, commit 3833ae0) gave sign-off's worst hold +0.078 ns and setup
++0.505 ns, with the last round within 3 ps of sign-off's worst hold.
 
-Sign-off's worst slacks, before (whole run of a0ac9ad) and after (whole run of the build of
-3833ae0), in ns:
+Sign-off's worst slacks, before (whole run of a0ac9ad) and after (whole run of release 1.0), in
+ns:
 
 .. code-block:: text
 
    mode  corner  setup before  setup after  hold before  hold after
-   func  slow       0.4879       0.5051       0.1378       0.0835
-   func  typ        1.1713       1.1792       0.0455       0.0936
-   func  fast       1.5250       1.5282       0.0018       0.0782
-   shift slow       4.5217       4.5217       0.2933       0.3036
-   shift typ        4.7034       4.7034       0.1557       0.1630
-   shift fast       4.8132       4.8132       0.0750       0.0792
+   func  slow       0.4879       0.2251       0.1378       0.1611
+   func  typ        1.1713       1.0185       0.0455       0.0989
+   func  fast       1.5250       1.4342       0.0018       0.0679
+   shift slow       4.5217       4.4972       0.2933       0.3048
+   shift typ        4.7034       4.6905       0.1557       0.1658
+   shift fast       4.8132       4.8058       0.0750       0.0810
 
-Hold at func/slow fell from 0.138 to 0.084 ns: the rounds at the slow corner now repair hold to
-0.08 ns on estimates that no longer overstate it, where before the overstated estimates left
-more. The thinnest margin is now hold at func/fast, 0.078 ns, against 0.0018 ns before. It
-rests on the kit's fast SRAM models, which are characterised at -55 C while the cells' fast
-corner is -40 C (doc/verification.rst, What was not checked), so at an SRAM input it is an
-estimate.
+The thinnest margin is now hold at func/fast, 0.068 ns at ``u_mem_acc1/u_macro/B_DIN[31]``,
+against 0.0018 ns before. It rests on the kit's fast SRAM models, which are characterised at
+-55 C while the cells' fast corner is -40 C (doc/verification.rst, What was not checked), so at
+an SRAM input it is an estimate. Setup at func/slow fell from 0.488 to 0.225 ns (a scan input to
+a correlator register): the RTL fix of release 1.0 changed the placement, and the ECO stage
+repairs no setup.

@@ -33,3 +33,4 @@ eco-1.0,8acaf7b,3833ae0,eco,make record,"make eco, routed timing of the ECO data
 signoff-1.0,8acaf7b,3833ae0,signoff,make record,sign-off,43234,639055,60.9,,,,,,,,,0.225,0.0679,,,,0,0,"PASS, 30 passed",28.6,make signoff at 0ebbe95 on the release 1.0 build; runs/release_1_0.rst
 signoff-3833ae0,f04b2e3,3833ae0,signoff,make record,sign-off,43269,639491,60.9,,,,,,,,,0.505,0.0782,,,,0,0,"PASS, 30 passed",32.3,make signoff on a fresh clone of 3833ae0 with an empty build folder
 release-3833ae0,f04b2e3,3833ae0,signoff release,make record,sign-off,43269,639491,60.9,,,,,,,,,0.505,0.0782,,,,0,0,"PASS, 31 passed",15.8,make release on the same build
+release-1.0,8acaf7b,3833ae0,signoff release,make record,sign-off,43234,639055,60.9,,,,,,,,,0.225,0.0679,,,,0,0,"PASS, 31 passed",15.5,make release at 0ebbe95 on the release 1.0 build; runs/release_1_0.rst

@@ -22,7 +22,8 @@ took that commit. On the same build:
 
 - `make signoff` (the whole sign-off run with `--record`, 31 minutes) ends
   `SIGNOFF PASS hinterland_lwr: 30 passed`, with the committed views equal to the built ones;
-- `make release` (`--release`, RELEASE_MINUTES minutes) ends `RELEASE_VERDICT`;
+- `make release` (`--release`, 15 minutes) ends `SIGNOFF PASS hinterland_lwr: 31 passed`, its
+  `record` check included;
 - the project's own checks pass: the views' read-back (LEF, six Liberty models against flat
   timing), the clock-tree report at every corner, the four-state check and the scan flush.
 
@@ -55,8 +56,14 @@ Open, with their reasons:
 
 - Setup at the slow corner is +0.225 ns, against +0.488 ns in the build of a0ac9ad: the RTL fix
   changed the placement, and the ECO stage repairs no setup.
-- Five mutants survive the bench (27 of 30 and 18 of 20 caught); doc/verification.rst analyses
+- Five mutants survive the bench in the whole run (27 of 30 and 18 of 20 caught), six in the
+  release run, which proved one control mutant less equivalent; doc/verification.rst analyses
   them, and no new test was written for them.
+- The flow asks for clock nets on Metal4 and Metal5 (`MIN_CLOCK_ROUTING_LAYER`), and its clock
+  wire estimates assume those layers, but 54% of the routed clock wire lies on Metal2 and Metal3
+  (ECO DEF of release 1.0; the a0ac9ad layout had clock wire there too). The cause was not
+  looked into; timing and the clock report are taken from extraction and do not rest on the
+  estimate.
 - The clock plan's design figures (2.0 to 2.6 ns insertion, 0.4 ns skew, 0.3 ns cross-domain
   difference) are exceeded at the slow corner while the limits hold (2.88 ns, 0.46 ns, 0.38 ns).
 - The Liberty models are nominal: `write_timing_model` leaves out the block's 5% derates and clock
@@ -91,7 +98,7 @@ unless the row says otherwise.
 | deconvolver depth | 40 cycles or less | 28 | bench, `DECONV_DEPTH`, same run |
 | resets from random power-up states | every register at its reset value | 8 of 8 runs pass (80 of 80 for seeds 1 to 40, at 8acaf7b) | `make reset-random` |
 | line and branch coverage | 90% each | 98.7% lines, 97.9% branches | release 1.0 whole run |
-| mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 (one more control mutant proved equivalent); survivors in doc/verification.rst | release 1.0 whole run |
+| mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 (the release run, which proved no control mutant equivalent: 27 of 30, 17 of 20); survivors in doc/verification.rst | release 1.0 whole and release runs |
 | cell count (estimate) | about 32,000 | 33,058 logic cells (38,907 with ABC's buffers and ties) | synthesis, `KERNEL_TAPS` = 5, RTL 8acaf7b (`runs/cell_counts.txt`) |
 | cell ceiling | 64,000 | 38,907 | same synthesis |
 | setup at placement, slow corner, ideal clocks | within 5% of each period | clk_smp +0.165 ns, clk_core +0.456 ns, clk_cfg +4.639 ns | `make report` on the release build (`runs/timing_place_*.txt`) |
@@ -103,7 +110,7 @@ unless the row says otherwise.
 | SRAM clock pins ahead of their registers (plan) | 0.1 to 0.3 ns at slow | 0.12 to 0.20 ns | same report |
 | outline (goals of the limits) | die area at most 3,792,577 um2; width / height 1.49 to 1.51 | die 2,383.20 x 1,591.38 um (3,792,577 um2), ratio 1.498; core 2,363.04 x 1,568.70 um | release 1.0 whole run, `goals` |
 | utilization | 56% at synthesis (outline set at freeze) | 56.0% at synthesis, 58.9% placed, 60.9% after the ECO stage | `make utilization` at freeze; `make report`; release 1.0 whole run |
-| layers | Metal1 to Metal5 and TopMetal1, nothing on TopMetal2 | signals on Metal2 to Metal5 (clocks on Metal4 and Metal5), supply on Metal1, Metal5 and TopMetal1, nothing on TopMetal2 | release 1.0 whole run |
+| layers | Metal1 to Metal5 and TopMetal1, nothing on TopMetal2 | signals and clocks on Metal2 to Metal5 (the clock nets' 136 mm of wire: 54% on Metal2 and Metal3, 46% on Metal4 and Metal5), supply on Metal1, Metal5 and TopMetal1, nothing on TopMetal2 | release 1.0 whole run; clock wire by layer read from the ECO DEF |
 | static IR drop | 3% or less per rail | 0.092% VDD (1.11 mV), 0.088% VSS, fed at the chip grid's crossings | release 1.0 whole run |
 | DRC and LVS | no marker | 0 DRC markers of 862 rules (density not checked; SRAMs as black boxes); LVS clean | release 1.0 whole run |
 | power, workload run, typical | reported | 31.4 mW | release 1.0 whole run |
@@ -148,7 +155,7 @@ Liberty models into `views/`; `make signoff` builds everything, runs the whole s
 `make correlation` puts the flow's timing beside the last whole sign-off run's
 (`runs/correlation.rst`); `make record RUN=name` adds a row to `runs/runs.csv`. On this machine
 the release build took 65 minutes from synthesis to the checked views on 8 threads, the whole
-sign-off run 31 and the release run RELEASE_MINUTES, with another build on the machine.
+sign-off run 31 and the release run 15, with another build on the machine.
 
 ## Open items
 
