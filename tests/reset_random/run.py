@@ -1,6 +1,4 @@
 import argparse
-import json
-import os
 import shutil
 import subprocess
 import sys
@@ -8,26 +6,17 @@ import time
 from concurrent.futures import ThreadPoolExecutor
 from pathlib import Path
 
-ROOT = Path(__file__).resolve().parents[2]
+sys.path.insert(0, str(Path(__file__).resolve().parents[1]))
+from checks import ROOT, Check, kit, rtl_files, sram_models  # noqa: E402
+
 BENCH = ROOT / "tb/hinterland_lwr_tb.sv"
 CLOCK_GATE = ROOT / "tests/scan/sg13g2_slgcp_1_model.v"
 SECONDS = 300
 
 
-def fail(reason):
-    print(f"RESET FAIL {reason}")
-    sys.exit(1)
-
-
-def run(command, log, timeout=SECONDS):
-    try:
-        result = subprocess.run(command, capture_output=True, text=True, timeout=timeout)
-    except (OSError, subprocess.TimeoutExpired) as error:
-        fail(f"{command[0]} did not finish: {error}")
-    log.write_text(result.stdout + result.stderr)
-    if result.returncode != 0:
-        fail(f"{command[0]} exit {result.returncode}, see {log}")
-    return result.stdout
+CHECK = Check("RESET", SECONDS)
+fail = CHECK.fail
+run = CHECK.run
 
 
 # SOURCES
@@ -46,19 +35,10 @@ args = parser.parse_args()
 started = time.time()
 work = Path(args.work)
 work.mkdir(parents=True, exist_ok=True)
-design = json.loads((ROOT / "design.json").read_text())
-rtl = [ROOT / name for name in design["files"]]
-if args.rtl:
-    rtl = [Path(args.rtl) / Path(name).name for name in design["files"]]
-kit = Path(os.environ.get("PDK_ROOT", "")) / "ihp-sg13g2/libs.ref"
-liberty = kit / "sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib"
-sram = kit / "sg13g2_sram/verilog"
-srams = [sram / f"{macro}.v" for macro in design["macros"]]
-srams += [sram / "RM_IHPSG13_1P_core_behavioral_bm_bist.v",
-          sram / "RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"]
-for path in [BENCH, CLOCK_GATE, liberty] + rtl + srams:
-    if not path.is_file():
-        fail(f"missing file {path}")
+rtl = rtl_files(args.rtl)
+liberty = kit() / "sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib"
+srams = sram_models()
+CHECK.need([BENCH, CLOCK_GATE, liberty] + rtl + srams)
 for tool in ["yosys", "verilator"]:
     if shutil.which(tool) is None:
         fail(f"{tool} not found")

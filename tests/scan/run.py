@@ -1,6 +1,4 @@
 import argparse
-import json
-import os
 import re
 import shutil
 import subprocess
@@ -8,7 +6,9 @@ import sys
 import time
 from pathlib import Path
 
-ROOT = Path(__file__).resolve().parents[2]
+sys.path.insert(0, str(Path(__file__).resolve().parents[1]))
+from checks import ROOT, Check, kit, sram_models  # noqa: E402
+
 BENCH = ROOT / "tests/scan/hinterland_lwr_scan_tb.sv"
 CLOCK_GATE = ROOT / "tests/scan/sg13g2_slgcp_1_model.v"
 SCAN_FLOP = "sg13g2_sdfrbp_1"
@@ -17,20 +17,9 @@ MARGIN = 64
 SECONDS = 120
 
 
-def fail(reason):
-    print(f"SCAN FAIL {reason}")
-    sys.exit(1)
-
-
-def run(command, log):
-    try:
-        result = subprocess.run(command, capture_output=True, text=True, timeout=SECONDS)
-    except (OSError, subprocess.TimeoutExpired) as error:
-        fail(f"{command[0]} did not run: {error}")
-    log.write_text(result.stdout + result.stderr)
-    if result.returncode != 0:
-        fail(f"{command[0]} exit {result.returncode}, see {log}")
-    return result.stdout
+CHECK = Check("SCAN", SECONDS)
+fail = CHECK.fail
+run = CHECK.run
 
 
 # Seen to fail on scratch copies of the placed netlist: with scan_in[2] and scan_in[5] swapped at
@@ -47,16 +36,9 @@ started = time.time()
 netlist = Path(args.netlist)
 work = Path(args.work)
 work.mkdir(parents=True, exist_ok=True)
-design = json.loads((ROOT / "design.json").read_text())
-kit = Path(os.environ.get("PDK_ROOT", "")) / "ihp-sg13g2/libs.ref"
-liberty = kit / "sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib"
-sram = kit / "sg13g2_sram/verilog"
-srams = [sram / f"{macro}.v" for macro in design["macros"]]
-srams += [sram / "RM_IHPSG13_1P_core_behavioral_bm_bist.v",
-          sram / "RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"]
-for path in [netlist, BENCH, CLOCK_GATE, liberty] + srams:
-    if not path.is_file():
-        fail(f"missing file {path}")
+liberty = kit() / "sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib"
+srams = sram_models()
+CHECK.need([netlist, BENCH, CLOCK_GATE, liberty] + srams)
 for tool in ["yosys", "verilator"]:
     if shutil.which(tool) is None:
         fail(f"{tool} not found")

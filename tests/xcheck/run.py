@@ -1,21 +1,18 @@
 import argparse
-import json
-import os
 import subprocess
 import sys
 import time
 from concurrent.futures import ThreadPoolExecutor
 from pathlib import Path
 
-ROOT = Path(__file__).resolve().parents[2]
+sys.path.insert(0, str(Path(__file__).resolve().parents[1]))
+from checks import ROOT, Check, kit, rtl_files, sram_models  # noqa: E402
+
 BENCH = ROOT / "tests/xcheck/hinterland_lwr_xcheck_tb.sv"
 PHASES = range(4)
 SECONDS = 120
-
-
-def fail(reason):
-    print(f"XCHECK FAIL {reason}")
-    sys.exit(1)
+CHECK = Check("XCHECK", SECONDS)
+fail = CHECK.fail
 
 
 # SOURCES
@@ -30,21 +27,10 @@ args = parser.parse_args()
 
 work = Path(args.work)
 work.mkdir(parents=True, exist_ok=True)
-design = json.loads((ROOT / "design.json").read_text())
-rtl = [ROOT / name for name in design["files"]]
-if args.rtl:
-    rtl = [Path(args.rtl) / Path(name).name for name in design["files"]]
-
-kit = Path(os.environ.get("PDK_ROOT", "")) / "ihp-sg13g2/libs.ref"
-stdcell = kit / "sg13g2_stdcell/verilog"
-sram = kit / "sg13g2_sram/verilog"
-models = [stdcell / "sg13g2_stdcell.v", stdcell / "sg13g2_udp.v"]
-models += [sram / f"{macro}.v" for macro in design["macros"]]
-models += [sram / "RM_IHPSG13_1P_core_behavioral_bm_bist.v",
-           sram / "RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"]
-for path in [BENCH] + rtl + models:
-    if not path.is_file():
-        fail(f"missing file {path}")
+rtl = rtl_files(args.rtl)
+stdcell = kit() / "sg13g2_stdcell/verilog"
+models = [stdcell / "sg13g2_stdcell.v", stdcell / "sg13g2_udp.v"] + sram_models()
+CHECK.need([BENCH] + rtl + models)
 
 # COMPILE
 image = work / "xcheck.vvp"
@@ -52,13 +38,7 @@ compile_log = work / "compile.log"
 started = time.time()
 command = ["iverilog", "-g2012", "-DFUNCTIONAL", "-s", "hinterland_lwr_xcheck_tb", "-o", str(image),
            str(BENCH)] + [str(path) for path in rtl + models]
-try:
-    result = subprocess.run(command, capture_output=True, text=True, timeout=SECONDS)
-except (OSError, subprocess.TimeoutExpired) as error:
-    fail(f"iverilog did not run: {error}")
-compile_log.write_text(result.stdout + result.stderr)
-if result.returncode != 0:
-    fail(f"iverilog exit {result.returncode}, see {compile_log}")
+CHECK.run(command, compile_log)
 
 
 # RUNS

@@ -1,0 +1,63 @@
+"""Shared parts of the project's own simulation checks (tests/xcheck, tests/reset_random,
+tests/scan): the verdict line on failure, a logged tool run, and the sources that design.json
+and the kit give."""
+import json
+import os
+import subprocess
+import sys
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parents[1]
+
+
+class Check:
+    """A check whose lines start with NAME (XCHECK, RESET, SCAN)."""
+
+    def __init__(self, name, seconds):
+        self.name = name
+        self.seconds = seconds
+
+    def fail(self, reason):
+        print(f"{self.name} FAIL {reason}")
+        sys.exit(1)
+
+    def run(self, command, log, timeout=None):
+        """Runs a tool, writes its output to log, and fails the check unless it exits 0."""
+        try:
+            result = subprocess.run(command, capture_output=True, text=True, timeout=timeout or self.seconds)
+        except (OSError, subprocess.TimeoutExpired) as error:
+            self.fail(f"{command[0]} did not finish: {error}")
+        log.write_text(result.stdout + result.stderr)
+        if result.returncode != 0:
+            self.fail(f"{command[0]} exit {result.returncode}, see {log}")
+        return result.stdout
+
+    def need(self, paths):
+        for path in paths:
+            if not path.is_file():
+                self.fail(f"missing file {path}")
+
+
+def design():
+    return json.loads((ROOT / "design.json").read_text())
+
+
+def rtl_files(rtl_folder=None):
+    """The RTL as design.json lists it, or the same file names in rtl_folder (a copy with a fault)."""
+    names = design()["files"]
+    if rtl_folder:
+        return [Path(rtl_folder) / Path(name).name for name in names]
+    return [ROOT / name for name in names]
+
+
+def kit():
+    return Path(os.environ.get("PDK_ROOT", "")) / "ihp-sg13g2/libs.ref"
+
+
+def sram_models():
+    """The SRAMs' functional models: one file for each macro and the two behavioural cores."""
+    folder = kit() / "sg13g2_sram/verilog"
+    models = [folder / f"{macro}.v" for macro in design()["macros"]]
+    models += [folder / "RM_IHPSG13_1P_core_behavioral_bm_bist.v",
+               folder / "RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"]
+    return models
