@@ -125,6 +125,36 @@ The project's own checks on the same build, as printed by ``make views`` and ``m
    XCHECK PASS all four phase counter start values (0.1 s)
    SCAN PASS 8 chains of 422 422 422 422 422 422 422 420 flops shift a 486-bit pattern (34 s, 34 s to build)
 
+Figures that moved, from the whole run of a0ac9ad (``runs/signoff_final.rst``) to that of
+release 1.0, as each run's ``report.json`` gives them:
+
+.. code-block:: text
+
+   figure                        a0ac9ad    release 1.0
+   cells after synthesis         38,831     38,907
+   logic cells (sign-off count)  33,048     33,056
+   cells after the ECO stage     43,287     43,234
+   cell area, um2                639,688    639,055
+   utilization, %                60.9       60.9
+   wire length, um               2,096,058  2,105,533
+   worst setup, ns               0.4879     0.2251
+   worst hold, ns                0.0018     0.0679
+   setup func slow, ns           0.4879     0.2251
+   hold func fast, ns            0.0018     0.0679
+   setup shift slow, ns          4.5217     4.4972
+   hold shift fast, ns           0.0750     0.0810
+   clock latency, ns             2.704      2.726
+   clock skew (sign-off), ns     0.499      0.521
+   clock pin slew, ps            127.0      116.0
+   line coverage, %              98.7       98.7
+   branch coverage, %            97.9       97.9
+   mutants caught, %             90         90
+   control mutants caught, %     85         90
+   power, workload, mW           31.54      31.39
+   IR drop, %                    0.084      0.092
+   DRC markers                   0          0
+   die area, um2                 3,792,577  3,792,577
+
 Figures: ``runs/runs.csv`` rows ``eco-1.0``, ``signoff-1.0`` and ``release-1.0``; the routed timing
 of the ECO database in ``runs/timing_eco_func.txt`` and ``runs/timing_eco_shift.txt``; the clock
 report in ``runs/clock_report_eco.txt``; the correlation in ``runs/correlation.rst``. ``make report``
