@@ -40,7 +40,7 @@ flow: report check-plan route-report
 # SYNTHESIS
 synth:
 	@$(STAGE) --stamp $(STAMPS)/synth --log $(LOGS)/synth.log \
-	  --inputs $(RTL) design.json flow/config.mk --outputs $(RESULTS)/1_2_yosys.v \
+	  --inputs $(RTL) design.json flow/config.mk --outputs $(RESULTS)/1_2_yosys.v $(RESULTS)/1_synth.odb \
 	  -- sh -c '$(ORFS) clean_synth && $(ORFS) synth && cp $(RESULTS)/1_2_yosys.v $(WORK)/results/1_synth.v'
 	@$(MAKE) --no-print-directory cell-counts
 
@@ -334,9 +334,12 @@ VIEW_MODES := func shift
 VIEW_OPENROAD := openroad -exit -no_init -threads 4
 VIEW_INPUTS := $(ECO)/hinterland_lwr.odb constraints/environment.sdc flow/views.tcl flow/views_sdc.tcl flow/parasitics.tcl \
   $(LIBRARIES)
-.PHONY: views views-check views-check-lef views-check-model views-copy
+.PHONY: views views-build views-check views-check-lef views-check-model views-copy
 
-views: eco
+views: views-build
+	@$(MAKE) --no-print-directory views-check
+
+views-build: eco
 	@for corner in $(VIEW_CORNERS); do \
 	  $(STAGE) --stamp $(STAMPS)/views_func_$$corner --log $(LOGS)/8_views_func_$$corner.log \
 	    --inputs $(VIEW_INPUTS) $(FUNC_SDC) \
@@ -356,7 +359,6 @@ views: eco
 	  --outputs $(VIEWS)/hinterland_lwr_clock_report.txt \
 	  -- env FLOW_DIR=flow FLOW_HOME=$(FLOW_HOME) sh flow/clock_report.sh $(ECO)/hinterland_lwr.odb $(FUNC_SDC) \
 	  $(VIEWS_CHECK)/clock_report $(VIEWS)/hinterland_lwr_clock_report.txt
-	@$(MAKE) --no-print-directory views-check
 
 # READ-BACK
 # The abstract in a fresh session with the kit's LEFs; each Liberty model as
@@ -428,21 +430,37 @@ correlation:
 	  $(CHECKS_WORK)/correlation runs/correlation
 
 # SIGN-OFF
-.PHONY: power-sources signoff release
+.PHONY: power-sources signoff release digests
 
 # IR-drop feed points where the chip's TopMetal2 grid crosses the block's TopMetal1 straps.
 power-sources: eco
 	env POWER_DB=build/flow/eco/hinterland_lwr.odb POWER_SOURCES=signoff/power_sources.toml \
 	  openroad -exit -no_init flow/power_sources.tcl
 
+# The MD5 of every stage's outputs in this build, in the order the stages
+# finished, for comparing two builds of one commit stage by stage.
+DIGESTS ?= $(WORK)/stage_digests.txt
+digests:
+	$(PYTHON) flow/stage_digests.py $(STAMPS) $(DIGESTS)
+
 # The whole sign-off run on the routed layout and its hand-off views, with its
-# figures recorded in runs/signoff.csv, and the project's own checks beside it.
-signoff: views power-sources
-	signoff run signoff/hinterland_lwr.toml -j 8 --record
-	$(MAKE) --no-print-directory clock-report CLOCK_STAGE=eco
-	$(MAKE) --no-print-directory xcheck
-	$(MAKE) --no-print-directory scan-flush SCAN_NETLIST=$(ECO)/hinterland_lwr.v
+# figures recorded in runs/signoff.csv, and the project's own checks beside it:
+# every check runs whatever the ones before it gave, and make fails at the end
+# if any of them failed.
+signoff: views-build power-sources
+	@failed=""; \
+	signoff run signoff/hinterland_lwr.toml -j 8 --record || failed="$$failed sign-off"; \
+	$(MAKE) --no-print-directory views-check || failed="$$failed views-check"; \
+	$(MAKE) --no-print-directory clock-report CLOCK_STAGE=eco || failed="$$failed clock-report"; \
+	$(MAKE) --no-print-directory xcheck || failed="$$failed xcheck"; \
+	$(MAKE) --no-print-directory scan-flush SCAN_NETLIST=$(ECO)/hinterland_lwr.v || failed="$$failed scan-flush"; \
+	$(MAKE) --no-print-directory digests || failed="$$failed digests"; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	echo "signoff: the sign-off run and all own checks passed"
 
 # The release bars on the same build, in a folder of its own.
-release: views power-sources
-	signoff run signoff/hinterland_lwr.toml -j 8 --release --out build/signoff/release
+release: views-build power-sources
+	@failed=""; \
+	signoff run signoff/hinterland_lwr.toml -j 8 --release --out build/signoff/release || failed="$$failed sign-off"; \
+	$(MAKE) --no-print-directory digests || failed="$$failed digests"; \
+	if [ -n "$$failed" ]; then echo "release: failed:$$failed"; exit 1; fi

@@ -29,6 +29,13 @@ proc buffer_chain {net} {
     lappend nets $net
   }
 }
+# Database objects in name order. A handle such as _c8a0039e11560000_p_odb__dbInst
+# spells the object's address, which moves with the length of the
+# environment and the paths read before it: a list sorted on handles comes
+# out in a different order on another machine or in another folder.
+proc by_name {objects} {
+  return [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $objects]
+}
 proc find_inst {name} {
   global block
   set inst [$block findInst $name]
@@ -63,7 +70,7 @@ if {[llength $counter] != 2} {
   utl::error FLW 52 "expected 2 phase counter registers, found [llength $counter]"
 }
 set x $root_x
-foreach inst [lsort $counter] {
+foreach inst [by_name $counter] {
   set x [fix_cell $inst $x [expr {$root_y - 1.0}]]
 }
 utl::info FLW 53 [format "clock mux at (%.2f, %.2f), dividing gates from (%.2f, %.2f)" \
@@ -133,7 +140,7 @@ foreach inst [$block getInsts] {
 set driver_master [[ord::get_db] findMaster sg13g2_buf_16]
 set row_height 3.78
 set x $root_x
-foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $unit_gates] {
+foreach inst [by_name $unit_gates] {
   set x [expr {[fix_cell $inst $x [expr {$root_y + 1.5 * $row_height}]] + [um [$driver_master getWidth]]}]
 }
 

@@ -22,6 +22,14 @@ def digest(inputs, settings, command):
     return hasher.hexdigest()
 
 
+def file_md5(path):
+    hasher = hashlib.md5()
+    with open(path, "rb") as handle:
+        for block in iter(lambda: handle.read(1 << 20), b""):
+            hasher.update(block)
+    return hasher.hexdigest()
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--stamp", required=True)
@@ -61,7 +69,8 @@ def main():
         print(f"{name}: finished without {' '.join(missing)}")
         return 1
     with open(args.stamp, "w") as handle:
-        json.dump({"digest": current, "seconds": round(seconds), "finished": time.strftime("%Y-%m-%d %H:%M:%S")}, handle)
+        json.dump({"digest": current, "seconds": round(seconds), "finished": time.strftime("%Y-%m-%d %H:%M:%S"),
+                   "outputs": {path: file_md5(path) for path in args.outputs}}, handle)
     print(f"{name}: done in {seconds:.0f} s")
     return 0
 
