@@ -429,6 +429,20 @@ correlation:
 	sh flow/correlation.sh $(ECO)/hinterland_lwr.odb $(RESULTS)/7_eco2_shift_fast.odb build/signoff/hinterland_lwr \
 	  $(CHECKS_WORK)/correlation runs/correlation
 
+# FUNCTIONAL PATHS
+# The worst setup path of each clock among functional endpoints only (scan
+# data and enable pins and scan_out left out of the choice, not excepted), and
+# the spans of the scan stitches, on the ECO database, functional mode, slow.
+.PHONY: functional-paths
+
+functional-paths:
+	@mkdir -p $(CHECKS_WORK)/functional_paths
+	env FLOW_DIR=flow CORNER=slow MODE_SDC=$(FUNC_SDC) REPORT_DB=$(ECO)/hinterland_lwr.odb \
+	  REPORTS_DIR=$(CHECKS_WORK)/functional_paths REPORT_FILE=runs/timing_functional_eco.txt \
+	  $(OPENROAD) flow/functional_paths.tcl > $(CHECKS_WORK)/functional_paths/log 2>&1 \
+	  || { tail -5 $(CHECKS_WORK)/functional_paths/log; exit 1; }
+	@sed -n 4,10p runs/timing_functional_eco.txt
+
 # SIGN-OFF
 .PHONY: power-sources signoff release digests
 
@@ -454,6 +468,7 @@ signoff: views-build power-sources
 	$(MAKE) --no-print-directory clock-report CLOCK_STAGE=eco || failed="$$failed clock-report"; \
 	$(MAKE) --no-print-directory xcheck || failed="$$failed xcheck"; \
 	$(MAKE) --no-print-directory scan-flush SCAN_NETLIST=$(ECO)/hinterland_lwr.v || failed="$$failed scan-flush"; \
+	$(MAKE) --no-print-directory functional-paths || failed="$$failed functional-paths"; \
 	$(MAKE) --no-print-directory digests || failed="$$failed digests"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: the sign-off run and all own checks passed"

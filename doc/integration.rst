@@ -400,6 +400,56 @@ Results at the ports, from release 1.0:
      - 0.019 / 0.203 / 0.043 / 0.344 ns (limits 0.5 / 0.5 / 0.6 / 1.2)
      - release 1.0
 
+Margin at functional endpoints
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The worst setup paths in functional mode at the slow corner end on scan stitches: a scan flop's
+scan data input (``SCD``) or a ``scan_out`` port. In functional mode ``scan_en`` is 0, so these
+paths carry no functional data, but they are timed, and no exception hides them. ``make
+functional-paths`` (``flow/functional_paths.tcl``, also run by ``make signoff``) reports the worst
+setup path of each clock among the functional endpoints only, skipping ``SCD``, ``SCE`` and
+``scan_out`` in the choice; it is a report, not an exception. On the release 1.0 layout (the
+rebuild of commit 1f2ac9c, whose stage outputs equal release 1.0's; ``runs/timing_functional_eco.txt``),
+functional mode, slow corner, extracted parasitics:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 16 12 42
+
+   * - clock
+     - worst, all endpoints
+     - worst, functional
+     - scan endpoints ahead
+     - worst functional endpoint
+   * - clk_smp
+     - +0.480 ns
+     - +2.043 ns
+     - 9
+     - ``u_capture/sample_pin[10]`` from ``adc_data_i[10]``
+   * - clk_core
+     - +0.225 ns
+     - +0.382 ns
+     - 1
+     - ``u_deconvolver/forward_high_sum[25]``
+   * - clk_cfg
+     - +1.268 ns
+     - +1.268 ns
+     - 0
+     - ``u_regs/reg_rdata_o[4]``
+   * - clk_core_o
+     - +4.551 ns
+     - +4.551 ns
+     - 0
+     - ``seq_chip_o``
+   * - clk_cfg_o
+     - +7.075 ns
+     - +7.075 ns
+     - 0
+     - ``reg_rdata_o[20]``
+
+So the functional margin at slow is +0.382 ns on clk_core, inside the deconvolver; the
++0.225 ns of the whole run is the stitch from ``scan_in[6]`` to ``u_correlator/sum[0]``.
+
 Scan
 ----
 
@@ -430,6 +480,17 @@ mode pins static in each mode. Only two modes are timed: functional mode and shi
 Every register is on one of eight chains between ``scan_in[7:0]`` and ``scan_out[7:0]``, shifted
 by ``scan_clk`` with ``scan_mode`` = 1 and ``scan_en`` = 1. No lockup latches are needed,
 because all registers share the scan_clk tree in shift.
+
+The chains are built in the placement stage (``flow/place.tcl``) on the globally placed design
+by OpenROAD's ``execute_dft_plan`` with every clock domain mixed on a chain; their order is the
+one that command gives, and the flow changes it only where a chain would end on the first stage
+of a reset synchroniser. The stitches follow the placement: ``make functional-paths`` measures,
+for each of the 3,374 scan data pins, the distance from its driving pin (x plus y), on the same
+layout as above. The median is 25.4 um; 400 stitches span more than 50 um, 65 more than 200 um,
+28 more than 400 um and 10 more than 800 um. The longest is 1,061 um (a deconvolver stitch), and
+the one from the ``scan_in[6]`` port buffer to ``u_correlator/sum[0]`` spans 834 um, which makes
+it the worst setup path of the functional mode. In shift mode these stitches have more than
+4.4 ns of setup margin at the 40 ns ``scan_clk`` period.
 
 Hand-off views
 --------------
