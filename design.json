@@ -29,7 +29,7 @@
     },
     {
       "port": "scan_clk",
-      "period_ns": null,
+      "period_ns": 40,
       "target_ns": 40
     }
   ],
@@ -66,7 +66,8 @@
       "+test=far",
       "+test=single",
       "+test=stop_start",
-      "+test=abort_last"
+      "+test=abort_last",
+      "+test=shift"
     ]
   },
   "spec": "doc/spec.rst",

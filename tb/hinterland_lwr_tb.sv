@@ -812,6 +812,19 @@ module hinterland_lwr_tb;
     load_kernel();
   endtask
 
+  // DECONVOLVER DEPTH
+  // Specification, Deconvolver: from the window read of word 0 to the write of word 0 of the next
+  // estimate, 22 + KERNEL_TAPS clk_core cycles, one more for an odd tap count (28, 28 and 30 at
+  // 5, 6 and 7 taps). The bound of at most 40 cycles is checked as well.
+  localparam int DECONV_DEPTH = 22 + KERNEL_TAPS + KERNEL_TAPS % 2;
+
+  function automatic void check_depth(logic [31:0] depth);
+    if (depth == 0 || depth > 40) fail($sformatf("DECONV_DEPTH reads %0d, not 1 to 40", depth));
+    if (depth != DECONV_DEPTH)
+      fail($sformatf("DECONV_DEPTH reads %0d, the specification gives %0d for %0d taps", depth, DECONV_DEPTH,
+                     KERNEL_TAPS));
+  endfunction
+
   // RUN: WORKLOAD
   task automatic test_workload();
     int latency;
@@ -827,7 +840,7 @@ module hinterland_lwr_tb;
     for (int i = 1; i < 3; i++)
       if (record_ends[i] - record_ends[i - 1] > interval) interval = record_ends[i] - record_ends[i - 1];
     reg_read(ADDR_DEPTH, OK, depth);
-    if (depth == 0 || depth > 40) fail($sformatf("DECONV_DEPTH reads %0d, not 1 to 40", depth));
+    check_depth(depth);
     reg_expect(ADDR_RECORDS, 32'd3);
     reg_expect(ADDR_DROPS, 32'd0);
     $display("FIGURE record_cycles %0d", interval);
@@ -985,7 +998,7 @@ module hinterland_lwr_tb;
     reg_expect(ADDR_RECORDS, 32'd1);
     reg_expect(ADDR_DROPS, 32'd0);
     reg_read(ADDR_DEPTH, OK, rdata);
-    if (rdata == 0 || rdata > 40) fail($sformatf("DECONV_DEPTH reads %0d, not 1 to 40", rdata));
+    check_depth(rdata);
     check_kernel();
     check_table();
   endtask
@@ -1585,6 +1598,47 @@ module hinterland_lwr_tb;
     while (cfg_edges < cfg_before + 4 || core_edges < core_before + 8) @(negedge clk_smp);
   endtask
 
+  // RUN: SHIFT
+  // Shift mode as the shift constraints hold it (scan_mode and scan_en high) for SHIFT_PULSES
+  // scan_clk periods of 40 ns (Test mode: in shift mode every clock gate is open). Each scan_clk
+  // rising edge must give one rising edge of clk_core_o and of clk_cfg_o at the same time, and
+  // clk_smp none. The port resets are low from time 0; the mode is entered and left at a clk_smp
+  // falling edge with scan_clk low, and the block is reset afterwards.
+  localparam int SHIFT_PULSES = 32;
+  localparam real SCAN_PERIOD_NS = 40.0;
+
+  task automatic test_shift();
+    longint core_before;
+    longint cfg_before;
+    realtime rise;
+    @(negedge clk_smp);
+    scan_mode = 1'b1;
+    scan_en = 1'b1;
+    core_before = core_edges;
+    cfg_before = cfg_edges;
+    for (int i = 1; i <= SHIFT_PULSES; i++) begin
+      #(SCAN_PERIOD_NS / 2.0);
+      scan_clk = 1'b1;
+      rise = $realtime;
+      #1.0;
+      if (core_edges != core_before + i || core_rise_time != rise)
+        fail($sformatf("clk_core_o did not rise once with scan_clk rising edge %0d in shift mode", i));
+      if (cfg_edges != cfg_before + i || cfg_rise_time != rise)
+        fail($sformatf("clk_cfg_o did not rise once with scan_clk rising edge %0d in shift mode", i));
+      #(SCAN_PERIOD_NS / 2.0 - 1.0);
+      scan_clk = 1'b0;
+    end
+    repeat (8) @(negedge clk_smp);
+    if (core_edges != core_before + SHIFT_PULSES || cfg_edges != cfg_before + SHIFT_PULSES)
+      fail("clk_core_o or clk_cfg_o rose in shift mode without a scan_clk edge");
+    scan_mode = 1'b0;
+    scan_en = 1'b0;
+    $display("shift mode: %0d scan_clk rising edges, %0d of clk_core_o, %0d of clk_cfg_o", SHIFT_PULSES,
+             core_edges - core_before, cfg_edges - cfg_before);
+    power_on();
+    check_cfg_reset_values();
+  endtask
+
   // RUN: PHASES
   task automatic test_phases();
     int latency [0:3];
@@ -1771,6 +1825,7 @@ module hinterland_lwr_tb;
   localparam int RUN_STOP_START = 6;
   localparam int RUN_ABORT_LAST = 7;
   localparam int RUN_RESET_RANDOM = 8;
+  localparam int RUN_SHIFT = 9;
 
   int selected = -1;
   event run_go;
@@ -1852,6 +1907,14 @@ module hinterland_lwr_tb;
   end
 
   initial begin
+    @(run_go);
+    if (selected == RUN_SHIFT) begin
+      test_shift();
+      ->run_done;
+    end
+  end
+
+  initial begin
     string test;
     int seed;
     longint budget;
@@ -1894,6 +1957,7 @@ module hinterland_lwr_tb;
       "stop_start": selected = RUN_STOP_START;
       "abort_last": selected = RUN_ABORT_LAST;
       "reset_random": selected = RUN_RESET_RANDOM;
+      "shift": selected = RUN_SHIFT;
       default: fail($sformatf("unknown test %s", test));
     endcase
     // The run's block waits at run_go from time 0; the event is triggered once this block waits.
