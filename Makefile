@@ -154,7 +154,7 @@ CHECKS_WORK ?= build/checks
 
 SCAN_NETLIST ?= $(WORK)/placed/hinterland_lwr_scan.v
 
-.PHONY: xcheck scan-flush reset-random
+.PHONY: xcheck scan-flush reset-random bench-probes
 
 # Four-state Icarus run of the RTL: control outputs known after reset, once for each start
 # value of the clock phase counter.
@@ -165,6 +165,11 @@ xcheck:
 # resets at their minimum length, then 16 resets from random running states.
 reset-random:
 	$(PYTHON) tests/reset_random/run.py --work $(CHECKS_WORK)/reset_random --threads 4
+
+# The bench's runs with its internal probes bound in: every clock gate pulses at every scan_clk
+# edge in shift mode, and each SRAM's enables per pass follow the specification's access schedule.
+bench-probes:
+	$(PYTHON) tests/probes/run.py --work $(CHECKS_WORK)/probes --threads 4
 
 # Verilator shift of a pattern through the 8 scan chains of the stitched netlist.
 scan-flush:

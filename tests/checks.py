@@ -1,5 +1,5 @@
 """Shared parts of the project's own simulation checks (tests/xcheck, tests/reset_random,
-tests/scan): the verdict line on failure, a logged tool run, and the sources that design.json
+tests/scan, tests/probes): the verdict line on failure, a logged tool run, and the sources that design.json
 and the kit give."""
 import json
 import os
@@ -11,7 +11,7 @@ ROOT = Path(__file__).resolve().parents[1]
 
 
 class Check:
-    """A check whose lines start with NAME (XCHECK, RESET, SCAN)."""
+    """A check whose lines start with NAME (XCHECK, RESET, SCAN, PROBES)."""
 
     def __init__(self, name, seconds):
         self.name = name

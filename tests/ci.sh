@@ -29,6 +29,7 @@ check flow make ci-flow
 check early signoff run signoff/hinterland_lwr.toml --early build/flow/placed/hinterland_lwr.odb --out build/signoff/ci-early -j 8
 check xcheck make xcheck
 check reset-random make reset-random
+check bench-probes make bench-probes
 check scan-flush make scan-flush
 
 [ -n "$failures" ] && echo "ci: failed:$failures"

@@ -1,0 +1,162 @@
+"""The bench's runs with its internal probes (tb/hinterland_lwr_probes.sv) on the RTL: every
+clock gate pulses at every scan_clk rising edge in shift mode, and each SRAM's enables per pass
+match the access schedule of the specification, with no single-port macro seeing REN and WEN
+together. Sign-off's bench stays at the ports, so these checks run here, outside sign-off."""
+import argparse
+import re
+import shutil
+import subprocess
+import sys
+import time
+from concurrent.futures import ThreadPoolExecutor
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parents[1]))
+from checks import ROOT, Check, design, kit, rtl_files, sram_models  # noqa: E402
+
+BENCH = ROOT / "tb/hinterland_lwr_tb.sv"
+PROBES = ROOT / "tb/hinterland_lwr_probes.sv"
+CLOCK_GATE = ROOT / "tests/scan/sg13g2_slgcp_1_model.v"
+SECONDS = 300
+
+CHECK = Check("PROBES", SECONDS)
+fail = CHECK.fail
+run = CHECK.run
+
+# --rtl takes the RTL files from another folder, for a copy with a fault.
+parser = argparse.ArgumentParser()
+parser.add_argument("--work", required=True)
+parser.add_argument("--rtl")
+parser.add_argument("--threads", type=int, default=4)
+parser.add_argument("--only", nargs="*", help="run names (test=...) to run instead of all")
+args = parser.parse_args()
+
+started = time.time()
+work = Path(args.work)
+work.mkdir(parents=True, exist_ok=True)
+rtl = rtl_files(args.rtl)
+liberty = kit() / "sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib"
+srams = sram_models()
+CHECK.need([BENCH, PROBES, CLOCK_GATE, liberty] + rtl + srams)
+for tool in ["yosys", "verilator"]:
+    if shutil.which(tool) is None:
+        fail(f"{tool} not found")
+
+
+# CLOCK GATES IN THE RTL
+# Every lwr_clk_gate instance, named by its path below the top; an instance inside a generate
+# loop over TAPS once for each kernel tap. The probes must report exactly these.
+def expected_gates():
+    by_name = {path.name: path for path in rtl}
+    package = by_name["lwr_pkg.sv"].read_text()
+    taps = re.search(r"KERNEL_TAPS\s*=\s*(\d+)", package)
+    if not taps:
+        fail("KERNEL_TAPS not found in lwr_pkg.sv")
+    taps = int(taps.group(1))
+    top = by_name[Path(design()["files"][1]).name].read_text()
+    units = {module: instance for module, instance in re.findall(r"^\s*(lwr_\w+)\s+(u_\w+)\s*\(", top, re.M)}
+    gates = []
+    for module, instance in units.items():
+        text = by_name.get(f"{module}.sv")
+        if text is None:
+            fail(f"no file for module {module}")
+        loop = None
+        for line in text.read_text().splitlines():
+            found = re.match(r"\s*for \(genvar \w+ = 0; \w+ < (\w+); \w+\+\+\) begin : (\w+)", line)
+            if found:
+                loop = found.groups()
+                continue
+            if loop and re.match(r"  end\b", line):
+                loop = None
+            gate = re.match(r"\s*lwr_clk_gate\s+(u_\w+)\s*\(", line)
+            if not gate:
+                continue
+            if loop is None:
+                gates.append(f"{instance}.{gate.group(1)}")
+            elif loop[0] == "TAPS" and re.search(r"localparam int TAPS = lwr_pkg::KERNEL_TAPS;", text.read_text()):
+                gates += [f"{instance}.{loop[1]}[{t}].{gate.group(1)}" for t in range(taps)]
+            else:
+                fail(f"{module}: clock gate {gate.group(1)} in a loop over {loop[0]}, which this check cannot count")
+    if not gates:
+        fail("no lwr_clk_gate instance found in the RTL")
+    return sorted(gates)
+
+
+GATES = expected_gates()
+
+# CELLS AND BUILD
+# As make reset-random: the clock mux and buffer from the kit's Liberty functions, the clock gate
+# from the scan flush's own model, the SRAMs from the kit's functional models.
+cells = work / "cells.v"
+run(["yosys", "-q", "-p", f"read_liberty -ignore_miss_func {liberty}; write_verilog -noattr {cells}"],
+    work / "yosys.log")
+build = work / "obj"
+shutil.rmtree(build, ignore_errors=True)
+command = ["verilator", "--binary", "--timing", "-j", str(args.threads), "--Mdir", str(build),
+           "--top-module", "hinterland_lwr_tb", "-DFUNCTIONAL", "-Wno-fatal", "-Wno-lint", "-Wno-style",
+           "--x-initial", "unique", "--x-assign", "unique", "--output-split-cfuncs", "1000",
+           "--output-groups", str(args.threads), "-MAKEFLAGS", "OPT_FAST=-O1 OPT_GLOBAL=-O1"]
+command += [str(path) for path in rtl] + [str(BENCH), str(PROBES), str(cells), str(CLOCK_GATE)]
+command += [str(path) for path in srams]
+run(command, work / "build.log")
+built = time.time()
+
+# RUNS
+# Every run of design.json. The shift run must check one window of at least 32 scan_clk edges;
+# the workload run at least 3 passes of each unit; every run prints both summary lines.
+RUNS = design()["bench"]["plusargs"]
+if args.only:
+    RUNS = [plusargs for plusargs in RUNS if plusargs.replace("+", "").replace(" ", ",") in args.only]
+    if not RUNS:
+        fail(f"no run named {args.only}")
+SUMMARY = re.compile(r"PROBE memories: (\d+) accumulated records, (\d+) correlator passes, (\d+) deconvolver "
+                     r"passes, (\d+) report passes checked")
+SHIFT = re.compile(r"PROBE shift: (\d+) shift windows, (\d+) scan_clk rising edges, (\d+) clock gates each")
+GATE = re.compile(r"PROBE gate (\S+): (\d+) pulses at (\d+) scan_clk rising edges")
+
+
+def simulate(plusargs):
+    name = plusargs.replace("+", "").replace(" ", ",")
+    log = work / f"{name}.log"
+    command = [str(build / "Vhinterland_lwr_tb")] + plusargs.split() + ["+period_ns=5"]
+    try:
+        result = subprocess.run(command, capture_output=True, text=True, timeout=SECONDS, cwd=ROOT)
+    except (OSError, subprocess.TimeoutExpired) as error:
+        return f"PROBES FAIL {name}: the bench did not finish: {error}"
+    log.write_text(result.stdout + result.stderr)
+    lines = result.stdout.splitlines()
+    verdicts = [line for line in lines if line.startswith("BENCH ")]
+    if result.returncode != 0 or "%Error" in result.stdout + result.stderr or not verdicts \
+            or verdicts[-1] != "BENCH PASS" or any(line.startswith("BENCH FAIL") for line in verdicts):
+        failed = [line for line in verdicts if line.startswith("BENCH FAIL")]
+        reason = failed[0] if failed else (verdicts[-1] if verdicts else f"no verdict (exit {result.returncode})")
+        return f"PROBES FAIL {name}: {reason}, see {log}"
+    summary = [SUMMARY.search(line) for line in lines if SUMMARY.search(line)]
+    shift = [SHIFT.search(line) for line in lines if SHIFT.search(line)]
+    if len(summary) != 1 or len(shift) != 1:
+        return f"PROBES FAIL {name}: no probe summary, see {log}"
+    passes = [int(count) for count in summary[0].groups()]
+    windows, edges, gates = (int(count) for count in shift[0].groups())
+    if gates != len(GATES):
+        return f"PROBES FAIL {name}: the probes watch {gates} clock gates, the RTL has {len(GATES)}"
+    if windows:
+        seen = sorted({match.group(1) for match in (GATE.search(line) for line in lines) if match})
+        if seen != GATES:
+            return f"PROBES FAIL {name}: the probes reported gates {seen}, the RTL has {GATES}"
+    if name == "test=shift" and (windows < 1 or edges < 32):
+        return f"PROBES FAIL {name}: {windows} shift windows with {edges} scan_clk edges, expected 32 or more"
+    if name == "test=workload" and min(passes) < 3:
+        return f"PROBES FAIL {name}: passes checked {passes}, expected 3 or more of each unit"
+    return f"PROBES PASS {name}: {summary[0].group(0)}; {shift[0].group(0)}"
+
+
+with ThreadPoolExecutor(max_workers=args.threads) as pool:
+    results = list(pool.map(simulate, RUNS))
+
+for line in results:
+    print(line)
+failed = [line for line in results if not line.startswith("PROBES PASS")]
+elapsed = time.time() - started
+if failed:
+    fail(f"{len(failed)} of {len(RUNS)} runs ({elapsed:.0f} s)")
+print(f"PROBES PASS {len(RUNS)} runs, {len(GATES)} clock gates, 8 SRAMs ({elapsed:.0f} s, {built - started:.0f} s to build)")
