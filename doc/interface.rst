@@ -209,7 +209,8 @@ ranger is stopped and idle when ``CTRL.RUN`` is 0 and ``STATUS.BUSY`` is 0.
      - RO, core
      - 0
      - [7:0] cycles from the read of estimate word 0 to the write of the next estimate's word 0,
-       measured in the last iteration
+       measured in the last iteration: ``22 + KERNEL_TAPS + (KERNEL_TAPS mod 2)``, 28 at 5 taps
+       (specification, Deconvolver)
    * - 0x040 + t
      - ``KERNEL[t]``
      - RW, idle

@@ -193,6 +193,32 @@ a fixed latency and one result a cycle. The deconvolver measures this depth on w
 iteration and reports it in the ``DECONV_DEPTH`` register. Six iterations take about
 ``6 x (2,046 + pre-roll + depth) = 12,600`` cycles of the 13,000 budget.
 
+The depth is fixed by the pipeline for a tap count. Counted in the RTL from the cycle that
+presents the window read of word 0 to the cycle that presents the write of word 0 of the next
+estimate, it is the sum of the deconvolver's schedule constants: ``MEM_LATENCY`` (3) and 2
+more cycles up to the first bin's forward sum, ``FORWARD`` (3), ``DIVIDE`` (9),
+``KERNEL_TAPS`` for the backward window, ``BACKWARD`` (3), one alignment cycle when
+``KERNEL_TAPS`` is odd (so that the product reads fall on odd cycles) and ``PRODUCT`` (2):
+
+.. code-block:: text
+
+   DECONV_DEPTH = 22 + KERNEL_TAPS + (KERNEL_TAPS mod 2)
+
+.. list-table:: DECONV_DEPTH for each tap count that the architecture accepts
+   :header-rows: 1
+
+   * - ``KERNEL_TAPS``
+     - 5
+     - 6
+     - 7
+   * - ``DECONV_DEPTH`` (clk_core cycles)
+     - 28
+     - 28
+     - 30
+
+The register holds 0 after a reset and this value from the write of word 0 in the first
+iteration of the first record on.
+
 Report
 ~~~~~~
 
@@ -266,10 +292,79 @@ Each macro sits behind a wrapper (``lwr_sram_2p_1024x32``, ``lwr_sram_1p_1024x32
 the macro, registers every data output next to the macro, ties the BIST inputs to 0, ``A_DLY``
 and ``B_DLY`` to 1 and the bit masks to all ones, and holds ``MEN`` low in scan mode. A request
 presented to a wrapper in cycle ``t`` gives read data in cycle ``t + 3``: the input flop, the
-macro and the output register. The address and data flops have no reset; the ``MEN``, ``WEN``
+macro and the output register. A request with ``we_i`` high is a write and drives ``WEN``
+alone; one with ``we_i`` low is a read and drives ``REN`` alone, so a single-port macro never
+sees ``REN`` and ``WEN`` high in the same cycle. The address and data flops have no reset; the ``MEN``, ``WEN``
 and ``REN`` flops do. At the slow corner the macro's clock to ``DOUT`` is 7.25 to 7.41 ns, so
 nothing but the output register follows a read, and its input hold is 0.85 ns (address) to 1.05
 ns (data).
+
+Access schedule
+~~~~~~~~~~~~~~~
+
+Each unit reads and writes its memories on a fixed schedule, one access a cycle per port. The
+table gives the macro's read enables (``MEN`` and ``REN``) and write enables (``MEN`` and
+``WEN``) for one record in each pass that uses the memory. ``P`` is the window's pre-roll in
+words, ``KERNEL_TAPS / 2`` rounded down (2 at 5 taps, 3 at 6 and 7): an iteration first reads
+the last ``KERNEL_TAPS - 1`` bins, ``P`` words. A deconvolver iteration reads its ``x`` memory
+``P + 1,023`` times for the window and 1,023 times for the product, and writes 1,023 words. The
+figures follow from the RTL's counters and from the reference model's loops (16 periods of
+1,023 words, a 1,024-word transform, 1,023 words out, six iterations).
+
+.. list-table:: SRAM enables per record (5 taps in brackets)
+   :header-rows: 1
+   :widths: 16 22 31 31
+
+   * - memory
+     - pass
+     - read enables
+     - write enables
+   * - filling ACC bank
+     - accumulation of one record
+     - ``15 x 1,023`` = 15,345 (periods 2 to 16; period 1 writes without reading)
+     - ``16 x 1,023`` = 16,368
+   * - full ACC bank
+     - correlator in-gather
+     - 1,024
+     - 0
+   * - PERM
+     - correlator pass
+     - 1,024 (in-gather) + 1,023 (out-gather) = 2,047
+     - 0
+   * - XFA
+     - correlator pass
+     - 5 x 1,024 (stages 0, 2, 4, 6, 8) + 1,023 (out-gather) = 6,143
+     - 1,024 (in-gather) + 5 x 1,024 (stages 1, 3, 5, 7, 9) = 6,144
+   * - XFB
+     - correlator pass
+     - 5 x 1,024 = 5,120
+     - 5 x 1,024 = 5,120
+   * - CORR
+     - correlator out-gather
+     - 0
+     - 1,023
+   * - CORR
+     - deconvolver pass
+     - ``P + 7 x 1,023`` (7,163): iteration 1 window and product, iterations 2 to 6 ``y``
+     - 0
+   * - EST1
+     - deconvolver pass
+     - ``3 (P + 2,046)`` (6,144): iterations 2, 4, 6
+     - ``3 x 1,023`` = 3,069: iterations 1, 3, 5
+   * - EST0
+     - deconvolver pass
+     - ``2 (P + 2,046)`` (4,096): iterations 3, 5
+     - ``3 x 1,023`` = 3,069: iterations 2, 4, 6
+   * - EST0
+     - report, while EST0 is full
+     - 1,023 (the header reads no word)
+     - 0
+
+No read enable is high in a write cycle of a single-port macro (PERM, XFA, XFB, CORR, EST0,
+EST1). The two ports of an ACC bank work at once: in the filling bank port A reads word ``w``
+while port B writes an earlier word. The register port's table accesses to PERM come only while
+the ranger is stopped and idle and are outside these passes. A stop or a record reset cuts a
+pass, whose counts are then smaller.
 
 Clocks
 ------
@@ -429,7 +524,13 @@ Test mode
 Every flop becomes a scan flop (``sg13g2_sdfrbp_1``) in 8 chains on ``scan_in[7:0]`` and
 ``scan_out[7:0]``, ordered by placement. In shift mode the root mux selects scan_clk, the
 dividing gates' test enable opens them and the unit gates' test enable (``scan_en``) opens
-those, so every register is on one tree from scan_clk and no lockup latch is needed. No chain
+those, so every register is on one tree from scan_clk and no lockup latch is needed. In shift
+mode every clock gate of the block is open, whatever its functional enable: the three gates of
+the clock root (``u_gate_smp``, ``u_gate_core``, ``u_gate_cfg``, test enable ``scan_mode``) and
+the unit gates of the correlator, the deconvolver, the report and the register block (control,
+``SHIFT`` and one per kernel tap; test enable ``scan_en``), 8 + ``KERNEL_TAPS`` gates in all
+(13 at 5 taps). Each gated clock therefore pulses once at every scan_clk rising edge, and
+``clk_core_o`` and ``clk_cfg_o`` rise with it; clk_smp reaches no register. No chain
 ends on a synchroniser's first stage. The flow leaves ``scan_en`` free so that shift paths get
 hold repair; the sign-off modes hold it by case analysis. The RTL declares the scan ports and
 ties ``scan_out`` low; scan insertion connects them.

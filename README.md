@@ -58,7 +58,10 @@ Open, with their reasons:
   changed the placement, and the ECO stage repairs no setup.
 - Five mutants survive the bench in the whole run (27 of 30 and 18 of 20 caught), six in the
   release run, which proved one control mutant less equivalent; doc/verification.rst analyses
-  them, and no new test was written for them.
+  them. After release 1.0 the bench gained the `shift` run and an exact `DECONV_DEPTH` check,
+  and `make bench-probes` (the bench with internal probes, outside sign-off) catches three of
+  the survivors; sign-off's own counts are unchanged at commit c9c4f5f (27 of 30, 18 of 20),
+  because its bench may not reach inside the block.
 - The flow asks for clock nets on Metal4 and Metal5 (`MIN_CLOCK_ROUTING_LAYER`), and its clock
   wire estimates assume those layers, but 54% of the routed clock wire lies on Metal2 and Metal3
   (ECO DEF of release 1.0; the a0ac9ad layout had clock wire there too). The cause was not
@@ -95,7 +98,7 @@ unless the row says otherwise.
 | record interval, sustained | 16,368 clk_core cycles or less | 16,368 | bench `workload`, same run |
 | record start to first chip | 4 cycles or less | 2 | bench `phases`, same run |
 | start latency spread over the four counter phases | 0 | 0 | bench `phases`, same run |
-| deconvolver depth | 40 cycles or less | 28 | bench, `DECONV_DEPTH`, same run |
+| deconvolver depth | 40 cycles or less | 28 | bench, `DECONV_DEPTH`, same run (exactly 28 at 5 taps, checked from commit 95bed91) |
 | resets from random power-up states | every register at its reset value | 8 of 8 runs pass (80 of 80 for seeds 1 to 40, at 8acaf7b) | `make reset-random` |
 | line and branch coverage | 90% each | 98.7% lines, 97.9% branches | release 1.0 whole run |
 | mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 (the release run, which proved no control mutant equivalent: 27 of 30, 17 of 20); survivors in doc/verification.rst | release 1.0 whole and release runs |
@@ -138,7 +141,8 @@ The test command, which CI runs through `.ci/run`:
 It runs the model's tests, `signoff run signoff/hinterland_lwr.toml --only
 lock,design,bench,coverage,mutants`, the flow from synthesis through placement with its floorplan
 and constraint checks, sign-off's early run on the placed database, the four-state check, the
-resets from random power-up states (`make reset-random`) and the scan flush test, and closes with
+resets from random power-up states (`make reset-random`), the bench with internal probes
+(`make bench-probes`) and the scan flush test, and closes with
 a count of passed and failed checks.
 
 Other targets: `make cases` regenerates `tests/cases` from the model; `make synth`, `floorplan`,
