@@ -472,6 +472,8 @@ signoff: views-build power-sources
 	$(MAKE) --no-print-directory views-check || failed="$$failed views-check"; \
 	$(MAKE) --no-print-directory clock-report CLOCK_STAGE=eco || failed="$$failed clock-report"; \
 	$(MAKE) --no-print-directory xcheck || failed="$$failed xcheck"; \
+	$(MAKE) --no-print-directory reset-random || failed="$$failed reset-random"; \
+	$(MAKE) --no-print-directory bench-probes || failed="$$failed bench-probes"; \
 	$(MAKE) --no-print-directory scan-flush SCAN_NETLIST=$(ECO)/hinterland_lwr.v || failed="$$failed scan-flush"; \
 	$(MAKE) --no-print-directory functional-paths || failed="$$failed functional-paths"; \
 	$(MAKE) --no-print-directory digests || failed="$$failed digests"; \
