@@ -1,0 +1,203 @@
+Clock wire on Metal2 and Metal3 in release 1.0
+==============================================
+
+The layout of release 1.0 (commit 0ebbe95, built from 688ae83; the release build folder of
+``runs/release_1_0.rst``) was read, not built again. The flow asks for clock nets on Metal4 and
+Metal5 (``MIN_CLOCK_ROUTING_LAYER = Metal4`` in ``flow/config.mk``; ``set_routing_layers -clock
+Metal4-Metal5`` in ``flow/cts.tcl``, ``flow/global_route.tcl``, ``flow/detail_route.tcl``,
+``flow/eco.tcl`` and ``flow/eco_route.tcl``), yet 54% of the routed clock wire lies on Metal2 and
+Metal3. This record finds the cause stage by stage. Nothing in the flow was changed.
+
+What was read
+-------------
+
+- Databases of the release build: ``5_1_grt.odb`` (MD5 c2d210ab), ``5_2_route.odb`` (21e1cf01),
+  ``7_eco2_shift_fast.odb`` (3d9e5fe4, the input of the last ECO route) and
+  ``eco/hinterland_lwr.odb`` (d58c5605, the database that sign-off read), each with
+  ``flow/clock_layers.py`` (committed with this record; it writes the tables below):
+
+  .. code-block:: text
+
+     CLOCK_LAYERS_DBS="5_1_grt.odb 5_2_route.odb 7_eco2_shift_fast.odb eco/hinterland_lwr.odb" \
+       openroad -threads 2 -python -exit flow/clock_layers.py
+
+  It reads the guides that the database holds and the wire of every net of signal type CLOCK.
+  The guides in ``5_1_grt.odb`` are those that ``route.guide`` holds (``write_guides`` writes the
+  file from the same global route at the end of ``flow/global_route.tcl``); the file itself was
+  read for single nets (``clock_trunk_1``, ``clock_trunk_2``, ``clock_trunk_3``).
+- Logs ``5_1_global_route.log``, ``5_2_detail_route.log``, ``7_eco1_*.log``, ``7_eco2_*.log``.
+- The scripts ``flow/global_route.tcl``, ``flow/detail_route.tcl``, ``flow/eco.tcl``,
+  ``flow/eco_route.tcl``, ``flow/cts.tcl`` and ``flow/parasitics.tcl`` of this commit.
+- The OpenROAD binary (26Q2) was searched for symbol names; its source is not on this machine and
+  was not read.
+
+Not done: no detailed route was run; the GDS and the DEF were not read (the DEF is written from
+``eco/hinterland_lwr.odb``, whose figures below agree with the 136 mm and 54% that
+``runs/release_1_0.rst`` gives for the ECO DEF).
+
+Clock nets
+----------
+
+The database holds 834 nets of signal type CLOCK, the count that the global router prints
+(``[INFO GRT-0019] Found 834 clock nets.``, ``5_1_global_route.log`` line 17). They fall into two
+classes by their loads:
+
+- 214 non-leaf nets, whose loads are buffers and inverters only: the trunk
+  (``clock_trunk_*``), the gate stubs and drivers, and the tree's inner nets.
+- 620 leaf nets, with at least one clock pin of a register (3,374 ``sg13g2_sdfrbp_1`` CLK pins),
+  of a clock gate (13 ``sg13g2_slgcp_1`` CLK pins) or of an SRAM (10 A_CLK and B_CLK pins, on the
+  10 ``sram_clock_*`` nets).
+
+Global route
+------------
+
+``flow/global_route.tcl`` sets the clock range before both of its global routes:
+
+.. code-block:: tcl
+
+   set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+     -clock $::env(MIN_CLOCK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+
+The log prints only the signal range (``[INFO GRT-0020] Min routing layer: Metal2``,
+``[INFO GRT-0021] Max routing layer: Metal5``); no line names the clock range. The binary carries
+a function ``grt::GlobalRouter::isNonLeafClock(odb::dbNet*)`` (also exported to the scripting
+interface as ``GlobalRouter_isNonLeafClock``), and the guides split exactly along the two classes
+above. Guides of ``5_1_grt.odb`` in global-route cells of 7.2 um; a "single" box is one cell (a
+via stack or a pin cell), a "run" is wire along the layer, counted in cells; "nets" counts the
+nets with a run on Metal2 or Metal3:
+
+.. code-block:: text
+
+                               Metal1    Metal2    Metal3    Metal4    Metal5      nets
+     non-leaf single              942       942       950      1241         0
+     non-leaf run                   0         0        30      2835      5184         2
+     leaf single                 4151      3869       165        61         0
+     leaf run                       0      3338      6563       345       562       613
+     sram single                   10         8         0         0         0
+     sram run                       0        15         4         0         0        10
+
+212 of the 214 non-leaf nets have no run below Metal4; 613 of the 620 leaf nets run on Metal2
+or Metal3, and their runs are 92% on those two layers (9,901 of 10,808 cells). The trunk, for
+example, is a Metal5 run from via stack to via stack (``route.guide``, ``clock_trunk_1``:
+``21600 784800 424800 792000 Metal5`` between one-cell boxes on Metal1 to Metal4).
+
+The clock range therefore reaches only the non-leaf nets; the leaf nets take the signal range,
+Metal2 to Metal5, and the router's costs put them where signals go. The stage's first global
+route, run again on ``4_cts.odb`` with the flow's layer settings (``flow/clock_leaf_reroute.tcl``,
+below), gave the same split: ``[INFO FLW-0122] full route, clock range Metal4-Metal5: leaf clock
+nets with a Metal2/Metal3 run 613 of 620, non-leaf 2 of 214``.
+
+Detailed route
+--------------
+
+``flow/detail_route.tcl`` routes from these guides; ``5_2_detail_route.log`` has no line on a
+clock layer range. The wire follows the guides (``5_2_route.odb``, um; a "stub" is a segment on
+Metal1 to Metal3 of at most 2 um that overlaps a pin of its net, the pin access; the rest is
+"other"):
+
+.. code-block:: text
+
+                               Metal1    Metal2    Metal3    Metal4    Metal5     total
+     non-leaf stub                  0        49        97         0         0       146
+     non-leaf other                 0       365      1168     20018     36326     57878
+     leaf stub                      0       862       221         0         0      1082
+     leaf other                     0     24503     46478      2352      3994     77326
+     sram stub                      0        12         0         0         0        12
+     sram other                     0       128         3         0         0       131
+
+     clock wire 136.4 mm, Metal1 to Metal3 73.7 mm (54.1%), of which stubs 1.23 mm and routing
+     72.5 mm (53.1%); 0 clock nets without wire
+       non-leaf: 58.0 mm, Metal1 to Metal3 1.7 mm, of which stubs 0.15 mm
+       leaf: 78.4 mm, Metal1 to Metal3 72.1 mm, of which stubs 1.08 mm
+
+Single nets (wire in um per layer; guide run cells per layer below each):
+
+.. code-block:: text
+
+                                class      pins    Metal1    Metal2    Metal3    Metal4    Metal5
+     clock_trunk_1           non-leaf         2       0.0       0.0       0.0       0.8     401.6
+       guide run cells                                  0         0         0         0        55
+     clock_trunk_3           non-leaf         2       0.0       0.0       0.0      22.7     413.8
+       guide run cells                                  0         0         0         4        58
+     sram_clock_1                leaf         2       0.0      13.9       0.0       0.0       0.0
+       guide run cells                                  0         1         0         0         0
+     clknet_leaf_33_clk_co       leaf         9       0.0     150.5     376.7       0.0       0.0
+       guide run cells                                  0        21        53         0         0
+
+The pin access is small: 1.2 mm of the 73.7 mm below Metal4. A trunk net has no wire below Metal4
+at all; the leaf net ``clknet_leaf_33_clk_core_regs`` (the script cuts the name at 21
+characters), with seven registers and the ``clk_core_o`` forwarding buffer, lies wholly on Metal2
+and Metal3, as its guide does; the SRAM clock net ``sram_clock_1`` is a 14 um Metal2 wire from its
+buffer to the A_CLK pin of ``u_mem_acc0``, which the macro has on Metal2.
+
+ECO rounds
+----------
+
+Each round (``flow/eco.tcl``) opens an incremental global route (``global_route
+-start_incremental``), takes the wires off the nets that it changed and closes it
+(``-end_incremental``), which guides those nets again; its logs print no router line. The ECO
+route (``flow/eco_route.tcl``) found nets without wires (``[INFO FLW-0086] 468 signal nets
+without wires after the ECO rounds`` in ``7_eco1_route.log``, 31 in ``7_eco2_route.log``), so it
+took the wires off every net and routed all of them again from the guides. No round touched a
+clock net's guides: all 834 are the same in ``5_1_grt.odb``, ``5_2_route.odb``,
+``7_eco2_shift_fast.odb`` and ``eco/hinterland_lwr.odb``. The new route repeats the old split
+(``eco/hinterland_lwr.odb``):
+
+.. code-block:: text
+
+     clock wire 136.5 mm, Metal1 to Metal3 73.8 mm (54.1%), of which stubs 1.26 mm and routing
+     72.5 mm (53.2%); 0 clock nets without wire
+       non-leaf: 58.0 mm, Metal1 to Metal3 1.7 mm, of which stubs 0.15 mm
+       leaf: 78.4 mm, Metal1 to Metal3 72.1 mm, of which stubs 1.11 mm
+
+Cause
+-----
+
+The global router applies the clock range of ``set_routing_layers -clock`` to non-leaf clock
+nets only; a net that reaches a register, clock-gate or SRAM clock pin is routed in the signal
+range. The split of the guides shows it on all 834 nets; the function name in the binary agrees;
+the router's source was not read. The detailed router and the ECO route follow the guides, and
+pin access adds only 1.2 mm. The 72 mm of clock wire on Metal2 and Metal3 is the leaf nets'
+routing, 53% of the clock wire; the non-leaf nets keep to Metal4 and Metal5 (56 of their 58 mm).
+
+What it touches: ``flow/parasitics.tcl`` estimates every clock net with the resistance and
+capacitance of Metal4 and Metal5 (``set_wire_rc -clock -layers`` of that range) until the global
+route. The leaf wire, 57% of the clock wire, is then estimated on layers with a quarter of
+Metal2's resistance while it is routed on Metal2 and Metal3. The tree stage's note on SRAM clock
+pins in ``flow/cts.tcl`` (placement estimates "put the leaves early") fits this; it was not
+measured here. From the global route on, the estimates use the guides' layers, and timing and the
+clock report come from extraction, as ``README.md`` says.
+
+Fix for the next implementation release (not applied)
+-----------------------------------------------------
+
+1. Say what the router does: in ``flow/config.mk`` and ``flow/parasitics.tcl``, the clock range
+   holds for the non-leaf nets (trunk, gate drivers, inner tree); leaf nets route in the signal
+   range.
+2. Estimate the leaf nets as they are routed: before the global route, take the clock-net wire
+   values from the layer mix that the route gives (release 1.0: 58 mm on Metal4 and Metal5 for
+   non-leaf nets, 72 mm on Metal2 and Metal3 for leaf nets) rather than from Metal4 and Metal5
+   alone, and compare the tree stage's estimated leaf arrivals with the routed ones.
+3. If leaf wire must go above Metal3, the flow needs a step of its own; ``set_routing_layers``
+   does not give it. One lead, tried on ``4_cts.odb`` in memory with
+   ``flow/clock_leaf_reroute.tcl`` (it writes no database): after the full global route, an
+   incremental route (``global_route -start_incremental``, the signal range set to Metal4-Metal5,
+   each leaf net's driver moved one site east, ``-end_incremental``) rerouted 73 clock nets
+   (``[INFO GRT-0009] rerouting 73 nets.``, ``[INFO FLW-0124] clock nets whose guides changed in
+   the incremental route: 73``), and the leaf nets with a run on Metal2 or Metal3 went from 613
+   to 571 (``CHANGE=move``). Disconnecting and connecting again a clock pin of each leaf net
+   rerouted nothing (``CHANGE=reconnect``: ``rerouting 0 nets.``, 613 of 620 after). The lead
+   reaches only the nets that the incremental route takes as changed; a real step would have to
+   guide all 620 leaf nets, and its detailed route, timing and clock skew would have to be
+   measured, none of which was tried. The leaf nets would then need a via stack from Metal1 to
+   Metal4 at each of the 3,374 register pins, against the Metal4 demand of the signals.
+4. Report clock wire per layer after the route (``flow/clock_layers.py`` on the routed and ECO
+   databases), so that the split is seen in every run.
+
+``flow/clock_layers.py`` fails with ``CLOCK LAYERS FAIL`` and exit status 1 on a missing database (seen:
+``CLOCK LAYERS FAIL: no file /nonexistent.odb``) and on a database with neither guides nor clock
+wire (seen on ``3_place.odb``); on a database with guides but no wire (``5_1_grt.odb``) it prints
+the guides and says that no clock net has wire.
+``flow/clock_leaf_reroute.tcl`` stops with ``[ERROR FLW-0120]`` on a ``CHANGE`` other than
+``move`` or ``reconnect`` (seen with ``CHANGE=bogus``, exit status 1) and with ``FLW-0121`` on a
+database without leaf clock nets (not seen).
