@@ -9,6 +9,44 @@ eight SRAM macros and a 100 MHz core clock.
 
 ![Routed layout](runs/routed.png)
 
+## Since release 1.0: release 1.0.1 not yet made
+
+Release 1.0 is still the signed-off release. Since then (`runs/rebuild_1_0_1.rst`):
+
+- **The build repeats across machines.** A clean build of 9426886 on a second machine of this
+  kind failed `rebuilt`: its tree database differed. The tree stage placed the two clock-phase
+  counter registers in the order of their database handles, which spell heap addresses and move
+  with the environment and paths. They are now placed in name order (1f2ac9c). A fresh clone of
+  1f2ac9c, in another folder and with a larger environment, rebuilt every stage output equal to
+  release 1.0's. `make signoff` there ended `SIGNOFF PASS hinterland_lwr: 30 passed` and
+  `make release` `SIGNOFF PASS hinterland_lwr: 31 passed`. Make now records the MD5 of every
+  stage's outputs (`make digests`); the rebuild's table is `runs/stage_digests_rebuild_1f2ac9c.txt`.
+- **`make signoff` reports everything.** It runs sign-off, the views checks, the clock report,
+  the four-state check, `make reset-random`, `make bench-probes`, the scan flush,
+  `make functional-paths` and the digest table whatever each gives, and fails at the end if any
+  failed.
+- **Bench.** There is a new `shift` run and an exact `DECONV_DEPTH` check. `make bench-probes`
+  catches three of the surviving mutants by hand-applied mutation (doc/verification.rst).
+  Sign-off's counts are unchanged (27 of 30, 18 of 20), because its bench may not reach inside
+  the block.
+- **Records from the 1.0 layout.** Functional-endpoint margin: clk_core +0.382 ns, against the
+  +0.225 ns scan stitch (`runs/timing_functional_eco.txt`, doc/integration.rst). Clock wire on
+  Metal2 and Metal3: the global router gives the clock layer range only to non-leaf clock nets
+  (`runs/clock_layers.rst`; the fix is not applied). Placement congestion lies between the inner
+  SRAMs (`runs/congestion.rst`). `runs/clock_report_cts.txt` and `runs/clock_report_route.txt`
+  are regenerated from the rebuild.
+
+**Listed miss: release 1.0.1 fails sign-off.** A fresh clone of 4f33c7e (the above plus the new
+bench), with an empty build folder, ran `make signoff` (73 minutes, 11:47 to 13:01 UTC). It
+ended `SIGNOFF FAIL hinterland_lwr (not signed off): 29 passed; failed: gatesim`, and `make
+release` failed the same way. The new `shift` run fails on the routed netlist (seed 3, fill
+ones): `BENCH FAIL at 1325.0 ns: seq_chip_o changed away from a clk_core_o rising edge`, after
+its 32 shift edges had passed. On the RTL it passes, since the RTL has no scan chains and the
+shift moves no data into the sequence register. In that run every stage output but the GDS and
+SPEF time stamps equals the rebuild's and release 1.0's. The cause is not yet analysed: the bench
+checks `seq_chip_o` against `clk_core_o` in every mode, and in the netlist the shift loads the
+chains. The run stays in the bench as a listed miss. v1.0.1 is not tagged.
+
 ## Release 1.0
 
 Release 1.0 is commit 0ebbe95 (tag `v1.0`): RTL of 8acaf7b, the flow's stage scripts of 3833ae0,
