@@ -134,8 +134,10 @@ equal ``views/``. ``make signoff`` (78 minutes, 09:41 to 11:00 UTC) ended ``SIGN
 hinterland_lwr: 30 passed`` with ``rebuilt`` 7 of 7, and every own check of the new ``make
 signoff`` passed (views checks, clock report at three corners, four-state check, scan flush,
 digest table). ``make release`` (13 minutes) ended ``SIGNOFF PASS hinterland_lwr: 31 passed``.
-Only the GDS files and the SPEF files differ between the two builds, by the time stamps they
-carry: the SPEF bodies after their headers are equal (``*DATE`` line only).
+Beyond the databases, netlists and Liberty models, the GDS, SPEF and flat SDC files differ
+between the two builds only by the time stamps they carry (the SPEF's ``*DATE`` line, the SDC's
+date comment; the bodies after them are equal), and the clock report by its commit and date
+line. The fresh clone of 4f33c7e (below, in the README) gave the same digests again.
 
 Stage digests
 -------------

@@ -42,8 +42,8 @@ ended `SIGNOFF FAIL hinterland_lwr (not signed off): 29 passed; failed: gatesim`
 release` failed the same way. The new `shift` run fails on the routed netlist (seed 3, fill
 ones): `BENCH FAIL at 1325.0 ns: seq_chip_o changed away from a clk_core_o rising edge`, after
 its 32 shift edges had passed. On the RTL it passes, since the RTL has no scan chains and the
-shift moves no data into the sequence register. In that run every stage output but the GDS and
-SPEF time stamps equals the rebuild's and release 1.0's. The cause is not yet analysed: the bench
+shift moves no data into the sequence register. In that run every stage output equals the rebuild's
+but for the time stamps in the GDS, SPEF and flat SDC files and the commit line of the clock report. The cause is not yet analysed: the bench
 checks `seq_chip_o` against `clk_core_o` in every mode, and in the netlist the shift loads the
 chains. The run stays in the bench as a listed miss. v1.0.1 is not tagged.
 
