@@ -102,8 +102,9 @@ Open, with their reasons:
   because its bench may not reach inside the block.
 - The flow asks for clock nets on Metal4 and Metal5 (`MIN_CLOCK_ROUTING_LAYER`), and its clock
   wire estimates assume those layers, but 54% of the routed clock wire lies on Metal2 and Metal3
-  (ECO DEF of release 1.0; the a0ac9ad layout had clock wire there too). The cause was not
-  looked into; timing and the clock report are taken from extraction and do not rest on the
+  (ECO DEF of release 1.0; the a0ac9ad layout had clock wire there too). The cause, found after
+  the release (`runs/clock_layers.rst`): the global router gives the clock layer range only to
+  non-leaf clock nets, and the leaf nets route in the signal range. Timing and the clock report are taken from extraction and do not rest on the
   estimate.
 - The clock plan's design figures (2.0 to 2.6 ns insertion, 0.4 ns skew, 0.3 ns cross-domain
   difference) are exceeded at the slow corner while the limits hold (2.88 ns, 0.46 ns, 0.38 ns).
