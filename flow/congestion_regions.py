@@ -12,11 +12,13 @@
 # on those layers (the picture's rule); per layer, when the layer's demand
 # exceeds that layer's capacity.
 import os
+import sys
 
 import odb
 
-PITCH = {"Metal2": 0.48, "Metal3": 0.42, "Metal4": 0.48, "Metal5": 0.42}
-ADJUSTMENT = {"Metal2": 0.65, "Metal3": 0.5, "Metal4": 0.15, "Metal5": 0.15}
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from congestion_png import ADJUSTMENT, PITCH  # noqa: E402  the picture's demand model
+
 LAYERS = list(PITCH)
 
 

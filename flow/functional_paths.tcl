@@ -71,8 +71,7 @@ foreach {clock pin} $chosen {
 # For each scan data pin, the distance from its driver's output pin to it
 # (x plus y between pin box centres): the stitch's own span, whatever else
 # the net drives.
-proc centre {iterm} {
-  set box [$iterm getBBox]
+proc centre {box} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
 }
 set stitches {}
@@ -93,14 +92,13 @@ foreach inst [$block getInsts] {
     if {$bterm eq ""} {
       utl::error FLW 90 "scan data pin [$inst getName]/SCD has no driver"
     }
-    set box [[lindex [$bterm getBPins] 0] getBBox]
-    set from_xy [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+    set from_xy [centre [[lindex [$bterm getBPins] 0] getBBox]]
     set from [$bterm getName]
   } else {
-    set from_xy [centre $source]
+    set from_xy [centre [$source getBBox]]
     set from [$source getName]
   }
-  set to_xy [centre $scd]
+  set to_xy [centre [$scd getBBox]]
   set span [expr {(abs([lindex $from_xy 0] - [lindex $to_xy 0]) + abs([lindex $from_xy 1] - [lindex $to_xy 1])) / $dbu}]
   lappend stitches [list $span $from [$inst getName]]
 }
