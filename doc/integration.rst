@@ -481,6 +481,12 @@ Every register is on one of eight chains between ``scan_in[7:0]`` and ``scan_out
 by ``scan_clk`` with ``scan_mode`` = 1 and ``scan_en`` = 1. No lockup latches are needed,
 because all registers share the scan_clk tree in shift.
 
+Shift mode holds the block's resets inactive, so the registers, the reset synchronisers among
+them, keep the chains' contents when ``scan_mode`` falls. The chip leaves shift mode with
+``rst_core_n`` and ``rst_cfg_n`` low and holds them for their minimum length after the fall of
+``scan_mode`` (40 and 80 ns); the outputs are not specified until each reset has taken effect,
+and the host loads the table again (specification, Test mode).
+
 The chains are built in the placement stage (``flow/place.tcl``) on the globally placed design
 by OpenROAD's ``execute_dft_plan`` with every clock domain mixed on a chain; their order is the
 one that command gives, and the flow changes it only where a chain would end on the first stage

@@ -535,6 +535,17 @@ ends on a synchroniser's first stage. The flow leaves ``scan_en`` free so that s
 hold repair; the sign-off modes hold it by case analysis. The RTL declares the scan ports and
 ties ``scan_out`` low; scan insertion connects them.
 
+Shift mode holds both synchronised resets inactive and every macro's ``MEN`` low, and the
+registers, the reset synchronisers among them, keep what the chains left when ``scan_mode``
+falls. The block is therefore left in shift mode with ``rst_core_n`` and ``rst_cfg_n`` low, and
+both resets count from the fall of ``scan_mode`` as from a fall of their inputs: each takes
+effect by the second edge of its clock after it (at once, where a synchroniser's second stage
+holds 0), and must be held for its minimum length. Until a reset has taken effect, the outputs
+of its domain are not specified and may change away from a clock edge, and each SRAM can make
+one access with the address and data that the chains left, so the table in PERM is not
+specified after shift mode and must be loaded again. The kernel and control registers take their
+reset values.
+
 Floorplan
 ---------
 

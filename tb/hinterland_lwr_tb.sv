@@ -795,7 +795,7 @@ module hinterland_lwr_tb;
   endtask
 
   task automatic power_on();
-    while (cfg_edges < 4 || core_edges < 8) @(negedge clk_smp);
+    while (cfg_edges < cfg_fall + 4 || core_edges < core_fall + 8) @(negedge clk_smp);
     monitors_on = 1'b1;
     repeat (random_range(0, 3)) @(negedge clk_smp);
     rst_core_n = 1'b1;
@@ -1561,6 +1561,16 @@ module hinterland_lwr_tb;
     record_after_resets();
   endtask
 
+  // SHIFT MODE EXIT
+  // Shift mode holds both synchronised resets inactive, and the registers, the synchronisers among
+  // them, keep what the chains left (Test mode: leaving shift mode). With the port resets low,
+  // leaving shift mode is therefore where both resets fall: each takes effect by the second edge
+  // of its clock, and the outputs are not specified before.
+  task automatic note_shift_exit();
+    note_cfg_fall();
+    note_core_fall();
+  endtask
+
   // SHIFT MODE CLOCKS
   // In shift mode the root mux selects scan_clk and the dividing gates are open, so one scan_clk
   // pulse gives one pulse on each forwarded clock, and clk_smp gives none (Test mode). The mode
@@ -1593,6 +1603,7 @@ module hinterland_lwr_tb;
       fail("clk_core_o or clk_cfg_o rose in shift mode without a scan_clk edge");
     scan_mode = 1'b0;
     scan_en = 1'b0;
+    note_shift_exit();
     core_before = core_edges;
     cfg_before = cfg_edges;
     while (cfg_edges < cfg_before + 4 || core_edges < core_before + 8) @(negedge clk_smp);
@@ -1603,7 +1614,8 @@ module hinterland_lwr_tb;
   // scan_clk periods of 40 ns (Test mode: in shift mode every clock gate is open). Each scan_clk
   // rising edge must give one rising edge of clk_core_o and of clk_cfg_o at the same time, and
   // clk_smp none. The port resets are low from time 0; the mode is entered and left at a clk_smp
-  // falling edge with scan_clk low, and the block is reset afterwards.
+  // falling edge with scan_clk low, and the block is reset afterwards: the monitors start once
+  // the resets have been in effect from the exit for their minimum length.
   localparam int SHIFT_PULSES = 32;
   localparam real SCAN_PERIOD_NS = 40.0;
 
@@ -1633,6 +1645,7 @@ module hinterland_lwr_tb;
       fail("clk_core_o or clk_cfg_o rose in shift mode without a scan_clk edge");
     scan_mode = 1'b0;
     scan_en = 1'b0;
+    note_shift_exit();
     $display("shift mode: %0d scan_clk rising edges, %0d of clk_core_o, %0d of clk_cfg_o", SHIFT_PULSES,
              core_edges - core_before, cfg_edges - cfg_before);
     power_on();

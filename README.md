@@ -36,16 +36,17 @@ Release 1.0 is still the signed-off release. Since then (`runs/rebuild_1_0_1.rst
   SRAMs (`runs/congestion.rst`). `runs/clock_report_cts.txt` and `runs/clock_report_route.txt`
   are regenerated from the rebuild.
 
-**Listed miss: release 1.0.1 fails sign-off.** A fresh clone of 4f33c7e (the above plus the new
-bench), with an empty build folder, ran `make signoff` (73 minutes, 11:47 to 13:01 UTC). It
-ended `SIGNOFF FAIL hinterland_lwr (not signed off): 29 passed; failed: gatesim`, and `make
-release` failed the same way. The new `shift` run fails on the routed netlist (seed 3, fill
-ones): `BENCH FAIL at 1325.0 ns: seq_chip_o changed away from a clk_core_o rising edge`, after
-its 32 shift edges had passed. On the RTL it passes, since the RTL has no scan chains and the
-shift moves no data into the sequence register. In that run every stage output equals the rebuild's
-but for the time stamps in the GDS, SPEF and flat SDC files and the commit line of the clock report. The cause is not yet analysed: the bench
-checks `seq_chip_o` against `clk_core_o` in every mode, and in the netlist the shift loads the
-chains. The run stays in the bench as a listed miss. v1.0.1 is not tagged.
+**First release attempt failed sign-off; cause found in the bench.** A fresh clone of 4f33c7e
+(the above plus the new bench), with an empty build folder, ran `make signoff` (73 minutes). It
+ended `SIGNOFF FAIL hinterland_lwr (not signed off): 29 passed; failed: gatesim`: the new `shift`
+run failed on the routed netlist in two of its four draws, 5 ns after `scan_mode` fell
+(`seq_chip_o changed away from a clk_core_o rising edge`; `register port outputs not 0 while
+rst_cfg_n is in effect`). Shift mode holds the resets inactive and the chains load the reset
+synchronisers too, so each reset takes effect only by the second edge of its clock after the
+exit, or at once away from an edge; the bench started its monitors right after the exit. The
+specification (Test mode) now says how shift mode is left, and the bench counts the resets from
+the exit (doc/verification.rst). On the routed netlist of that build, `signoff run --only
+gatesim` then passed 24 of 24 items; the mutant counts are unchanged. v1.0.1 is not tagged yet.
 
 ## Release 1.0
 
