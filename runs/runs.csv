@@ -34,3 +34,5 @@ signoff-1.0,8acaf7b,3833ae0,signoff,make record,sign-off,43234,639055,60.9,,,,,,
 signoff-3833ae0,f04b2e3,3833ae0,signoff,make record,sign-off,43269,639491,60.9,,,,,,,,,0.505,0.0782,,,,0,0,"PASS, 30 passed",32.3,make signoff on a fresh clone of 3833ae0 with an empty build folder
 release-3833ae0,f04b2e3,3833ae0,signoff release,make record,sign-off,43269,639491,60.9,,,,,,,,,0.505,0.0782,,,,0,0,"PASS, 31 passed",15.8,make release on the same build
 release-1.0,8acaf7b,3833ae0,signoff release,make record,sign-off,43234,639055,60.9,,,,,,,,,0.225,0.0679,,,,0,0,"PASS, 31 passed",15.5,make release at 0ebbe95 on the release 1.0 build; runs/release_1_0.rst
+signoff-1.0.1,8acaf7b,1f2ac9c,signoff,make record,sign-off,43234,639055,60.9,,,,,,,,,0.225,0.0679,,,,0,0,"PASS, 30 passed",26.8,make signoff on a fresh clone of 9e65053 with an empty build folder; runs/release_1_0_1.rst
+release-1.0.1,8acaf7b,1f2ac9c,signoff release,make record,sign-off,43234,639055,60.9,,,,,,,,,0.225,0.0679,,,,0,0,"PASS, 31 passed",14.0,make release on the same build; runs/release_1_0_1.rst
