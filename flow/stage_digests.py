@@ -9,18 +9,11 @@ builds of one commit can be compared stage by stage:
 It stops on a stamp without output digests (written before stage.py recorded
 them) and on an output whose file no longer has the MD5 its stamp holds.
 """
-import hashlib
 import json
 import os
 import sys
 
-
-def file_md5(path):
-    hasher = hashlib.md5()
-    with open(path, "rb") as handle:
-        for block in iter(lambda: handle.read(1 << 20), b""):
-            hasher.update(block)
-    return hasher.hexdigest()
+from stage import file_md5
 
 
 def main():

@@ -137,7 +137,7 @@ digest table). ``make release`` (13 minutes) ended ``SIGNOFF PASS hinterland_lwr
 Beyond the databases, netlists and Liberty models, the GDS, SPEF and flat SDC files differ
 between the two builds only by the time stamps they carry (the SPEF's ``*DATE`` line, the SDC's
 date comment; the bodies after them are equal), and the clock report by its commit and date
-line. The fresh clone of 4f33c7e (below, in the README) gave the same digests again.
+line. The fresh clones of 4f33c7e and 9e65053 (``runs/release_1_0_1.rst``) gave the same digests again.
 
 Stage digests
 -------------
