@@ -1571,12 +1571,15 @@ module hinterland_lwr_tb;
     note_core_fall();
   endtask
 
-  // SHIFT MODE CLOCKS
-  // In shift mode the root mux selects scan_clk and the dividing gates are open, so one scan_clk
-  // pulse gives one pulse on each forwarded clock, and clk_smp gives none (Test mode). The mode
-  // changes at a clk_smp falling edge with scan_clk low, so the root clock gets no extra edge.
-  // One pulse checks the path; the bench runs no scan_clk period.
-  task automatic shift_mode_clocks();
+  // SHIFT WINDOW
+  // In shift mode the root mux selects scan_clk and the dividing gates are open, so each scan_clk
+  // rising edge gives one rising edge of clk_core_o and of clk_cfg_o at the same time, and clk_smp
+  // gives none (Test mode). The mode is entered and left at a clk_smp falling edge with scan_clk
+  // low, so the root clock gets no extra edge. The first scan_clk edge comes 1 ns after the 8th
+  // clk_smp falling edge in shift mode, the next ones a scan_clk period (40 ns) apart.
+  localparam real SCAN_PERIOD_NS = 40.0;
+
+  task automatic shift_window(int pulses);
     longint core_before;
     longint cfg_before;
     realtime rise;
@@ -1588,48 +1591,8 @@ module hinterland_lwr_tb;
     repeat (8) @(negedge clk_smp);
     if (core_edges != core_before || cfg_edges != cfg_before)
       fail("clk_core_o or clk_cfg_o rose from clk_smp in shift mode");
-    #1.0;
-    scan_clk = 1'b1;
-    rise = $realtime;
-    #1.0;
-    if (core_edges != core_before + 1 || core_rise_time != rise)
-      fail("clk_core_o did not rise with scan_clk in shift mode");
-    if (cfg_edges != cfg_before + 1 || cfg_rise_time != rise)
-      fail("clk_cfg_o did not rise with scan_clk in shift mode");
-    #19.0;
-    scan_clk = 1'b0;
-    repeat (8) @(negedge clk_smp);
-    if (core_edges != core_before + 1 || cfg_edges != cfg_before + 1)
-      fail("clk_core_o or clk_cfg_o rose in shift mode without a scan_clk edge");
-    scan_mode = 1'b0;
-    scan_en = 1'b0;
-    note_shift_exit();
-    core_before = core_edges;
-    cfg_before = cfg_edges;
-    while (cfg_edges < cfg_before + 4 || core_edges < core_before + 8) @(negedge clk_smp);
-  endtask
-
-  // RUN: SHIFT
-  // Shift mode as the shift constraints hold it (scan_mode and scan_en high) for SHIFT_PULSES
-  // scan_clk periods of 40 ns (Test mode: in shift mode every clock gate is open). Each scan_clk
-  // rising edge must give one rising edge of clk_core_o and of clk_cfg_o at the same time, and
-  // clk_smp none. The port resets are low from time 0; the mode is entered and left at a clk_smp
-  // falling edge with scan_clk low, and the block is reset afterwards: the monitors start once
-  // the resets have been in effect from the exit for their minimum length.
-  localparam int SHIFT_PULSES = 32;
-  localparam real SCAN_PERIOD_NS = 40.0;
-
-  task automatic test_shift();
-    longint core_before;
-    longint cfg_before;
-    realtime rise;
-    @(negedge clk_smp);
-    scan_mode = 1'b1;
-    scan_en = 1'b1;
-    core_before = core_edges;
-    cfg_before = cfg_edges;
-    for (int i = 1; i <= SHIFT_PULSES; i++) begin
-      #(SCAN_PERIOD_NS / 2.0);
+    for (int i = 1; i <= pulses; i++) begin
+      #(i == 1 ? 1.0 : SCAN_PERIOD_NS / 2.0);
       scan_clk = 1'b1;
       rise = $realtime;
       #1.0;
@@ -1641,13 +1604,24 @@ module hinterland_lwr_tb;
       scan_clk = 1'b0;
     end
     repeat (8) @(negedge clk_smp);
-    if (core_edges != core_before + SHIFT_PULSES || cfg_edges != cfg_before + SHIFT_PULSES)
+    if (core_edges != core_before + pulses || cfg_edges != cfg_before + pulses)
       fail("clk_core_o or clk_cfg_o rose in shift mode without a scan_clk edge");
     scan_mode = 1'b0;
     scan_en = 1'b0;
     note_shift_exit();
-    $display("shift mode: %0d scan_clk rising edges, %0d of clk_core_o, %0d of clk_cfg_o", SHIFT_PULSES,
+    $display("shift mode: %0d scan_clk rising edges, %0d of clk_core_o, %0d of clk_cfg_o", pulses,
              core_edges - core_before, cfg_edges - cfg_before);
+  endtask
+
+  // RUN: SHIFT
+  // Shift mode as the shift constraints hold it (scan_mode and scan_en high) for SHIFT_PULSES
+  // scan_clk periods (Test mode: in shift mode every clock gate is open). The port resets are low
+  // from time 0, and the block is reset after the window: the monitors start once the resets
+  // have been in effect from the exit for their minimum length.
+  localparam int SHIFT_PULSES = 32;
+
+  task automatic test_shift();
+    shift_window(SHIFT_PULSES);
     power_on();
     check_cfg_reset_values();
   endtask
@@ -1657,7 +1631,8 @@ module hinterland_lwr_tb;
     int latency [0:3];
     int worst;
     int best;
-    shift_mode_clocks();
+    // One pulse checks the clock path; the resets then count from the exit.
+    shift_window(1);
     bring_up("workload");
     ready_mode = READY_HIGH;
     for (int phase = 0; phase < 4; phase++) begin
