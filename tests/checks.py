@@ -3,11 +3,13 @@ tests/scan, tests/probes): the verdict line on failure, a logged tool run, and t
 and the kit give."""
 import json
 import os
+import shutil
 import subprocess
 import sys
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parents[1]
+CLOCK_GATE = ROOT / "tests/scan/sg13g2_slgcp_1_model.v"
 
 
 class Check:
@@ -37,6 +39,33 @@ class Check:
             if not path.is_file():
                 self.fail(f"missing file {path}")
 
+    def build(self, work, threads, top, sources, cell_library, options=()):
+        """Verilator binary of top from sources, with the kit's cells written from the Liberty
+        functions, the project's clock gate model and the SRAMs' functional models."""
+        srams = sram_models()
+        self.need(list(sources) + [CLOCK_GATE, cell_library] + srams)
+        for tool in ["yosys", "verilator"]:
+            if shutil.which(tool) is None:
+                self.fail(f"{tool} not found")
+        cells = work / "cells.v"
+        self.run(["yosys", "-q", "-p", f"read_liberty -ignore_miss_func {cell_library}; write_verilog -noattr {cells}"],
+                 work / "yosys.log")
+        folder = work / "obj"
+        shutil.rmtree(folder, ignore_errors=True)
+        command = ["verilator", "--binary", "--timing", "-j", str(threads), "--Mdir", str(folder),
+                   "--top-module", top, "-DFUNCTIONAL", "-Wno-fatal"] + list(options)
+        command += [str(path) for path in sources] + [str(cells), str(CLOCK_GATE)] + [str(path) for path in srams]
+        self.run(command, work / "build.log")
+        return folder / f"V{top}"
+
+    def build_bench(self, work, threads, sources):
+        """The RTL bench (top hinterland_lwr_tb) at the typical corner's cell functions, built as
+        make reset-random and make bench-probes run it."""
+        options = ["-Wno-lint", "-Wno-style", "--x-initial", "unique", "--x-assign", "unique",
+                   "--output-split-cfuncs", "1000", "--output-groups", str(threads),
+                   "-MAKEFLAGS", "OPT_FAST=-O1 OPT_GLOBAL=-O1"]
+        return self.build(work, threads, "hinterland_lwr_tb", sources, liberty("typ_1p20V_25C"), options)
+
 
 def design():
     return json.loads((ROOT / "design.json").read_text())
@@ -52,6 +81,10 @@ def rtl_files(rtl_folder=None):
 
 def kit():
     return Path(os.environ.get("PDK_ROOT", "")) / "ihp-sg13g2/libs.ref"
+
+
+def liberty(corner):
+    return kit() / f"sg13g2_stdcell/lib/sg13g2_stdcell_{corner}.lib"
 
 
 def sram_models():

@@ -4,7 +4,6 @@ match the access schedule of the specification, with no single-port macro seeing
 together. Sign-off's bench stays at the ports, so these checks run here, outside sign-off."""
 import argparse
 import re
-import shutil
 import subprocess
 import sys
 import time
@@ -12,16 +11,14 @@ from concurrent.futures import ThreadPoolExecutor
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parents[1]))
-from checks import ROOT, Check, design, kit, rtl_files, sram_models  # noqa: E402
+from checks import ROOT, Check, design, rtl_files  # noqa: E402
 
 BENCH = ROOT / "tb/hinterland_lwr_tb.sv"
 PROBES = ROOT / "tb/hinterland_lwr_probes.sv"
-CLOCK_GATE = ROOT / "tests/scan/sg13g2_slgcp_1_model.v"
 SECONDS = 300
 
 CHECK = Check("PROBES", SECONDS)
 fail = CHECK.fail
-run = CHECK.run
 
 # --rtl takes the RTL files from another folder, for a copy with a fault.
 parser = argparse.ArgumentParser()
@@ -35,12 +32,7 @@ started = time.time()
 work = Path(args.work)
 work.mkdir(parents=True, exist_ok=True)
 rtl = rtl_files(args.rtl)
-liberty = kit() / "sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib"
-srams = sram_models()
-CHECK.need([BENCH, PROBES, CLOCK_GATE, liberty] + rtl + srams)
-for tool in ["yosys", "verilator"]:
-    if shutil.which(tool) is None:
-        fail(f"{tool} not found")
+CHECK.need(rtl)
 
 
 # CLOCK GATES IN THE RTL
@@ -84,21 +76,10 @@ def expected_gates():
 
 GATES = expected_gates()
 
-# CELLS AND BUILD
+# BUILD
 # As make reset-random: the clock mux and buffer from the kit's Liberty functions, the clock gate
 # from the scan flush's own model, the SRAMs from the kit's functional models.
-cells = work / "cells.v"
-run(["yosys", "-q", "-p", f"read_liberty -ignore_miss_func {liberty}; write_verilog -noattr {cells}"],
-    work / "yosys.log")
-build = work / "obj"
-shutil.rmtree(build, ignore_errors=True)
-command = ["verilator", "--binary", "--timing", "-j", str(args.threads), "--Mdir", str(build),
-           "--top-module", "hinterland_lwr_tb", "-DFUNCTIONAL", "-Wno-fatal", "-Wno-lint", "-Wno-style",
-           "--x-initial", "unique", "--x-assign", "unique", "--output-split-cfuncs", "1000",
-           "--output-groups", str(args.threads), "-MAKEFLAGS", "OPT_FAST=-O1 OPT_GLOBAL=-O1"]
-command += [str(path) for path in rtl] + [str(BENCH), str(PROBES), str(cells), str(CLOCK_GATE)]
-command += [str(path) for path in srams]
-run(command, work / "build.log")
+binary = CHECK.build_bench(work, args.threads, rtl + [BENCH, PROBES])
 built = time.time()
 
 # RUNS
@@ -118,7 +99,7 @@ GATE = re.compile(r"PROBE gate (\S+): (\d+) pulses at (\d+) scan_clk rising edge
 def simulate(plusargs):
     name = plusargs.replace("+", "").replace(" ", ",")
     log = work / f"{name}.log"
-    command = [str(build / "Vhinterland_lwr_tb")] + plusargs.split() + ["+period_ns=5"]
+    command = [str(binary)] + plusargs.split() + ["+period_ns=5"]
     try:
         result = subprocess.run(command, capture_output=True, text=True, timeout=SECONDS, cwd=ROOT)
     except (OSError, subprocess.TimeoutExpired) as error:

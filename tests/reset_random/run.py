@@ -1,5 +1,4 @@
 import argparse
-import shutil
 import subprocess
 import sys
 import time
@@ -7,16 +6,14 @@ from concurrent.futures import ThreadPoolExecutor
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parents[1]))
-from checks import ROOT, Check, kit, rtl_files, sram_models  # noqa: E402
+from checks import ROOT, Check, rtl_files  # noqa: E402
 
 BENCH = ROOT / "tb/hinterland_lwr_tb.sv"
-CLOCK_GATE = ROOT / "tests/scan/sg13g2_slgcp_1_model.v"
 SECONDS = 300
 
 
 CHECK = Check("RESET", SECONDS)
 fail = CHECK.fail
-run = CHECK.run
 
 
 # SOURCES
@@ -36,29 +33,11 @@ started = time.time()
 work = Path(args.work)
 work.mkdir(parents=True, exist_ok=True)
 rtl = rtl_files(args.rtl)
-liberty = kit() / "sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib"
-srams = sram_models()
-CHECK.need([BENCH, CLOCK_GATE, liberty] + rtl + srams)
-for tool in ["yosys", "verilator"]:
-    if shutil.which(tool) is None:
-        fail(f"{tool} not found")
-
-# CELLS
-# The clock mux and buffer come from the kit's Liberty functions, the clock gate from the scan
-# flush's own model.
-cells = work / "cells.v"
-run(["yosys", "-q", "-p", f"read_liberty -ignore_miss_func {liberty}; write_verilog -noattr {cells}"],
-    work / "yosys.log")
 
 # BUILD
-build = work / "obj"
-shutil.rmtree(build, ignore_errors=True)
-command = ["verilator", "--binary", "--timing", "-j", str(args.threads), "--Mdir", str(build),
-           "--top-module", "hinterland_lwr_tb", "-DFUNCTIONAL", "-Wno-fatal", "-Wno-lint", "-Wno-style",
-           "--x-initial", "unique", "--x-assign", "unique", "--output-split-cfuncs", "1000",
-           "--output-groups", str(args.threads), "-MAKEFLAGS", "OPT_FAST=-O1 OPT_GLOBAL=-O1", str(BENCH)]
-command += [str(path) for path in rtl] + [str(cells), str(CLOCK_GATE)] + [str(path) for path in srams]
-run(command, work / "build.log")
+# The clock mux and buffer come from the kit's Liberty functions, the clock gate from the scan
+# flush's own model.
+binary = CHECK.build_bench(work, args.threads, [BENCH] + rtl)
 built = time.time()
 
 
@@ -72,7 +51,7 @@ def simulate(run_key):
     mode, seed = run_key
     name = f"{mode} seed {seed}"
     log = work / f"{mode}_seed{seed}.log"
-    command = [str(build / "Vhinterland_lwr_tb"), f"+verilator+seed+{seed}", f"+verilator+rand+reset+{args.fill}",
+    command = [str(binary), f"+verilator+seed+{seed}", f"+verilator+rand+reset+{args.fill}",
                "+test=reset_random", f"+seed={seed}", "+period_ns=5"]
     if mode == "held":
         command.append("+power_up=held")

@@ -1,16 +1,13 @@
 import argparse
 import re
-import shutil
-import subprocess
 import sys
 import time
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parents[1]))
-from checks import ROOT, Check, kit, sram_models  # noqa: E402
+from checks import ROOT, Check, liberty  # noqa: E402
 
 BENCH = ROOT / "tests/scan/hinterland_lwr_scan_tb.sv"
-CLOCK_GATE = ROOT / "tests/scan/sg13g2_slgcp_1_model.v"
 SCAN_FLOP = "sg13g2_sdfrbp_1"
 CHAINS = 8
 MARGIN = 64
@@ -36,12 +33,7 @@ started = time.time()
 netlist = Path(args.netlist)
 work = Path(args.work)
 work.mkdir(parents=True, exist_ok=True)
-liberty = kit() / "sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib"
-srams = sram_models()
-CHECK.need([netlist, BENCH, CLOCK_GATE, liberty] + srams)
-for tool in ["yosys", "verilator"]:
-    if shutil.which(tool) is None:
-        fail(f"{tool} not found")
+CHECK.need([netlist])
 
 # NETLIST
 # Instances as (cell, name, {pin: net}); an assign joins two names of one net.
@@ -145,25 +137,15 @@ for n in range(cycles):
     words.append(f"{word:02x}")
 pattern_file.write_text("\n".join(words) + "\n")
 
-# MODELS
+# BUILD
 # Cells from the kit's Liberty functions, the clock gate from the project's own model, the SRAMs
 # from the kit's functional models.
-cells = work / "cells.v"
-run(["yosys", "-q", "-p", f"read_liberty -ignore_miss_func {liberty}; write_verilog -noattr {cells}"],
-    work / "yosys.log")
-
-# BUILD
-build = work / "obj"
-shutil.rmtree(build, ignore_errors=True)
-command = ["verilator", "--binary", "--timing", "-j", str(args.threads), "--Mdir", str(build),
-           "--top-module", "hinterland_lwr_scan_tb", "-DFUNCTIONAL", "-Wno-fatal", str(BENCH),
-           str(netlist), str(cells), str(CLOCK_GATE)] + [str(path) for path in srams]
-run(command, work / "build.log")
+binary = CHECK.build(work, args.threads, "hinterland_lwr_scan_tb", [BENCH, netlist], liberty("slow_1p08V_125C"))
 built = time.time()
 
 # SHIFT
 shifted = work / "scan_out.hex"
-output = run([str(build / "Vhinterland_lwr_scan_tb"), f"+pattern={pattern_file}", f"+out={shifted}",
+output = run([str(binary), f"+pattern={pattern_file}", f"+out={shifted}",
               f"+cycles={cycles}"], work / "sim.log")
 if "SCAN SHIFTED" not in output:
     fail(f"the shift did not finish, see {work / 'sim.log'}")
