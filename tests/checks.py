@@ -1,6 +1,10 @@
 """Shared parts of the project's own simulation checks (tests/xcheck, tests/reset_random,
-tests/scan, tests/probes): the verdict line on failure, a logged tool run, and the sources that design.json
-and the kit give."""
+tests/scan, tests/probes): the verdict line on failure, a logged tool run, and the sources that a design
+description and the kit give.
+
+The design description is the repository's design.json unless a check's --design names another, such as
+the one that flow/eco_source.py writes into a patched copy. Its paths (RTL, bench files, bench data) are
+taken relative to the repository root, as both files write them; absolute paths stay as they are."""
 import json
 import os
 import shutil
@@ -10,6 +14,12 @@ from pathlib import Path
 
 ROOT = Path(__file__).resolve().parents[1]
 CLOCK_GATE = ROOT / "tests/scan/sg13g2_slgcp_1_model.v"
+PROBES_NAME = "hinterland_lwr_probes.sv"
+# The bench opens its cases as tests/cases/NAME relative to the folder it runs in.
+BENCH_DATA = Path("tests/cases")
+
+# The design description in use: the repository's until use_design() reads another.
+DESIGN = {"path": ROOT / "design.json", "text": None}
 
 
 class Check:
@@ -59,20 +69,79 @@ class Check:
         return folder / f"V{top}"
 
     def build_bench(self, work, threads, sources):
-        """The RTL bench (top hinterland_lwr_tb) at the typical corner's cell functions, built as
+        """The RTL bench (the design's bench top) at the typical corner's cell functions, built as
         make reset-random and make bench-probes run it."""
         options = ["-Wno-lint", "-Wno-style", "--x-initial", "unique", "--x-assign", "unique",
                    "--output-split-cfuncs", "1000", "--output-groups", str(threads),
                    "-MAKEFLAGS", "OPT_FAST=-O1 OPT_GLOBAL=-O1"]
-        return self.build(work, threads, "hinterland_lwr_tb", sources, liberty("typ_1p20V_25C"), options)
+        return self.build(work, threads, design()["bench"]["top"], sources, liberty("typ_1p20V_25C"), options)
+
+
+def design_option(parser):
+    parser.add_argument("--design", default=str(ROOT / "design.json"),
+                        help="design description whose RTL, bench files and bench data the check uses "
+                             "(default: the repository's design.json)")
+
+
+def use_design(check, path):
+    """Reads the design description at path (a command-line path, relative to the working folder)
+    for design(), rtl_files(), bench_files(), bench_folder(), probes_file() and sram_models(). A
+    missing or unreadable file, or one without the entries these read, fails the check."""
+    path = Path(path).resolve()
+    if not path.is_file():
+        check.fail(f"missing design file {path}")
+    try:
+        text = json.loads(path.read_text())
+    except (OSError, ValueError) as error:
+        check.fail(f"design file {path} is not readable JSON: {error}")
+    bench = text.get("bench") if isinstance(text, dict) else None
+    missing = [key for key in ("top", "files", "macros") if not isinstance(text, dict) or key not in text]
+    missing += [f"bench.{key}" for key in ("top", "files", "data", "plusargs") if not isinstance(bench, dict)
+                or key not in bench]
+    if not missing and (not text["files"] or not bench["files"]):
+        missing = ["RTL files" if not text["files"] else "bench files"]
+    if missing:
+        check.fail(f"design file {path} has no {', '.join(missing)}")
+    DESIGN["path"] = path
+    DESIGN["text"] = text
+    return path
 
 
 def design():
-    return json.loads((ROOT / "design.json").read_text())
+    if DESIGN["text"] is None:
+        DESIGN["text"] = json.loads(DESIGN["path"].read_text())
+    return DESIGN["text"]
+
+
+def bench_files():
+    """The bench's files as the design description lists them."""
+    return [ROOT / name for name in design()["bench"]["files"]]
+
+
+def bench_folder(check):
+    """The folder the bench runs in: the one holding the design's bench data as tests/cases, the
+    path the bench opens. The check fails unless the bench data is that one existing folder."""
+    data = design()["bench"]["data"]
+    if len(data) != 1 or Path(data[0]).parts[-2:] != BENCH_DATA.parts:
+        check.fail(f"bench data {data} of {DESIGN['path']} is not one folder ending in {BENCH_DATA}, "
+                   f"which the bench opens")
+    folder = ROOT / data[0]
+    if not folder.is_dir():
+        check.fail(f"missing bench data folder {folder}")
+    return folder.parents[1]
+
+
+def probes_file():
+    """The bench probes: the file beside the design's bench (tb/ of a patched copy, which
+    flow/eco_source.py copies with any bench patch applied) when it has one, otherwise the
+    repository's tb/hinterland_lwr_probes.sv."""
+    beside = bench_files()[0].parent / PROBES_NAME
+    return beside if beside.is_file() else ROOT / "tb" / PROBES_NAME
 
 
 def rtl_files(rtl_folder=None):
-    """The RTL as design.json lists it, or the same file names in rtl_folder (a copy with a fault)."""
+    """The RTL as the design description lists it, or the same file names in rtl_folder (a copy
+    with a fault)."""
     names = design()["files"]
     if rtl_folder:
         return [Path(rtl_folder) / Path(name).name for name in names]

@@ -11,28 +11,39 @@ from concurrent.futures import ThreadPoolExecutor
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parents[1]))
-from checks import ROOT, Check, design, rtl_files  # noqa: E402
+from checks import (Check, bench_files, bench_folder, design, design_option, probes_file, rtl_files,  # noqa: E402
+                    use_design)
 
-BENCH = ROOT / "tb/hinterland_lwr_tb.sv"
-PROBES = ROOT / "tb/hinterland_lwr_probes.sv"
 SECONDS = 300
 
 CHECK = Check("PROBES", SECONDS)
 fail = CHECK.fail
 
+# --design names the design description whose RTL, bench files, bench data (the cases, in the
+# folder the bench runs in) and runs are used (default: the repository's design.json). The probes
+# are the hinterland_lwr_probes.sv beside the design's bench when there is one (tb/ of a patched
+# copy made by flow/eco_source.py, with any bench patch applied), otherwise the repository's
+# tb/hinterland_lwr_probes.sv; the check prints which. The probes reach into the bench by name
+# (top hinterland_lwr_tb, its instance dut, its signals scan_clk, scan_mode and scan_en), so a
+# bench that renames these needs its own probes file beside it.
 # --rtl takes the RTL files from another folder, for a copy with a fault.
 parser = argparse.ArgumentParser()
 parser.add_argument("--work", required=True)
 parser.add_argument("--rtl")
+design_option(parser)
 parser.add_argument("--threads", type=int, default=4)
 parser.add_argument("--only", nargs="*", help="run names (test=...) to run instead of all")
 args = parser.parse_args()
 
 started = time.time()
-work = Path(args.work)
+print(f"PROBES design {use_design(CHECK, args.design)}")
+work = Path(args.work).resolve()
 work.mkdir(parents=True, exist_ok=True)
 rtl = rtl_files(args.rtl)
 CHECK.need(rtl)
+folder = bench_folder(CHECK)
+PROBES = probes_file()
+print(f"PROBES probes {PROBES}")
 
 
 # CLOCK GATES IN THE RTL
@@ -79,12 +90,13 @@ GATES = expected_gates()
 # BUILD
 # As make reset-random: the clock mux and buffer from the kit's Liberty functions, the clock gate
 # from the scan flush's own model, the SRAMs from the kit's functional models.
-binary = CHECK.build_bench(work, args.threads, rtl + [BENCH, PROBES])
+binary = CHECK.build_bench(work, args.threads, rtl + bench_files() + [PROBES])
 built = time.time()
 
 # RUNS
-# Every run of design.json. The shift run must check one window of at least 32 scan_clk edges;
-# the workload run at least 3 passes of each unit; every run prints both summary lines.
+# Every run of the design description. The shift run must check one window of at least 32
+# scan_clk edges; the workload run at least 3 passes of each unit; every run prints both summary
+# lines.
 RUNS = design()["bench"]["plusargs"]
 if args.only:
     RUNS = [plusargs for plusargs in RUNS if plusargs.replace("+", "").replace(" ", ",") in args.only]
@@ -101,7 +113,7 @@ def simulate(plusargs):
     log = work / f"{name}.log"
     command = [str(binary)] + plusargs.split() + ["+period_ns=5"]
     try:
-        result = subprocess.run(command, capture_output=True, text=True, timeout=SECONDS, cwd=ROOT)
+        result = subprocess.run(command, capture_output=True, text=True, timeout=SECONDS, cwd=folder)
     except (OSError, subprocess.TimeoutExpired) as error:
         return f"PROBES FAIL {name}: the bench did not finish: {error}"
     log.write_text(result.stdout + result.stderr)

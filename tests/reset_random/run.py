@@ -6,9 +6,8 @@ from concurrent.futures import ThreadPoolExecutor
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parents[1]))
-from checks import ROOT, Check, rtl_files  # noqa: E402
+from checks import Check, bench_files, bench_folder, design_option, rtl_files, use_design  # noqa: E402
 
-BENCH = ROOT / "tb/hinterland_lwr_tb.sv"
 SECONDS = 300
 
 
@@ -19,25 +18,29 @@ fail = CHECK.fail
 # SOURCES
 # The bench's run reset_random from random power-up states: Verilator fills every register of
 # the block and every bench variable without an initial value from +verilator+seed, and the
-# bench fails when its own such variable is 0. --rtl takes the RTL files from another folder,
-# for a copy with a fault.
+# bench fails when its own such variable is 0. --design names the design description whose RTL,
+# bench files and bench data (the cases, in the folder the bench runs in) are used (default: the
+# repository's design.json). --rtl takes the RTL files from another folder, for a copy with a fault.
 parser = argparse.ArgumentParser()
 parser.add_argument("--work", required=True)
 parser.add_argument("--rtl")
+design_option(parser)
 parser.add_argument("--seeds", type=int, default=4)
 parser.add_argument("--fill", type=int, default=2)
 parser.add_argument("--threads", type=int, default=4)
 args = parser.parse_args()
 
 started = time.time()
-work = Path(args.work)
+print(f"RESET design {use_design(CHECK, args.design)}")
+work = Path(args.work).resolve()
 work.mkdir(parents=True, exist_ok=True)
 rtl = rtl_files(args.rtl)
+folder = bench_folder(CHECK)
 
 # BUILD
 # The clock mux and buffer come from the kit's Liberty functions, the clock gate from the scan
 # flush's own model.
-binary = CHECK.build_bench(work, args.threads, [BENCH] + rtl)
+binary = CHECK.build_bench(work, args.threads, bench_files() + rtl)
 built = time.time()
 
 
@@ -56,7 +59,7 @@ def simulate(run_key):
     if mode == "held":
         command.append("+power_up=held")
     try:
-        result = subprocess.run(command, capture_output=True, text=True, timeout=SECONDS, cwd=ROOT)
+        result = subprocess.run(command, capture_output=True, text=True, timeout=SECONDS, cwd=folder)
     except (OSError, subprocess.TimeoutExpired) as error:
         return f"RESET FAIL {name}: the bench did not finish: {error}"
     log.write_text(result.stdout + result.stderr)

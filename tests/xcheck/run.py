@@ -6,7 +6,7 @@ from concurrent.futures import ThreadPoolExecutor
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parents[1]))
-from checks import ROOT, Check, kit, rtl_files, sram_models  # noqa: E402
+from checks import ROOT, Check, design_option, kit, rtl_files, sram_models, use_design  # noqa: E402
 
 BENCH = ROOT / "tests/xcheck/hinterland_lwr_xcheck_tb.sv"
 PHASES = range(4)
@@ -16,15 +16,19 @@ fail = CHECK.fail
 
 
 # SOURCES
-# The RTL as design.json lists it, with the kit's models of the clock gate, mux and buffer
-# cells and the SRAMs' functional models. --rtl takes the same file names from another folder,
-# for a copy with a fault: with the reset of out_last_q removed from the report unit, every
-# phase fails at 81 ns with rpt_last_o unknown.
+# The RTL as the design description lists it, with the kit's models of the clock gate, mux and buffer
+# cells and the SRAMs' functional models. --design names the design description that lists the
+# RTL and the SRAM macros (default: the repository's design.json; a patched copy's design.json
+# for the ECO); this bench is the project's own and always the repository's. --rtl takes the same
+# file names from another folder, for a copy with a fault: with the reset of out_last_q removed
+# from the report unit, every phase fails at 81 ns with rpt_last_o unknown.
 parser = argparse.ArgumentParser()
 parser.add_argument("--work", required=True)
 parser.add_argument("--rtl")
+design_option(parser)
 args = parser.parse_args()
 
+print(f"XCHECK design {use_design(CHECK, args.design)}")
 work = Path(args.work)
 work.mkdir(parents=True, exist_ok=True)
 rtl = rtl_files(args.rtl)
