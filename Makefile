@@ -154,22 +154,33 @@ CHECKS_WORK ?= build/checks
 
 SCAN_NETLIST ?= $(WORK)/placed/hinterland_lwr_scan.v
 
+# The design description whose RTL, bench files, bench data and bench runs xcheck, reset-random
+# and bench-probes use: the repository's, or a patched copy's as flow/eco_source.py writes it
+# (make xcheck DESIGN=build/eco_1_1/src/design.json). A missing file fails the check. Their work
+# folders are below DESIGN_WORK: CHECKS_WORK for the repository's design.json, and for any other
+# a folder below it named after the design file's folder (build/checks/build_eco_1_1_src), so
+# that runs on two designs never share a folder.
+DESIGN ?= design.json
+DESIGN_WORK ?= $(if $(filter design.json,$(DESIGN)),$(CHECKS_WORK),$(CHECKS_WORK)/$(subst /,_,$(patsubst %/,%,$(dir $(DESIGN)))))
+
 .PHONY: xcheck scan-flush reset-random bench-probes
 
 # Four-state Icarus run of the RTL: control outputs known after reset, once for each start
 # value of the clock phase counter.
 xcheck:
-	$(PYTHON) tests/xcheck/run.py --work $(CHECKS_WORK)/xcheck
+	$(PYTHON) tests/xcheck/run.py --design $(DESIGN) --work $(DESIGN_WORK)/xcheck
 
 # The bench's run reset_random from random power-up states of the RTL, one for each seed: both
 # resets at their minimum length, then 16 resets from random running states.
 reset-random:
-	$(PYTHON) tests/reset_random/run.py --work $(CHECKS_WORK)/reset_random --threads 4
+	$(PYTHON) tests/reset_random/run.py --design $(DESIGN) --work $(DESIGN_WORK)/reset_random --threads 4
 
 # The bench's runs with its internal probes bound in: every clock gate pulses at every scan_clk
 # edge in shift mode, and each SRAM's enables per pass follow the specification's access schedule.
+# The probes are the hinterland_lwr_probes.sv beside the design's bench when there is one (a patched
+# copy's tb/), otherwise the repository's; the check prints which.
 bench-probes:
-	$(PYTHON) tests/probes/run.py --work $(CHECKS_WORK)/probes --threads 4
+	$(PYTHON) tests/probes/run.py --design $(DESIGN) --work $(DESIGN_WORK)/probes --threads 4
 
 # Verilator shift of a pattern through the 8 scan chains of the stitched netlist.
 scan-flush:
