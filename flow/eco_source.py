@@ -40,5 +40,8 @@ design["files"] = [str(prefix / name) for name in design["files"]]
 design["bench"]["files"] = [str(prefix / name) for name in design["bench"]["files"]]
 design["bench"]["data"] = [str(prefix / name) for name in design["bench"]["data"]]
 design["model"] = str(prefix / design["model"])
+# The bench runs from the project's root and reads its cases from the folder that LWR_CASES
+# names, by default tests/cases: here the copy's cases, made above by the patched model.
+design["bench"]["defines"] = [f'LWR_CASES="{prefix / "tests" / "cases"}"']
 (copy / "design.json").write_text(json.dumps(design, indent=2) + "\n")
 print(f"eco_source: {len(args.patches)} patches applied in {copy}")
