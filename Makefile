@@ -204,7 +204,8 @@ cases:
 # It fails on the placed database, which has no tree, and on a copy of a tree database with two
 # delay cells before one register's clock pin, as flow/clock_report_fault.tcl writes it.
 CLOCK_STAGE ?= cts
-CLOCK_DATABASES := cts=$(RESULTS)/4_cts.odb route=$(WORK)/final/hinterland_lwr.odb eco=$(WORK)/eco/hinterland_lwr.odb
+CLOCK_DATABASES := cts=$(RESULTS)/4_cts.odb route=$(WORK)/final/hinterland_lwr.odb eco=$(WORK)/eco/hinterland_lwr.odb \
+  eco_1_1=build/eco_1_1/final/hinterland_lwr.odb
 CLOCK_DB ?= $(patsubst $(CLOCK_STAGE)=%,%,$(filter $(CLOCK_STAGE)=%,$(CLOCK_DATABASES)))
 CLOCK_WORK ?= $(CHECKS_WORK)/clock_report/$(CLOCK_STAGE)
 CLOCK_OUT ?= runs/clock_report_$(CLOCK_STAGE).txt
@@ -337,18 +338,115 @@ eco: gds
 	  -- sh -c '$(call stream_gds,$(ECO))'
 	$(call routed_timing,$(ECO)/hinterland_lwr.odb,eco_report,timing_eco)
 
+# FUNCTIONAL ECO: RELEASE 1.1
+# The header beat carries the correlation shift. The frozen release's RTL, bench, model and cases
+# stay as they are; eco/*.patch makes a patched copy, whose synthesis gives the changed
+# registers' cones. flow/eco_cones.py takes them into the frozen release's routed database, the
+# new cells are placed with every other cell locked, the changed nets are routed again and the
+# design is filled and streamed. The stages keep their stamps beside the frozen release's.
+ECO11 := build/eco_1_1
+ECO11_SOURCE := $(ECO11)/src
+ECO11_SYNTH_WORK := $(ECO11)/flow
+ECO11_SYNTH := $(ECO11_SYNTH_WORK)/results/ihp-sg13g2/hinterland_lwr/base
+ECO11_RESULTS := $(ECO11)/results
+ECO11_FINAL := $(ECO11)/final
+ECO11_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO11_FROZEN_SOURCES := $(RTL) $(wildcard tb/*.sv) $(wildcard model/*.py) $(wildcard tests/cases/*) design.json
+ECO11_RTL = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(ECO11_SOURCE)/design.json"))["files"]))')
+ECO11_PREFIX := eco11_
+# The registers whose next state the change touches, as the plan names them: the report FIFO's
+# header bits [6:2] in each of its four entries. The cone script stops on any other.
+ECO11_REGISTERS := u_report/fifo_data_q\[[0-3]\]\[[2-6]\]\$$_DFFE_PP_
+ECO11_ENV := env FLOW_DIR=flow MODE_SDC=$(FUNC_SDC) REPORTS_DIR=$(REPORTS) ECO_PREFIX=$(ECO11_PREFIX) \
+  ECO_NETS=$(ECO11_RESULTS)/cones_nets.txt ECO_REGISTERS=$(ECO11_RESULTS)/cones_registers.txt \
+  ECO_HOLD_PINS=$(ECO11_RESULTS)/hold_pins.txt
+ECO11_TCL := flow/eco_1_1_common.tcl flow/parasitics.tcl flow/timing_summary.tcl $(LIBRARIES)
+
+.PHONY: eco-1.1-source eco-1.1-synth eco-1.1 eco-1.1-views eco-1.1-views-check
+
+eco-1.1-source:
+	@$(STAGE) --stamp $(STAMPS)/eco11_source --log $(LOGS)/9_eco11_source.log \
+	  --inputs $(ECO11_FROZEN_SOURCES) $(ECO11_PATCHES) flow/eco_source.py \
+	  --outputs $(ECO11_SOURCE)/design.json \
+	  -- $(PYTHON) flow/eco_source.py $(ECO11_SOURCE) $(ECO11_PATCHES)
+
+eco-1.1-synth: eco-1.1-source
+	@$(STAGE) --stamp $(STAMPS)/eco11_synth --log $(LOGS)/9_eco11_synth.log \
+	  --inputs $(ECO11_RTL) $(ECO11_SOURCE)/design.json flow/config.mk $(SDC) \
+	  --outputs $(ECO11_SYNTH)/1_2_yosys.v $(ECO11_SYNTH)/1_synth.odb $(ECO11)/synth.v \
+	  -- sh -c '$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk \
+	  WORK_HOME=$(ECO11_SYNTH_WORK) FLOW_VARIANT=base NUM_CORES=$(NUM_CORES) SDC_FILE=$(abspath $(SDC)) \
+	  VERILOG_FILES="$(ECO11_RTL)" clean_synth synth && cp $(ECO11_SYNTH)/1_2_yosys.v $(ECO11)/synth.v'
+
+eco-1.1: eco eco-1.1-synth
+	@$(STAGE) --stamp $(STAMPS)/eco11_cones --log $(LOGS)/9_eco11_cones.log \
+	  --inputs $(ECO)/hinterland_lwr.odb $(RESULTS)/1_synth.odb $(ECO11_SYNTH)/1_synth.odb flow/eco_cones.py \
+	  --outputs $(ECO11_RESULTS)/1_cones.odb $(ECO11_RESULTS)/cones.txt $(ECO11_RESULTS)/cones_nets.txt \
+	  $(ECO11_RESULTS)/cones_registers.txt \
+	  -- openroad -exit -no_init -python flow/eco_cones.py --start $(ECO)/hinterland_lwr.odb \
+	  --frozen-synth $(RESULTS)/1_synth.odb --synth $(ECO11_SYNTH)/1_synth.odb \
+	  --liberty $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib --module u_report \
+	  --expect '$(ECO11_REGISTERS)' --prefix $(ECO11_PREFIX) --output $(ECO11_RESULTS)/1_cones.odb \
+	  --report $(ECO11_RESULTS)/cones.txt --nets $(ECO11_RESULTS)/cones_nets.txt \
+	  --registers $(ECO11_RESULTS)/cones_registers.txt
+	@$(STAGE) --stamp $(STAMPS)/eco11_place --log $(LOGS)/9_eco11_place.log \
+	  --inputs $(ECO11_RESULTS)/1_cones.odb $(ECO11_RESULTS)/cones_nets.txt $(ECO11_RESULTS)/cones_registers.txt \
+	  $(FUNC_SDC) constraints/environment.sdc flow/eco_1_1_place.tcl $(ECO11_TCL) \
+	  --settings MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_ROUTING_LAYER \
+	  --outputs $(ECO11_RESULTS)/2_place.odb $(REPORTS)/eco_1_1_place.txt \
+	  -- $(ECO11_ENV) ECO_INPUT=$(ECO11_RESULTS)/1_cones.odb ECO_OUTPUT=$(ECO11_RESULTS)/2_place.odb \
+	  $(OPENROAD) flow/eco_1_1_place.tcl
+	@$(STAGE) --stamp $(STAMPS)/eco11_hold --log $(LOGS)/9_eco11_hold.log \
+	  --inputs $(ECO11_RESULTS)/2_place.odb $(ECO11_RESULTS)/cones_nets.txt $(ECO11_RESULTS)/cones_registers.txt \
+	  $(FUNC_SDC) constraints/environment.sdc flow/eco_1_1_hold.tcl $(ECO11_TCL) \
+	  --settings MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_ROUTING_LAYER \
+	  --outputs $(ECO11_RESULTS)/hold_pins.txt $(REPORTS)/eco_1_1_hold.txt \
+	  -- $(ECO11_ENV) ECO_INPUT=$(ECO11_RESULTS)/2_place.odb $(OPENROAD) flow/eco_1_1_hold.tcl
+	@$(STAGE) --stamp $(STAMPS)/eco11_route --log $(LOGS)/9_eco11_route.log \
+	  --inputs $(ECO11_RESULTS)/2_place.odb $(ECO11_RESULTS)/hold_pins.txt $(ECO11_RESULTS)/cones_nets.txt \
+	  flow/eco_1_1_route.tcl flow/fill_views.tcl $(ECO11_TCL) \
+	  --settings MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_ROUTING_LAYER \
+	  --outputs $(ECO11_FINAL)/hinterland_lwr.odb $(ECO11_FINAL)/hinterland_lwr.def $(ECO11_FINAL)/hinterland_lwr.v \
+	  -- $(ECO11_ENV) ECO_INPUT=$(ECO11_RESULTS)/2_place.odb ECO_DIR=$(ECO11_FINAL) $(OPENROAD) flow/eco_1_1_route.tcl
+	@$(STAGE) --stamp $(STAMPS)/eco11_gds --log $(LOGS)/9_eco11_gds.log \
+	  --inputs $(ECO11_FINAL)/hinterland_lwr.def $(PLATFORM_DIR)/sg13g2.lyt $(PLATFORM_DIR)/sg13g2.map \
+	  --outputs $(ECO11_FINAL)/hinterland_lwr.gds \
+	  -- sh -c '$(call stream_gds,$(ECO11_FINAL))'
+	$(call routed_timing,$(ECO11_FINAL)/hinterland_lwr.odb,eco11_report,timing_eco_1_1)
+	@cat $(ECO11_RESULTS)/cones.txt | sed -n '/^cells added/p;/^cells removed/p;/^changed registers/p'
+	@cat $(REPORTS)/eco_1_1_place.txt $(REPORTS)/eco_1_1_hold.txt
+
+# Release 1.1's hand-off views, from the ECO's database, as make views writes release 1.0.1's.
+ECO11_VIEWS := VIEW_SOURCE=$(ECO11_FINAL) VIEWS=$(ECO11)/views VIEW_STAMP=eco11_views
+
+eco-1.1-views: eco-1.1
+	@$(MAKE) --no-print-directory views-build $(ECO11_VIEWS)
+
+eco-1.1-views-check:
+	@$(MAKE) --no-print-directory views-check $(ECO11_VIEWS)
+
+# The committed views of release 1.1 (views/1.1/), beside release 1.0.1's.
+eco-1.1-views-copy: eco-1.1-views
+	mkdir -p views/1.1
+	cp $(ECO11)/views/hinterland_lwr.lef \
+	  $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(ECO11)/views/hinterland_lwr_$(mode)_$(corner).lib)) views/1.1/
+
 # HAND-OFF VIEWS
 # From the ECO folder's database, one corner and one mode a session: the
 # functional session of a corner writes its SPEF (and, at slow, the abstract
 # LEF), each session its flat SDC and Liberty model. The netlist and GDS are
 # the ECO folder's, and the clock-tree report is measured on the same
 # database. Every view is then read back (views-check).
-VIEWS := $(WORK)/views
+# VIEW_SOURCE is the folder of the database, netlist and GDS (release 1.1: make views
+# VIEW_SOURCE=build/eco_1_1/final VIEWS=build/eco_1_1/views VIEW_STAMP=eco_1_1_views).
+VIEW_SOURCE ?= $(ECO)
+VIEWS ?= $(WORK)/views
+VIEW_STAMP ?= views
 VIEWS_CHECK := $(VIEWS)/check
 VIEW_CORNERS := slow typ fast
 VIEW_MODES := func shift
 VIEW_OPENROAD := openroad -exit -no_init -threads 4
-VIEW_INPUTS := $(ECO)/hinterland_lwr.odb constraints/environment.sdc flow/views.tcl flow/views_sdc.tcl flow/parasitics.tcl \
+VIEW_INPUTS := $(VIEW_SOURCE)/hinterland_lwr.odb constraints/environment.sdc flow/views.tcl flow/views_sdc.tcl flow/parasitics.tcl \
   $(LIBRARIES)
 .PHONY: views views-build views-check views-check-lef views-check-model views-copy
 
@@ -357,23 +455,23 @@ views: views-build
 
 views-build: eco
 	@for corner in $(VIEW_CORNERS); do \
-	  $(STAGE) --stamp $(STAMPS)/views_func_$$corner --log $(LOGS)/8_views_func_$$corner.log \
+	  $(STAGE) --stamp $(STAMPS)/$(VIEW_STAMP)_func_$$corner --log $(LOGS)/8_$(VIEW_STAMP)_func_$$corner.log \
 	    --inputs $(VIEW_INPUTS) $(FUNC_SDC) \
 	    --outputs $(VIEWS)/hinterland_lwr_$$corner.spef $(VIEWS)/hinterland_lwr_func_$$corner.sdc $(VIEWS)/hinterland_lwr_func_$$corner.lib \
-	    -- env VIEW_CORNER=$$corner VIEW_MODE=func VIEW_DB=$(ECO)/hinterland_lwr.odb VIEW_SDC=$(FUNC_SDC) VIEW_DIR=$(VIEWS) \
+	    -- env VIEW_CORNER=$$corner VIEW_MODE=func VIEW_DB=$(VIEW_SOURCE)/hinterland_lwr.odb VIEW_SDC=$(FUNC_SDC) VIEW_DIR=$(VIEWS) \
 	    $(VIEW_OPENROAD) flow/views.tcl || exit 1; \
-	  $(STAGE) --stamp $(STAMPS)/views_shift_$$corner --log $(LOGS)/8_views_shift_$$corner.log \
+	  $(STAGE) --stamp $(STAMPS)/$(VIEW_STAMP)_shift_$$corner --log $(LOGS)/8_$(VIEW_STAMP)_shift_$$corner.log \
 	    --inputs $(VIEW_INPUTS) $(SHIFT_SDC) $(VIEWS)/hinterland_lwr_$$corner.spef \
 	    --outputs $(VIEWS)/hinterland_lwr_shift_$$corner.sdc $(VIEWS)/hinterland_lwr_shift_$$corner.lib \
-	    -- env VIEW_CORNER=$$corner VIEW_MODE=shift VIEW_DB=$(ECO)/hinterland_lwr.odb VIEW_SDC=$(SHIFT_SDC) VIEW_DIR=$(VIEWS) \
+	    -- env VIEW_CORNER=$$corner VIEW_MODE=shift VIEW_DB=$(VIEW_SOURCE)/hinterland_lwr.odb VIEW_SDC=$(SHIFT_SDC) VIEW_DIR=$(VIEWS) \
 	    $(VIEW_OPENROAD) flow/views.tcl || exit 1; \
 	done
-	@test -f $(VIEWS)/hinterland_lwr.lef || { echo "views: no abstract LEF; remove $(STAMPS)/views_func_slow"; exit 1; }
-	cp $(ECO)/hinterland_lwr.gds $(ECO)/hinterland_lwr.v $(VIEWS)/
-	@$(STAGE) --stamp $(STAMPS)/views_clock_report --log $(LOGS)/8_views_clock_report.log \
-	  --inputs $(ECO)/hinterland_lwr.odb $(FUNC_SDC) constraints/environment.sdc flow/clock_report.sh flow/clock_report.tcl $(LIBRARIES) \
+	@test -f $(VIEWS)/hinterland_lwr.lef || { echo "views: no abstract LEF; remove $(STAMPS)/$(VIEW_STAMP)_func_slow"; exit 1; }
+	cp $(VIEW_SOURCE)/hinterland_lwr.gds $(VIEW_SOURCE)/hinterland_lwr.v $(VIEWS)/
+	@$(STAGE) --stamp $(STAMPS)/$(VIEW_STAMP)_clock_report --log $(LOGS)/8_$(VIEW_STAMP)_clock_report.log \
+	  --inputs $(VIEW_SOURCE)/hinterland_lwr.odb $(FUNC_SDC) constraints/environment.sdc flow/clock_report.sh flow/clock_report.tcl $(LIBRARIES) \
 	  --outputs $(VIEWS)/hinterland_lwr_clock_report.txt \
-	  -- env FLOW_DIR=flow FLOW_HOME=$(FLOW_HOME) sh flow/clock_report.sh $(ECO)/hinterland_lwr.odb $(FUNC_SDC) \
+	  -- env FLOW_DIR=flow FLOW_HOME=$(FLOW_HOME) sh flow/clock_report.sh $(VIEW_SOURCE)/hinterland_lwr.odb $(FUNC_SDC) \
 	  $(VIEWS_CHECK)/clock_report $(VIEWS)/hinterland_lwr_clock_report.txt
 
 # READ-BACK
@@ -384,7 +482,7 @@ views-build: eco
 # timing of CORNER and MODE, with its work files and report in FOLDER.
 define model_check
 rm -f $(4)/flat.txt $(4)/report.txt; \
-env FLOW_DIR=flow CHECK_CORNER=$(1) CHECK_MODE=$(2) CHECK_WORK=$(4) CHECK_DB=$(ECO)/hinterland_lwr.odb \
+env FLOW_DIR=flow CHECK_CORNER=$(1) CHECK_MODE=$(2) CHECK_WORK=$(4) CHECK_DB=$(VIEW_SOURCE)/hinterland_lwr.odb \
   CHECK_SPEF=$(VIEWS)/hinterland_lwr_$(1).spef CHECK_SDC=constraints/$(2).sdc \
   CHECK_FLAT_SDC=$(VIEWS)/hinterland_lwr_$(2)_$(1).sdc $(VIEW_OPENROAD) flow/views_check_flat.tcl \
   > $(4)/flat.log 2>&1 || { tail -5 $(4)/flat.log; exit 1; }; \
@@ -394,15 +492,15 @@ status=$$?; grep -v " ok$$" $(4)/report.txt 2>/dev/null || tail -5 $(4)/model.lo
 endef
 
 views-check:
-	@$(STAGE) --stamp $(STAMPS)/views_check_lef --log $(LOGS)/8_views_check_lef.log \
+	@$(STAGE) --stamp $(STAMPS)/$(VIEW_STAMP)_check_lef --log $(LOGS)/8_$(VIEW_STAMP)_check_lef.log \
 	  --inputs $(VIEWS)/hinterland_lwr.lef flow/views_check_lef.tcl --settings DIE_WIDTH DIE_HEIGHT \
 	  --outputs $(VIEWS_CHECK)/lef.txt \
 	  -- env CHECK_LEF=$(VIEWS)/hinterland_lwr.lef CHECK_REPORT=$(VIEWS_CHECK)/lef.txt $(VIEW_OPENROAD) flow/views_check_lef.tcl
 	@cat $(VIEWS_CHECK)/lef.txt
 	@for corner in $(VIEW_CORNERS); do for mode in $(VIEW_MODES); do \
 	  folder=$(VIEWS_CHECK)/$${mode}_$$corner; mkdir -p $$folder; \
-	  $(STAGE) --stamp $(STAMPS)/views_check_$${mode}_$$corner --log $(LOGS)/8_views_check_$${mode}_$$corner.log \
-	    --inputs $(ECO)/hinterland_lwr.odb $(VIEWS)/hinterland_lwr_$$corner.spef $(VIEWS)/hinterland_lwr_$${mode}_$$corner.lib \
+	  $(STAGE) --stamp $(STAMPS)/$(VIEW_STAMP)_check_$${mode}_$$corner --log $(LOGS)/8_$(VIEW_STAMP)_check_$${mode}_$$corner.log \
+	    --inputs $(VIEW_SOURCE)/hinterland_lwr.odb $(VIEWS)/hinterland_lwr_$$corner.spef $(VIEWS)/hinterland_lwr_$${mode}_$$corner.lib \
 	    $(VIEWS)/hinterland_lwr_$${mode}_$$corner.sdc constraints/$$mode.sdc constraints/environment.sdc \
 	    flow/views_check_flat.tcl flow/views_check_model.tcl flow/views_sdc.tcl $(LIBRARIES) \
 	    --outputs $$folder/report.txt \
@@ -451,13 +549,16 @@ correlation:
 # the spans of the scan stitches, on the ECO database, functional mode, slow.
 .PHONY: functional-paths
 
+FUNCTIONAL_DB ?= $(ECO)/hinterland_lwr.odb
+FUNCTIONAL_OUT ?= runs/timing_functional_eco.txt
+
 functional-paths:
 	@mkdir -p $(CHECKS_WORK)/functional_paths
-	env FLOW_DIR=flow CORNER=slow MODE_SDC=$(FUNC_SDC) REPORT_DB=$(ECO)/hinterland_lwr.odb \
-	  REPORTS_DIR=$(CHECKS_WORK)/functional_paths REPORT_FILE=runs/timing_functional_eco.txt \
+	env FLOW_DIR=flow CORNER=slow MODE_SDC=$(FUNC_SDC) REPORT_DB=$(FUNCTIONAL_DB) \
+	  REPORTS_DIR=$(CHECKS_WORK)/functional_paths REPORT_FILE=$(FUNCTIONAL_OUT) \
 	  $(OPENROAD) flow/functional_paths.tcl > $(CHECKS_WORK)/functional_paths/log 2>&1 \
 	  || { tail -5 $(CHECKS_WORK)/functional_paths/log; exit 1; }
-	@sed -n 4,10p runs/timing_functional_eco.txt
+	@sed -n 4,10p $(FUNCTIONAL_OUT)
 
 # SIGN-OFF
 .PHONY: power-sources signoff release digests
@@ -473,13 +574,19 @@ DIGESTS ?= $(WORK)/stage_digests.txt
 digests:
 	$(PYTHON) flow/stage_digests.py $(STAMPS) $(DIGESTS)
 
-# The whole sign-off run on the routed layout and its hand-off views, with its
-# figures recorded in runs/signoff.csv, and the project's own checks beside it:
-# every check runs whatever the ones before it gave, and make fails at the end
-# if any of them failed.
-signoff: views-build power-sources
-	@failed=""; \
-	signoff run signoff/hinterland_lwr.toml -j 8 --record || failed="$$failed sign-off"; \
+# The whole sign-off run of both releases on their routed layouts and hand-off views, each
+# recorded in runs/signoff.csv, and the project's own checks beside them on both databases. The two
+# sign-off runs go side by side, seven threads each; every check runs whatever the ones before it
+# gave, and make fails at the end if any of them failed.
+SIGNOFF_LOGS := build/signoff/logs
+ECO11_CHECKS := build/checks/eco_1_1
+
+signoff: views-build power-sources eco-1.1-views
+	@mkdir -p $(SIGNOFF_LOGS); failed=""; \
+	signoff run signoff/hinterland_lwr.toml -j 7 --record > $(SIGNOFF_LOGS)/1_0_1.log 2>&1 & first=$$!; \
+	signoff run signoff/hinterland_lwr_1_1.toml -j 7 --record > $(SIGNOFF_LOGS)/1_1.log 2>&1 & second=$$!; \
+	wait $$first || failed="$$failed sign-off-1.0.1"; wait $$second || failed="$$failed sign-off-1.1"; \
+	cat $(SIGNOFF_LOGS)/1_0_1.log $(SIGNOFF_LOGS)/1_1.log; \
 	$(MAKE) --no-print-directory views-check || failed="$$failed views-check"; \
 	$(MAKE) --no-print-directory clock-report CLOCK_STAGE=eco || failed="$$failed clock-report"; \
 	$(MAKE) --no-print-directory xcheck || failed="$$failed xcheck"; \
@@ -487,13 +594,26 @@ signoff: views-build power-sources
 	$(MAKE) --no-print-directory bench-probes || failed="$$failed bench-probes"; \
 	$(MAKE) --no-print-directory scan-flush SCAN_NETLIST=$(ECO)/hinterland_lwr.v || failed="$$failed scan-flush"; \
 	$(MAKE) --no-print-directory functional-paths || failed="$$failed functional-paths"; \
+	$(MAKE) --no-print-directory eco-1.1-views-check || failed="$$failed views-check-1.1"; \
+	$(MAKE) --no-print-directory clock-report CLOCK_STAGE=eco_1_1 \
+	  || failed="$$failed clock-report-1.1"; \
+	$(MAKE) --no-print-directory xcheck DESIGN=$(ECO11_SOURCE)/design.json || failed="$$failed xcheck-1.1"; \
+	$(MAKE) --no-print-directory reset-random DESIGN=$(ECO11_SOURCE)/design.json || failed="$$failed reset-random-1.1"; \
+	$(MAKE) --no-print-directory bench-probes DESIGN=$(ECO11_SOURCE)/design.json || failed="$$failed bench-probes-1.1"; \
+	$(MAKE) --no-print-directory scan-flush SCAN_NETLIST=$(ECO11_FINAL)/hinterland_lwr.v CHECKS_WORK=$(ECO11_CHECKS) \
+	  || failed="$$failed scan-flush-1.1"; \
+	$(MAKE) --no-print-directory functional-paths FUNCTIONAL_DB=$(ECO11_FINAL)/hinterland_lwr.odb \
+	  FUNCTIONAL_OUT=runs/timing_functional_eco_1_1.txt CHECKS_WORK=$(ECO11_CHECKS) || failed="$$failed functional-paths-1.1"; \
 	$(MAKE) --no-print-directory digests || failed="$$failed digests"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
-	echo "signoff: the sign-off run and all own checks passed"
+	echo "signoff: both sign-off runs and all own checks passed"
 
-# The release bars on the same build, in a folder of its own.
-release: views-build power-sources
-	@failed=""; \
-	signoff run signoff/hinterland_lwr.toml -j 8 --release --out build/signoff/release || failed="$$failed sign-off"; \
+# The release bars on the same build, in folders of their own.
+release: views-build power-sources eco-1.1-views
+	@mkdir -p $(SIGNOFF_LOGS); failed=""; \
+	signoff run signoff/hinterland_lwr.toml -j 7 --release --out build/signoff/release > $(SIGNOFF_LOGS)/release_1_0_1.log 2>&1 & first=$$!; \
+	signoff run signoff/hinterland_lwr_1_1.toml -j 7 --release --out build/signoff/release_1_1 > $(SIGNOFF_LOGS)/release_1_1.log 2>&1 & second=$$!; \
+	wait $$first || failed="$$failed sign-off-1.0.1"; wait $$second || failed="$$failed sign-off-1.1"; \
+	cat $(SIGNOFF_LOGS)/release_1_0_1.log $(SIGNOFF_LOGS)/release_1_1.log; \
 	$(MAKE) --no-print-directory digests || failed="$$failed digests"; \
 	if [ -n "$$failed" ]; then echo "release: failed:$$failed"; exit 1; fi

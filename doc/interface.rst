@@ -252,8 +252,10 @@ A record is one header beat and 1,023 data beats. ``rpt_last_o`` is 1 on the las
      - marker, 0xA5
    * - [23:8]
      - record number since record start, counting dropped records
-   * - [7:2]
+   * - [7]
      - 0
+   * - [6:2]
+     - ``SHIFT`` with which the record was computed (release 1.1); 0 in releases 1.0 and 1.0.1
    * - [1]
      - deconvolution flag: an estimate saturated in some iteration
    * - [0]

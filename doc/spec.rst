@@ -226,6 +226,15 @@ The report reads EST0 on clk_core and streams one header beat and 1,023 data bea
 Data beat ``j`` is EST0 word ``j``. The framing, the abort rule and the header are in the
 interface document.
 
+From release 1.1 the header carries ``SHIFT`` in bits [6:2], read directly from the clk_cfg
+register when the header enters the beat FIFO. It equals the shift with which the correlator
+scaled the record. A write of ``SHIFT`` is refused unless the ranger is stopped and idle, and
+``STATUS.BUSY`` stays 1 from the accumulator's full bank to the record's last beat, because the
+units hand the record over on one clk_core edge. ``rst_cfg_n`` sets ``SHIFT`` to 8 one clk_core
+cycle before its clk_core copy aborts the record. A header or correlation value made in that
+cycle is discarded with the record and never reaches the port. The RTL reading behind this is in
+the release 1.1 design note (Why the header carries the shift that the correlator used).
+
 Numbers
 -------
 
