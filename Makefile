@@ -574,16 +574,17 @@ DIGESTS ?= $(WORK)/stage_digests.txt
 digests:
 	$(PYTHON) flow/stage_digests.py $(STAMPS) $(DIGESTS)
 
-# The whole sign-off run of both releases on their routed layouts and hand-off views, each
-# recorded in runs/signoff.csv, and the project's own checks beside them on both databases. The two
-# sign-off runs go side by side, seven threads each; every check runs whatever the ones before it
-# gave, and make fails at the end if any of them failed.
+# The whole sign-off run of both releases on their routed layouts and hand-off views, and the
+# project's own checks beside them on both databases. The two sign-off runs go side by side, seven
+# threads each. Only the ECO's run records its figures in runs/signoff.csv, so that the two never
+# write the file at once; release 1.0.1's run compares its figures with its committed rows. Every
+# check runs whatever the ones before it gave, and make fails at the end if any of them failed.
 SIGNOFF_LOGS := build/signoff/logs
 ECO11_CHECKS := build/checks/eco_1_1
 
 signoff: views-build power-sources eco-1.1-views
 	@mkdir -p $(SIGNOFF_LOGS); failed=""; \
-	signoff run signoff/hinterland_lwr.toml -j 7 --record > $(SIGNOFF_LOGS)/1_0_1.log 2>&1 & first=$$!; \
+	signoff run signoff/hinterland_lwr.toml -j 7 > $(SIGNOFF_LOGS)/1_0_1.log 2>&1 & first=$$!; \
 	signoff run signoff/hinterland_lwr_1_1.toml -j 7 --record > $(SIGNOFF_LOGS)/1_1.log 2>&1 & second=$$!; \
 	wait $$first || failed="$$failed sign-off-1.0.1"; wait $$second || failed="$$failed sign-off-1.1"; \
 	cat $(SIGNOFF_LOGS)/1_0_1.log $(SIGNOFF_LOGS)/1_1.log; \

@@ -171,3 +171,16 @@ corner that a host can reach, low a budget or bookkeeping fault.
      - ``make reset-random`` (``held`` runs).
      - failed on seed 2 at 43af2ec; after the fix the 8 runs of ``make reset-random`` and a
        sweep of seeds 1 to 40 (80 runs, ``tests/reset_random/run.py --seeds 40``) pass
+   * - R17
+     - Release 1.1 (header carries ``SHIFT``): ``rst_cfg_n`` sets ``SHIFT`` to 8 on the clk_cfg
+       edge at which it takes effect, and its clk_core copy aborts the record one clk_core edge
+       later. A header that enters the beat FIFO in that cycle carries 8 for a record computed
+       with another shift. Found by the ECO plan's reading of the RTL (release 1.1 design note).
+     - low
+     - None needed: the record is aborted at the next edge, the FIFO pointers clear, and a record
+       cut by ``rst_cfg_n`` gets no closing beat, so the header never reaches the port. The
+       specification (Report) says so.
+     - Bench run ``reset_cfg`` of release 1.1: ``rst_cfg_n`` alone in mid-record at ``SHIFT`` 7,
+       then a record whose header must carry 8; every header of every run is checked against
+       the last ``SHIFT`` written.
+     - bench passes (ECO sign-off configuration, commit named in the release 1.1 run record)

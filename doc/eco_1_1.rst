@@ -62,6 +62,11 @@ the registers, ports and macro outputs, and stops unless the registers whose inp
 changed are exactly the 20 above. For each changed cone it then builds the new gates in the
 routed database. Any gate whose function an existing net already computes is left out, and the
 cell functions come from the kit's Liberty. Old gates that no longer drive anything are removed.
+Where release 1.0.1's repair split a net into a buffer tree, a new gate's input joins the tree's
+net nearest the changed registers that has fewer than eight loads. Where no net of the tree has
+room, the gate that drives it is made again for the new cone. Joined at the root, the FIFO's
+write-enable decodes reached a fanout of 16 against the kit's limit of 8, and with the first rule
+alone, 9 on four pins; the decode ``nor3`` is now made again once.
 
 A trial of the stages on the release 1.0.1 database gave the following estimates:
 
@@ -71,14 +76,14 @@ A trial of the stages on the release 1.0.1 database gave the following estimates
    * - item
      - estimate
    * - cells added
-     - 35: 15 ``mux2_1``, 10 ``nand2_1``, 10 ``o21ai_1`` (prefix ``eco11_``)
+     - 36: 15 ``mux2_1``, 10 ``nand2_1``, 10 ``o21ai_1``, 1 ``nor3_1`` (prefix ``eco11_``)
    * - cells removed
      - 35: 10 ``mux2_1``, 10 ``nand2_1``, 5 ``nor2b_1``, 10 ``o21ai_1``
    * - nets whose pins change
-     - 84, among them ``shift[4:0]``, ``est0_rdata[6:2]`` and the FIFO write enables
+     - 91, among them ``shift[4:0]``, ``est0_rdata[6:2]`` and the FIFO write enables
    * - placement
-     - beside the report FIFO, x 2,080 to 2,190 um, y 518 to 809 um. The new cells are
-       legalised with every start cell locked, and move at most 21 um.
+     - beside the report FIFO, x 2,043 to 2,288 um, y 491 to 809 um. The new cells are
+       legalised with every start cell locked.
 
 The new path
 ------------
@@ -96,16 +101,17 @@ with the changed nets estimated by placement and calibrated to extraction:
      - slow setup
      - fast hold
    * - SHIFT register to the FIFO header bits
-     - +6.72 ns
-     - +0.605 ns
+     - +6.50 ns
+     - +0.606 ns
    * - any path into the 20 changed registers
-     - +5.36 ns
-     - +0.253 ns
+     - +5.04 ns
+     - +0.247 ns
 
 No path needs repair. The hold stage still lists any of the 20 data inputs below the 0.08 ns
 margin of the release's ECO rounds, and the route stage puts a delay cell at each. Nothing else
-is repaired, and the slew and capacitance check after placement stops the stage on any
-violation.
+is repaired, and the slew, capacitance and fanout check after placement stops the stage on any
+violation. The fanout check was seen to fail on the placed database with three extra loads on the
+decode net ``u_report/_0389_`` (fanout 11 against 8).
 
 How it is built
 ---------------
@@ -114,17 +120,22 @@ How it is built
 
 #. ``eco11_synth``: the patched copy's synthesis, with the same configuration.
 #. ``eco11_cones``: the cone transfer and sweep above.
-#. ``eco11_place``: legalisation of the new cells with every start cell locked. The changed
-   nets lose their wires and get new guides in an incremental global route, and setup, slew and
-   capacitance are checked at the slow corner.
+#. ``eco11_place``: the changed nets lose their wires, and the new cells are legalised with
+   every start cell locked. The global router then guides the nets without wires, and setup,
+   slew, capacitance and fanout are checked at the slow corner.
 #. ``eco11_hold``: hold at the fast corner on the changed registers.
 #. ``eco11_route``: any hold delay cells, then the detailed route of the nets without wires,
    with every other wire kept, then antenna check, fill and views.
 #. ``eco11_gds``, followed by the routed timing of both modes at three corners.
 
-The place stage writes its database before it extracts. Extraction stores the routed wires again
-in a form that the detailed router reads as diagonal segments (DRT-1010) and stops on. In the
-trial, a database written after extraction stopped the router on 41 nets, and then on 35 others.
+Two tool traps shaped the stages. The place stage writes its database before it extracts,
+because extraction stores the routed wires again in a form that the detailed router reads as
+diagonal segments (DRT-1010) and stops on. In the trial, a database written after extraction
+stopped the router on 41 nets, and then on 35 others. The global router also runs in full, not
+in its incremental mode. Started in a session that had not routed globally, the incremental mode
+gave the new nets no guides, so the detailed router left 37 nets open without a message. Run in
+full, it guided only the nets without wires, in 3 s with no overflow. The route stage now
+fails if any signal net is left without wires, and that check failed once with 12 open nets.
 
 ECO targets
 -----------
@@ -139,7 +150,7 @@ configuration as goals on the ``frozen`` figures:
      - bound
      - reason
    * - ``cells_added``
-     - 35
+     - 36
      - the cone cells. A hold delay cell would exceed the bound, and none is expected.
    * - ``cells_removed``
      - 35
@@ -152,8 +163,8 @@ configuration as goals on the ``frozen`` figures:
      - every start cell is locked
    * - ``nets_rerouted``
      - 124
-     - 84 nets lose their wires. The router may also move neighbouring wires (the trial moved
-       15), and the bound allows 40.
+     - 91 nets lose their wires. The router may also move neighbouring wires, and the bound
+       allows 33.
 
 Besides these, the ECO's configuration keeps the ports, pins, pin order, outline, clock tree and
 placement of release 1.0.1, and every limit of the specification applies unchanged.

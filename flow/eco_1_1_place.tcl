@@ -10,6 +10,16 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
 set block [ord::get_db_block]
 remove_fillers
 
+# CHANGED NETS
+# The nets whose pins the cone script changed lose their wires.
+set changed [changed_nets $block]
+foreach net $changed {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+utl::info FLW 112 "[llength $changed] nets changed and lost their wires"
+
 # LEGALISATION
 # The new cells start next to their connections and move to sites with every start cell locked.
 set held {}
@@ -29,22 +39,19 @@ if {$violations > 0} {
 }
 
 # GLOBAL ROUTE
-# The nets whose pins the cone script changed lose their wires and get new guides.
-global_route -start_incremental
-set changed [changed_nets $block]
-foreach net $changed {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-utl::info FLW 112 "[llength $changed] nets changed and lost their wires"
-global_route -end_incremental
+# The global router guides the nets without wires; the routed nets keep their wires. Its
+# incremental mode (global_route -start_incremental), started in a session that had not routed
+# globally, gave the new nets no guides, and the detailed router then left them open.
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4-$::env(MAX_ROUTING_LAYER) 0.15
+global_route -verbose
 
 # The database is written before extraction, which stores the routed wires again in a form
 # that the detailed router reads as diagonal segments (DRT-1010).
 write_db $::env(ECO_OUTPUT)
 
-# SETUP, SLEW AND CAPACITANCE
+# SETUP, SLEW, CAPACITANCE AND FANOUT
 extract_with_calibrated_estimates slow $::env(REPORTS_DIR)/eco_1_1_slow.spef
 set ::clock_tree_built 1
 read_sdc $::env(MODE_SDC)
@@ -54,7 +61,7 @@ set summary [open $::env(REPORTS_DIR)/eco_1_1_place.txt w]
 timing_summary "After the ECO placement, changed nets estimated" $summary
 new_path_slack $summary max
 close $summary
-report_check_types -max_slew -max_capacitance -violators > $::env(REPORTS_DIR)/eco_1_1_place_electrical.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $::env(REPORTS_DIR)/eco_1_1_place_electrical.rpt
 if {[file size $::env(REPORTS_DIR)/eco_1_1_place_electrical.rpt] > 0} {
-  utl::error FLW 113 "slew or capacitance violations after the ECO placement"
+  utl::error FLW 113 "slew, capacitance or fanout violations after the ECO placement"
 }

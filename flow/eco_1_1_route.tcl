@@ -19,7 +19,6 @@ close $listing
 if {[llength $pins] > 0} {
   source $::env(FLOW_DIR)/eco_1_1_common.tcl
   set_dont_use $dont_use_cells
-  global_route -start_incremental
   set number 0
   foreach pin $pins {
     incr number
@@ -45,7 +44,10 @@ if {[llength $pins] > 0} {
       odb::dbWire_destroy [$net getWire]
     }
   }
-  global_route -end_incremental
+  set_global_routing_layer_adjustment Metal2 0.65
+  set_global_routing_layer_adjustment Metal3 0.5
+  set_global_routing_layer_adjustment Metal4-$::env(MAX_ROUTING_LAYER) 0.15
+  global_route -verbose
 }
 utl::info FLW 117 "[llength $pins] hold delay cells"
 
@@ -66,6 +68,15 @@ for {set round 1} {$round <= 2 && [check_antennas] > 0} {incr round} {
 }
 if {[check_antennas] > 0} {
   utl::error FLW 116 "antenna violations after the ECO route"
+}
+set open {}
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] eq "NULL" && [$net getITermCount] + [$net getBTermCount] >= 2} {
+    lappend open [$net getName]
+  }
+}
+if {[llength $open] > 0} {
+  utl::error FLW 118 "[llength $open] signal nets without wires after the ECO route: [lrange $open 0 4]"
 }
 
 # FILL, SUPPLIES AND VIEWS

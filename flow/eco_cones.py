@@ -200,13 +200,54 @@ def new_net(path):
     return net
 
 
+# FANOUT
+# A start net that the release's repair split into a buffer tree keeps its fanout limit: a new
+# gate's input joins the net of that tree nearest to the changed registers that has room. Where
+# no net of the tree has room, the gate that drives it is made again for the new cone.
+FANOUT = 8
+
+
+def tree_nets(net, found):
+    found.append(net)
+    for iterm in net.getITerms():
+        inst = iterm.getInst()
+        if iterm.isInputSignal() and inst.getMaster().getName().startswith("sg13g2_buf_"):
+            tree_nets(output(inst).getNet(), found)
+    return found
+
+
+def loads(net):
+    return sum(1 for iterm in net.getITerms() if iterm.isInputSignal()) + len(net.getBTerms())
+
+
+def distance(net):
+    source = driver(net)
+    if source is None or not source.getInst().isPlaced():
+        return 0
+    x, y = source.getInst().getLocation()
+    return abs(x - centre[0]) + abs(y - centre[1])
+
+
+def has_room(net):
+    return any(loads(candidate) < FANOUT for candidate in tree_nets(net, []))
+
+
+def tree_net(net):
+    candidates = tree_nets(net, [])
+    roomy = [candidate for candidate in candidates if loads(candidate) < FANOUT]
+    if roomy:
+        return min(roomy, key=lambda candidate: (distance(candidate), candidate.getName()))
+    return min(candidates, key=lambda candidate: (loads(candidate), candidate.getName()))
+
+
 def take(net):
     """The start net that carries the patched net's function, with new cells where none does."""
     value = evaluate(net, synth_values)
-    if value in by_value:
-        return by_value[value]
     source = driver(net)
-    if source is None or kind(source.getInst()) not in ("gate", "buffer"):
+    anchor = source is None or kind(source.getInst()) not in ("gate", "buffer")
+    if value in by_value and (anchor or has_room(by_value[value])):
+        return by_value[value]
+    if anchor:
         fail(f"{net.getName()} has no counterpart in the start design")
     gate = source.getInst()
     if kind(gate) == "buffer":
@@ -216,9 +257,12 @@ def take(net):
     path = name.rsplit("/", 1)[0] + "/" if "/" in name else ""
     inst = odb.dbInst_create(block, start_db.findMaster(gate.getMaster().getName()),
                              f"{path}{args.prefix}{name.rsplit('/', 1)[-1].strip('_')}")
+    if inst is None:
+        fail(f"{gate.getName()} would be made twice")
     for pin, start in pins.items():
-        inst.findITerm(pin).connect(start)
-        touched.add(start.getName())
+        branch = tree_net(start)
+        inst.findITerm(pin).connect(branch)
+        touched.add(branch.getName())
     out = new_net(path)
     output(inst).connect(out)
     created.append(inst)
@@ -226,6 +270,10 @@ def take(net):
     start_values[out.getName()] = value
     return out
 
+
+xs = sorted(block.findInst(inst.getName()).getLocation()[0] for inst, pin in changed_pins)
+ys = sorted(block.findInst(inst.getName()).getLocation()[1] for inst, pin in changed_pins)
+centre = (xs[len(xs) // 2], ys[len(ys) // 2])
 
 changed = []
 for inst, pin in changed_pins:
