@@ -24,6 +24,32 @@ the core, the pin positions, the supply straps and the SRAM positions of release
 compared with the figures that this note gave for that run and are the same, and the abstract
 LEF of release 1.0 is byte-identical to the one committed from the view run of b20cb34.
 
+Release 1.1
+-----------
+
+Release 1.1 differs from release 1.0.1 in one field: bits [6:2] of the report header beat carry
+the correlation shift with which the record was computed (``doc/interface.rst``, Report port),
+where releases 1.0 and 1.0.1 send 0. A host bridge that scales records can take the shift from
+the header in place of a ``SHIFT`` register read. Bit 7 stays 0, and the ports, pins, register
+map, clocks, resets, supplies and scan chains are those of release 1.0.1. The change is a
+functional ECO on release 1.0.1's routed database: 36 cells were added and 35 removed beside the
+report FIFO, no start cell moved, and the clock tree is unchanged (release 1.1 design note).
+
+Take release 1.1's views in place of 1.0.1's:
+
+- ``views/1.1/``: the abstract LEF, which is byte for byte the LEF of 1.0.1, and the Liberty
+  models of both modes at slow, typical and fast. The models differ from 1.0.1's by less than
+  1 ps in their arcs, from the rerouted nets.
+- ``build/eco_1_1/views/`` of a build (``make eco-1.1-views``): GDS, netlist, SPEF and flat SDC
+  per corner, and the clock-tree report, all from the ECO database
+  ``build/eco_1_1/final/hinterland_lwr.odb``.
+
+The constraints (``constraints/func.sdc``, ``constraints/shift.sdc``) are unchanged. The new path
+from the clk_cfg ``SHIFT`` register to the clk_core FIFO header bits is timed like every path
+between the domains, as a synchronous single-cycle path, and needs nothing from the chip. The
+figures of the rest of this note are release 1.0's and hold for release 1.1 except where the
+release 1.1 run record (``runs/release_1_1.rst``) gives others.
+
 Outline, pins and layers
 ------------------------
 
