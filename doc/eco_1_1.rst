@@ -162,9 +162,16 @@ configuration as goals on the ``frozen`` figures:
      - 0
      - every start cell is locked
    * - ``nets_rerouted``
-     - 124
-     - 91 nets lose their wires. The router may also move neighbouring wires, and the bound
-       allows 33.
+     - 160
+     - 91 nets lose their wires. The detailed router also rips up and routes again the
+       neighbouring nets of its repairs: 61 in the last trial, which gave 152.
+
+The bound on ``nets_rerouted`` was first set to 124, from a trial in which 37 new nets had been
+left without wires, so that the router touched fewer nets than a complete route does. The
+corrected trial's sign-off run measured 152 and failed that goal. The bound was raised to 160
+before the release run, which was restarted from a fresh clone for it. The other four bounds are
+those of the first plan, except that ``cells_added`` rose from 35 to 36 for the remade decode
+gate.
 
 Besides these, the ECO's configuration keeps the ports, pins, pin order, outline, clock tree and
 placement of release 1.0.1, and every limit of the specification applies unchanged.

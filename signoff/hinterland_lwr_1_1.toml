@@ -71,7 +71,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 124
+max = 160
 
 # MODES
 [[mode]]
