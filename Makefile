@@ -362,7 +362,7 @@ ECO11_ENV := env FLOW_DIR=flow MODE_SDC=$(FUNC_SDC) REPORTS_DIR=$(REPORTS) ECO_P
   ECO_HOLD_PINS=$(ECO11_RESULTS)/hold_pins.txt
 ECO11_TCL := flow/eco_1_1_common.tcl flow/parasitics.tcl flow/timing_summary.tcl $(LIBRARIES)
 
-.PHONY: eco-1.1-source eco-1.1-synth eco-1.1 eco-1.1-views eco-1.1-views-check
+.PHONY: eco-1.1-source eco-1.1-synth eco-1.1 eco-1.1-new-path eco-1.1-views eco-1.1-views-check
 
 eco-1.1-source:
 	@$(STAGE) --stamp $(STAMPS)/eco11_source --log $(LOGS)/9_eco11_source.log \
@@ -415,6 +415,16 @@ eco-1.1: eco eco-1.1-synth
 	$(call routed_timing,$(ECO11_FINAL)/hinterland_lwr.odb,eco11_report,timing_eco_1_1)
 	@cat $(ECO11_RESULTS)/cones.txt | sed -n '/^cells added/p;/^cells removed/p;/^changed registers/p'
 	@cat $(REPORTS)/eco_1_1_place.txt $(REPORTS)/eco_1_1_hold.txt
+
+# The new paths' worst setup and hold slack on the routed ECO database at the slow and fast
+# corners: into the 20 changed registers, and from the SHIFT register.
+eco-1.1-new-path:
+	@mkdir -p $(CHECKS_WORK)/eco_1_1_new_path; rm -f runs/timing_eco_1_1_new_path.txt
+	@for corner in slow fast; do $(ECO11_ENV) CORNER=$$corner REPORT_DB=$(ECO11_FINAL)/hinterland_lwr.odb \
+	  REPORTS_DIR=$(CHECKS_WORK)/eco_1_1_new_path REPORT_FILE=runs/timing_eco_1_1_new_path.txt \
+	  $(OPENROAD) flow/eco_1_1_new_path.tcl > $(CHECKS_WORK)/eco_1_1_new_path/$$corner.log 2>&1 \
+	  || { tail -5 $(CHECKS_WORK)/eco_1_1_new_path/$$corner.log; exit 1; }; done
+	@cat runs/timing_eco_1_1_new_path.txt
 
 # Release 1.1's hand-off views, from the ECO's database, as make views writes release 1.0.1's.
 ECO11_VIEWS := VIEW_SOURCE=$(ECO11_FINAL) VIEWS=$(ECO11)/views VIEW_STAMP=eco11_views

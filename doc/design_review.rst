@@ -183,4 +183,4 @@ corner that a host can reach, low a budget or bookkeeping fault.
      - Bench run ``reset_cfg`` of release 1.1: ``rst_cfg_n`` alone in mid-record at ``SHIFT`` 7,
        then a record whose header must carry 8; every header of every run is checked against
        the last ``SHIFT`` written.
-     - bench passes (ECO sign-off configuration, commit named in the release 1.1 run record)
+     - bench passes (release 1.1 whole run of 525b0dd, ECO configuration)

@@ -48,7 +48,12 @@ The constraints (``constraints/func.sdc``, ``constraints/shift.sdc``) are unchan
 from the clk_cfg ``SHIFT`` register to the clk_core FIFO header bits is timed like every path
 between the domains, as a synchronous single-cycle path, and needs nothing from the chip. The
 figures of the rest of this note are release 1.0's and hold for release 1.1 except where the
-release 1.1 run record (``runs/release_1_1.rst``) gives others.
+release 1.1 run record (``runs/release_1_1.rst``) gives others. In the release 1.1 build the new
+path has +6.412 ns of setup slack at slow and +0.549 ns of hold slack at fast
+(``runs/timing_eco_1_1_new_path.txt``). The clock report counts 20 more clk_cfg to clk_core
+register pairs (5,821), and its figures are unchanged. The worst functional endpoint in clk_core
+has +0.366 ns at slow, 16 ps less than in 1.0.1 (``runs/timing_functional_eco_1_1.txt``). The
+block's worst setup and hold slacks are those of 1.0.1 in every mode and corner.
 
 Outline, pins and layers
 ------------------------

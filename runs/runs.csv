@@ -36,3 +36,9 @@ release-3833ae0,f04b2e3,3833ae0,signoff release,make record,sign-off,43269,63949
 release-1.0,8acaf7b,3833ae0,signoff release,make record,sign-off,43234,639055,60.9,,,,,,,,,0.225,0.0679,,,,0,0,"PASS, 31 passed",15.5,make release at 0ebbe95 on the release 1.0 build; runs/release_1_0.rst
 signoff-1.0.1,8acaf7b,1f2ac9c,signoff,make record,sign-off,43234,639055,60.9,,,,,,,,,0.225,0.0679,,,,0,0,"PASS, 30 passed",26.8,make signoff on a fresh clone of 9e65053 with an empty build folder; runs/release_1_0_1.rst
 release-1.0.1,8acaf7b,1f2ac9c,signoff release,make record,sign-off,43234,639055,60.9,,,,,,,,,0.225,0.0679,,,,0,0,"PASS, 31 passed",14.0,make release on the same build; runs/release_1_0_1.rst
+signoff-1.1,525b0dd,525b0dd,signoff,make record,sign-off,43235,639110,60.9,,,,,,,,,0.225,0.0679,,,,0,0,"PASS, 31 passed",24.3,"ECO configuration (release 1.1), make signoff on a fresh clone of 525b0dd with an empty build folder; RTL is 8acaf7b with eco/rtl.patch; runs/release_1_1.rst"
+signoff-1.0.1-b11,8acaf7b,525b0dd,signoff,make record,sign-off,43234,639055,60.9,,,,,,,,,0.225,0.0679,,,,0,0,"PASS, 31 passed",23.3,release 1.0.1's configuration in the release 1.1 build (same make signoff); runs/release_1_1.rst
+signoff-eco11-trial1,162baf2,f07f902,signoff,make record,sign-off,43236,639112,60.9,,,,,,,,,0.225,0.0679,,,,0,0,"FAIL, 27 passed, failed electrical lvs parasitics record routing",26.4,"ECO configuration on the first trial of the ECO stages in the release 1.0.1 build folder; 37 new nets left open by the incremental global route, fanout 16 on the FIFO write-enable decodes; runs/release_1_1.rst"
+signoff-eco11-trial3,162baf2,e534ad1,signoff,make record,sign-off,43235,639110,60.9,,,,,,,,,0.225,0.0679,,,,0,0,"FAIL, 30 passed, failed goals",28.4,ECO configuration on the corrected trial; failed only goals (nets_rerouted 152 against the first bound of 124); runs/release_1_1.rst
+release-1.1,525b0dd,525b0dd,signoff release,make record,sign-off,43235,639110,60.9,,,,,,,,,0.225,0.0679,,,,0,0,"PASS, 32 passed",15.7,"ECO configuration (release 1.1), make release on the same build; runs/release_1_1.rst"
+release-1.0.1-b11,8acaf7b,525b0dd,signoff release,make record,sign-off,43234,639055,60.9,,,,,,,,,0.225,0.0679,,,,0,0,"PASS, 31 passed",14.5,"release 1.0.1's configuration, make release in the release 1.1 build; runs/release_1_1.rst"

@@ -9,6 +9,103 @@ eight SRAM macros and a 100 MHz core clock.
 
 ![Routed layout](runs/routed.png)
 
+The picture is release 1.0.1's routed layout (`make route-report`); release 1.1 changes 71 cells
+of it beside the report FIFO.
+
+## Release 1.1
+
+Release 1.1 is commit 525b0dd (tag `v1.1`). Its report header beat carries the correlation shift
+with which the record was computed in bits [6:2], where 1.0 and 1.0.1 send 0, so that a record
+can be scaled downstream of the host bridge without a register read. Nothing else at the ports
+or in the register map changes. It is a functional ECO on release 1.0.1's routed database, and
+both releases are signed off from one clean build (`runs/release_1_1.rst`): a fresh clone with an
+empty build folder ran `make signoff`, with `SIGNOFF PASS hinterland_lwr: 31 passed` for release 1.0.1's configuration and `SIGNOFF PASS hinterland_lwr_1_1: 31 passed` for 1.1's (94 minutes on 8 threads), and every own check on both
+databases passed; `make release` then gave `SIGNOFF PASS hinterland_lwr: 31 passed` and `SIGNOFF PASS hinterland_lwr_1_1: 32 passed` (16 minutes).
+
+What changed from 1.0.1, and why:
+
+- **The change.** `eco/rtl.patch` adds the report unit's `shift_i` input from the `SHIFT`
+  register and puts it in the header. `eco/model.patch` and `eco/tb.patch` change the model, the
+  cases and the bench to match. The frozen RTL, model, cases, bench, constraints and stage scripts
+  of 1.0.1 stay as they are, and `make` still rebuilds 1.0.1's database with the digests of
+  `runs/stage_digests_release_1_0_1.txt`. `make eco-1.1-source` applies the patches to a copy
+  under `build/eco_1_1/src`.
+- **Why the field is right.** `SHIFT` can be written only while the ranger is stopped and idle,
+  and `STATUS.BUSY` stays 1 from the accumulator's full bank to the record's last beat. In the one
+  clk_core cycle after `rst_cfg_n` has set `SHIFT` to 8 and before its clk_core copy aborts the
+  record, a header made then is discarded with the record (specification, Report; design review
+  R17).
+- **The ECO** (`make eco-1.1`, plan in `doc/eco_1_1.rst`). The patched copy is synthesised.
+  `flow/eco_cones.py` compares the two syntheses' register input functions on random patterns,
+  finds exactly the plan's 20 registers (the report FIFO's header bits [6:2]), and takes their
+  cones into the routed database. It reuses gates whose function a start net already computes
+  and sweeps the dead ones. The new cells are legalised with every start cell locked, and only
+  the nets without wires are routed; fill and GDS follow. The trials found three tool traps,
+  each now handled in the stages and checked: extraction re-stores wires that the router then
+  rejects (DRT-1010); the global router's incremental mode left new nets unguided and open; and
+  joining a repaired buffer tree at its root broke the fanout limit.
+- **ECO sign-off.** `signoff/hinterland_lwr_1_1.toml` includes the same locked limits, runs the
+  patched bench, coverage and mutants on the patched RTL, and proves the ECO netlist against the
+  patched synthesis (`equiv`) and RTL (`rtl`). Its `[frozen]` table keeps 1.0.1's ports, pins,
+  pin order, outline, clock tree and placement, with the 35 removed cells excepted. Its goals
+  are the plan's targets: 36 cells added, 35 removed, none resized or moved, and at most 160 nets rerouted, against 36, 35, 0, 0 and 152 measured.
+- **Tests of the change.** Every header of every run is checked against the last `SHIFT`
+  written. `stop_start` runs records at `SHIFT` 0, 31 and 8, and `reset_cfg` cuts a record with
+  `rst_cfg_n` alone and then checks that the next header carries 8. The 1.0.1 bench fails on the
+  patched RTL (`header a500001c is malformed`), and the new checks fail on scratch RTL with a
+  wrong field (doc/verification.rst, Release 1.1).
+- **Views.** 1.1's LEF and Liberty models are committed in `views/1.1/`, beside 1.0.1's in
+  `views/`. The LEF is byte for byte 1.0.1's, and the models differ by less than 1 ps. Each
+  configuration's `rebuilt` check compares its own (doc/integration.rst, Release 1.1).
+- **Release 1.0.1 on a second machine.** A clean build of 9e65053 on a second machine of the same
+  kind (an Intel Xeon, where 1.0.1 was built on an AMD EPYC) gave `SIGNOFF PASS hinterland_lwr:
+  30 passed` with `lock` and `rebuilt` 7 of 7 and every own check passing. Every database,
+  netlist, DEF, Liberty model and the LEF equal `runs/stage_digests_release_1_0_1.txt`. Only the
+  GDS, SPEF, flat SDC and clock-report files differ, the files that carry a date; the GDS was not
+  compared beyond its digest, and `make release` was not run there.
+
+### What 1.1 contains
+
+| part | where | made by |
+|---|---|---|
+| release 1.0.1's RTL, bench, model, cases, constraints and stage scripts | as in 1.0.1 | unchanged |
+| the change to RTL, model and bench | `eco/*.patch` | hand-written; `make eco-1.1-source` applies them to a copy |
+| ECO stages | `flow/eco_cones.py`, `flow/eco_1_1_*.tcl`, `Makefile` (`eco-1.1`) | `make eco-1.1` on 1.0.1's ECO database |
+| abstract LEF, Liberty models of both modes at slow, typical and fast | `views/1.1/` (committed, generated) | `make eco-1.1-views`, checked by `make eco-1.1-views-check` and by sign-off's `rebuilt` |
+| GDS, netlist, SPEF and flat SDC per corner, clock-tree report | `build/eco_1_1/views/` (not committed) | `make eco-1.1-views` |
+| stage digests of both releases | `runs/stage_digests_release_1_1.txt` | `make digests` |
+| sign-off configurations | `signoff/hinterland_lwr.toml` (1.0.1), `signoff/hinterland_lwr_1_1.toml` (1.1) | `make signoff`, `make release` |
+
+### Closed and open
+
+Nothing stands in a pending list. The margins of 1.1 are those of 1.0.1: hold in functional mode
+at the fast corner, +0.068 ns at an SRAM data input (an estimate: the kit's fast SRAM models are at
+-55 C), and setup at the slow corner, +0.225 ns on a scan stitch into clk_core. The new path from
+the `SHIFT` register to the header bits has setup +6.412 ns at slow and hold +0.549 ns at fast (`runs/timing_eco_1_1_new_path.txt`).
+
+Open, with their reasons:
+
+- Setup at the slow corner is +0.225 ns, on scan stitches of up to 1,061 um whose order comes
+  from `execute_dft_plan`. The worst functional endpoint has +0.366 ns in 1.1 and +0.382 ns in
+  1.0.1 (`runs/timing_functional_eco_1_1.txt`, `runs/timing_functional_eco.txt`): the same
+  deconvolver endpoint, 16 ps less after the ECO's route: 3 ps of launch clock and 12 ps on two
+  gate stages of the path (`u_deconvolver/_46519_`, `_46530_`). The router's rework of
+  neighbouring nets is the likely cause; it was not confirmed. The ECO repairs no setup.
+- Five mutants survive the bench in sign-off's runs of both releases (27 of 30 and 18 of 20
+  caught, the same survivors). None lies in the header logic. `make bench-probes` catches three;
+  the other two are redundant terms (doc/verification.rst). Other seeds left two survivors in the
+  report unit's older control logic, which were not worked on.
+- 54% of the routed clock wire lies on Metal2 and Metal3, because the global router gives the
+  clock layer range only to non-leaf clock nets (`runs/clock_layers.rst`). The fix changes the
+  layout and waits for the next implementation release.
+- The clock plan's design figures are exceeded at the slow corner while the limits hold.
+- The Liberty models are nominal: `write_timing_model` leaves out the block's 5% derates and
+  clock uncertainty (doc/integration.rst, Hand-off views).
+- The tree stage's SRAM clock trials' 0.04 ns estimate difference was not explained.
+- The ECO's `nets_rerouted` bound was raised from 124 to 160 before the release run, because the
+  first figure came from a faulty trial (doc/eco_1_1.rst, ECO targets).
+- The hold stage's delay-cell insertion has never run, since no changed path came near its margin.
+
 ## Release 1.0.1
 
 Release 1.0.1 is commit 9e65053 (tag `v1.0.1`). It is signed off from one clean build: a fresh
@@ -64,37 +161,8 @@ What changed from 1.0, and why:
 
 ### Closed and open
 
-Nothing stands in a pending list. The thinnest margins are hold in functional mode at the fast
-corner, +0.068 ns at an SRAM data input (an estimate: the kit's fast SRAM models are at -55 C),
-and setup at the slow corner, +0.225 ns on a scan stitch into clk_core (+0.382 ns on a
-functional endpoint).
-
-Open, with their reasons:
-
-- Setup at the slow corner is +0.225 ns, against +0.488 ns in the build of a0ac9ad: the RTL fix
-  of release 1.0 changed the placement, and the ECO stage repairs no setup. The worst paths are
-  scan stitches of up to 1,061 um, whose order comes from `execute_dft_plan`.
-- Five mutants survive the bench in sign-off's runs (27 of 30 and 18 of 20 caught); one more
-  control mutant is proved equivalent. `make bench-probes` catches three of the survivors; the
-  other two are redundant terms (doc/verification.rst).
-- The flow asks for clock nets on Metal4 and Metal5 (`MIN_CLOCK_ROUTING_LAYER`), and its clock
-  wire estimates assume those layers, but 54% of the routed clock wire lies on Metal2 and Metal3.
-  The global router gives the clock layer range only to non-leaf clock nets, and the leaf nets
-  route in the signal range (`runs/clock_layers.rst`). The fix changes the layout, so it waits
-  for the next implementation release. Timing and the clock report are taken from extraction
-  and do not rest on the estimate.
-- The clock plan's design figures (2.0 to 2.6 ns insertion, 0.4 ns skew, 0.3 ns cross-domain
-  difference) are exceeded at the slow corner while the limits hold (2.88 ns, 0.46 ns, 0.38 ns).
-- The Liberty models are nominal: `write_timing_model` leaves out the block's 5% derates and clock
-  uncertainty (doc/integration.rst, Hand-off views).
-- In the tree stage, the SRAM clock trials estimate only the two nets they change; on the a0ac9ad
-  placement they chose the same nets and gave the same database as a full estimate, but the
-  logged errors of four pins differ from the full estimate's by up to 0.04 ns, which was not
-  explained.
-- The build was repeated on this machine only (another folder, a larger environment); a second
-  machine's build of 1.0.1 has not been run.
-
-The next change to the design is a functional ECO on the 1.0.1 database; the RTL stays frozen.
+1.0.1's open items are those of 1.1 above, less the change itself, the ECO's own items and the
+second-machine build, which has since been run.
 
 ## Release 1.0
 
@@ -116,41 +184,47 @@ every run that decided something.
   wherever requests meet.
 - `doc/units.rst`: the ports between units.
 - `doc/design_review.rst`: the review findings with their fixes and tests.
+- `doc/eco_1_1.rst`: the plan of release 1.1's functional ECO and its targets.
 - `doc/verification.rst`: the bench runs and the project's own checks.
 - `doc/integration.rst`: clocks, resets, power and scan for the chip.
 
 ## Targets against measured results
 
-Every figure is from the release 1.0.1 build (fresh clone of 9e65053, empty build folder;
-`runs/release_1_0_1.rst`) unless the row says otherwise. Its stage outputs equal release 1.0's,
-so the rows taken from the release 1.0 build (`runs/release_1_0.rst`) hold for 1.0.1 too.
+Every figure is from the release 1.1 build (fresh clone of 525b0dd, empty build folder;
+`runs/release_1_1.rst`), measured on the ECO database of 1.1 by its sign-off configuration,
+unless the row says otherwise. In the same build, release 1.0.1's configuration gave the figures
+of `runs/release_1_0_1.rst` on 1.0.1's database, whose stage outputs equal 1.0's, so the rows
+taken from the release 1.0 build (`runs/release_1_0.rst`) hold for it.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| bench on the RTL, 12 runs | all pass | all pass, and all pass on the synthesised and routed netlists | release 1.0.1 whole run (`make signoff`) |
+| bench on the RTL, 12 runs | all pass | all pass, and all pass on the synthesised and routed netlists | release 1.1 whole run (`make signoff`), both configurations |
 | record interval, sustained | 16,368 clk_core cycles or less | 16,368 | bench `workload`, same run |
 | record start to first chip | 4 cycles or less | 2 | bench `phases`, same run |
 | start latency spread over the four counter phases | 0 | 0 | bench `phases`, same run |
 | deconvolver depth | 40 cycles or less | 28 | bench, `DECONV_DEPTH`, same run (exactly 28 at 5 taps, checked from commit 95bed91) |
-| resets from random power-up states | every register at its reset value | 8 of 8 runs pass (80 of 80 for seeds 1 to 40, at 8acaf7b) | `make reset-random` in the release 1.0.1 `make signoff` |
-| line and branch coverage | 90% each | 98.7% lines, 97.9% branches | release 1.0.1 whole run |
-| mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 in both runs; survivors in doc/verification.rst | release 1.0.1 whole and release runs |
-| cell count (estimate) | about 32,000 | 33,058 logic cells (38,907 with ABC's buffers and ties) | synthesis, `KERNEL_TAPS` = 5, RTL 8acaf7b (`runs/cell_counts.txt`) |
-| cell ceiling | 64,000 | 38,907 | same synthesis |
-| setup at placement, slow corner, ideal clocks | within 5% of each period | clk_smp +0.165 ns, clk_core +0.456 ns, clk_cfg +4.639 ns | `make report` on the release 1.0 build (`runs/timing_place_*.txt`); the placed database of 1.0.1 is equal |
-| setup and hold after routing, both modes, slow, typical and fast with OCV | no negative slack | func: setup +0.225 / +1.019 / +1.434 ns, hold +0.161 / +0.099 / +0.068 ns (slow / typical / fast); shift: setup +4.497 / +4.690 / +4.806 ns, hold +0.305 / +0.166 / +0.081 ns | release 1.0.1 whole run; the flow's own figures (`runs/timing_eco_*.txt`) are the same |
-| slew, capacitance, fanout | Liberty and SDC limits | no pin over; slew 0.528 of 0.595 ns, capacitance 54.0 of 64 fF, fanout 8 of 8 (slow) | release 1.0.1 whole run |
-| insertion from the clk_smp pin, slow | 2.7 ns (clk_smp sinks), 3.0 ns (divided) | 2.43 ns and 2.88 ns (typical 1.58 and 1.87, fast 1.11 and 1.32) | `make clock-report CLOCK_STAGE=eco` in the release 1.0.1 `make signoff` (`runs/clock_report_eco.txt`) |
+| resets from random power-up states | every register at its reset value | 8 of 8 runs pass on each release's RTL (80 of 80 for seeds 1 to 40, at 8acaf7b) | `make reset-random` in the release 1.1 `make signoff` |
+| line and branch coverage | 90% each | 98.7% lines, 97.9% branches | release 1.1 whole run |
+| mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 in both runs of both configurations; survivors in doc/verification.rst | release 1.1 whole and release runs |
+| cell count (estimate) | about 32,000 | 33,056 logic cells (38,904 with ABC's buffers and ties); 1.0.1: 33,058 (38,907) | patched synthesis in the release 1.1 run; `runs/cell_counts.txt` for 1.0.1 |
+| cell ceiling | 64,000 | 38,904 | same synthesis |
+| setup at placement, slow corner, ideal clocks | within 5% of each period | clk_smp +0.165 ns, clk_core +0.456 ns, clk_cfg +4.639 ns | `make report` on the release 1.0 build (`runs/timing_place_*.txt`); 1.1 keeps 1.0.1's placement |
+| setup and hold after routing, both modes, slow, typical and fast with OCV | no negative slack | func: setup +0.225 / +1.019 / +1.434 ns, hold +0.161 / +0.099 / +0.068 ns (slow / typical / fast); shift: setup +4.497 / +4.690 / +4.806 ns, hold +0.305 / +0.166 / +0.081 ns; the same as 1.0.1 | release 1.1 whole run; the flow's figures (`runs/timing_eco_1_1_*.txt`) agree |
+| the new path from `SHIFT` to the header bits | no negative slack | setup +6.412 ns slow, hold +0.549 ns fast; into the 20 changed registers +5.060 ns and +0.250 ns | `make eco-1.1-new-path` (`runs/timing_eco_1_1_new_path.txt`), on an ECO database equal to the release build's |
+| slew, capacitance, fanout | Liberty and SDC limits | no pin over; slew 0.528 of 0.595 ns, capacitance 54.0 of 64 fF, fanout 8 of 8 (slow) | release 1.1 whole run |
+| insertion from the clk_smp pin, slow | 2.7 ns (clk_smp sinks), 3.0 ns (divided) | 2.43 ns and 2.88 ns (typical 1.58 and 1.87), as in 1.0.1 | `make clock-report CLOCK_STAGE=eco_1_1` in the release 1.1 `make signoff` (`runs/clock_report_eco_1_1.txt`) |
 | skew within each domain | 0.6 ns or less | 0.46 ns (clk_core, slow) | same report |
-| cross-domain arrival difference | 0.6 ns or less | 0.38 ns (slow) | same report |
+| cross-domain arrival difference | 0.6 ns or less | 0.38 ns (slow), over 6,390 register pairs of functional data pins; clk_cfg to clk_core has 5,821, 20 more than 1.0.1, the new path's pairs | same report |
 | SRAM clock pins ahead of their registers (plan) | 0.1 to 0.3 ns at slow | 0.12 to 0.20 ns | same report |
-| outline (goals of the limits) | die area at most 3,792,577 um2; width / height 1.49 to 1.51 | die 2,383.20 x 1,591.38 um (3,792,577 um2), ratio 1.498; core 2,363.04 x 1,568.70 um | release 1.0.1 whole run, `goals` |
-| utilization | 56% at synthesis (outline set at freeze) | 56.0% at synthesis, 58.9% placed, 60.9% after the ECO stage | `make utilization` at freeze; `make report` on the release 1.0 build; release 1.0.1 whole run |
-| layers | Metal1 to Metal5 and TopMetal1, nothing on TopMetal2 | signals and clocks on Metal2 to Metal5 (the clock nets' 136 mm of wire: 54% on Metal2 and Metal3, 46% on Metal4 and Metal5), supply on Metal1, Metal5 and TopMetal1, nothing on TopMetal2 | release 1.0.1 whole run; clock wire by layer read from the release 1.0 ECO DEF (the 1.0.1 ECO database is equal) |
-| static IR drop | 3% or less per rail | 0.092% VDD (1.11 mV), 0.088% VSS, fed at the chip grid's crossings | release 1.0.1 whole run |
-| DRC and LVS | no marker | 0 DRC markers of 862 rules (density not checked; SRAMs as black boxes); LVS clean | release 1.0.1 whole run |
-| power, workload run, typical | reported | 31.4 mW | release 1.0.1 whole run |
-| hand-off views | read back | LEF check and six model checks pass (278 port slacks each within 2% of the port's period) | `make views` in the release 1.0.1 `make signoff` |
+| outline (goals of the limits) | die area at most 3,792,577 um2; width / height 1.49 to 1.51 | die 2,383.20 x 1,591.38 um (3,792,577 um2), ratio 1.498; core 2,363.04 x 1,568.70 um | release 1.1 whole run, `goals` |
+| utilization | 56% at synthesis (outline set at freeze) | 56.0% at synthesis, 58.9% placed, 60.9% after the ECO stages | `make utilization` at freeze; `make report` on the release 1.0 build; release 1.1 whole run |
+| layers | Metal1 to Metal5 and TopMetal1, nothing on TopMetal2 | signals and clocks on Metal2 to Metal5, supply on Metal1, Metal5 and TopMetal1, nothing on TopMetal2; the clock nets are 1.0.1's (136 mm of wire: 54% on Metal2 and Metal3) | release 1.1 whole run; clock wire by layer read from the release 1.0 ECO DEF |
+| static IR drop | 3% or less per rail | 0.092% VDD (1.11 mV), 0.088% VSS, fed at the chip grid's crossings | release 1.1 whole run |
+| DRC and LVS | no marker | 0 DRC markers of 862 rules (density not checked; SRAMs as black boxes); LVS clean | release 1.1 whole run |
+| power, workload run, typical | reported | 31.4 mW | release 1.1 whole run |
+| hand-off views | read back | LEF check and six model checks pass for each release | `make views` and `make eco-1.1-views` in the release 1.1 `make signoff` |
+| ECO cells added, removed, resized, moved (plan) | 36, 35, 0, 0 at most | 36, 35, 0, 0 | release 1.1 whole run, `frozen` and `goals` |
+| ECO nets rerouted (plan) | 160 at most | 152 | same |
 
 `KERNEL_TAPS` was set from the first synthesis: with 6 taps the block synthesised to 37,162
 logic cells (43,769 with ABC's buffers and ties), and each tap costs about 3,500 cells in the
@@ -175,8 +249,10 @@ It runs the model's tests, `signoff run signoff/hinterland_lwr.toml --only
 lock,design,bench,coverage,mutants`, the flow from synthesis through placement with its floorplan
 and constraint checks, sign-off's early run on the placed database, the four-state check, the
 resets from random power-up states (`make reset-random`), the bench with internal probes
-(`make bench-probes`) and the scan flush test, and closes with
-a count of passed and failed checks.
+(`make bench-probes`) and the scan flush test. It then makes release 1.1's patched copy and
+runs its model tests, `signoff run signoff/hinterland_lwr_1_1.toml --only
+lock,design,bench,coverage,mutants`, and the four-state, reset and probe checks on it
+(`DESIGN=build/eco_1_1/src/design.json`), and closes with a count of passed and failed checks.
 
 Other targets: `make cases` regenerates `tests/cases` from the model; `make synth`, `floorplan`,
 `scan`, `pdn`, `global-place`, `place`, `cts`, `global-route`, `detail-route`, `finish`, `gds`
@@ -187,22 +263,25 @@ every mode and corner (`runs/timing_eco_*.txt`), the flow's final figures; `make
 gives the starting utilization and the 56% outline; `make early` runs sign-off's early check;
 `make clock-report` is the hand-off clock-tree report (`CLOCK_STAGE=cts`, `route` or `eco`);
 `make views` writes and reads back the hand-off views and `make views-copy` copies the LEF and
-Liberty models into `views/`; `make signoff` builds everything, runs the whole sign-off with
-`--record` and the project's own checks; `make release` runs the release bars on the same build;
+Liberty models into `views/`; `make eco-1.1` builds release 1.1's ECO on 1.0.1's database,
+`make eco-1.1-views` and `make eco-1.1-views-copy` its views (into `views/1.1/`) and
+`make eco-1.1-new-path` reports the new path's slack; `make signoff` builds everything, runs the
+whole sign-off of both releases side by side (1.1's with `--record`) and the project's own checks
+on both databases; `make release` runs the release bars of both on the same build;
 `make correlation` puts the flow's timing beside the last whole sign-off run's
 (`runs/correlation.rst`); `make record RUN=name` adds a row to `runs/runs.csv`. On this machine,
-on 8 threads and from an empty build folder, the release 1.0.1 `make signoff` took 82 minutes
-(the flow, the views, the whole sign-off run and every own check) and `make release` 14.
+on 8 threads and from an empty build folder, the release 1.1 `make signoff` took 94 minutes
+(both releases' flow, views, whole sign-off runs and own checks) and `make release` 16.
 
 ## Open items
 
 Items that fail or have not run would stand in `tb/pending` or `signoff/pending` with their
 reasons; sign-off reads those lists. None stands there now. The weaknesses that remain are listed
-under Release 1.0.1, Closed and open.
+under Release 1.1, Closed and open.
 
 ## What was not checked
 
-The whole sign-off run of release 1.0.1 passed every check it ran; these were left out
+The whole sign-off runs of release 1.1 passed every check they ran; these were left out
 (doc/verification.rst, What was not checked, gives the detail and the figures).
 
 - DRC density: the block carries no metal fill, so the kit's density rules were not run; the chip
@@ -212,7 +291,7 @@ The whole sign-off run of release 1.0.1 passed every check it ran; these were le
   marker.
 - The inside of the SRAMs: DRC and LVS take the kit's three SRAM macros as black boxes and check
   only their pins and the spacing and shorts to their metal.
-- Equivalence is not a full proof: the RTL-to-netlist check of release 1.0.1 proved 3,288 of 3,364
+- Equivalence is not a full proof: the RTL-to-netlist check of releases 1.0.1 and 1.1 proved 3,288 of 3,364
   register next states and left 76 of 11,948 compare points undecided (adder and divider bits of
   the deconvolver), which rest on 64 random runs of 20,000 cycles; both equivalence checks compare
   functional mode only.
