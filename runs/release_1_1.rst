@@ -10,7 +10,8 @@ by the ECO stages on it.
 The run
 -------
 
-On 24 December 2026, on 8 threads, with the two sign-off runs side by side at 7 threads each:
+On 24 and 25 December 2026, on 8 threads, with the two sign-off runs side by side at 7 threads
+each. A CI run on another clone overlapped the first five minutes of the flow.
 
 1. ``git clone`` of commit 525b0dd into a new folder, whose ``build`` links to a new, empty
    folder.
@@ -319,7 +320,9 @@ Each failure was in a trial on the release 1.0.1 build folder, before the releas
 - The corrected trial's sign-off (``build/signoff/eco11_trial3`` of that folder) passed 30 checks
   and failed ``goals`` on ``nets_rerouted``, 152 against the plan's 124. That bound had been set
   from a trial with 37 open nets. It was raised to 160 before the release run, which was then
-  started again from a fresh clone (doc/eco_1_1.rst, ECO targets).
+  started again from a fresh clone (doc/eco_1_1.rst, ECO targets). A first release run of
+  e534ad1, which still had the bound of 124, was stopped 32 minutes in, during release 1.0.1's
+  ECO rounds.
 
 Not checked
 -----------
