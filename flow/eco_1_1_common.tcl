@@ -47,5 +47,45 @@ proc new_path_slack {channel delay} {
     [get_full_name [get_property $worst startpoint]]]
   set worst [lindex [find_timing_paths -path_delay $delay -through [get_nets {shift[*]}] -to $endpoints -group_path_count 1] 0]
   puts $channel [format "from the SHIFT register, %s: slack %.3f ns" $delay [get_property $worst slack]]
-  return [get_property $worst slack]
+}
+
+# Legalisation of the cells that IS_NEW accepts, with every other placed cell locked around the
+# placer and placed again after it; a placement violation stops the stage.
+proc legalise_new_cells {block is_new} {
+  set held {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![{*}$is_new $inst]} {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    }
+  }
+  detailed_placement
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+  set violations [check_placement -verbose]
+  if {$violations > 0} {
+    utl::error FLW 111 "$violations placement violations after the ECO placement"
+  }
+}
+
+# The global router guides the nets without wires; the routed nets keep their wires. Its
+# incremental mode (global_route -start_incremental), started in a session that had not routed
+# globally, gave the new nets no guides, and the detailed router then left them open.
+proc guide_nets_without_wires {} {
+  set_global_routing_layer_adjustment Metal2 0.65
+  set_global_routing_layer_adjustment Metal3 0.5
+  set_global_routing_layer_adjustment Metal4-$::env(MAX_ROUTING_LAYER) 0.15
+  global_route -verbose
+}
+
+# Signal nets of two or more pins that have no wires.
+proc nets_without_wires {block} {
+  set nets {}
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] eq "NULL" && [$net getITermCount] + [$net getBTermCount] >= 2} {
+      lappend nets [$net getName]
+    }
+  }
+  return $nets
 }

@@ -22,30 +22,10 @@ utl::info FLW 112 "[llength $changed] nets changed and lost their wires"
 
 # LEGALISATION
 # The new cells start next to their connections and move to sites with every start cell locked.
-set held {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED" && ![eco_cell $inst]} {
-    $inst setPlacementStatus LOCKED
-    lappend held $inst
-  }
-}
-detailed_placement
-foreach inst $held {
-  $inst setPlacementStatus PLACED
-}
-set violations [check_placement -verbose]
-if {$violations > 0} {
-  utl::error FLW 111 "$violations placement violations after the ECO placement"
-}
+legalise_new_cells $block eco_cell
 
 # GLOBAL ROUTE
-# The global router guides the nets without wires; the routed nets keep their wires. Its
-# incremental mode (global_route -start_incremental), started in a session that had not routed
-# globally, gave the new nets no guides, and the detailed router then left them open.
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
-set_global_routing_layer_adjustment Metal4-$::env(MAX_ROUTING_LAYER) 0.15
-global_route -verbose
+guide_nets_without_wires
 
 # The database is written before extraction, which stores the routed wires again in a form
 # that the detailed router reads as diagonal segments (DRT-1010).
