@@ -362,7 +362,7 @@ ECO11_ENV := env FLOW_DIR=flow MODE_SDC=$(FUNC_SDC) REPORTS_DIR=$(REPORTS) ECO_P
   ECO_HOLD_PINS=$(ECO11_RESULTS)/hold_pins.txt
 ECO11_TCL := flow/eco_1_1_common.tcl flow/parasitics.tcl flow/timing_summary.tcl $(LIBRARIES)
 
-.PHONY: eco-1.1-source eco-1.1-synth eco-1.1 eco-1.1-new-path eco-1.1-views eco-1.1-views-check
+.PHONY: eco-1.1-source eco-1.1-synth eco-1.1 eco-1.1-new-path eco-1.1-views eco-1.1-views-check eco-1.1-views-copy
 
 eco-1.1-source:
 	@$(STAGE) --stamp $(STAMPS)/eco11_source --log $(LOGS)/9_eco11_source.log \
@@ -448,7 +448,7 @@ eco-1.1-views-copy: eco-1.1-views
 # the ECO folder's, and the clock-tree report is measured on the same
 # database. Every view is then read back (views-check).
 # VIEW_SOURCE is the folder of the database, netlist and GDS (release 1.1: make views
-# VIEW_SOURCE=build/eco_1_1/final VIEWS=build/eco_1_1/views VIEW_STAMP=eco_1_1_views).
+# VIEW_SOURCE=build/eco_1_1/final VIEWS=build/eco_1_1/views VIEW_STAMP=eco11_views, which make eco-1.1-views passes).
 VIEW_SOURCE ?= $(ECO)
 VIEWS ?= $(WORK)/views
 VIEW_STAMP ?= views
