@@ -58,6 +58,9 @@ def peak_bin(estimate):
     return max(range(lwr.BINS), key=lambda n: (estimate[n], -n))
 
 
+SHIFT_SCENE = lwr.Scene(background=200, noise_bits=4, targets=[(700, 300), (1400, 120)])
+
+
 @dataclass
 class Case:
     records: int
@@ -76,6 +79,11 @@ def case_plan():
         "saturate": Case(2, lwr.Scene(background=200, noise_bits=4, targets=[(800, 2000)]), 0),
         "quiet": Case(1, lwr.Scene(background=0), 8),
         "drops": Case(6, workload, 7),
+        # One scene at the smallest, the largest and the reset value of SHIFT, for the bench's
+        # changes of SHIFT between records and its record after a reset of the register side.
+        "shift0": Case(1, SHIFT_SCENE, 0),
+        "shift31": Case(1, SHIFT_SCENE, lwr.SHIFT_MAX),
+        "shift8": Case(1, SHIFT_SCENE, lwr.SHIFT_RESET),
     }
 
 
@@ -98,7 +106,25 @@ def check_far(records, case, table, kernel):
     require(records[0].words == expected.words, "far differs from the periodic result")
 
 
+def check_headers(plan, results):
+    """Every header carries its case's SHIFT in [6:2] and 0 in [7]."""
+    for name, case in plan.items():
+        for record in results[name]:
+            field = (record.words[0] >> 2) & 0x3F
+            require(field == case.shift, f"{name} record {record.number}: header bits [7:2] are {field},"
+                                         f" the shift is {case.shift}")
+
+
+def check_shift_cases(results):
+    require(results["shift0"][0].corr_flag == 1, "shift0 does not saturate the correlation")
+    require(results["shift8"][0].corr_flag == 0, "shift8 saturates the correlation")
+    require(any(results["shift8"][0].words[1:]), "shift8 data are all zero")
+    require(not any(results["shift31"][0].words[1:]), "shift31 data not zero")
+
+
 def check_cases(plan, results, table, kernel):
+    check_headers(plan, results)
+    check_shift_cases(results)
     for record in results["workload"] + results["drops"]:
         require(record.corr_flag == 0 and record.deconv_flag == 0, "workload saturates")
     for mine, other in zip(results["workload"], results["drops"]):
@@ -108,7 +134,7 @@ def check_cases(plan, results, table, kernel):
     for record in results["saturate"]:
         require(record.corr_flag == 1 and record.deconv_flag == 1, "saturate flags not set")
     quiet = results["quiet"][0]
-    require(quiet.words[0] == lwr.header_word(0, 0, 0), "quiet header")
+    require(quiet.words[0] == lwr.header_word(0, plan["quiet"].shift, 0, 0), "quiet header")
     require(not any(quiet.words[1:]), "quiet data not zero")
 
 

@@ -195,12 +195,20 @@ def deconvolve(y, kernel):
 
 
 # REPORT
-def header_word(number, deconv_flag, corr_flag):
-    return (MARKER << 24) | ((number & 0xFFFF) << 8) | (deconv_flag << 1) | corr_flag
+SHIFT_MAX = 31
+SHIFT_RESET = 8
 
 
-def report_words(number, estimate, deconv_flag, corr_flag):
-    words = [header_word(number, deconv_flag, corr_flag)]
+def header_word(number, shift, deconv_flag, corr_flag):
+    """Header beat: marker in [31:24], record number in [23:8], 0 in [7], SHIFT in [6:2], the
+    deconvolution flag in [1] and the correlation flag in [0]."""
+    if not 0 <= shift <= SHIFT_MAX:
+        raise ValueError(f"shift {shift} is outside 0 to {SHIFT_MAX}")
+    return (MARKER << 24) | ((number & 0xFFFF) << 8) | (shift << 2) | (deconv_flag << 1) | corr_flag
+
+
+def report_words(number, shift, estimate, deconv_flag, corr_flag):
+    words = [header_word(number, shift, deconv_flag, corr_flag)]
     for j in range(CHIPS):
         words.append(estimate[2 * j] | (estimate[2 * j + 1] << 16))
     return words
@@ -259,7 +267,7 @@ class Record:
 def process_record(number, acc, table, shift, kernel):
     corr, corr_flag = correlate(acc, table, shift)
     estimate, deconv_flag = deconvolve(corr, kernel)
-    words = report_words(number, estimate, deconv_flag, corr_flag)
+    words = report_words(number, shift, estimate, deconv_flag, corr_flag)
     return Record(number, acc, corr, estimate, corr_flag, deconv_flag, words)
 
 

@@ -165,9 +165,46 @@ def test_workload_kernel_sums_to_one():
 
 # REPORT AND SCENE
 def test_header_word():
-    assert lwr.header_word(0, 0, 0) == 0xA5000000
-    assert lwr.header_word(0x1234, 1, 0) == 0xA5123402
-    assert lwr.header_word(0x10001, 0, 1) == 0xA5000101
+    assert lwr.header_word(0, 0, 0, 0) == 0xA5000000
+    assert lwr.header_word(0x1234, 0, 1, 0) == 0xA5123402
+    assert lwr.header_word(0x10001, 0, 0, 1) == 0xA5000101
+    assert lwr.header_word(0, lwr.SHIFT_RESET, 0, 0) == 0xA5000020
+    assert lwr.header_word(0x1234, 31, 1, 1) == 0xA512347F
+    assert lwr.header_word(0, 0b10101, 0, 0) == 0xA5000054
+    assert lwr.header_word(0, 0b01010, 0, 0) == 0xA5000028
+
+
+def test_header_shift_range():
+    for shift in (-1, 32):
+        with pytest.raises(ValueError):
+            lwr.header_word(0, shift, 0, 0)
+
+
+def test_report_header_carries_the_record_shift(table):
+    kernel = gen_cases.workload_kernel(6)
+    for shift in (0, 8, 31):
+        record = lwr.run_scene(gen_cases.SHIFT_SCENE, 1, table, shift, kernel)[0]
+        assert (record.words[0] >> 2) & 0x3F == shift
+        assert record.words[0] == lwr.header_word(0, shift, record.deconv_flag, record.corr_flag)
+
+
+def test_header_check_fails_on_a_wrong_shift(table):
+    kernel = gen_cases.workload_kernel(6)
+    plan = {"shift8": gen_cases.Case(1, gen_cases.SHIFT_SCENE, 8)}
+    results = {"shift8": lwr.run_scene(gen_cases.SHIFT_SCENE, 1, table, 8, kernel)}
+    gen_cases.check_headers(plan, results)
+    wrong = {"shift8": gen_cases.Case(1, gen_cases.SHIFT_SCENE, 7)}
+    with pytest.raises(AssertionError):
+        gen_cases.check_headers(wrong, results)
+    results["shift8"][0].words[0] |= 0x80
+    with pytest.raises(AssertionError):
+        gen_cases.check_headers(plan, results)
+
+
+def test_shift_cases_cover_the_field():
+    plan = gen_cases.case_plan()
+    shifts = {plan[name].shift for name in ("shift0", "shift31", "shift8")}
+    assert shifts == {0, lwr.SHIFT_MAX, lwr.SHIFT_RESET}
 
 
 def test_noise_formula():

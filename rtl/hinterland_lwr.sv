@@ -414,6 +414,7 @@ module hinterland_lwr (
     .est_full_i   (est_full),
     .est_record_i (est_record),
     .est_flags_i  (est_flags),
+    .shift_i      (shift),
     .est_free_o   (est_free),
     .er_req_o     (er_req),
     .er_addr_o    (er_addr),

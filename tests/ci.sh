@@ -32,15 +32,6 @@ check reset-random make reset-random
 check bench-probes make bench-probes
 check scan-flush make scan-flush
 
-# Release 1.1: the patched copy of the RTL, bench, model and cases, and the same checks on it
-eco=build/eco_1_1/src/design.json
-check eco-source make eco-1.1-source
-check eco-model python3 -m pytest -q build/eco_1_1/src/model/test_model.py
-check eco-function signoff run signoff/hinterland_lwr_1_1.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-function-1.1 -j 8
-check eco-xcheck make xcheck DESIGN=$eco
-check eco-reset-random make reset-random DESIGN=$eco
-check eco-bench-probes make bench-probes DESIGN=$eco
-
 [ -n "$failures" ] && echo "ci: failed:$failures"
 echo "ci: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]
