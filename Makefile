@@ -156,9 +156,9 @@ SCAN_NETLIST ?= $(WORK)/placed/hinterland_lwr_scan.v
 
 # The design description whose RTL, bench files, bench data and bench runs xcheck, reset-random
 # and bench-probes use: the repository's, or a patched copy's as flow/eco_source.py writes it
-# (make xcheck DESIGN=build/eco_1_1/src/design.json). A missing file fails the check. Their work
+# (make xcheck DESIGN=build/functional_eco/src/design.json). A missing file fails the check. Their work
 # folders are below DESIGN_WORK: CHECKS_WORK for the repository's design.json, and for any other
-# a folder below it named after the design file's folder (build/checks/build_eco_1_1_src), so
+# a folder below it named after the design file's folder (build/checks/build_functional_eco_src), so
 # that runs on two designs never share a folder.
 DESIGN ?= design.json
 DESIGN_WORK ?= $(if $(filter design.json,$(DESIGN)),$(CHECKS_WORK),$(CHECKS_WORK)/$(subst /,_,$(patsubst %/,%,$(dir $(DESIGN)))))
@@ -205,7 +205,7 @@ cases:
 # delay cells before one register's clock pin, as flow/clock_report_fault.tcl writes it.
 CLOCK_STAGE ?= cts
 CLOCK_DATABASES := cts=$(RESULTS)/4_cts.odb route=$(WORK)/final/hinterland_lwr.odb eco=$(WORK)/eco/hinterland_lwr.odb \
-  eco_1_1=build/eco_1_1/final/hinterland_lwr.odb
+  functional_eco=$(FECO)/final/hinterland_lwr.odb
 CLOCK_DB ?= $(patsubst $(CLOCK_STAGE)=%,%,$(filter $(CLOCK_STAGE)=%,$(CLOCK_DATABASES)))
 CLOCK_WORK ?= $(CHECKS_WORK)/clock_report/$(CLOCK_STAGE)
 CLOCK_OUT ?= runs/clock_report_$(CLOCK_STAGE).txt
@@ -338,108 +338,97 @@ eco: gds
 	  -- sh -c '$(call stream_gds,$(ECO))'
 	$(call routed_timing,$(ECO)/hinterland_lwr.odb,eco_report,timing_eco)
 
-# FUNCTIONAL ECO: RELEASE 1.1
-# The header beat carries the correlation shift. The frozen release's RTL, bench, model and cases
-# stay as they are; eco/*.patch makes a patched copy, whose synthesis gives the changed
-# registers' cones. flow/eco_cones.py takes them into the frozen release's routed database, the
-# new cells are placed with every other cell locked, the changed nets are routed again and the
-# design is filled and streamed. The stages keep their stamps beside the frozen release's.
-ECO11 := build/eco_1_1
-ECO11_SOURCE := $(ECO11)/src
-ECO11_SYNTH_WORK := $(ECO11)/flow
-ECO11_SYNTH := $(ECO11_SYNTH_WORK)/results/ihp-sg13g2/hinterland_lwr/base
-ECO11_RESULTS := $(ECO11)/results
-ECO11_FINAL := $(ECO11)/final
-ECO11_PATCHES := $(sort $(wildcard eco/*.patch))
-ECO11_FROZEN_SOURCES := $(RTL) $(wildcard tb/*.sv) $(wildcard model/*.py) $(wildcard tests/cases/*) design.json
-ECO11_RTL = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(ECO11_SOURCE)/design.json"))["files"]))')
-ECO11_PREFIX := eco11_
-# The registers whose next state the change touches, as the plan names them: the report FIFO's
-# header bits [6:2] in each of its four entries. The cone script stops on any other.
-ECO11_REGISTERS := u_report/fifo_data_q\[[0-3]\]\[[2-6]\]\$$_DFFE_PP_
-ECO11_ENV := env FLOW_DIR=flow MODE_SDC=$(FUNC_SDC) REPORTS_DIR=$(REPORTS) ECO_PREFIX=$(ECO11_PREFIX) \
-  ECO_NETS=$(ECO11_RESULTS)/cones_nets.txt ECO_REGISTERS=$(ECO11_RESULTS)/cones_registers.txt \
-  ECO_HOLD_PINS=$(ECO11_RESULTS)/hold_pins.txt
-ECO11_TCL := flow/eco_1_1_common.tcl flow/parasitics.tcl flow/timing_summary.tcl $(LIBRARIES)
+# FUNCTIONAL ECO
+# A change of function made on the signed-off routed database, with its placement, clock tree and
+# routes kept: release 1.1 was made this way on release 1.0.1's database (stages named eco11_* at
+# commit 525b0dd). The change is given as patches to the RTL, bench, model and cases (FECO_PATCHES);
+# flow/eco_source.py applies them to a copy under FECO/src and makes the cases again, and the copy is
+# synthesised. flow/eco_cones.py compares the two syntheses' register input functions, stops unless
+# exactly the registers that FECO_REGISTERS matches change (in FECO_MODULE), and takes their cones into
+# the routed database, reusing nets of equal function and sweeping dead cells. The new cells are
+# legalised with every other cell locked, inputs under the hold margin are listed, only the nets
+# without wires are routed (the stage fails on any that stays open), and the design is filled and
+# streamed. Mapping a change onto the spare cells is not written yet.
+#   make functional-eco FECO_PATCHES="eco/rtl.patch eco/tb.patch" FECO_MODULE=u_report \
+#     FECO_REGISTERS='u_report/fifo_data_q\[[0-3]\]\[[2-6]\]\$$_DFFE_PP_'
+FECO := build/functional_eco
+FECO_SOURCE := $(FECO)/src
+FECO_SYNTH_WORK := $(FECO)/flow
+FECO_SYNTH := $(FECO_SYNTH_WORK)/results/ihp-sg13g2/hinterland_lwr/base
+FECO_RESULTS := $(FECO)/results
+FECO_FINAL := $(FECO)/final
+FECO_PATCHES ?=
+FECO_MODULE ?=
+FECO_REGISTERS ?=
+FECO_SOURCES := $(RTL) $(wildcard tb/*.sv) $(wildcard model/*.py) $(wildcard tests/cases/*) design.json
+FECO_RTL = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(FECO_SOURCE)/design.json"))["files"]))')
+FECO_PREFIX := feco_
+FECO_ENV := env FLOW_DIR=flow MODE_SDC=$(FUNC_SDC) REPORTS_DIR=$(REPORTS) ECO_PREFIX=$(FECO_PREFIX) \
+  ECO_NETS=$(FECO_RESULTS)/cones_nets.txt ECO_REGISTERS=$(FECO_RESULTS)/cones_registers.txt \
+  ECO_HOLD_PINS=$(FECO_RESULTS)/hold_pins.txt
+FECO_TCL := flow/functional_eco_common.tcl flow/parasitics.tcl flow/timing_summary.tcl $(LIBRARIES)
 
-.PHONY: eco-1.1-source eco-1.1-synth eco-1.1 eco-1.1-new-path eco-1.1-views eco-1.1-views-check eco-1.1-views-copy
+.PHONY: functional-eco-source functional-eco-synth functional-eco functional-eco-views
 
-eco-1.1-source:
-	@$(STAGE) --stamp $(STAMPS)/eco11_source --log $(LOGS)/9_eco11_source.log \
-	  --inputs $(ECO11_FROZEN_SOURCES) $(ECO11_PATCHES) flow/eco_source.py \
-	  --outputs $(ECO11_SOURCE)/design.json \
-	  -- $(PYTHON) flow/eco_source.py $(ECO11_SOURCE) $(ECO11_PATCHES)
+functional-eco-source:
+	@test -n "$(FECO_PATCHES)" || { echo "functional-eco: name the change's patches with FECO_PATCHES=..."; exit 1; }
+	@$(STAGE) --stamp $(STAMPS)/feco_source --log $(LOGS)/9_feco_source.log \
+	  --inputs $(FECO_SOURCES) $(FECO_PATCHES) flow/eco_source.py \
+	  --outputs $(FECO_SOURCE)/design.json \
+	  -- $(PYTHON) flow/eco_source.py $(FECO_SOURCE) $(FECO_PATCHES)
 
-eco-1.1-synth: eco-1.1-source
-	@$(STAGE) --stamp $(STAMPS)/eco11_synth --log $(LOGS)/9_eco11_synth.log \
-	  --inputs $(ECO11_RTL) $(ECO11_SOURCE)/design.json flow/config.mk $(SDC) \
-	  --outputs $(ECO11_SYNTH)/1_2_yosys.v $(ECO11_SYNTH)/1_synth.odb $(ECO11)/synth.v \
+functional-eco-synth: functional-eco-source
+	@$(STAGE) --stamp $(STAMPS)/feco_synth --log $(LOGS)/9_feco_synth.log \
+	  --inputs $(FECO_RTL) $(FECO_SOURCE)/design.json flow/config.mk $(SDC) \
+	  --outputs $(FECO_SYNTH)/1_2_yosys.v $(FECO_SYNTH)/1_synth.odb $(FECO)/synth.v \
 	  -- sh -c '$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk \
-	  WORK_HOME=$(ECO11_SYNTH_WORK) FLOW_VARIANT=base NUM_CORES=$(NUM_CORES) SDC_FILE=$(abspath $(SDC)) \
-	  VERILOG_FILES="$(ECO11_RTL)" clean_synth synth && cp $(ECO11_SYNTH)/1_2_yosys.v $(ECO11)/synth.v'
+	  WORK_HOME=$(FECO_SYNTH_WORK) FLOW_VARIANT=base NUM_CORES=$(NUM_CORES) SDC_FILE=$(abspath $(SDC)) \
+	  VERILOG_FILES="$(FECO_RTL)" clean_synth synth && cp $(FECO_SYNTH)/1_2_yosys.v $(FECO)/synth.v'
 
-eco-1.1: eco eco-1.1-synth
-	@$(STAGE) --stamp $(STAMPS)/eco11_cones --log $(LOGS)/9_eco11_cones.log \
-	  --inputs $(ECO)/hinterland_lwr.odb $(RESULTS)/1_synth.odb $(ECO11_SYNTH)/1_synth.odb flow/eco_cones.py \
-	  --outputs $(ECO11_RESULTS)/1_cones.odb $(ECO11_RESULTS)/cones.txt $(ECO11_RESULTS)/cones_nets.txt \
-	  $(ECO11_RESULTS)/cones_registers.txt \
+functional-eco: eco functional-eco-synth
+	@test -n "$(FECO_MODULE)" -a -n "$(FECO_REGISTERS)" || { echo "functional-eco: name FECO_MODULE and FECO_REGISTERS"; exit 1; }
+	@$(STAGE) --stamp $(STAMPS)/feco_cones --log $(LOGS)/9_feco_cones.log \
+	  --inputs $(ECO)/hinterland_lwr.odb $(RESULTS)/1_synth.odb $(FECO_SYNTH)/1_synth.odb flow/eco_cones.py \
+	  --outputs $(FECO_RESULTS)/1_cones.odb $(FECO_RESULTS)/cones.txt $(FECO_RESULTS)/cones_nets.txt \
+	  $(FECO_RESULTS)/cones_registers.txt \
 	  -- openroad -exit -no_init -python flow/eco_cones.py --start $(ECO)/hinterland_lwr.odb \
-	  --frozen-synth $(RESULTS)/1_synth.odb --synth $(ECO11_SYNTH)/1_synth.odb \
-	  --liberty $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib --module u_report \
-	  --expect '$(ECO11_REGISTERS)' --prefix $(ECO11_PREFIX) --output $(ECO11_RESULTS)/1_cones.odb \
-	  --report $(ECO11_RESULTS)/cones.txt --nets $(ECO11_RESULTS)/cones_nets.txt \
-	  --registers $(ECO11_RESULTS)/cones_registers.txt
-	@$(STAGE) --stamp $(STAMPS)/eco11_place --log $(LOGS)/9_eco11_place.log \
-	  --inputs $(ECO11_RESULTS)/1_cones.odb $(ECO11_RESULTS)/cones_nets.txt $(ECO11_RESULTS)/cones_registers.txt \
-	  $(FUNC_SDC) constraints/environment.sdc flow/eco_1_1_place.tcl $(ECO11_TCL) \
+	  --frozen-synth $(RESULTS)/1_synth.odb --synth $(FECO_SYNTH)/1_synth.odb \
+	  --liberty $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib --module $(FECO_MODULE) \
+	  --expect '$(FECO_REGISTERS)' --prefix $(FECO_PREFIX) --output $(FECO_RESULTS)/1_cones.odb \
+	  --report $(FECO_RESULTS)/cones.txt --nets $(FECO_RESULTS)/cones_nets.txt \
+	  --registers $(FECO_RESULTS)/cones_registers.txt
+	@$(STAGE) --stamp $(STAMPS)/feco_place --log $(LOGS)/9_feco_place.log \
+	  --inputs $(FECO_RESULTS)/1_cones.odb $(FECO_RESULTS)/cones_nets.txt $(FECO_RESULTS)/cones_registers.txt \
+	  $(FUNC_SDC) constraints/environment.sdc flow/functional_eco_place.tcl $(FECO_TCL) \
 	  --settings MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_ROUTING_LAYER \
-	  --outputs $(ECO11_RESULTS)/2_place.odb $(REPORTS)/eco_1_1_place.txt \
-	  -- $(ECO11_ENV) ECO_INPUT=$(ECO11_RESULTS)/1_cones.odb ECO_OUTPUT=$(ECO11_RESULTS)/2_place.odb \
-	  $(OPENROAD) flow/eco_1_1_place.tcl
-	@$(STAGE) --stamp $(STAMPS)/eco11_hold --log $(LOGS)/9_eco11_hold.log \
-	  --inputs $(ECO11_RESULTS)/2_place.odb $(ECO11_RESULTS)/cones_nets.txt $(ECO11_RESULTS)/cones_registers.txt \
-	  $(FUNC_SDC) constraints/environment.sdc flow/eco_1_1_hold.tcl $(ECO11_TCL) \
+	  --outputs $(FECO_RESULTS)/2_place.odb $(REPORTS)/functional_eco_place.txt \
+	  -- $(FECO_ENV) ECO_INPUT=$(FECO_RESULTS)/1_cones.odb ECO_OUTPUT=$(FECO_RESULTS)/2_place.odb \
+	  $(OPENROAD) flow/functional_eco_place.tcl
+	@$(STAGE) --stamp $(STAMPS)/feco_hold --log $(LOGS)/9_feco_hold.log \
+	  --inputs $(FECO_RESULTS)/2_place.odb $(FECO_RESULTS)/cones_nets.txt $(FECO_RESULTS)/cones_registers.txt \
+	  $(FUNC_SDC) constraints/environment.sdc flow/functional_eco_hold.tcl $(FECO_TCL) \
 	  --settings MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_ROUTING_LAYER \
-	  --outputs $(ECO11_RESULTS)/hold_pins.txt $(REPORTS)/eco_1_1_hold.txt \
-	  -- $(ECO11_ENV) ECO_INPUT=$(ECO11_RESULTS)/2_place.odb $(OPENROAD) flow/eco_1_1_hold.tcl
-	@$(STAGE) --stamp $(STAMPS)/eco11_route --log $(LOGS)/9_eco11_route.log \
-	  --inputs $(ECO11_RESULTS)/2_place.odb $(ECO11_RESULTS)/hold_pins.txt $(ECO11_RESULTS)/cones_nets.txt \
-	  flow/eco_1_1_route.tcl flow/fill_views.tcl $(ECO11_TCL) \
+	  --outputs $(FECO_RESULTS)/hold_pins.txt $(REPORTS)/functional_eco_hold.txt \
+	  -- $(FECO_ENV) ECO_INPUT=$(FECO_RESULTS)/2_place.odb $(OPENROAD) flow/functional_eco_hold.tcl
+	@$(STAGE) --stamp $(STAMPS)/feco_route --log $(LOGS)/9_feco_route.log \
+	  --inputs $(FECO_RESULTS)/2_place.odb $(FECO_RESULTS)/hold_pins.txt $(FECO_RESULTS)/cones_nets.txt \
+	  flow/functional_eco_route.tcl flow/fill_views.tcl $(FECO_TCL) \
 	  --settings MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_ROUTING_LAYER \
-	  --outputs $(ECO11_FINAL)/hinterland_lwr.odb $(ECO11_FINAL)/hinterland_lwr.def $(ECO11_FINAL)/hinterland_lwr.v \
-	  -- $(ECO11_ENV) ECO_INPUT=$(ECO11_RESULTS)/2_place.odb ECO_DIR=$(ECO11_FINAL) $(OPENROAD) flow/eco_1_1_route.tcl
-	@$(STAGE) --stamp $(STAMPS)/eco11_gds --log $(LOGS)/9_eco11_gds.log \
-	  --inputs $(ECO11_FINAL)/hinterland_lwr.def $(PLATFORM_DIR)/sg13g2.lyt $(PLATFORM_DIR)/sg13g2.map \
-	  --outputs $(ECO11_FINAL)/hinterland_lwr.gds \
-	  -- sh -c '$(call stream_gds,$(ECO11_FINAL))'
-	$(call routed_timing,$(ECO11_FINAL)/hinterland_lwr.odb,eco11_report,timing_eco_1_1)
-	@cat $(ECO11_RESULTS)/cones.txt | sed -n '/^cells added/p;/^cells removed/p;/^changed registers/p'
-	@cat $(REPORTS)/eco_1_1_place.txt $(REPORTS)/eco_1_1_hold.txt
+	  --outputs $(FECO_FINAL)/hinterland_lwr.odb $(FECO_FINAL)/hinterland_lwr.def $(FECO_FINAL)/hinterland_lwr.v \
+	  -- $(FECO_ENV) ECO_INPUT=$(FECO_RESULTS)/2_place.odb ECO_DIR=$(FECO_FINAL) $(OPENROAD) flow/functional_eco_route.tcl
+	@$(STAGE) --stamp $(STAMPS)/feco_gds --log $(LOGS)/9_feco_gds.log \
+	  --inputs $(FECO_FINAL)/hinterland_lwr.def $(PLATFORM_DIR)/sg13g2.lyt $(PLATFORM_DIR)/sg13g2.map \
+	  --outputs $(FECO_FINAL)/hinterland_lwr.gds \
+	  -- sh -c '$(call stream_gds,$(FECO_FINAL))'
+	$(call routed_timing,$(FECO_FINAL)/hinterland_lwr.odb,feco_report,timing_functional_eco)
+	@cat $(FECO_RESULTS)/cones.txt | sed -n '/^cells added/p;/^cells removed/p;/^changed registers/p'
+	@cat $(REPORTS)/functional_eco_place.txt $(REPORTS)/functional_eco_hold.txt
 
-# The new paths' worst setup and hold slack on the routed ECO database at the slow and fast
-# corners: into the 20 changed registers, and from the SHIFT register.
-eco-1.1-new-path:
-	@mkdir -p $(CHECKS_WORK)/eco_1_1_new_path; rm -f runs/timing_eco_1_1_new_path.txt
-	@for corner in slow fast; do $(ECO11_ENV) CORNER=$$corner REPORT_DB=$(ECO11_FINAL)/hinterland_lwr.odb \
-	  REPORTS_DIR=$(CHECKS_WORK)/eco_1_1_new_path REPORT_FILE=runs/timing_eco_1_1_new_path.txt \
-	  $(OPENROAD) flow/eco_1_1_new_path.tcl > $(CHECKS_WORK)/eco_1_1_new_path/$$corner.log 2>&1 \
-	  || { tail -5 $(CHECKS_WORK)/eco_1_1_new_path/$$corner.log; exit 1; }; done
-	@cat runs/timing_eco_1_1_new_path.txt
+# The functional ECO's hand-off views, as make views writes the release's.
+FECO_VIEWS := VIEW_SOURCE=$(FECO_FINAL) VIEWS=$(FECO)/views VIEW_STAMP=feco_views
 
-# Release 1.1's hand-off views, from the ECO's database, as make views writes release 1.0.1's.
-ECO11_VIEWS := VIEW_SOURCE=$(ECO11_FINAL) VIEWS=$(ECO11)/views VIEW_STAMP=eco11_views
-
-eco-1.1-views: eco-1.1
-	@$(MAKE) --no-print-directory views-build $(ECO11_VIEWS)
-
-eco-1.1-views-check:
-	@$(MAKE) --no-print-directory views-check $(ECO11_VIEWS)
-
-# The committed views of release 1.1 (views/1.1/), beside release 1.0.1's.
-eco-1.1-views-copy: eco-1.1-views
-	mkdir -p views/1.1
-	cp $(ECO11)/views/hinterland_lwr.lef \
-	  $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(ECO11)/views/hinterland_lwr_$(mode)_$(corner).lib)) views/1.1/
+functional-eco-views: functional-eco
+	@$(MAKE) --no-print-directory views-build $(FECO_VIEWS)
 
 # HAND-OFF VIEWS
 # From the ECO folder's database, one corner and one mode a session: the
@@ -447,8 +436,8 @@ eco-1.1-views-copy: eco-1.1-views
 # LEF), each session its flat SDC and Liberty model. The netlist and GDS are
 # the ECO folder's, and the clock-tree report is measured on the same
 # database. Every view is then read back (views-check).
-# VIEW_SOURCE is the folder of the database, netlist and GDS (release 1.1: make views
-# VIEW_SOURCE=build/eco_1_1/final VIEWS=build/eco_1_1/views VIEW_STAMP=eco11_views, which make eco-1.1-views passes).
+# VIEW_SOURCE is the folder of the database, netlist and GDS (a functional ECO's: make
+# functional-eco-views passes VIEW_SOURCE, VIEWS and VIEW_STAMP).
 VIEW_SOURCE ?= $(ECO)
 VIEWS ?= $(WORK)/views
 VIEW_STAMP ?= views
@@ -518,6 +507,18 @@ views-check:
 	  tail -1 $$folder/report.txt; \
 	done; done
 
+# The chip top's view: the abstract's size and every pin's direction, use, layers and shapes equal
+# release 1.1's (views/1.1/hinterland_lwr.lef), so that the block takes 1.1's place without a change
+# at the top. It failed on a copy of 1.1's LEF with scan_in[0] moved 2 um and on one with Metal2 for
+# Metal3 (doc/verification.rst, Release 1.2). make lef-pins LEF_PINS=path checks any abstract.
+LEF_PINS ?= $(VIEWS)/hinterland_lwr.lef
+LEF_PINS_REFERENCE := views/1.1/hinterland_lwr.lef
+
+.PHONY: lef-pins
+
+lef-pins:
+	$(PYTHON) flow/lef_pins_check.py $(LEF_PINS) $(LEF_PINS_REFERENCE)
+
 # The LEF check on any abstract, for example a copy with a pin moved to the
 # wrong edge (which must fail): make views-check-lef CHECK_LEF=path
 CHECK_LEF ?= $(VIEWS)/hinterland_lwr.lef
@@ -584,47 +585,32 @@ DIGESTS ?= $(WORK)/stage_digests.txt
 digests:
 	$(PYTHON) flow/stage_digests.py $(STAMPS) $(DIGESTS)
 
-# The whole sign-off run of both releases on their routed layouts and hand-off views, and the
-# project's own checks beside them on both databases. The two sign-off runs go side by side, seven
-# threads each. Only the ECO's run records its figures in runs/signoff.csv, so that the two never
-# write the file at once; release 1.0.1's run compares its figures with its committed rows. Every
-# check runs whatever the ones before it gave, and make fails at the end if any of them failed.
+# The whole sign-off run on the routed layout and hand-off views, with --record so that
+# runs/signoff.csv gets its figures, and the project's own checks on the same database. Every check
+# runs whatever the ones before it gave, and make fails at the end if any of them failed.
 SIGNOFF_LOGS := build/signoff/logs
-ECO11_CHECKS := build/checks/eco_1_1
 
-signoff: views-build power-sources eco-1.1-views
+signoff: views-build power-sources
 	@mkdir -p $(SIGNOFF_LOGS); failed=""; \
-	signoff run signoff/hinterland_lwr.toml -j 7 > $(SIGNOFF_LOGS)/1_0_1.log 2>&1 & first=$$!; \
-	signoff run signoff/hinterland_lwr_1_1.toml -j 7 --record > $(SIGNOFF_LOGS)/1_1.log 2>&1 & second=$$!; \
-	wait $$first || failed="$$failed sign-off-1.0.1"; wait $$second || failed="$$failed sign-off-1.1"; \
-	cat $(SIGNOFF_LOGS)/1_0_1.log $(SIGNOFF_LOGS)/1_1.log; \
+	signoff run signoff/hinterland_lwr.toml -j 8 --record > $(SIGNOFF_LOGS)/signoff.log 2>&1 || failed="$$failed sign-off"; \
+	cat $(SIGNOFF_LOGS)/signoff.log; \
 	$(MAKE) --no-print-directory views-check || failed="$$failed views-check"; \
+	$(MAKE) --no-print-directory lef-pins || failed="$$failed lef-pins"; \
 	$(MAKE) --no-print-directory clock-report CLOCK_STAGE=eco || failed="$$failed clock-report"; \
 	$(MAKE) --no-print-directory xcheck || failed="$$failed xcheck"; \
 	$(MAKE) --no-print-directory reset-random || failed="$$failed reset-random"; \
 	$(MAKE) --no-print-directory bench-probes || failed="$$failed bench-probes"; \
 	$(MAKE) --no-print-directory scan-flush SCAN_NETLIST=$(ECO)/hinterland_lwr.v || failed="$$failed scan-flush"; \
 	$(MAKE) --no-print-directory functional-paths || failed="$$failed functional-paths"; \
-	$(MAKE) --no-print-directory eco-1.1-views-check || failed="$$failed views-check-1.1"; \
-	$(MAKE) --no-print-directory clock-report CLOCK_STAGE=eco_1_1 \
-	  || failed="$$failed clock-report-1.1"; \
-	$(MAKE) --no-print-directory xcheck DESIGN=$(ECO11_SOURCE)/design.json || failed="$$failed xcheck-1.1"; \
-	$(MAKE) --no-print-directory reset-random DESIGN=$(ECO11_SOURCE)/design.json || failed="$$failed reset-random-1.1"; \
-	$(MAKE) --no-print-directory bench-probes DESIGN=$(ECO11_SOURCE)/design.json || failed="$$failed bench-probes-1.1"; \
-	$(MAKE) --no-print-directory scan-flush SCAN_NETLIST=$(ECO11_FINAL)/hinterland_lwr.v CHECKS_WORK=$(ECO11_CHECKS) \
-	  || failed="$$failed scan-flush-1.1"; \
-	$(MAKE) --no-print-directory functional-paths FUNCTIONAL_DB=$(ECO11_FINAL)/hinterland_lwr.odb \
-	  FUNCTIONAL_OUT=runs/timing_functional_eco_1_1.txt CHECKS_WORK=$(ECO11_CHECKS) || failed="$$failed functional-paths-1.1"; \
 	$(MAKE) --no-print-directory digests || failed="$$failed digests"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
-	echo "signoff: both sign-off runs and all own checks passed"
+	echo "signoff: the sign-off run and all own checks passed"
 
-# The release bars on the same build, in folders of their own.
-release: views-build power-sources eco-1.1-views
+# The release bars on the same build, in a folder of their own.
+release: views-build power-sources
 	@mkdir -p $(SIGNOFF_LOGS); failed=""; \
-	signoff run signoff/hinterland_lwr.toml -j 7 --release --out build/signoff/release > $(SIGNOFF_LOGS)/release_1_0_1.log 2>&1 & first=$$!; \
-	signoff run signoff/hinterland_lwr_1_1.toml -j 7 --release --out build/signoff/release_1_1 > $(SIGNOFF_LOGS)/release_1_1.log 2>&1 & second=$$!; \
-	wait $$first || failed="$$failed sign-off-1.0.1"; wait $$second || failed="$$failed sign-off-1.1"; \
-	cat $(SIGNOFF_LOGS)/release_1_0_1.log $(SIGNOFF_LOGS)/release_1_1.log; \
+	signoff run signoff/hinterland_lwr.toml -j 8 --release --out build/signoff/release > $(SIGNOFF_LOGS)/release.log 2>&1 \
+	  || failed="$$failed sign-off"; \
+	cat $(SIGNOFF_LOGS)/release.log; \
 	$(MAKE) --no-print-directory digests || failed="$$failed digests"; \
 	if [ -n "$$failed" ]; then echo "release: failed:$$failed"; exit 1; fi

@@ -1,7 +1,7 @@
 set corners {slow}
 source $::env(FLOW_DIR)/libraries.tcl
 source $::env(FLOW_DIR)/parasitics.tcl
-source $::env(FLOW_DIR)/eco_1_1_common.tcl
+source $::env(FLOW_DIR)/functional_eco_common.tcl
 read_db $::env(ECO_INPUT)
 set_dont_use $dont_use_cells
 set_estimate_rc
@@ -32,16 +32,16 @@ guide_nets_without_wires
 write_db $::env(ECO_OUTPUT)
 
 # SETUP, SLEW, CAPACITANCE AND FANOUT
-extract_with_calibrated_estimates slow $::env(REPORTS_DIR)/eco_1_1_slow.spef
+extract_with_calibrated_estimates slow $::env(REPORTS_DIR)/functional_eco_slow.spef
 set ::clock_tree_built 1
 read_sdc $::env(MODE_SDC)
 set_propagated_clock [all_clocks]
 source $::env(FLOW_DIR)/timing_summary.tcl
-set summary [open $::env(REPORTS_DIR)/eco_1_1_place.txt w]
+set summary [open $::env(REPORTS_DIR)/functional_eco_place.txt w]
 timing_summary "After the ECO placement, changed nets estimated" $summary
 new_path_slack $summary max
 close $summary
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $::env(REPORTS_DIR)/eco_1_1_place_electrical.rpt
-if {[file size $::env(REPORTS_DIR)/eco_1_1_place_electrical.rpt] > 0} {
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $::env(REPORTS_DIR)/functional_eco_place_electrical.rpt
+if {[file size $::env(REPORTS_DIR)/functional_eco_place_electrical.rpt] > 0} {
   utl::error FLW 113 "slew, capacitance or fanout violations after the ECO placement"
 }

@@ -1,7 +1,7 @@
 set corners {slow}
 source $::env(FLOW_DIR)/libraries.tcl
 source $::env(FLOW_DIR)/fill_views.tcl
-source $::env(FLOW_DIR)/eco_1_1_common.tcl
+source $::env(FLOW_DIR)/functional_eco_common.tcl
 read_db $::env(ECO_INPUT)
 set block [ord::get_db_block]
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
@@ -41,7 +41,7 @@ utl::info FLW 117 "[llength $pins] hold delay cells"
 # DETAILED ROUTE
 # Only the changed nets are without wires; every other net keeps its route.
 utl::info FLW 115 "[llength [nets_without_wires $block]] signal nets without wires before the ECO route"
-set route_arguments [list -output_drc $::env(REPORTS_DIR)/eco_1_1_route_drc.rpt -drc_report_iter_step 10 -verbose 1]
+set route_arguments [list -output_drc $::env(REPORTS_DIR)/functional_eco_route_drc.rpt -drc_report_iter_step 10 -verbose 1]
 detailed_route {*}$route_arguments
 for {set round 1} {$round <= 2 && [check_antennas] > 0} {incr round} {
   repair_antennas sg13g2_antennanp -iterations 3 -ratio_margin 10

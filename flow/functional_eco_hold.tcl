@@ -1,7 +1,7 @@
 set corners {fast}
 source $::env(FLOW_DIR)/libraries.tcl
 source $::env(FLOW_DIR)/parasitics.tcl
-source $::env(FLOW_DIR)/eco_1_1_common.tcl
+source $::env(FLOW_DIR)/functional_eco_common.tcl
 read_db $::env(ECO_INPUT)
 set_dont_use $dont_use_cells
 set_estimate_rc
@@ -9,12 +9,12 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLOCK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set block [ord::get_db_block]
 
-extract_with_calibrated_estimates fast $::env(REPORTS_DIR)/eco_1_1_fast.spef
+extract_with_calibrated_estimates fast $::env(REPORTS_DIR)/functional_eco_fast.spef
 set ::clock_tree_built 1
 read_sdc $::env(MODE_SDC)
 set_propagated_clock [all_clocks]
 source $::env(FLOW_DIR)/timing_summary.tcl
-set summary [open $::env(REPORTS_DIR)/eco_1_1_hold.txt w]
+set summary [open $::env(REPORTS_DIR)/functional_eco_hold.txt w]
 timing_summary "After the ECO placement, changed nets estimated" $summary
 new_path_slack $summary min
 
