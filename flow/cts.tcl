@@ -125,29 +125,25 @@ for {set i $trunk_buffers} {$i >= 1} {incr i -1} {
   fix_cell $inst [expr {$mux_x + 5.0 + ($i - 1) * $step}] $root_y
 }
 
-# UNIT CLOCK GATES
-# The unit gates stand in the rows above the dividing gates, so that every
-# tree starts at the band centre and no gate waits for a branch of another
-# tree; their enables come from their units' registers, a clk_core or clk_cfg
-# period away.
+# UNIT AND BANK CLOCK GATES
+# The floorplan fixed every gate outside u_clocks in the gate block north of the dividing gates,
+# each with room east of it for its driver; their enables come from registers of their domains.
 set unit_gates {}
 foreach inst [$block getInsts] {
   if {[string match sg13g2_slgcp_* [[$inst getMaster] getName]] && ![string match u_clocks/* [$inst getName]]} {
+    if {[$inst getPlacementStatus] ne "FIRM"} {
+      utl::error FLW 68 "clock gate [$inst getName] is not in the gate block"
+    }
     lappend unit_gates $inst
   }
 }
-# Each leaves room east of it for its driver.
-set driver_master [[ord::get_db] findMaster sg13g2_buf_16]
-set row_height 3.78
-set x $root_x
-foreach inst [by_name $unit_gates] {
-  set x [expr {[fix_cell $inst $x [expr {$root_y + 1.5 * $row_height}]] + [um [$driver_master getWidth]]}]
-}
+set unit_gates [by_name $unit_gates]
 
 # GATE DRIVERS
 # sg13g2_slgcp_1 is the kit's only gating cell and drives little: each gate,
 # dividing or unit, drives one sg13g2_buf_16 beside it, which drives the
 # gate's tree.
+set driver_master [[ord::get_db] findMaster sg13g2_buf_16]
 set gate_drivers 0
 foreach inst [concat $gates $unit_gates] {
   set gclk [$inst findITerm GCLK]
@@ -162,6 +158,22 @@ foreach inst [concat $gates $unit_gates] {
   [$driver findITerm X] connect $tree_net
   set box [$inst getBBox]
   fix_cell $driver [um [$box xMax]] [um [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+# The placement blockages that kept the drivers' places empty go.
+set driver_blockages 0
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  foreach inst $unit_gates {
+    set gate_box [$inst getBBox]
+    if {[$box xMin] == [$gate_box xMax] && [$box yMin] == [$gate_box yMin]} {
+      odb::dbBlockage_destroy $blockage
+      incr driver_blockages
+      break
+    }
+  }
+}
+if {$driver_blockages != [llength $unit_gates]} {
+  utl::error FLW 69 "[llength $unit_gates] gates outside u_clocks, but $driver_blockages driver blockages"
 }
 utl::info FLW 61 "[llength $unit_gates] unit gates at the band centre, $gate_drivers gate drivers"
 

@@ -272,6 +272,41 @@ set x $band_centre_x
 foreach inst [concat [list $mux] $dividers] {
   set x [fix_cell $inst $x $band_centre_y]
 }
+
+# GATE BLOCK
+# Every other clock gate, the unit gates and the register-bank gates alike, takes its domain's
+# root clock and stands in a block of rows north of the dividing gates, centred on the band
+# centre: every gated tree then starts within about 100 um of the root, and no gate hangs below
+# another (doc/spec.rst, Clocks). Eight gates a row, in name order; each leaves room east of it
+# for the sg13g2_buf_16 that the tree stage gives it as driver, and a placement blockage over that
+# room keeps it empty until then.
+set block_gates {}
+foreach inst [$block getInsts] {
+  if {[string match sg13g2_slgcp_* [[$inst getMaster] getName]] && ![regexp {^u_clocks/} [$inst getName]]} {
+    lappend block_gates $inst
+  }
+}
+set block_gates [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $block_gates]
+set gate_master [[ord::get_db] findMaster sg13g2_slgcp_1]
+set driver_master [[ord::get_db] findMaster sg13g2_buf_16]
+set pair_width [expr {([$gate_master getWidth] + [$driver_master getWidth]) / double($dbu)}]
+set gates_per_row 8
+set block_x0 [expr {$band_centre_x - $gates_per_row * $pair_width / 2.0}]
+set root_row_y [expr {[lindex [[lindex $dividers 0] getLocation] 1] / double($dbu)}]
+set index 0
+foreach inst $block_gates {
+  set column [expr {$index % $gates_per_row}]
+  set gate_row [expr {$index / $gates_per_row + 1}]
+  set gate_x1 [fix_cell $inst [expr {$block_x0 + $column * $pair_width}] [expr {$root_row_y + ($gate_row + 0.5) * $row_height}]]
+  set box [$inst getBBox]
+  set driver_x1 [expr {$gate_x1 + [$driver_master getWidth] / double($dbu)}]
+  odb::dbBlockage_create $block [$box xMax] [$box yMin] [expr {round($driver_x1 * $dbu)}] [$box yMax]
+  lappend fixed_spans [list [$box yMin] $gate_x1 $driver_x1 "driver of [$inst getName]"]
+  incr index
+}
+utl::info FLW 9 [format "%d unit and bank clock gates in %d rows north of the root, from x = %.2f um" \
+  [llength $block_gates] [expr {([llength $block_gates] + $gates_per_row - 1) / $gates_per_row}] $block_x0]
+
 foreach port {clk_core_o clk_cfg_o} {
   set bterm [$block findBTerm $port]
   set driver [[$bterm getNet] getFirstDriverInst]
