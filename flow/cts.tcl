@@ -206,8 +206,15 @@ foreach name {u_fwd_core u_fwd_cfg} {
 # divided clocks of the flow's constraints would hide their sinks from it
 # (CTS-0179). Fanout is 8 at most on every clock net, as the Liberty limits
 # it; clusters of 7 leave room on a leaf for a forwarded-clock buffer.
+# Each leaf cluster is driven by an sg13g2_buf_4, which drives its 7 clock
+# pins with room to spare: with sg13g2_buf_16 there too, as the builder chose
+# from the list alone, the 831 buf_16 of release 1.1's clock network drew
+# 13.3 of its 13.7 mW in the sustained window (doc/release_1_2.rst, Power by
+# cause). With buf_4 at the leaves only, a trial's tree stage kept the slow
+# insertion (clk_core 2.617 ns against 2.624) and skew (0.441 ns against
+# 0.449); with buf_4 and buf_8 alone in the list, insertion rose to 2.733 ns.
 create_clock -name clk_smp -period 5.0 [get_ports clk_smp]
-clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
+clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} -sink_clustering_buffer sg13g2_buf_4 \
   -sink_clustering_enable -sink_clustering_size 7 -sink_clustering_max_diameter 60 \
   -distance_between_buffers 400 -repair_clock_nets -apply_ndr none
 
