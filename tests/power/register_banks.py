@@ -34,7 +34,9 @@ fail = CHECK.fail
 ROOTS = {"u_clocks.u_gate_core.u_cell": "clk_core", "u_clocks.u_gate_cfg.u_cell": "clk_cfg",
          "u_clocks.u_gate_smp.u_cell": "clk_smp"}
 GATE_CELL = "sg13g2_slgcp_1"
-FLOP = re.compile(r"^\$_(S?DFF|SDFFC?E|DFFE|DFFSRE?|ALDFFE?)_([PN]+[01]?[PN]?)_$")
+# Flip-flops without an enable ($_DFF_*, $_SDFF_*: they load at every edge of their clock) and with one
+# ($_DFFE_*, and $_SDFFCE_* whose reset also waits for the enable). Any other register cell fails.
+FLOP = re.compile(r"^\$_(DFF|SDFF|DFFE|SDFFCE)_([PN]+[01]?[PN]?)_$")
 
 parser = argparse.ArgumentParser()
 parser.add_argument("--work", required=True, help="build and log folder")
@@ -122,9 +124,7 @@ for name, cell in cells.items():
     unit = unit_of(name)
     label = register_of(conn["Q"][0], unit)
     kind, letters = match.groups()
-    enable = None
-    if "E" in kind.replace("DFF", "").replace("SDFF", "") or kind in ("DFFE", "SDFFE", "SDFFCE", "DFFSRE", "ALDFFE"):
-        enable = (conn["E"][0], letters[-1] == "P")
+    enable = (conn["E"][0], letters[-1] == "P") if kind in ("DFFE", "SDFFCE") else None
     flops.append({"cell": name, "type": cell["type"], "q": label, "unit": unit, "clock": conn["C"][0],
                   "enable": enable})
 if not flops:

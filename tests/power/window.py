@@ -16,6 +16,7 @@ Fails (WINDOW FAIL, exit 1) when the bench does not pass, a time or a count is m
 record's first chip is not where the sequence puts it."""
 import argparse
 import re
+import subprocess
 import sys
 import time
 from pathlib import Path
@@ -57,7 +58,6 @@ binary = CHECK.build_bench(work, args.threads, rtl + bench_files() + [probes])
 def simulate(name, extra):
     log = work / f"{name}.log"
     command = [str(binary), "+test=workload"] + extra + [f"+period_ns={PERIOD_NS}"]
-    import subprocess
     try:
         result = subprocess.run(command, capture_output=True, text=True, timeout=SECONDS, cwd=folder)
     except (OSError, subprocess.TimeoutExpired) as error:
