@@ -585,6 +585,13 @@ DIGESTS ?= $(WORK)/stage_digests.txt
 digests:
 	$(PYTHON) flow/stage_digests.py $(STAMPS) $(DIGESTS)
 
+# Power over the whole workload run, beside the release's figure over the window of sustained
+# records (signoff/hinterland_lwr.toml, [power]).
+.PHONY: power-whole-run
+
+power-whole-run:
+	signoff run signoff/hinterland_lwr_whole_run.toml --only power --out build/signoff/whole_run -j 4
+
 # The whole sign-off run on the routed layout and hand-off views, with --record so that
 # runs/signoff.csv gets its figures, and the project's own checks on the same database. Every check
 # runs whatever the ones before it gave, and make fails at the end if any of them failed.
@@ -596,6 +603,7 @@ signoff: views-build power-sources
 	cat $(SIGNOFF_LOGS)/signoff.log; \
 	$(MAKE) --no-print-directory views-check || failed="$$failed views-check"; \
 	$(MAKE) --no-print-directory lef-pins || failed="$$failed lef-pins"; \
+	$(MAKE) --no-print-directory power-whole-run || failed="$$failed power-whole-run"; \
 	$(MAKE) --no-print-directory clock-report CLOCK_STAGE=eco || failed="$$failed clock-report"; \
 	$(MAKE) --no-print-directory xcheck || failed="$$failed xcheck"; \
 	$(MAKE) --no-print-directory reset-random || failed="$$failed reset-random"; \

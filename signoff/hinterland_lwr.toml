@@ -1,64 +1,67 @@
-include = ["signoff/hinterland_lwr.limits.toml", "signoff/power_sources.toml"]
-design = "design.json"
-patience = 4
+include = ["signoff/hinterland_lwr.limits.toml", "signoff/power_sources.toml", "signoff/hinterland_lwr_block.toml"]
 
-[files]
-synth = "build/flow/results/1_synth.v"
-odb = "build/flow/eco/hinterland_lwr.odb"
-gds = "build/flow/eco/hinterland_lwr.gds"
+# POWER
+# Over the window of sustained records in the workload run: from record 1's first chip at seq_chip_o
+# to the last beat of record 2 at the report port, as tests/power/window.py finds them on the RTL
+# (doc/release_1_2.rst, Power by cause). The whole run's figure comes from
+# signoff/hinterland_lwr_whole_run.toml (make power-whole-run).
+[power]
+from_ns = 338407.5
+to_ns = 934537.5
 
-# MODES
-[[mode]]
-name = "func"
-sdc = ["constraints/func.sdc"]
+# RELEASE 1.2 TARGETS (doc/release_1_2.rst, Targets), set before the first full run.
+[[goal]]
+figure = "power_mw"
+max = 38.5
 
-# Scan shift: scan_mode = 1 and scan_en = 1 by case analysis; scan_clk reaches every register
-# through the root mux and the open clock gates, and every port is timed against it.
-[[mode]]
-name = "shift"
-sdc = ["constraints/shift.sdc"]
+[[goal]]
+figure = "cell_area_um2"
+max = 639110
 
-# The SDCs bound each reset from its pin to the first stage (set_max_delay 5 ns with
-# -ignore_clock_latency, hold not checked), so both are asynchronous inputs.
-[[crossing]]
-scheme = "reset"
-from = ["rst_core_n"]
-reason = "asynchronous reset input (specification, Resets): only a two-stage synchroniser on clk_core takes it, which asserts and releases on clock edges"
+[[goal]]
+figure = "setup_slack_func_slow_1p08V_125C_ns"
+min = 0.225
 
-[[crossing]]
-scheme = "reset"
-from = ["rst_cfg_n"]
-reason = "asynchronous reset input (specification, Resets): only a two-stage synchroniser on clk_cfg takes it, which asserts and releases on clock edges"
+[[goal]]
+figure = "setup_slack_func_typ_1p20V_25C_ns"
+min = 1.019
 
-# The netlist is compared with the RTL in functional mode.
-[[inserted]]
-hold = { scan_en = 0, scan_mode = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flops and chains are inserted by the flow after synthesis; the RTL ties scan_out low and reads scan_in nowhere"
+[[goal]]
+figure = "setup_slack_func_fast_1p32V_m40C_ns"
+min = 1.434
 
-# SRAM MACROS
-[[macro]]
-name = "RM_IHPSG13_2P_1024x32_c2_bm_bist"
+[[goal]]
+figure = "setup_slack_shift_slow_1p08V_125C_ns"
+min = 4.497
 
-[[macro]]
-name = "RM_IHPSG13_1P_1024x32_c2_bm_bist"
+[[goal]]
+figure = "setup_slack_shift_typ_1p20V_25C_ns"
+min = 4.690
 
-[[macro]]
-name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
+[[goal]]
+figure = "setup_slack_shift_fast_1p32V_m40C_ns"
+min = 4.806
 
-# STRUCTURE
-[[allow]]
-what = "constant_output"
-names = ["reg_rdata_o[26]", "reg_rdata_o[27]", "reg_rdata_o[28]", "reg_rdata_o[29]", "reg_rdata_o[30]", "reg_rdata_o[31]"]
-reason = "no register has a field above bit 25 (the table's out index ends there), so these read-data bits are always 0"
+[[goal]]
+figure = "hold_slack_func_slow_1p08V_125C_ns"
+min = 0.161
 
-# HAND-OFF VIEWS
-# make views writes them from the database above; views/ holds the committed copies.
-[[rebuilt]]
-committed = "views/*.lef"
-built = "build/flow/views/*.lef"
+[[goal]]
+figure = "hold_slack_func_typ_1p20V_25C_ns"
+min = 0.099
 
-[[rebuilt]]
-committed = "views/*.lib"
-built = "build/flow/views/*.lib"
+[[goal]]
+figure = "hold_slack_func_fast_1p32V_m40C_ns"
+min = 0.068
+
+[[goal]]
+figure = "hold_slack_shift_slow_1p08V_125C_ns"
+min = 0.305
+
+[[goal]]
+figure = "hold_slack_shift_typ_1p20V_25C_ns"
+min = 0.166
+
+[[goal]]
+figure = "hold_slack_shift_fast_1p32V_m40C_ns"
+min = 0.081
