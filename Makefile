@@ -171,9 +171,11 @@ xcheck:
 	$(PYTHON) tests/xcheck/run.py --design $(DESIGN) --work $(DESIGN_WORK)/xcheck
 
 # The bench's run reset_random from random power-up states of the RTL, one for each seed: both
-# resets at their minimum length, then 16 resets from random running states.
+# resets at their minimum length, then 16 resets from random running states. 40 seeds, each with
+# the resets falling after 12 clk_smp cycles and held from time 0: 80 runs.
+RESET_SEEDS ?= 40
 reset-random:
-	$(PYTHON) tests/reset_random/run.py --design $(DESIGN) --work $(DESIGN_WORK)/reset_random --threads 4
+	$(PYTHON) tests/reset_random/run.py --design $(DESIGN) --work $(DESIGN_WORK)/reset_random --seeds $(RESET_SEEDS) --threads 4
 
 # The bench's runs with its internal probes bound in: every clock gate pulses at every scan_clk
 # edge in shift mode, and each SRAM's enables per pass follow the specification's access schedule.

@@ -2,6 +2,7 @@
 module lwr_accumulator (
   input  logic        clk_i,
   input  logic        rst_n_i,
+  input  logic        scan_en_i,
   // sequence
   input  logic        running_i,
   input  logic        word_valid_i,
@@ -50,6 +51,9 @@ module lwr_accumulator (
   logic [DEPTH-1:0]      gather_bank;
   logic [31:0]           read_word;
   logic [31:0]           base_word;
+  logic                  swap_clk;
+  logic                  drops_clk;
+  logic                  record_clk;
 
   // BANK SWAP AND DROP
   // The correlator holds the other bank while acc_full_o is high; a record that ends then is
@@ -58,37 +62,63 @@ module lwr_accumulator (
   assign swap = record_end & (~acc_full_o | acc_free_i);
   assign drop = record_end & acc_full_o & ~acc_free_i;
 
-  always_ff @(posedge clk_i or negedge rst_n_i) begin
+  // The bank and record-number registers load at a swap: their gate opens on swap, and while the
+  // record reset acts.
+  lwr_clk_gate u_swap_gate (
+    .clk_i     (clk_i),
+    .en_i      (swap || !rst_n_i),
+    .test_en_i (scan_en_i),
+    .gclk_o    (swap_clk)
+  );
+
+  // The drop counter counts on drop: its gate opens then, and while the record reset acts.
+  lwr_clk_gate u_drops_gate (
+    .clk_i     (clk_i),
+    .en_i      (drop || !rst_n_i),
+    .test_en_i (scan_en_i),
+    .gclk_o    (drops_clk)
+  );
+
+  always_ff @(posedge swap_clk or negedge rst_n_i) begin
     if (!rst_n_i) begin
       fill_bank <= 1'b0;
-    end else if (swap) begin
+    end else begin
       fill_bank <= ~fill_bank;
     end
   end
 
-  always_ff @(posedge clk_i or negedge rst_n_i) begin
+  always_ff @(posedge drops_clk or negedge rst_n_i) begin
     if (!rst_n_i) begin
       drops_o <= '0;
-    end else if (drop) begin
+    end else begin
       drops_o <= drops_o + 16'd1;
     end
   end
 
   // RECORD NUMBER
-  always_ff @(posedge clk_i or negedge rst_n_i) begin
+  // The record number clears while the sequence is stopped and counts at each record end: its
+  // gate opens on either, and while the record reset acts.
+  lwr_clk_gate u_record_gate (
+    .clk_i     (clk_i),
+    .en_i      (!running_i || record_end || !rst_n_i),
+    .test_en_i (scan_en_i),
+    .gclk_o    (record_clk)
+  );
+
+  always_ff @(posedge record_clk or negedge rst_n_i) begin
     if (!rst_n_i) begin
       record <= '0;
     end else if (!running_i) begin
       record <= '0;
-    end else if (record_end) begin
+    end else begin
       record <= record + 16'd1;
     end
   end
 
-  always_ff @(posedge clk_i or negedge rst_n_i) begin
+  always_ff @(posedge swap_clk or negedge rst_n_i) begin
     if (!rst_n_i) begin
       acc_record_o <= '0;
-    end else if (swap) begin
+    end else begin
       acc_record_o <= record;
     end
   end

@@ -102,6 +102,20 @@ module lwr_correlator (
     .gclk_o    (gclk)
   );
 
+  // BANK CLOCK GATES
+  // Each bank of registers that loads together has a gate of its own on clk_i, beside the unit
+  // gate: its enable is the unit gate's enable and the bank's load condition or the record
+  // reset, so it opens during the record reset too. Each gate stands beside its bank.
+  logic count_clk;
+  logic record_clk;
+  logic corr_record_clk;
+  logic table_clk;
+  logic index_clk;
+  logic gather_clk;
+  logic operand_clk;
+  logic butterfly_clk;
+  logic negated_clk;
+
   // CONTROL
   logic [9:0]  in_write_count;
   logic [9:0]  stage_write_count;
@@ -134,41 +148,76 @@ module lwr_correlator (
   assign source_a = !stage[0];
   assign flag_next = flag || (out_write && (|saturated));
 
+  // The phase counter counts in the three phases and clears at a phase's last count and at the
+  // record start: its gate opens in those phases and at the start.
+  logic start;
+  logic counting;
+  logic phase_end;
+
+  assign start = idle && acc_full_i;
+  assign counting = (state == GATHER_IN) || (state == TRANSFORM) || (state == GATHER_OUT);
+  assign phase_end = (state == GATHER_IN && count == 11'(IN_LAST))
+                  || (state == TRANSFORM && count == 11'(STAGE_LAST))
+                  || (state == GATHER_OUT && count == 11'(OUT_LAST));
+
+  lwr_clk_gate u_count_gate (
+    .clk_i     (clk_i),
+    .en_i      (clock_enable && (start || counting || !rst_n_i)),
+    .test_en_i (scan_en_i),
+    .gclk_o    (count_clk)
+  );
+
+  always_ff @(posedge count_clk or negedge rst_n_i) begin
+    if (!rst_n_i) begin
+      count <= '0;
+    end else if (idle || phase_end) begin
+      count <= '0;
+    end else begin
+      count <= count + 11'd1;
+    end
+  end
+
+  // The record number loads at the record start: its gate opens then.
+  lwr_clk_gate u_record_gate (
+    .clk_i     (clk_i),
+    .en_i      (clock_enable && (start || !rst_n_i)),
+    .test_en_i (scan_en_i),
+    .gclk_o    (record_clk)
+  );
+
+  always_ff @(posedge record_clk or negedge rst_n_i) begin
+    if (!rst_n_i) begin
+      record <= '0;
+    end else begin
+      record <= acc_record_i;
+    end
+  end
+
   always_ff @(posedge gclk or negedge rst_n_i) begin
     if (!rst_n_i) begin
       state <= IDLE;
-      count <= '0;
       stage <= '0;
-      record <= '0;
       flag <= 1'b0;
     end else begin
       case (state)
         IDLE: begin
           if (acc_full_i) begin
             state <= GATHER_IN;
-            count <= '0;
-            record <= acc_record_i;
           end
         end
         GATHER_IN: begin
           if (count == 11'(IN_LAST)) begin
             state <= TRANSFORM;
-            count <= '0;
             stage <= '0;
-          end else begin
-            count <= count + 11'd1;
           end
         end
         TRANSFORM: begin
           if (count == 11'(STAGE_LAST)) begin
-            count <= '0;
             if (stage == 4'(STAGES - 1)) begin
               state <= WAIT_CORR;
             end else begin
               stage <= stage + 4'd1;
             end
-          end else begin
-            count <= count + 11'd1;
           end
         end
         WAIT_CORR: begin
@@ -181,9 +230,6 @@ module lwr_correlator (
           flag <= flag_next;
           if (count == 11'(OUT_LAST)) begin
             state <= IDLE;
-            count <= '0;
-          end else begin
-            count <= count + 11'd1;
           end
         end
         default: begin
@@ -194,17 +240,36 @@ module lwr_correlator (
   end
 
   // RECORD HANDSHAKES
+  logic out_end;
+
+  assign out_end = state == GATHER_OUT && count == 11'(OUT_LAST);
+
   always_ff @(posedge gclk or negedge rst_n_i) begin
     if (!rst_n_i) begin
       corr_full_o <= 1'b0;
-      corr_record_o <= '0;
-      corr_flag_o <= 1'b0;
-    end else if (state == GATHER_OUT && count == 11'(OUT_LAST)) begin
+    end else if (out_end) begin
       corr_full_o <= 1'b1;
-      corr_record_o <= record;
-      corr_flag_o <= flag_next;
     end else if (corr_free_i) begin
       corr_full_o <= 1'b0;
+    end
+  end
+
+  // The handed-over record number and flag load at the out-gather's last count: their gate
+  // opens then.
+  lwr_clk_gate u_corr_record_gate (
+    .clk_i     (clk_i),
+    .en_i      (clock_enable && (out_end || !rst_n_i)),
+    .test_en_i (scan_en_i),
+    .gclk_o    (corr_record_clk)
+  );
+
+  always_ff @(posedge corr_record_clk or negedge rst_n_i) begin
+    if (!rst_n_i) begin
+      corr_record_o <= '0;
+      corr_flag_o <= 1'b0;
+    end else begin
+      corr_record_o <= record;
+      corr_flag_o <= flag_next;
     end
   end
 
@@ -222,10 +287,16 @@ module lwr_correlator (
     end
   end
 
-  always_ff @(posedge gclk) begin
-    if (perm_rvalid_i && table_pipe[LATENCY-1]) begin
-      table_data <= perm_rdata_i;
-    end
+  // The table read data loads when PERM returns a table read: its gate opens then.
+  lwr_clk_gate u_table_gate (
+    .clk_i     (clk_i),
+    .en_i      (clock_enable && ((perm_rvalid_i && table_pipe[LATENCY-1]) || !rst_n_i)),
+    .test_en_i (scan_en_i),
+    .gclk_o    (table_clk)
+  );
+
+  always_ff @(posedge table_clk) begin
+    table_data <= perm_rdata_i;
   end
 
   assign tbl_done_o = table_pipe[LATENCY];
@@ -238,15 +309,33 @@ module lwr_correlator (
   logic [LATENCY-1:0] unused_delay;
   logic [31:0]        gather_word;
 
+  // The index loads when PERM returns a word, and the gathered word when the accumulator bank
+  // returns one: each gate opens then.
+  lwr_clk_gate u_index_gate (
+    .clk_i     (clk_i),
+    .en_i      (clock_enable && (perm_rvalid_i || !rst_n_i)),
+    .test_en_i (scan_en_i),
+    .gclk_o    (index_clk)
+  );
+
+  lwr_clk_gate u_gather_gate (
+    .clk_i     (clk_i),
+    .en_i      (clock_enable && (gat_rvalid_i || !rst_n_i)),
+    .test_en_i (scan_en_i),
+    .gclk_o    (gather_clk)
+  );
+
+  always_ff @(posedge index_clk) begin
+    index <= (state == GATHER_OUT) ? perm_rdata_i[25:16] : perm_rdata_i[9:0];
+    index_unused <= perm_rdata_i[9:0] == 10'h3FF;
+  end
+
   always_ff @(posedge gclk) begin
-    if (perm_rvalid_i) begin
-      index <= (state == GATHER_OUT) ? perm_rdata_i[25:16] : perm_rdata_i[9:0];
-      index_unused <= perm_rdata_i[9:0] == 10'h3FF;
-    end
     unused_delay <= {unused_delay[LATENCY-2:0], index_unused};
-    if (gat_rvalid_i) begin
-      gather_word <= unused_delay[LATENCY-1] ? '0 : gat_rdata_i;
-    end
+  end
+
+  always_ff @(posedge gather_clk) begin
+    gather_word <= unused_delay[LATENCY-1] ? '0 : gat_rdata_i;
   end
 
   assign perm_req_o = (idle && tbl_req_i) || in_perm_read || out_perm_read;
@@ -287,16 +376,31 @@ module lwr_correlator (
   assign read_address = pair_address(count[9:0], stage);
   assign write_address = pair_address(stage_write_count, stage);
 
-  always_ff @(posedge gclk) begin
-    if (source_valid && first_arrival) begin
-      operand <= source_data;
-    end
-    if (source_valid && !first_arrival) begin
-      sum[31:0] <= operand[31:0] + source_data[31:0];
-      sum[63:32] <= operand[63:32] + source_data[63:32];
-      difference[31:0] <= operand[31:0] - source_data[31:0];
-      difference[63:32] <= operand[63:32] - source_data[63:32];
-    end
+  // The first word of a pair loads the operand, the second the sum and difference: each gate
+  // opens on its arrival.
+  lwr_clk_gate u_operand_gate (
+    .clk_i     (clk_i),
+    .en_i      (clock_enable && ((source_valid && first_arrival) || !rst_n_i)),
+    .test_en_i (scan_en_i),
+    .gclk_o    (operand_clk)
+  );
+
+  lwr_clk_gate u_butterfly_gate (
+    .clk_i     (clk_i),
+    .en_i      (clock_enable && ((source_valid && !first_arrival) || !rst_n_i)),
+    .test_en_i (scan_en_i),
+    .gclk_o    (butterfly_clk)
+  );
+
+  always_ff @(posedge operand_clk) begin
+    operand <= source_data;
+  end
+
+  always_ff @(posedge butterfly_clk) begin
+    sum[31:0] <= operand[31:0] + source_data[31:0];
+    sum[63:32] <= operand[63:32] + source_data[63:32];
+    difference[31:0] <= operand[31:0] - source_data[31:0];
+    difference[63:32] <= operand[63:32] - source_data[63:32];
   end
 
   // TRANSFORM MEMORIES
@@ -339,11 +443,20 @@ module lwr_correlator (
     end
   endfunction
 
+  // The negated word loads when XFA returns an out-gather read: its gate opens then.
+  lwr_clk_gate u_negated_gate (
+    .clk_i     (clk_i),
+    .en_i      (clock_enable && ((state == GATHER_OUT && xfa_rvalid_i) || !rst_n_i)),
+    .test_en_i (scan_en_i),
+    .gclk_o    (negated_clk)
+  );
+
+  always_ff @(posedge negated_clk) begin
+    negated[31:0] <= -xfa_rdata_i[31:0];
+    negated[63:32] <= -xfa_rdata_i[63:32];
+  end
+
   always_ff @(posedge gclk) begin
-    if (state == GATHER_OUT && xfa_rvalid_i) begin
-      negated[31:0] <= -xfa_rdata_i[31:0];
-      negated[63:32] <= -xfa_rdata_i[63:32];
-    end
     {saturated[0], scaled[15:0]} <= scale(negated[31:0], shift_i);
     {saturated[1], scaled[31:16]} <= scale(negated[63:32], shift_i);
   end

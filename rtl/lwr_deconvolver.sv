@@ -110,6 +110,19 @@ module lwr_deconvolver (
     .gclk_o    (gclk)
   );
 
+  // BANK CLOCK GATES
+  // Each bank of registers that loads together has a gate of its own on clk_i, beside the unit
+  // gate: its enable is the unit gate's enable and the bank's load condition or the record
+  // reset, so it opens during the record reset too. Each gate stands beside its bank.
+  logic record_clk;
+  logic cycle_clk;
+  logic est_record_clk;
+  logic depth_clk;
+  logic window_high_clk;
+  logic ratio_saved_clk;
+  logic product_high_clk;
+  logic estimate_hold_clk;
+
   // STREAMS
   logic [10:0] pair;
   logic        window_read;
@@ -156,30 +169,64 @@ module lwr_deconvolver (
   assign saturated_next = saturated_any || (flag_window && estimate_saturated);
 
   // CONTROL
+  logic start;
+
+  assign start = state == IDLE && corr_full_i;
+
+  // The record number and flag load at the record start: their gate opens then.
+  lwr_clk_gate u_record_gate (
+    .clk_i     (clk_i),
+    .en_i      (clock_enable && (start || !rst_n_i)),
+    .test_en_i (scan_en_i),
+    .gclk_o    (record_clk)
+  );
+
+  always_ff @(posedge record_clk or negedge rst_n_i) begin
+    if (!rst_n_i) begin
+      record <= '0;
+      corr_flag <= 1'b0;
+    end else begin
+      record <= corr_record_i;
+      corr_flag <= corr_flag_i;
+    end
+  end
+
+  // The cycle counter and the saturation flag clear at the record start and move at every RUN
+  // cycle: their gate opens then.
+  lwr_clk_gate u_cycle_gate (
+    .clk_i     (clk_i),
+    .en_i      (clock_enable && (start || run || !rst_n_i)),
+    .test_en_i (scan_en_i),
+    .gclk_o    (cycle_clk)
+  );
+
+  always_ff @(posedge cycle_clk or negedge rst_n_i) begin
+    if (!rst_n_i) begin
+      cycle <= '0;
+      saturated_any <= 1'b0;
+    end else if (!run || cycle == 12'(ITERATION_LAST)) begin
+      cycle <= '0;
+      saturated_any <= run && saturated_next;
+    end else begin
+      cycle <= cycle + 12'd1;
+      saturated_any <= saturated_next;
+    end
+  end
+
   always_ff @(posedge gclk or negedge rst_n_i) begin
     if (!rst_n_i) begin
       state <= IDLE;
-      cycle <= '0;
       iteration <= 3'd1;
-      record <= '0;
-      corr_flag <= 1'b0;
-      saturated_any <= 1'b0;
     end else begin
       case (state)
         IDLE: begin
           if (corr_full_i) begin
             state <= RUN;
-            cycle <= '0;
             iteration <= 3'd1;
-            record <= corr_record_i;
-            corr_flag <= corr_flag_i;
-            saturated_any <= 1'b0;
           end
         end
         RUN: begin
-          saturated_any <= saturated_next;
           if (cycle == 12'(ITERATION_LAST)) begin
-            cycle <= '0;
             if (iteration == 3'(ITERATIONS)) begin
               state <= IDLE;
             end else begin
@@ -188,8 +235,6 @@ module lwr_deconvolver (
                 state <= WAIT_EST;
               end
             end
-          end else begin
-            cycle <= cycle + 12'd1;
           end
         end
         WAIT_EST: begin
@@ -208,14 +253,29 @@ module lwr_deconvolver (
   always_ff @(posedge gclk or negedge rst_n_i) begin
     if (!rst_n_i) begin
       est_full_o <= 1'b0;
-      est_record_o <= '0;
-      est_flags_o <= '0;
     end else if (finish) begin
       est_full_o <= 1'b1;
-      est_record_o <= record;
-      est_flags_o <= {saturated_next, corr_flag};
     end else if (est_free_i) begin
       est_full_o <= 1'b0;
+    end
+  end
+
+  // The handed-over record number and flags load at the last cycle of the record: their gate
+  // opens then.
+  lwr_clk_gate u_est_record_gate (
+    .clk_i     (clk_i),
+    .en_i      (clock_enable && (finish || !rst_n_i)),
+    .test_en_i (scan_en_i),
+    .gclk_o    (est_record_clk)
+  );
+
+  always_ff @(posedge est_record_clk or negedge rst_n_i) begin
+    if (!rst_n_i) begin
+      est_record_o <= '0;
+      est_flags_o <= '0;
+    end else begin
+      est_record_o <= record;
+      est_flags_o <= {saturated_next, corr_flag};
     end
   end
 
@@ -227,16 +287,26 @@ module lwr_deconvolver (
   always_ff @(posedge gclk or negedge rst_n_i) begin
     if (!rst_n_i) begin
       depth_count <= '0;
+    end else if (window_read && window_address == 10'd0) begin
+      depth_count <= 8'd1;
+    end else begin
+      depth_count <= depth_count + 8'd1;
+    end
+  end
+
+  // The depth loads at the write of word 0: its gate opens then.
+  lwr_clk_gate u_depth_gate (
+    .clk_i     (clk_i),
+    .en_i      (clock_enable && ((estimate_write && write_address == 10'd0) || !rst_n_i)),
+    .test_en_i (scan_en_i),
+    .gclk_o    (depth_clk)
+  );
+
+  always_ff @(posedge depth_clk or negedge rst_n_i) begin
+    if (!rst_n_i) begin
       depth_o <= '0;
     end else begin
-      if (window_read && window_address == 10'd0) begin
-        depth_count <= 8'd1;
-      end else begin
-        depth_count <= depth_count + 8'd1;
-      end
-      if (estimate_write && write_address == 10'd0) begin
-        depth_o <= depth_count;
-      end
+      depth_o <= depth_count;
     end
   end
 
@@ -316,10 +386,19 @@ module lwr_deconvolver (
 
   assign forward_total = 35'(forward_low_sum) + {forward_high_sum, 8'h00};
 
+  // The high half of a window word is kept when the word arrives: its gate opens then.
+  lwr_clk_gate u_window_high_gate (
+    .clk_i     (clk_i),
+    .en_i      (clock_enable && (window_arrival || !rst_n_i)),
+    .test_en_i (scan_en_i),
+    .gclk_o    (window_high_clk)
+  );
+
+  always_ff @(posedge window_high_clk) begin
+    window_high <= x_data[31:16];
+  end
+
   always_ff @(posedge gclk) begin
-    if (window_arrival) begin
-      window_high <= x_data[31:16];
-    end
     window[0] <= window_arrival ? x_data[15:0] : window_high;
     for (int t = 1; t < TAPS; t++) begin
       window[t] <= window[t-1];
@@ -446,13 +525,23 @@ module lwr_deconvolver (
 
   assign backward_total = 37'(backward_low_sum) + {backward_high_sum, 9'h000};
 
-  always_ff @(posedge gclk) begin
-    if (capture || replay) begin
-      for (int i = 0; i < TAPS - 2; i++) begin
-        ratio_saved[i] <= ratio_saved[i+1];
-      end
-      ratio_saved[TAPS-2] <= ratio;
+  // The saved ratios shift while the first ratios are captured and while they are replayed:
+  // their gate opens then.
+  lwr_clk_gate u_ratio_saved_gate (
+    .clk_i     (clk_i),
+    .en_i      (clock_enable && (capture || replay || !rst_n_i)),
+    .test_en_i (scan_en_i),
+    .gclk_o    (ratio_saved_clk)
+  );
+
+  always_ff @(posedge ratio_saved_clk) begin
+    for (int i = 0; i < TAPS - 2; i++) begin
+      ratio_saved[i] <= ratio_saved[i+1];
     end
+    ratio_saved[TAPS-2] <= ratio;
+  end
+
+  always_ff @(posedge gclk) begin
     ratio_window[0] <= replay ? ratio_saved[0] : ratio;
     for (int t = 1; t < TAPS; t++) begin
       ratio_window[t] <= ratio_window[t-1];
@@ -489,18 +578,36 @@ module lwr_deconvolver (
   assign product_total = 38'(partial_low) + {partial_high, 11'h000};
   assign product_value = 24'(product_total >> 14);
 
+  // The high half of a product word is kept when the word arrives, and the first estimate of a
+  // write pair on the cycles between writes: each gate opens then.
+  lwr_clk_gate u_product_high_gate (
+    .clk_i     (clk_i),
+    .en_i      (clock_enable && (product_arrival || !rst_n_i)),
+    .test_en_i (scan_en_i),
+    .gclk_o    (product_high_clk)
+  );
+
+  lwr_clk_gate u_estimate_hold_gate (
+    .clk_i     (clk_i),
+    .en_i      (clock_enable && (cycle[0] != WRITE_PARITY || !rst_n_i)),
+    .test_en_i (scan_en_i),
+    .gclk_o    (estimate_hold_clk)
+  );
+
+  always_ff @(posedge product_high_clk) begin
+    product_high <= x_data[31:16];
+  end
+
+  always_ff @(posedge estimate_hold_clk) begin
+    estimate_hold <= estimate_bin;
+  end
+
   always_ff @(posedge gclk) begin
-    if (product_arrival) begin
-      product_high <= x_data[31:16];
-    end
     product_bin <= product_arrival ? x_data[15:0] : product_high;
     partial_low <= 27'(product_bin) * 27'(projection_aligned[10:0]);
     partial_high <= 27'(product_bin) * 27'(projection_aligned[21:11]);
     estimate_saturated <= |product_value[23:16];
     estimate_bin <= (|product_value[23:16]) ? 16'hFFFF : product_value[15:0];
-    if (cycle[0] != WRITE_PARITY) begin
-      estimate_hold <= estimate_bin;
-    end
   end
 
   assign estimate_word = {estimate_bin, estimate_hold};

@@ -329,10 +329,19 @@ module lwr_regs (
     end
   end
 
-  always_ff @(posedge clk_core_i) begin
-    if (tbl_done_i) begin
-      table_rdata_q <= tbl_rdata_i;
-    end
+  // The table read data loads when the correlator ends a table access: its gate opens then, and
+  // while the record reset acts.
+  logic table_rdata_clk;
+
+  lwr_clk_gate u_table_rdata_gate (
+    .clk_i     (clk_core_i),
+    .en_i      (tbl_done_i || !rst_core_n_i),
+    .test_en_i (scan_en_i),
+    .gclk_o    (table_rdata_clk)
+  );
+
+  always_ff @(posedge table_rdata_clk) begin
+    table_rdata_q <= tbl_rdata_i;
   end
 
   assign tbl_req_o = table_req_q;

@@ -117,10 +117,22 @@ module lwr_report (
     end
   end
 
-  always_ff @(posedge core_clk) begin
-    if (issue) begin
-      addr_q <= next_addr_q;
-    end
+  // BANK CLOCK GATES ON CLK_CORE
+  // Each bank of registers that loads together has a gate of its own on clk_core_i, beside the
+  // unit gate: its enable is the unit gate's enable and the bank's load condition or the record
+  // reset, so it opens during the record reset too.
+  logic addr_clk;
+
+  // The read address loads when a read issues: its gate opens then.
+  lwr_clk_gate u_addr_gate (
+    .clk_i     (clk_core_i),
+    .en_i      (core_en && (issue || !rst_core_n_i)),
+    .test_en_i (scan_en_i),
+    .gclk_o    (addr_clk)
+  );
+
+  always_ff @(posedge addr_clk) begin
+    addr_q <= next_addr_q;
   end
 
   assign er_req_o = req_q;
@@ -137,11 +149,62 @@ module lwr_report (
 
   assign header = {MARKER, est_record_i, 1'b0, shift_i, est_flags_i};
 
-  always_ff @(posedge core_clk) begin
-    if (header_write || er_rvalid_i) begin
-      fifo_data_q[write_ptr_q[1:0]] <= header_write ? header : er_rdata_i;
-      fifo_last_q[write_ptr_q[1:0]] <= !header_write && data_last;
-    end
+  // Each entry loads when the header or a data beat is written to it: its gate opens then.
+  logic             fifo_write;
+  logic [31:0]      fifo_word;
+  logic             fifo_word_last;
+  logic [DEPTH-1:0] fifo_clk;
+
+  assign fifo_write = header_write || er_rvalid_i;
+  assign fifo_word = header_write ? header : er_rdata_i;
+  assign fifo_word_last = !header_write && data_last;
+
+  lwr_clk_gate u_fifo0_gate (
+    .clk_i     (clk_core_i),
+    .en_i      (core_en && ((fifo_write && write_ptr_q[1:0] == 2'd0) || !rst_core_n_i)),
+    .test_en_i (scan_en_i),
+    .gclk_o    (fifo_clk[0])
+  );
+
+  lwr_clk_gate u_fifo1_gate (
+    .clk_i     (clk_core_i),
+    .en_i      (core_en && ((fifo_write && write_ptr_q[1:0] == 2'd1) || !rst_core_n_i)),
+    .test_en_i (scan_en_i),
+    .gclk_o    (fifo_clk[1])
+  );
+
+  lwr_clk_gate u_fifo2_gate (
+    .clk_i     (clk_core_i),
+    .en_i      (core_en && ((fifo_write && write_ptr_q[1:0] == 2'd2) || !rst_core_n_i)),
+    .test_en_i (scan_en_i),
+    .gclk_o    (fifo_clk[2])
+  );
+
+  lwr_clk_gate u_fifo3_gate (
+    .clk_i     (clk_core_i),
+    .en_i      (core_en && ((fifo_write && write_ptr_q[1:0] == 2'd3) || !rst_core_n_i)),
+    .test_en_i (scan_en_i),
+    .gclk_o    (fifo_clk[3])
+  );
+
+  always_ff @(posedge fifo_clk[0]) begin
+    fifo_data_q[0] <= fifo_word;
+    fifo_last_q[0] <= fifo_word_last;
+  end
+
+  always_ff @(posedge fifo_clk[1]) begin
+    fifo_data_q[1] <= fifo_word;
+    fifo_last_q[1] <= fifo_word_last;
+  end
+
+  always_ff @(posedge fifo_clk[2]) begin
+    fifo_data_q[2] <= fifo_word;
+    fifo_last_q[2] <= fifo_word_last;
+  end
+
+  always_ff @(posedge fifo_clk[3]) begin
+    fifo_data_q[3] <= fifo_word;
+    fifo_last_q[3] <= fifo_word_last;
   end
 
   // CORE RESET SEEN FROM CLK_CFG
@@ -206,12 +269,8 @@ module lwr_report (
       core_reset_seen_q <= 1'b1;
       read_ptr_q <= 3'd0;
       out_valid_q <= 1'b0;
-      out_data_q <= '0;
-      out_last_q <= 1'b0;
-      out_abort_q <= 1'b0;
       skid_valid_q <= 1'b0;
       closing_q <= 1'b0;
-      open_q <= 1'b0;
       records_q <= 16'd0;
     end else begin
       core_reset_seen_q <= !core_live_q;
@@ -219,15 +278,34 @@ module lwr_report (
       if (out_free) begin
         out_valid_q <= out_load;
       end
-      if (out_load) begin
-        out_data_q <= skid_valid_q ? skid_data_q : in_data;
-        out_last_q <= load_last;
-        out_abort_q <= skid_valid_q ? skid_abort_q : in_abort;
-        open_q <= !load_last;
-      end
       skid_valid_q <= !core_reset_new && (skid_valid_q ? !out_free : (accept && !out_free));
       closing_q <= core_reset_new ? open_q : (closing_q && !accept);
       records_q <= records_q + 16'(complete);
+    end
+  end
+
+  // The output beat loads when a beat moves to the port: its gate, on clk_cfg_i, opens then and
+  // while the clk_cfg reset acts.
+  logic out_clk;
+
+  lwr_clk_gate u_out_gate (
+    .clk_i     (clk_cfg_i),
+    .en_i      (out_load || !rst_cfg_n_i),
+    .test_en_i (scan_en_i),
+    .gclk_o    (out_clk)
+  );
+
+  always_ff @(posedge out_clk or negedge rst_cfg_n_i) begin
+    if (!rst_cfg_n_i) begin
+      out_data_q <= '0;
+      out_last_q <= 1'b0;
+      out_abort_q <= 1'b0;
+      open_q <= 1'b0;
+    end else begin
+      out_data_q <= skid_valid_q ? skid_data_q : in_data;
+      out_last_q <= load_last;
+      out_abort_q <= skid_valid_q ? skid_abort_q : in_abort;
+      open_q <= !load_last;
     end
   end
 

@@ -3,6 +3,7 @@ module lwr_sram_1p_1024x32 (
   input  logic        clk_i,
   input  logic        rst_n_i,
   input  logic        scan_mode_i,
+  input  logic        scan_en_i,
   input  logic        req_i,
   input  logic        we_i,
   input  logic [9:0]  addr_i,
@@ -18,6 +19,8 @@ module lwr_sram_1p_1024x32 (
   logic [31:0] wdata_q;
   logic        read_q;
   logic [31:0] dout;
+  logic        input_clk;
+  logic        rdata_clk;
 
   // INPUT REGISTERS
   always_ff @(posedge clk_i or negedge rst_n_i) begin
@@ -32,13 +35,24 @@ module lwr_sram_1p_1024x32 (
     end
   end
 
-  always_ff @(posedge clk_i) begin
+  // The address and data registers load only with a request: their gate opens on req_i, and
+  // while the record reset acts.
+  lwr_clk_gate u_input_gate (
+    .clk_i     (clk_i),
+    .en_i      (req_i || !rst_n_i),
+    .test_en_i (scan_en_i),
+    .gclk_o    (input_clk)
+  );
+
+  always_ff @(posedge input_clk) begin
     addr_q  <= addr_i;
     wdata_q <= wdata_i;
   end
 
   // MACRO
   // MEN is held low in scan mode, when shifting moves the input registers.
+  // The clock pin stays on the free clock: the macro's Liberty gives it no internal power while
+  // MEN, WEN and REN are low, as they are between accesses.
   RM_IHPSG13_1P_1024x32_c2_bm_bist u_macro (
     .A_CLK       (clk_i),
     .A_MEN       (men_q & ~scan_mode_i),
@@ -70,10 +84,17 @@ module lwr_sram_1p_1024x32 (
     end
   end
 
-  always_ff @(posedge clk_i) begin
-    if (read_q) begin
-      rdata_o <= dout;
-    end
+  // The read data register loads in the cycle after a read: its gate opens on read_q, and while
+  // the record reset acts.
+  lwr_clk_gate u_rdata_gate (
+    .clk_i     (clk_i),
+    .en_i      (read_q || !rst_n_i),
+    .test_en_i (scan_en_i),
+    .gclk_o    (rdata_clk)
+  );
+
+  always_ff @(posedge rdata_clk) begin
+    rdata_o <= dout;
   end
 
 endmodule

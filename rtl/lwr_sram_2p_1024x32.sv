@@ -3,6 +3,7 @@ module lwr_sram_2p_1024x32 (
   input  logic        clk_i,
   input  logic        rst_n_i,
   input  logic        scan_mode_i,
+  input  logic        scan_en_i,
   input  logic        rd_req_i,
   input  logic [9:0]  rd_addr_i,
   output logic [31:0] rd_data_o,
@@ -19,6 +20,9 @@ module lwr_sram_2p_1024x32 (
   logic [31:0] wr_data_q;
   logic        read_q;
   logic [31:0] dout;
+  logic        rd_input_clk;
+  logic        wr_input_clk;
+  logic        rd_data_clk;
 
   // INPUT REGISTERS
   always_ff @(posedge clk_i or negedge rst_n_i) begin
@@ -31,14 +35,35 @@ module lwr_sram_2p_1024x32 (
     end
   end
 
-  always_ff @(posedge clk_i) begin
+  // Each port's address and data registers load only with a request of that port: the read
+  // gate opens on rd_req_i, the write gate on wr_req_i, and both while the record reset acts.
+  lwr_clk_gate u_rd_input_gate (
+    .clk_i     (clk_i),
+    .en_i      (rd_req_i || !rst_n_i),
+    .test_en_i (scan_en_i),
+    .gclk_o    (rd_input_clk)
+  );
+
+  lwr_clk_gate u_wr_input_gate (
+    .clk_i     (clk_i),
+    .en_i      (wr_req_i || !rst_n_i),
+    .test_en_i (scan_en_i),
+    .gclk_o    (wr_input_clk)
+  );
+
+  always_ff @(posedge rd_input_clk) begin
     rd_addr_q <= rd_addr_i;
+  end
+
+  always_ff @(posedge wr_input_clk) begin
     wr_addr_q <= wr_addr_i;
     wr_data_q <= wr_data_i;
   end
 
   // MACRO
   // MEN is held low in scan mode, when shifting moves the input registers.
+  // The clock pins stay on the free clock: the macro's Liberty gives each no internal power while
+  // its port's MEN, WEN and REN are low, as they are between accesses.
   RM_IHPSG13_2P_1024x32_c2_bm_bist u_macro (
     .A_CLK       (clk_i),
     .A_MEN       (rd_q & ~scan_mode_i),
@@ -87,10 +112,17 @@ module lwr_sram_2p_1024x32 (
     end
   end
 
-  always_ff @(posedge clk_i) begin
-    if (read_q) begin
-      rd_data_o <= dout;
-    end
+  // The read data register loads in the cycle after a read: its gate opens on read_q, and while
+  // the record reset acts.
+  lwr_clk_gate u_rd_data_gate (
+    .clk_i     (clk_i),
+    .en_i      (read_q || !rst_n_i),
+    .test_en_i (scan_en_i),
+    .gclk_o    (rd_data_clk)
+  );
+
+  always_ff @(posedge rd_data_clk) begin
+    rd_data_o <= dout;
   end
 
 endmodule

@@ -4,7 +4,8 @@
 // tests/probes/run.py builds it beside the bench and binds it into the bench's top.
 //
 // Shift mode: every clock gate must pulse at every scan_clk rising edge (specification, Test
-// mode). Memories: each SRAM's read and write enables, counted at the macro pins, must match
+// mode). Closing: every clock gate below the clock root must block some edges of its root clock
+// in functional mode, at least those at which its latched enable is low. Memories: each SRAM's read and write enables, counted at the macro pins, must match
 // the access schedule of the specification (Memories, Access schedule) for every pass of its
 // unit, and no single-port macro may see REN and WEN high together.
 module hinterland_lwr_probes (
@@ -48,9 +49,11 @@ module hinterland_lwr_probes (
   endfunction
 
   // CLOCK GATES IN SHIFT MODE
-  // The unit gates and the dividing gates, in the order of the RTL: u_clocks, u_correlator,
-  // u_deconvolver, u_report, u_regs (control, shift, one per kernel tap).
-  localparam int GATES = 8 + TAPS;
+  // The dividing gates and the unit gates, in the order of the RTL: u_clocks, u_correlator,
+  // u_deconvolver, u_report, u_regs (control, shift, one per kernel tap); then the bank gates in
+  // the order of the top level's units.
+  localparam int BANK_GATES = 45;
+  localparam int GATES = 8 + TAPS + BANK_GATES;
 
   logic        shifting;
   int          scan_edges = 0;
@@ -71,6 +74,51 @@ module hinterland_lwr_probes (
     gate_names[6] = "u_regs.u_ctrl_gate";
     gate_names[7] = "u_regs.u_shift_gate";
     for (int t = 0; t < TAPS; t++) gate_names[8 + t] = $sformatf("u_regs.g_kernel[%0d].u_kernel_gate", t);
+    gate_names[8 + TAPS + 0] = "u_accumulator.u_swap_gate";
+    gate_names[8 + TAPS + 1] = "u_accumulator.u_drops_gate";
+    gate_names[8 + TAPS + 2] = "u_accumulator.u_record_gate";
+    gate_names[8 + TAPS + 3] = "u_mem_acc0.u_rd_input_gate";
+    gate_names[8 + TAPS + 4] = "u_mem_acc0.u_wr_input_gate";
+    gate_names[8 + TAPS + 5] = "u_mem_acc0.u_rd_data_gate";
+    gate_names[8 + TAPS + 6] = "u_mem_acc1.u_rd_input_gate";
+    gate_names[8 + TAPS + 7] = "u_mem_acc1.u_wr_input_gate";
+    gate_names[8 + TAPS + 8] = "u_mem_acc1.u_rd_data_gate";
+    gate_names[8 + TAPS + 9] = "u_correlator.u_count_gate";
+    gate_names[8 + TAPS + 10] = "u_correlator.u_record_gate";
+    gate_names[8 + TAPS + 11] = "u_correlator.u_corr_record_gate";
+    gate_names[8 + TAPS + 12] = "u_correlator.u_table_gate";
+    gate_names[8 + TAPS + 13] = "u_correlator.u_index_gate";
+    gate_names[8 + TAPS + 14] = "u_correlator.u_gather_gate";
+    gate_names[8 + TAPS + 15] = "u_correlator.u_operand_gate";
+    gate_names[8 + TAPS + 16] = "u_correlator.u_butterfly_gate";
+    gate_names[8 + TAPS + 17] = "u_correlator.u_negated_gate";
+    gate_names[8 + TAPS + 18] = "u_mem_perm.u_input_gate";
+    gate_names[8 + TAPS + 19] = "u_mem_perm.u_rdata_gate";
+    gate_names[8 + TAPS + 20] = "u_mem_xfa.u_input_gate";
+    gate_names[8 + TAPS + 21] = "u_mem_xfa.u_rdata_gate";
+    gate_names[8 + TAPS + 22] = "u_mem_xfb.u_input_gate";
+    gate_names[8 + TAPS + 23] = "u_mem_xfb.u_rdata_gate";
+    gate_names[8 + TAPS + 24] = "u_deconvolver.u_record_gate";
+    gate_names[8 + TAPS + 25] = "u_deconvolver.u_cycle_gate";
+    gate_names[8 + TAPS + 26] = "u_deconvolver.u_est_record_gate";
+    gate_names[8 + TAPS + 27] = "u_deconvolver.u_depth_gate";
+    gate_names[8 + TAPS + 28] = "u_deconvolver.u_window_high_gate";
+    gate_names[8 + TAPS + 29] = "u_deconvolver.u_ratio_saved_gate";
+    gate_names[8 + TAPS + 30] = "u_deconvolver.u_product_high_gate";
+    gate_names[8 + TAPS + 31] = "u_deconvolver.u_estimate_hold_gate";
+    gate_names[8 + TAPS + 32] = "u_mem_corr.u_input_gate";
+    gate_names[8 + TAPS + 33] = "u_mem_corr.u_rdata_gate";
+    gate_names[8 + TAPS + 34] = "u_mem_est0.u_input_gate";
+    gate_names[8 + TAPS + 35] = "u_mem_est0.u_rdata_gate";
+    gate_names[8 + TAPS + 36] = "u_mem_est1.u_input_gate";
+    gate_names[8 + TAPS + 37] = "u_mem_est1.u_rdata_gate";
+    gate_names[8 + TAPS + 38] = "u_report.u_addr_gate";
+    gate_names[8 + TAPS + 39] = "u_report.u_fifo0_gate";
+    gate_names[8 + TAPS + 40] = "u_report.u_fifo1_gate";
+    gate_names[8 + TAPS + 41] = "u_report.u_fifo2_gate";
+    gate_names[8 + TAPS + 42] = "u_report.u_fifo3_gate";
+    gate_names[8 + TAPS + 43] = "u_report.u_out_gate";
+    gate_names[8 + TAPS + 44] = "u_regs.u_table_rdata_gate";
     for (int g = 0; g < GATES; g++) gate_edges[g] = 0;
   end
 
@@ -90,6 +138,57 @@ module hinterland_lwr_probes (
     end
   end
 
+`define LWR_SHIFT_PROBE(G, GATE) \
+  always @(posedge hinterland_lwr_tb.dut.GATE.gclk_o) if (shifting) gate_edges[G]++;
+
+  `LWR_SHIFT_PROBE(8 + TAPS + 0, u_accumulator.u_swap_gate)
+  `LWR_SHIFT_PROBE(8 + TAPS + 1, u_accumulator.u_drops_gate)
+  `LWR_SHIFT_PROBE(8 + TAPS + 2, u_accumulator.u_record_gate)
+  `LWR_SHIFT_PROBE(8 + TAPS + 3, u_mem_acc0.u_rd_input_gate)
+  `LWR_SHIFT_PROBE(8 + TAPS + 4, u_mem_acc0.u_wr_input_gate)
+  `LWR_SHIFT_PROBE(8 + TAPS + 5, u_mem_acc0.u_rd_data_gate)
+  `LWR_SHIFT_PROBE(8 + TAPS + 6, u_mem_acc1.u_rd_input_gate)
+  `LWR_SHIFT_PROBE(8 + TAPS + 7, u_mem_acc1.u_wr_input_gate)
+  `LWR_SHIFT_PROBE(8 + TAPS + 8, u_mem_acc1.u_rd_data_gate)
+  `LWR_SHIFT_PROBE(8 + TAPS + 9, u_correlator.u_count_gate)
+  `LWR_SHIFT_PROBE(8 + TAPS + 10, u_correlator.u_record_gate)
+  `LWR_SHIFT_PROBE(8 + TAPS + 11, u_correlator.u_corr_record_gate)
+  `LWR_SHIFT_PROBE(8 + TAPS + 12, u_correlator.u_table_gate)
+  `LWR_SHIFT_PROBE(8 + TAPS + 13, u_correlator.u_index_gate)
+  `LWR_SHIFT_PROBE(8 + TAPS + 14, u_correlator.u_gather_gate)
+  `LWR_SHIFT_PROBE(8 + TAPS + 15, u_correlator.u_operand_gate)
+  `LWR_SHIFT_PROBE(8 + TAPS + 16, u_correlator.u_butterfly_gate)
+  `LWR_SHIFT_PROBE(8 + TAPS + 17, u_correlator.u_negated_gate)
+  `LWR_SHIFT_PROBE(8 + TAPS + 18, u_mem_perm.u_input_gate)
+  `LWR_SHIFT_PROBE(8 + TAPS + 19, u_mem_perm.u_rdata_gate)
+  `LWR_SHIFT_PROBE(8 + TAPS + 20, u_mem_xfa.u_input_gate)
+  `LWR_SHIFT_PROBE(8 + TAPS + 21, u_mem_xfa.u_rdata_gate)
+  `LWR_SHIFT_PROBE(8 + TAPS + 22, u_mem_xfb.u_input_gate)
+  `LWR_SHIFT_PROBE(8 + TAPS + 23, u_mem_xfb.u_rdata_gate)
+  `LWR_SHIFT_PROBE(8 + TAPS + 24, u_deconvolver.u_record_gate)
+  `LWR_SHIFT_PROBE(8 + TAPS + 25, u_deconvolver.u_cycle_gate)
+  `LWR_SHIFT_PROBE(8 + TAPS + 26, u_deconvolver.u_est_record_gate)
+  `LWR_SHIFT_PROBE(8 + TAPS + 27, u_deconvolver.u_depth_gate)
+  `LWR_SHIFT_PROBE(8 + TAPS + 28, u_deconvolver.u_window_high_gate)
+  `LWR_SHIFT_PROBE(8 + TAPS + 29, u_deconvolver.u_ratio_saved_gate)
+  `LWR_SHIFT_PROBE(8 + TAPS + 30, u_deconvolver.u_product_high_gate)
+  `LWR_SHIFT_PROBE(8 + TAPS + 31, u_deconvolver.u_estimate_hold_gate)
+  `LWR_SHIFT_PROBE(8 + TAPS + 32, u_mem_corr.u_input_gate)
+  `LWR_SHIFT_PROBE(8 + TAPS + 33, u_mem_corr.u_rdata_gate)
+  `LWR_SHIFT_PROBE(8 + TAPS + 34, u_mem_est0.u_input_gate)
+  `LWR_SHIFT_PROBE(8 + TAPS + 35, u_mem_est0.u_rdata_gate)
+  `LWR_SHIFT_PROBE(8 + TAPS + 36, u_mem_est1.u_input_gate)
+  `LWR_SHIFT_PROBE(8 + TAPS + 37, u_mem_est1.u_rdata_gate)
+  `LWR_SHIFT_PROBE(8 + TAPS + 38, u_report.u_addr_gate)
+  `LWR_SHIFT_PROBE(8 + TAPS + 39, u_report.u_fifo0_gate)
+  `LWR_SHIFT_PROBE(8 + TAPS + 40, u_report.u_fifo1_gate)
+  `LWR_SHIFT_PROBE(8 + TAPS + 41, u_report.u_fifo2_gate)
+  `LWR_SHIFT_PROBE(8 + TAPS + 42, u_report.u_fifo3_gate)
+  `LWR_SHIFT_PROBE(8 + TAPS + 43, u_report.u_out_gate)
+  `LWR_SHIFT_PROBE(8 + TAPS + 44, u_regs.u_table_rdata_gate)
+
+`undef LWR_SHIFT_PROBE
+
   // At the end of a shift window every gate has pulsed once for each scan_clk rising edge.
   always @(negedge shifting) begin
     for (int g = 0; g < GATES; g++) begin
@@ -104,6 +203,91 @@ module hinterland_lwr_probes (
     shift_edges_total += scan_edges;
     scan_edges = 0;
   end
+
+  // CLOSING IN FUNCTIONAL MODE
+  // Every gate below the clock root (index 3 on): the rising edges of its clock input outside
+  // scan mode, the rising edges of its output, and the input edges at which its enable was low
+  // through the low phase before the edge (sampled at the falling edge, after which the RTL's
+  // enables no longer change). Edges blocked = input edges - output edges.
+  longint close_edges [GATES];
+  longint close_pulses [GATES];
+  longint close_low [GATES];
+  bit     close_low_next [GATES];
+
+  initial begin
+    for (int g = 0; g < GATES; g++) begin
+      close_edges[g] = 0;
+      close_pulses[g] = 0;
+      close_low[g] = 0;
+      close_low_next[g] = 1'b0;
+    end
+  end
+
+`define LWR_CLOSE_PROBE(G, GATE) \
+  always @(posedge hinterland_lwr_tb.dut.GATE.clk_i) begin \
+    if (!scan_mode) begin \
+      close_edges[G]++; \
+      if (close_low_next[G]) close_low[G]++; \
+    end \
+  end \
+  always @(posedge hinterland_lwr_tb.dut.GATE.gclk_o) if (!scan_mode) close_pulses[G]++; \
+  always @(negedge hinterland_lwr_tb.dut.GATE.clk_i) close_low_next[G] = !hinterland_lwr_tb.dut.GATE.en_i;
+
+  `LWR_CLOSE_PROBE(3, u_correlator.u_clk_gate)
+  `LWR_CLOSE_PROBE(4, u_deconvolver.u_clk_gate)
+  `LWR_CLOSE_PROBE(5, u_report.u_core_gate)
+  `LWR_CLOSE_PROBE(6, u_regs.u_ctrl_gate)
+  `LWR_CLOSE_PROBE(7, u_regs.u_shift_gate)
+  for (genvar t = 0; t < TAPS; t++) begin : g_kernel_close
+    `LWR_CLOSE_PROBE(8 + t, u_regs.g_kernel[t].u_kernel_gate)
+  end
+  `LWR_CLOSE_PROBE(8 + TAPS + 0, u_accumulator.u_swap_gate)
+  `LWR_CLOSE_PROBE(8 + TAPS + 1, u_accumulator.u_drops_gate)
+  `LWR_CLOSE_PROBE(8 + TAPS + 2, u_accumulator.u_record_gate)
+  `LWR_CLOSE_PROBE(8 + TAPS + 3, u_mem_acc0.u_rd_input_gate)
+  `LWR_CLOSE_PROBE(8 + TAPS + 4, u_mem_acc0.u_wr_input_gate)
+  `LWR_CLOSE_PROBE(8 + TAPS + 5, u_mem_acc0.u_rd_data_gate)
+  `LWR_CLOSE_PROBE(8 + TAPS + 6, u_mem_acc1.u_rd_input_gate)
+  `LWR_CLOSE_PROBE(8 + TAPS + 7, u_mem_acc1.u_wr_input_gate)
+  `LWR_CLOSE_PROBE(8 + TAPS + 8, u_mem_acc1.u_rd_data_gate)
+  `LWR_CLOSE_PROBE(8 + TAPS + 9, u_correlator.u_count_gate)
+  `LWR_CLOSE_PROBE(8 + TAPS + 10, u_correlator.u_record_gate)
+  `LWR_CLOSE_PROBE(8 + TAPS + 11, u_correlator.u_corr_record_gate)
+  `LWR_CLOSE_PROBE(8 + TAPS + 12, u_correlator.u_table_gate)
+  `LWR_CLOSE_PROBE(8 + TAPS + 13, u_correlator.u_index_gate)
+  `LWR_CLOSE_PROBE(8 + TAPS + 14, u_correlator.u_gather_gate)
+  `LWR_CLOSE_PROBE(8 + TAPS + 15, u_correlator.u_operand_gate)
+  `LWR_CLOSE_PROBE(8 + TAPS + 16, u_correlator.u_butterfly_gate)
+  `LWR_CLOSE_PROBE(8 + TAPS + 17, u_correlator.u_negated_gate)
+  `LWR_CLOSE_PROBE(8 + TAPS + 18, u_mem_perm.u_input_gate)
+  `LWR_CLOSE_PROBE(8 + TAPS + 19, u_mem_perm.u_rdata_gate)
+  `LWR_CLOSE_PROBE(8 + TAPS + 20, u_mem_xfa.u_input_gate)
+  `LWR_CLOSE_PROBE(8 + TAPS + 21, u_mem_xfa.u_rdata_gate)
+  `LWR_CLOSE_PROBE(8 + TAPS + 22, u_mem_xfb.u_input_gate)
+  `LWR_CLOSE_PROBE(8 + TAPS + 23, u_mem_xfb.u_rdata_gate)
+  `LWR_CLOSE_PROBE(8 + TAPS + 24, u_deconvolver.u_record_gate)
+  `LWR_CLOSE_PROBE(8 + TAPS + 25, u_deconvolver.u_cycle_gate)
+  `LWR_CLOSE_PROBE(8 + TAPS + 26, u_deconvolver.u_est_record_gate)
+  `LWR_CLOSE_PROBE(8 + TAPS + 27, u_deconvolver.u_depth_gate)
+  `LWR_CLOSE_PROBE(8 + TAPS + 28, u_deconvolver.u_window_high_gate)
+  `LWR_CLOSE_PROBE(8 + TAPS + 29, u_deconvolver.u_ratio_saved_gate)
+  `LWR_CLOSE_PROBE(8 + TAPS + 30, u_deconvolver.u_product_high_gate)
+  `LWR_CLOSE_PROBE(8 + TAPS + 31, u_deconvolver.u_estimate_hold_gate)
+  `LWR_CLOSE_PROBE(8 + TAPS + 32, u_mem_corr.u_input_gate)
+  `LWR_CLOSE_PROBE(8 + TAPS + 33, u_mem_corr.u_rdata_gate)
+  `LWR_CLOSE_PROBE(8 + TAPS + 34, u_mem_est0.u_input_gate)
+  `LWR_CLOSE_PROBE(8 + TAPS + 35, u_mem_est0.u_rdata_gate)
+  `LWR_CLOSE_PROBE(8 + TAPS + 36, u_mem_est1.u_input_gate)
+  `LWR_CLOSE_PROBE(8 + TAPS + 37, u_mem_est1.u_rdata_gate)
+  `LWR_CLOSE_PROBE(8 + TAPS + 38, u_report.u_addr_gate)
+  `LWR_CLOSE_PROBE(8 + TAPS + 39, u_report.u_fifo0_gate)
+  `LWR_CLOSE_PROBE(8 + TAPS + 40, u_report.u_fifo1_gate)
+  `LWR_CLOSE_PROBE(8 + TAPS + 41, u_report.u_fifo2_gate)
+  `LWR_CLOSE_PROBE(8 + TAPS + 42, u_report.u_fifo3_gate)
+  `LWR_CLOSE_PROBE(8 + TAPS + 43, u_report.u_out_gate)
+  `LWR_CLOSE_PROBE(8 + TAPS + 44, u_regs.u_table_rdata_gate)
+
+`undef LWR_CLOSE_PROBE
 
   // MEMORY ENABLES
   // Sampled at clk_core falling edges: the macro pins then hold what the macro takes at the next
@@ -381,6 +565,10 @@ module hinterland_lwr_probes (
   // SUMMARY
   // tests/probes/run.py requires these lines and the counts that each run must reach.
   final begin
+    for (int g = 3; g < GATES; g++) begin
+      $display("PROBE closing %s: %0d of %0d clock input edges blocked, enable low at %0d", gate_names[g],
+               close_edges[g] - close_pulses[g], close_edges[g], close_low[g]);
+    end
     $display("PROBE shift: %0d shift windows, %0d scan_clk rising edges, %0d clock gates each",
              shift_windows, shift_edges_total, GATES);
     $display("PROBE memories: %0d accumulated records, %0d correlator passes, %0d deconvolver passes, %0d report passes checked; %0d, %0d, %0d, %0d cut by a stop or a reset",

@@ -1,7 +1,9 @@
 """The bench's runs with its internal probes (tb/hinterland_lwr_probes.sv) on the RTL: every
-clock gate pulses at every scan_clk rising edge in shift mode, and each SRAM's enables per pass
-match the access schedule of the specification, with no single-port macro seeing REN and WEN
-together. Sign-off's bench stays at the ports, so these checks run here, outside sign-off."""
+clock gate pulses at every scan_clk rising edge in shift mode; in the workload run every clock
+gate below the clock root blocks some edges of its clock input, at least those at which its
+enable is low; and each SRAM's enables per pass match the access schedule of the specification,
+with no single-port macro seeing REN and WEN together. Sign-off's bench stays at the ports, so
+these checks run here, outside sign-off."""
 import argparse
 import re
 import subprocess
@@ -57,9 +59,11 @@ def expected_gates():
         fail("KERNEL_TAPS not found in lwr_pkg.sv")
     taps = int(taps.group(1))
     top = by_name[Path(design()["files"][1]).name].read_text()
-    units = {module: instance for module, instance in re.findall(r"^\s*(lwr_\w+)\s+(u_\w+)\s*\(", top, re.M)}
+    # Every instance of a unit module, a module instantiated more than once (the SRAM wrappers)
+    # once for each instance.
+    units = re.findall(r"^\s*(lwr_\w+)\s+(u_\w+)\s*\(", top, re.M)
     gates = []
-    for module, instance in units.items():
+    for module, instance in units:
         text = by_name.get(f"{module}.sv")
         if text is None:
             fail(f"no file for module {module}")
@@ -106,6 +110,9 @@ SUMMARY = re.compile(r"PROBE memories: (\d+) accumulated records, (\d+) correlat
                      r"passes, (\d+) report passes checked")
 SHIFT = re.compile(r"PROBE shift: (\d+) shift windows, (\d+) scan_clk rising edges, (\d+) clock gates each")
 GATE = re.compile(r"PROBE gate (\S+): (\d+) pulses at (\d+) scan_clk rising edges")
+CLOSING = re.compile(r"PROBE closing (\S+): (\d+) of (\d+) clock input edges blocked, enable low at (\d+)$")
+# The gates whose closing the workload run checks: all but the three of the clock root.
+CLOSING_GATES = [gate for gate in GATES if not gate.startswith("u_clocks.")]
 
 
 def simulate(plusargs):
@@ -140,7 +147,29 @@ def simulate(plusargs):
         return f"PROBES FAIL {name}: {windows} shift windows with {edges} scan_clk edges, expected 32 or more"
     if name == "test=workload" and min(passes) < 3:
         return f"PROBES FAIL {name}: passes checked {passes}, expected 3 or more of each unit"
-    return f"PROBES PASS {name}: {summary[0].group(0)}; {shift[0].group(0)}"
+    closing = {}
+    for line in lines:
+        if line.startswith("PROBE closing "):
+            match = CLOSING.search(line)
+            if not match or match.group(1) in closing:
+                return f"PROBES FAIL {name}: unparsed or repeated closing line '{line}', see {log}"
+            closing[match.group(1)] = [int(count) for count in match.groups()[1:]]
+    if sorted(closing) != CLOSING_GATES:
+        return f"PROBES FAIL {name}: the probes reported closing of {sorted(closing)}, the RTL has {CLOSING_GATES}"
+    note = ""
+    if name == "test=workload":
+        # Each gate must block edges of its clock in the workload run, and at least the edges at
+        # which its enable was low: a gate whose enable stays high, or that passes an edge its
+        # enable refused, fails.
+        for gate in CLOSING_GATES:
+            blocked, edges, low = closing[gate]
+            if blocked == 0 or blocked < low or edges == 0:
+                return (f"PROBES FAIL {name}: clock gate {gate} blocked {blocked} of {edges} edges of its clock "
+                        f"input, its enable was low at {low}; see {log}")
+        least = min(CLOSING_GATES, key=lambda gate: closing[gate][0] / closing[gate][1])
+        note = (f"; {len(CLOSING_GATES)} gates close, least {least} "
+                f"({closing[least][0]} of {closing[least][1]} edges blocked)")
+    return f"PROBES PASS {name}: {summary[0].group(0)}; {shift[0].group(0)}{note}"
 
 
 with ThreadPoolExecutor(max_workers=args.threads) as pool:
