@@ -143,9 +143,10 @@ module lwr_report (
   // Written on clk_core, read on clk_cfg; each side reads the other's pointer directly, as all
   // paths between the domains are synchronous single-cycle paths. The header's shift field is
   // the clk_cfg SHIFT register read directly: it cannot change while a record is in flight.
-  logic [31:0] fifo_data_q [DEPTH];
-  logic        fifo_last_q [DEPTH];
-  logic [31:0] header;
+  // Packed, so that each entry is a bank of flops on its own gated clock.
+  logic [DEPTH-1:0][31:0] fifo_data_q;
+  logic [DEPTH-1:0]       fifo_last_q;
+  logic [31:0]            header;
 
   assign header = {MARKER, est_record_i, 1'b0, shift_i, est_flags_i};
 
