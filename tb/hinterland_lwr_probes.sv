@@ -207,11 +207,16 @@ module hinterland_lwr_probes (
   // CLOSING IN FUNCTIONAL MODE
   // Every gate below the clock root (index 3 on): the rising edges of its clock input outside
   // scan mode, the rising edges of its output, and the input edges at which its enable was low
-  // through the low phase before the edge (sampled at the falling edge, after which the RTL's
-  // enables no longer change). Edges blocked = input edges - output edges.
+  // (sampled at the falling edge before the edge). Edges blocked = input edges - output edges.
+  // A bank gate must also open only when its bank loads (specification, Clocks): at each falling
+  // edge of its clock input outside scan mode, an enable that is high while the bank's load
+  // condition, as the RTL names it, is false and the domain's reset is inactive is counted as an
+  // opening without a load. The unit gates have no such condition here (1'b1).
+`define LWR_DUT hinterland_lwr_tb.dut
   longint close_edges [GATES];
   longint close_pulses [GATES];
   longint close_low [GATES];
+  longint close_unloaded [GATES];
   bit     close_low_next [GATES];
 
   initial begin
@@ -219,75 +224,80 @@ module hinterland_lwr_probes (
       close_edges[g] = 0;
       close_pulses[g] = 0;
       close_low[g] = 0;
+      close_unloaded[g] = 0;
       close_low_next[g] = 1'b0;
     end
   end
 
-`define LWR_CLOSE_PROBE(G, GATE) \
-  always @(posedge hinterland_lwr_tb.dut.GATE.clk_i) begin \
+`define LWR_CLOSE_PROBE(G, GATE, LOAD, RESET_N) \
+  always @(posedge `LWR_DUT.GATE.clk_i) begin \
     if (!scan_mode) begin \
       close_edges[G]++; \
       if (close_low_next[G]) close_low[G]++; \
     end \
   end \
-  always @(posedge hinterland_lwr_tb.dut.GATE.gclk_o) if (!scan_mode) close_pulses[G]++; \
-  always @(negedge hinterland_lwr_tb.dut.GATE.clk_i) close_low_next[G] = !hinterland_lwr_tb.dut.GATE.en_i;
-
-  `LWR_CLOSE_PROBE(3, u_correlator.u_clk_gate)
-  `LWR_CLOSE_PROBE(4, u_deconvolver.u_clk_gate)
-  `LWR_CLOSE_PROBE(5, u_report.u_core_gate)
-  `LWR_CLOSE_PROBE(6, u_regs.u_ctrl_gate)
-  `LWR_CLOSE_PROBE(7, u_regs.u_shift_gate)
-  for (genvar t = 0; t < TAPS; t++) begin : g_kernel_close
-    `LWR_CLOSE_PROBE(8 + t, u_regs.g_kernel[t].u_kernel_gate)
+  always @(posedge `LWR_DUT.GATE.gclk_o) if (!scan_mode) close_pulses[G]++; \
+  always @(negedge `LWR_DUT.GATE.clk_i) begin \
+    close_low_next[G] = !`LWR_DUT.GATE.en_i; \
+    if (!scan_mode && `LWR_DUT.GATE.en_i && !(LOAD) && (RESET_N)) close_unloaded[G]++; \
   end
-  `LWR_CLOSE_PROBE(8 + TAPS + 0, u_accumulator.u_swap_gate)
-  `LWR_CLOSE_PROBE(8 + TAPS + 1, u_accumulator.u_drops_gate)
-  `LWR_CLOSE_PROBE(8 + TAPS + 2, u_accumulator.u_record_gate)
-  `LWR_CLOSE_PROBE(8 + TAPS + 3, u_mem_acc0.u_rd_input_gate)
-  `LWR_CLOSE_PROBE(8 + TAPS + 4, u_mem_acc0.u_wr_input_gate)
-  `LWR_CLOSE_PROBE(8 + TAPS + 5, u_mem_acc0.u_rd_data_gate)
-  `LWR_CLOSE_PROBE(8 + TAPS + 6, u_mem_acc1.u_rd_input_gate)
-  `LWR_CLOSE_PROBE(8 + TAPS + 7, u_mem_acc1.u_wr_input_gate)
-  `LWR_CLOSE_PROBE(8 + TAPS + 8, u_mem_acc1.u_rd_data_gate)
-  `LWR_CLOSE_PROBE(8 + TAPS + 9, u_correlator.u_count_gate)
-  `LWR_CLOSE_PROBE(8 + TAPS + 10, u_correlator.u_record_gate)
-  `LWR_CLOSE_PROBE(8 + TAPS + 11, u_correlator.u_corr_record_gate)
-  `LWR_CLOSE_PROBE(8 + TAPS + 12, u_correlator.u_table_gate)
-  `LWR_CLOSE_PROBE(8 + TAPS + 13, u_correlator.u_index_gate)
-  `LWR_CLOSE_PROBE(8 + TAPS + 14, u_correlator.u_gather_gate)
-  `LWR_CLOSE_PROBE(8 + TAPS + 15, u_correlator.u_operand_gate)
-  `LWR_CLOSE_PROBE(8 + TAPS + 16, u_correlator.u_butterfly_gate)
-  `LWR_CLOSE_PROBE(8 + TAPS + 17, u_correlator.u_negated_gate)
-  `LWR_CLOSE_PROBE(8 + TAPS + 18, u_mem_perm.u_input_gate)
-  `LWR_CLOSE_PROBE(8 + TAPS + 19, u_mem_perm.u_rdata_gate)
-  `LWR_CLOSE_PROBE(8 + TAPS + 20, u_mem_xfa.u_input_gate)
-  `LWR_CLOSE_PROBE(8 + TAPS + 21, u_mem_xfa.u_rdata_gate)
-  `LWR_CLOSE_PROBE(8 + TAPS + 22, u_mem_xfb.u_input_gate)
-  `LWR_CLOSE_PROBE(8 + TAPS + 23, u_mem_xfb.u_rdata_gate)
-  `LWR_CLOSE_PROBE(8 + TAPS + 24, u_deconvolver.u_record_gate)
-  `LWR_CLOSE_PROBE(8 + TAPS + 25, u_deconvolver.u_cycle_gate)
-  `LWR_CLOSE_PROBE(8 + TAPS + 26, u_deconvolver.u_est_record_gate)
-  `LWR_CLOSE_PROBE(8 + TAPS + 27, u_deconvolver.u_depth_gate)
-  `LWR_CLOSE_PROBE(8 + TAPS + 28, u_deconvolver.u_window_high_gate)
-  `LWR_CLOSE_PROBE(8 + TAPS + 29, u_deconvolver.u_ratio_saved_gate)
-  `LWR_CLOSE_PROBE(8 + TAPS + 30, u_deconvolver.u_product_high_gate)
-  `LWR_CLOSE_PROBE(8 + TAPS + 31, u_deconvolver.u_estimate_hold_gate)
-  `LWR_CLOSE_PROBE(8 + TAPS + 32, u_mem_corr.u_input_gate)
-  `LWR_CLOSE_PROBE(8 + TAPS + 33, u_mem_corr.u_rdata_gate)
-  `LWR_CLOSE_PROBE(8 + TAPS + 34, u_mem_est0.u_input_gate)
-  `LWR_CLOSE_PROBE(8 + TAPS + 35, u_mem_est0.u_rdata_gate)
-  `LWR_CLOSE_PROBE(8 + TAPS + 36, u_mem_est1.u_input_gate)
-  `LWR_CLOSE_PROBE(8 + TAPS + 37, u_mem_est1.u_rdata_gate)
-  `LWR_CLOSE_PROBE(8 + TAPS + 38, u_report.u_addr_gate)
-  `LWR_CLOSE_PROBE(8 + TAPS + 39, u_report.u_fifo0_gate)
-  `LWR_CLOSE_PROBE(8 + TAPS + 40, u_report.u_fifo1_gate)
-  `LWR_CLOSE_PROBE(8 + TAPS + 41, u_report.u_fifo2_gate)
-  `LWR_CLOSE_PROBE(8 + TAPS + 42, u_report.u_fifo3_gate)
-  `LWR_CLOSE_PROBE(8 + TAPS + 43, u_report.u_out_gate)
-  `LWR_CLOSE_PROBE(8 + TAPS + 44, u_regs.u_table_rdata_gate)
+
+  `LWR_CLOSE_PROBE(3, u_correlator.u_clk_gate, 1'b1, 1'b1)
+  `LWR_CLOSE_PROBE(4, u_deconvolver.u_clk_gate, 1'b1, 1'b1)
+  `LWR_CLOSE_PROBE(5, u_report.u_core_gate, 1'b1, 1'b1)
+  `LWR_CLOSE_PROBE(6, u_regs.u_ctrl_gate, 1'b1, 1'b1)
+  `LWR_CLOSE_PROBE(7, u_regs.u_shift_gate, 1'b1, 1'b1)
+  for (genvar t = 0; t < TAPS; t++) begin : g_kernel_close
+    `LWR_CLOSE_PROBE(8 + t, u_regs.g_kernel[t].u_kernel_gate, 1'b1, 1'b1)
+  end
+  `LWR_CLOSE_PROBE(8 + TAPS + 0, u_accumulator.u_swap_gate, `LWR_DUT.u_accumulator.swap, `LWR_DUT.rst_record_n)
+  `LWR_CLOSE_PROBE(8 + TAPS + 1, u_accumulator.u_drops_gate, `LWR_DUT.u_accumulator.drop, `LWR_DUT.rst_record_n)
+  `LWR_CLOSE_PROBE(8 + TAPS + 2, u_accumulator.u_record_gate, !`LWR_DUT.u_accumulator.running_i || `LWR_DUT.u_accumulator.record_end, `LWR_DUT.rst_record_n)
+  `LWR_CLOSE_PROBE(8 + TAPS + 3, u_mem_acc0.u_rd_input_gate, `LWR_DUT.u_mem_acc0.rd_req_i, `LWR_DUT.rst_record_n)
+  `LWR_CLOSE_PROBE(8 + TAPS + 4, u_mem_acc0.u_wr_input_gate, `LWR_DUT.u_mem_acc0.wr_req_i, `LWR_DUT.rst_record_n)
+  `LWR_CLOSE_PROBE(8 + TAPS + 5, u_mem_acc0.u_rd_data_gate, `LWR_DUT.u_mem_acc0.read_q, `LWR_DUT.rst_record_n)
+  `LWR_CLOSE_PROBE(8 + TAPS + 6, u_mem_acc1.u_rd_input_gate, `LWR_DUT.u_mem_acc1.rd_req_i, `LWR_DUT.rst_record_n)
+  `LWR_CLOSE_PROBE(8 + TAPS + 7, u_mem_acc1.u_wr_input_gate, `LWR_DUT.u_mem_acc1.wr_req_i, `LWR_DUT.rst_record_n)
+  `LWR_CLOSE_PROBE(8 + TAPS + 8, u_mem_acc1.u_rd_data_gate, `LWR_DUT.u_mem_acc1.read_q, `LWR_DUT.rst_record_n)
+  `LWR_CLOSE_PROBE(8 + TAPS + 9, u_correlator.u_count_gate, `LWR_DUT.u_correlator.start || `LWR_DUT.u_correlator.counting, `LWR_DUT.rst_record_n)
+  `LWR_CLOSE_PROBE(8 + TAPS + 10, u_correlator.u_record_gate, `LWR_DUT.u_correlator.start, `LWR_DUT.rst_record_n)
+  `LWR_CLOSE_PROBE(8 + TAPS + 11, u_correlator.u_corr_record_gate, `LWR_DUT.u_correlator.out_end, `LWR_DUT.rst_record_n)
+  `LWR_CLOSE_PROBE(8 + TAPS + 12, u_correlator.u_table_gate, `LWR_DUT.u_correlator.perm_rvalid_i && `LWR_DUT.u_correlator.table_pipe[2], `LWR_DUT.rst_record_n)
+  `LWR_CLOSE_PROBE(8 + TAPS + 13, u_correlator.u_index_gate, `LWR_DUT.u_correlator.perm_rvalid_i, `LWR_DUT.rst_record_n)
+  `LWR_CLOSE_PROBE(8 + TAPS + 14, u_correlator.u_gather_gate, `LWR_DUT.u_correlator.gat_rvalid_i, `LWR_DUT.rst_record_n)
+  `LWR_CLOSE_PROBE(8 + TAPS + 15, u_correlator.u_operand_gate, `LWR_DUT.u_correlator.source_valid && `LWR_DUT.u_correlator.first_arrival, `LWR_DUT.rst_record_n)
+  `LWR_CLOSE_PROBE(8 + TAPS + 16, u_correlator.u_butterfly_gate, `LWR_DUT.u_correlator.source_valid && !`LWR_DUT.u_correlator.first_arrival, `LWR_DUT.rst_record_n)
+  `LWR_CLOSE_PROBE(8 + TAPS + 17, u_correlator.u_negated_gate, `LWR_DUT.u_correlator.state == 3'd4 && `LWR_DUT.u_correlator.xfa_rvalid_i, `LWR_DUT.rst_record_n)
+  `LWR_CLOSE_PROBE(8 + TAPS + 18, u_mem_perm.u_input_gate, `LWR_DUT.u_mem_perm.req_i, `LWR_DUT.rst_record_n)
+  `LWR_CLOSE_PROBE(8 + TAPS + 19, u_mem_perm.u_rdata_gate, `LWR_DUT.u_mem_perm.read_q, `LWR_DUT.rst_record_n)
+  `LWR_CLOSE_PROBE(8 + TAPS + 20, u_mem_xfa.u_input_gate, `LWR_DUT.u_mem_xfa.req_i, `LWR_DUT.rst_record_n)
+  `LWR_CLOSE_PROBE(8 + TAPS + 21, u_mem_xfa.u_rdata_gate, `LWR_DUT.u_mem_xfa.read_q, `LWR_DUT.rst_record_n)
+  `LWR_CLOSE_PROBE(8 + TAPS + 22, u_mem_xfb.u_input_gate, `LWR_DUT.u_mem_xfb.req_i, `LWR_DUT.rst_record_n)
+  `LWR_CLOSE_PROBE(8 + TAPS + 23, u_mem_xfb.u_rdata_gate, `LWR_DUT.u_mem_xfb.read_q, `LWR_DUT.rst_record_n)
+  `LWR_CLOSE_PROBE(8 + TAPS + 24, u_deconvolver.u_record_gate, `LWR_DUT.u_deconvolver.start, `LWR_DUT.rst_record_n)
+  `LWR_CLOSE_PROBE(8 + TAPS + 25, u_deconvolver.u_cycle_gate, `LWR_DUT.u_deconvolver.start || `LWR_DUT.u_deconvolver.run, `LWR_DUT.rst_record_n)
+  `LWR_CLOSE_PROBE(8 + TAPS + 26, u_deconvolver.u_est_record_gate, `LWR_DUT.u_deconvolver.finish, `LWR_DUT.rst_record_n)
+  `LWR_CLOSE_PROBE(8 + TAPS + 27, u_deconvolver.u_depth_gate, `LWR_DUT.u_deconvolver.estimate_write && `LWR_DUT.u_deconvolver.write_address == 10'd0, `LWR_DUT.rst_record_n)
+  `LWR_CLOSE_PROBE(8 + TAPS + 28, u_deconvolver.u_window_high_gate, `LWR_DUT.u_deconvolver.window_arrival, `LWR_DUT.rst_record_n)
+  `LWR_CLOSE_PROBE(8 + TAPS + 29, u_deconvolver.u_ratio_saved_gate, `LWR_DUT.u_deconvolver.capture || `LWR_DUT.u_deconvolver.replay, `LWR_DUT.rst_record_n)
+  `LWR_CLOSE_PROBE(8 + TAPS + 30, u_deconvolver.u_product_high_gate, `LWR_DUT.u_deconvolver.product_arrival, `LWR_DUT.rst_record_n)
+  `LWR_CLOSE_PROBE(8 + TAPS + 31, u_deconvolver.u_estimate_hold_gate, `LWR_DUT.u_deconvolver.cycle[0] != `LWR_DUT.u_deconvolver.WRITE_PARITY, `LWR_DUT.rst_record_n)
+  `LWR_CLOSE_PROBE(8 + TAPS + 32, u_mem_corr.u_input_gate, `LWR_DUT.u_mem_corr.req_i, `LWR_DUT.rst_record_n)
+  `LWR_CLOSE_PROBE(8 + TAPS + 33, u_mem_corr.u_rdata_gate, `LWR_DUT.u_mem_corr.read_q, `LWR_DUT.rst_record_n)
+  `LWR_CLOSE_PROBE(8 + TAPS + 34, u_mem_est0.u_input_gate, `LWR_DUT.u_mem_est0.req_i, `LWR_DUT.rst_record_n)
+  `LWR_CLOSE_PROBE(8 + TAPS + 35, u_mem_est0.u_rdata_gate, `LWR_DUT.u_mem_est0.read_q, `LWR_DUT.rst_record_n)
+  `LWR_CLOSE_PROBE(8 + TAPS + 36, u_mem_est1.u_input_gate, `LWR_DUT.u_mem_est1.req_i, `LWR_DUT.rst_record_n)
+  `LWR_CLOSE_PROBE(8 + TAPS + 37, u_mem_est1.u_rdata_gate, `LWR_DUT.u_mem_est1.read_q, `LWR_DUT.rst_record_n)
+  `LWR_CLOSE_PROBE(8 + TAPS + 38, u_report.u_addr_gate, `LWR_DUT.u_report.issue, `LWR_DUT.rst_record_n)
+  `LWR_CLOSE_PROBE(8 + TAPS + 39, u_report.u_fifo0_gate, `LWR_DUT.u_report.fifo_write && `LWR_DUT.u_report.write_ptr_q[1:0] == 2'd0, `LWR_DUT.rst_record_n)
+  `LWR_CLOSE_PROBE(8 + TAPS + 40, u_report.u_fifo1_gate, `LWR_DUT.u_report.fifo_write && `LWR_DUT.u_report.write_ptr_q[1:0] == 2'd1, `LWR_DUT.rst_record_n)
+  `LWR_CLOSE_PROBE(8 + TAPS + 41, u_report.u_fifo2_gate, `LWR_DUT.u_report.fifo_write && `LWR_DUT.u_report.write_ptr_q[1:0] == 2'd2, `LWR_DUT.rst_record_n)
+  `LWR_CLOSE_PROBE(8 + TAPS + 42, u_report.u_fifo3_gate, `LWR_DUT.u_report.fifo_write && `LWR_DUT.u_report.write_ptr_q[1:0] == 2'd3, `LWR_DUT.rst_record_n)
+  `LWR_CLOSE_PROBE(8 + TAPS + 43, u_report.u_out_gate, `LWR_DUT.u_report.out_load, `LWR_DUT.rst_cfg_sync_n)
+  `LWR_CLOSE_PROBE(8 + TAPS + 44, u_regs.u_table_rdata_gate, `LWR_DUT.u_regs.tbl_done_i, `LWR_DUT.rst_record_n)
 
 `undef LWR_CLOSE_PROBE
+`undef LWR_DUT
 
   // MEMORY ENABLES
   // Sampled at clk_core falling edges: the macro pins then hold what the macro takes at the next
@@ -566,8 +576,8 @@ module hinterland_lwr_probes (
   // tests/probes/run.py requires these lines and the counts that each run must reach.
   final begin
     for (int g = 3; g < GATES; g++) begin
-      $display("PROBE closing %s: %0d of %0d clock input edges blocked, enable low at %0d", gate_names[g],
-               close_edges[g] - close_pulses[g], close_edges[g], close_low[g]);
+      $display("PROBE closing %s: %0d of %0d clock input edges blocked, enable low at %0d, open without a load at %0d",
+               gate_names[g], close_edges[g] - close_pulses[g], close_edges[g], close_low[g], close_unloaded[g]);
     end
     $display("PROBE shift: %0d shift windows, %0d scan_clk rising edges, %0d clock gates each",
              shift_windows, shift_edges_total, GATES);

@@ -110,7 +110,8 @@ SUMMARY = re.compile(r"PROBE memories: (\d+) accumulated records, (\d+) correlat
                      r"passes, (\d+) report passes checked")
 SHIFT = re.compile(r"PROBE shift: (\d+) shift windows, (\d+) scan_clk rising edges, (\d+) clock gates each")
 GATE = re.compile(r"PROBE gate (\S+): (\d+) pulses at (\d+) scan_clk rising edges")
-CLOSING = re.compile(r"PROBE closing (\S+): (\d+) of (\d+) clock input edges blocked, enable low at (\d+)$")
+CLOSING = re.compile(r"PROBE closing (\S+): (\d+) of (\d+) clock input edges blocked, enable low at (\d+), "
+                     r"open without a load at (\d+)$")
 # The gates whose closing the workload run checks: all but the three of the clock root.
 CLOSING_GATES = [gate for gate in GATES if not gate.startswith("u_clocks.")]
 
@@ -162,13 +163,18 @@ def simulate(plusargs):
         # which its enable was low: a gate whose enable stays high, or that passes an edge its
         # enable refused, fails.
         for gate in CLOSING_GATES:
-            blocked, edges, low = closing[gate]
+            blocked, edges, low, _ = closing[gate]
             if blocked == 0 or blocked < low or edges == 0:
                 return (f"PROBES FAIL {name}: clock gate {gate} blocked {blocked} of {edges} edges of its clock "
                         f"input, its enable was low at {low}; see {log}")
         least = min(CLOSING_GATES, key=lambda gate: closing[gate][0] / closing[gate][1])
         note = (f"; {len(CLOSING_GATES)} gates close, least {least} "
                 f"({closing[least][0]} of {closing[least][1]} edges blocked)")
+    # In every run, no gate may open while its bank's load condition is false outside reset.
+    for gate in CLOSING_GATES:
+        if closing[gate][3]:
+            return (f"PROBES FAIL {name}: clock gate {gate} was open without a load of its bank at "
+                    f"{closing[gate][3]} edges of its clock input; see {log}")
     return f"PROBES PASS {name}: {summary[0].group(0)}; {shift[0].group(0)}{note}"
 
 
