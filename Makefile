@@ -33,7 +33,7 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow
   WORK_HOME=$(WORK) FLOW_VARIANT=$(VARIANT) NUM_CORES=$(NUM_CORES) SDC_FILE=$(abspath $(SDC))
 LIBRARIES := flow/libraries.tcl
 
-.PHONY: early synth cell-counts utilization floorplan scan pdn global-place place report record check-plan check-constraints ci-flow flow clean-flow
+.PHONY: early synth cell-counts gate-enables utilization floorplan scan pdn global-place place report record check-plan check-constraints ci-flow flow clean-flow
 
 flow: report check-plan route-report
 
@@ -48,6 +48,16 @@ cell-counts:
 	@$(STAGE) --stamp $(STAMPS)/cell_counts --log $(LOGS)/cell_counts.log \
 	  --inputs $(RESULTS)/1_2_yosys.v flow/cell_counts.tcl $(LIBRARIES) --outputs runs/cell_counts.txt \
 	  -- env COUNT_FILE=runs/cell_counts.txt $(OPENROAD) flow/cell_counts.tcl
+
+# Logic depth of every clock gate's enable in the synthesised netlist, in cells, from the deepest
+# register, macro or port, over all paths and without the reset block's.
+GATE_ENABLE_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(foreach m,$(SRAMS),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(m)_slow_1p08V_125C.lib)
+
+gate-enables:
+	@$(STAGE) --stamp $(STAMPS)/gate_enables --log $(LOGS)/gate_enables.log \
+	  --inputs $(RESULTS)/1_2_yosys.v flow/gate_enables.py --outputs runs/gate_enables.txt \
+	  -- $(PYTHON) flow/gate_enables.py $(RESULTS)/1_2_yosys.v runs/gate_enables.txt $(GATE_ENABLE_LIBS)
 
 # FLOORPLAN, SCAN FLOPS, POWER GRID
 # The outline at RTL freeze, as make utilization computes it: 1.5:1, with

@@ -1,0 +1,138 @@
+"""Logic depth of every clock gate's enable in the synthesised netlist.
+
+For each sg13g2_slgcp_1 the report gives the longest path, counted in combinational cells, from a
+register, macro or input port to its GATE pin, with the path's start, and the same for the paths
+that neither start in nor pass through the reset block (u_resets), whose record reset opens every
+gate below the root.
+Buffers and inverters count as cells. The netlist is flattened by Yosys with the kit's cells as
+black boxes. The script stops on a missing file, a netlist without clock gates, a gate whose GATE
+pin is unconnected or a cell whose pin directions are unknown.
+
+    gate_enables.py NETLIST OUTPUT LIBERTY...
+"""
+import json
+import re
+import subprocess
+import sys
+import tempfile
+from pathlib import Path
+
+# Cells whose outputs start a path: flops, latches, clock gates and the SRAM macros.
+SEQUENTIAL = re.compile(r"^(sg13g2_s?df\w*|sg13g2_dl\w*|sg13g2_s?lgcp\w*|RM_IHPSG13_\w+)$")
+
+
+def fail(reason):
+    print(f"GATE ENABLES FAIL {reason}")
+    sys.exit(1)
+
+
+def flatten(netlist, libraries, folder):
+    script = "".join(f"read_liberty -lib {library}; " for library in libraries)
+    script += f"read_verilog {netlist}; hierarchy -top hinterland_lwr; setattr -mod -unset keep_hierarchy; flatten; write_json {folder}/flat.json"
+    result = subprocess.run(["yosys", "-q", "-p", script], capture_output=True, text=True)
+    if result.returncode != 0:
+        fail(f"yosys exit {result.returncode}: {(result.stderr or result.stdout).strip()[-400:]}")
+    return json.loads((folder / "flat.json").read_text())["modules"]["hinterland_lwr"]
+
+
+def main():
+    if len(sys.argv) < 4:
+        fail("usage: gate_enables.py NETLIST OUTPUT LIBERTY...")
+    netlist = Path(sys.argv[1])
+    output = Path(sys.argv[2])
+    libraries = [Path(path) for path in sys.argv[3:]]
+    for path in [netlist] + libraries:
+        if not path.is_file():
+            fail(f"missing file {path}")
+    with tempfile.TemporaryDirectory() as folder:
+        top = flatten(netlist, libraries, Path(folder))
+
+    # Net bits: the driving cell of each, and the nets each combinational cell reads.
+    driver = {}
+    inputs = {}
+    sequential = set()
+    gates = {}
+    for name, cell in top["cells"].items():
+        if cell["type"] == "$scopeinfo":
+            continue
+        directions = cell.get("port_directions")
+        if not directions:
+            fail(f"no pin directions for cell {name} ({cell['type']})")
+        if SEQUENTIAL.match(cell["type"]):
+            sequential.add(name)
+        inputs[name] = []
+        for port, bits in cell["connections"].items():
+            if port not in directions:
+                fail(f"no direction for pin {port} of cell {name} ({cell['type']})")
+            for bit in bits:
+                if not isinstance(bit, int):
+                    continue
+                if directions[port] == "output":
+                    driver[bit] = name
+                else:
+                    inputs[name].append(bit)
+        if cell["type"].startswith("sg13g2_slgcp"):
+            enable = [bit for bit in cell["connections"].get("GATE", []) if isinstance(bit, int)]
+            if len(enable) != 1:
+                fail(f"clock gate {name} has no connected GATE pin")
+            gates[name] = enable[0]
+    if not gates:
+        fail(f"no sg13g2_slgcp cell in {netlist}")
+
+    # Longest path to each net, in combinational cells, over all starts and over the starts
+    # outside u_resets: (depth, start) pairs, computed without recursion.
+    memo = {}
+
+    def start_name(bit):
+        cell = driver.get(bit)
+        return cell if cell is not None else "input port or constant"
+
+    def depth(bit):
+        stack = [bit]
+        while stack:
+            current = stack[-1]
+            if current in memo:
+                stack.pop()
+                continue
+            cell = driver.get(current)
+            if cell is None or cell in sequential or not inputs[cell]:
+                start = start_name(current)
+                outside = None if start.startswith("u_resets.") else (0, start)
+                memo[current] = ((0, start), outside)
+                stack.pop()
+                continue
+            missing = [source for source in inputs[cell] if source not in memo]
+            if missing:
+                if len(stack) > 100000:
+                    fail(f"combinational loop through cell {cell}")
+                stack.extend(missing)
+                continue
+            every = max((memo[source][0] for source in inputs[cell]), default=(0, "constant"))
+            outside = [memo[source][1] for source in inputs[cell] if memo[source][1] is not None]
+            if cell.startswith("u_resets."):
+                outside = []
+            memo[current] = ((every[0] + 1, every[1]), (max(outside)[0] + 1, max(outside)[1]) if outside else None)
+            stack.pop()
+        return memo[bit]
+
+    lines = [
+        f"Generated by flow/gate_enables.py from {netlist}; do not edit.",
+        "Longest path to each clock gate's enable, in combinational cells (buffers and inverters",
+        "included), over all paths and over the paths that neither start in nor pass through the",
+        "reset block u_resets.",
+        "",
+        f"{'clock gate':48s} {'cells':>5s}  {'start':48s} {'cells':>5s}  start outside u_resets",
+    ]
+    for name in sorted(gates):
+        every, outside = depth(gates[name])
+        gate = re.sub(r"\.u_cell$", "", name)
+        if outside is None:
+            outside = (0, "none")
+        lines.append(f"{gate:48s} {every[0]:5d}  {every[1]:48s} {outside[0]:5d}  {outside[1]}")
+    lines.append("")
+    lines.append(f"{len(gates)} clock gates")
+    output.write_text("\n".join(lines) + "\n")
+    print(f"GATE ENABLES {len(gates)} clock gates, written to {output}")
+
+
+main()
