@@ -303,8 +303,11 @@ and ``B_DLY`` to 1 and the bit masks to all ones, and holds ``MEN`` low in scan 
 presented to a wrapper in cycle ``t`` gives read data in cycle ``t + 3``: the input flop, the
 macro and the output register. A request with ``we_i`` high is a write and drives ``WEN``
 alone; one with ``we_i`` low is a read and drives ``REN`` alone, so a single-port macro never
-sees ``REN`` and ``WEN`` high in the same cycle. The address and data flops have no reset; the ``MEN``, ``WEN``
-and ``REN`` flops do. At the slow corner the macro's clock to ``DOUT`` is 7.25 to 7.41 ns, so
+sees ``REN`` and ``WEN`` high in the same cycle. The address and data flops have no reset and
+load only with a request (``req_i``, or per port ``rd_req_i`` and ``wr_req_i``), and the output
+register only in the cycle after a read (``read_q``), each behind a bank clock gate (Clocks);
+the ``MEN``, ``WEN``, ``REN``, ``read_q`` and valid flops have a reset and stay on the ungated
+clk_core tree. At the slow corner the macro's clock to ``DOUT`` is 7.25 to 7.41 ns, so
 nothing but the output register follows a read, and its input hold is 0.85 ns (address) to 1.05
 ns (data).
 
@@ -416,10 +419,430 @@ and clk_cfg with ``create_generated_clock -edges`` on the gate outputs.
 registers, and ``clk_core_o`` from the clk_core tree at the west edge at the depth of the chip
 register. Each is a generated clock on its port, and the data beside it count from it.
 
-Below the root, unit clock gates stop the clocks of idle logic: the correlator, the deconvolver
-and the report's clk_core side on clk_core, the kernel and control registers on clk_cfg. Their
-test enable is ``scan_en``. All eight macros, ten clock pins, hang on the ungated clk_core tree,
-0.1 to 0.3 ns ahead of their interface registers.
+Below the root, clock gates stop the clocks of registers that do not load. Each is an
+``lwr_clk_gate`` whose clock input is its domain's root clock, the clk_core or clk_cfg output of
+the clock root, never the output of another gate, and whose test enable is ``scan_en``.
+
+- Unit gates stop a unit while it is idle: the correlator (``u_correlator.u_clk_gate``), the
+  deconvolver (``u_deconvolver.u_clk_gate``) and the report's clk_core side
+  (``u_report.u_core_gate``) on clk_core. On clk_cfg the control, ``SHIFT`` and kernel registers
+  of the register block have one gate each (``u_ctrl_gate``, ``u_shift_gate``, one
+  ``u_kernel_gate`` per tap), open only for a write of that register.
+- Bank gates stop a bank of registers that load together, in place of the enable multiplexers
+  of their flops. Every bank of 8 or more flops with one load condition has one gate, named
+  ``u_<bank>_gate`` beside the bank; the table below lists the 45. In a unit with a unit gate,
+  a bank gate's enable is the unit gate's enable AND the bank's load condition, and the bank's
+  flops take the bank gate's clock alone. Flops whose load condition is not shared by 8 or more,
+  and the pipelines that load in every cycle of their unit, stay on the unit's clock.
+- Every gate below the root opens on every condition that changes its registers, synchronous
+  clears included (the accumulator's record number clears while the sequence is stopped, so
+  its gate is open then), and while its domain's reset acts: the record reset on clk_core
+  (``rst_core_n`` synchronised, or the clk_core copy of the synchronised ``rst_cfg_n``), the
+  synchronised ``rst_cfg_n`` on clk_cfg. Every register therefore sees clock edges while a
+  reset acts, and a two-state simulation from a random start clears the registers with a reset
+  as the silicon's asynchronous clear does.
+- In shift mode ``scan_en`` opens every gate (Test mode).
+
+All eight macros, ten clock pins, hang on the ungated clk_core tree, 0.1 to 0.3 ns ahead of their
+interface registers. The kit's Liberty for the three macros (``RM_IHPSG13_2P_1024x32``,
+``RM_IHPSG13_1P_1024x32`` and ``RM_IHPSG13_1P_1024x64``, typical corner) gives a clock pin 0 rise
+and fall internal power while its port's ``MEN``, ``WEN`` and ``REN`` are low, which the wrappers
+hold between accesses (0.50 to 0.53 for ``WEN`` alone and 0.36 for ``REN`` alone, against 48 to
+118 for an access). A gate on the macro clock pin would save only the switching of the pin's
+3.8 fF, so the pins stay on the ungated tree.
+
+.. list-table:: Bank clock gates. Flops: per bank in the RTL. Enable: what opens the gate besides
+   the reset and, in the correlator, the deconvolver and the report's clk_core side, the unit
+   gate's enable.
+   :header-rows: 1
+   :widths: 30 30 8 32
+
+   * - gate
+     - registers
+     - flops
+     - enable
+   * - ``u_accumulator.u_swap_gate``
+     - ``acc_record_o``, ``fill_bank``
+     - 17
+     - ``swap``: record end with a free bank
+   * - ``u_accumulator.u_drops_gate``
+     - ``drops_o``
+     - 16
+     - ``drop``: record end with both banks full
+   * - ``u_accumulator.u_record_gate``
+     - ``record``
+     - 16
+     - ``!running_i`` (clear) or record end
+   * - ``u_mem_acc0``, ``u_mem_acc1``: ``u_rd_input_gate``
+     - ``rd_addr_q``
+     - 10
+     - ``rd_req_i``
+   * - ``u_mem_acc0``, ``u_mem_acc1``: ``u_wr_input_gate``
+     - ``wr_addr_q``, ``wr_data_q``
+     - 42
+     - ``wr_req_i``
+   * - ``u_mem_acc0``, ``u_mem_acc1``: ``u_rd_data_gate``
+     - ``rd_data_o``
+     - 32
+     - ``read_q`` (register)
+   * - ``u_correlator.u_count_gate``
+     - ``count``
+     - 11
+     - record start, or state ``GATHER_IN``, ``TRANSFORM`` or ``GATHER_OUT``
+   * - ``u_correlator.u_record_gate``
+     - ``record``
+     - 16
+     - record start (``IDLE`` and ``acc_full_i``)
+   * - ``u_correlator.u_corr_record_gate``
+     - ``corr_record_o``, ``corr_flag_o``
+     - 17
+     - last count of ``GATHER_OUT``
+   * - ``u_correlator.u_table_gate``
+     - ``table_data``
+     - 32
+     - ``perm_rvalid_i`` and ``table_pipe[2]`` (registers)
+   * - ``u_correlator.u_index_gate``
+     - ``index``, ``index_unused``
+     - 11
+     - ``perm_rvalid_i`` (register)
+   * - ``u_correlator.u_gather_gate``
+     - ``gather_word``
+     - 32
+     - ``gat_rvalid_i`` (register)
+   * - ``u_correlator.u_operand_gate``
+     - ``operand``
+     - 64
+     - first word of a butterfly pair arrives
+   * - ``u_correlator.u_butterfly_gate``
+     - ``sum``, ``difference``
+     - 128
+     - second word of a butterfly pair arrives
+   * - ``u_correlator.u_negated_gate``
+     - ``negated``
+     - 64
+     - XFA read data in ``GATHER_OUT``
+   * - ``u_mem_perm``, ``u_mem_corr``, ``u_mem_est0``, ``u_mem_est1``: ``u_input_gate``
+     - ``addr_q``, ``wdata_q``
+     - 42
+     - ``req_i``
+   * - ``u_mem_xfa``, ``u_mem_xfb``: ``u_input_gate``
+     - ``addr_q``, ``wdata_q``
+     - 74
+     - ``req_i``
+   * - ``u_mem_perm``, ``u_mem_corr``, ``u_mem_est0``, ``u_mem_est1``: ``u_rdata_gate``
+     - ``rdata_o``
+     - 32
+     - ``read_q`` (register)
+   * - ``u_mem_xfa``, ``u_mem_xfb``: ``u_rdata_gate``
+     - ``rdata_o``
+     - 64
+     - ``read_q`` (register)
+   * - ``u_deconvolver.u_record_gate``
+     - ``record``, ``corr_flag``
+     - 17
+     - record start (``IDLE`` and ``corr_full_i``)
+   * - ``u_deconvolver.u_cycle_gate``
+     - ``cycle``, ``saturated_any``
+     - 13
+     - record start or state ``RUN``
+   * - ``u_deconvolver.u_est_record_gate``
+     - ``est_record_o``, ``est_flags_o``
+     - 18
+     - ``finish``: last cycle of the last iteration
+   * - ``u_deconvolver.u_depth_gate``
+     - ``depth_o``
+     - 8
+     - estimate write of word 0
+   * - ``u_deconvolver.u_window_high_gate``
+     - ``window_high``
+     - 16
+     - window word arrives
+   * - ``u_deconvolver.u_ratio_saved_gate``
+     - ``ratio_saved``
+     - 72
+     - ``capture`` or ``replay``
+   * - ``u_deconvolver.u_product_high_gate``
+     - ``product_high``
+     - 16
+     - product word arrives
+   * - ``u_deconvolver.u_estimate_hold_gate``
+     - ``estimate_hold``
+     - 16
+     - ``cycle[0]`` between estimate writes (register)
+   * - ``u_report.u_addr_gate``
+     - ``addr_q``
+     - 10
+     - ``issue``: a read of EST0 issues
+   * - ``u_report.u_fifo0_gate`` to ``u_fifo3_gate``
+     - ``fifo_data_q[i]``, ``fifo_last_q[i]``
+     - 33 each
+     - header or data beat written to entry ``i``
+   * - ``u_report.u_out_gate`` (clk_cfg)
+     - ``out_data_q``, ``out_last_q``, ``out_abort_q``, ``open_q``
+     - 35
+     - ``out_load``: a beat moves to the port
+   * - ``u_regs.u_table_rdata_gate``
+     - ``table_rdata_q``
+     - 32
+     - ``tbl_done_i`` (register)
+
+Enables. Every enable comes from registers of the gate's domain; ``u_report.u_out_gate`` also
+reads the ``rpt_ready_i`` input (timed against ``clk_cfg_o`` with 10 ns of the 20 ns period
+outside) and the clk_core write pointer, which the clk_cfg side of the report reads directly as a
+synchronous single-cycle path. Where the load condition is known a cycle earlier the enable is a
+register loaded from it (``register`` in the table): the wrappers' read data gates (``read_q``,
+registered from ``ren_q`` or ``rd_q``), ``u_correlator.u_index_gate`` (PERM's ``rvalid_o``),
+``u_correlator.u_gather_gate`` (the accumulator's ``gather_valid[2]``),
+``u_correlator.u_table_gate`` (PERM's ``rvalid_o`` and ``table_pipe[2]``),
+``u_regs.u_table_rdata_gate`` (the correlator's ``table_pipe[3]``) and
+``u_deconvolver.u_estimate_hold_gate`` (``cycle[0]``). In the correlator and the deconvolver
+the AND with the unit gate's enable puts such a condition behind the unit enable's logic all the
+same. The other enables (``logic``) are combinational conditions of registers: the requests, arrivals and
+counts they test are made in the cycle they act in, and registering them a cycle ahead would
+repeat the units' next-state logic.
+
+The enable path runs from the registers to the gate at the band centre. The table gives its
+longest path in cells (buffers and inverters included) in the netlist of ``make synth`` at
+commit 0549a9b, as ``make gate-enables`` writes it to ``runs/gate_enables.txt``: over all paths,
+and over the paths that neither start in nor pass through the reset block, with that path's
+start. The paths through the reset block are the record reset's, from the synchroniser's second
+stage. On the same netlist the unit gates' enables are 7 (report), 11 (deconvolver), 19
+(correlator, through the deconvolver's ``corr_free_o``) and 14 (register block) cells deep.
+
+.. list-table:: Enable depth of the bank gates, in cells, ``make synth`` at commit 0549a9b
+   :header-rows: 1
+   :widths: 34 12 10 12 32
+
+   * - gate
+     - enable
+     - all paths
+     - without the reset
+     - start of the longest path without the reset
+   * - ``u_mem_est0.u_input_gate``
+     - logic
+     - 25
+     - 25
+     - ``u_deconvolver.cycle[7]``
+   * - ``u_mem_est1.u_input_gate``
+     - logic
+     - 24
+     - 24
+     - ``u_deconvolver.cycle[7]``
+   * - ``u_mem_corr.u_input_gate``
+     - logic
+     - 23
+     - 23
+     - ``u_deconvolver.cycle[7]``
+   * - ``u_correlator.u_gather_gate``
+     - register
+     - 21
+     - 21
+     - ``u_deconvolver.cycle[7]``
+   * - ``u_correlator.u_index_gate``
+     - register
+     - 21
+     - 21
+     - ``u_deconvolver.cycle[7]``
+   * - ``u_deconvolver.u_depth_gate``
+     - logic
+     - 21
+     - 21
+     - ``u_deconvolver.cycle[7]``
+   * - ``u_deconvolver.u_est_record_gate``
+     - logic
+     - 19
+     - 19
+     - ``u_deconvolver.cycle[7]``
+   * - ``u_mem_xfa.u_input_gate``
+     - logic
+     - 19
+     - 19
+     - ``u_correlator.stage[0]``
+   * - ``u_mem_xfb.u_input_gate``
+     - logic
+     - 19
+     - 19
+     - ``u_correlator.stage[0]``
+   * - ``u_correlator.u_butterfly_gate``
+     - logic
+     - 17
+     - 17
+     - ``u_correlator.stage[0]``
+   * - ``u_correlator.u_operand_gate``
+     - logic
+     - 17
+     - 17
+     - ``u_correlator.stage[0]``
+   * - ``u_deconvolver.u_ratio_saved_gate``
+     - logic
+     - 17
+     - 17
+     - ``u_deconvolver.cycle[7]``
+   * - ``u_mem_acc0.u_rd_input_gate``
+     - logic
+     - 17
+     - 17
+     - ``u_correlator.count[6]``
+   * - ``u_mem_acc1.u_rd_input_gate``
+     - logic
+     - 17
+     - 17
+     - ``u_correlator.count[6]``
+   * - ``u_accumulator.u_drops_gate``
+     - logic
+     - 15
+     - 15
+     - ``u_correlator.count[6]``
+   * - ``u_accumulator.u_swap_gate``
+     - logic
+     - 14
+     - 14
+     - ``u_correlator.count[6]``
+   * - ``u_correlator.u_corr_record_gate``
+     - logic
+     - 12
+     - 12
+     - ``u_correlator.count[6]``
+   * - ``u_deconvolver.u_product_high_gate``
+     - logic
+     - 12
+     - 12
+     - ``u_deconvolver.iteration[0]``
+   * - ``u_deconvolver.u_window_high_gate``
+     - logic
+     - 12
+     - 12
+     - ``u_deconvolver.iteration[0]``
+   * - ``u_mem_perm.u_input_gate``
+     - logic
+     - 12
+     - 12
+     - ``u_correlator.count[2]``
+   * - ``u_deconvolver.u_estimate_hold_gate``
+     - register
+     - 11
+     - 11
+     - ``u_deconvolver.state[0]``
+   * - ``u_mem_acc1.u_wr_input_gate``
+     - logic
+     - 9
+     - 9
+     - ``u_accumulator.pipe_bank[2]``
+   * - ``u_report.u_fifo0_gate``
+     - logic
+     - 9
+     - 9
+     - ``u_deconvolver.est_full_o``
+   * - ``u_report.u_fifo1_gate``
+     - logic
+     - 9
+     - 9
+     - ``u_deconvolver.est_full_o``
+   * - ``u_report.u_fifo2_gate``
+     - logic
+     - 9
+     - 9
+     - ``u_deconvolver.est_full_o``
+   * - ``u_report.u_fifo3_gate``
+     - logic
+     - 9
+     - 9
+     - ``u_deconvolver.est_full_o``
+   * - ``u_deconvolver.u_cycle_gate``
+     - logic
+     - 8
+     - 8
+     - ``u_deconvolver.state[0]``
+   * - ``u_mem_acc0.u_wr_input_gate``
+     - logic
+     - 8
+     - 8
+     - ``u_accumulator.pipe_bank[2]``
+   * - ``u_accumulator.u_record_gate``
+     - logic
+     - 7
+     - 7
+     - ``u_sequence.word_addr_o[0]``
+   * - ``u_report.u_out_gate``
+     - logic
+     - 7
+     - 7
+     - ``u_report.read_ptr_q[1]``
+   * - ``u_correlator.u_count_gate``
+     - logic
+     - 8
+     - 5
+     - ``u_correlator.state[3]``
+   * - ``u_report.u_addr_gate``
+     - logic
+     - 7
+     - 5
+     - ``u_report.read_ptr_q[1]``
+   * - ``u_deconvolver.u_record_gate``
+     - logic
+     - 6
+     - 4
+     - ``u_deconvolver.state[1]``
+   * - ``u_correlator.u_negated_gate``
+     - logic
+     - 6
+     - 3
+     - ``u_correlator.state[1]``
+   * - ``u_correlator.u_record_gate``
+     - logic
+     - 6
+     - 3
+     - ``u_correlator.state[0]``
+   * - ``u_correlator.u_table_gate``
+     - register
+     - 6
+     - 2
+     - ``u_mem_perm.rvalid_o``
+   * - ``u_mem_acc0.u_rd_data_gate``
+     - register
+     - 5
+     - 2
+     - ``u_mem_acc0.read_q``
+   * - ``u_mem_acc1.u_rd_data_gate``
+     - register
+     - 5
+     - 2
+     - ``u_mem_acc1.read_q``
+   * - ``u_mem_corr.u_rdata_gate``
+     - register
+     - 5
+     - 2
+     - ``u_mem_corr.read_q``
+   * - ``u_mem_est0.u_rdata_gate``
+     - register
+     - 5
+     - 2
+     - ``u_mem_est0.read_q``
+   * - ``u_mem_est1.u_rdata_gate``
+     - register
+     - 5
+     - 2
+     - ``u_mem_est1.read_q``
+   * - ``u_mem_perm.u_rdata_gate``
+     - register
+     - 5
+     - 2
+     - ``u_mem_perm.read_q``
+   * - ``u_mem_xfa.u_rdata_gate``
+     - register
+     - 5
+     - 2
+     - ``u_mem_xfa.read_q``
+   * - ``u_mem_xfb.u_rdata_gate``
+     - register
+     - 5
+     - 2
+     - ``u_mem_xfb.read_q``
+   * - ``u_regs.u_table_rdata_gate``
+     - register
+     - 5
+     - 2
+     - ``u_correlator.table_pipe[3]``
 
 All functional paths between clk_smp, clk_core and clk_cfg are timed as synchronous single-cycle
 paths, register to register. There is no data path from clk_core to clk_smp. A path from
@@ -431,9 +854,9 @@ The tree stage (``flow/cts.tcl``) builds this structure as follows.
 - The scan clock mux stands at the west edge beside the ``clk_smp`` and ``scan_clk`` pins. Three
   ``sg13g2_buf_16`` carry its output along the band's centre line to the root, the first beside
   the mux and the others at even steps of about 394 um.
-- The dividing gates stand at the band centre with the counter in the row below; the unit gates
-  stand in the row above them, so that every tree starts at the centre and no unit gate waits
-  for a branch of another tree. ``sg13g2_slgcp_1`` drives little, so each gate drives one
+- The dividing gates stand at the band centre with the counter in the row below; the unit and
+  bank gates stand in the row above them, so that every tree starts at the centre and no gate
+  waits for a branch of another tree. ``sg13g2_slgcp_1`` drives little, so each gate drives one
   ``sg13g2_buf_16`` beside it, which drives its tree.
 - The tree builder balances all trees from ``clk_smp`` with fanout 8 at most, clusters of 7 at
   the leaves and buffers at most 400 um apart. Clock nets route on Metal4 and Metal5, whose
@@ -532,13 +955,13 @@ Test mode
 
 Every flop becomes a scan flop (``sg13g2_sdfrbp_1``) in 8 chains on ``scan_in[7:0]`` and
 ``scan_out[7:0]``, ordered by placement. In shift mode the root mux selects scan_clk, the
-dividing gates' test enable opens them and the unit gates' test enable (``scan_en``) opens
-those, so every register is on one tree from scan_clk and no lockup latch is needed. In shift
-mode every clock gate of the block is open, whatever its functional enable: the three gates of
-the clock root (``u_gate_smp``, ``u_gate_core``, ``u_gate_cfg``, test enable ``scan_mode``) and
+dividing gates' test enable opens them and the unit and bank gates' test enable (``scan_en``)
+opens those, so every register is on one tree from scan_clk and no lockup latch is needed. In
+shift mode every clock gate of the block is open, whatever its functional enable: the three gates
+of the clock root (``u_gate_smp``, ``u_gate_core``, ``u_gate_cfg``, test enable ``scan_mode``),
 the unit gates of the correlator, the deconvolver, the report and the register block (control,
-``SHIFT`` and one per kernel tap; test enable ``scan_en``), 8 + ``KERNEL_TAPS`` gates in all
-(13 at 5 taps). Each gated clock therefore pulses once at every scan_clk rising edge, and
+``SHIFT`` and one per kernel tap; test enable ``scan_en``) and the 45 bank gates (Clocks; test
+enable ``scan_en``), 53 + ``KERNEL_TAPS`` gates in all (58 at 5 taps). Each gated clock therefore pulses once at every scan_clk rising edge, and
 ``clk_core_o`` and ``clk_cfg_o`` rise with it; clk_smp reaches no register. No chain
 ends on a synchroniser's first stage. The flow leaves ``scan_en`` free so that shift paths get
 hold repair; the sign-off modes hold it by case analysis. The RTL declares the scan ports and

@@ -10,6 +10,12 @@ Conventions
 
 - ``clk_i`` is the ungated clock of the unit's domain. A unit with a clock gate instantiates
   ``lwr_clk_gate`` itself and computes the enable from ungated logic.
+- Every clock gate takes the ungated clock of its domain and ``scan_en_i`` as its test enable.
+  Besides a unit gate, a unit and each SRAM wrapper give every bank of 8 or more flops that load
+  together a bank gate (``u_<bank>_gate``, specification, Clocks). In a unit with a unit gate
+  the bank gate's enable is the unit gate's enable AND the bank's load condition. Every gate
+  also opens while the unit's reset acts, so the flops of a bank load on every edge then: a
+  bank without a reset takes its data input, a bank with one stays cleared.
 - ``rst_n_i`` is a synchronised, active-low reset of the unit's domain, used as the flops'
   asynchronous clear. It asserts and releases on clock edges. The clk_core units get the record
   reset, which is active for ``rst_core_n`` and for the clk_core copy of ``rst_cfg_n``.
@@ -30,6 +36,7 @@ Wrappers
      input  logic        clk_i,
      input  logic        rst_n_i,
      input  logic        scan_mode_i,
+     input  logic        scan_en_i,      // test enable of the bank gates
      input  logic        req_i,
      input  logic        we_i,
      input  logic [9:0]  addr_i,
@@ -42,6 +49,7 @@ Wrappers
      input  logic        clk_i,
      input  logic        rst_n_i,
      input  logic        scan_mode_i,
+     input  logic        scan_en_i,      // test enable of the bank gates
      input  logic        rd_req_i,
      input  logic [9:0]  rd_addr_i,
      output logic [31:0] rd_data_o,
@@ -57,6 +65,15 @@ Wrappers
      input  logic test_en_i,
      output logic gclk_o
    );
+
+A wrapper's registers: ``men_q``, ``wen_q`` and ``ren_q`` (``rd_q`` and ``wr_q`` in the two-port
+wrapper), ``read_q`` and the valid flop have a reset and load in every cycle on ``clk_i``. The
+address and data flops have no reset and load only with a request of their port, behind the
+gate ``u_input_gate`` (``u_rd_input_gate`` and ``u_wr_input_gate``), which opens on ``req_i``
+(``rd_req_i``, ``wr_req_i``) or while ``rst_n_i`` is low; the macro therefore sees the address
+and data of the last request of its port. The read data register loads in the cycle after a
+read, behind ``u_rdata_gate`` (``u_rd_data_gate``), which opens on ``read_q`` or while
+``rst_n_i`` is low. The macro's clock pins take ``clk_i`` ungated.
 
 Correlator
 ----------
@@ -194,6 +211,12 @@ Report
      output logic        busy_o          // clk_core
    );
 
+The report's clk_core registers run on its unit gate (``u_core_gate``) but for the EST0 read
+address and the four beat FIFO entries, each behind a bank gate of its own (``u_addr_gate``,
+``u_fifo0_gate`` to ``u_fifo3_gate``). On clk_cfg the output beat (``rpt_data_o``,
+``rpt_last_o``, ``rpt_abort_o`` and the open-record flag) loads only when a beat moves to the
+port, behind ``u_out_gate``; its enable reads ``rpt_ready_i`` and the clk_core write pointer.
+
 Registers
 ---------
 
@@ -229,4 +252,8 @@ Registers
    );
 
 ``lwr_regs`` registers the port inputs and outputs at the east pins. ``run_o`` is sampled by the
-sequence on clk_core; every clk_core to clk_cfg path is a synchronous single-cycle path.
+sequence on clk_core; every clk_core to clk_cfg path is a synchronous single-cycle path. The
+control, ``SHIFT`` and kernel registers each load only for a write to them, behind their own
+clk_cfg gates (``u_ctrl_gate``, ``u_shift_gate``, ``u_kernel_gate``). The table read data
+register (``table_rdata_q``, on clk_core) loads only on ``tbl_done_i``, behind
+``u_table_rdata_gate``; the port input registers load in every clk_cfg cycle.

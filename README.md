@@ -260,7 +260,9 @@ and `eco` build the flow stage by stage under `build/`, each rebuilt when the co
 inputs or its command changes (the thread count is part of the command: `NUM_CORES` is 8, and
 another value rebuilds every stage); `make eco` ends with the routed timing of the ECO database at
 every mode and corner (`runs/timing_eco_*.txt`), the flow's final figures; `make utilization`
-gives the starting utilization and the 56% outline; `make early` runs sign-off's early check;
+gives the starting utilization and the 56% outline; `make gate-enables` writes the logic depth
+of every clock gate's enable in the synthesised netlist (`runs/gate_enables.txt`); `make early`
+runs sign-off's early check;
 `make clock-report` is the hand-off clock-tree report (`CLOCK_STAGE=cts`, `route` or `eco`);
 `make views` writes and reads back the hand-off views and `make views-copy` copies the LEF and
 Liberty models into `views/`; `make eco-1.1` builds release 1.1's ECO on 1.0.1's database,
