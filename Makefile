@@ -33,7 +33,7 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow
   WORK_HOME=$(WORK) FLOW_VARIANT=$(VARIANT) NUM_CORES=$(NUM_CORES) SDC_FILE=$(abspath $(SDC))
 LIBRARIES := flow/libraries.tcl
 
-.PHONY: early synth cell-counts utilization floorplan scan pdn global-place place report record check-plan check-constraints ci-flow flow clean-flow
+.PHONY: early synth cell-counts utilization floorplan scan pdn spares global-place place report record check-plan check-constraints ci-flow flow clean-flow
 
 flow: report check-plan route-report
 
@@ -78,10 +78,42 @@ pdn: scan
 	  --inputs $(RESULTS)/2_scan.odb flow/pdn.tcl $(LIBRARIES) --outputs $(RESULTS)/2_pdn.odb \
 	  -- $(OPENROAD) flow/pdn.tcl
 
+# SPARE CELLS
+# Clusters of spare cells over the band, fixed before global placement: a
+# change of release 1.1's size finds its cells within SPARE_DISTANCE um of
+# any point of the band (doc/spares.rst).
+SPARE_DISTANCE ?= 400
+SPARE_ROWS ?= 4
+export SPARE_DISTANCE SPARE_ROWS
+
+spares: pdn
+	@$(STAGE) --stamp $(STAMPS)/spares --log $(LOGS)/2_spares.log \
+	  --inputs $(RESULTS)/2_pdn.odb flow/spares.tcl flow/fixed_cells.tcl $(LIBRARIES) --settings SPARE_DISTANCE SPARE_ROWS \
+	  --outputs $(RESULTS)/2_spares.odb $(RESULTS)/2_spares.txt \
+	  -- $(OPENROAD) flow/spares.tcl
+
+# The spares check holds a later database to the stage's list (ties, clock,
+# scan chains, places); it fails on the spares stage's own database, where
+# the flops are on no chain yet. make spare-table writes the position tables
+# of the specification and the integration notes from a database.
+SPARES_CHECK_DB ?= $(RESULTS)/3_place.odb
+SPARE_TABLE_DB ?= $(RESULTS)/3_place.odb
+SPARE_TABLE_FILE ?= doc/spare_positions.rst
+.PHONY: spares-check spare-table
+
+spares-check:
+	env FLOW_DIR=flow FLOW_HOME=$(FLOW_HOME) CHECK_DB=$(SPARES_CHECK_DB) SPARES_LIST=$(RESULTS)/2_spares.txt \
+	  $(OPENROAD) flow/spares_check.tcl
+
+spare-table:
+	env FLOW_DIR=flow FLOW_HOME=$(FLOW_HOME) TABLE_DB=$(SPARE_TABLE_DB) TABLE_FILE=$(SPARE_TABLE_FILE) \
+	  TABLE_DB_NAME="$(notdir $(SPARE_TABLE_DB))" TABLE_COMMIT=$$(git rev-parse --short HEAD) \
+	  $(OPENROAD) flow/spare_table.tcl
+
 # PLACEMENT
-global-place: pdn
+global-place: spares
 	@$(STAGE) --stamp $(STAMPS)/global_place --log $(LOGS)/3_1_global_place.log \
-	  --inputs $(RESULTS)/2_pdn.odb $(SDC) flow/global_place.tcl $(LIBRARIES) \
+	  --inputs $(RESULTS)/2_spares.odb $(SDC) flow/global_place.tcl $(LIBRARIES) \
 	  --settings GPL_TIMING_DRIVEN PLACE_DENSITY MIN_ROUTING_LAYER MAX_ROUTING_LAYER --outputs $(RESULTS)/3_1_place_gp.odb \
 	  -- $(OPENROAD) flow/global_place.tcl
 

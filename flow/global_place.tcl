@@ -1,6 +1,6 @@
 set corners {slow fast}
 source $::env(FLOW_DIR)/libraries.tcl
-read_db $::env(RESULTS_DIR)/2_pdn.odb
+read_db $::env(RESULTS_DIR)/2_spares.odb
 set_dont_use $dont_use_cells
 read_sdc $::env(SDC_FILE)
 source $platform_dir/setRC.tcl

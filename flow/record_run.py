@@ -8,7 +8,7 @@ import sys
 import tempfile
 import time
 
-CHAIN = ["synth", "floorplan", "scan", "pdn", "global_place", "place", "cts", "global_route",
+CHAIN = ["synth", "floorplan", "scan", "pdn", "spares", "global_place", "place", "cts", "global_route",
          "detail_route", "finish", "gds", "route_report", "eco"]
 ECO_ROUNDS = ["func_slow", "func_fast", "shift_slow", "shift_fast"]
 COLUMNS = ["run", "rtl", "flow", "stage", "source", "timing_from", "cells", "cell_area_um2", "utilization_pct",
