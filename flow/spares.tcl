@@ -43,6 +43,8 @@ set template {
 }
 # Inputs left open for scan insertion (the flop's scan data and enable),
 # the clock pin, and the pins tied high; every other input is tied low.
+# Outputs stay unconnected, but the flop's Q, which gets a net without
+# loads for scan insertion (below).
 set scan_pins {SCD SCE}
 set high_pins {RESET_B}
 # A tie cell drives at most 8 inputs, the kit's fanout limit.
@@ -363,6 +365,12 @@ foreach point $chosen {
     set clk [$inst findITerm CLK]
     if {$clk ne "NULL"} {
       $clk connect [dict get $clock_nets $domain]
+      # Q on a net of its own, with no load. Scan insertion joins a flop
+      # whose Q has no net at the end of a chain to the scan_out port's net
+      # as it finds it, which still has the RTL's tie cell on it: chain 7
+      # ended so on a spare flop, and its output fought the tie.
+      set q_net [odb::dbNet_create $block ${cluster}_${name}_q]
+      [$inst findITerm Q] connect $q_net
     }
   }
   if {$moved > 0.0} {

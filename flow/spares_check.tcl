@@ -10,9 +10,10 @@
 # - a flop whose clock pin is not on the tree of the clock it was hung on
 #   (the net it was put on, or a net of the tree that the net's driver
 #   feeds, through buffers and the clock gates' drivers);
-# - a flop whose scan enable is not scan_en through buffers, whose Q drives
-#   anything but one scan data input or scan_out port (through buffers),
-#   or that is on no chain from a scan_in port to a scan_out port.
+# - a flop whose scan enable is not scan_en through buffers, whose Q shares
+#   its net with another driver, whose Q drives anything but one scan data
+#   input or scan_out port (through buffers), or that is on no chain from a
+#   scan_in port to a scan_out port.
 # It reports how many spare flops each chain holds.
 set corners {slow}
 source $::env(FLOW_DIR)/libraries.tcl
@@ -188,6 +189,15 @@ foreach entry $listed {
     if {$q_net eq "NULL"} {
       fault "$name/Q drives nothing: not on a chain"
     } else {
+      set drivers 0
+      foreach iterm [$q_net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          incr drivers
+        }
+      }
+      if {$drivers != 1} {
+        fault "$name/Q shares net [$q_net getName] with [expr {$drivers - 1}] other drivers"
+      }
       set loads [loads_through_buffers $q_net]
       set chain_loads 0
       set other_loads 0
