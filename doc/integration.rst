@@ -529,6 +529,31 @@ the one from the ``scan_in[6]`` port buffer to ``u_correlator/sum[0]`` spans 834
 it the worst setup path of the functional mode. In shift mode these stitches have more than
 4.4 ns of setup margin at the 40 ns ``scan_clk`` period.
 
+Spare cells
+-----------
+
+From release 1.2 the block carries 44 clusters of spare cells over the logic band, 1,540 cells
+and 18,281.9 um2 in all, fixed before global placement, so that a later change of the block can
+be made in the metal layers alone (specification, Spare cells; the derivation is in the spare
+cells note). A change of release 1.1's size finds its cells within 400 um of any point of the
+band. The spares are inside the outline and change nothing at the block's boundary: pins, LEF
+abstract, ports and constraints are as before. What the chip sees of them:
+
+- They count in the block's cell area and its leakage.
+- Each cluster's flop is a scan flop on the chains and on the clock tree: clk_core, or clk_cfg
+  for the four clusters of the east column. In the placed design of the build below, the place
+  stage put all 44 on chain 7 (422 flops, the other chains 428). Scan insertion seems to fill the
+  chains in the order in which the database holds the cells, where the spares come last; the
+  tool's source was not read. ``make scan-flush`` passes on that netlist (8 chains, 3,418 scan
+  flops).
+- Every input is tied by a tie cell of its cluster and every output but the flop's is
+  unconnected. The flops' clock pins load the tree in every mode; their data stay constant in
+  functional mode and shift with the chain in shift mode.
+
+The clusters, their places and their cells:
+
+.. include:: spare_positions.rst
+
 Hand-off views
 --------------
 

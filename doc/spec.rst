@@ -595,6 +595,27 @@ area at most 3,792,577 um2 and the width-to-height ratio between 1.49 and 1.51 (
 1,591.38 = 1.498). The flow takes the outline from ``DIE_WIDTH`` and ``DIE_HEIGHT`` in the
 Makefile; ``make utilization`` derives it again from the synthesised netlist.
 
+Spare cells
+-----------
+
+Clusters of spare cells stand over the logic band so that a later change can be made in the metal
+layers alone. The density is set by a change of release 1.1's size and mix (15 ``mux2_1``, 10
+``nand2_1``, 10 ``o21ai_1``, 1 ``nor3_1``): from any point of the band's rows, the spares within
+400 um (Manhattan, to the far corner of each cluster) hold the whole change. Each cluster holds
+half of that mix, 2 ``nor2_1``, 1 ``a21oi_1``, 2 ``inv_1``, 1 ``inv_4``, one scan flop
+``sg13g2_sdfrbp_1``, 8 ``tielo`` and 1 ``tiehi``: 35 cells, 415.5 um2. The clusters stand on a
+grid of 4 rows by 11 columns, clear of the macros and their keep-outs and of the clock root, and
+are fixed before global placement. The derivation is in the spare cells note
+(``doc/spares.rst``).
+
+Every spare input is tied by a tie cell of its own cluster, at most 8 inputs to a tie cell;
+every spare output is unconnected but the flop's ``Q``. The flop's reset is tied inactive and its
+data input low. Its clock pin is on the root net of its local domain before the tree is built:
+clk_core, or clk_cfg for the column at the east port registers. It is a scan flop on the chains
+like every other register.
+
+.. include:: spare_positions.rst
+
 Power grid
 ----------
 

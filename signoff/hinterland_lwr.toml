@@ -37,6 +37,13 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are inserted by the flow after synthesis; the RTL ties scan_out low and reads scan_in nowhere"
 
+# SPARE CELLS
+# The spare clusters (doc/spares.rst) need no [[allow]] or [[inserted]] entry: their inputs are
+# tied, their outputs drive nothing but the flops' Q on the chains, and the flops hold constant
+# data in functional mode. On the placed database of the build of commit bc751e0, structure,
+# equiv and crossings passed with them (--only structure,equiv,crossings, files.odb set to
+# build/flow/placed/hinterland_lwr.odb).
+
 # SRAM MACROS
 [[macro]]
 name = "RM_IHPSG13_2P_1024x32_c2_bm_bist"

@@ -255,11 +255,13 @@ lock,design,bench,coverage,mutants`, and the four-state, reset and probe checks 
 (`DESIGN=build/eco_1_1/src/design.json`), and closes with a count of passed and failed checks.
 
 Other targets: `make cases` regenerates `tests/cases` from the model; `make synth`, `floorplan`,
-`scan`, `pdn`, `global-place`, `place`, `cts`, `global-route`, `detail-route`, `finish`, `gds`
+`scan`, `pdn`, `spares`, `global-place`, `place`, `cts`, `global-route`, `detail-route`, `finish`, `gds`
 and `eco` build the flow stage by stage under `build/`, each rebuilt when the content of its
 inputs or its command changes (the thread count is part of the command: `NUM_CORES` is 8, and
 another value rebuilds every stage); `make eco` ends with the routed timing of the ECO database at
-every mode and corner (`runs/timing_eco_*.txt`), the flow's final figures; `make utilization`
+every mode and corner (`runs/timing_eco_*.txt`), the flow's final figures; `make spares-check` holds the placed database to the spare
+cells that the spares stage placed (`doc/spares.rst`) and `make spare-table` writes their position
+tables (`doc/spare_positions.rst`) from a database; `make utilization`
 gives the starting utilization and the 56% outline; `make early` runs sign-off's early check;
 `make clock-report` is the hand-off clock-tree report (`CLOCK_STAGE=cts`, `route` or `eco`);
 `make views` writes and reads back the hand-off views and `make views-copy` copies the LEF and
