@@ -59,7 +59,12 @@ foreach name $names {
 }
 
 # The flop's clock net and its scan neighbours: the cell that drives its
-# scan data input and the one that its output feeds, past buffers.
+# scan data input and the one that its output feeds, past buffers and the
+# delay cells of hold repair.
+proc is_buffer {inst} {
+  set master [[$inst getMaster] getName]
+  return [expr {[string match sg13g2_buf_* $master] || [string match sg13g2_dly* $master]}]
+}
 proc past_buffers_back {net} {
   while {1} {
     if {[$net getBTermCount] > 0} {
@@ -69,7 +74,7 @@ proc past_buffers_back {net} {
     if {$driver eq "NULL"} {
       return "-"
     }
-    if {![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+    if {![is_buffer $driver]} {
       return [$driver getName]
     }
     set net [[$driver findITerm A] getNet]
@@ -84,7 +89,7 @@ proc past_buffers_forward {net} {
       continue
     }
     set inst [$iterm getInst]
-    if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+    if {[is_buffer $inst]} {
       return [past_buffers_forward [[$inst findITerm X] getNet]]
     }
     if {[[$iterm getMTerm] getName] eq "SCD"} {

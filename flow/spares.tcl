@@ -104,9 +104,13 @@ proc in_rows {box} {
   }
   return [expr {$covered >= $y1 - $y0 - 1e-6}]
 }
+# Clusters already placed on the grid being laid out count as keep-outs
+# too, with a gap of one site width, so that two clusters that move off
+# their grid points to the same place beside a macro do not overlap.
+set taken {}
 proc clear {box} {
-  global keep_outs
-  foreach keep_out $keep_outs {
+  global keep_outs taken
+  foreach keep_out [concat $keep_outs $taken] {
     if {[overlaps $box $keep_out]} {
       return 0
     }
@@ -231,13 +235,15 @@ proc nearest_clear {x y} {
   utl::error FLW 82 [format "no clear place for a spare cluster near (%.2f, %.2f)" $x $y]
 }
 proc grid {columns} {
-  global grid_rows x_first x_last y_first y_last
+  global grid_rows x_first x_last y_first y_last taken site_width
   set points {}
+  set taken {}
   for {set j 0} {$j < $grid_rows} {incr j} {
     set y [expr {$y_first + $j * ($y_last - $y_first) / ($grid_rows - 1)}]
     for {set i 0} {$i < $columns} {incr i} {
       set x [expr {$x_first + $i * ($x_last - $x_first) / ($columns - 1)}]
       lassign [nearest_clear $x $y] cx cy moved
+      lappend taken [grow [cluster_box $cx $cy] $site_width]
       lappend points [list [format "spare_r%d_c%02d" $j $i] $cx $cy $moved]
     }
   }
@@ -384,6 +390,7 @@ utl::info FLW 90 [format "%d spare clusters, %d cells, %.1f um2 (clk_core flops 
 # The placed clusters again, from their cells: every cell must lie in its
 # cluster's planned box, and the distance is measured again on the boxes
 # of the placed cells.
+set taken {}
 set placed_points {}
 foreach point $chosen {
   lassign $point cluster cx cy

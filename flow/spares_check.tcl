@@ -1,7 +1,7 @@
 # SPARE CELLS CHECK
 # Holds a later database (CHECK_DB) to the spare cells that the spares stage
-# listed (SPARES_LIST), and fails on the first kind of fault it finds in
-# any spare:
+# listed (SPARES_LIST), prints the first 20 faults and fails if it finds
+# any:
 # - a spare cell missing, of another master, moved, turned or not FIRM;
 # - an input without a net;
 # - a tie net that drives anything but spare inputs of its own cluster, or
@@ -10,10 +10,10 @@
 # - a flop whose clock pin is not on the tree of the clock it was hung on
 #   (the net it was put on, or a net of the tree that the net's driver
 #   feeds, through buffers and the clock gates' drivers);
-# - a flop whose scan enable is not scan_en through buffers, whose Q shares
-#   its net with another driver, whose Q drives anything but one scan data
-#   input or scan_out port (through buffers), or that is on no chain from a
-#   scan_in port to a scan_out port.
+# - a flop whose scan enable is not scan_en, whose Q shares its net with
+#   another driver or drives anything but one scan data input or scan_out
+#   port, or that is on no chain from a scan_in port to a scan_out port,
+#   all through buffers and the delay cells of hold repair.
 # It reports how many spare flops each chain holds.
 set corners {slow}
 source $::env(FLOW_DIR)/libraries.tcl
@@ -32,8 +32,10 @@ proc um {value} {
   global dbu
   return [expr {$value / double($dbu)}]
 }
+# Buffers and the delay cells of hold repair (pins A and X both).
 proc is_buffer {inst} {
-  return [string match sg13g2_buf_* [[$inst getMaster] getName]]
+  set master [[$inst getMaster] getName]
+  return [expr {[string match sg13g2_buf_* $master] || [string match sg13g2_dly* $master]}]
 }
 # The net before the buffers that drive NET.
 proc source_net {net} {
@@ -239,7 +241,7 @@ dict for {net_name entry} $tie_nets {
 
 # CHAINS
 # Each chain from its scan_in port, flop by flop through SCD and Q (past
-# buffers), to a scan_out port.
+# buffers and delay cells), to a scan_out port.
 set on_chain {}
 set chain_report {}
 foreach bterm [$block getBTerms] {
