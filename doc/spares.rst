@@ -106,7 +106,7 @@ spares stage (build of commit listed below, ``make spares``):
      - measured distance (um)
      - worst point (x, y um)
    * - 4
-     - 781.3
+     - 785.1
      - (1,113.6, 1,230.4)
    * - 5
      - 558.9
@@ -138,7 +138,10 @@ clusters moved off their grid points, the largest by 169 um (``spare_r3_c03``, b
 stage measures the placed cells again (365.0 um) and stops if any cluster's cells leave its box,
 touch a keep-out or miss the bound.
 
-In all, 44 clusters of 35 cells: 1,540 cells and 18,281.9 um2.
+In all, 44 clusters of 35 cells: 1,540 cells and 18,281.9 um2. The same stage with
+``SPARE_DISTANCE=300`` (a scratch run on the same floorplan, commit 8910f88) needs 4 x 21
+clusters, within 295.6 um: 84 clusters and 34,901.8 um2, nearly twice the area for a bound 25%
+tighter.
 
 Clock and scan
 --------------
@@ -182,12 +185,18 @@ fail twice:
   stage gives each spare flop's ``Q`` a net of its own without loads, and scan insertion treats
   it like any other flop's.
 
-The stage's distance check stops the stage when no grid of up to 40 columns meets the bound.
+The stage stops when no grid of up to 40 columns meets the bound, and when a placed cluster's
+cells leave its box, touch a keep-out or miss the bound. The box check was seen to fail with
+``SPARE_DISTANCE=300`` before commit 8910f88: two clusters had moved to the same place beside
+PERM, and ``spare_r3_c05`` was placed to x = 589.44 um against a box ending at 586.08 um. Since
+then, clusters already laid out count as keep-outs for the next.
 
 Results
 -------
 
-Build of commit bc751e0 (``make place NUM_CORES=4``, then the checks below, 25 December 2026):
+Build of commit bc751e0 (``make place NUM_CORES=4``, then the checks below, 25 December 2026),
+continued by ``make gds`` with the same stage inputs; the clock report ran at commit 65712b0,
+which changed only documents, and the spares check on the tree database at commit 8910f88:
 
 .. list-table::
    :header-rows: 1
@@ -216,6 +225,14 @@ Build of commit bc751e0 (``make place NUM_CORES=4``, then the checks below, 25 D
    * - stitches into or out of a spare flop
      - 54; the longest 470 um, 4 over 400 um (all stitches: longest 1,614 um, 30 over 400 um)
      - placed database, measured by a short OpenROAD script that is not kept
+   * - clock-tree report of the tree database (``make clock-report CLOCK_STAGE=cts``)
+     - 3,127 clk_core registers, 40 of them spares, and 265 clk_cfg registers, 4 of them spares;
+       clk_core skew 0.493 ns at slow (limit 0.6 ns); PASS at slow, typical and fast
+     - report written to the build folder, not committed
+   * - spare flops on the tree database
+     - every clock pin on the tree of its net, every flop on chain 7 behind hold repair's delay
+       cells
+     - ``make spares-check SPARES_CHECK_DB=.../4_cts.odb``: PASS
    * - sign-off structure, equiv, crossings on the placed database
      - PASS, no allowance added; equiv compared 3,376 registers' next states, the spare flops,
        which drive nothing in functional mode, not among them
