@@ -158,7 +158,24 @@ counts it:
   ``SHIFT``, kernel taps) have no fixed side before placement.
 - None on clk_smp, which clocks the capture pipeline alone, a few registers at the west pins.
 
-The domain is chosen from the floorplan, before any register is placed. The flop's reset pin is
+The domain is chosen from the floorplan, before any register is placed. On the placed database
+of the build below (commit bc751e0), a short OpenROAD script, not kept, took for each spare flop
+the 20 nearest registers and the nets on their clock pins. The rule holds for 40 of the 44
+clusters, in the sense that most of those registers are on the chosen domain or on a gated
+branch of it (the unit gates of the correlator, deconvolver and report hang on clk_core, those of
+the kernel taps, ``SHIFT`` and control on clk_cfg). It misses three:
+
+- ``spare_r2_c05`` (x 1,185, y 913 um, clk_core) stands among the kernel tap registers: 15 of its
+  20 nearest are on clk_cfg or its kernel gates.
+- ``spare_r3_c10`` (the north-east cluster, clk_cfg) has no clk_cfg register among its 20
+  nearest; they are deconvolver and clk_core registers.
+- ``spare_r1_c10`` (clk_cfg) has 6 clk_cfg registers among its 20 nearest and 13 of the report's
+  clk_core branch.
+
+``spare_r0_c10`` has 10 clk_cfg and 10 clk_core registers among its 20 nearest, and
+``spare_r2_c10`` 12 clk_cfg. A rule that reads the placement would need the flops' clock pins set
+after global placement, where the tree builder would still balance them; the stage order asked
+for here fixes them before it. The flop's reset pin is
 tied high and its data input low. Its scan data and scan enable stay open for the place stage,
 which stitches all scan cells by ``execute_dft_plan`` after global placement: the spare flops
 are scan cells like any other, and join the chains in placement order.
