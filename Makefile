@@ -84,11 +84,12 @@ pdn: scan
 # any point of the band (doc/spares.rst).
 SPARE_DISTANCE ?= 400
 SPARE_ROWS ?= 4
-export SPARE_DISTANCE SPARE_ROWS
+SPARE_MAX_COLUMNS ?= 40
+export SPARE_DISTANCE SPARE_ROWS SPARE_MAX_COLUMNS
 
 spares: pdn
 	@$(STAGE) --stamp $(STAMPS)/spares --log $(LOGS)/2_spares.log \
-	  --inputs $(RESULTS)/2_pdn.odb flow/spares.tcl flow/fixed_cells.tcl $(LIBRARIES) --settings SPARE_DISTANCE SPARE_ROWS \
+	  --inputs $(RESULTS)/2_pdn.odb flow/spares.tcl flow/fixed_cells.tcl $(LIBRARIES) --settings SPARE_DISTANCE SPARE_ROWS SPARE_MAX_COLUMNS \
 	  --outputs $(RESULTS)/2_spares.odb $(RESULTS)/2_spares.txt \
 	  -- $(OPENROAD) flow/spares.tcl
 

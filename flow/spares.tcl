@@ -23,9 +23,10 @@ hold_fixed_cells
 # any point of the band's rows. A cluster holds half of that mix, so a
 # change draws from the two nearest clusters, and the clusters stand on a
 # grid of SPARE_ROWS rows and as few columns as meet the bound; the stage
-# stops if no column count up to 40 does.
+# stops if no column count up to SPARE_MAX_COLUMNS (40) does.
 set distance_bound $::env(SPARE_DISTANCE)
 set grid_rows $::env(SPARE_ROWS)
+set max_columns [expr {[info exists ::env(SPARE_MAX_COLUMNS)] ? $::env(SPARE_MAX_COLUMNS) : 40}]
 set change_mix {sg13g2_mux2_1 15 sg13g2_nand2_1 10 sg13g2_o21ai_1 10 sg13g2_nor3_1 1}
 
 # Cluster contents, in placement order: {name master}. Drive strength 1,
@@ -302,7 +303,7 @@ set chosen {}
 # The search starts at the count whose pitch across is twice the bound,
 # which no grid can beat.
 set first_columns [expr {max(2, int(ceil(($x_last - $x_first) / (2.0 * $distance_bound))) + 1)}]
-for {set columns $first_columns} {$columns <= 40} {incr columns} {
+for {set columns $first_columns} {$columns <= $max_columns} {incr columns} {
   set points [grid $columns]
   lassign [measured_distance $points] worst worst_at clusters_needed
   utl::info FLW 84 [format "%d rows x %d columns: a change within %.1f um everywhere (worst at %.1f, %.1f)" \
@@ -313,7 +314,7 @@ for {set columns $first_columns} {$columns <= 40} {incr columns} {
   }
 }
 if {$chosen eq {}} {
-  utl::error FLW 85 "no grid of up to 40 columns brings a change within $distance_bound um"
+  utl::error FLW 85 "no grid of up to $max_columns columns brings a change within $distance_bound um"
 }
 set pitch_x [expr {($x_last - $x_first) / ($columns - 1)}]
 set pitch_y [expr {($y_last - $y_first) / ($grid_rows - 1)}]
