@@ -202,8 +202,11 @@ fail twice:
   stage gives each spare flop's ``Q`` a net of its own without loads, and scan insertion treats
   it like any other flop's.
 
-The stage stops when no grid of up to 40 columns meets the bound, and when a placed cluster's
-cells leave its box, touch a keep-out or miss the bound. The box check was seen to fail with
+The stage stops when no grid of up to ``SPARE_MAX_COLUMNS`` (40) columns meets the bound, and
+when a placed cluster's cells leave its box, touch a keep-out or miss the bound. The first was
+seen to fail with ``SPARE_DISTANCE=300 SPARE_MAX_COLUMNS=12`` (commit 4f24f11, scratch
+folder): ``FLW-0085 no grid of up to 12 columns brings a change within 300 um``, after 12 columns
+measured 344.4 um, and no database was written. The box check was seen to fail with
 ``SPARE_DISTANCE=300`` before commit 8910f88: two clusters had moved to the same place beside
 PERM, and ``spare_r3_c05`` was placed to x = 589.44 um against a box ending at 586.08 um. Since
 then, clusters already laid out count as keep-outs for the next.
