@@ -31,6 +31,7 @@ check xcheck make xcheck
 check reset-random make reset-random
 check bench-probes make bench-probes
 check scan-flush make scan-flush
+check spares make spares-check
 
 [ -n "$failures" ] && echo "ci: failed:$failures"
 echo "ci: $passed passed, $failed failed"

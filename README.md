@@ -249,7 +249,7 @@ It runs the model's tests, `signoff run signoff/hinterland_lwr.toml --only
 lock,design,bench,coverage,mutants`, the flow from synthesis through placement with its floorplan
 and constraint checks, sign-off's early run on the placed database, the four-state check, the
 resets from random power-up states (`make reset-random`), the bench with internal probes
-(`make bench-probes`) and the scan flush test. It then makes release 1.1's patched copy and
+(`make bench-probes`), the scan flush test and the spare cells check (`make spares-check`). It then makes release 1.1's patched copy and
 runs its model tests, `signoff run signoff/hinterland_lwr_1_1.toml --only
 lock,design,bench,coverage,mutants`, and the four-state, reset and probe checks on it
 (`DESIGN=build/eco_1_1/src/design.json`), and closes with a count of passed and failed checks.
