@@ -539,7 +539,9 @@ cells note). A change of release 1.1's size finds its cells within 400 um of any
 band. The spares are inside the outline and change nothing at the block's boundary: pins, LEF
 abstract, ports and constraints are as before. What the chip sees of them:
 
-- They count in the block's cell area and its leakage.
+- They count in the block's cell area and its leakage: 18,281.9 um2 of the 653,155.0 um2 that
+  sign-off's placement check gives on the finished database of the build of commit bc751e0
+  (continued to ``make gds``), where lvs, structure and equiv pass with them.
 - Each cluster's flop is a scan flop on the chains and on the clock tree: clk_core, or clk_cfg
   for the four clusters of the east column. In the placed design of the build below, the place
   stage put all 44 on chain 7 (422 flops, the other chains 428). Scan insertion seems to fill the

@@ -215,8 +215,11 @@ Results
 -------
 
 Build of commit bc751e0 (``make place NUM_CORES=4``, then the checks below, 25 December 2026),
-continued by ``make gds`` with the same stage inputs; the clock report ran at commit 65712b0,
-which changed only documents, and the spares check on the tree database at commit 8910f88:
+continued by ``make gds NUM_CORES=4`` with the same stage inputs (no overflow in the global
+route, no violation left by the detailed router). The clock report ran at commit 65712b0, which
+changed only documents; the spares check on the tree database at commit 8910f88, and sign-off's
+lvs, structure and equiv and the spares check on the finished database at commit 1586730, whose
+flow files give the same spares stage output:
 
 .. list-table::
    :header-rows: 1
@@ -253,6 +256,13 @@ which changed only documents, and the spares check on the tree database at commi
      - every clock pin on the tree of its net, every flop on chain 7 behind hold repair's delay
        cells
      - ``make spares-check SPARES_CHECK_DB=.../4_cts.odb``: PASS
+   * - sign-off lvs, structure, equiv on the finished database and GDS (``make gds``)
+     - PASS (lvs 12 of 12 items, 506 s); no allowance added
+     - ``signoff run --only lvs,structure,equiv`` with a copy of the configuration whose
+       ``files.odb`` and ``files.gds`` are ``build/flow/final/hinterland_lwr.*``
+   * - spare cells on the finished database
+     - every listed cell in place and FIRM, 44 flops on chain 7
+     - ``make spares-check SPARES_CHECK_DB=build/flow/final/hinterland_lwr.odb``: PASS
    * - sign-off structure, equiv, crossings on the placed database
      - PASS, no allowance added; equiv compared 3,376 registers' next states, the spare flops,
        which drive nothing in functional mode, not among them
@@ -266,11 +276,13 @@ Area
 ----
 
 The spares count in the cell area, whose target for release 1.2 is at most release 1.1's
-639,110 um2. This build's placed area without the spares, 565,573.9 um2, is that of earlier
-builds of the same flow at placement (564,534 to 565,521 um2, runs ``taps5-first`` to
-``taps5-freeze-outline`` in ``runs/runs.csv``), and release 1.0 reached 639,055 um2 in its
-signed-off database (run ``signoff-1.0``), about 74,000 um2 more than at placement. At that growth
-release 1.2 with the spares would come to about 657,900 um2, some 18,700 um2 over the target. The
-clock gates that other work adds must take at least that much out: synthesis gives 1,104
-registers with an enable (``$_DFFE_`` cells), whose enable multiplexers or equivalent gates the
-gates replace. That saving has not been measured here.
+639,110 um2 (sign-off's ``cell_area_um2``). Sign-off's placement check on the finished database
+of this build (``build/flow/final``, after ``make gds``, before the timing ECO stage; ``--only
+placement`` with a copy of the configuration pointing at it) gives 653,155.0 um2, of which the
+spares are 18,281.9 um2 (2.8%): 14,045 um2 over the target with the spares, 4,236 um2 under it
+without them. The ECO stage, not run here, adds its repair cells to that. The clock gates that
+other work adds must take out at least the difference: synthesis gives 1,104 registers with an
+enable (``$_DFFE_`` cells), whose enable multiplexers or equivalent gates the gates replace. That
+saving has not been measured here. A bound of 300 um would double the spares' area (34,901.8
+um2, above); a looser bound than 400 um would save area at the cost of longer connections in a
+metal-only change.
