@@ -217,9 +217,9 @@ Results
 Build of commit bc751e0 (``make place NUM_CORES=4``, then the checks below, 25 December 2026),
 continued by ``make gds NUM_CORES=4`` with the same stage inputs (no overflow in the global
 route, no violation left by the detailed router). The clock report ran at commit 65712b0, which
-changed only documents; the spares check on the tree database at commit 8910f88, and sign-off's
-lvs, structure and equiv and the spares check on the finished database at commit 1586730, whose
-flow files give the same spares stage output:
+changed only documents; the spares check on the tree database at commit 8910f88; sign-off's lvs,
+structure and equiv on the finished database at commit 67ef95a and the spares check there at
+1586730, whose flow files give the same spares stage output:
 
 .. list-table::
    :header-rows: 1

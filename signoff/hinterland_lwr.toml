@@ -42,7 +42,8 @@ reason = "scan flops and chains are inserted by the flow after synthesis; the RT
 # tied, their outputs drive nothing but the flops' Q on the chains, and the flops hold constant
 # data in functional mode. On the placed database of the build of commit bc751e0, structure,
 # equiv and crossings passed with them (--only structure,equiv,crossings, files.odb set to
-# build/flow/placed/hinterland_lwr.odb).
+# build/flow/placed/hinterland_lwr.odb), and on its finished database and GDS (make gds) lvs,
+# structure and equiv (files.odb and files.gds set to build/flow/final/hinterland_lwr.*).
 
 # SRAM MACROS
 [[macro]]
