@@ -38,11 +38,12 @@ four corners of the cell around it:
   all four are at that distance, and nearer a corner two of them come closer.
 - ``k = 4``: the far corner is up to ``p + q`` away.
 
-For the same ``D``, ``k = 1`` and ``k = 2`` need the same grid, so ``k = 2`` holds half the
-change's cells. ``k = 4`` halves the pitch in both directions and needs four times the clusters,
-each with a quarter of the change, which again is half the change's cells of ``k = 2`` in all,
-but four times the flops, tie cells and other cells that every cluster carries. With those at
-about 180 um2 a cluster, ``k = 2`` is the smallest: the clusters hold half of release 1.1's mix.
+For the same ``D``, ``k = 1`` and ``k = 2`` need the same grid, so ``k = 2`` carries half the
+change cells of ``k = 1``. ``k = 4`` must halve ``p + q``: with the pitch halved in both
+directions it needs four times the clusters, each with a quarter of the change, which is as many
+change cells as ``k = 1``, twice those of ``k = 2``, and four times the flops, tie cells and
+other cells that every cluster carries (about 180 um2 a cluster). ``k = 2`` is the smallest: the
+clusters hold half of release 1.1's mix.
 
 Every cluster holds the following 35 cells (415.5 um2, 39.36 x 11.34 um, three rows):
 
@@ -81,7 +82,7 @@ The clusters stand on a grid of 4 rows and as many columns as the bound needs:
 - Rows evenly from 30 um north of the south macro row (its 10 um halo and 20 um) to 30 um south
   of the north row, which bound the band over the whole width: ``q = 242.2 um``. With an even
   count no row lies on the band's centre line, where the clock trunk and root stand. Two rows
-  would make ``q`` 727 um, beyond the bound on their own.
+  would make ``q`` 727 um, and ``q / 2`` with the cluster's extent alone would exceed 400 um.
 - Columns evenly from 20 um inside the west core edge to 20 um inside the east one.
 - A grid point whose cluster would not be clear moves to the nearest clear place, in steps of one
   row up or down or four sites across. Clear means 10 um from every placement blockage (the
@@ -96,8 +97,8 @@ counted only when the far corner of each cluster it draws from is within ``D`` (
 rather than estimates: for every row of the floorplan it takes a point every 20 um and at the row's
 end, finds the radius within which the clusters, by the distance to their far corner, hold the
 whole change, and takes the largest over all points. It tries column counts from the one whose
-pitch across is ``2D`` upward and keeps the first that meets ``D``. On the floorplan of the
-spares stage (build of commit listed below, ``make spares``):
+pitch across is ``2D`` upward and keeps the first that meets ``D``. The stage's log (FLW-0084),
+run at commit 8910f88 on the floorplan of the build below:
 
 .. list-table::
    :header-rows: 1
@@ -175,10 +176,12 @@ the kernel taps, ``SHIFT`` and control on clk_cfg). It misses three:
 ``spare_r0_c10`` has 10 clk_cfg and 10 clk_core registers among its 20 nearest, and
 ``spare_r2_c10`` 12 clk_cfg. A rule that reads the placement would need the flops' clock pins set
 after global placement, where the tree builder would still balance them; the stage order asked
-for here fixes them before it. The flop's reset pin is
-tied high and its data input low. Its scan data and scan enable stay open for the place stage,
-which stitches all scan cells by ``execute_dft_plan`` after global placement: the spare flops
-are scan cells like any other, and join the chains in placement order.
+for here fixes them before it.
+
+The flop's reset pin is tied high and its data input low. Its scan data and scan enable stay
+open for the place stage, which stitches all scan cells by ``execute_dft_plan`` after global
+placement: the spare flops are scan cells like any other, and join the chains (in this build all
+on chain 7, see Results), in placement order within the chain.
 
 Checks
 ------
@@ -286,3 +289,11 @@ enable (``$_DFFE_`` cells), whose enable multiplexers or equivalent gates the ga
 saving has not been measured here. A bound of 300 um would double the spares' area (34,901.8
 um2, above); a looser bound than 400 um would save area at the cost of longer connections in a
 metal-only change.
+
+Not done
+--------
+
+This work did not judge timing with the spares: the tree stage's repair found 4 setup endpoints,
+and its hold repair's log ends at -0.626 ns on a scan data pin (``u_mem_acc1/rd_data_o[0]``, the
+first flop of chain 2, behind the ``scan_in[2]`` port buffer, not a spare's stitch), and no routed timing report, timing ECO stage, DRC or whole sign-off run was made on
+this build.
