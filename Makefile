@@ -100,6 +100,8 @@ spares: pdn
 SPARES_CHECK_DB ?= $(RESULTS)/3_place.odb
 SPARE_TABLE_DB ?= $(RESULTS)/3_place.odb
 SPARE_TABLE_FILE ?= doc/spare_positions.rst
+# The commit that the database was built from, by default the checkout's.
+SPARE_TABLE_COMMIT ?= $(shell git rev-parse --short HEAD)
 .PHONY: spares-check spare-table
 
 spares-check:
@@ -108,7 +110,7 @@ spares-check:
 
 spare-table:
 	env FLOW_DIR=flow FLOW_HOME=$(FLOW_HOME) TABLE_DB=$(SPARE_TABLE_DB) TABLE_FILE=$(SPARE_TABLE_FILE) \
-	  TABLE_DB_NAME="$(notdir $(SPARE_TABLE_DB))" TABLE_COMMIT=$$(git rev-parse --short HEAD) \
+	  TABLE_DB_NAME="$(notdir $(SPARE_TABLE_DB))" TABLE_COMMIT=$(SPARE_TABLE_COMMIT) \
 	  $(OPENROAD) flow/spare_table.tcl
 
 # PLACEMENT
