@@ -50,6 +50,14 @@ name = "RM_IHPSG13_1P_1024x32_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
 
+# SPARE CELLS
+# The spare clusters (doc/spares.rst) need no [[allow]] or [[inserted]] entry: their inputs are
+# tied, their outputs drive nothing but the flops' Q on the chains, and the flops hold constant
+# data in functional mode. On the placed database of the build of commit bc751e0, structure,
+# equiv and crossings passed with them (--only structure,equiv,crossings, files.odb set to
+# build/flow/placed/hinterland_lwr.odb), and on its finished database and GDS (make gds) lvs,
+# structure and equiv (files.odb and files.gds set to build/flow/final/hinterland_lwr.*).
+
 # STRUCTURE
 [[allow]]
 what = "constant_output"

@@ -249,17 +249,19 @@ It runs the model's tests, `signoff run signoff/hinterland_lwr.toml --only
 lock,design,bench,coverage,mutants`, the flow from synthesis through placement with its floorplan
 and constraint checks, sign-off's early run on the placed database, the four-state check, the
 resets from random power-up states (`make reset-random`), the bench with internal probes
-(`make bench-probes`) and the scan flush test. It then makes release 1.1's patched copy and
+(`make bench-probes`), the scan flush test and the spare cells check (`make spares-check`). It then makes release 1.1's patched copy and
 runs its model tests, `signoff run signoff/hinterland_lwr_1_1.toml --only
 lock,design,bench,coverage,mutants`, and the four-state, reset and probe checks on it
 (`DESIGN=build/eco_1_1/src/design.json`), and closes with a count of passed and failed checks.
 
 Other targets: `make cases` regenerates `tests/cases` from the model; `make synth`, `floorplan`,
-`scan`, `pdn`, `global-place`, `place`, `cts`, `global-route`, `detail-route`, `finish`, `gds`
+`scan`, `pdn`, `spares`, `global-place`, `place`, `cts`, `global-route`, `detail-route`, `finish`, `gds`
 and `eco` build the flow stage by stage under `build/`, each rebuilt when the content of its
 inputs or its command changes (the thread count is part of the command: `NUM_CORES` is 8, and
 another value rebuilds every stage); `make eco` ends with the routed timing of the ECO database at
-every mode and corner (`runs/timing_eco_*.txt`), the flow's final figures; `make utilization`
+every mode and corner (`runs/timing_eco_*.txt`), the flow's final figures; `make spares-check` holds the placed database to the spare
+cells that the spares stage placed (`doc/spares.rst`) and `make spare-table` writes their position
+tables (`doc/spare_positions.rst`) from a database; `make utilization`
 gives the starting utilization and the 56% outline; `make gate-enables` writes the logic depth
 of every clock gate's enable in the synthesised netlist (`runs/gate_enables.txt`); `make early`
 runs sign-off's early check;
