@@ -87,7 +87,7 @@ global-place: pdn
 
 place: global-place
 	@$(STAGE) --stamp $(STAMPS)/place --log $(LOGS)/3_place.log \
-	  --inputs $(RESULTS)/3_1_place_gp.odb $(SDC) flow/place.tcl $(LIBRARIES) \
+	  --inputs $(RESULTS)/3_1_place_gp.odb $(SDC) flow/place.tcl flow/scan_stitch.tcl flow/scan_order.py $(LIBRARIES) \
 	  --outputs $(RESULTS)/3_place.odb $(RESULTS)/3_place.def $(RESULTS)/3_place.v \
 	  -- sh -c '$(OPENROAD) flow/place.tcl && mkdir -p $(WORK)/placed && \
 	  cp $(RESULTS)/3_place.odb $(WORK)/placed/hinterland_lwr.odb && \

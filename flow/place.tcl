@@ -7,51 +7,21 @@ source $platform_dir/setRC.tcl
 set block [ord::get_db_block]
 
 # SCAN CHAINS
-# Eight chains on the scan ports that the RTL declares, each in placement
-# order, with every domain on one chain: in shift mode scan_clk clocks all
-# registers through one tree.
+# execute_dft_plan makes the 8 chains on the scan ports that the RTL declares
+# and connects every scan enable. Its order is then replaced twice, by
+# flow/scan_stitch.tcl and flow/scan_order.py: here from the global placement,
+# so that repair sees stitches of their final length, and again after
+# detailed placement. Domains are mixed on every chain: in shift mode
+# scan_clk clocks all registers through one tree.
+source $::env(FLOW_DIR)/scan_stitch.tcl
 set_dft_config -max_chains 8 -clock_mixing clock_mix \
   -scan_enable_name_pattern scan_en \
   -scan_in_name_pattern "scan_in\[{}\]" \
   -scan_out_name_pattern "scan_out\[{}\]"
 execute_dft_plan
-
-# A chain must not end on the first stage of a reset synchroniser, the flop
-# that samples rst_core_n or rst_cfg_n, which are asynchronous. Where a chain
-# ends on one, that flop trades places with the one before it.
-set reset_ports {rst_core_n rst_cfg_n}
-proc port_behind {net} {
-  while {[llength [$net getBTerms]] == 0} {
-    set driver [$net getFirstDriverInst]
-    if {$driver eq "NULL" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
-      return ""
-    }
-    set net [[$driver findITerm A] getNet]
-  }
-  return [[lindex [$net getBTerms] 0] getName]
-}
-proc is_first_stage {inst} {
-  global reset_ports
-  return [expr {[lsearch -exact $reset_ports [port_behind [[$inst findITerm D] getNet]]] >= 0}]
-}
-for {set chain 0} {$chain < 8} {incr chain} {
-  set out [$block findBTerm "scan_out\[$chain\]"]
-  set last_net [$out getNet]
-  set last [$last_net getFirstDriverInst]
-  if {![is_first_stage $last]} {
-    continue
-  }
-  set before_net [[$last findITerm SCD] getNet]
-  set before [$before_net getFirstDriverInst]
-  set earlier_net [[$before findITerm SCD] getNet]
-  disconnect_pin [$before_net getName] [$last getName]/SCD
-  disconnect_pin [$earlier_net getName] [$before getName]/SCD
-  disconnect_pin [$last_net getName] [$out getName]
-  connect_pin [$earlier_net getName] [$last getName]/SCD
-  connect_pin [$last_net getName] [$before getName]/SCD
-  connect_pin [$before_net getName] [$out getName]
-  utl::info FLW 20 "scan_out\[$chain\] moved from [$last getName] to [$before getName]"
-}
+set scan_work $::env(RESULTS_DIR)/3_scan_order
+restitch_scan_chains ${scan_work}_global.txt
+utl::info FLW 23 "scan stitches from global placement: [stitch_summary [scan_stitch_spans]]"
 
 # The ties that held scan_out low before stitching now drive nothing.
 set unloaded {}
@@ -82,11 +52,24 @@ repair_timing -setup -setup_margin 0.0 -repair_tns 100 -skip_last_gasp -verbose
 detailed_placement
 improve_placement
 optimize_mirroring
+
+# SCAN CHAINS AGAIN
+# Repair and detailed placement moved the flops: the chains are stitched
+# again in the same way from the legal placement, the buffers on the old
+# stitches removed, the new stitches repaired and the placement legalised.
+estimate_parasitics -placement
+set removed [restitch_scan_chains ${scan_work}_detailed.txt]
+utl::info FLW 24 "scan chains stitched again after detailed placement; $removed buffers of the old stitches removed"
+estimate_parasitics -placement
+repair_design -verbose
+detailed_placement
+optimize_mirroring
 set violations [check_placement -verbose]
 if {$violations > 0} {
   utl::error FLW 22 "$violations placement violations"
 }
 estimate_parasitics -placement
+utl::info FLW 25 "scan stitches after detailed placement: [stitch_summary [scan_stitch_spans]]"
 
 # SUPPLY CHECK
 global_connect
