@@ -557,6 +557,12 @@ correlation:
 # The worst setup path of each clock among functional endpoints only (scan
 # data and enable pins and scan_out left out of the choice, not excepted), and
 # the spans of the scan stitches, on the ECO database, functional mode, slow.
+# Each stitch is measured from the previous scan flop or scan_in pin to the
+# scan data pin, or from the last flop to scan_out, through buffers; the
+# target fails when one spans more than 400 um. A database without wires (a
+# placed one) is timed with placement estimates. It failed (FLW-0092) on a
+# copy of a placed database with the scan data pins of the westmost and the
+# eastmost scan flop traded by a scratch script.
 .PHONY: functional-paths
 
 FUNCTIONAL_DB ?= $(ECO)/hinterland_lwr.odb
@@ -569,6 +575,7 @@ functional-paths:
 	  $(OPENROAD) flow/functional_paths.tcl > $(CHECKS_WORK)/functional_paths/log 2>&1 \
 	  || { tail -5 $(CHECKS_WORK)/functional_paths/log; exit 1; }
 	@sed -n 4,10p $(FUNCTIONAL_OUT)
+	@grep -E '^[0-9]+ scan stitches|^PASS' $(FUNCTIONAL_OUT)
 
 # SIGN-OFF
 .PHONY: power-sources signoff release digests

@@ -531,7 +531,7 @@ Test mode
      - scan_clk on every register
 
 Every flop becomes a scan flop (``sg13g2_sdfrbp_1``) in 8 chains on ``scan_in[7:0]`` and
-``scan_out[7:0]``, ordered by placement. In shift mode the root mux selects scan_clk, the
+``scan_out[7:0]``, ordered as section Scan chain order describes. In shift mode the root mux selects scan_clk, the
 dividing gates' test enable opens them and the unit gates' test enable (``scan_en``) opens
 those, so every register is on one tree from scan_clk and no lockup latch is needed. In shift
 mode every clock gate of the block is open, whatever its functional enable: the three gates of
@@ -554,6 +554,135 @@ of its domain are not specified and may change away from a clock edge, and each 
 one access with the address and data that the chains left, so the table in PERM is not
 specified after shift mode and must be loaded again. The kernel and control registers take their
 reset values.
+
+Scan chain order
+~~~~~~~~~~~~~~~~
+
+The chains mix the domains: in shift mode scan_clk clocks every register through one tree, and
+chains of one domain each would start with a stitch of about 2,000 um to the clk_cfg registers
+at the east pins. The scan flops are found by query, as every instance with a scan data pin
+(``SCD``), so that any other scan cell in the database, spare flops among them, joins the
+chains in the same way.
+
+The scan ports are all on the west edge: ``scan_in[0]`` to ``scan_in[7]`` at y 1,017 to
+1,173 um, north of the band's centre line (about y 795), and ``scan_out[0]`` to
+``scan_out[7]`` at y 417 to 573 um, south of it. Each chain therefore leaves its ``scan_in``
+pin, runs east and comes back west to its ``scan_out`` pin. A chain kept to one horizontal
+strip of the band starts and ends at the strip's height, so the chains in the northmost and
+southmost strips would have a port stitch of more than 500 um. Instead the chains are nested
+rings, each at its own distance from the band's outline: the top edge, the east edge, the
+bottom edge and the walls of the two SRAMs that stand in the band (PERM and CORR), each SRAM
+joined to the band edge nearer to it so that no ring passes on both sides of one. The west
+edge, where the ports are, is left open. The outermost ring leaves from ``scan_in[7]``, the
+innermost from ``scan_in[0]``, so every chain starts beside its ``scan_in`` pin. The ring
+that comes back innermost ends at ``scan_out[0]``, the southmost pin, which makes the longest
+port stitch: nesting takes the ``scan_in`` pins in order from north to south and brings the
+rings back to the ``scan_out`` pins from north to south, while the pins are numbered from
+south to north on both groups.
+
+``flow/scan_order.py`` computes the order from the placement on a 10 um raster of the core:
+the distance of each flop from the outline gives its ring (equal counts, 3,374 / 8 flops a
+ring), and the position along the outline of its nearest outline point gives its place along
+the ring, clockwise from the north-west. Along its ring a chain advances in 30 um steps, swept
+alternately outwards and inwards. A local search then shortens the stitches: it moves a flop
+beside one of its ten nearest flops or ports, on the same chain or another whose length stays
+within 5% of the mean (400 to 443 flops), trades two flops, or reverses a stretch of one
+chain, whenever that lowers the sum over the stitches of span + 0.02 (span - 150 um)^2 for
+spans over 150 um. Every choice sorts on positions and names, never on database handles, so
+the same placement gives the same order. No chain ends on the first stage of a reset
+synchroniser (a flop whose D input is ``rst_core_n`` or ``rst_cfg_n`` through buffers): if one
+comes last, the nearest flop before it that is not one takes the last place.
+
+The place stage (``flow/place.tcl`` with ``flow/scan_stitch.tcl``) stitches the chains three
+times. ``execute_dft_plan`` makes the chains and connects every scan enable; the chains are then
+stitched again in the order above from the global placement, so that repair sees stitches of
+their final length. After repair and detailed placement they are stitched once more from the
+legal placement: every scan data pin and chain end comes off its net, the buffers that then
+drive nothing (those that repair put on the old stitches) are removed and the port buffers
+kept, the new stitches are connected, ``repair_design`` runs on them, and detailed placement
+and ``check_placement`` run again.
+
+A stitch is measured from the previous scan flop's output pin, or the ``scan_in`` pin, to the
+scan data pin, or from the last flop to the ``scan_out`` pin, through any buffers, delay cells
+and inverters on it: the span is the x plus y distance between the two ends (the routed length
+of the stitch's own nets is reported beside it where it has wires). The place stage writes the
+spans as a log line (``FLW-0023`` from the global placement, ``FLW-0025`` after the second
+stitching), and ``make functional-paths FUNCTIONAL_DB=...`` (``flow/functional_paths.tcl``)
+reports them on any database and fails when a stitch spans more than 400 um. It was seen to
+fail on a copy of this run's placed database in which a scratch script had traded the scan data
+pins of the westmost and the eastmost scan flop: two stitches of 2,748 um and more,
+``FLW-0092``.
+
+Figures of ``make place NUM_CORES=4`` at commit 2e06ae1 (placement order and stitching as
+described; the stage output is the same at the commit that adds this text), against release
+1.1's stitches as its routed report ``runs/timing_functional_eco_1_1.txt`` measures them, from
+the driving pin, which splits a stitch at each repeater:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stitches
+     - release 1.1 (routed, from the driving pin)
+     - release 1.2 placement (through buffers)
+   * - counted
+     - 3,374 scan data pins
+     - 3,382 (3,374 scan data pins and 8 ``scan_out``)
+   * - total span
+     - 127,503 um
+     - 83,728 um
+   * - over 200 um
+     - 65
+     - 10
+   * - over 300 um
+     - not reported
+     - 3
+   * - over 400 um
+     - 28
+     - 0
+   * - longest
+     - 1,061 um
+     - 363 um (``u_capture/sample_pin[2]`` to ``scan_out[0]``)
+
+The chains hold 443, 423, 420, 414, 430, 401, 400 and 443 flops (``scan_in[0]`` to
+``scan_in[7]``), and ``make scan-flush SCAN_NETLIST=build/flow/placed/hinterland_lwr_scan.v``
+shifts a 507-bit pattern through all eight (SCAN PASS).
+
+Timing of the same build at the slow corner, worst setup path of any kind against the worst
+stitch (an ``SCD`` or ``scan_out`` endpoint, or a ``scan_in`` start). Placement:
+``runs/timing_place_func.txt`` and ``runs/timing_place_shift.txt`` (``make report``, ideal
+clocks). Tree stage and global route: a scratch script outside the repository read the
+``4_cts.odb`` and ``5_1_grt.odb`` of the same build with each mode's SDC, propagated clocks
+and one corner, with placement estimates on the tree database and global-route estimates
+(``read_guides``) on the routed one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage, mode
+     - worst setup path (ns)
+     - worst stitch (ns)
+   * - placement, func
+     - +0.723, ``u_deconvolver`` divider
+     - +1.374, ``u_mem_acc1/rd_data_o[1]`` to ``scan_out[6]``
+   * - placement, shift
+     - +14.371, ``rpt_ready_i`` to ``u_report/records_o[15]``
+     - +17.824, the same ``scan_out[6]`` stitch
+   * - tree, func
+     - +0.655, ``u_deconvolver`` divider
+     - +0.912, ``u_mem_acc1/rd_data_o[1]`` to ``scan_out[6]``
+   * - tree, shift
+     - +4.537, ``rst_cfg_n`` to ``u_resets/u_sync_cfg/stage1_n``
+     - +17.543, ``scan_in[4]`` to ``u_mem_acc0/rd_data_o[0]``
+   * - global route, func
+     - +0.092, ``u_deconvolver`` divider
+     - +0.956, ``scan_in[4]`` to ``u_mem_acc0/rd_data_o[0]``
+   * - global route, shift
+     - +4.517, ``rst_cfg_n`` to ``u_resets/u_sync_cfg/stage1_n``
+     - +17.272, ``scan_in[4]`` to ``u_mem_acc0/rd_data_o[0]``
+
+In release 1.1 the worst setup path at slow in functional mode was a stitch (+0.225 ns, 834 um
+from the ``scan_in[6]`` port buffer); here no stitch is the worst path at any of the three
+stages.
 
 Floorplan
 ---------

@@ -3,18 +3,41 @@
 # the worst setup path of each clock among functional endpoints only: the
 # scan data and scan enable pins of the scan flops (SCD, SCE) and the
 # scan_out ports are left out of the choice, not out of the timing (no
-# exception is set). Then the scan stitches: the span from each scan data
-# pin's driver, longest first. Written to REPORT_FILE.
+# exception is set). Then the scan stitches (flow/scan_stitch.tcl): each from
+# the previous scan flop or scan_in pin to the scan data pin, or from the last
+# flop to scan_out, through any buffers, longest first. Written to
+# REPORT_FILE. The script fails after writing the report when a stitch spans
+# more than STITCH_LIMIT um (400). A database without wires (a placed one) is
+# timed with placement estimates and ideal clocks, and the report says so.
 set corners [list $::env(CORNER)]
 source $::env(FLOW_DIR)/libraries.tcl
 source $::env(FLOW_DIR)/parasitics.tcl
+source $::env(FLOW_DIR)/scan_stitch.tcl
 read_db $::env(REPORT_DB)
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
-extract_corner $::env(CORNER) $::env(REPORTS_DIR)/functional_paths_$::env(CORNER).spef
-set ::clock_tree_built 1
-read_sdc $::env(MODE_SDC)
-set_propagated_clock [all_clocks]
+set stitch_limit 400.0
+if {[info exists ::env(STITCH_LIMIT)]} {
+  set stitch_limit $::env(STITCH_LIMIT)
+}
+set routed 0
+foreach net [$block getNets] {
+  if {[$net getWire] ne "NULL"} {
+    incr routed
+  }
+}
+if {$routed > 0} {
+  extract_corner $::env(CORNER) $::env(REPORTS_DIR)/functional_paths_$::env(CORNER).spef
+  set ::clock_tree_built 1
+  read_sdc $::env(MODE_SDC)
+  set_propagated_clock [all_clocks]
+  set parasitics "extracted parasitics"
+} else {
+  read_sdc $::env(MODE_SDC)
+  source $platform_dir/setRC.tcl
+  estimate_parasitics -placement
+  set parasitics "no wires: placement estimates, ideal clocks"
+}
 
 proc scan_endpoint {name} {
   return [expr {[regexp {/(SCD|SCE)$} $name] || [string match scan_out* $name]}]
@@ -23,7 +46,7 @@ proc scan_endpoint {name} {
 set out [open $::env(REPORT_FILE) w]
 puts $out "Worst setup path per clock among functional endpoints of [file tail $::env(REPORT_DB)] in\
   [file tail [file dirname $::env(REPORT_DB)]], mode [file rootname [file tail $::env(MODE_SDC)]], corner $::env(CORNER),\
-  extracted parasitics (flow/functional_paths.tcl)"
+  $parasitics (flow/functional_paths.tcl)"
 puts $out "Scan endpoints (SCD, SCE pins and scan_out ports) are skipped in the choice; nothing is excepted."
 puts $out ""
 puts $out [format "%-12s %10s %10s %8s  %s" clock "worst all" "functional" "skipped" "functional endpoint"]
@@ -68,45 +91,21 @@ foreach {clock pin} $chosen {
 }
 
 # SCAN STITCHES
-# For each scan data pin, the distance from its driver's output pin to it
-# (x plus y between pin box centres): the stitch's own span, whatever else
-# the net drives.
-proc centre {box} {
-  return [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+set stitches [lsort -real -decreasing -index 0 [scan_stitch_spans]]
+set long {}
+foreach stitch $stitches {
+  if {[lindex $stitch 0] > $stitch_limit} {
+    lappend long $stitch
+  }
 }
-set stitches {}
-foreach inst [$block getInsts] {
-  set scd [$inst findITerm SCD]
-  if {$scd eq "NULL" || [$scd getNet] eq "NULL"} {
-    continue
-  }
-  set net [$scd getNet]
-  set source "NULL"
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set source $iterm
-    }
-  }
-  if {$source eq "NULL"} {
-    set bterm [lindex [$net getBTerms] 0]
-    if {$bterm eq ""} {
-      utl::error FLW 90 "scan data pin [$inst getName]/SCD has no driver"
-    }
-    set from_xy [centre [[lindex [$bterm getBPins] 0] getBBox]]
-    set from [$bterm getName]
-  } else {
-    set from_xy [centre [$source getBBox]]
-    set from [$source getName]
-  }
-  set to_xy [centre [$scd getBBox]]
-  set span [expr {(abs([lindex $from_xy 0] - [lindex $to_xy 0]) + abs([lindex $from_xy 1] - [lindex $to_xy 1])) / $dbu}]
-  lappend stitches [list $span $from [$inst getName]]
-}
-set spans [lmap stitch $stitches {lindex $stitch 0}]
 set handle [open $::env(REPORT_FILE) a]
-puts $handle "\nScan stitches: [llength $stitches] scan data pins; span from the driving pin, x plus y:\
-  total [format %.0f [tcl::mathop::+ {*}$spans]] um, median [format %.1f [lindex [lsort -real $spans] [expr {[llength $spans] / 2}]]] um"
-foreach limit {50 100 200 400 800} {
+puts $handle "\nScan stitches: from the previous scan flop's output or the scan_in pin to the scan data pin,\
+  or from the last flop to scan_out, through buffers; span = x plus y between the two ends, wire =\
+  routed length of the stitch's nets that carry it alone (- where none)"
+puts $handle [stitch_summary $stitches]
+set spans [lmap stitch $stitches {lindex $stitch 0}]
+puts $handle "median [format %.1f [lindex [lsort -real $spans] [expr {[llength $spans] / 2}]]] um"
+foreach limit {50 100 200 300 400} {
   set count 0
   foreach span $spans {
     if {$span > $limit} {
@@ -116,9 +115,18 @@ foreach limit {50 100 200 400 800} {
   puts $handle "  over $limit um: $count"
 }
 puts $handle "Longest 15:"
-puts $handle [format "  %8s  %-48s %s" "span um" "driving pin" "scan flop"]
-foreach stitch [lrange [lsort -real -decreasing -index 0 $stitches] 0 14] {
-  lassign $stitch span from to
-  puts $handle [format "  %8.1f  %-48s %s" $span $from $to]
+puts $handle [format "  %8s  %8s  %-48s %s" "span um" "wire um" "from" "to"]
+foreach stitch [lrange $stitches 0 14] {
+  lassign $stitch span wire from to
+  puts $handle [format "  %8.1f  %8s  %-48s %s" $span [expr {$wire < 0 ? "-" : [format %.1f $wire]}] $from $to]
+}
+if {[llength $long] > 0} {
+  puts $handle "FAIL: [llength $long] stitches over $stitch_limit um"
+} else {
+  puts $handle "PASS: no stitch over $stitch_limit um"
 }
 close $handle
+if {[llength $long] > 0} {
+  utl::error FLW 92 "[llength $long] scan stitches over $stitch_limit um, the longest\
+    [format %.1f [lindex $long 0 0]] um from [lindex $long 0 2] to [lindex $long 0 3]"
+}
