@@ -576,9 +576,8 @@ joined to the band edge nearer to it so that no ring passes on both sides of one
 edge, where the ports are, is left open. The outermost ring leaves from ``scan_in[7]``, the
 innermost from ``scan_in[0]``, so every chain starts beside its ``scan_in`` pin. The ring
 that comes back innermost ends at ``scan_out[0]``, the southmost pin, which makes the longest
-port stitch: nesting takes the ``scan_in`` pins in order from north to south and brings the
-rings back to the ``scan_out`` pins from north to south, while the pins are numbered from
-south to north on both groups.
+port stitch: the rings leave outermost first from north to south and come back outermost
+first from south to north, while both pin groups are numbered from south to north.
 
 ``flow/scan_order.py`` computes the order from the placement on a 10 um raster of the core:
 the distance of each flop from the outline gives its ring (equal counts, 3,374 / 8 flops a
@@ -586,10 +585,12 @@ ring), and the position along the outline of its nearest outline point gives its
 the ring, clockwise from the north-west. Along its ring a chain advances in 30 um steps, swept
 alternately outwards and inwards. A local search then shortens the stitches: it moves a flop
 beside one of its ten nearest flops or ports, on the same chain or another whose length stays
-within 5% of the mean (400 to 443 flops), trades two flops, or reverses a stretch of one
-chain, whenever that lowers the sum over the stitches of span + 0.02 (span - 150 um)^2 for
-spans over 150 um. Every choice sorts on positions and names, never on database handles, so
-the same placement gives the same order. No chain ends on the first stage of a reset
+within 5% of the mean (400 to 443 flops), trades two flops, reverses a stretch of one chain, or
+moves one of a port's ten nearest flops to the end of the port's chain (or trades it with the
+flop there), whenever that lowers the sum over the stitches of span + 0.02 (span - 150 um)^2
+for spans over 150 um. Spans in the search are between flop centres and port pins. Every
+choice sorts on positions and names, never on database handles, so the same placement gives
+the same order. No chain ends on the first stage of a reset
 synchroniser (a flop whose D input is ``rst_core_n`` or ``rst_cfg_n`` through buffers): if one
 comes last, the nearest flop before it that is not one takes the last place.
 
@@ -604,48 +605,74 @@ and ``check_placement`` run again.
 
 A stitch is measured from the previous scan flop's output pin, or the ``scan_in`` pin, to the
 scan data pin, or from the last flop to the ``scan_out`` pin, through any buffers, delay cells
-and inverters on it: the span is the x plus y distance between the two ends (the routed length
-of the stitch's own nets is reported beside it where it has wires). The place stage writes the
-spans as a log line (``FLW-0023`` from the global placement, ``FLW-0025`` after the second
-stitching), and ``make functional-paths FUNCTIONAL_DB=...`` (``flow/functional_paths.tcl``)
+and inverters on it: the span is the x plus y distance between the two ends, and the routed
+length of those of the stitch's nets that carry it alone is reported beside it where they
+have wires (a flop output that also drives functional loads is left out). The place stage
+writes the spans as a log line (``FLW-0023`` from the global placement, ``FLW-0025`` after the
+second stitching), and ``make functional-paths FUNCTIONAL_DB=...`` (``flow/functional_paths.tcl``)
 reports them on any database and fails when a stitch spans more than 400 um. It was seen to
-fail on a copy of this run's placed database in which a scratch script had traded the scan data
-pins of the westmost and the eastmost scan flop: two stitches of 2,748 um and more,
-``FLW-0092``.
+fail (``FLW-0092``) on a copy of a placed database of this flow in which a scratch script had
+traded the scan data pins of the westmost and the eastmost scan flop: two stitches over
+400 um, the longest 2,748 um.
 
-Figures of ``make place NUM_CORES=4`` at commit 2e06ae1 (placement order and stitching as
-described; the stage output is the same at the commit that adds this text), against release
-1.1's stitches as its routed report ``runs/timing_functional_eco_1_1.txt`` measures them, from
-the driving pin, which splits a stitch at each repeater:
+The figures below are of one build of the commit that adds this text, run as
+``make place NUM_CORES=4``, ``make report``, ``make scan-flush
+SCAN_NETLIST=build/flow/placed/hinterland_lwr_scan.v``, ``make cts global-route NUM_CORES=4``
+and ``make detail-route NUM_CORES=4``, then ``make functional-paths`` on the detailed route's
+database ``5_2_route.odb`` (before the finish and ECO stages), written to
+``runs/timing_functional_scan_route.txt``. A second run of ``flow/place.tcl`` on the same
+global placement, into a scratch folder, gave the same database, order and netlist (equal
+MD5). The previous order is that of
+the place stage of commit 6a49d8e on the same global placement, measured in the same way. Release
+1.1's routed report ``runs/timing_functional_eco_1_1.txt`` measured from the driving pin, which
+splits a stitch at each repeater.
 
 .. list-table::
    :header-rows: 1
 
    * - stitches
-     - release 1.1 (routed, from the driving pin)
-     - release 1.2 placement (through buffers)
+     - release 1.1, routed, from the driving pin
+     - 6a49d8e order, placed, through buffers
+     - this order, placed
+     - this order, routed
    * - counted
-     - 3,374 scan data pins
-     - 3,382 (3,374 scan data pins and 8 ``scan_out``)
+     - 3,374 (scan data pins)
+     - 3,382 (and ``scan_out``)
+     - 3,382
+     - 3,382
    * - total span
      - 127,503 um
-     - 83,728 um
+     - 135,367 um
+     - 83,613 um
+     - 105,451 um
    * - over 200 um
      - 65
-     - 10
+     - 88
+     - 13
+     - 15
    * - over 300 um
      - not reported
-     - 3
+     - 58
+     - 1
+     - 1
    * - over 400 um
      - 28
+     - 43
+     - 0
      - 0
    * - longest
      - 1,061 um
+     - 2,679 um (``u_regs/reg_rdata_o[21]`` to ``scan_out[7]``)
      - 363 um (``u_capture/sample_pin[2]`` to ``scan_out[0]``)
+     - 363 um (the same)
 
-The chains hold 443, 423, 420, 414, 430, 401, 400 and 443 flops (``scan_in[0]`` to
-``scan_in[7]``), and ``make scan-flush SCAN_NETLIST=build/flow/placed/hinterland_lwr_scan.v``
-shifts a 507-bit pattern through all eight (SCAN PASS).
+The routed total is larger than the placed one: between the tree database (83,583 um) and the
+routed one every stitch keeps its source, 1,485 spans grew by up to 31 um and 192 shrank, and
+the flop of the largest growth (``u_deconvolver/divide_remainder[0][37]``) stands in the same
+place mirrored (MY to R0), which moves its Q and SCD pins to the other side of the cell.
+The chains hold 443, 418, 418, 413, 411, 424, 404 and 443 flops (``scan_in[0]`` to
+``scan_in[7]``), and ``make scan-flush`` shifts a 507-bit pattern through all eight (SCAN
+PASS).
 
 Timing of the same build at the slow corner, worst setup path of any kind against the worst
 stitch (an ``SCD`` or ``scan_out`` endpoint, or a ``scan_in`` start). Placement:
@@ -653,7 +680,7 @@ stitch (an ``SCD`` or ``scan_out`` endpoint, or a ``scan_in`` start). Placement:
 clocks). Tree stage and global route: a scratch script outside the repository read the
 ``4_cts.odb`` and ``5_1_grt.odb`` of the same build with each mode's SDC, propagated clocks
 and one corner, with placement estimates on the tree database and global-route estimates
-(``read_guides``) on the routed one.
+(``read_guides``) on the global-route one.
 
 .. list-table::
    :header-rows: 1
@@ -662,27 +689,36 @@ and one corner, with placement estimates on the tree database and global-route e
      - worst setup path (ns)
      - worst stitch (ns)
    * - placement, func
-     - +0.723, ``u_deconvolver`` divider
-     - +1.374, ``u_mem_acc1/rd_data_o[1]`` to ``scan_out[6]``
+     - +0.738, ``u_deconvolver`` divider
+     - +1.373, ``u_mem_acc1/rd_data_o[1]`` to ``scan_out[6]``
    * - placement, shift
-     - +14.371, ``rpt_ready_i`` to ``u_report/records_o[15]``
-     - +17.824, the same ``scan_out[6]`` stitch
+     - +14.409, ``rpt_ready_i`` to ``u_report/records_o[15]``
+     - +17.823, the same ``scan_out[6]`` stitch
    * - tree, func
-     - +0.655, ``u_deconvolver`` divider
-     - +0.912, ``u_mem_acc1/rd_data_o[1]`` to ``scan_out[6]``
+     - +0.553, ``u_resets/u_sync_core/stage2_n`` to the ``u_report`` clock gate
+     - +0.920, ``u_mem_acc1/rd_data_o[1]`` to ``scan_out[6]``
    * - tree, shift
-     - +4.537, ``rst_cfg_n`` to ``u_resets/u_sync_cfg/stage1_n``
-     - +17.543, ``scan_in[4]`` to ``u_mem_acc0/rd_data_o[0]``
+     - +4.540, ``rst_cfg_n`` to ``u_resets/u_sync_cfg/stage1_n``
+     - +17.548, ``scan_in[4]`` to ``u_mem_acc0/rd_data_o[1]``
    * - global route, func
-     - +0.092, ``u_deconvolver`` divider
-     - +0.956, ``scan_in[4]`` to ``u_mem_acc0/rd_data_o[0]``
+     - +0.009, ``u_deconvolver`` divider
+     - +0.544, ``scan_in[2]`` to ``u_mem_acc0/wr_data_q[0]``
    * - global route, shift
-     - +4.517, ``rst_cfg_n`` to ``u_resets/u_sync_cfg/stage1_n``
-     - +17.272, ``scan_in[4]`` to ``u_mem_acc0/rd_data_o[0]``
+     - +4.514, ``rst_cfg_n`` to ``u_resets/u_sync_cfg/stage1_n``
+     - +16.836, ``scan_in[2]`` to ``u_mem_acc0/wr_data_q[0]``
 
 In release 1.1 the worst setup path at slow in functional mode was a stitch (+0.225 ns, 834 um
 from the ``scan_in[6]`` port buffer); here no stitch is the worst path at any of the three
 stages.
+
+Hold is not met at the tree stage in either order. The stage's hold repair (``flow/cts.tcl``,
+flow SDC, both corners) inserted 583 buffers and left ``clk_core`` at -0.574 ns at the fast
+corner (``cts_timing.txt``); in functional mode with placement estimates, 59 of the 130 hold
+violations at fast end on scan data pins, the worst stitch at -0.213 ns and the worst path of
+all, -0.253 ns, functional. ``flow/cts.tcl`` run on the previous order's placed database
+(same global placement, scratch folder) inserted 12 buffers and left ``clk_core`` at
+-0.499 ns at fast, with setup at slow of -0.024 ns on ``clk_core`` and +0.090 ns on
+``clk_smp`` (this order: +0.011 and +1.037 ns).
 
 Floorplan
 ---------

@@ -16,9 +16,11 @@ of the logic band (top edge, east edge, bottom edge, and the walls of the SRAMs 
 band, each joined to the band edge nearer to it so that no ring passes on both sides of one), the
 outermost ring on scan_in[7], the innermost on scan_in[0]. Along its ring a chain goes clockwise,
 in steps of BIN um swept alternately outwards and inwards. A local search then shortens the
-stitches: it moves a flop next to one of its nearest flops, on the same chain or another whose
-length stays within LENGTH_SLACK of the mean, or reverses a stretch of one chain, whenever that
-lowers the sum over stitches of span + PENALTY * (span - KNEE)^2 for spans over KNEE. Spans are
+stitches: it moves a flop next to one of its NEIGHBOURS nearest flops or ports, on the same chain
+or another whose length stays within LENGTH_SLACK of the mean, trades two flops, reverses a
+stretch of one chain, or moves one of a port's NEIGHBOURS nearest flops to the chain's end at
+that port (or trades it with the flop there), whenever that lowers the sum over stitches of
+span + PENALTY * (span - KNEE)^2 for spans over KNEE. Spans are
 Manhattan distances between flop centres and port pins. No chain ends on a reset synchroniser's
 first stage. Every choice is made by sorting on positions and names, so the order is the same
 from the same placement.
@@ -269,6 +271,12 @@ def improve(chains, where_xy, ports_in, ports_out):
         found.sort(key=lambda m: (abs(points[m][0] - x) + abs(points[m][1] - y), str(m)))
         nearest[n] = found[:NEIGHBOURS]
 
+    # The nearest flops of each port, for moves onto the chain's first or last place.
+    port_nearest = {}
+    for k in range(CHAINS):
+        for end, (x, y) in (("in", ports_in[k]), ("out", ports_out[k])):
+            port_nearest[(end, k)] = sorted(names, key=lambda m: (abs(where_xy[m][0] - x) + abs(where_xy[m][1] - y), m))[:NEIGHBOURS]
+
     where = {}
 
     def index(c):
@@ -361,6 +369,43 @@ def improve(chains, where_xy, ports_in, ports_out):
                     index(cp)
                     moves += 1
                     break
+        # Each port's nearest flops onto its chain's end: moved there, or traded with the flop
+        # that is there.
+        for k in range(CHAINS):
+            for end in ("in", "out"):
+                for p in port_nearest[(end, k)]:
+                    cp, ip = where[p]
+                    j = 0 if end == "in" else len(chains[k]) - 1
+                    if cp == k and ip == j:
+                        continue
+                    xy = where_xy[p]
+                    best = None
+                    if cp != k and len(chains[k]) < high and len(chains[cp]) > low:
+                        saved = (cost(at(cp, ip - 1), xy) + cost(xy, at(cp, ip + 1))
+                                 - cost(at(cp, ip - 1), at(cp, ip + 1)))
+                        place = 0 if end == "in" else len(chains[k])
+                        delta = cost(at(k, place - 1), xy) + cost(xy, at(k, place)) - cost(at(k, place - 1), at(k, place)) - saved
+                        if delta < -1e-9:
+                            best = (delta, "move", place)
+                    q = chains[k][j]
+                    if not (cp == k and abs(ip - j) < 2):
+                        qxy = where_xy[q]
+                        a, b, c, d = at(cp, ip - 1), at(cp, ip + 1), at(k, j - 1), at(k, j + 1)
+                        delta = (cost(a, qxy) + cost(qxy, b) + cost(c, xy) + cost(xy, d)
+                                 - cost(a, xy) - cost(xy, b) - cost(c, qxy) - cost(qxy, d))
+                        if delta < -1e-9 and (best is None or delta < best[0]):
+                            best = (delta, "trade", j)
+                    if best is None:
+                        continue
+                    if best[1] == "move":
+                        chains[cp].pop(ip)
+                        chains[k].insert(best[2], p)
+                        index(cp)
+                        index(k)
+                    else:
+                        chains[cp][ip], chains[k][j] = q, p
+                        where[p], where[q] = (k, j), (cp, ip)
+                    moves += 1
         if moves == 0:
             break
     return chains

@@ -258,21 +258,46 @@ proc stitch_source {net} {
     }
   }
 }
-proc stitch_wire {nets} {
-  set dbu [[ord::get_db_block] getDefUnits]
-  set length 0
-  set routed 0
+# The nets of a stitch that have wires and carry it alone.
+proc stitch_own_nets {nets} {
+  set own {}
   foreach net $nets {
-    set wire [$net getWire]
-    if {$wire ne "NULL" && [$net getITermCount] + [$net getBTermCount] == 2} {
-      incr length [$wire getLength]
-      incr routed
+    if {[$net getWire] ne "NULL" && [$net getITermCount] + [$net getBTermCount] == 2} {
+      lappend own $net
     }
   }
-  if {$routed == 0} {
-    return -1
+  return $own
+}
+# The routed length in um of each of the nets, by report_wire_length.
+proc routed_lengths {nets} {
+  set lengths [dict create]
+  if {[llength $nets] == 0} {
+    return $lengths
   }
-  return [expr {$length / double($dbu)}]
+  set names [lsort -unique [lmap net $nets {$net getName}]]
+  close [file tempfile path .csv]
+  # report_wire_length -detailed_route for each net, without its name lookup.
+  grt::create_wl_report_file $path 0
+  suppress_message GRT 240
+  foreach net [lsort -unique $nets] {
+    grt::report_net_wire_length $net 0 1 0 $path
+  }
+  unsuppress_message GRT 240
+  set handle [open $path]
+  while {[gets $handle line] >= 0} {
+    set fields [split [string trim $line]]
+    if {[lindex $fields 0] eq "drt:"} {
+      dict set lengths [lindex $fields 1] [lindex $fields 2]
+    }
+  }
+  close $handle
+  file delete $path
+  foreach name $names {
+    if {![dict exists $lengths $name] || ![string is double -strict [dict get $lengths $name]]} {
+      utl::error FLW 82 "no routed length for stitch net $name"
+    }
+  }
+  return $lengths
 }
 proc scan_stitch_spans {} {
   set block [ord::get_db_block]
@@ -318,9 +343,22 @@ proc scan_stitch_spans {} {
       set to_xy [pin_centre [$term getBBox]]
     }
     set span [expr {(abs([lindex $from_xy 0] - [lindex $to_xy 0]) + abs([lindex $from_xy 1] - [lindex $to_xy 1])) / $dbu}]
-    lappend stitches [list $span [stitch_wire $nets] $from $name]
+    lappend stitches [list $span [stitch_own_nets $nets] $from $name]
   }
-  return $stitches
+  set lengths [routed_lengths [concat {*}[lmap stitch $stitches {lindex $stitch 1}]]]
+  set result {}
+  foreach stitch $stitches {
+    lassign $stitch span own from name
+    set wire -1
+    if {[llength $own] > 0} {
+      set wire 0.0
+      foreach net $own {
+        set wire [expr {$wire + [dict get $lengths [$net getName]]}]
+      }
+    }
+    lappend result [list $span $wire $from $name]
+  }
+  return $result
 }
 
 # A summary line of the spans: count, total, over 200, 300 and 400 um, longest.
