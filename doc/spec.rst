@@ -601,7 +601,12 @@ their final length. After repair and detailed placement they are stitched once m
 legal placement: every scan data pin and chain end comes off its net, the buffers that then
 drive nothing (those that repair put on the old stitches) are removed and the port buffers
 kept, the new stitches are connected, ``repair_design`` runs on them, and detailed placement
-and ``check_placement`` run again.
+and ``check_placement`` run again. In the run below repair had put no buffer on the stitches of
+the global placement's order, so none was removed (``FLW-0024``); the same procedure run by a
+scratch script on the previous order's placed database removed 7. The rule on reset
+synchronisers was not needed in that run (no chain came to end on one); on a copy of its order
+input with the last flop of chain 0 marked as a first stage, the flop before it took the last
+place.
 
 A stitch is measured from the previous scan flop's output pin, or the ``scan_in`` pin, to the
 scan data pin, or from the last flop to the ``scan_out`` pin, through any buffers, delay cells
@@ -613,7 +618,8 @@ second stitching), and ``make functional-paths FUNCTIONAL_DB=...`` (``flow/funct
 reports them on any database and fails when a stitch spans more than 400 um. It was seen to
 fail (``FLW-0092``) on a copy of a placed database of this flow in which a scratch script had
 traded the scan data pins of the westmost and the eastmost scan flop: two stitches over
-400 um, the longest 2,748 um.
+400 um, the longest 2,771 um (the placed database of the run below; the same check passes on
+the database itself).
 
 The figures below are of one build of the commit that adds this text, run as
 ``make place NUM_CORES=4``, ``make report``, ``make scan-flush
