@@ -132,7 +132,7 @@ global-place: spares
 
 place: global-place
 	@$(STAGE) --stamp $(STAMPS)/place --log $(LOGS)/3_place.log \
-	  --inputs $(RESULTS)/3_1_place_gp.odb $(SDC) flow/place.tcl $(LIBRARIES) \
+	  --inputs $(RESULTS)/3_1_place_gp.odb $(SDC) flow/place.tcl flow/scan_stitch.tcl flow/scan_order.py $(LIBRARIES) \
 	  --outputs $(RESULTS)/3_place.odb $(RESULTS)/3_place.def $(RESULTS)/3_place.v \
 	  -- sh -c '$(OPENROAD) flow/place.tcl && mkdir -p $(WORK)/placed && \
 	  cp $(RESULTS)/3_place.odb $(WORK)/placed/hinterland_lwr.odb && \
@@ -605,6 +605,12 @@ correlation:
 # The worst setup path of each clock among functional endpoints only (scan
 # data and enable pins and scan_out left out of the choice, not excepted), and
 # the spans of the scan stitches, on the ECO database, functional mode, slow.
+# Each stitch is measured from the previous scan flop or scan_in pin to the
+# scan data pin, or from the last flop to scan_out, through buffers; the
+# target fails when one spans more than 400 um. A database without wires (a
+# placed one) is timed with placement estimates. It failed (FLW-0092) on a
+# copy of a placed database with the scan data pins of the westmost and the
+# eastmost scan flop traded by a scratch script.
 .PHONY: functional-paths
 
 FUNCTIONAL_DB ?= $(ECO)/hinterland_lwr.odb
@@ -617,6 +623,7 @@ functional-paths:
 	  $(OPENROAD) flow/functional_paths.tcl > $(CHECKS_WORK)/functional_paths/log 2>&1 \
 	  || { tail -5 $(CHECKS_WORK)/functional_paths/log; exit 1; }
 	@sed -n 4,10p $(FUNCTIONAL_OUT)
+	@grep -E '^[0-9]+ scan stitches|^PASS' $(FUNCTIONAL_OUT)
 
 # SIGN-OFF
 .PHONY: power-sources signoff release digests
