@@ -406,12 +406,148 @@ utl::info FLW 66 [format "%d delay buffers off the clk_smp branch: clk_smp regis
   $removed [expr {$offset * 1e9}] [expr {$start_offset * 1e9}]]
 estimate_parasitics -placement
 
+# GATED TREES
+# The tree builder builds the tree below each gate on its own and does not
+# balance the trees against each other (-balance_levels changed nothing): in
+# the first trial with the 45 bank gates, the registers of the small bank
+# trees came out from 1.82 ns at slow, against 2.37 ns for the free clk_core
+# registers and 2.47 ns for the deconvolver's tree, and clk_core's skew was
+# 0.75 ns. The unit and bank gates hang near the root of their domain's free
+# tree, so each gate's tree can be delayed alone: every one whose registers'
+# mean arrival at the slow corner lies more than 0.08 ns before the target,
+# the mean of the largest gated tree, gets delay cells between the gate and
+# its driver, the largest that fit the difference, in two rounds, the second
+# on the arrivals that the first gave. Before that, the clk_cfg domain as a
+# whole gets delay cells between its dividing gate and that gate's driver if
+# its free registers' mean lies more than 0.08 ns before the same target.
+source $::env(FLOW_DIR)/clock_latency.tcl
+set delay_cells {sg13g2_dlygate4sd3_1 0.55e-9 sg13g2_dlygate4sd2_1 0.33e-9 sg13g2_dlygate4sd1_1 0.26e-9 sg13g2_buf_2 0.12e-9 sg13g2_buf_1 0.08e-9}
+proc clock_of_gate {gate} {
+  if {[$gate getName] eq "u_clocks/u_gate_cfg/u_cell"} {
+    return clk_cfg
+  }
+  switch -glob [branch_of [$gate findITerm CLK]] {
+    u_clocks/u_gate_core/* { return clk_core }
+    u_clocks/u_gate_cfg/* { return clk_cfg }
+  }
+  utl::error FLW 70 "[$gate getName] is not below the clk_core or clk_cfg dividing gate"
+}
+proc tree_means {gates} {
+  global block
+  set arrivals {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isSequential] || [$master isBlock] || [string match sg13g2_*lgcp_* [$master getName]]} {
+      continue
+    }
+    set iterm [$inst findITerm CLK]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    dict lappend arrivals [branch_of $iterm] [$inst getName]/CLK
+  }
+  set means {}
+  foreach gate $gates {
+    set name [$gate getName]
+    if {![dict exists $arrivals $name]} {
+      utl::error FLW 71 "no registers below $name"
+    }
+    set clock [clock_of_gate $gate]
+    set total 0.0
+    foreach pin [dict get $arrivals $name] {
+      set total [expr {$total + [clock_rise $pin $clock]}]
+    }
+    set count [llength [dict get $arrivals $name]]
+    dict set means $name [list [expr {$total / $count}] $count]
+  }
+  return $means
+}
+# Delay cells that add up to no more than NEED seconds, between GATE's
+# output and the driver that its stub feeds; returns their masters.
+proc add_delay {gate need} {
+  global block delay_cells delay_count
+  set stub [[$gate findITerm GCLK] getNet]
+  set load "NULL"
+  foreach iterm [$stub getITerms] {
+    if {[$iterm isInputSignal]} {
+      set load $iterm
+    }
+  }
+  set added 0.0
+  set names {}
+  foreach {master delay} $delay_cells {
+    while {$need - $added >= $delay} {
+      incr delay_count
+      set cell [odb::dbInst_create $block [[ord::get_db] findMaster $master] clock_delay_$delay_count]
+      set net [odb::dbNet_create $block clock_delay_net_$delay_count]
+      $net setSigType CLOCK
+      $load disconnect
+      [$cell findITerm A] connect $stub
+      [$cell findITerm X] connect $net
+      $load connect $net
+      set stub $net
+      set box [[$load getInst] getBBox]
+      $cell setLocation [$box xMin] [$box yMin]
+      $cell setPlacementStatus PLACED
+      set added [expr {$added + $delay}]
+      lappend names $master
+    }
+  }
+  return $names
+}
+proc largest_tree {means} {
+  set largest 0
+  dict for {name value} $means {
+    lassign $value mean count
+    if {$count > $largest} {
+      set largest $count
+      set found [list $mean $name $count]
+    }
+  }
+  return $found
+}
+set delay_count 0
+set cfg_gate [find_inst u_clocks/u_gate_cfg/u_cell]
+set means [tree_means [concat $unit_gates [list $cfg_gate]]]
+lassign [largest_tree [tree_means $unit_gates]] target reference largest
+set cfg_offset [expr {$target - [lindex [dict get $means [$cfg_gate getName]] 0]}]
+set cfg_cells {}
+if {$cfg_offset >= 0.08e-9} {
+  set cfg_cells [add_delay $cfg_gate [expr {$cfg_offset - 0.05e-9}]]
+  detailed_placement
+  estimate_parasitics -placement
+}
+utl::info FLW 74 [format "clk_cfg free registers %+.3f ns from the target %.3f ns at slow (%s, %d registers): %d delay cells ahead of the clk_cfg trees" \
+  [expr {-$cfg_offset * 1e9}] [expr {$target * 1e9}] $reference $largest [llength $cfg_cells]]
+foreach round {1 2} {
+  set means [tree_means $unit_gates]
+  lassign [largest_tree $means] target reference largest
+  set round_cells 0
+  foreach gate $unit_gates {
+    lassign [dict get $means [$gate getName]] mean count
+    set need [expr {$target - $mean - ($round == 1 ? 0.05e-9 : 0.0)}]
+    if {$need >= 0.08e-9} {
+      incr round_cells [llength [add_delay $gate $need]]
+    }
+  }
+  detailed_placement
+  estimate_parasitics -placement
+  utl::info FLW 72 [format "gated trees, round %d: target %.3f ns at slow (%s, %d registers), %d delay cells" \
+    $round [expr {$target * 1e9}] $reference $largest $round_cells]
+}
+set spread {}
+dict for {name value} [tree_means $unit_gates] {
+  lappend spread [expr {[lindex $value 0] * 1e9}]
+}
+utl::info FLW 73 [format "gated trees: %d delay cells in all, tree means at slow from %.3f to %.3f ns" \
+  $delay_count [tcl::mathfunc::min {*}$spread] [tcl::mathfunc::max {*}$spread]]
+
 # SRAM CLOCK ADVANCE
 # Each SRAM clock pin is driven by a buffer of its own (sg13g2_buf_4) beside
-# the macro, fed from the branch that clocks most of its wrapper's registers,
-# from the net on that branch that brings the pin nearest to 0.2 ns before
-# the mean arrival of those registers at the slow corner (the middle of the
-# plan's 0.1 to 0.3 ns), among nets with room under the fanout limit. The two
+# the macro, fed from the net of the free clk_core tree within 400 um of the
+# pin (or among the four nearest, where fewer lie so close) that brings the pin nearest to 0.2 ns before the mean arrival of its
+# wrapper's registers at the slow corner (the middle of the plan's 0.1 to
+# 0.3 ns), among nets with room under the fanout limit. The two
 # nets whose drivers' arrivals lie nearest the target less the buffer's delay
 # are tried. A pin straight on a tree net came out up to 0.13 ns further
 # ahead once routed than placement estimates gave, since those put the
@@ -427,6 +563,31 @@ proc pin_error {iterm target nets} {
   estimate_nets $nets
   return [expr {abs([clock_rise [$iterm getName]] - $target)}]
 }
+# The nets of the free clk_core tree below its root: the macros take an access
+# in the cycle after the request that opened their wrapper's input gate, when
+# that gate may be closed, so their clock pins stay off the gated trees.
+set free_core_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver [$net getFirstDriverInst]
+  if {$driver eq "NULL" || ![string match sg13g2_buf_* [[$driver getMaster] getName]] || [string match clock_gate_driver_* [$driver getName]]} {
+    continue
+  }
+  set sinks [$net getITerms]
+  if {[string match u_clocks/u_gate_core/* [branch_of [$driver findITerm A]]]} {
+    set gated 0
+    foreach iterm $sinks {
+      if {[$iterm isInputSignal] && [string match sg13g2_*lgcp_* [[[$iterm getInst] getMaster] getName]]} {
+        set gated 1
+      }
+    }
+    if {!$gated} {
+      lappend free_core_nets $net
+    }
+  }
+}
 set sram_advance 0.2e-9
 set sram_buffer_delay 0.1e-9
 set sram_buffers 0
@@ -435,34 +596,43 @@ foreach iterm $sram_clock_pins {
   set macro [$iterm getInst]
   set wrapper [file dirname [$macro getName]]
   set times {}
-  set leaves {}
   foreach inst [$block getInsts] {
     if {[string match $wrapper/* [$inst getName]] && [[$inst getMaster] isSequential] && ![[$inst getMaster] isBlock]} {
       lappend times [clock_rise [$inst getName]/CLK]
-      set leaf_net [[$inst findITerm CLK] getNet]
-      dict incr leaves [$leaf_net getName]
-      set leaf_nets([$leaf_net getName]) $leaf_net
     }
   }
   if {[llength $times] == 0} {
     utl::error FLW 62 "no registers in $wrapper"
   }
   set target [expr {[tcl::mathop::+ {*}$times] / [llength $times] - $sram_advance}]
-  set leaf ""
-  dict for {name count} $leaves {
-    if {$leaf eq "" || $count > [dict get $leaves $leaf]} {
-      set leaf $name
+  set pin_box [$iterm getBBox]
+  set nearby {}
+  foreach net $free_core_nets {
+    set driver_box [[$net getFirstDriverInst] getBBox]
+    set distance [expr {abs([$driver_box xMin] - [$pin_box xMin]) + abs([$driver_box yMin] - [$pin_box yMin])}]
+    if {[sink_count $net] < 8} {
+      lappend nearby [list $distance $net]
     }
   }
+  if {[llength $nearby] == 0} {
+    utl::error FLW 63 "no free clk_core tree net with room for [$iterm getName]"
+  }
+  # Those within 400 um, or the four nearest where fewer lie so close.
+  set nearby [lsort -integer -index 0 $nearby]
+  set reach [expr {max(400 * $dbu, [lindex [lindex $nearby [expr {min(3, [llength $nearby] - 1)}]] 0])}]
   set candidates {}
-  foreach net [lrange [lindex [buffer_chain $leaf_nets($leaf)] 0] 0 end-1] {
-    if {[sink_count $net] < 8} {
+  foreach item $nearby {
+    lassign $item distance net
+    if {$distance <= $reach} {
       set arrival [clock_rise [[$net getFirstDriverInst] getName]/X]
-      lappend candidates [list [expr {abs($arrival + $sram_buffer_delay - $target)}] $net]
+      set early [expr {$target - $arrival - $sram_buffer_delay}]
+      if {$early >= -0.05e-9} {
+        lappend candidates [list $early $net]
+      }
     }
   }
   if {[llength $candidates] == 0} {
-    utl::error FLW 63 "no net with room on the branch of $wrapper for [$iterm getName]"
+    utl::error FLW 75 "every free clk_core tree net within reach of [$iterm getName] is too late"
   }
   incr sram_buffers
   set buffer [odb::dbInst_create $block $sram_buffer_master sram_clock_buffer_$sram_buffers]
@@ -473,9 +643,18 @@ foreach iterm $sram_clock_pins {
   $buffer setPlacementStatus PLACED
   [$buffer findITerm X] connect $pin_net
   $iterm connect $pin_net
+  # The four nets whose estimate lies nearest are tried on the pin itself; the
+  # nearest stays, and delay cells ahead of the buffer fill what is left if
+  # the pin is still early.
+  set tried {}
+  foreach candidate [lsort -real -index 0 [lmap item $candidates {list [expr {abs([lindex $item 0])}] [lindex $item 1]}]] {
+    if {[llength $tried] == 4} {
+      break
+    }
+    lappend tried [lindex $candidate 1]
+  }
   set best "NULL"
-  foreach candidate [lrange [lsort -real -index 0 $candidates] 0 1] {
-    set net [lindex $candidate 1]
+  foreach net $tried {
     [$buffer findITerm A] connect $net
     set error [pin_error $iterm $target [list $net $pin_net]]
     [$buffer findITerm A] disconnect
@@ -486,9 +665,35 @@ foreach iterm $sram_clock_pins {
     }
   }
   [$buffer findITerm A] connect $best
-  estimate_nets [list $best]
-  utl::info FLW 60 [format "%s through sram_clock_buffer_%d from %s, %.3f ns from its registers' mean less 0.2 ns" \
-    [$iterm getName] $sram_buffers [$best getName] [expr {$best_error * 1e9}]]
+  estimate_nets [list $best $pin_net]
+  set left [expr {$target - [clock_rise [$iterm getName]]}]
+  set padding 0
+  if {$left >= 0.08e-9} {
+    set load [$buffer findITerm A]
+    set stub $best
+    set added 0.0
+    foreach {master delay} $delay_cells {
+      while {$left - $added >= $delay} {
+        incr delay_count
+        incr padding
+        set cell [odb::dbInst_create $block [[ord::get_db] findMaster $master] clock_delay_$delay_count]
+        set net [odb::dbNet_create $block clock_delay_net_$delay_count]
+        $net setSigType CLOCK
+        $load disconnect
+        [$cell findITerm A] connect $stub
+        [$cell findITerm X] connect $net
+        $load connect $net
+        set stub $net
+        $cell setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+        $cell setPlacementStatus PLACED
+        set added [expr {$added + $delay}]
+      }
+    }
+    estimate_parasitics -placement
+  }
+  set best_error [expr {abs([clock_rise [$iterm getName]] - $target)}]
+  utl::info FLW 60 [format "%s through sram_clock_buffer_%d from %s with %d delay cells, %.3f ns from its registers' mean less 0.2 ns" \
+    [$iterm getName] $sram_buffers [$best getName] $padding [expr {$best_error * 1e9}]]
 }
 estimate_parasitics -placement
 source $::env(FLOW_DIR)/clock_latency.tcl
