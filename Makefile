@@ -73,10 +73,13 @@ scan: floorplan
 	  --inputs $(RESULTS)/2_floorplan.odb $(SDC) flow/scan.tcl $(LIBRARIES) --outputs $(RESULTS)/2_scan.odb \
 	  -- $(OPENROAD) flow/scan.tcl
 
+# The stage fails unless every SRAM's supply pins carry vias of the grid and
+# VDD and VSS touch nowhere (flow/sram_power.py).
 pdn: scan
 	@$(STAGE) --stamp $(STAMPS)/pdn --log $(LOGS)/2_pdn.log \
-	  --inputs $(RESULTS)/2_scan.odb flow/pdn.tcl $(LIBRARIES) --outputs $(RESULTS)/2_pdn.odb \
-	  -- $(OPENROAD) flow/pdn.tcl
+	  --inputs $(RESULTS)/2_scan.odb flow/pdn.tcl flow/sram_power.py $(LIBRARIES) --outputs $(RESULTS)/2_pdn.odb \
+	  -- sh -c '$(OPENROAD) flow/pdn.tcl && env SRAM_POWER_DB=$(RESULTS)/2_pdn.odb \
+	  openroad -threads 1 -python -exit flow/sram_power.py'
 
 # PLACEMENT
 global-place: pdn

@@ -57,24 +57,33 @@ repair_tie_fanout -separation 5 [get_lib_pins */sg13g2_tielo/L_LO]
 repair_tie_fanout -separation 5 [get_lib_pins */sg13g2_tiehi/L_HI]
 
 # MACROS
-# Four macros a row need a core of about 2,380 um; this one is narrower, so
-# PERM and CORR leave the rows and stand in the band (specification,
-# Floorplan). The rows hold the other six, flush with the north and south core
-# edges, west to east in the order of the data flow. An SRAM has all its pins
-# on the lower edge of its outline, so the north row stands in R0 and the
-# south row in MX, both with pins towards the logic band. The two channels of
-# a row share the width that the macros leave: (2,361.60 - 1,886.61) / 2 =
-# 237.5 um each. Each macro stands on the site grid in x and flush with the
-# core edge in y; the macro heights are no multiple of the 3.78 um row.
-set north_row {u_mem_acc0 u_mem_xfa u_mem_est0}
-set south_row {u_mem_acc1 u_mem_xfb u_mem_est1}
+# Eight SRAMs in two rows, flush with the north and south core edges, west to
+# east in the order of the data flow (specification, Floorplan): the
+# accumulator banks at the west, next to capture; the correlator's transform
+# memories XFA and XFB one above the other, so that the correlator lies
+# between them; PERM and CORR at the correlator-deconvolver boundary; the
+# deconvolver's estimate memories at the east, next to the report. North
+# ACC0, XFA, PERM, EST0; south ACC1, XFB, CORR, EST1: each row holds one
+# accumulator bank, one transform memory and two 1024 x 32 SRAMs, 2,303.25 um
+# of macro, and the widths allow no other split. The logic band between the
+# rows holds no macro, so that no route across it has to pass between two.
+# An SRAM has all its pins on the lower edge of its outline, so the north row
+# stands in R0 and the south row in MX, both with pins towards the logic
+# band. The three channels of a row share the width that the macros leave,
+# 19.6 to 20.2 um each on the site grid: the two macros' halos, blocked for
+# cells, with no grid of their own (TopMetal1 straps cross the whole block,
+# and each SRAM's grid reaches its own pins). Each macro stands on the site
+# grid in x and flush with the core edge in y; the macro heights are no
+# multiple of the 3.78 um row.
+set north_row {u_mem_acc0 u_mem_xfa u_mem_perm u_mem_est0}
+set south_row {u_mem_acc1 u_mem_xfb u_mem_corr u_mem_est1}
 set macro_of {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock] && [regexp {^(u_mem_[a-z0-9]+)/} [$inst getName] -> wrapper]} {
     dict set macro_of $wrapper $inst
   }
 }
-foreach wrapper [concat $north_row $south_row u_mem_perm u_mem_corr] {
+foreach wrapper [concat $north_row $south_row] {
   if {![dict exists $macro_of $wrapper]} {
     utl::error FLW 1 "no SRAM macro under $wrapper"
   }
@@ -82,8 +91,18 @@ foreach wrapper [concat $north_row $south_row u_mem_perm u_mem_corr] {
 if {[dict size $macro_of] != 8} {
   utl::error FLW 2 "expected 8 SRAM macros, found [dict size $macro_of]"
 }
-if {$core_x1 - $core_x0 >= 2380.0} {
-  utl::error FLW 9 [format "core %.2f um wide holds four macros a row; this floorplan puts PERM and CORR in the band" [expr {$core_x1 - $core_x0}]]
+# A channel must hold at least the halo of one macro (10 um, KEEP-OUTS).
+set min_channel 10.0
+foreach row [list $north_row $south_row] {
+  set total 0.0
+  foreach wrapper $row {
+    set total [expr {$total + [[[dict get $macro_of $wrapper] getMaster] getWidth] / double($dbu)}]
+  }
+  set channel [expr {($core_x1 - $core_x0 - $total) / ([llength $row] - 1)}]
+  if {$channel < $min_channel} {
+    utl::error FLW 9 [format "core %.2f um wide leaves channels of %.2f um between %s" \
+      [expr {$core_x1 - $core_x0}] $channel $row]
+  }
 }
 
 proc place_macro_row {wrappers orientation edge} {
@@ -125,34 +144,12 @@ foreach wrapper $north_row {
 set band_centre_x [expr {($core_x0 + $core_x1) / 2.0}]
 set band_centre_y [expr {($band_y0 + $band_y1) / 2.0}]
 puts [format "band %.2f to %.2f um, centre (%.2f, %.2f)" $band_y0 $band_y1 $band_centre_x $band_centre_y]
-
-# BAND MACROS
-# PERM stands at the accumulator-correlator boundary, centred on the mouth of
-# the north channel between ACC0 and XFA; CORR at the correlator-deconvolver
-# boundary, centred on the mouth of the south channel between XFB and EST1.
-# Each stands midway
-# between the band's centre line and its row's band edge, with its pin edge on
-# a row boundary and its pins towards the centre line: PERM in R0, CORR in MX.
-set row_height 3.78
-proc place_band_macro {wrapper west east orientation} {
-  global macro_of core_x0 core_y0 site_width row_height dbu band_y0 band_y1 band_centre_y
-  set inst [dict get $macro_of $wrapper]
-  set width [expr {[[$inst getMaster] getWidth] / double($dbu)}]
-  set height [expr {[[$inst getMaster] getHeight] / double($dbu)}]
-  set mouth [expr {([[[dict get $macro_of $west] getBBox] xMax] + [[[dict get $macro_of $east] getBBox] xMin]) / 2.0 / $dbu}]
-  set x [expr {$core_x0 + round(($mouth - $width / 2.0 - $core_x0) / $site_width) * $site_width}]
-  if {$orientation eq "R0"} {
-    set pin_edge [expr {$band_centre_y + ($band_y1 - $band_centre_y - $height) / 2.0}]
-    set y [expr {$core_y0 + round(($pin_edge - $core_y0) / $row_height) * $row_height}]
-  } else {
-    set pin_edge [expr {$band_centre_y - ($band_centre_y - $band_y0 - $height) / 2.0}]
-    set y [expr {$core_y0 + round(($pin_edge - $core_y0) / $row_height) * $row_height - $height}]
-  }
-  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
-  $inst setPlacementStatus FIRM
+foreach wrapper [concat $north_row $south_row] {
+  set box [[dict get $macro_of $wrapper] getBBox]
+  puts [format "%-11s x %8.2f to %8.2f, y %8.2f to %8.2f um" $wrapper \
+    [expr {[$box xMin] / double($dbu)}] [expr {[$box xMax] / double($dbu)}] \
+    [expr {[$box yMin] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
 }
-place_band_macro u_mem_perm u_mem_acc0 u_mem_xfa R0
-place_band_macro u_mem_corr u_mem_xfb u_mem_est1 MX
 
 # KEEP-OUTS
 # A hard blockage covers each macro and its halo, and each channel between
