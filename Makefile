@@ -237,18 +237,29 @@ cts: place
 	  --settings MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_ROUTING_LAYER --outputs $(RESULTS)/4_cts.odb \
 	  -- $(ROUTE_ENV) $(OPENROAD) flow/cts.tcl
 
+# Each routing stage fails unless CLOCK_LAYERS_MIN_HIGH_PCT of the clock
+# nets' guide runs (global route) or wire (detailed route) lie on Metal4 and
+# Metal5 (flow/clock_layers.py); the tables go to the reports folder.
+CLOCK_LAYERS_MIN_HIGH_PCT ?= 95
+CLOCK_LAYERS := openroad -threads 1 -python -exit flow/clock_layers.py
+
 global-route: cts
 	@$(STAGE) --stamp $(STAMPS)/global_route --log $(LOGS)/5_1_global_route.log \
-	  --inputs $(RESULTS)/4_cts.odb $(SDC) flow/global_route.tcl flow/parasitics.tcl flow/timing_summary.tcl $(LIBRARIES) \
+	  --inputs $(RESULTS)/4_cts.odb $(SDC) flow/global_route.tcl flow/clock_leaf_route.tcl flow/parasitics.tcl \
+	  flow/timing_summary.tcl flow/clock_layers.py $(LIBRARIES) \
 	  --settings MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_ROUTING_LAYER --outputs $(RESULTS)/5_1_grt.odb $(RESULTS)/route.guide \
-	  -- $(ROUTE_ENV) $(OPENROAD) flow/global_route.tcl
+	  -- sh -c '$(ROUTE_ENV) $(OPENROAD) flow/global_route.tcl && \
+	  env CLOCK_LAYERS_DBS=$(RESULTS)/5_1_grt.odb CLOCK_LAYERS_MIN_HIGH_PCT=$(CLOCK_LAYERS_MIN_HIGH_PCT) \
+	  $(CLOCK_LAYERS) > $(REPORTS)/clock_layers_grt.txt 2>&1; status=$$?; tail -n 2 $(REPORTS)/clock_layers_grt.txt; exit $$status'
 	$(PYTHON) flow/congestion_png.py $(RESULTS)/route.guide runs/congestion.png
 
 detail-route: global-route
 	@$(STAGE) --stamp $(STAMPS)/detail_route --log $(LOGS)/5_2_detail_route.log \
-	  --inputs $(RESULTS)/5_1_grt.odb flow/detail_route.tcl $(LIBRARIES) \
+	  --inputs $(RESULTS)/5_1_grt.odb flow/detail_route.tcl flow/clock_leaf_route.tcl flow/clock_layers.py $(LIBRARIES) \
 	  --settings MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_ROUTING_LAYER --outputs $(RESULTS)/5_2_route.odb \
-	  -- $(ROUTE_ENV) $(OPENROAD) flow/detail_route.tcl
+	  -- sh -c '$(ROUTE_ENV) $(OPENROAD) flow/detail_route.tcl && \
+	  env CLOCK_LAYERS_DBS=$(RESULTS)/5_2_route.odb CLOCK_LAYERS_MIN_HIGH_PCT=$(CLOCK_LAYERS_MIN_HIGH_PCT) \
+	  $(CLOCK_LAYERS) > $(REPORTS)/clock_layers_route.txt 2>&1; status=$$?; tail -n 2 $(REPORTS)/clock_layers_route.txt; exit $$status'
 
 finish: detail-route
 	@$(STAGE) --stamp $(STAMPS)/finish --log $(LOGS)/6_finish.log \

@@ -21,6 +21,12 @@
 # less its width). A segment on Metal1, Metal2 or Metal3 that overlaps the
 # bounding box of one of its net's pins and is at most STUB_UM long is a
 # pin-access stub; the rest of the low-layer wire is routing.
+#
+# With CLOCK_LAYERS_MIN_HIGH_PCT set (a percentage), the script also bounds
+# each database: the share of the clock wire on Metal4 and Metal5 (pin-access
+# stubs counted as wire below Metal4), or on a database without wire the
+# share of the clock nets' guide run cells on Metal4 and Metal5, must be at
+# least that much, or it ends with "CLOCK LAYERS FAIL" and exit status 1.
 import os
 import sys
 
@@ -141,12 +147,23 @@ def report(path):
         table(f"Guides in cells of {cell / dbu:g} um (single: one-cell boxes; run: cells of wire along the layer;\n"
               "nets: nets with a run on Metal2 or Metal3)",
               rows, LAYERS + ["nets"])
+        runs = {layer: 0 for layer in LAYERS}
+        for net in nets:
+            cells = guide_cells(net, cell)
+            for layer in LAYERS:
+                runs[layer] += cells[layer][1]
+        all_runs = sum(runs.values())
+        high_runs = runs["Metal4"] + runs["Metal5"]
+        guide_share = 100.0 * high_runs / all_runs if all_runs else 0.0
+        print(f"guide run cells of all clock nets on Metal4 and Metal5: {high_runs} of {all_runs} ({guide_share:.1f}%)")
+        print()
     if all(net.getWire() is None for net in nets):
         if cell is None:
             raise SystemExit(f"CLOCK LAYERS FAIL: neither guides nor wire on the clock nets of {path}")
         print("no clock net has wire (global route only)")
         print()
         compare_guides(nets)
+        bound(path, "guide run cells", guide_share)
         return
     rows = []
     totals = {}
@@ -179,6 +196,9 @@ def report(path):
         t, l, s = totals[name]
         print(f"  {name}: {t / 1000:.1f} mm, Metal1 to Metal3 {l / 1000:.1f} mm, of which stubs {s / 1000:.2f} mm")
     print()
+    wire_share = 100.0 * (total - low) / total
+    print(f"clock wire on Metal4 and Metal5: {(total - low) / 1000:.1f} mm of {total / 1000:.1f} mm ({wire_share:.1f}%)")
+    print()
     # Named nets and the leaf net with the most sinks.
     named = [block.findNet(name) for name in NAMED]
     leaves = sorted(groups["leaf"], key=lambda net: (-net.getITermCount(), net.getName()))
@@ -193,6 +213,22 @@ def report(path):
           ["class", "pins"] + LAYERS)
     if cell is not None:
         compare_guides(nets)
+    bound(path, "wire", wire_share)
+
+
+def bound(path, what, share):
+    text = os.environ.get("CLOCK_LAYERS_MIN_HIGH_PCT", "")
+    if not text:
+        return
+    try:
+        limit = float(text)
+    except ValueError:
+        raise SystemExit(f"CLOCK LAYERS FAIL: CLOCK_LAYERS_MIN_HIGH_PCT is '{text}', not a number")
+    if share < limit:
+        raise SystemExit(f"CLOCK LAYERS FAIL: {share:.1f}% of the clock {what} on Metal4 and Metal5 in {path}, "
+                         f"below {limit:g}%")
+    print(f"CLOCK LAYERS PASS: {share:.1f}% of the clock {what} on Metal4 and Metal5 in {path}, at least {limit:g}%")
+    print()
 
 
 def compare_guides(nets):

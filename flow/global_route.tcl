@@ -9,16 +9,25 @@ source $::env(FLOW_DIR)/parasitics.tcl
 set_estimate_rc
 
 # ROUTING LAYERS
-# Signals and clocks on Metal2 to Metal5; TopMetal1 carries only the grid.
-# The adjustments are those that global placement estimated with.
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
-  -clock $::env(MIN_CLOCK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+# Signals on Metal2 to Metal5, clock nets on Metal4 and Metal5; TopMetal1
+# carries only the grid. The adjustments are those that global placement
+# estimated with.
+set signal_layers $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set clock_layers $::env(MIN_CLOCK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4-$::env(MAX_ROUTING_LAYER) 0.15
 
+# LEAF CLOCK NETS
+# The router gives the clock range only to non-leaf clock nets; after each
+# full route, flow/clock_leaf_route.tcl takes the leaf clock nets again on
+# the clock range.
+source $::env(FLOW_DIR)/clock_leaf_route.tcl
+
 # GLOBAL ROUTE
 global_route -congestion_iterations 50 -congestion_report_file $::env(REPORTS_DIR)/congestion.rpt -verbose
+route_leaf_clock_nets "first route"
 
 # REPAIR
 # Setup reads about 0.6 ns worse on global-route parasitics than after the
@@ -36,11 +45,15 @@ detailed_placement
 # The whole design, about a quarter of a minute: the incremental route after
 # the repair once ended with an edge usage of 65,535 (GRT-0229).
 global_route -congestion_iterations 50 -congestion_report_file $::env(REPORTS_DIR)/congestion_repair.rpt -verbose
+route_leaf_clock_nets "route after the repair"
 
 # ANTENNAS
 # The SRAM views give their inputs' gate area and their outputs' diffusion,
 # so nets into and out of the macros are judged like any other.
+# The diodes' incremental route takes the signal range, so the leaf clock
+# nets that received a diode are taken up to the clock range again.
 repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
+route_leaf_clock_nets "route after the antenna repair"
 check_antennas
 
 # TIMING
