@@ -565,30 +565,43 @@ freeze the outline is set so that (synthesised standard-cell area + macro area) 
 
 The macros stand in two rows, flush with the north and south core edges, with their pins facing
 the logic band between the rows (north row R0, south row MX), in data-flow order from west to
-east: north ACC0, PERM, XFA, EST0; south ACC1, XFB, CORR, EST1. Each row holds 2,303 um of macro.
-The channels between macros in a row carry only the power grid and are blocked for placement.
+east: north ACC0, XFA, PERM, EST0; south ACC1, XFB, CORR, EST1. Each row holds one accumulator
+bank, one transform memory and two 1024 x 32 SRAMs, 2,303.25 um of macro; the macro widths allow
+no other split of the eight into two rows. XFA and XFB, which the correlator reads and writes
+64 bits wide, stand one above the other so that the correlator lies between them; PERM and
+CORR stand at the correlator-deconvolver boundary. The channels between macros in a row are as
+wide as the two macros' halos, carry no grid of their own and are blocked for placement. No
+macro stands in the band.
 
-The logic band, about 850 um tall, holds from west to east: capture and sequence at the west
-pins, the accumulator between ACC0 and ACC1, the correlator between PERM/XFA and XFB, the
-deconvolver between EST0 and CORR/EST1, and the report and registers at the east pins. Every
-SRAM's output registers sit at its pin edge. The clock trunk runs along the band's centre line
-and never through a macro channel.
+The logic band, 798 um tall, holds from west to east: capture and sequence at the west pins, the
+accumulator between ACC0 and ACC1, the correlator between XFA and XFB, the deconvolver between
+PERM/EST0 and CORR/EST1, and the report and registers at the east pins. Every SRAM's output
+registers sit at its pin edge. The clock trunk runs along the band's centre line and never
+through a macro channel.
 
-If the 56% outline is narrower than the two rows need (a core width under about 2,380 um),
-PERM and CORR leave the rows and stand in the band at the accumulator-correlator and
-correlator-deconvolver boundaries, with their pins facing the band centre.
+Release 1.1 stood PERM and CORR in the band, staggered, because the core was narrower than four
+macros and channels of about 25 um need (2,380 um). The two left one 64 um strip for every route
+across the band, and global placement gave up at a weighted congestion of 1.166 (congestion
+record). The channels need no more than the halos: the TopMetal1 straps cross the whole block and
+each SRAM's own grid reaches its pins (Power grid). The floorplan stops if a channel would be
+narrower than one halo, 10 um.
 
 At RTL freeze (RTL of commit f04b2e3) the synthesised standard cells, 33,050 without ABC's
 buffers and the tie cells (38,831 with them), take 458,717 um2 at the slow corner, and the
 eight SRAMs 1,616,958 um2 (``make utilization``). The 56% outline is a die of 2,383.20 x
 1,591.38 um (3,792,577 um2) around a core of 2,363.04 x 1,568.70 um, 4,923 sites by 415 rows,
-with margins of 10.08 and 11.34 um on the site and row grids. The core is narrower than
-2,380 um, so the rows hold ACC0, XFA, EST0 and ACC1, XFB, EST1, 1,886.6 um of macro each with
-two channels of about 238 um, and the band is 798 um tall. PERM stands in R0 across the mouth
-of the ACC0-XFA channel, north of the band's centre line, and CORR in MX across the mouth of
-the XFB-EST1 channel, south of it, each midway between the centre line and its row.
-Utilization is 56.0% at synthesis, 56.8% after the floorplan and 58.9% after placement with the
-scan flops and repair.
+with margins of 10.08 and 11.34 um on the site and row grids. Utilization is 56.0% at synthesis,
+56.8% after the floorplan and 58.9% after placement with the scan flops and repair (RTL freeze).
+
+The floorplan of commit 25b8c99 puts the lower-left corners at x = 10.08 um (ACC0, ACC1),
+715.20 um (XFA, XFB), 1,519.68 um (PERM, CORR) and 1,956.48 um (EST0, EST1), with channels of
+19.63, 20.16 and 20.00 um in the north row and 19.63, 20.00 and 20.16 um in the south row; the
+band runs from y = 396.71 to 1,194.67 um. On it, with the global and detailed route of commit
+7fb4ccf (build of this machine, congestion record, section "Release 1.2: the macros in two
+rows"), global placement reached its congestion target at the first routability iteration
+(weighted congestion 1.0048, final 1.0004, against 1.1362 and giving up for commit 6a49d8e) and
+the global route ended without overflow. Release 1.2's target, a final weighted congestion below
+1.0, is missed by 0.0004; what was tried is in the congestion record.
 
 The sign-off limits hold this outline as two goals that every whole sign-off run measures: the die
 area at most 3,792,577 um2 and the width-to-height ratio between 1.49 and 1.51 (2,383.20 /
@@ -599,7 +612,9 @@ Power grid
 ----------
 
 Metal1 rails feed the rows. Metal5 horizontal straps run over the band and across the macros'
-Metal4 supply pins (``VDD!``, ``VDDARRAY!``, ``VSS!``). TopMetal1 vertical straps are the
+Metal4 supply pins (``VDD!``, ``VDDARRAY!``, ``VSS!``). The power-grid stage finds the SRAMs by
+query and stops unless every Metal4 shape of every supply pin of every SRAM carries a
+Metal4-Metal5 via of its net and no VDD shape touches a VSS shape (``flow/sram_power.py``). TopMetal1 vertical straps are the
 block's supply pins. Nothing is drawn on TopMetal2, which belongs to the chip grid. Signals and
 clocks route on Metal2 to Metal5. The chip feeds the block where its TopMetal2 grid, at the pitch
 given in the integration notes, crosses the TopMetal1 straps, and the static drop on each rail

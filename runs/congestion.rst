@@ -121,3 +121,115 @@ looked into. The timing-driven pass after it
 ``flow/congestion_regions.py`` fails with ``CONGESTION REGIONS FAIL`` and exit status 1 on a
 missing database (seen: ``CONGESTION REGIONS FAIL: no database '/nonexistent.odb'``) and on a
 database without guides (seen on ``4_cts.odb``: ``CONGESTION REGIONS FAIL: no guides in``).
+
+Release 1.2: the macros in two rows
+===================================
+
+Cause, from the record above: the staggered inner macros ``u_mem_perm`` and ``u_mem_corr`` left
+one 64 um strip through which every route across the band had to pass. The floorplan of commit
+25b8c99 (``flow/floorplan.tcl``) takes both out of the band: the eight SRAMs stand in two rows of
+four, 2,303.25 um of macro each, with three channels of 19.6 to 20.2 um, north ACC0, XFA, PERM,
+EST0 and south ACC1, XFB, CORR, EST1 (specification, Floorplan, gives the data-flow reasons). The
+band, 396.71 to 1,194.67 um, holds no macro over the full core width. The pins are where they were:
+a script read every bterm of the new floorplan database and compared it with
+``views/1.1/hinterland_lwr.lef``, 153 of 153 signal pins the same layer and rectangle (a one-off
+check, not kept in the flow). The power-grid stage's check ``flow/sram_power.py`` passed on the new
+grid: every Metal4 supply pin shape of the eight SRAMs carries 2 or more Metal4-Metal5 vias of its
+net, and no VDD shape touches a VSS shape.
+
+Runs
+----
+
+All on this machine from commit 6a49d8e's RTL, ``make global-route report``, each in its own build
+variant; every figure below is from the named run's logs and reports.
+
+- ``today``: commit 6a49d8e itself (a ``git archive`` of it built in its own folder, one thread),
+  the reference for "today's" figures.
+- ``rows-1``: the two-row floorplan with north ACC0, PERM, XFA, EST0 (three threads), and the
+  leaf clock-net step of commit 7fb4ccf in an earlier form (no step after the antenna repair).
+- ``rows-2``: the floorplan of commit 25b8c99 (north ACC0, XFA, PERM, EST0) with the global and
+  detailed route of commit 7fb4ccf (three threads). The scripts were those of the two commits,
+  apart from the comment above the macro rows in ``flow/floorplan.tcl``, written after the run.
+- ``rows-2`` with ``-routability_target_rc_metric 0.99`` in ``flow/global_place.tcl``, with
+  ``PLACE_DENSITY`` 0.55 and 0.50, and with ``grt::set_skip_large_fanout 1000`` (the 1,524-terminal
+  gated deconvolver clock left out of the estimate): each stopped after global placement. None of
+  these settings is in the flow.
+
+Global placement (``3_1_global_place.log``):
+
+.. code-block:: text
+
+   run                routability iterations (GPL-0047)             end                      final (GPL-1005)
+   today              1.1675 1.1466 1.1467 1.1537 1.1462            gives up (GPL-0089)      1.1362
+   rows-1             1.0073                                         target met (GPL-0090)    1.0031
+   rows-2             1.0048                                         target met (GPL-0090)    1.0004
+   rows-2, target 0.99 1.0048 1.0023 1.0022 1.0018 1.0015            gives up (GPL-0089)      1.0005
+   rows-2, density 0.55 1.0041                                       target met (GPL-0090)    (stopped)
+   rows-2, density 0.50 1.0015                                       target met (GPL-0090)    (stopped)
+   rows-2, skip 1000  1.0048                                         target met (GPL-0090)    1.0004
+
+Global route (``5_1_global_route.log``, final congestion report of the stage; the picture's count
+from ``flow/congestion_png.py``):
+
+.. code-block:: text
+
+   run       overflow   Metal2   Metal3   Metal4   Metal5   wirelength   cells over capacity by the guides
+   today     0          38.46%   33.01%   11.70%    9.06%   2,735,733 um   135
+   rows-1    0          42.06%   35.06%   11.09%    7.53%   2,737,123 um    49
+   rows-2    0          39.92%   32.06%   11.24%    7.03%   2,603,980 um    42
+
+``runs/congestion.png`` is the picture of ``rows-2`` (``make global-route`` wrote it); its few
+cells at capacity lie inside the deconvolver's logic and along the register rows of ``u_regs``
+that hold the kernel, not between macros. ``runs/placement.png``, ``runs/timing_place_func.txt``
+and ``runs/timing_place_shift.txt`` are those of ``rows-2``.
+
+Against the targets: global placement no longer gives up, and the global route has no overflow,
+but the weighted congestion ends at 1.0004, not below 1.0. The estimate stays at 1.00 whatever
+the spreading: the routability mode asked for 0.99 inflated four times and stopped at 1.0015; a
+density of 0.55 or 0.50 gave 1.0041 and 1.0015 at the first iteration; leaving out the gated
+clock net changed nothing in the fourth decimal. The cause of that floor was not found; the
+placer's congestion map is not written by the flow, and ``gui::dump_heatmap Routing`` has no data
+in a batch session.
+
+Timing
+------
+
+Placement (``runs/timing_place_func.txt``, slow corner, setup WNS and hold WNS):
+
+.. code-block:: text
+
+   clock        today setup   rows-2 setup   today hold   rows-2 hold
+   clk_cfg            4.979          4.990        0.270         0.289
+   clk_cfg_o          7.246          7.728        0.383         0.379
+   clk_core           0.648          0.353       -0.690        -0.676
+   clk_core_o         3.982          4.363        0.928         0.634
+   clk_smp            0.041          0.105        0.397         0.404
+
+The worst clk_core path of ``rows-2`` at placement is a scan-data path, ``scan_in[3]`` to the
+SCD pin of ``u_deconvolver/ratio_saved[2][9]`` (one level, 0.353 ns): the chains that the place
+stage stitches start at the west pins and this one enters the deconvolver first. The worst
+functional clk_core path is in the deconvolver at 1.012 ns against 0.648 ns today; the
+accumulator's worst path fell from 2.825 to 1.872 ns.
+
+Global route (the stage's summary, ``global_route_timing.txt``, after its repair; ns):
+
+.. code-block:: text
+
+   clock          corner   today setup (TNS)     rows-2 setup (TNS)    today hold   rows-2 hold
+   clk_cfg        slow     1.024                 0.840                 0.319        0.373
+   clk_cfg        fast     5.634                 5.504                 0.103        0.119
+   clk_core       slow    -0.225 (-0.473, 5)    -0.095 (-0.226, 5)     0.088       -0.045
+   clk_core       fast     1.529                 1.559                -0.526       -0.548
+   clk_smp        slow     0.404                 0.304                 0.247        0.278
+   clk_smp        fast     0.593                 0.765                 0.149        0.155
+   scan_clk_core  slow     8.380                 6.987                 0.088       -0.045
+   scan_clk_core  fast    14.797                14.205                -0.562       -0.584
+
+clk_core setup is better by 0.13 ns (TNS halved); clk_cfg and clk_smp setup are lower but over
+0.3 ns. Hold is not: clk_core at slow goes from +0.088 to -0.045 ns, at an SRAM input
+(``u_mem_perm/u_macro/A_DIN[22]``), and at fast from -0.526 to -0.548 ns. The fast-corner hold
+failures of both runs are the same kind of path, ``scan_in`` ports to the first SCD pin of a
+chain (seven endpoints in each, read with ``report_checks`` on both ``5_1_grt.odb``), which the
+stage's hold repair does not fix in either run (``RSZ-0064``). ``rows-2`` also carries the leaf
+clock-net step, which moves 72 mm of leaf clock wire from Metal2/Metal3 to Metal4/Metal5 and so
+changes clock arrival; the two changes were not separated by a run.
