@@ -293,6 +293,10 @@ Metal3. Whether each segment lies inside a pin cell was not checked. A finer rou
 next things to try; neither was tried. The detailed-route stage's bound is therefore 80%, a guard
 against the 46% of releases 1.0 and 1.1 coming back, not the 95% aimed at.
 
+The detailed-route stage was run again with the bound of commit dd34c4c (the same guides; 22
+minutes, the same violation counts in each iteration and antenna round): the same tables to the
+micrometre, ``CLOCK LAYERS PASS: 84.2% of the clock wire on Metal4 and Metal5 ..., at least 80%``.
+
 Not done: timing and clock skew after the detailed route were not measured (no finish, extraction
 or clock report was run on this layout); the global-route stage's timing summary with the leaf
 step is in the congestion record.

@@ -135,7 +135,11 @@ a script read every bterm of the new floorplan database and compared it with
 ``views/1.1/hinterland_lwr.lef``, 153 of 153 signal pins the same layer and rectangle (a one-off
 check, not kept in the flow). The power-grid stage's check ``flow/sram_power.py`` passed on the new
 grid: every Metal4 supply pin shape of the eight SRAMs carries 2 or more Metal4-Metal5 vias of its
-net, and no VDD shape touches a VSS shape.
+net, and no VDD shape touches a VSS shape. It ends with ``SRAM POWER FAIL`` and exit status 1 on
+a missing database (``no database '/nonexistent.odb'``), on the scan database, which has no grid
+(``no special net VDD``), on a copy of the grid database with PERM moved 8.4 um east after the
+grid was built (104 supply pin shapes without a via) and on a copy with a VSS shape laid on a
+VDD Metal5 strap (``VDD and VSS touch on Metal5``); all four were seen.
 
 Runs
 ----
