@@ -301,7 +301,7 @@ foreach inst $block_gates {
   lappend fixed_spans [list [$box yMin] $gate_x1 $driver_x1 "driver of [$inst getName]"]
   incr index
 }
-utl::info FLW 9 [format "%d unit and bank clock gates in %d rows north of the root, from x = %.2f um" \
+utl::info FLW 11 [format "%d unit and bank clock gates in %d rows north of the root, from x = %.2f um" \
   [llength $block_gates] [expr {([llength $block_gates] + $gates_per_row - 1) / $gates_per_row}] $block_x0]
 
 foreach port {clk_core_o clk_cfg_o} {
