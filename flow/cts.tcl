@@ -419,7 +419,9 @@ estimate_parasitics -placement
 # its driver, the largest that fit the difference, in two rounds, the second
 # on the arrivals that the first gave. Before that, the clk_cfg domain as a
 # whole gets delay cells between its dividing gate and that gate's driver if
-# its free registers' mean lies more than 0.08 ns before the same target.
+# its free registers' mean lies more than 0.08 ns before the same target, also
+# in two rounds, the first 0.1 ns short: a cell's delay on its real load came
+# out longer than the table's, and one round overshot by 0.3 ns.
 source $::env(FLOW_DIR)/clock_latency.tcl
 set delay_cells {sg13g2_dlygate4sd3_1 0.55e-9 sg13g2_dlygate4sd2_1 0.33e-9 sg13g2_dlygate4sd1_1 0.26e-9 sg13g2_buf_2 0.12e-9 sg13g2_buf_1 0.08e-9}
 proc clock_of_gate {gate} {
@@ -511,14 +513,17 @@ set cfg_gate [find_inst u_clocks/u_gate_cfg/u_cell]
 set means [tree_means [concat $unit_gates [list $cfg_gate]]]
 lassign [largest_tree [tree_means $unit_gates]] target reference largest
 set cfg_offset [expr {$target - [lindex [dict get $means [$cfg_gate getName]] 0]}]
-set cfg_cells {}
-if {$cfg_offset >= 0.08e-9} {
-  set cfg_cells [add_delay $cfg_gate [expr {$cfg_offset - 0.05e-9}]]
-  detailed_placement
-  estimate_parasitics -placement
+set cfg_cells 0
+foreach round {1 2} {
+  set need [expr {$target - [lindex [dict get [tree_means [list $cfg_gate]] [$cfg_gate getName]] 0] - ($round == 1 ? 0.1e-9 : 0.0)}]
+  if {$need >= 0.08e-9} {
+    incr cfg_cells [llength [add_delay $cfg_gate $need]]
+    detailed_placement
+    estimate_parasitics -placement
+  }
 }
 utl::info FLW 74 [format "clk_cfg free registers %+.3f ns from the target %.3f ns at slow (%s, %d registers): %d delay cells ahead of the clk_cfg trees" \
-  [expr {-$cfg_offset * 1e9}] [expr {$target * 1e9}] $reference $largest [llength $cfg_cells]]
+  [expr {-$cfg_offset * 1e9}] [expr {$target * 1e9}] $reference $largest $cfg_cells]
 foreach round {1 2} {
   set means [tree_means $unit_gates]
   lassign [largest_tree $means] target reference largest
@@ -535,6 +540,21 @@ foreach round {1 2} {
   utl::info FLW 72 [format "gated trees, round %d: target %.3f ns at slow (%s, %d registers), %d delay cells" \
     $round [expr {$target * 1e9}] $reference $largest $round_cells]
 }
+# The clk_smp branch, set above to the clk_core mean of the unbalanced trees,
+# follows the clk_core mean that the balance gave.
+set smp_gate [find_inst u_clocks/u_gate_smp/u_cell]
+set smp_offset [expr {[mean_latency clk_core] - [mean_latency clk_smp]}]
+set smp_cells 0
+foreach round {1 2} {
+  set need [expr {[mean_latency clk_core] - [mean_latency clk_smp] - ($round == 1 ? 0.1e-9 : 0.03e-9)}]
+  if {$need >= 0.08e-9} {
+    incr smp_cells [llength [add_delay $smp_gate $need]]
+    detailed_placement
+    estimate_parasitics -placement
+  }
+}
+utl::info FLW 76 [format "clk_smp registers %+.3f ns from the clk_core mean after the balance: %d delay cells ahead of the clk_smp tree" \
+  [expr {-$smp_offset * 1e9}] $smp_cells]
 set spread {}
 dict for {name value} [tree_means $unit_gates] {
   lappend spread [expr {[lindex $value 0] * 1e9}]
@@ -620,19 +640,19 @@ foreach iterm $sram_clock_pins {
   # Those within 400 um, or the four nearest where fewer lie so close.
   set nearby [lsort -integer -index 0 $nearby]
   set reach [expr {max(400 * $dbu, [lindex [lindex $nearby [expr {min(3, [llength $nearby] - 1)}]] 0])}]
+  # Nets that are early by at least 0.1 ns, nearest first: delay cells then
+  # fill the difference, which a net's estimate alone never met within the
+  # plan's 0.1 ns once its wire to the macro was counted.
   set candidates {}
   foreach item $nearby {
     lassign $item distance net
-    if {$distance <= $reach} {
-      set arrival [clock_rise [[$net getFirstDriverInst] getName]/X]
-      set early [expr {$target - $arrival - $sram_buffer_delay}]
-      if {$early >= -0.05e-9} {
-        lappend candidates [list $early $net]
-      }
+    set arrival [clock_rise [[$net getFirstDriverInst] getName]/X]
+    if {$target - $arrival - $sram_buffer_delay >= 0.1e-9} {
+      lappend candidates [list $distance $net]
     }
   }
   if {[llength $candidates] == 0} {
-    utl::error FLW 75 "every free clk_core tree net within reach of [$iterm getName] is too late"
+    utl::error FLW 75 "no free clk_core tree net early enough for [$iterm getName]"
   }
   incr sram_buffers
   set buffer [odb::dbInst_create $block $sram_buffer_master sram_clock_buffer_$sram_buffers]
@@ -643,53 +663,37 @@ foreach iterm $sram_clock_pins {
   $buffer setPlacementStatus PLACED
   [$buffer findITerm X] connect $pin_net
   $iterm connect $pin_net
-  # The four nets whose estimate lies nearest are tried on the pin itself; the
-  # nearest stays, and delay cells ahead of the buffer fill what is left if
-  # the pin is still early.
-  set tried {}
-  foreach candidate [lsort -real -index 0 [lmap item $candidates {list [expr {abs([lindex $item 0])}] [lindex $item 1]}]] {
-    if {[llength $tried] == 4} {
-      break
-    }
-    lappend tried [lindex $candidate 1]
-  }
-  set best "NULL"
-  foreach net $tried {
-    [$buffer findITerm A] connect $net
-    set error [pin_error $iterm $target [list $net $pin_net]]
-    [$buffer findITerm A] disconnect
-    estimate_nets [list $net]
-    if {$best eq "NULL" || $error < $best_error} {
-      set best $net
-      set best_error $error
-    }
-  }
+  # The nearest of them feeds the buffer; delay cells ahead of the buffer fill
+  # what is left, in two rounds.
+  set best [lindex [lindex [lsort -integer -index 0 $candidates] 0] 1]
   [$buffer findITerm A] connect $best
   estimate_nets [list $best $pin_net]
-  set left [expr {$target - [clock_rise [$iterm getName]]}]
   set padding 0
-  if {$left >= 0.08e-9} {
-    set load [$buffer findITerm A]
-    set stub $best
-    set added 0.0
-    foreach {master delay} $delay_cells {
-      while {$left - $added >= $delay} {
-        incr delay_count
-        incr padding
-        set cell [odb::dbInst_create $block [[ord::get_db] findMaster $master] clock_delay_$delay_count]
-        set net [odb::dbNet_create $block clock_delay_net_$delay_count]
-        $net setSigType CLOCK
-        $load disconnect
-        [$cell findITerm A] connect $stub
-        [$cell findITerm X] connect $net
-        $load connect $net
-        set stub $net
-        $cell setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
-        $cell setPlacementStatus PLACED
-        set added [expr {$added + $delay}]
+  set load [$buffer findITerm A]
+  set stub $best
+  foreach round {1 2} {
+    set left [expr {$target - [clock_rise [$iterm getName]]}]
+    if {$left >= 0.08e-9} {
+      set added 0.0
+      foreach {master delay} $delay_cells {
+        while {$left - $added >= $delay} {
+          incr delay_count
+          incr padding
+          set cell [odb::dbInst_create $block [[ord::get_db] findMaster $master] clock_delay_$delay_count]
+          set net [odb::dbNet_create $block clock_delay_net_$delay_count]
+          $net setSigType CLOCK
+          $load disconnect
+          [$cell findITerm A] connect $stub
+          [$cell findITerm X] connect $net
+          $load connect $net
+          set stub $net
+          $cell setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+          $cell setPlacementStatus PLACED
+          set added [expr {$added + $delay}]
+        }
       }
+      estimate_parasitics -placement
     }
-    estimate_parasitics -placement
   }
   set best_error [expr {abs([clock_rise [$iterm getName]] - $target)}]
   utl::info FLW 60 [format "%s through sram_clock_buffer_%d from %s with %d delay cells, %.3f ns from its registers' mean less 0.2 ns" \

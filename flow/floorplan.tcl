@@ -290,6 +290,7 @@ set pair_width [expr {([$gate_master getWidth] + [$driver_master getWidth]) / do
 set gates_per_row 8
 set block_x0 [expr {$band_centre_x - $gates_per_row * $pair_width / 2.0}]
 set root_row_y [expr {[lindex [[lindex $dividers 0] getLocation] 1] / double($dbu)}]
+set row_height [expr {[[[lindex [$block getRows] 0] getSite] getHeight] / double($dbu)}]
 set index 0
 foreach inst $block_gates {
   set column [expr {$index % $gates_per_row}]
