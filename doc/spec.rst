@@ -1011,7 +1011,13 @@ beside one of its ten nearest flops or ports, on the same chain or another whose
 within 5% of the mean (400 to 443 flops), trades two flops, reverses a stretch of one chain, or
 moves one of a port's ten nearest flops to the end of the port's chain (or trades it with the
 flop there), whenever that lowers the sum over the stitches of span + 0.02 (span - 150 um)^2
-for spans over 150 um. Spans in the search are between flop centres and port pins. Every
+for spans over 150 um. A stitch still over 300 um after the search then loses the flop at one
+of its ends to the place on any chain where it adds least, or takes a flop of another chain,
+whichever leaves the longest stitch shortest, with chain lengths within 8% of the mean: on the
+placement of commit 279a0ac, with the spare flip-flops and the two-row floorplan, the search left
+a stitch of 661 um from the first flop of chain 3, a reset synchroniser's second stage beside the
+west pins, to the start of its ring, and this pass took it to 300 um (8 flops moved). Spans in
+the search are between flop centres and port pins. Every
 choice sorts on positions and names, never on database handles, so the same placement gives
 the same order. No chain ends on the first stage of a reset
 synchroniser (a flop whose D input is ``rst_core_n`` or ``rst_cfg_n`` through buffers): if one

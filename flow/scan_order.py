@@ -21,7 +21,9 @@ or another whose length stays within LENGTH_SLACK of the mean, trades two flops,
 stretch of one chain, or moves one of a port's NEIGHBOURS nearest flops to the chain's end at
 that port (or trades it with the flop there), whenever that lowers the sum over stitches of
 span + PENALTY * (span - KNEE)^2 for spans over KNEE. Spans are
-Manhattan distances between flop centres and port pins. No chain ends on a reset synchroniser's
+Manhattan distances between flop centres and port pins. A stitch still over LONG loses the flop
+at one of its ends to the place, on any chain, where it adds least, or takes a flop of another
+chain, whichever leaves the longest stitch shortest. No chain ends on a reset synchroniser's
 first stage. Every choice is made by sorting on positions and names, so the order is the same
 from the same placement.
 """
@@ -37,6 +39,8 @@ KNEE = 150.0         # um; longer stitches cost quadratically more
 PENALTY = 0.02       # per um, for the quadratic part
 LENGTH_SLACK = 0.05  # chain lengths within 5% of the mean
 PASSES = 100
+LONG = 300.0         # um; stitches still longer after the search lose a flop to a cheaper place
+LONG_SLACK = 0.08    # chain lengths within 8% of the mean for those moves
 
 
 def fail(message):
@@ -411,6 +415,85 @@ def improve(chains, where_xy, ports_in, ports_out):
     return chains
 
 
+def shorten_long(chains, where_xy, ports_in, ports_out, first):
+    """Stitches still over LONG after the local search: a flop at either end of the longest moves
+    to the place, on any chain, where it adds least, or a flop of another chain moves into the
+    longest, whichever leaves the longest of the stitches that the move makes or leaves shortest,
+    if that is shorter than the longest; chain lengths stay within LONG_SLACK of the mean, and a reset
+    synchroniser's first stage never goes to a chain's end. Repeats until no stitch is over LONG or
+    no move shortens the longest."""
+    mean = sum(len(c) for c in chains) / CHAINS
+    low, high = math.floor(mean * (1 - LONG_SLACK)), math.ceil(mean * (1 + LONG_SLACK))
+
+    def span(a, b):
+        return abs(a[0] - b[0]) + abs(a[1] - b[1])
+
+    def point(k, i):
+        if i < 0:
+            return ports_in[k]
+        if i >= len(chains[k]):
+            return ports_out[k]
+        return where_xy[chains[k][i]]
+
+    moves = 0
+    for _ in range(200):
+        longest = None
+        for k in range(CHAINS):
+            for i in range(-1, len(chains[k])):
+                length = span(point(k, i), point(k, i + 1))
+                if longest is None or length > longest[0]:
+                    longest = (length, k, i)
+        if longest[0] <= LONG:
+            break
+        length, k, i = longest
+        best = None
+        for j in (i, i + 1):
+            if j < 0 or j >= len(chains[k]) or len(chains[k]) <= low:
+                continue
+            name = chains[k][j]
+            xy = where_xy[name]
+            gap = span(point(k, j - 1), point(k, j + 1))
+            if gap >= length:
+                continue
+            chains[k].pop(j)
+            for c in range(CHAINS):
+                if c != k and len(chains[c]) >= high:
+                    continue
+                last = len(chains[c]) - (1 if name in first else 0)
+                for place in range(0, last + 1):
+                    a = point(c, place - 1)
+                    b = point(c, place)
+                    worst = max(gap, span(a, xy), span(xy, b))
+                    added = span(a, xy) + span(xy, b) - span(a, b)
+                    if worst < length and (best is None or (worst, added) < (best[0], best[1])):
+                        best = (worst, added, k, j, c, place, name)
+            chains[k].insert(j, name)
+        # Or a flop of another chain moves into the long stitch.
+        if len(chains[k]) < high:
+            a, b = point(k, i), point(k, i + 1)
+            for c in range(CHAINS):
+                if c == k or len(chains[c]) <= low:
+                    continue
+                for j, name in enumerate(chains[c]):
+                    xy = where_xy[name]
+                    if max(span(a, xy), span(xy, b)) >= length:
+                        continue
+                    if name in first and i + 1 == len(chains[k]):
+                        continue
+                    gap = span(point(c, j - 1), point(c, j + 1))
+                    worst = max(gap, span(a, xy), span(xy, b))
+                    added = span(a, xy) + span(xy, b) - span(a, b) + gap - span(point(c, j - 1), xy) - span(xy, point(c, j + 1))
+                    if worst < length and (best is None or (worst, added) < (best[0], best[1])):
+                        best = (worst, added, c, j, k, i + 1, name)
+        if best is None:
+            break
+        _, _, k, j, c, place, name = best
+        chains[k].pop(j)
+        chains[c].insert(place, name)
+        moves += 1
+    return moves
+
+
 def main():
     if len(sys.argv) != 3:
         fail("usage: scan_order.py INPUT OUTPUT")
@@ -418,6 +501,8 @@ def main():
     chains = ring_order(core, obstacles, ports_in, ports_out, flops)
     where_xy = {name: (x, y) for name, x, y, _ in flops}
     chains = improve(chains, where_xy, ports_in, ports_out)
+    first = {name for name, _, _, is_first in flops if is_first}
+    shortened = shorten_long(chains, where_xy, ports_in, ports_out, first)
     # No chain ends on a reset synchroniser's first stage: the last flop that is not one
     # moves to the end.
     first = {name for name, _, _, is_first in flops if is_first}
@@ -438,7 +523,8 @@ def main():
         spans += [abs(a[0] - b[0]) + abs(a[1] - b[1]) for a, b in zip(points, points[1:])]
     print(f"scan_order: {len(flops)} flops on {CHAINS} chains of "
           f"{' '.join(str(len(c)) for c in chains)}; centre-to-centre spans total {sum(spans):.0f} um, "
-          f"longest {max(spans):.0f} um, over 200 um {sum(s > 200 for s in spans)}")
+          f"longest {max(spans):.0f} um, over 200 um {sum(s > 200 for s in spans)}; "
+          f"{shortened} flops moved off stitches over {LONG:.0f} um")
 
 
 if __name__ == "__main__":
