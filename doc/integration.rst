@@ -7,7 +7,9 @@ note gives what the chip must provide and what it can rely on. The views that th
 (GDS, LEF, Liberty models, netlist, SPEF and constraints) are listed in the section "Hand-off
 views" below.
 
-Unless a table names another run, every figure here comes from release 1.0 (commit 0ebbe95,
+The section "Release 1.2" below gives what the current release changes for the chip; its
+figures come from its release run and read TBD until it is made. Unless a table names another
+run, every other figure here comes from release 1.0 (commit 0ebbe95,
 whole sign-off run of the fresh-clone build), called release 1.0 below. That build is a fresh
 clone of commit 688ae83 (RTL 8acaf7b) built by ``make views`` from an empty build folder; its
 views were committed as 0ebbe95, and ``make signoff`` on the clone at 0ebbe95 ran the whole
@@ -24,36 +26,41 @@ the core, the pin positions, the supply straps and the SRAM positions of release
 compared with the figures that this note gave for that run and are the same, and the abstract
 LEF of release 1.0 is byte-identical to the one committed from the view run of b20cb34.
 
-Release 1.1
+Release 1.2
 -----------
 
-Release 1.1 differs from release 1.0.1 in one field: bits [6:2] of the report header beat carry
-the correlation shift with which the record was computed (``doc/interface.rst``, Report port),
-where releases 1.0 and 1.0.1 send 0. A host bridge that scales records can take the shift from
-the header in place of a ``SHIFT`` register read. Bit 7 stays 0, and the ports, pins, register
-map, clocks, resets, supplies and scan chains are those of release 1.0.1. The change is a
-functional ECO on release 1.0.1's routed database: 36 cells were added and 35 removed beside the
-report FIFO, no start cell moved, and the clock tree is unchanged (release 1.1 design note).
+Release 1.2 is a new implementation of release 1.1's function (release 1.2 design note). The
+register map, the report format with the correlation shift in bits [6:2] of the header beat
+(``doc/interface.rst``, Report port; since release 1.1) and every cycle count are release 1.1's.
+What the chip sees of the change:
 
-Take release 1.1's views in place of 1.0.1's:
+- **Pins: nothing.** The outline (2,383.20 x 1,591.38 um) and every pin, signal and supply, keep
+  release 1.1's layer, shape and position. ``make lef-pins`` compares 1.2's abstract with release
+  1.1's (``views/1.1/hinterland_lwr.lef``): size, and each pin's direction, use, layers and
+  shapes; ``make signoff`` runs it. On 1.2's abstract: TBD. At the floorplan of commit 25b8c99 a
+  one-off script (not kept) compared every signal pin of the floorplan database with that LEF:
+  153 of 153 the same layer and rectangle (congestion record, section "Release 1.2: the macros in
+  two rows").
+- **Constraints: none changed.** ``constraints/func.sdc``, ``constraints/shift.sdc`` and
+  ``constraints/environment.sdc`` are release 1.1's, and so are the port budgets (Port budgets).
+- **Timing at the ports** is that of 1.2's Liberty models, written by ``make views`` from 1.2's
+  database: TBD. The figures in the sections below are release 1.0's until the release 1.2 run
+  replaces them; the clock arrival at the block's registers and at ``clk_core_o`` and
+  ``clk_cfg_o`` changes with the new clock tree: TBD.
+- **Macros inside the block.** The eight SRAMs stand in two rows (Halo and keep-outs). Nothing of
+  this reaches the outline or the pins.
+- **Spare cells** over the logic band (Spare cells below; ``doc/spares.rst`` gives the bound and
+  the derivation, ``doc/spare_positions.rst`` the clusters, their places and their cells).
+- **Scan chains.** Eight chains between the same ports, stitched again after detailed placement,
+  domains mixed, with the spare flops on them; the chain lengths of the release: TBD (Scan).
+- **Power:** over the window of sustained records and over the whole workload run, TBD; static IR
+  drop, TBD. The power-grid script (``flow/pdn.tcl``), ``flow/power_sources.tcl`` and the feed
+  points (``signoff/power_sources.toml``) are unchanged since release 1.1 (``git diff v1.1``).
+  Whether 1.2's TopMetal1 supply straps equal 1.1's is decided by ``make lef-pins`` on 1.2's
+  abstract, which compares the supply pins too: TBD.
 
-- ``views/1.1/``: the abstract LEF, which is byte for byte the LEF of 1.0.1, and the Liberty
-  models of both modes at slow, typical and fast. The models differ from 1.0.1's by less than
-  1 ps in their arcs, from the rerouted nets.
-- ``build/eco_1_1/views/`` of a build (``make eco-1.1-views``): GDS, netlist, SPEF and flat SDC
-  per corner, and the clock-tree report, all from the ECO database
-  ``build/eco_1_1/final/hinterland_lwr.odb``.
-
-The constraints (``constraints/func.sdc``, ``constraints/shift.sdc``) are unchanged. The new path
-from the clk_cfg ``SHIFT`` register to the clk_core FIFO header bits is timed like every path
-between the domains, as a synchronous single-cycle path, and needs nothing from the chip. The
-figures of the rest of this note are release 1.0's and hold for release 1.1 except where the
-release 1.1 run record (``runs/release_1_1.rst``) gives others. In the release 1.1 build the new
-path has +6.412 ns of setup slack at slow and +0.549 ns of hold slack at fast
-(``runs/timing_eco_1_1_new_path.txt``). The clock report counts 20 more clk_cfg to clk_core
-register pairs (5,821), and its figures are unchanged. The worst functional endpoint in clk_core
-has +0.366 ns at slow, 16 ps less than in 1.0.1 (``runs/timing_functional_eco_1_1.txt``). The
-block's worst setup and hold slacks are those of 1.0.1 in every mode and corner.
+Release 1.1's views, and what they change against release 1.0.1, are in the release history
+(``doc/releases.rst``, Release 1.1).
 
 Outline, pins and layers
 ------------------------
@@ -109,8 +116,13 @@ and the chip's wires meet them on Metal3 from outside the outline.
 
 Inside the block, every SRAM carries a 10 um placement halo, and the channels between the
 macros of a row are blocked for cells down to the band edge, so that they carry only the power
-grid. These keep-outs are the block's own and need nothing from the chip. The SRAMs stand as
-follows (lower-left corner of the placed macro):
+grid. These keep-outs are the block's own and need nothing from the chip. From release 1.2 the
+SRAMs stand in two rows of four, flush with the north and south core edges, pins towards the
+logic band, and no macro stands in the band (specification, Floorplan). Lower-left corner of each
+placed macro: x as the specification gives it for the floorplan of commit 25b8c99; y from the
+floorplan's rule (``flow/floorplan.tcl``: the south row at the core's lower edge, 11.34 um; the
+north row at the core's upper edge, 1,580.04 um, less the macro's height in the kit's LEF,
+385.37 um for the two-port and 336.46 um for the single-port macros):
 
 .. list-table::
    :header-rows: 1
@@ -123,35 +135,39 @@ follows (lower-left corner of the placed macro):
    * - ``u_mem_acc0``
      - RM_IHPSG13_2P_1024x32_c2_bm_bist
      - (10.08, 1,194.67), R0
-     - release 1.0 (DEF)
-   * - ``u_mem_acc1``
-     - RM_IHPSG13_2P_1024x32_c2_bm_bist
-     - (10.08, 11.34), MX
-     - release 1.0 (DEF)
+     - floorplan of 25b8c99
    * - ``u_mem_xfa``
      - RM_IHPSG13_1P_1024x64_c2_bm_bist
-     - (933.60, 1,243.58), R0
-     - release 1.0 (DEF)
-   * - ``u_mem_xfb``
-     - RM_IHPSG13_1P_1024x64_c2_bm_bist
-     - (933.60, 11.34), MX
-     - release 1.0 (DEF)
+     - (715.20, 1,243.58), R0
+     - floorplan of 25b8c99
+   * - ``u_mem_perm``
+     - RM_IHPSG13_1P_1024x32_c2_bm_bist
+     - (1,519.68, 1,243.58), R0
+     - floorplan of 25b8c99
    * - ``u_mem_est0``
      - RM_IHPSG13_1P_1024x32_c2_bm_bist
      - (1,956.48, 1,243.58), R0
-     - release 1.0 (DEF)
+     - floorplan of 25b8c99
+   * - ``u_mem_acc1``
+     - RM_IHPSG13_2P_1024x32_c2_bm_bist
+     - (10.08, 11.34), MX
+     - floorplan of 25b8c99
+   * - ``u_mem_xfb``
+     - RM_IHPSG13_1P_1024x64_c2_bm_bist
+     - (715.20, 11.34), MX
+     - floorplan of 25b8c99
+   * - ``u_mem_corr``
+     - RM_IHPSG13_1P_1024x32_c2_bm_bist
+     - (1,519.68, 11.34), MX
+     - floorplan of 25b8c99
    * - ``u_mem_est1``
      - RM_IHPSG13_1P_1024x32_c2_bm_bist
      - (1,956.48, 11.34), MX
-     - release 1.0 (DEF)
-   * - ``u_mem_perm``
-     - RM_IHPSG13_1P_1024x32_c2_bm_bist
-     - (606.24, 827.82), R0, in the band
-     - release 1.0 (DEF)
-   * - ``u_mem_corr``
-     - RM_IHPSG13_1P_1024x32_c2_bm_bist
-     - (1,629.12, 427.10), MX, in the band
-     - release 1.0 (DEF)
+     - floorplan of 25b8c99
+
+The logic band runs from y = 396.71 to 1,194.67 um. The release's own positions, read from its
+database: TBD. Releases 1.0 to 1.1 stood ``u_mem_perm`` and ``u_mem_corr`` in the band, staggered;
+their positions are in the integration notes of those commits.
 
 Power
 -----
@@ -497,6 +513,9 @@ mode pins static in each mode. Only two modes are timed: functional mode and shi
    * - chains and lengths
      - 8: chains 0 to 6 of 422 flops, chain 7 of 420 flops (3,374 scan flops)
      - ``make scan-flush`` on the ECO netlist of the release 1.0 build
+   * - chains and lengths, release 1.2
+     - 8, spare flops included: TBD
+     - ``make scan-flush`` on the ECO netlist of the release 1.2 build
    * - ``scan_clk``
      - 25 MHz (40 ns), shift only
      - ``constraints/shift.sdc``
@@ -518,8 +537,16 @@ them, keep the chains' contents when ``scan_mode`` falls. The chip leaves shift 
 ``scan_mode`` (40 and 80 ns); the outputs are not specified until each reset has taken effect,
 and the host loads the table again (specification, Test mode).
 
-The chains are built in the placement stage (``flow/place.tcl``) on the globally placed design
-by OpenROAD's ``execute_dft_plan`` with every clock domain mixed on a chain; their order is the
+From release 1.2 the placement stage stitches the chains again from the placement, once after
+global placement and once after detailed placement and repair, domains still mixed, each chain a
+ring out from its west ``scan_in`` pin and back to its ``scan_out`` pin (``flow/scan_order.py``,
+``flow/scan_stitch.tcl``; specification, Test mode, Scan chain order). ``make functional-paths``
+measures every stitch from the previous scan flop or ``scan_in`` pin through buffers and fails
+on one over 400 um. In the run of commit 9ab11bd the longest routed stitch was 363 um and the
+chains held 404 to 443 flops (specification, Scan chain order); the release's figures: TBD.
+
+In releases 1.0 to 1.1, the rest of this section, the chains were built in the placement stage
+(``flow/place.tcl``) on the globally placed design by OpenROAD's ``execute_dft_plan`` with every clock domain mixed on a chain; their order is the
 one that command gives, and the flow changes it only where a chain would end on the first stage
 of a reset synchroniser. The stitches follow the placement: ``make functional-paths`` measures,
 for each of the 3,374 scan data pins, the distance from its driving pin (x plus y), on the same
