@@ -2,7 +2,11 @@ Design review
 =============
 
 The plan was reviewed before any RTL was written, and a second set of cases was worked through
-the plan later. Each finding below has its failing case, the fix that the specification now
+the plan later. Rows R18 to R22 come from the review of the release 1.2 plan (release 1.2 design
+note), which also raised the target for routed clock wire on Metal4 and Metal5 from 80% to 95%,
+since pin access took only 1.2 of release 1.1's 136 mm; R23 and R24 are hazards of the release 1.2 clock gates found on reading
+the design note against the specification (Clocks, Test mode) when these rows were written. In
+the rows of release 1.2, ``TBD`` stands where the release run decides. Each finding below has its failing case, the fix that the specification now
 carries, and the test or run that shows it. The state column says what has been run; a row stays
 open until its test passes on the current RTL or layout.
 
@@ -184,3 +188,113 @@ corner that a host can reach, low a budget or bookkeeping fault.
        then a record whose header must carry 8; every header of every run is checked against
        the last ``SHIFT`` written.
      - bench passes (release 1.1 whole run of 525b0dd, ECO configuration)
+   * - R18
+     - Release 1.2's new clock gates against the tree's budgets: one gate level under the unit
+       gates (an ``sg13g2_slgcp_1`` driving a buffer) adds about 0.4 to 0.5 ns of insertion at
+       slow, against 0.12 ns left to clk_core's planned 3.0 ns, 0.14 ns of skew margin and
+       0.22 ns of cross-domain margin in 1.1; the tree builder balances to the latest sink, so
+       skew or arrival fails. Found in the review of the release 1.2 plan.
+     - high
+     - No new gate level: every bank gate is a root gate, clocked by its domain's root clock,
+       with the unit gate's enable AND the bank's load condition; every gate outside
+       ``u_clocks`` stands in the gate block beside the clock root (``flow/floorplan.tcl``,
+       844c71c). The tree builder builds each gate's tree on its own and does not balance them,
+       so the tree stage's step GATED TREES (``flow/cts.tcl``, b84ba61) puts delay cells between
+       each early gate and its driver, and the SRAM clock pins stay on the free clk_core tree.
+     - The project's clock report at three corners, first on a tree-stage trial before the first
+       full run (``make clock-report CLOCK_STAGE=cts``), then after the ECO stage in ``make
+       signoff``.
+     - Trial of b84ba61 on 8bf2cdc's placement, tree stage: skew clk_core 0.550 ns, clk_cfg
+       0.219 ns, cross-domain 0.463 ns (scan pins 0.544 ns), insertion clk_core 2.871 ns, all
+       within the limits at three corners; SRAM clock advance outside 0.1 to 0.3 ns on 2 of 10
+       pins (``u_mem_acc0`` A_CLK +0.022 ns, ``u_mem_perm`` +0.371 ns). Release run: TBD
+   * - R19
+     - The power target of release 1.2 was first measured over the whole workload run, which is
+       mostly start-up and drain: there the correlator and deconvolver work about 40% of the
+       time against about 77% in sustained running, so savings in idle units count twice over,
+       and 10% of 31.39 mW needs about 1,000 flip-flops idle in every cycle at about 3 uW each.
+       Found in the review of the release 1.2 plan.
+     - low
+     - Power over a window of sustained records (338,407.5 to 934,537.5 ns, found on the RTL by
+       ``tests/power/window.py``) for 1.1 and 1.2 alike, with the whole saving budgeted by named
+       change (design note, Changes and budget). ``signoff/hinterland_lwr.toml`` carries the
+       window (``[power]``) and the goal ``power_mw`` at most 38.5; ``make power-whole-run``
+       gives the whole run's figure beside it.
+     - Sign-off's power check with that window on release 1.1's database and on 1.2's.
+     - Release 1.1 (525b0dd's release build, sign-off's power check): 44.226 mW over the window,
+       31.392 mW over the whole run (power plan, Runs S and W). Release 1.2: TBD
+   * - R20
+     - Gated banks keep random state after reset: a bank with an asynchronous reset or a
+       synchronous clear behind a gate whose enable comes from random power-up state sees no edge
+       while its reset acts, as R16 found for the deconvolver's gate. Found in the review of the
+       release 1.2 plan.
+     - high
+     - Every gate below the root opens on every condition that changes its bank, synchronous
+       clears included, and while its domain's reset or the record reset acts (specification,
+       Clocks; f6b1290).
+     - ``make reset-random`` over seeds 1 to 40 on the 1.2 RTL (80 runs, ``falling`` and
+       ``held``), in CI and in ``make signoff``.
+     - 80 of 80 runs pass on the RTL of f6b1290 and of 0549a9b. Not seen to fail on a 1.2 gate
+       without its reset term (not tried); the check failed on seed 2 at 43af2ec (R16). Release
+       run: TBD
+   * - R21
+     - The first scan fix of the release 1.2 plan repeated the current flow: the chains were
+       already stitched after global placement in ``execute_dft_plan``'s order with domains
+       mixed; the worst stitch (+0.225 ns) ran 834 um from the ``scan_in[6]`` port buffer, and
+       spans measured from the driving pin hid stitches split by repeaters. Per-domain chains
+       would start with a 2,000 um stitch to the east. Found in the review of the release 1.2
+       plan.
+     - low
+     - The chains are stitched again after global placement and again after detailed placement
+       and repair, domains mixed, each chain a ring out from its west ``scan_in`` and back to
+       its ``scan_out`` (``flow/scan_order.py``, ``flow/scan_stitch.tcl``; 2e06ae1, 9ab11bd).
+       Spans count from the previous scan flop or port, through buffers.
+     - ``make functional-paths``: every stitch through buffers, failing over 400 um
+       (``FLW-0092``); the worst setup path at slow in each mode.
+     - Run of 9ab11bd (to the detailed route): longest stitch 363 um placed and routed, none over
+       400 um; the worst setup path at slow in func and shift not a stitch at placement, tree
+       stage and global route. Release run: TBD
+   * - R22
+     - Spare cells too few and unconnected for a metal-only change: 1% of the logic cells spread
+       by area leaves about 15 spares near the report unit, where 1.1's change needed 36 cells;
+       a spare flop with no clock leaf or chain would become an unbalanced sink or an untested
+       flop when used. Found in the review of the release 1.2 plan.
+     - low
+     - Spare density set from a change of 1.1's size within 400 um anywhere in the band: 44
+       clusters of 35 cells (``flow/spares.tcl``, ``doc/spares.rst``). Each spare flop hangs on
+       its local domain's root net before the tree is built, so that it lands on a clock leaf,
+       and is a scan flop on the chains.
+     - ``make spares-check`` (in CI); the clock report counts the spare flops; sign-off's
+       structure, equiv and lvs with them.
+     - Build of bc751e0: spares-check PASS on the placed, tree and finished databases; the tree
+       stage's clock report counts 40 spare flops among 3,127 clk_core registers and 4 among 265
+       clk_cfg ones, PASS at three corners; lvs, structure and equiv PASS on the finished
+       database with no allowance (``doc/spares.rst``, Results). Release run: TBD
+   * - R23
+     - Clock gates' enable timing: a root gate's enable must settle before the gate's clock
+       edge at the band centre, and the bank gates' enables are up to 25 cells deep
+       (``u_mem_est0.u_input_gate``, from ``u_deconvolver.cycle[7]``; ``runs/gate_enables.txt``,
+       ``make gate-enables`` on ``make synth`` at 0549a9b). An enable that misses its setup
+       clips a clock pulse or passes one in the wrong cycle. Found on reading the design note
+       (Gate level, Enables) against ``runs/gate_enables.txt``.
+     - high
+     - The gates stand in the gate block beside the clock root, where their clock arrives at
+       about 0.6 ns at slow while the enables' registers are clocked at about 2.6 ns (design
+       note, Gate level). Sign-off's timing holds every gate's enable to its clock-gating check
+       (``slack``: setup, hold, gating) in both modes at every corner.
+     - Sign-off's ``slack`` check, gating items, in the release run.
+     - TBD
+   * - R24
+     - Scan with gated banks: a bank whose gate stays closed in shift mode breaks its chain,
+       since its flops see no ``scan_clk`` edge. With 45 more gates, every one must open in
+       shift. Found on reading the specification (Test mode) against the new gates.
+     - high
+     - Every gate's test enable is ``scan_en``, so all 58 gates at 5 taps are open in shift
+       (specification, Test mode; f6b1290).
+     - ``make bench-probes``, run ``shift``: every clock gate found in the RTL must pulse once at
+       each ``scan_clk`` rising edge; ``make scan-flush`` shifts a pattern through every chain
+       of the netlist.
+     - RTL of 0549a9b: 58 gates in ``shift``, 12 of 12 runs pass. The pulse check failed on a
+       unit gate with its test enable inverted (``u_correlator.u_clk_gate``, RTL of c9c4f5f:
+       ``pulsed 0 times at 32 scan_clk rising edges``); not tried on a bank gate. Scan flush on
+       the release netlist: TBD
