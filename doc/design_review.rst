@@ -4,11 +4,12 @@ Design review
 The plan was reviewed before any RTL was written, and a second set of cases was worked through
 the plan later. Rows R18 to R22 come from the review of the release 1.2 plan (release 1.2 design
 note), which also raised the target for routed clock wire on Metal4 and Metal5 from 80% to 95%,
-since pin access took only 1.2 of release 1.1's 136 mm; R23 and R24 are hazards of the release 1.2 clock gates found on reading
-the design note against the specification (Clocks, Test mode) when these rows were written. In
-the rows of release 1.2, ``TBD`` stands where the release run decides. Each finding below has its failing case, the fix that the specification now
-carries, and the test or run that shows it. The state column says what has been run; a row stays
-open until its test passes on the current RTL or layout.
+since pin access took only 1.2 of release 1.1's 136 mm; R23 and R24 are hazards of the release
+1.2 clock gates found on reading the design note against the specification (Clocks, Test mode)
+when these rows were written. In the rows of release 1.2, ``TBD`` stands where the release run
+decides. Each finding below has its failing case, the fix that the specification now carries,
+and the test or run that shows it. The state column says what has been run; a row stays open
+until its test passes on the current RTL or layout.
 
 Severity: high means wrong data or a broken interface in normal use, medium a wrong result in a
 corner that a host can reach, low a budget or bookkeeping fault.
