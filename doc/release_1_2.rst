@@ -2,8 +2,9 @@ Release 1.2 design note
 =======================
 
 Release 1.2 is the next implementation of the block for the same chip slot: release 1.1's
-function in the RTL, laid out again, with the weaknesses that release 1.1's README lists fixed at
-their cause, less power and no more area. The chip top takes it in place of 1.1 without a change:
+function in the RTL, laid out again, with the weaknesses that release 1.1's README listed (now in
+the release history, ``doc/releases.rst``, Release 1.1, Closed and open) fixed at their cause,
+less power and no more area. The chip top takes it in place of 1.1 without a change:
 the outline, every pin's layer and position, the register map, the report format and every cycle
 count stay as they are. This note was written before the first full run of 1.2; its targets are
 carried as goals in the sign-off configuration and are not moved after the run. The results are
