@@ -235,9 +235,11 @@ corner that a host can reach, low a budget or bookkeeping fault.
        Clocks; f6b1290).
      - ``make reset-random`` over seeds 1 to 40 on the 1.2 RTL (80 runs, ``falling`` and
        ``held``), in CI and in ``make signoff``.
-     - 80 of 80 runs pass on the RTL of f6b1290 and of 0549a9b. Not seen to fail on a 1.2 gate
-       without its reset term (not tried); the check failed on seed 2 at 43af2ec (R16). Release
-       run: TBD
+     - 80 of 80 runs pass on the RTL of f6b1290 and of 0549a9b. On a scratch copy of 0549a9b's
+       RTL with the reset term taken out of ``u_deconvolver.u_depth_gate``'s enable, 8 of 80
+       runs fail, all ``held`` (seeds 2, 6, 15, 24, 28, 29, 33, 36), each with ``register 005
+       reads ..., expected 00000000`` (``DECONV_DEPTH``; ``tests/reset_random/run.py --rtl
+       COPY --seeds 40 --threads 1``, 353 s). Release run: TBD
    * - R21
      - The first scan fix of the release 1.2 plan repeated the current flow: the chains were
        already stitched after global placement in ``execute_dft_plan``'s order with domains
