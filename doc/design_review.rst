@@ -299,5 +299,7 @@ corner that a host can reach, low a budget or bookkeeping fault.
        of the netlist.
      - RTL of 0549a9b: 58 gates in ``shift``, 12 of 12 runs pass. The pulse check failed on a
        unit gate with its test enable inverted (``u_correlator.u_clk_gate``, RTL of c9c4f5f:
-       ``pulsed 0 times at 32 scan_clk rising edges``); not tried on a bank gate. Scan flush on
-       the release netlist: TBD
+       ``pulsed 0 times at 32 scan_clk rising edges``) and on a bank gate, on a scratch copy of
+       0549a9b's RTL with ``u_deconvolver.u_depth_gate``'s test enable inverted (runs ``shift``
+       and ``phases``: ``PROBE clock gate u_deconvolver.u_depth_gate pulsed 0 times at 32
+       scan_clk rising edges in shift mode``). Scan flush on the release netlist: TBD
