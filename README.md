@@ -112,7 +112,8 @@ release run may differ):
   the timing ECO stage) sign-off's placement check gave 653,155.0 um2, 14,045 um2 over the target
   with the spare cells (`doc/spares.rst`, Area); the bank gates' saving was not measured.
 - `views/` holds release 1.0.1's LEF and Liberty models, which sign-off's `rebuilt` check compares
-  with the views just built; 1.2's models differ from them until `make views-copy` commits 1.2's.
+  with the views just built. 1.2's models, written from a new layout, can be expected to differ
+  from them, so `make views-copy` must commit 1.2's views before the release run (not tried).
 
 ## Release history
 
