@@ -432,7 +432,7 @@ proc clock_of_gate {gate} {
     u_clocks/u_gate_core/* { return clk_core }
     u_clocks/u_gate_cfg/* { return clk_cfg }
   }
-  utl::error FLW 70 "[$gate getName] is not below the clk_core or clk_cfg dividing gate"
+  utl::error FLW 140 "[$gate getName] is not below the clk_core or clk_cfg dividing gate"
 }
 proc tree_means {gates} {
   global block
@@ -452,7 +452,7 @@ proc tree_means {gates} {
   foreach gate $gates {
     set name [$gate getName]
     if {![dict exists $arrivals $name]} {
-      utl::error FLW 71 "no registers below $name"
+      utl::error FLW 141 "no registers below $name"
     }
     set clock [clock_of_gate $gate]
     set total 0.0
@@ -464,17 +464,12 @@ proc tree_means {gates} {
   }
   return $means
 }
-# Delay cells that add up to no more than NEED seconds, between GATE's
-# output and the driver that its stub feeds; returns their masters.
-proc add_delay {gate need} {
+# Delay cells that add up to no more than NEED seconds, the largest first,
+# inserted ahead of the input pin LOAD on its net and placed at (X, Y) in
+# database units; returns their masters.
+proc insert_delay {load need x y} {
   global block delay_cells delay_count
-  set stub [[$gate findITerm GCLK] getNet]
-  set load "NULL"
-  foreach iterm [$stub getITerms] {
-    if {[$iterm isInputSignal]} {
-      set load $iterm
-    }
-  }
+  set stub [$load getNet]
   set added 0.0
   set names {}
   foreach {master delay} $delay_cells {
@@ -488,14 +483,25 @@ proc add_delay {gate need} {
       [$cell findITerm X] connect $net
       $load connect $net
       set stub $net
-      set box [[$load getInst] getBBox]
-      $cell setLocation [$box xMin] [$box yMin]
+      $cell setLocation $x $y
       $cell setPlacementStatus PLACED
       set added [expr {$added + $delay}]
       lappend names $master
     }
   }
   return $names
+}
+# The same between GATE's output and the driver that its stub feeds, placed
+# at the driver.
+proc add_delay {gate need} {
+  set load "NULL"
+  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      set load $iterm
+    }
+  }
+  set box [[$load getInst] getBBox]
+  return [insert_delay $load $need [$box xMin] [$box yMin]]
 }
 proc largest_tree {means} {
   set largest 0
@@ -522,7 +528,7 @@ foreach round {1 2} {
     estimate_parasitics -placement
   }
 }
-utl::info FLW 74 [format "clk_cfg free registers %+.3f ns from the target %.3f ns at slow (%s, %d registers): %d delay cells ahead of the clk_cfg trees" \
+utl::info FLW 144 [format "clk_cfg free registers %+.3f ns from the target %.3f ns at slow (%s, %d registers): %d delay cells ahead of the clk_cfg trees" \
   [expr {-$cfg_offset * 1e9}] [expr {$target * 1e9}] $reference $largest $cfg_cells]
 foreach round {1 2} {
   set means [tree_means $unit_gates]
@@ -537,7 +543,7 @@ foreach round {1 2} {
   }
   detailed_placement
   estimate_parasitics -placement
-  utl::info FLW 72 [format "gated trees, round %d: target %.3f ns at slow (%s, %d registers), %d delay cells" \
+  utl::info FLW 142 [format "gated trees, round %d: target %.3f ns at slow (%s, %d registers), %d delay cells" \
     $round [expr {$target * 1e9}] $reference $largest $round_cells]
 }
 # The clk_smp branch, set above to the clk_core mean of the unbalanced trees,
@@ -553,13 +559,13 @@ foreach round {1 2} {
     estimate_parasitics -placement
   }
 }
-utl::info FLW 76 [format "clk_smp registers %+.3f ns from the clk_core mean after the balance: %d delay cells ahead of the clk_smp tree" \
+utl::info FLW 146 [format "clk_smp registers %+.3f ns from the clk_core mean after the balance: %d delay cells ahead of the clk_smp tree" \
   [expr {-$smp_offset * 1e9}] $smp_cells]
 set spread {}
 dict for {name value} [tree_means $unit_gates] {
   lappend spread [expr {[lindex $value 0] * 1e9}]
 }
-utl::info FLW 73 [format "gated trees: %d delay cells in all, tree means at slow from %.3f to %.3f ns" \
+utl::info FLW 143 [format "gated trees: %d delay cells in all, tree means at slow from %.3f to %.3f ns" \
   $delay_count [tcl::mathfunc::min {*}$spread] [tcl::mathfunc::max {*}$spread]]
 
 # SRAM CLOCK ADVANCE
@@ -652,7 +658,7 @@ foreach iterm $sram_clock_pins {
     }
   }
   if {[llength $candidates] == 0} {
-    utl::error FLW 75 "no free clk_core tree net early enough for [$iterm getName]"
+    utl::error FLW 145 "no free clk_core tree net early enough for [$iterm getName]"
   }
   incr sram_buffers
   set buffer [odb::dbInst_create $block $sram_buffer_master sram_clock_buffer_$sram_buffers]
@@ -669,29 +675,11 @@ foreach iterm $sram_clock_pins {
   [$buffer findITerm A] connect $best
   estimate_nets [list $best $pin_net]
   set padding 0
-  set load [$buffer findITerm A]
-  set stub $best
   foreach round {1 2} {
     set left [expr {$target - [clock_rise [$iterm getName]]}]
     if {$left >= 0.08e-9} {
-      set added 0.0
-      foreach {master delay} $delay_cells {
-        while {$left - $added >= $delay} {
-          incr delay_count
-          incr padding
-          set cell [odb::dbInst_create $block [[ord::get_db] findMaster $master] clock_delay_$delay_count]
-          set net [odb::dbNet_create $block clock_delay_net_$delay_count]
-          $net setSigType CLOCK
-          $load disconnect
-          [$cell findITerm A] connect $stub
-          [$cell findITerm X] connect $net
-          $load connect $net
-          set stub $net
-          $cell setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
-          $cell setPlacementStatus PLACED
-          set added [expr {$added + $delay}]
-        }
-      }
+      incr padding [llength [insert_delay [$buffer findITerm A] $left \
+        [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]]
       estimate_parasitics -placement
     }
   }
