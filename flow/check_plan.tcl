@@ -34,12 +34,13 @@ foreach {name margin} [list west [um [$core xMin]] south [um [$core yMin]] \
 }
 
 # MACROS
-# The core is narrower than 2,380 um, so the rows hold three macros each,
-# flush with the north and south core edges, west to east in the order of the
-# data flow, on the site grid, pins facing the band.
+# Two rows of four, flush with the north and south core edges, west to east in
+# the order of the data flow, on the site grid, pins facing the band; the
+# channels between them only as wide as the two macros' halos, evenly spread
+# (specification, Floorplan).
 set site_width 0.48
-set north_row {u_mem_acc0 u_mem_xfa u_mem_est0}
-set south_row {u_mem_acc1 u_mem_xfb u_mem_est1}
+set north_row {u_mem_acc0 u_mem_xfa u_mem_perm u_mem_est0}
+set south_row {u_mem_acc1 u_mem_xfb u_mem_corr u_mem_est1}
 set macro_of {}
 set macros {}
 foreach inst [$block getInsts] {
@@ -128,15 +129,11 @@ set gaps {}
 foreach {gap region} $channels {
   lappend gaps $gap
 }
-if {[llength $gaps] == 4 && [tcl::mathfunc::max {*}$gaps] - [tcl::mathfunc::min {*}$gaps] > 2 * $site_width} {
+if {[llength $gaps] != 6 || [tcl::mathfunc::max {*}$gaps] - [tcl::mathfunc::min {*}$gaps] > 2 * $site_width} {
   fail "channels are not evenly spread: $gaps um"
 }
 
-# BAND MACROS
-# PERM and CORR stand inside the band between the rows: PERM north of the
-# centre line in R0, across the mouth of the channel between ACC0 and XFA;
-# CORR south of it in MX, across the mouth of the channel between XFB and
-# EST1; both with pins facing the centre line.
+# The logic band lies between the rows.
 set band_y0 [$core yMin]
 set band_y1 [$core yMax]
 foreach wrapper $south_row {
@@ -147,26 +144,6 @@ foreach wrapper $south_row {
 foreach wrapper $north_row {
   if {[dict exists $macro_of $wrapper]} {
     set band_y1 [expr {min($band_y1, [[[dict get $macro_of $wrapper] getBBox] yMin])}]
-  }
-}
-set centre_y [expr {($band_y0 + $band_y1) / 2.0}]
-foreach {wrapper orientation facing west east} {u_mem_perm R0 south u_mem_acc0 u_mem_xfa u_mem_corr MX north u_mem_xfb u_mem_est1} {
-  if {![dict exists $macro_of $wrapper] || ![dict exists $macro_of $west] || ![dict exists $macro_of $east]} {
-    fail "no macro under $wrapper or its neighbours $west and $east"
-    continue
-  }
-  set inst [dict get $macro_of $wrapper]
-  set box [$inst getBBox]
-  check_macro $inst $wrapper $orientation $facing
-  if {[$box yMin] < $band_y0 || [$box yMax] > $band_y1 || [$box xMin] < [$core xMin] || [$box xMax] > [$core xMax]} {
-    fail "$wrapper leaves the band"
-  }
-  if {($facing eq "south" && [$box yMin] <= $centre_y) || ($facing eq "north" && [$box yMax] >= $centre_y)} {
-    fail "$wrapper crosses the band's centre line"
-  }
-  set mouth [expr {([[[dict get $macro_of $west] getBBox] xMax] + [[[dict get $macro_of $east] getBBox] xMin]) / 2.0}]
-  if {$mouth < [$box xMin] || $mouth > [$box xMax]} {
-    fail "$wrapper does not stand at the boundary between $west and $east"
   }
 }
 
