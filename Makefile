@@ -499,7 +499,9 @@ functional-eco-views: functional-eco
 # functional session of a corner writes its SPEF (and, at slow, the abstract
 # LEF), each session its flat SDC and Liberty model. The netlist and GDS are
 # the ECO folder's, and the clock-tree report is measured on the same
-# database. Every view is then read back (views-check).
+# database; the report is a view whatever its verdict, which the own check
+# make clock-report CLOCK_STAGE=eco judges in make signoff. Every view is then
+# read back (views-check).
 # VIEW_SOURCE is the folder of the database, netlist and GDS (a functional ECO's: make
 # functional-eco-views passes VIEW_SOURCE, VIEWS and VIEW_STAMP).
 VIEW_SOURCE ?= $(ECO)
@@ -534,8 +536,9 @@ views-build: eco
 	@$(STAGE) --stamp $(STAMPS)/$(VIEW_STAMP)_clock_report --log $(LOGS)/8_$(VIEW_STAMP)_clock_report.log \
 	  --inputs $(VIEW_SOURCE)/hinterland_lwr.odb $(FUNC_SDC) constraints/environment.sdc flow/clock_report.sh flow/clock_report.tcl $(LIBRARIES) \
 	  --outputs $(VIEWS)/hinterland_lwr_clock_report.txt \
-	  -- env FLOW_DIR=flow FLOW_HOME=$(FLOW_HOME) sh flow/clock_report.sh $(VIEW_SOURCE)/hinterland_lwr.odb $(FUNC_SDC) \
-	  $(VIEWS_CHECK)/clock_report $(VIEWS)/hinterland_lwr_clock_report.txt
+	  -- sh -c 'env FLOW_DIR=flow FLOW_HOME=$(FLOW_HOME) sh flow/clock_report.sh $(VIEW_SOURCE)/hinterland_lwr.odb $(FUNC_SDC) \
+	  $(VIEWS_CHECK)/clock_report $(VIEWS)/hinterland_lwr_clock_report.txt || \
+	  echo "views: the clock report above fails; the view keeps its verdict, and make signoff fails on make clock-report CLOCK_STAGE=eco"'
 
 # READ-BACK
 # The abstract in a fresh session with the kit's LEFs; each Liberty model as

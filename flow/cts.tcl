@@ -514,6 +514,14 @@ proc largest_tree {means} {
   }
   return $found
 }
+# The trees are set short of the largest tree's mean: the gated trees by
+# 0.1 ns and the clk_cfg domain by 0.25 ns. With both at the mean, the routed
+# database of commit b220b32 had its latest clk_core register at 3.009 ns
+# and its latest clk_cfg register at 3.164 ns at slow, over the plan's 3.0 ns,
+# with clk_core's skew at 0.411 ns and the largest cross-domain arrival
+# difference at 0.449 ns; the deconvolver's own registers were not the latest.
+set gated_below 0.1e-9
+set cfg_below 0.25e-9
 set delay_count 0
 set cfg_gate [find_inst u_clocks/u_gate_cfg/u_cell]
 set means [tree_means [concat $unit_gates [list $cfg_gate]]]
@@ -521,7 +529,7 @@ lassign [largest_tree [tree_means $unit_gates]] target reference largest
 set cfg_offset [expr {$target - [lindex [dict get $means [$cfg_gate getName]] 0]}]
 set cfg_cells 0
 foreach round {1 2} {
-  set need [expr {$target - [lindex [dict get [tree_means [list $cfg_gate]] [$cfg_gate getName]] 0] - ($round == 1 ? 0.1e-9 : 0.0)}]
+  set need [expr {$target - $cfg_below - [lindex [dict get [tree_means [list $cfg_gate]] [$cfg_gate getName]] 0] - ($round == 1 ? 0.1e-9 : 0.0)}]
   if {$need >= 0.08e-9} {
     incr cfg_cells [llength [add_delay $cfg_gate $need]]
     detailed_placement
@@ -536,7 +544,7 @@ foreach round {1 2} {
   set round_cells 0
   foreach gate $unit_gates {
     lassign [dict get $means [$gate getName]] mean count
-    set need [expr {$target - $mean - ($round == 1 ? 0.05e-9 : 0.0)}]
+    set need [expr {$target - $gated_below - $mean - ($round == 1 ? 0.05e-9 : 0.0)}]
     if {$need >= 0.08e-9} {
       incr round_cells [llength [add_delay $gate $need]]
     }
