@@ -268,6 +268,7 @@ foreach net [$block getNets] {
 }
 
 # FORWARDED CLOCKS
+source $::env(FLOW_DIR)/clock_latency.tcl
 # clk_core_o leaves from the leaf that clocks the seq_chip_o register,
 # clk_cfg_o from the leaf of east port registers nearest its pin.
 proc register_behind {net} {
@@ -291,7 +292,10 @@ proc leaf_nets {ports} {
       continue
     }
     set register [register_behind [$bterm getNet]]
-    if {$register ne "NULL"} {
+    # Only registers on the free trees: a port register behind a bank gate
+    # (the report's output beat on clk_cfg) has a leaf that stops with its
+    # gate, and a forwarded clock taken there would stop with it.
+    if {$register ne "NULL" && [string match u_clocks/* [branch_of [$register findITerm CLK]]]} {
       set leaf [[$register findITerm CLK] getNet]
       if {[lsearch -exact $leaves $leaf] < 0} {
         lappend leaves $leaf
