@@ -854,21 +854,33 @@ The tree stage (``flow/cts.tcl``) builds this structure as follows.
 - The scan clock mux stands at the west edge beside the ``clk_smp`` and ``scan_clk`` pins. Three
   ``sg13g2_buf_16`` carry its output along the band's centre line to the root, the first beside
   the mux and the others at even steps of about 394 um.
-- The dividing gates stand at the band centre with the counter in the row below; the unit and
-  bank gates stand in the row above them, so that every tree starts at the centre and no gate
-  waits for a branch of another tree. ``sg13g2_slgcp_1`` drives little, so each gate drives one
-  ``sg13g2_buf_16`` beside it, which drives its tree.
+- The dividing gates stand at the band centre with the counter in the row below. The
+  floorplan fixes the 55 unit and bank gates in a gate block of rows of eight north of them,
+  centred on the band centre, each with room east of it for its driver, so that every tree starts
+  within about 100 um of the root and no gate hangs below another. ``sg13g2_slgcp_1`` drives
+  little, so each gate drives one ``sg13g2_buf_16`` beside it, which drives its tree.
 - The tree builder balances all trees from ``clk_smp`` with fanout 8 at most, clusters of 7 at
-  the leaves and buffers at most 400 um apart. Clock nets route on Metal4 and Metal5, whose
-  resistance is a quarter of Metal2's, and the tree is estimated with their values.
+  the leaves, each driven by an ``sg13g2_buf_4``, and buffers at most 400 um apart. Clock nets
+  route on Metal4 and Metal5, whose resistance is a quarter of Metal2's, and the tree is
+  estimated with their values.
 - The builder delays the short clk_smp branch to the latest divided sink. Its delay buffers
-  ahead of the clk_smp gate are then taken off until the clk_smp registers' mean arrival is
-  0.3 ns before the clk_core registers' mean, since clk_smp sinks have the tighter limit.
+  ahead of the clk_smp gate are then taken off until the clk_smp registers' mean arrival is no
+  later than the clk_core registers' mean, since clk_smp sinks have the tighter limit.
+- The builder builds the tree below each gate on its own and does not balance the gated trees
+  against each other. Delay cells between a gate and its driver then bring each unit and bank
+  gate's tree to 0.1 ns short of the mean arrival of the largest (the deconvolver's) at slow, and
+  the clk_cfg domain as a whole to 0.25 ns short of it, each in two rounds; the clk_smp branch then
+  follows the clk_core mean in the same way.
 - Where the builder leaves a net of more than 8 loads (the root of the report's clk_core tree),
   its loads are split into groups of at most 8, each behind an ``sg13g2_buf_16``.
-- The ten SRAM clock pins stay off the tree while it is built. Each then gets a buffer of its own
-  (``sg13g2_buf_4``) beside the macro, fed from the branch that clocks most of its wrapper's
-  registers, from the net that brings the pin nearest to 0.2 ns before their mean arrival.
+- The forwarded clocks leave from leaves of the free trees only, never from a leaf behind a bank
+  gate.
+- The ten SRAM clock pins stay off the tree while it is built, and then hang on the free
+  clk_core tree, never on a bank gate's (the wrappers' input and read-data registers hang on bank
+  gates, which may be closed in the cycle of an access). Each gets a buffer of its own
+  (``sg13g2_buf_4``) beside the macro, fed from the nearest free-tree net that arrives early enough,
+  and delay cells ahead of the buffer bring the pin to 0.2 ns before the mean arrival of its
+  wrapper's registers.
 
 .. list-table:: Clock-tree targets, slow corner
    :header-rows: 1
