@@ -6,8 +6,7 @@ the plan later. Rows R18 to R22 come from the review of the release 1.2 plan (re
 note), which also raised the target for routed clock wire on Metal4 and Metal5 from 80% to 95%,
 since pin access took only 1.2 of release 1.1's 136 mm; R23 and R24 are hazards of the release
 1.2 clock gates found on reading the design note against the specification (Clocks, Test mode)
-when these rows were written. In the rows of release 1.2, ``TBD`` stands where the release run
-decides. Each finding below has its failing case, the fix that the specification now carries,
+when these rows were written. Each finding below has its failing case, the fix that the specification now carries,
 and the test or run that shows it. The state column says what has been run; a row stays open
 until its test passes on the current RTL or layout.
 
@@ -208,7 +207,7 @@ corner that a host can reach, low a budget or bookkeeping fault.
      - Trial of b84ba61 on 8bf2cdc's placement, tree stage: skew clk_core 0.550 ns, clk_cfg
        0.219 ns, cross-domain 0.463 ns (scan pins 0.544 ns), insertion clk_core 2.871 ns, all
        within the limits at three corners; SRAM clock advance outside 0.1 to 0.3 ns on 2 of 10
-       pins (``u_mem_acc0`` A_CLK +0.022 ns, ``u_mem_perm`` +0.371 ns). Release run: TBD
+       pins (``u_mem_acc0`` A_CLK +0.022 ns, ``u_mem_perm`` +0.371 ns). Release run (release build of 8e580a4 (make signoff at f44ebbe), routed): skew within 0.6 ns at typical and fast and in clk_cfg and clk_smp at slow, cross-domain within 0.6 ns at every corner (0.582 ns at slow on scan pins), but clk_core at slow misses: insertion 3.090 ns against 3.0 ns, skew 0.614 ns against 0.6 ns, and 7 of 10 SRAM pins 0.040 to 0.089 ns ahead; open (``signoff/pending``)
    * - R19
      - The power target of release 1.2 was first measured over the whole workload run, which is
        mostly start-up and drain: there the correlator and deconvolver work about 40% of the
@@ -223,7 +222,7 @@ corner that a host can reach, low a budget or bookkeeping fault.
        gives the whole run's figure beside it.
      - Sign-off's power check with that window on release 1.1's database and on 1.2's.
      - Release 1.1 (525b0dd's release build, sign-off's power check): 44.226 mW over the window,
-       31.392 mW over the whole run (power plan, Runs S and W). Release 1.2: TBD
+       31.392 mW over the whole run (power plan, Runs S and W). Release 1.2 (release build of 8e580a4 (make signoff at f44ebbe)): 36.040 mW over the window against the goal of 38.5 mW, 23.853 mW over the whole run (``make power-whole-run``)
    * - R20
      - Gated banks keep random state after reset: a bank with an asynchronous reset or a
        synchronous clear behind a gate whose enable comes from random power-up state sees no edge
@@ -239,7 +238,7 @@ corner that a host can reach, low a budget or bookkeeping fault.
        RTL with the reset term taken out of ``u_deconvolver.u_depth_gate``'s enable, 8 of 80
        runs fail, all ``held`` (seeds 2, 6, 15, 24, 28, 29, 33, 36), each with ``register 005
        reads ..., expected 00000000`` (``DECONV_DEPTH``; ``tests/reset_random/run.py --rtl
-       COPY --seeds 40 --threads 1``, 353 s). Release run: TBD
+       COPY --seeds 40 --threads 1``, 353 s). Release run (release build of 8e580a4 (make signoff at f44ebbe)): ``make reset-random`` 80 of 80 runs pass
    * - R21
      - The first scan fix of the release 1.2 plan repeated the current flow: the chains were
        already stitched after global placement in ``execute_dft_plan``'s order with domains
@@ -256,7 +255,7 @@ corner that a host can reach, low a budget or bookkeeping fault.
        (``FLW-0092``); the worst setup path at slow in each mode.
      - Run of 9ab11bd (to the detailed route): longest stitch 363 um placed and routed, none over
        400 um; the worst setup path at slow in func and shift not a stitch at placement, tree
-       stage and global route. Release run: TBD
+       stage and global route. Release run (release build of 8e580a4 (make signoff at f44ebbe)): 3,414 stitches, none over 400 um, longest 311.2 um routed (``runs/timing_functional_eco.txt``); the worst setup path at slow is the clk_core reset synchroniser to ``u_deconvolver/est_record_o[10]`` in functional mode and ``rst_cfg_n`` to its synchroniser in shift mode, not a stitch
    * - R22
      - Spare cells too few and unconnected for a metal-only change: 1% of the logic cells spread
        by area leaves about 15 spares near the report unit, where 1.1's change needed 36 cells;
@@ -264,7 +263,7 @@ corner that a host can reach, low a budget or bookkeeping fault.
        flop when used. Found in the review of the release 1.2 plan.
      - low
      - Spare density set from a change of 1.1's size within 400 um anywhere in the band: 44
-       clusters of 35 cells (``flow/spares.tcl``, ``doc/spares.rst``). Each spare flop hangs on
+       clusters of 35 cells on the trial floorplan, 32 on the two-row floorplan of the release (``flow/spares.tcl``, ``doc/spares.rst``). Each spare flop hangs on
        its local domain's root net before the tree is built, so that it lands on a clock leaf,
        and is a scan flop on the chains.
      - ``make spares-check`` (in CI); the clock report counts the spare flops; sign-off's
@@ -272,7 +271,7 @@ corner that a host can reach, low a budget or bookkeeping fault.
      - Build of bc751e0: spares-check PASS on the placed, tree and finished databases; the tree
        stage's clock report counts 40 spare flops among 3,127 clk_core registers and 4 among 265
        clk_cfg ones, PASS at three corners; lvs, structure and equiv PASS on the finished
-       database with no allowance (``doc/spares.rst``, Results). Release run: TBD
+       database with no allowance (``doc/spares.rst``, Results). Release run (release build of 8e580a4 (make signoff at f44ebbe)): 32 clusters on the two-row floorplan, a change within 379.7 um of any point; structure, equiv, rtl and lvs pass; the routed netlist's scan flush passes with the spare flops on the chains
    * - R23
      - Clock gates' enable timing: a root gate's enable must settle before the gate's clock
        edge at the band centre, and the bank gates' enables are up to 25 cells deep
@@ -286,7 +285,7 @@ corner that a host can reach, low a budget or bookkeeping fault.
        note, Gate level). Sign-off's timing holds every gate's enable to its clock-gating check
        (``slack``: setup, hold, gating) in both modes at every corner.
      - Sign-off's ``slack`` check, gating items, in the release run.
-     - TBD
+     - Release run (release build of 8e580a4 (make signoff at f44ebbe)): ``slack`` 36 of 36 items pass in both modes at every corner, gating included
    * - R24
      - Scan with gated banks: a bank whose gate stays closed in shift mode breaks its chain,
        since its flops see no ``scan_clk`` edge. With 45 more gates, every one must open in
@@ -302,4 +301,4 @@ corner that a host can reach, low a budget or bookkeeping fault.
        ``pulsed 0 times at 32 scan_clk rising edges``) and on a bank gate, on a scratch copy of
        0549a9b's RTL with ``u_deconvolver.u_depth_gate``'s test enable inverted (runs ``shift``
        and ``phases``: ``PROBE clock gate u_deconvolver.u_depth_gate pulsed 0 times at 32
-       scan_clk rising edges in shift mode``). Scan flush on the release netlist: TBD
+       scan_clk rising edges in shift mode``). Release run (release build of 8e580a4 (make signoff at f44ebbe)): ``make bench-probes`` 12 of 12, and ``make scan-flush`` on the routed netlist passes, 8 chains of 403 to 449 flops

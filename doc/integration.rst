@@ -8,7 +8,8 @@ note gives what the chip must provide and what it can rely on. The views that th
 views" below.
 
 The section "Release 1.2" below gives what the current release changes for the chip; its
-figures come from its release run and read TBD until it is made. Unless a table names another
+figures come from its release build (a fresh clone of 8e580a4, ``make signoff`` at f44ebbe; run
+record of release 1.2). Unless a table names another
 run, every other figure here comes from release 1.0 (commit 0ebbe95,
 whole sign-off run of the fresh-clone build), called release 1.0 below. That build is a fresh
 clone of commit 688ae83 (RTL 8acaf7b) built by ``make views`` from an empty build folder; its
@@ -37,27 +38,31 @@ What the chip sees of the change:
 - **Pins: nothing.** The outline (2,383.20 x 1,591.38 um) and every pin, signal and supply, keep
   release 1.1's layer, shape and position. ``make lef-pins`` compares 1.2's abstract with release
   1.1's (``views/1.1/hinterland_lwr.lef``): size, and each pin's direction, use, layers and
-  shapes; ``make signoff`` runs it. On 1.2's abstract: TBD. At the floorplan of commit 25b8c99 a
+  shapes; ``make signoff`` runs it. On 1.2's abstract: pass, 155 pins equal, and the LEF is byte for byte 1.1's. At the floorplan of commit 25b8c99 a
   one-off script (not kept) compared every signal pin of the floorplan database with that LEF:
   153 of 153 the same layer and rectangle (congestion record, section "Release 1.2: the macros in
   two rows").
 - **Constraints: none changed.** ``constraints/func.sdc``, ``constraints/shift.sdc`` and
   ``constraints/environment.sdc`` are release 1.1's, and so are the port budgets (Port budgets).
 - **Timing at the ports** is that of 1.2's Liberty models, written by ``make views`` from 1.2's
-  database: TBD. The figures in the sections below are release 1.0's until the release 1.2 run
-  replaces them; the clock arrival at the block's registers and at ``clk_core_o`` and
-  ``clk_cfg_o`` changes with the new clock tree: TBD.
+  database, committed in ``views/`` (each read back against the flat timing in ``make signoff``).
+  The figures in the sections below are release 1.0's where no table names release 1.2; the
+  clock arrives later at the block's registers: at slow, clk_core registers 2.714 to 3.090 ns,
+  clk_cfg registers 2.776 to 2.936 ns, ``clk_core_o`` 3.066 ns and ``clk_cfg_o`` 2.926 ns from the
+  ``clk_smp`` pin (``make clock-report CLOCK_STAGE=eco``; release 1.1: ``clk_core`` at most
+  2.876 ns).
 - **Macros inside the block.** The eight SRAMs stand in two rows (Halo and keep-outs). Nothing of
   this reaches the outline or the pins.
 - **Spare cells** over the logic band (Spare cells below; ``doc/spares.rst`` gives the bound and
   the derivation, ``doc/spare_positions.rst`` the clusters, their places and their cells).
 - **Scan chains.** Eight chains between the same ports, stitched again after detailed placement,
-  domains mixed, with the spare flops on them; the chain lengths of the release: TBD (Scan).
-- **Power:** over the window of sustained records and over the whole workload run, TBD; static IR
-  drop, TBD. The power-grid script (``flow/pdn.tcl``), ``flow/power_sources.tcl`` and the feed
+  domains mixed, with the spare flops on them: 8 chains of 403 to 449 flops, 3,406 scan flops
+  (Scan).
+- **Power:** 36.040 mW over the window of sustained records and 23.853 mW over the whole
+  workload run at typical (release 1.1: 44.226 and 31.392 mW); static IR drop 0.112% (1.344 mV). The power-grid script (``flow/pdn.tcl``), ``flow/power_sources.tcl`` and the feed
   points (``signoff/power_sources.toml``) are unchanged since release 1.1 (``git diff v1.1``).
   Whether 1.2's TopMetal1 supply straps equal 1.1's is decided by ``make lef-pins`` on 1.2's
-  abstract, which compares the supply pins too: TBD.
+  abstract, which compares the supply pins too: they are equal.
 
 Release 1.1's views, and what they change against release 1.0.1, are in the release history
 (``doc/releases.rst``, Release 1.1).
@@ -166,7 +171,7 @@ north row at the core's upper edge, 1,580.04 um, less the macro's height in the 
      - floorplan of 25b8c99
 
 The logic band runs from y = 396.71 to 1,194.67 um. The release's own positions, read from its
-database: TBD. Releases 1.0 to 1.1 stood ``u_mem_perm`` and ``u_mem_corr`` in the band, staggered;
+database (the release build's ECO database): the same as above. Releases 1.0 to 1.1 stood ``u_mem_perm`` and ``u_mem_corr`` in the band, staggered;
 their positions are in the integration notes of those commits.
 
 Power
@@ -514,7 +519,7 @@ mode pins static in each mode. Only two modes are timed: functional mode and shi
      - 8: chains 0 to 6 of 422 flops, chain 7 of 420 flops (3,374 scan flops)
      - ``make scan-flush`` on the ECO netlist of the release 1.0 build
    * - chains and lengths, release 1.2
-     - 8, spare flops included: TBD
+     - 8, spare flops included: 438, 418, 433, 436, 449, 420, 403, 409 (3,406 scan flops)
      - ``make scan-flush`` on the ECO netlist of the release 1.2 build
    * - ``scan_clk``
      - 25 MHz (40 ns), shift only
@@ -543,7 +548,8 @@ ring out from its west ``scan_in`` pin and back to its ``scan_out`` pin (``flow/
 ``flow/scan_stitch.tcl``; specification, Test mode, Scan chain order). ``make functional-paths``
 measures every stitch from the previous scan flop or ``scan_in`` pin through buffers and fails
 on one over 400 um. In the run of commit 9ab11bd the longest routed stitch was 363 um and the
-chains held 404 to 443 flops (specification, Scan chain order); the release's figures: TBD.
+chains held 404 to 443 flops (specification, Scan chain order); in the release build the longest
+routed stitch is 311.2 um and the chains hold 403 to 449 flops.
 
 In releases 1.0 to 1.1, the rest of this section, the chains were built in the placement stage
 (``flow/place.tcl``) on the globally placed design by OpenROAD's ``execute_dft_plan`` with every clock domain mixed on a chain; their order is the
@@ -559,22 +565,22 @@ it the worst setup path of the functional mode. In shift mode these stitches hav
 Spare cells
 -----------
 
-From release 1.2 the block carries 44 clusters of spare cells over the logic band, 1,540 cells
-and 18,281.9 um2 in all, fixed before global placement, so that a later change of the block can
-be made in the metal layers alone (specification, Spare cells; the derivation is in the spare
-cells note). A change of release 1.1's size finds its cells within 400 um of any point of the
-band. The spares are inside the outline and change nothing at the block's boundary: pins, LEF
-abstract, ports and constraints are as before. What the chip sees of them:
+From release 1.2 the block carries 32 clusters of spare cells over the logic band, 1,120 cells
+and 13,296 um2 in all (release build of 8e580a4), fixed before global placement, so that a later
+change of the block can be made in the metal layers alone (specification, Spare cells; the
+derivation is in the spare cells note). A change of release 1.1's size finds its cells within
+379.7 um of any point of the band (bound 400 um). The spares are inside the outline and change
+nothing at the block's boundary: pins, LEF abstract, ports and constraints are as before. What the
+chip sees of them:
 
-- They count in the block's cell area and its leakage: 18,281.9 um2 of the 653,155.0 um2 that
-  sign-off's placement check gives on the finished database of the build of commit bc751e0
-  (continued to ``make gds``), where lvs, structure and equiv pass with them.
+- They count in the block's cell area and its leakage: 13,296 um2 of the 640,004 um2 that
+  sign-off's placement check gives on the release database, where lvs, structure and equiv pass
+  with them.
 - Each cluster's flop is a scan flop on the chains and on the clock tree: clk_core, or clk_cfg
-  for the four clusters of the east column. In the placed design of the build below, the place
-  stage put all 44 on chain 7 (422 flops, the other chains 428). Scan insertion seems to fill the
-  chains in the order in which the database holds the cells, where the spares come last; the
-  tool's source was not read. ``make scan-flush`` passes on that netlist (8 chains, 3,418 scan
-  flops).
+  for the clusters of the east column. The chains are stitched again after detailed placement
+  (specification, Scan chain order), so each spare flop sits on the chain that passes it; in the
+  release build ``make scan-flush`` passes on the routed netlist (8 chains of 403 to 449 flops,
+  3,406 scan flops).
 - Every input is tied by a tie cell of its cluster and every output but the flop's is
   unconnected. The flops' clock pins load the tree in every mode; their data stay constant in
   functional mode and shift with the chain in shift mode.

@@ -264,3 +264,10 @@ Set before the first full run; sign-off's configuration carries the measurable o
 The 38.5 mW target is the window's 44.226 mW less the pessimistic budget (6.4 mW), plus the spare
 flip-flops' 0.19 mW and 0.5 mW for the leaves of the new gates' trees, which the budget did not
 price: 87% of release 1.1's, where 90% is the ceiling.
+
+Results
+-------
+
+The release record (``runs/release_1_2.rst``) gives the release build against each target above.
+The targets were not moved after the run; those that it missed stand in ``signoff/pending`` with
+their figures and reasons.

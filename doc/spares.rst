@@ -144,6 +144,12 @@ In all, 44 clusters of 35 cells: 1,540 cells and 18,281.9 um2. The same stage wi
 clusters, within 295.6 um: 84 clusters and 34,901.8 um2, nearly twice the area for a bound 25%
 tighter.
 
+The figures above are from the trial on the floorplan with PERM and CORR in the band (commit
+8910f88). On the two-row floorplan of release 1.2 the same stage, in the release build of commit
+8e580a4, chose 4 x 8 clusters, pitch 326.2 um across and 242.2 um up, a change within 379.7 um of
+every point of the band (``FLW-0086``): 32 clusters of 35 cells, 1,120 cells and 13,296 um2
+(``doc/spare_positions.rst``, generated from that build's database).
+
 Clock and scan
 --------------
 
