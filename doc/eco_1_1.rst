@@ -23,7 +23,9 @@ Why the header carries the shift that the correlator used
 
 The header reads the clk_cfg register directly, one clk_core cycle after ``header_write``
 selects it, so the field is correct only if SHIFT cannot change between the correlator's out-gather
-and the header. We checked that against the RTL of release 1.0.1:
+and the header. The RTL of release 1.0.1 was read for that (``lwr_regs.sv``, ``lwr_correlator.sv``,
+``lwr_deconvolver.sv``, ``lwr_report.sv``), and the bench run ``reset_cfg`` of release 1.1 tests the
+last case:
 
 - A write of SHIFT is refused (``reg_err_o``, no effect) unless ``CTRL.RUN`` is 0 and the
   registered ``STATUS.BUSY`` is 0. BUSY is the OR of the four units' busy flags.
