@@ -58,7 +58,7 @@ CLOCK_STAGE=eco`` failed at slow (below).
 The goals and the clock report's misses were then put in ``signoff/pending`` with their reasons
 (2627f50), the clone fast-forwarded to that commit, and the whole sign-off run again on the same
 build (``signoff run signoff/hinterland_lwr.toml -j 7 --out build/signoff/hinterland_lwr_pending``),
-beside ``make release``: SIGNOFF_PENDING; MAKE_RELEASE.
+beside ``make release``: ``SIGNOFF OPEN hinterland_lwr (not signed off): 30 passed; open: goals`` (29 minutes, the record check 21 of 21 against the csv that make signoff wrote); ``make release`` gave ``SIGNOFF FAIL hinterland_lwr (not signed off): 30 passed; failed: goals`` (15 minutes), since the release bars allow nothing open.
 
 
 Figures against the targets

@@ -30,7 +30,8 @@ full run; its run record (`runs/release_1_2.rst`) gives the figures against them
 the way. The release build is a fresh clone of 8e580a4 with an empty build folder, fast-forwarded
 after its views stage to f44ebbe (which adds only the views that the build wrote) and to 2627f50
 (which adds the pending list and the run's reports); no stage input changed, so no stage ran
-again. The tag `v1.2` is on 2627f50.
+again. No tag `v1.2` is set: the release bars fail on the listed misses, and the targets they
+name have had one or two attempts, not the three after which a miss may stand in a release.
 
 What changes from 1.1, and why (design note; design review rows where a fix has one):
 
@@ -93,7 +94,7 @@ Sign-off, release build (runs/release_1_2.rst):
   the scan flush of the routed netlist (8 chains of 403 to 449 flops), `functional-paths` (no
   stitch over 400 um) and the digest table.
 - The whole sign-off run again on the same build with the misses in `signoff/pending`:
-  SIGNOFF_PENDING. `make release`: MAKE_RELEASE.
+  `SIGNOFF OPEN hinterland_lwr (not signed off): 30 passed; open: goals` (29 minutes). `make release`: `SIGNOFF FAIL hinterland_lwr (not signed off): 30 passed; failed: goals` (15 minutes; the release bars allow nothing open).
 
 Closed (targets of the design note met):
 
