@@ -426,7 +426,6 @@ estimate_parasitics -placement
 # its free registers' mean lies more than 0.08 ns before the same target, also
 # in two rounds, the first 0.1 ns short: a cell's delay on its real load came
 # out longer than the table's, and one round overshot by 0.3 ns.
-source $::env(FLOW_DIR)/clock_latency.tcl
 set delay_cells {sg13g2_dlygate4sd3_1 0.55e-9 sg13g2_dlygate4sd2_1 0.33e-9 sg13g2_dlygate4sd1_1 0.26e-9 sg13g2_buf_2 0.12e-9 sg13g2_buf_1 0.08e-9}
 proc clock_of_gate {gate} {
   if {[$gate getName] eq "u_clocks/u_gate_cfg/u_cell"} {
@@ -529,7 +528,7 @@ set cfg_below 0.25e-9
 set delay_count 0
 set cfg_gate [find_inst u_clocks/u_gate_cfg/u_cell]
 set means [tree_means [concat $unit_gates [list $cfg_gate]]]
-lassign [largest_tree [tree_means $unit_gates]] target reference largest
+lassign [largest_tree [dict remove $means [$cfg_gate getName]]] target reference largest
 set cfg_offset [expr {$target - [lindex [dict get $means [$cfg_gate getName]] 0]}]
 set cfg_cells 0
 foreach round {1 2} {
@@ -582,24 +581,20 @@ utl::info FLW 143 [format "gated trees: %d delay cells in all, tree means at slo
 
 # SRAM CLOCK ADVANCE
 # Each SRAM clock pin is driven by a buffer of its own (sg13g2_buf_4) beside
-# the macro, fed from the net of the free clk_core tree within 400 um of the
-# pin (or among the four nearest, where fewer lie so close) that brings the pin nearest to 0.2 ns before the mean arrival of its
-# wrapper's registers at the slow corner (the middle of the plan's 0.1 to
-# 0.3 ns), among nets with room under the fanout limit. The two
-# nets whose drivers' arrivals lie nearest the target less the buffer's delay
-# are tried. A pin straight on a tree net came out up to 0.13 ns further
-# ahead once routed than placement estimates gave, since those put the
-# leaves early; through its buffer it came out within 0.06 ns of the estimate.
-# A trial changes the loads of one branch net and the pin's own net: those two
-# nets alone are estimated again.
+# the macro, fed from the nearest net of the free clk_core tree, with room
+# under the fanout limit, whose driver's arrival is at least 0.1 ns earlier
+# than the buffer's delay before the target: 0.2 ns before the mean arrival
+# of the wrapper's registers at the slow corner (the middle of the plan's 0.1
+# to 0.3 ns). Delay cells ahead of the buffer then fill what is left, in two
+# rounds. A pin straight on a tree net came out up to 0.13 ns further ahead
+# once routed than placement estimates gave, since those put the leaves
+# early; through its buffer it came out within 0.06 ns of the estimate. The
+# first connection changes the loads of one tree net and the pin's own net:
+# those two nets alone are estimated again.
 proc estimate_nets {nets} {
   foreach net $nets {
     est::estimate_parasitic_net [sta::find_net [$net getName]]
   }
-}
-proc pin_error {iterm target nets} {
-  estimate_nets $nets
-  return [expr {abs([clock_rise [$iterm getName]] - $target)}]
 }
 # The nets of the free clk_core tree below its root: the macros take an access
 # in the cycle after the request that opened their wrapper's input gate, when
@@ -655,9 +650,6 @@ foreach iterm $sram_clock_pins {
   if {[llength $nearby] == 0} {
     utl::error FLW 63 "no free clk_core tree net with room for [$iterm getName]"
   }
-  # Those within 400 um, or the four nearest where fewer lie so close.
-  set nearby [lsort -integer -index 0 $nearby]
-  set reach [expr {max(400 * $dbu, [lindex [lindex $nearby [expr {min(3, [llength $nearby] - 1)}]] 0])}]
   # Nets that are early by at least 0.1 ns, nearest first: delay cells then
   # fill the difference, which a net's estimate alone never met within the
   # plan's 0.1 ns once its wire to the macro was counted.
@@ -700,7 +692,6 @@ foreach iterm $sram_clock_pins {
     [$iterm getName] $sram_buffers [$best getName] $padding [expr {$best_error * 1e9}]]
 }
 estimate_parasitics -placement
-source $::env(FLOW_DIR)/clock_latency.tcl
 set latency_file [open $::env(REPORTS_DIR)/cts_latency.txt w]
 report_branches $latency_file
 close $latency_file
