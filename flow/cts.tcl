@@ -267,6 +267,69 @@ foreach net [$block getNets] {
   utl::info FLW 67 "[$net getName]: [llength $loads] loads split into $groups groups"
 }
 
+# TRUNK END
+# The tree builder puts a tree of its own on the trunk's last net, ahead of
+# the three dividing gates, which stand side by side: two levels of
+# sg13g2_buf_16 (0.25 ns of every domain's insertion at slow in the first
+# build of release 1.2, whose clk_core registers reached 3.090 ns against
+# the plan's 3.0 ns), chains of delay buffers ahead of the clk_smp and
+# clk_cfg gates, by which it balances their short trees against clk_core's,
+# and dummy loads; 18 cells in the trial of this step. They go, and the last
+# trunk buffer drives the gates itself; the balance below (GATED TREES,
+# CLK_SMP TREE) delays the clk_cfg and clk_smp trees by delay cells instead.
+proc bypass_buffer {inst} {
+  set input_net [[$inst findITerm A] getNet]
+  set output_net [[$inst findITerm X] getNet]
+  foreach iterm [$output_net getITerms] {
+    if {[$iterm getInst] ne $inst} {
+      $iterm disconnect
+      $iterm connect $input_net
+    }
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output_net
+}
+set trunk_end [$block findNet clock_trunk_$trunk_buffers]
+set collapsed 0
+set again 1
+while {$again} {
+  set again 0
+  foreach iterm [$trunk_end getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+      bypass_buffer $inst
+      incr collapsed
+      set again 1
+      break
+    }
+  }
+}
+# A dummy load (clkload*) that the builder hung on those nets, a cell whose
+# output drives nothing, goes too.
+set trunk_loads {}
+foreach iterm [$trunk_end getITerms] {
+  if {![$iterm isInputSignal]} {
+    continue
+  }
+  set inst [$iterm getInst]
+  set drives 0
+  foreach output [$inst getITerms] {
+    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+      set drives 1
+    }
+  }
+  if {$drives} {
+    lappend trunk_loads [$inst getName]
+  } else {
+    odb::dbInst_destroy $inst
+    incr collapsed
+  }
+}
+if {[lsort $trunk_loads] ne [lsort [lmap gate $gates {$gate getName}]]} {
+  utl::error FLW 149 "the trunk's last net drives [join $trunk_loads {, }], not the three dividing gates"
+}
+utl::info FLW 150 "$collapsed buffers and dummy loads of the tree builder removed between the last trunk buffer and the dividing gates"
+
 # FORWARDED CLOCKS
 source $::env(FLOW_DIR)/clock_latency.tcl
 # clk_core_o leaves from the leaf that clocks the seq_chip_o register,
@@ -344,16 +407,9 @@ set_propagated_clock [all_clocks]
 detailed_placement
 estimate_parasitics -placement
 
-# CLK_SMP BRANCH
-# The tree builder delays the short clk_smp branch to the latest divided
-# sink, but the capture and counter registers have the tighter limit (2.7 ns
-# against 3.0). Delay buffers come off the branch ahead of the clk_smp gate,
-# the nearest first, until the clk_smp registers' mean arrival at the slow
-# corner, on placement estimates, is no later than that of the clk_core
-# registers. Routed, the clk_smp branch comes out earlier than estimated
-# against the divided trees: with 0.3 ns before the clk_core mean here, the
-# routed clk_smp registers came 0.6 ns before it and the capture pairs'
-# arrival difference reached 0.52 ns of the 0.6 ns limit.
+# ARRIVAL MEASURES
+# A pin's rising clock arrival at the slow corner, and a clock's mean
+# register arrival there, on the current estimates (flow/clock_latency.tcl).
 proc clock_rise {pin_name {clock clk_core}} {
   sta::worst_slack_cmd max
   set vertex [lindex [[sta::find_pin $pin_name] vertices] 0]
@@ -370,45 +426,6 @@ proc mean_latency {clock} {
   }
   return [dict get $means slow]
 }
-proc bypass_buffer {inst} {
-  set input_net [[$inst findITerm A] getNet]
-  set output_net [[$inst findITerm X] getNet]
-  foreach iterm [$output_net getITerms] {
-    if {[$iterm getInst] ne $inst} {
-      $iterm disconnect
-      $iterm connect $input_net
-    }
-  }
-  odb::dbInst_destroy $inst
-  odb::dbNet_destroy $output_net
-}
-set smp_gate [find_inst u_clocks/u_gate_smp/u_cell]
-set removed 0
-set offset [expr {[mean_latency clk_smp] - [mean_latency clk_core]}]
-set start_offset $offset
-while {$offset > 0.0 && $removed < 12} {
-  set delay_buffer "NULL"
-  foreach net [lrange [lindex [buffer_chain [[$smp_gate findITerm CLK] getNet]] 0] 0 end-1] {
-    set driver [$net getFirstDriverInst]
-    if {[string match delaybuf_* [$driver getName]]} {
-      set delay_buffer $driver
-      break
-    }
-  }
-  if {$delay_buffer eq "NULL"} {
-    break
-  }
-  bypass_buffer $delay_buffer
-  incr removed
-  set previous $offset
-  set offset [expr {[mean_latency clk_smp] - [mean_latency clk_core]}]
-  if {$offset >= $previous} {
-    utl::error FLW 65 "removing a delay buffer ahead of the clk_smp gate did not advance clk_smp"
-  }
-}
-utl::info FLW 66 [format "%d delay buffers off the clk_smp branch: clk_smp registers %+.3f ns from the clk_core mean, %+.3f before" \
-  $removed [expr {$offset * 1e9}] [expr {$start_offset * 1e9}]]
-estimate_parasitics -placement
 
 # GATED TREES
 # The tree builder builds the tree below each gate on its own and does not
@@ -518,13 +535,17 @@ proc largest_tree {means} {
   return $found
 }
 # The trees are set short of the largest tree's mean: the gated trees by
-# 0.1 ns and the clk_cfg domain by 0.25 ns. With both at the mean, the routed
+# 0.1 ns and the clk_cfg domain by 0.15 ns. With both at the mean, the routed
 # database of commit b220b32 had its latest clk_core register at 3.009 ns
-# and its latest clk_cfg register at 3.164 ns at slow, over the plan's 3.0 ns,
-# with clk_core's skew at 0.411 ns and the largest cross-domain arrival
-# difference at 0.449 ns; the deconvolver's own registers were not the latest.
+# and its latest clk_cfg register at 3.164 ns at slow, with clk_core's skew at
+# 0.411 ns: routed, the gated trees and clk_cfg come out later against the
+# deconvolver's tree than estimated here. With 0.1 and 0.25 ns (release 1.2's
+# first build, the builder's two trunk levels still in) clk_core reached
+# 3.090 ns, the deconvolver's tree latest, and clk_cfg 2.936 ns. Without those
+# levels (TRUNK END) every domain starts 0.19 ns earlier at the tree stage,
+# and clk_cfg is set 0.15 ns short, its b220b32 excess over clk_core.
 set gated_below 0.1e-9
-set cfg_below 0.25e-9
+set cfg_below 0.15e-9
 set delay_count 0
 set cfg_gate [find_inst u_clocks/u_gate_cfg/u_cell]
 set means [tree_means [concat $unit_gates [list $cfg_gate]]]
@@ -557,8 +578,15 @@ foreach round {1 2} {
   utl::info FLW 142 [format "gated trees, round %d: target %.3f ns at slow (%s, %d registers), %d delay cells" \
     $round [expr {$target * 1e9}] $reference $largest $round_cells]
 }
-# The clk_smp branch, set above to the clk_core mean of the unbalanced trees,
-# follows the clk_core mean that the balance gave.
+# CLK_SMP TREE
+# The clk_smp tree is short (26 registers), and with the builder's delay
+# buffers gone from the trunk end its registers come early: delay cells
+# between the clk_smp gate and its driver bring their mean arrival at the
+# slow corner to the clk_core mean that the balance gave, in two rounds.
+# Routed, the clk_smp branch comes out earlier than estimated against the
+# divided trees: with it 0.3 ns before the clk_core mean here, the routed
+# clk_smp registers once came 0.6 ns before it, and the capture pairs'
+# arrival difference reached 0.52 ns of the 0.6 ns limit.
 set smp_gate [find_inst u_clocks/u_gate_smp/u_cell]
 set smp_offset [expr {[mean_latency clk_core] - [mean_latency clk_smp]}]
 set smp_cells 0
@@ -570,8 +598,8 @@ foreach round {1 2} {
     estimate_parasitics -placement
   }
 }
-utl::info FLW 146 [format "clk_smp registers %+.3f ns from the clk_core mean after the balance: %d delay cells ahead of the clk_smp tree" \
-  [expr {-$smp_offset * 1e9}] $smp_cells]
+utl::info FLW 146 [format "clk_smp registers %+.3f ns from the clk_core mean after the balance: %d delay cells ahead of the clk_smp tree, then %+.3f ns" \
+  [expr {-$smp_offset * 1e9}] $smp_cells [expr {([mean_latency clk_smp] - [mean_latency clk_core]) * 1e9}]]
 set spread {}
 dict for {name value} [tree_means $unit_gates] {
   lappend spread [expr {[lindex $value 0] * 1e9}]
@@ -582,20 +610,25 @@ utl::info FLW 143 [format "gated trees: %d delay cells in all, tree means at slo
 # SRAM CLOCK ADVANCE
 # Each SRAM clock pin is driven by a buffer of its own (sg13g2_buf_4) beside
 # the macro, fed from the nearest net of the free clk_core tree, with room
-# under the fanout limit, whose driver's arrival is at least 0.1 ns earlier
-# than the buffer's delay before the target: 0.2 ns before the mean arrival
-# of the wrapper's registers at the slow corner (the middle of the plan's 0.1
-# to 0.3 ns). Delay cells ahead of the buffer then fill what is left, in two
-# rounds. A pin straight on a tree net came out up to 0.13 ns further ahead
-# once routed than placement estimates gave, since those put the leaves
-# early; through its buffer it came out within 0.06 ns of the estimate. The
-# first connection changes the loads of one tree net and the pin's own net:
-# those two nets alone are estimated again.
-proc estimate_nets {nets} {
-  foreach net $nets {
-    est::estimate_parasitic_net [sta::find_net [$net getName]]
-  }
-}
+# under the fanout limit, whose driver's arrival is at least 0.4 ns before
+# the target: 0.14 ns before the mean arrival of the wrapper's registers at
+# the slow corner here, so that routed it comes out near 0.2 ns, the middle
+# of the plan's 0.1 to 0.3 ns. In the trial of this step, with 0.2 ns here,
+# the pins with delay cells came out of the detailed route 0.01 to 0.12 ns
+# further ahead than these estimates gave (0.07 ns on average), since the
+# registers' trees gain more delay from their routed wire than the short
+# chains of delay cells do: six of ten went over 0.3 ns. Delay cells
+# ahead of the buffer then fill what is left, in three rounds, each on the
+# whole design's estimates, the first 0.1 ns short:
+# a delay cell on its real load is slower than its table figure, and a
+# trial's single round put two pins 0.12 ns past the target. In the first build of
+# release 1.2 the net was taken when it was 0.2 ns early, counting 0.1 ns
+# for the buffer, and the delay cells were judged on estimates of the two
+# changed nets alone, before the buffer was legalised: six pins took no
+# delay cell there, but the stage's own final estimates put them 0.03 to
+# 0.10 ns ahead of their registers, and routed 0.00 to 0.03 ns (the buffer
+# with its wire from the tree net took up to 0.28 ns); the four pins with
+# delay cells came out within 0.07 ns of their estimate.
 # The nets of the free clk_core tree below its root: the macros take an access
 # in the cycle after the request that opened their wrapper's input gate, when
 # that gate may be closed, so their clock pins stay off the gated trees.
@@ -621,13 +654,14 @@ foreach net [$block getNets] {
     }
   }
 }
-set sram_advance 0.2e-9
-set sram_buffer_delay 0.1e-9
+set sram_advance 0.14e-9
+set sram_early 0.4e-9
+set sram_short 0.1e-9
 set sram_buffers 0
 set sram_buffer_master [[ord::get_db] findMaster sg13g2_buf_4]
-foreach iterm $sram_clock_pins {
-  set macro [$iterm getInst]
-  set wrapper [file dirname [$macro getName]]
+proc sram_target {iterm} {
+  global block sram_advance
+  set wrapper [file dirname [[$iterm getInst] getName]]
   set times {}
   foreach inst [$block getInsts] {
     if {[string match $wrapper/* [$inst getName]] && [[$inst getMaster] isSequential] && ![[$inst getMaster] isBlock]} {
@@ -637,61 +671,97 @@ foreach iterm $sram_clock_pins {
   if {[llength $times] == 0} {
     utl::error FLW 62 "no registers in $wrapper"
   }
-  set target [expr {[tcl::mathop::+ {*}$times] / [llength $times] - $sram_advance}]
+  return [expr {[tcl::mathop::+ {*}$times] / [llength $times] - $sram_advance}]
+}
+set sram_feeds {}
+foreach iterm $sram_clock_pins {
+  set target [sram_target $iterm]
   set pin_box [$iterm getBBox]
-  set nearby {}
-  foreach net $free_core_nets {
-    set driver_box [[$net getFirstDriverInst] getBBox]
-    set distance [expr {abs([$driver_box xMin] - [$pin_box xMin]) + abs([$driver_box yMin] - [$pin_box yMin])}]
-    if {[sink_count $net] < 8} {
-      lappend nearby [list $distance $net]
-    }
-  }
-  if {[llength $nearby] == 0} {
-    utl::error FLW 63 "no free clk_core tree net with room for [$iterm getName]"
-  }
-  # Nets that are early by at least 0.1 ns, nearest first: delay cells then
-  # fill the difference, which a net's estimate alone never met within the
-  # plan's 0.1 ns once its wire to the macro was counted.
   set candidates {}
-  foreach item $nearby {
-    lassign $item distance net
-    set arrival [clock_rise [[$net getFirstDriverInst] getName]/X]
-    if {$target - $arrival - $sram_buffer_delay >= 0.1e-9} {
+  foreach net $free_core_nets {
+    if {[sink_count $net] >= 8} {
+      continue
+    }
+    set driver [$net getFirstDriverInst]
+    set driver_box [$driver getBBox]
+    set distance [expr {abs([$driver_box xMin] - [$pin_box xMin]) + abs([$driver_box yMin] - [$pin_box yMin])}]
+    if {$target - [clock_rise [$driver getName]/X] >= $sram_early} {
       lappend candidates [list $distance $net]
     }
   }
   if {[llength $candidates] == 0} {
-    utl::error FLW 145 "no free clk_core tree net early enough for [$iterm getName]"
+    utl::error FLW 145 "no free clk_core tree net with room and early enough for [$iterm getName]"
   }
   incr sram_buffers
   set buffer [odb::dbInst_create $block $sram_buffer_master sram_clock_buffer_$sram_buffers]
   set pin_net [odb::dbNet_create $block sram_clock_$sram_buffers]
   $pin_net setSigType CLOCK
-  set box [$iterm getBBox]
-  $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+  $buffer setLocation [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}] [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
   $buffer setPlacementStatus PLACED
   [$buffer findITerm X] connect $pin_net
   $iterm connect $pin_net
-  # The nearest of them feeds the buffer; delay cells ahead of the buffer fill
-  # what is left, in two rounds.
   set best [lindex [lindex [lsort -integer -index 0 $candidates] 0] 1]
   [$buffer findITerm A] connect $best
-  estimate_nets [list $best $pin_net]
-  set padding 0
-  foreach round {1 2} {
-    set left [expr {$target - [clock_rise [$iterm getName]]}]
-    if {$left >= 0.08e-9} {
-      incr padding [llength [insert_delay [$buffer findITerm A] $left \
-        [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]]
+  dict set sram_feeds [$iterm getName] [list $iterm $buffer [$best getName] 0]
+}
+detailed_placement
+estimate_parasitics -placement
+# One pin at a time, each step on the whole design's estimates: a pin that
+# is less than 0.1 ns ahead of its target with no delay cell (the wire from
+# a distant tree net is slow) moves up the free tree, to the input net of
+# its net's driver, until it is; delay cells then fill what is left.
+dict for {name feed} $sram_feeds {
+  lassign $feed iterm buffer source padding
+  set feed_net [[$buffer findITerm A] getNet]
+  set raised 0
+  while {[sram_target $iterm] - [clock_rise $name] < 0.1e-9} {
+    set driver [$feed_net getFirstDriverInst]
+    if {$driver eq "NULL" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+      break
+    }
+    set upper [[$driver findITerm A] getNet]
+    if {[lsearch -exact $free_core_nets $upper] < 0} {
+      break
+    }
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm A] connect $upper
+    set feed_net $upper
+    incr raised
+    estimate_parasitics -placement
+  }
+  foreach round {1 2 3} {
+    set left [expr {[sram_target $iterm] - [clock_rise $name] - ($round == 1 ? $sram_short : 0.0)}]
+    if {$left >= 0.05e-9} {
+      set box [$buffer getBBox]
+      incr padding [llength [insert_delay [$buffer findITerm A] $left [$box xMin] [$box yMin]]]
       estimate_parasitics -placement
     }
   }
-  set best_error [expr {abs([clock_rise [$iterm getName]] - $target)}]
-  utl::info FLW 60 [format "%s through sram_clock_buffer_%d from %s with %d delay cells, %.3f ns from its registers' mean less 0.2 ns" \
-    [$iterm getName] $sram_buffers [$best getName] $padding [expr {$best_error * 1e9}]]
+  dict set sram_feeds $name [list $iterm $buffer [$feed_net getName] $padding]
+  if {$raised > 0} {
+    utl::info FLW 151 "$name moved $raised levels up the free clk_core tree, to [$feed_net getName]"
+  }
 }
+# A pin's move up the tree loads the nets above the pins taken before it:
+# one last round over every pin fills what that left.
+dict for {name feed} $sram_feeds {
+  lassign $feed iterm buffer source padding
+  set left [expr {[sram_target $iterm] - [clock_rise $name]}]
+  if {$left >= 0.05e-9} {
+    set box [$buffer getBBox]
+    incr padding [llength [insert_delay [$buffer findITerm A] $left [$box xMin] [$box yMin]]]
+    estimate_parasitics -placement
+    dict set sram_feeds $name [list $iterm $buffer $source $padding]
+  }
+}
+detailed_placement
 estimate_parasitics -placement
+dict for {name feed} $sram_feeds {
+  lassign $feed iterm buffer source padding
+  set advance [expr {[sram_target $iterm] + $sram_advance - [clock_rise $name]}]
+  utl::info FLW 60 [format "%s through %s from %s with %d delay cells: %.3f ns ahead of its registers' mean" \
+    $name [$buffer getName] $source $padding [expr {$advance * 1e9}]]
+}
 set latency_file [open $::env(REPORTS_DIR)/cts_latency.txt w]
 report_branches $latency_file
 close $latency_file
