@@ -98,8 +98,16 @@ utl::info FLW 82 "buffers at $sram_outputs SRAM outputs and $sram_inputs SRAM in
 # to 0.08 ns, which covers the two with 0.03 ns to spare. Slew and capacitance
 # keep 30%, under which a flop output read 315 fF against 300 at sign-off
 # with 20%.
+# In shift mode hold is repaired further, to release 1.1's shift-mode hold
+# slack plus 0.04 ns (0.305 ns at slow and 0.081 ns at fast, the release 1.2
+# targets of the design note): the first build of release 1.2 ended at 0.251
+# and 0.074 ns there, on scan stitches and data pins between registers of
+# different bank gates' trees, 77 endpoints at slow and 157 at fast under
+# those figures plus 0.03 ns. Typical lies between the two and is not
+# repaired.
+set hold_margins {func_slow 0.08 func_fast 0.08 shift_slow 0.345 shift_fast 0.121}
 repair_design -slew_margin 30 -cap_margin 30 -verbose
-repair_timing -hold -hold_margin 0.08 -skip_buffer_removal -verbose
+repair_timing -hold -hold_margin [dict get $hold_margins ${mode}_$corner] -skip_buffer_removal -verbose
 timing_summary "After the ECO round, calibrated placement estimates on changed nets" $summary
 close $summary
 report_check_types -max_slew -max_capacitance -violators > $::env(REPORTS_DIR)/eco_${round}_after.rpt
