@@ -863,13 +863,14 @@ The tree stage (``flow/cts.tcl``) builds this structure as follows.
   the leaves, each driven by an ``sg13g2_buf_4``, and buffers at most 400 um apart. Clock nets
   route on Metal4 and Metal5, whose resistance is a quarter of Metal2's, and the tree is
   estimated with their values.
-- The builder delays the short clk_smp branch to the latest divided sink. Its delay buffers
-  ahead of the clk_smp gate are then taken off until the clk_smp registers' mean arrival is no
-  later than the clk_core registers' mean, since clk_smp sinks have the tighter limit.
+- The builder puts a tree of its own on the trunk's last net, ahead of the three dividing gates,
+  which stand side by side: buffer levels, delay buffers that balance the short clk_smp and
+  clk_cfg trees against clk_core's, and dummy loads. It is removed, and the last trunk buffer
+  drives the three gates itself.
 - The builder builds the tree below each gate on its own and does not balance the gated trees
   against each other. Delay cells between a gate and its driver then bring each unit and bank
-  gate's tree to 0.1 ns short of the mean arrival of the largest (the deconvolver's) at slow, and
-  the clk_cfg domain as a whole to 0.25 ns short of it, each in two rounds; the clk_smp branch then
+  gate's tree to 0.05 ns short of the mean arrival of the largest (the deconvolver's) at slow, and
+  the clk_cfg domain as a whole to 0.15 ns short of it, each in two rounds; the clk_smp tree then
   follows the clk_core mean in the same way.
 - Where the builder leaves a net of more than 8 loads (the root of the report's clk_core tree),
   its loads are split into groups of at most 8, each behind an ``sg13g2_buf_16``.
@@ -879,8 +880,8 @@ The tree stage (``flow/cts.tcl``) builds this structure as follows.
   clk_core tree, never on a bank gate's (the wrappers' input and read-data registers hang on bank
   gates, which may be closed in the cycle of an access). Each gets a buffer of its own
   (``sg13g2_buf_4``) beside the macro, fed from the nearest free-tree net that arrives early enough,
-  and delay cells ahead of the buffer bring the pin to 0.2 ns before the mean arrival of its
-  wrapper's registers.
+  and delay cells ahead of the buffer bring the pin to 0.12 ns before the mean arrival of its
+  wrapper's registers on the tree stage's estimates, which routing turns into 0.1 to 0.25 ns.
 
 .. list-table:: Clock-tree targets, slow corner
    :header-rows: 1
@@ -1189,7 +1190,9 @@ The logic band, 798 um tall, holds from west to east: capture and sequence at th
 accumulator between ACC0 and ACC1, the correlator between XFA and XFB, the deconvolver between
 PERM/EST0 and CORR/EST1, and the report and registers at the east pins. Every SRAM's output
 registers sit at its pin edge. The clock trunk runs along the band's centre line and never
-through a macro channel.
+through a macro channel. Each reset input's port buffer and its synchroniser's two stages stand
+in a row beside the input's pin, from the core edge inwards (Resets), so that the path from the
+pin to the first stage is a few micrometres of wire.
 
 Release 1.1 stood PERM and CORR in the band, staggered, because the core was narrower than four
 macros and channels of about 25 um need (2,380 um). The two left one 64 um strip for every route

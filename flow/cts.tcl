@@ -535,16 +535,20 @@ proc largest_tree {means} {
   return $found
 }
 # The trees are set short of the largest tree's mean: the gated trees by
-# 0.1 ns and the clk_cfg domain by 0.15 ns. With both at the mean, the routed
+# 0.05 ns and the clk_cfg domain by 0.15 ns. With both at the mean, the routed
 # database of commit b220b32 had its latest clk_core register at 3.009 ns
 # and its latest clk_cfg register at 3.164 ns at slow, with clk_core's skew at
-# 0.411 ns: routed, the gated trees and clk_cfg come out later against the
-# deconvolver's tree than estimated here. With 0.1 and 0.25 ns (release 1.2's
-# first build, the builder's two trunk levels still in) clk_core reached
-# 3.090 ns, the deconvolver's tree latest, and clk_cfg 2.936 ns. Without those
-# levels (TRUNK END) every domain starts 0.19 ns earlier at the tree stage,
-# and clk_cfg is set 0.15 ns short, its b220b32 excess over clk_core.
-set gated_below 0.1e-9
+# 0.411 ns. With 0.1 and 0.25 ns (release 1.2's first build, the builder's
+# two trunk levels still in) clk_core reached 3.090 ns, the deconvolver's
+# tree latest, and clk_cfg 2.936 ns. Without those levels (TRUNK END) every
+# domain starts 0.19 ns earlier at the tree stage. In the trial of that step
+# with 0.1 ns, the routed gated trees' means lay 0.10 to 0.35 ns below the
+# deconvolver tree's (2.862 ns at slow; the latest gated tree 2.762 ns) and
+# clk_core's skew was 0.587 ns, between the deconvolver's latest register and
+# the earliest SRAM clock pin, whose wrapper's trees were among the earliest:
+# 0.05 ns brings those trees closer and leaves the deconvolver's tree the
+# latest. clk_cfg is set 0.15 ns short, its b220b32 excess over clk_core.
+set gated_below 0.05e-9
 set cfg_below 0.15e-9
 set delay_count 0
 set cfg_gate [find_inst u_clocks/u_gate_cfg/u_cell]
@@ -611,13 +615,15 @@ utl::info FLW 143 [format "gated trees: %d delay cells in all, tree means at slo
 # Each SRAM clock pin is driven by a buffer of its own (sg13g2_buf_4) beside
 # the macro, fed from the nearest net of the free clk_core tree, with room
 # under the fanout limit, whose driver's arrival is at least 0.4 ns before
-# the target: 0.14 ns before the mean arrival of the wrapper's registers at
-# the slow corner here, so that routed it comes out near 0.2 ns, the middle
-# of the plan's 0.1 to 0.3 ns. In the trial of this step, with 0.2 ns here,
-# the pins with delay cells came out of the detailed route 0.01 to 0.12 ns
-# further ahead than these estimates gave (0.07 ns on average), since the
-# registers' trees gain more delay from their routed wire than the short
-# chains of delay cells do: six of ten went over 0.3 ns. Delay cells
+# the target: 0.12 ns before the mean arrival of the wrapper's registers at
+# the slow corner here, so that routed it comes out between 0.1 and 0.25 ns.
+# In the trial of this step, with 0.2 ns here, the pins with delay cells came
+# out of the detailed route 0.01 to 0.12 ns further ahead than these
+# estimates gave (0.07 ns on average), since the registers' trees gain more
+# delay from their routed wire than the short chains of delay cells do: six
+# of ten went over the plan's 0.3 ns, and clk_core's skew, which counts the
+# pins, reached 0.682 ns. With 0.14 ns the pins ended 0.118 to 0.192 ns ahead
+# here and 0.149 to 0.259 ns routed, and the skew 0.587 ns against 0.6 ns. Delay cells
 # ahead of the buffer then fill what is left, in three rounds, each on the
 # whole design's estimates, the first 0.1 ns short:
 # a delay cell on its real load is slower than its table figure, and a
@@ -654,7 +660,7 @@ foreach net [$block getNets] {
     }
   }
 }
-set sram_advance 0.14e-9
+set sram_advance 0.12e-9
 set sram_early 0.4e-9
 set sram_short 0.1e-9
 set sram_buffers 0

@@ -94,18 +94,20 @@ utl::info FLW 82 "buffers at $sram_outputs SRAM outputs and $sram_inputs SRAM in
 # Timed with the calibrated estimates, the last round's database of the build
 # before the calibration overstated the routed hold slack of its 20 worst
 # endpoints at the fast corner by up to 0.038 ns, and the route moved
-# unchanged paths by up to 0.012 ns (runs/correlation.rst): hold is repaired
-# to 0.08 ns, which covers the two with 0.03 ns to spare. Slew and capacitance
+# unchanged paths by up to 0.012 ns (runs/correlation.rst): a hold margin of
+# 0.08 ns covers the two with 0.03 ns to spare. Slew and capacitance
 # keep 30%, under which a flop output read 315 fF against 300 at sign-off
 # with 20%.
-# In shift mode hold is repaired further, to release 1.1's shift-mode hold
-# slack plus 0.04 ns (0.305 ns at slow and 0.081 ns at fast, the release 1.2
-# targets of the design note): the first build of release 1.2 ended at 0.251
-# and 0.074 ns there, on scan stitches and data pins between registers of
-# different bank gates' trees, 77 endpoints at slow and 157 at fast under
-# those figures plus 0.03 ns. Typical lies between the two and is not
-# repaired.
-set hold_margins {func_slow 0.08 func_fast 0.08 shift_slow 0.345 shift_fast 0.121}
+# Each mode and corner is repaired to release 1.1's hold slack there plus
+# 0.04 ns, and to 0.08 ns at least: the release 1.2 targets of the design
+# note are 1.1's figures (func 0.161 ns at slow and 0.068 ns at fast, shift
+# 0.305 and 0.081 ns). The first build of release 1.2 ended at 0.251 and
+# 0.074 ns in shift mode, on scan stitches and data pins between registers
+# of different bank gates' trees, and a trial of this stage with 0.08 ns in
+# functional mode ended at 0.060 ns at fast on an SRAM data input
+# (u_mem_acc0/u_macro/B_DIN[25]), 0.024 ns under its estimate after the
+# round. Typical lies between slow and fast and is not repaired.
+set hold_margins {func_slow 0.201 func_fast 0.108 shift_slow 0.345 shift_fast 0.121}
 repair_design -slew_margin 30 -cap_margin 30 -verbose
 repair_timing -hold -hold_margin [dict get $hold_margins ${mode}_$corner] -skip_buffer_removal -verbose
 timing_summary "After the ECO round, calibrated placement estimates on changed nets" $summary
