@@ -375,8 +375,10 @@ def signoff_row(args):
     if report["not_run"]:
         stage = "signoff partial"
     passed = sum(1 for check in checks.values() if check.get("status") == "pass")
-    failed = sorted(name for name, check in checks.items() if check.get("status") not in ("pass", "n/a"))
-    verdict = f"{report['verdict']}, {passed} passed" + (f", failed {' '.join(failed)}" if failed else "")
+    failed = sorted(name for name, check in checks.items() if check.get("status") not in ("pass", "n/a", "open"))
+    opened = sorted(name for name, check in checks.items() if check.get("status") == "open")
+    verdict = (f"{report['verdict']}, {passed} passed" + (f", failed {' '.join(failed)}" if failed else "")
+               + (f", open {' '.join(opened)}" if opened else ""))
     inside = os.path.realpath(args.signoff).startswith(os.path.realpath(os.path.join("build", "signoff")) + os.sep)
     rtl, flow, dirty = commits(args, inside)
     notes = [text for text in (dirty, args.note) if text]

@@ -237,3 +237,40 @@ chain (seven endpoints in each, read with ``report_checks`` on both ``5_1_grt.od
 stage's hold repair does not fix in either run (``RSZ-0064``). ``rows-2`` also carries the leaf
 clock-net step, which moves 72 mm of leaf clock wire from Metal2/Metal3 to Metal4/Metal5 and so
 changes clock arrival; the two changes were not separated by a run.
+
+Release 1.2: the placer's measure with the full layer capacity
+--------------------------------------------------------------
+
+The release build of 8e580a4 ended global placement at a weighted congestion of 1.0007
+(``[INFO GPL-1005] Routability final weighted congestion: 1.0007``), its last routability iteration
+with 1,160 overflowed tiles (1.59%) and a total overflow of 1.8775. Three attempts on the
+placement side had left the figure at 1.00: the two-row floorplan, densities of 0.55 and 0.50, and
+a routability target of 0.99 (Runs, above).
+
+A third run asked whether the floor comes from the routing capacity that the placer sees. It
+placed the release build's spares database (``2_spares.odb``) with the flow's settings but with
+every layer adjustment set to 0 (``set_global_routing_layer_adjustment Metal2-Metal5 0.0``, in
+place of the flow's 0.65, 0.5 and 0.15) and without the timing-driven mode, on three threads, in
+a scratch session outside the flow (``global_placement -routability_driven -density 0.60 -pad_left
+1 -pad_right 1 -force_center_initial_place``):
+
+.. code-block:: text
+
+   [INFO GPL-0041] Total routing overflow: 0.2539
+   [INFO GPL-0042] Number of overflowed tiles: 1128 (1.54%)
+   [INFO GPL-0043] Average top 0.5% routing congestion: 1.0003
+   [INFO GPL-0046] Average top 5.0% routing congestion: 1.0001
+   [INFO GPL-0047] Routability iteration weighted routing congestion: 1.0003
+   [INFO GPL-0090] Routability finished. Target routing congestion achieved succesfully.
+   [INFO GPL-1005] Routability final weighted congestion: 1.0002
+
+With 2.9 times the Metal2 capacity and twice the Metal3 capacity, the number of overflowed tiles stayed within 3%
+of the flow's (1,128 against 1,160), and the measure ended at 1.0002. The tiles that overflow do
+so whatever the layer capacity, so the figure's floor of 1.00 is set by tiles that the
+placement's spreading does not reach, not by the cells' density; which tiles they are was not
+found, since the placer writes no congestion map in a batch session. The global route of the
+first release build and of the trials of this release has no overflow. The target (below 1.0) stays missed after
+three attempts, with 1.0007 as the best figure of a release build.
+
+The second release build (commit 9bb9a63) shares the tie cells after global placement, so its
+global placement is that of the first build; its figure is in the release record.

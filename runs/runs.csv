@@ -42,3 +42,6 @@ signoff-eco11-trial1,162baf2,f07f902,signoff,make record,sign-off,43236,639112,6
 signoff-eco11-trial3,162baf2,e534ad1,signoff,make record,sign-off,43235,639110,60.9,,,,,,,,,0.225,0.0679,,,,0,0,"FAIL, 30 passed, failed goals",28.4,ECO configuration on the corrected trial; failed only goals (nets_rerouted 152 against the first bound of 124); runs/release_1_1.rst
 release-1.1,525b0dd,525b0dd,signoff release,make record,sign-off,43235,639110,60.9,,,,,,,,,0.225,0.0679,,,,0,0,"PASS, 32 passed",15.7,"ECO configuration (release 1.1), make release on the same build; runs/release_1_1.rst"
 release-1.0.1-b11,8acaf7b,525b0dd,signoff release,make record,sign-off,43234,639055,60.9,,,,,,,,,0.225,0.0679,,,,0,0,"PASS, 31 passed",14.5,"release 1.0.1's configuration, make release in the release 1.1 build; runs/release_1_1.rst"
+release-1.2-first,8e580a4,8e580a4,signoff,make record,sign-off,42438,640004,60.9,,,,,,,,,0.472,0.0744,,,,0,0,"FAIL, 29 passed, failed goals",29.7,"first release build of 1.2, make signoff; runs/release_1_2.rst"
+release-1.2-first-pending,8e580a4,2627f50,signoff,make record,sign-off,42438,640004,60.9,,,,,,,,,0.472,0.0744,,,,0,0,"OPEN, 30 passed, open goals",29.2,the same build with the pending list; runs/release_1_2.rst
+release-1.2-first-release,8e580a4,2627f50,signoff release,make record,sign-off,42438,640004,60.9,,,,,,,,,0.472,0.0744,,,,0,0,"FAIL, 30 passed, failed goals",14.9,make release on the same build; runs/release_1_2.rst
