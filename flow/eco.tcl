@@ -87,6 +87,120 @@ foreach inst [$block getInsts] {
 }
 utl::info FLW 82 "buffers at $sram_outputs SRAM outputs and $sram_inputs SRAM inputs"
 
+# SRAM CLOCK ADVANCE
+# In the functional rounds at slow, on this round's extraction: each SRAM clock
+# pin, behind its own buffer (sram_clock_buffer_*, flow/cts.tcl), is brought to
+# 0.12 to 0.25 ns ahead of the mean arrival of its wrapper's registers, and to
+# no more than 0.57 ns before the latest clk_core register, since clk_core's
+# skew counts the pins (plan: 0.1 to 0.3 ns, skew 0.6 ns). The tree stage sets
+# the pins on placement estimates, and in its trials the routed advance
+# differed from them by -0.01 to +0.13 ns per pin, more than the plan's range
+# allows for. A pin too late loses the delay cell nearest its buffer; a pin too
+# early gains an sg13g2_buf_1 ahead of its buffer, unless that brings it under
+# the lower bound; three steps at most.
+set sram_clock_steps 0
+if {$mode eq "func" && $corner eq "slow"} {
+  proc core_rise {pin_name} {
+    sta::worst_slack_cmd max
+    set vertex [lindex [[sta::find_pin $pin_name] vertices] 0]
+    set arrivals [::clock_arrival::at_vertex $vertex rise 1]
+    if {![dict exists $arrivals clk_core slow]} {
+      utl::error FLW 152 "no clk_core arrival at the slow corner on $pin_name"
+    }
+    return [dict get $arrivals clk_core slow]
+  }
+  sta::worst_slack_cmd max
+  set latest 0.0
+  set latencies [::clock_arrival::latencies [::clock_arrival::macros]]
+  if {![dict exists $latencies clk_core]} {
+    utl::error FLW 153 "no clk_core register latencies"
+  }
+  dict for {register_pin register_times} [dict get $latencies clk_core] {
+    set latest [expr {max($latest, [dict get $register_times slow])}]
+  }
+  set delay_master [[ord::get_db] findMaster sg13g2_buf_1]
+  # The buffer takes the input of the delay cell CELL, which drives it.
+  proc sram_clock_bypass {buffer cell} {
+    set input_net [[$cell findITerm A] getNet]
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm A] connect $input_net
+    est::estimate_parasitic_net [sta::find_net [$input_net getName]]
+  }
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getName] ni {A_CLK B_CLK} || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      set name [$iterm getName]
+      set buffer [[$iterm getNet] getFirstDriverInst]
+      if {$buffer eq "NULL" || ![string match sram_clock_buffer_* [$buffer getName]]} {
+        utl::error FLW 154 "$name is not driven by an SRAM clock buffer of the tree stage"
+      }
+      set wrapper [file dirname [$inst getName]]
+      set times {}
+      foreach register [$block getInsts] {
+        if {[string match $wrapper/* [$register getName]] && [[$register getMaster] isSequential] && ![[$register getMaster] isBlock]} {
+          lappend times [core_rise [$register getName]/CLK]
+        }
+      }
+      set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+      set low 0.12e-9
+      set high [expr {min(0.25e-9, $mean - $latest + 0.57e-9)}]
+      set before [expr {$mean - [core_rise $name]}]
+      set steps {}
+      for {set step 0} {$step < 3} {incr step} {
+        set advance [expr {$mean - [core_rise $name]}]
+        set feed [[$buffer findITerm A] getNet]
+        if {$advance < $low} {
+          set cell [$feed getFirstDriverInst]
+          if {$cell eq "NULL" || ![regexp {^(clock_delay_|sram_clock_delay_)} [$cell getName]]} {
+            utl::warn FLW 155 [format "%s %.3f ns ahead and no delay cell left ahead of its buffer" $name [expr {$advance * 1e9}]]
+            break
+          }
+          sram_clock_bypass $buffer $cell
+          lappend steps "-[[$cell getMaster] getName]"
+          odb::dbInst_destroy $cell
+          odb::dbNet_destroy $feed
+        } elseif {$advance > $high} {
+          # One cell more; taken out again if it brings the pin under the
+          # lower bound, where a step is wider than the window between them.
+          incr sram_clock_steps
+          set cell [odb::dbInst_create $block $delay_master sram_clock_delay_${round}_$sram_clock_steps]
+          set net [odb::dbNet_create $block sram_clock_delay_net_${round}_$sram_clock_steps]
+          $net setSigType CLOCK
+          [$buffer findITerm A] disconnect
+          [$cell findITerm A] connect $feed
+          [$cell findITerm X] connect $net
+          [$buffer findITerm A] connect $net
+          set box [$buffer getBBox]
+          $cell setLocation [$box xMin] [$box yMin]
+          $cell setPlacementStatus PLACED
+          est::estimate_parasitic_net [sta::find_net [$feed getName]]
+          est::estimate_parasitic_net [sta::find_net [$net getName]]
+          sta::worst_slack_cmd max
+          if {$mean - [core_rise $name] < $low} {
+            sram_clock_bypass $buffer $cell
+            odb::dbInst_destroy $cell
+            odb::dbNet_destroy $net
+            break
+          }
+          lappend steps "+sg13g2_buf_1"
+        } else {
+          break
+        }
+        sta::worst_slack_cmd max
+      }
+      set after [expr {$mean - [core_rise $name]}]
+      utl::info FLW 156 [format "%s %.3f ns ahead of its registers (bounds %.3f to %.3f), %s, then %.3f ns" \
+        $name [expr {$before * 1e9}] [expr {$low * 1e9}] [expr {$high * 1e9}] \
+        [expr {[llength $steps] ? [join $steps " "] : "unchanged"}] [expr {$after * 1e9}]]
+    }
+  }
+}
+
 # REPAIR
 # The margins cover what the route after the rounds moves. On one database
 # the flow's extraction and sign-off's agree; what differs is a changed net's
