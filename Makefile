@@ -287,10 +287,11 @@ cts: place
 # Each routing stage fails unless enough of the clock nets' guide runs
 # (global route, CLOCK_LAYERS_MIN_HIGH_PCT) or wire (detailed route,
 # CLOCK_WIRE_MIN_HIGH_PCT) lie on Metal4 and Metal5 (flow/clock_layers.py);
-# the tables go to the reports folder. The wire bound guards the 84% that the
-# leaf-net step reached (clock-layer record), not the 95% aimed at.
+# the tables go to the reports folder. The wire bound is the 95% of the
+# release 1.2 design note, which the clock-first route reaches (clock-layer
+# record, Release 1.2, detailed route).
 CLOCK_LAYERS_MIN_HIGH_PCT ?= 95
-CLOCK_WIRE_MIN_HIGH_PCT ?= 80
+CLOCK_WIRE_MIN_HIGH_PCT ?= 95
 CLOCK_LAYERS := openroad -threads 1 -python -exit flow/clock_layers.py
 
 global-route: cts
@@ -303,11 +304,15 @@ global-route: cts
 	  $(CLOCK_LAYERS) > $(REPORTS)/clock_layers_grt.txt 2>&1; status=$$?; tail -n 2 $(REPORTS)/clock_layers_grt.txt; exit $$status'
 	$(PYTHON) flow/congestion_png.py $(RESULTS)/route.guide runs/congestion.png
 
+# The clock nets are routed first, on their own (flow/detail_route_clock.tcl,
+# which writes 5_2_clock_route.odb), then the signal nets around them in a
+# session of their own (flow/detail_route.tcl).
 detail-route: global-route
 	@$(STAGE) --stamp $(STAMPS)/detail_route --log $(LOGS)/5_2_detail_route.log \
-	  --inputs $(RESULTS)/5_1_grt.odb flow/detail_route.tcl flow/clock_leaf_route.tcl flow/clock_layers.py $(LIBRARIES) \
+	  --inputs $(RESULTS)/5_1_grt.odb flow/detail_route_clock.tcl flow/detail_route.tcl flow/clock_leaf_route.tcl \
+	  flow/clock_layers.py $(LIBRARIES) \
 	  --settings MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_ROUTING_LAYER --outputs $(RESULTS)/5_2_route.odb \
-	  -- sh -c '$(ROUTE_ENV) $(OPENROAD) flow/detail_route.tcl && \
+	  -- sh -c '$(ROUTE_ENV) $(OPENROAD) flow/detail_route_clock.tcl && $(ROUTE_ENV) $(OPENROAD) flow/detail_route.tcl && \
 	  env CLOCK_LAYERS_DBS=$(RESULTS)/5_2_route.odb CLOCK_LAYERS_MIN_HIGH_PCT=$(CLOCK_WIRE_MIN_HIGH_PCT) \
 	  $(CLOCK_LAYERS) > $(REPORTS)/clock_layers_route.txt 2>&1; status=$$?; tail -n 2 $(REPORTS)/clock_layers_route.txt; exit $$status'
 
