@@ -4,7 +4,6 @@ read_db $::env(RESULTS_DIR)/5_2_clock_route.odb
 if {![grt::have_routes]} {
   utl::error FLW 60 "the database holds no global route"
 }
-set block [ord::get_db_block]
 
 # DETAILED ROUTE
 # flow/detail_route_clock.tcl routed the clock nets on Metal4 and Metal5
@@ -40,7 +39,12 @@ detailed_route {*}$route_arguments
 
 # ANTENNAS
 # Wires that the router lengthened can break the ratio again: diodes, then
-# another route, at most twice. The diodes' incremental route takes the
+# another route, at most three times. Two rounds left one violation on
+# est0_wdata[24] in the release build and in the first run of the
+# clock-first route (commit 523344c); a third round on the latter's
+# 5_2_route.odb cleared it (one diode and one jumper, router violations 7 to
+# 0, no antenna violation after). The stage fails on any antenna violation
+# left after the rounds. The diodes' incremental route takes the
 # wires off the nets that it changes; the router routes them again among
 # the others. The leaf-net step of the global route (route_leaf_clock_nets)
 # is not taken here: it moves every leaf net's driver, and so took the wires
@@ -48,13 +52,16 @@ detailed_route {*}$route_arguments
 # build), which the router then routed again in the signal range. A clock
 # net that the diodes' route changes is routed with the signals; the log
 # names it. In the clock-first trial no clock net had an antenna violation.
-for {set round 1} {$round <= 2 && [check_antennas] > 0} {incr round} {
+for {set round 1} {$round <= 3 && [check_antennas] > 0} {incr round} {
   repair_antennas sg13g2_antennanp -iterations 3 -ratio_margin 10
   set rerouted [clock_nets_without_wire]
   utl::info FLW 152 "antenna round $round: [llength $rerouted] clock nets without wire after the diodes' route\
  [join [lrange $rerouted 0 9]]"
   detailed_route {*}$route_arguments
 }
-check_antennas
+set antennas [check_antennas]
+if {$antennas > 0} {
+  utl::error FLW 153 "$antennas nets with antenna violations after the antenna rounds"
+}
 
 write_db $::env(RESULTS_DIR)/5_2_route.odb
