@@ -300,3 +300,239 @@ micrometre, ``CLOCK LAYERS PASS: 84.2% of the clock wire on Metal4 and Metal5 ..
 Not done: timing and clock skew after the detailed route were not measured (no finish, extraction
 or clock report was run on this layout); the global-route stage's timing summary with the leaf
 step is in the congestion record.
+
+Release 1.2, detailed route
+===========================
+
+The release 1.2 design note asks for at least 95% of the routed clock wire on Metal4 and Metal5.
+The global route meets it for the guides (99.5% of the clock nets' guide run cells); the
+detailed route of the release build did not. This section finds where the rest lies, judges the
+router's means, and records each attempt with its figures. The release build is the one of the
+release 1.2 run record (clone of commit 8e580a4, 8 threads); a copy of its build folder was used,
+and every trial started from its ``5_1_grt.odb`` (MD5 fd193887) or ``5_2_route.odb`` (adebe94b).
+Trials ran on 4 threads with scripts outside the repository, on a machine shared with another
+8-thread job.
+
+Where the clock wire below Metal4 lies
+--------------------------------------
+
+``flow/clock_layers.py`` on the release build's ``5_2_route.odb``: 208.0 mm of clock wire, 20.4 mm
+of it on Metal1 to Metal3, 187.5 mm (90.2%) on Metal4 and Metal5; leaf nets 17.9 mm below Metal4
+(stubs 1.2 mm), non-leaf nets 2.5 mm. ``flow/clock_low_wire.py`` (added here) cuts each clock net's
+Metal1 to Metal3 wire into connected pieces and counts, for each piece, the clock pins it reaches
+and the vias that take it up to Metal4 (Metal2 and Metal3 length in um):
+
+.. code-block:: text
+
+     class     pins              vias up               pieces  Metal2+3 um
+     leaf      no pin            one or more                10           22
+     leaf      one pin           no via up                   1           14
+     leaf      one pin           one via up               2221         1605
+     leaf      one pin           two or more vias up        72          447
+     leaf      two or more pins  no via up                 151         4188
+     leaf      two or more pins  one via up                549         8390
+     leaf      two or more pins  two or more vias up       170         3267
+     non-leaf  no pin            any                         2            2
+     non-leaf  one pin           any                      1246         1145
+     non-leaf  two or more pins  any                       166         1327
+
+     leaf pieces that join pins, by piece length: <= 2 um 41, <= 7.2 um 918, <= 15 um 2,958,
+     > 15 um 11,928
+
+So the access of a single pin to Metal4 is small (2.1 mm for the leaf nets); 15.8 mm of the leaf
+nets' wire below Metal4 lies in pieces that join two or more sinks there, most of it in pieces
+longer than two routing cells. One net, ``clknet_2_1__leaf_clk_smp_tree``, holds 1.06 mm of it: its
+guide runs 145 cells along Metal3 (the one leaf net that the global route's leaf step leaves below
+Metal4); the next, leaf nets of eight deconvolver registers each, hold 70 to 83 um. The guides of a
+leaf net's pins are one routing cell (7.2 um) on Metal1 to Metal4; where sinks lie in
+neighbouring cells these touch, and the router joins the sinks through them on Metal2 and Metal3.
+That the pieces lie inside the guides was not checked segment by segment.
+
+What the router offers
+----------------------
+
+Read from ``detailed_route``'s help and from trial runs of OpenROAD 26Q2: the detailed router
+routes every net in one layer range, the signal range of ``set_routing_layers`` (its own
+``-bottom_routing_layer`` option stops with ``[ERROR DRT-0509] -bottom_routing_layer is
+deprecated. Use set_routing_layers command instead.``); it does not read the clock range, as
+the clock wire on Metal2 and Metal3 of every release shows. ``-via_in_pin_bottom_layer``,
+``-via_in_pin_top_layer`` and ``-via_access_layer`` govern how pins are reached, which concerns
+the 2.1 mm of single-pin access, not the 15.8 mm that joins sinks; they were not tried.
+``create_ndr`` sets width, spacing and vias, no layers (release 1.2 section above); not tried.
+Rewriting the leaf nets' guides so that Metal2 and Metal3 are kept only in the pin's own cell
+would change nothing: they already are one cell at each pin, and the joins run through the
+neighbouring pins' cells; smaller guides would need a finer routing-cell grid, which was not
+tried. That leaves routing the clock nets in a run of their own with the clock range as the
+router's layer range.
+
+Attempts
+--------
+
+1. Clock nets after the signals. On the release build's ``5_2_route.odb``, the wires were taken
+   off all 1,202 clock nets and ``detailed_route`` run with the signal range set to
+   Metal4-Metal5, the signal wires in place. Violations 3,854, 1,210 and 1,203 in the first three
+   iterations; at the third, 795 shorts and 142 spacing violations on Metal3 and 229 shorts on
+   Metal4. The via stacks from the pins to Metal4 cross signal wire on Metal3, which the router
+   cannot move in that range. Stopped by hand after the third iteration (4 minutes).
+2. Clock nets first, in one session. On ``5_1_grt.odb``, every net that is not a clock net was
+   held out of the route (its guides put aside, the net marked special) and the 1,202 clock nets
+   routed with the signal range set to Metal4-Metal5: violations 2,594, 45, 38, 32 and from the
+   fifth iteration 30 to 32, stopped by hand after 46 iterations. The 30 left after 8 iterations
+   (``-droute_end_iter 8``) are all shorts of the 10 SRAM clock nets with their macros, three at
+   each A_CLK pin, on Metal3 and Metal4: the pin lies on Metal2 and the via stack runs into the
+   macro's shapes. The clock wire of that run was 208.4 mm with no wire on Metal2 or Metal3
+   (router log). With the held nets given back, a second ``detailed_route`` in the same session
+   stopped with ``[ERROR DRT-0218] Guide is not connected to design`` for signal nets after
+   ``[WARNING DRT-0215] Pin ... not covered by guide``: the router keeps the design it read in
+   its first run, with those nets special.
+3. Clock nets first, signals in a second session. The database of attempt 2 (8 iterations),
+   read in a new session and routed with the signal range Metal2-Metal5: violations 6,802,
+   1,168, 835, 9, 2, 2, 0 (the release build's first route: 7,574, 1,325, 938, 9, 4, 0); wire
+   2,010.8 mm against 2,012.0 mm, vias 249,818 against 246,096; 21 nets with antenna violations
+   against 24, none of them a clock net (``check_antennas -verbose``). ``flow/clock_layers.py``:
+   208.4 mm of clock wire, 207.9 mm (99.8%) on Metal4 and Metal5; ``flow/clock_low_wire.py``:
+   0.42 mm on Metal2 and Metal3, on 27 nets (the 10 SRAM clock nets and nets that the second
+   run rerouted). No antenna round was run on it.
+
+   Routed timing (``flow/route_report.tcl``, mode func, extracted), release build's
+   ``5_2_route.odb`` against attempt 3 (setup WNS / hold WNS in ns; setup TNS 0 in both):
+
+   .. code-block:: text
+
+                      slow                         fast
+                      release      attempt 3       release      attempt 3
+      clk_cfg         1.644/0.351  1.655/0.351     6.343/0.105  6.340/0.104
+      clk_cfg_o       7.556/0.167  7.551/0.169     8.083/0.040  8.082/0.039
+      clk_core        0.635/0.062  0.634/0.089     1.562/-0.016 1.559/0.001
+      clk_core_o      4.470/0.506  4.464/0.511     4.934/0.150  4.932/0.152
+      clk_smp         0.868/0.211  0.866/0.209     1.759/0.154  1.755/0.159
+
+   The release build's routed database comes after its antenna rounds, attempt 3's before any;
+   the clock report (skew, insertion) was not run on either.
+
+Change (commit 523344c)
+-----------------------
+
+``flow/detail_route_clock.tcl`` (new) reads ``5_1_grt.odb``, holds every net that is not a clock
+net, and the SRAM clock nets, out of the route (guides put aside, net marked special), routes the
+other clock nets with the layer range Metal4-Metal5, gives the held nets back (it stops with
+``FLW-0151`` unless every guide is back) and writes ``5_2_clock_route.odb``.
+``flow/detail_route.tcl`` reads that database in a new session and routes the rest on
+Metal2-Metal5; the router keeps the clock wire. Its antenna rounds no longer call the global
+route's leaf step (``route_leaf_clock_nets``): that step moves every leaf net's driver, which
+took the wires off all leaf clock nets in each round (``rerouting 925 nets`` in the release
+build), and the router then routed them again in the signal range; a clock net that the diodes'
+route changes is now routed with the signals, and ``FLW-0152`` names it. The Makefile runs the two
+scripts in the detailed-route stage, and the stage's bound (``CLOCK_WIRE_MIN_HIGH_PCT``) is 95%.
+
+Run
+---
+
+``make detail-route NUM_CORES=4`` in the worktree of commit 523344c, in the copy of the release
+build's folder. With 4 threads every stage's command differs from the release build's, so all
+stages ran again; ``4_cts.odb`` (ebda9bc0) and ``5_1_grt.odb`` (fd193887) came out byte for byte
+the release build's. The detailed-route stage took 1,354 s (log ``5_2_detail_route.log``):
+
+.. code-block:: text
+
+   [INFO FLW-0150] clock-first route: 1192 clock nets on Metal4-Metal5; 43640 other nets held
+     with 265240 guides
+   clock run: violations 2,573, 7, 2, 0; wire 208.3 mm, vias 25,169
+   [INFO FLW-0062] leaf clock nets with a guide run below Metal4: 1; clock nets without wire: 10
+   signal run: violations 6,790, 1,143, 823, 10, 0; wire 2,010.7 mm, vias 249,810
+   21 nets with antenna violations; round 1: 6 clock nets rerouted by the diodes' route (FLW-0152),
+     violations 184, 9, 7, 0; 4 nets with antenna violations; round 2: 4 clock nets (FLW-0152),
+     violations 38, 4, 2, 0; 1 net with an antenna violation (est0_wdata[24])
+   CLOCK LAYERS PASS: 99.7% of the clock wire on Metal4 and Metal5 in .../5_2_route.odb, at least 95%
+
+``flow/clock_layers.py`` on that ``5_2_route.odb`` (MD5 5e3c574e):
+
+.. code-block:: text
+
+                               Metal1    Metal2    Metal3    Metal4    Metal5     total
+     non-leaf stub                  0         5         8         0         0        14
+     non-leaf other                 0        29        25     36950     70080    107085
+     leaf stub                      0        23        15         0         0        37
+     leaf other                     0       250       272     38639     62092    101254
+     sram stub                      0         9         1         0         0        10
+     sram other                     0        49        10        89         0       147
+
+     clock wire 208.4 mm, Metal1 to Metal3 0.6 mm (0.3%), of which stubs 0.05 mm and routing
+     0.6 mm (0.3%); 0 clock nets without wire
+     clock wire on Metal4 and Metal5: 207.8 mm of 208.4 mm (99.7%)
+
+Against the release build's detailed route: clock wire below Metal4 from 20.4 to 0.6 mm, clock
+wire 208.0 to 208.4 mm; all wire 2,011.9 to 2,010.9 mm (Metal2 604.1 to 597.0, Metal3 787.7 to
+774.5, Metal4 324.9 to 332.2, Metal5 295.2 to 307.2 mm); vias 246,284 to 249,833 (+1.4%); router
+violations 0 at the end of every run in both; antenna violations at the end 1 in both, on the same
+signal net ``est0_wdata[24]`` (``check_antennas -verbose``).
+
+Checks seen to fail
+-------------------
+
+- The stage's bound at 95%: ``CLOCK_LAYERS_DBS=5_2_route.odb CLOCK_LAYERS_MIN_HIGH_PCT=95 openroad
+  -threads 1 -python -exit flow/clock_layers.py`` on the release build's ``5_2_route.odb``:
+  ``CLOCK LAYERS FAIL: 90.2% of the clock wire on Metal4 and Metal5 ..., below 95%``, exit
+  status 1.
+- ``FLW-0151``: a copy of ``flow/detail_route_clock.tcl`` with the ``detailed_route`` call taken
+  out and the first held guide not given back, on a copy of ``5_1_grt.odb``: ``[ERROR FLW-0151]
+  265239 guides given back of 265240 held``, exit status 1, no database written.
+- ``flow/clock_low_wire.py``: ``CLOCK LOW WIRE FAIL: no file '/nonexistent.odb'`` and, on the
+  release build's ``5_1_grt.odb``, ``CLOCK LOW WIRE FAIL: no clock net has wire``, exit status 1
+  each.
+
+Third antenna round (commit 407a26d)
+------------------------------------
+
+The one antenna violation left by both the release build and the run above is on a signal net.
+On the run's ``5_2_route.odb``, a third round (``repair_antennas``, then ``detailed_route``; a
+trial script) inserted one diode and one jumper on ``est0_wdata[24]``, took the wire off no clock
+net, and routed with violations 7, 2, 2, 0; ``check_antennas`` then found none. The antenna loop of
+``flow/detail_route.tcl`` now runs at most three rounds, and the stage fails with ``FLW-0153`` on
+any antenna violation left after them (seen to fail on the run's ``5_2_route.odb`` above:
+``[ERROR FLW-0153] 1 nets with antenna violations after the antenna rounds``, exit status 1).
+
+``make detail-route NUM_CORES=4`` of commit 407a26d in the same folder (only the detailed-route
+stage ran; 1,671 s): every figure of the run above up to the second round's end again (clock run
+2,573, 7, 2, 0; signal run 6,790 to 0; the same clock nets in ``FLW-0152``), then round 3:
+``[INFO FLW-0152] antenna round 3: 0 clock nets without wire``, violations 7, 1, 0, ``Found 0 net
+violations``; ``CLOCK LAYERS PASS: 99.7% ...``, the same clock-wire table as above. Wire 2,010.9 mm,
+vias 249,841; ``5_2_route.odb`` MD5 96903e8c.
+
+``flow/clock_low_wire.py`` on it: 0.63 mm of Metal2 and Metal3 clock wire on 38 of the 1,202 clock
+nets; the most on leaf nets of 5 to 8 sinks (52 um and less each), among them five of the ten
+clock nets that the diodes' routes took the wire off (``clknet_2_2__leaf_u_accumulator/record_clk``
+47 um, ``clknet_leaf_148_u_deconvolver/gclk`` 45 um, ``clknet_2_1__leaf_u_regs/kernel_clk[2]``
+36 um, ``clknet_leaf_44`` 35 um, ``clknet_leaf_104`` 31 um), which the router routed again among
+the signals. ``clknet_2_1__leaf_clk_smp_tree``, whose guide runs along Metal3,
+keeps less than 32 um there (1.06 mm in the release build).
+
+Routed timing of that ``5_2_route.odb`` (``flow/route_report.tcl``, mode func, extracted; setup
+WNS / hold WNS in ns, setup TNS 0 everywhere), against the release build's detailed route:
+
+.. code-block:: text
+
+                   slow                         fast
+                   release      407a26d         release      407a26d
+   clk_cfg         1.644/0.351  1.682/0.356     6.343/0.105  6.348/0.105
+   clk_cfg_o       7.556/0.167  7.551/0.162     8.083/0.040  8.082/0.037
+   clk_core        0.635/0.062  0.638/0.079     1.562/-0.016 1.560/-0.005
+   clk_core_o      4.470/0.506  4.464/0.511     4.934/0.150  4.932/0.152
+   clk_smp         0.868/0.211  0.867/0.210     1.759/0.154  1.755/0.159
+
+Setup and hold move by a few picoseconds; the hold miss at fast on ``clk_core``, which the ECO
+rounds repair, is smaller. All wire is 1.0 mm shorter, with 1.4% more vias.
+
+Not done
+--------
+
+- The clock report (skew and insertion by sink class) was not run on the new route, nor finish,
+  the ECO stage or sign-off.
+- The ECO route (``flow/eco_route.tcl``) takes the wires off every net when the ECO rounds left
+  any unrouted, and routes all of them together from the guides; it would put the clock wire
+  back on Metal2 and Metal3 as in the release build (90.2% after it). It needs the same
+  clock-first route; it was not changed or run here.
+- The SRAM clock nets (0.16 mm) are routed with the signals; a clock-first route of them would
+  need the pin reached on Metal2 outside the macro before the via stack. Not tried.
+- The via-access options, non-default rules and a finer routing-cell grid were not tried
+  (What the router offers, above).
