@@ -851,9 +851,9 @@ clk_core edge.
 
 The tree stage (``flow/cts.tcl``) builds this structure as follows.
 
-- The scan clock mux stands at the west edge beside the ``clk_smp`` and ``scan_clk`` pins. Three
+- The scan clock mux stands at the west edge beside the ``clk_smp`` and ``scan_clk`` pins. Two
   ``sg13g2_buf_16`` carry its output along the band's centre line to the root, the first beside
-  the mux and the others at even steps of about 394 um.
+  the mux and the second about 590 um further east; the second drives the three dividing gates.
 - The dividing gates stand at the band centre with the counter in the row below. The
   floorplan fixes the 55 unit and bank gates in a gate block of rows of eight north of them,
   centred on the band centre, each with room east of it for its driver, so that every tree starts

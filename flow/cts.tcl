@@ -99,8 +99,14 @@ foreach port {clk_core_o clk_cfg_o} {
 
 # TRUNK
 # Buffers at even steps along the centre line carry clk_root from the mux to
-# the gates; the tree builder leaves nets of one sink as they are.
-set trunk_buffers 3
+# the gates; the tree builder leaves nets of one sink as they are. Two
+# sg13g2_buf_16, each driving about 590 um of Metal4 and Metal5: with three,
+# each took about 0.15 ns at slow on a third of that wire (release 1.2's first
+# build). A trial with two, which also moved SRAM clock pins up the tree only
+# when late (SRAM CLOCK ADVANCE), gave routed clk_core insertion 2.814 ns at
+# slow against 2.957 ns in the second release build; the two changes were not
+# run apart.
+set trunk_buffers 2
 set mux_x [um [lindex [$mux getLocation] 0]]
 set step [expr {($root_x - $mux_x) / ($trunk_buffers)}]
 set buffer_master [[ord::get_db] findMaster sg13g2_buf_16]
@@ -713,14 +719,17 @@ foreach iterm $sram_clock_pins {
 detailed_placement
 estimate_parasitics -placement
 # One pin at a time, each step on the whole design's estimates: a pin that
-# is less than 0.1 ns ahead of its target with no delay cell (the wire from
-# a distant tree net is slow) moves up the free tree, to the input net of
-# its net's driver, until it is; delay cells then fill what is left.
+# comes later than its target with no delay cell (the wire from a distant
+# tree net is slow) moves up the free tree, to the input net of its net's
+# driver, until it is early; delay cells then fill what is left. Each move
+# loads a net nearer the root with a long wire: moved while less than 0.1 ns
+# early, four pins moved in the second release build; moved only when late,
+# none moved in the trial named at TRUNK.
 dict for {name feed} $sram_feeds {
   lassign $feed iterm buffer source padding
   set feed_net [[$buffer findITerm A] getNet]
   set raised 0
-  while {[sram_target $iterm] - [clock_rise $name] < 0.1e-9} {
+  while {[sram_target $iterm] - [clock_rise $name] < 0.0} {
     set driver [$feed_net getFirstDriverInst]
     if {$driver eq "NULL" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
       break

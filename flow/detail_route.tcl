@@ -55,13 +55,13 @@ detailed_route {*}$route_arguments
 for {set round 1} {$round <= 3 && [check_antennas] > 0} {incr round} {
   repair_antennas sg13g2_antennanp -iterations 3 -ratio_margin 10
   set rerouted [clock_nets_without_wire]
-  utl::info FLW 152 "antenna round $round: [llength $rerouted] clock nets without wire after the diodes' route\
+  utl::info FLW 162 "antenna round $round: [llength $rerouted] clock nets without wire after the diodes' route\
  [join [lrange $rerouted 0 9]]"
   detailed_route {*}$route_arguments
 }
 set antennas [check_antennas]
 if {$antennas > 0} {
-  utl::error FLW 153 "$antennas nets with antenna violations after the antenna rounds"
+  utl::error FLW 163 "$antennas nets with antenna violations after the antenna rounds"
 }
 
 write_db $::env(RESULTS_DIR)/5_2_route.odb

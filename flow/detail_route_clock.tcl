@@ -62,7 +62,7 @@ foreach net [$block getNets] {
   $net clearGuides
   $net setSpecial
 }
-utl::info FLW 150 "clock-first route: $clock_nets clock nets on\
+utl::info FLW 160 "clock-first route: $clock_nets clock nets on\
  $::env(MIN_CLOCK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER); [llength $held] other nets held with $held_guides guides"
 
 set_routing_layers -signal $::env(MIN_CLOCK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
@@ -83,7 +83,7 @@ foreach entry $held {
   }
 }
 if {$restored != $held_guides} {
-  utl::error FLW 151 "$restored guides given back of $held_guides held"
+  utl::error FLW 161 "$restored guides given back of $held_guides held"
 }
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLOCK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)

@@ -305,6 +305,9 @@ Release 1.2, detailed route
 ===========================
 
 The release 1.2 design note asks for at least 95% of the routed clock wire on Metal4 and Metal5.
+The messages of the new steps are quoted below as FLW-0160 to FLW-0163; the runs of this section
+printed them as FLW-0150 to FLW-0153, which were renumbered when the steps joined the flow, since
+the tree and ECO stages use those numbers.
 The global route meets it for the guides (99.5% of the clock nets' guide run cells); the
 detailed route of the release build did not. This section finds where the rest lies, judges the
 router's means, and records each attempt with its figures. The release build is the one of the
@@ -416,13 +419,13 @@ Change (commit 523344c)
 ``flow/detail_route_clock.tcl`` (new) reads ``5_1_grt.odb``, holds every net that is not a clock
 net, and the SRAM clock nets, out of the route (guides put aside, net marked special), routes the
 other clock nets with the layer range Metal4-Metal5, gives the held nets back (it stops with
-``FLW-0151`` unless every guide is back) and writes ``5_2_clock_route.odb``.
+``FLW-0161`` unless every guide is back) and writes ``5_2_clock_route.odb``.
 ``flow/detail_route.tcl`` reads that database in a new session and routes the rest on
 Metal2-Metal5; the router keeps the clock wire. Its antenna rounds no longer call the global
 route's leaf step (``route_leaf_clock_nets``): that step moves every leaf net's driver, which
 took the wires off all leaf clock nets in each round (``rerouting 925 nets`` in the release
 build), and the router then routed them again in the signal range; a clock net that the diodes'
-route changes is now routed with the signals, and ``FLW-0152`` names it. The Makefile runs the two
+route changes is now routed with the signals, and ``FLW-0162`` names it. The Makefile runs the two
 scripts in the detailed-route stage, and the stage's bound (``CLOCK_WIRE_MIN_HIGH_PCT``) is 95%.
 
 Run
@@ -435,13 +438,13 @@ the release build's. The detailed-route stage took 1,354 s (log ``5_2_detail_rou
 
 .. code-block:: text
 
-   [INFO FLW-0150] clock-first route: 1192 clock nets on Metal4-Metal5; 43640 other nets held
+   [INFO FLW-0160] clock-first route: 1192 clock nets on Metal4-Metal5; 43640 other nets held
      with 265240 guides
    clock run: violations 2,573, 7, 2, 0; wire 208.3 mm, vias 25,169
    [INFO FLW-0062] leaf clock nets with a guide run below Metal4: 1; clock nets without wire: 10
    signal run: violations 6,790, 1,143, 823, 10, 0; wire 2,010.7 mm, vias 249,810
-   21 nets with antenna violations; round 1: 6 clock nets rerouted by the diodes' route (FLW-0152),
-     violations 184, 9, 7, 0; 4 nets with antenna violations; round 2: 4 clock nets (FLW-0152),
+   21 nets with antenna violations; round 1: 6 clock nets rerouted by the diodes' route (FLW-0162),
+     violations 184, 9, 7, 0; 4 nets with antenna violations; round 2: 4 clock nets (FLW-0162),
      violations 38, 4, 2, 0; 1 net with an antenna violation (est0_wdata[24])
    CLOCK LAYERS PASS: 99.7% of the clock wire on Metal4 and Metal5 in .../5_2_route.odb, at least 95%
 
@@ -474,8 +477,8 @@ Checks seen to fail
   -threads 1 -python -exit flow/clock_layers.py`` on the release build's ``5_2_route.odb``:
   ``CLOCK LAYERS FAIL: 90.2% of the clock wire on Metal4 and Metal5 ..., below 95%``, exit
   status 1.
-- ``FLW-0151``: a copy of ``flow/detail_route_clock.tcl`` with the ``detailed_route`` call taken
-  out and the first held guide not given back, on a copy of ``5_1_grt.odb``: ``[ERROR FLW-0151]
+- ``FLW-0161``: a copy of ``flow/detail_route_clock.tcl`` with the ``detailed_route`` call taken
+  out and the first held guide not given back, on a copy of ``5_1_grt.odb``: ``[ERROR FLW-0161]
   265239 guides given back of 265240 held``, exit status 1, no database written.
 - ``flow/clock_low_wire.py``: ``CLOCK LOW WIRE FAIL: no file '/nonexistent.odb'`` and, on the
   release build's ``5_1_grt.odb``, ``CLOCK LOW WIRE FAIL: no clock net has wire``, exit status 1
@@ -488,14 +491,14 @@ The one antenna violation left by both the release build and the run above is on
 On the run's ``5_2_route.odb``, a third round (``repair_antennas``, then ``detailed_route``; a
 trial script) inserted one diode and one jumper on ``est0_wdata[24]``, took the wire off no clock
 net, and routed with violations 7, 2, 2, 0; ``check_antennas`` then found none. The antenna loop of
-``flow/detail_route.tcl`` now runs at most three rounds, and the stage fails with ``FLW-0153`` on
+``flow/detail_route.tcl`` now runs at most three rounds, and the stage fails with ``FLW-0163`` on
 any antenna violation left after them (seen to fail on the run's ``5_2_route.odb`` above:
-``[ERROR FLW-0153] 1 nets with antenna violations after the antenna rounds``, exit status 1).
+``[ERROR FLW-0163] 1 nets with antenna violations after the antenna rounds``, exit status 1).
 
 ``make detail-route NUM_CORES=4`` of commit 407a26d in the same folder (only the detailed-route
 stage ran; 1,671 s): every figure of the run above up to the second round's end again (clock run
-2,573, 7, 2, 0; signal run 6,790 to 0; the same clock nets in ``FLW-0152``), then round 3:
-``[INFO FLW-0152] antenna round 3: 0 clock nets without wire``, violations 7, 1, 0, ``Found 0 net
+2,573, 7, 2, 0; signal run 6,790 to 0; the same clock nets in ``FLW-0162``), then round 3:
+``[INFO FLW-0162] antenna round 3: 0 clock nets without wire``, violations 7, 1, 0, ``Found 0 net
 violations``; ``CLOCK LAYERS PASS: 99.7% ...``, the same clock-wire table as above. Wire 2,010.9 mm,
 vias 249,841; ``5_2_route.odb`` MD5 96903e8c.
 

@@ -56,6 +56,17 @@ What changes from 1.1, and why (design note; design review rows where a fix has 
 - **Spare cells.** 32 clusters of 35 cells on the two-row floorplan, so that a change of release
   1.1's size finds its cells within 400 um of any point of the band, with the spare flops on clock leaves and scan chains
   (`doc/spares.rst`, R22).
+- **Shared tie cells.** The place stage lets one tie cell serve up to 8 tied pins within a 40 um
+  square, where the floorplan's `repair_tie_fanout` gives each pin its own: 3,265 of 4,544 tie
+  cells go (about 23,700 um2).
+- **Reset synchronisers at their pins.** Each reset input's port buffer and its synchroniser's
+  two stages stand beside the input's pin (specification, Floorplan).
+- **Clock trunk end and SRAM clock pins.** The tree builder's own buffers, delay buffers and dummy
+  loads ahead of the three dividing gates go (0.2 ns of every domain's insertion at slow); the
+  SRAM clock pins are set on the tree stage's estimates and trimmed on the routed database in the
+  ECO stage to 0.12 to 0.25 ns ahead of their registers.
+- **Hold margins.** The ECO stage repairs hold in every mode and corner to release 1.1's slack
+  there plus 0.04 ns.
 - **Sign-off.** Power is signed off over a window of sustained records, with goals on power,
   cell area and every setup and hold slack (R19).
 
