@@ -366,8 +366,11 @@ route-report: gds
 
 # ECO
 # Rounds on the routed, filled database, one sign-off mode and corner a
-# session: buffers at SRAM pins, slew and capacitance, then hold. The changed
-# nets are routed again, the design filled and its views written. A second
+# session: buffers at SRAM pins, the SRAM clock advance (func, slow), slew and
+# capacitance, then hold. Where a round changed a net, every net is routed
+# again, the clock nets first on their own (flow/detail_route_clock.tcl, as
+# in the detailed-route stage), then the others (flow/eco_route.tcl); the
+# design is filled and its views written. A second
 # pass of the same rounds on the routed result mends what the new route moved
 # (where it finds nothing to change, the route stands); its views in the ECO
 # folder are what sign-off reads in place of the final ones, and its GDS is
@@ -390,10 +393,12 @@ for round in $(ECO_ROUNDS); do \
   input=$$output; \
 done
 @$(STAGE) --stamp $(STAMPS)/eco$(1)_route --log $(LOGS)/7_eco$(1)_route.log \
-  --inputs $(RESULTS)/7_eco$(1)_shift_fast.odb flow/eco_route.tcl flow/fill_views.tcl $(LIBRARIES) \
+  --inputs $(RESULTS)/7_eco$(1)_shift_fast.odb flow/detail_route_clock.tcl flow/eco_route.tcl flow/fill_views.tcl $(LIBRARIES) \
   --settings MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_ROUTING_LAYER \
   --outputs $(3)/hinterland_lwr.odb $(3)/hinterland_lwr.def $(3)/hinterland_lwr.v \
-  -- env REPORTS_DIR=$(REPORTS) ECO_INPUT=$(RESULTS)/7_eco$(1)_shift_fast.odb ECO_DIR=$(3) $(OPENROAD) flow/eco_route.tcl
+  -- sh -c 'env REPORTS_DIR=$(REPORTS) CLOCK_ROUTE_INPUT=$(RESULTS)/7_eco$(1)_shift_fast.odb \
+  CLOCK_ROUTE_OUTPUT=$(RESULTS)/7_eco$(1)_clock_route.odb $(OPENROAD) flow/detail_route_clock.tcl && \
+  env REPORTS_DIR=$(REPORTS) ECO_INPUT=$(RESULTS)/7_eco$(1)_clock_route.odb ECO_DIR=$(3) $(OPENROAD) flow/eco_route.tcl'
 endef
 
 .PHONY: eco

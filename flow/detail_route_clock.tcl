@@ -1,10 +1,49 @@
 set corners {slow}
 source $::env(FLOW_DIR)/libraries.tcl
-read_db $::env(RESULTS_DIR)/5_1_grt.odb
+# The detailed-route stage reads the global route and writes
+# 5_2_clock_route.odb; the ECO route gives its own input and output
+# (CLOCK_ROUTE_INPUT, CLOCK_ROUTE_OUTPUT).
+set input [expr {[info exists ::env(CLOCK_ROUTE_INPUT)] ? $::env(CLOCK_ROUTE_INPUT) : "$::env(RESULTS_DIR)/5_1_grt.odb"}]
+set output [expr {[info exists ::env(CLOCK_ROUTE_OUTPUT)] ? $::env(CLOCK_ROUTE_OUTPUT) : "$::env(RESULTS_DIR)/5_2_clock_route.odb"}]
+read_db $input
 if {![grt::have_routes]} {
   utl::error FLW 60 "the database holds no global route"
 }
 set block [ord::get_db_block]
+
+# ECO ROUTE
+# After the ECO rounds, which took the wires off the nets that they changed:
+# where no net lacks its wire, the route stands and the database passes
+# through; otherwise every wire goes, and the clock nets are routed first
+# again, as in the detailed-route stage. Keeping the clock nets' old wire and
+# routing the signals around it failed in trials on this release's trial
+# build: the router stopped on wire that it read back as diagonal pieces at
+# off-grid pins (DRT-1010 on sram_clock_4, then clk_cfg_o), and with those
+# nets routed again it started from 26,904 violations and had 20,256 after
+# its second iteration, against 7,741 and 1,321 for a route of every net.
+set unrouted 0
+set wired 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getITermCount] + [$net getBTermCount] < 2} {
+    continue
+  }
+  if {[$net getWire] eq "NULL"} {
+    incr unrouted
+  } else {
+    incr wired
+  }
+}
+if {$unrouted == 0} {
+  utl::info FLW 165 "every net has its wire: the route stands"
+  write_db $output
+  exit
+}
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+utl::info FLW 166 "$unrouted nets without wire: the wire of the other $wired goes, and the clock nets are routed first"
 
 # CLOCK NETS FIRST, ON THE CLOCK LAYERS
 # The detailed router takes one layer range for every net that it routes
@@ -67,7 +106,7 @@ utl::info FLW 160 "clock-first route: $clock_nets clock nets on\
 
 set_routing_layers -signal $::env(MIN_CLOCK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLOCK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-detailed_route -output_drc $::env(REPORTS_DIR)/5_route_clock_drc.rpt -verbose 1
+detailed_route -output_drc $::env(REPORTS_DIR)/[file rootname [file tail $output]]_drc.rpt -verbose 1
 
 # The held nets back as they were.
 set restored 0
@@ -87,4 +126,4 @@ if {$restored != $held_guides} {
 }
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLOCK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-write_db $::env(RESULTS_DIR)/5_2_clock_route.odb
+write_db $output
