@@ -43,7 +43,39 @@ foreach net [$block getNets] {
     odb::dbWire_destroy [$net getWire]
   }
 }
-utl::info FLW 166 "$unrouted nets without wire: the wire of the other $wired goes, and the clock nets are routed first"
+# The pin access points that the earlier routes stored go too: with them in
+# the database the router crashed while writing its result back (signal 11
+# in dbITerm::setAccessPoint, from updateDbAccessPoints, twice on the trial
+# build's ECO database); without them it computes them anew, as it does on
+# the global route's database.
+set access_points 0
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    $iterm clearPrefAccessPoints
+  }
+}
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    foreach mterm [$master getMTerms] {
+      foreach mpin [$mterm getMPins] {
+        set count [llength [$mpin getPinAccess]]
+        for {set index 0} {$index < $count} {incr index} {
+          $mpin clearPinAccess $index
+          incr access_points
+        }
+      }
+    }
+  }
+}
+foreach bterm [$block getBTerms] {
+  foreach bpin [$bterm getBPins] {
+    foreach point [$bpin getAccessPoints] {
+      odb::dbAccessPoint_destroy $point
+      incr access_points
+    }
+  }
+}
+utl::info FLW 166 "$unrouted nets without wire: the wire of the other $wired goes with $access_points stored pin accesses, and the clock nets are routed first"
 
 # CLOCK NETS FIRST, ON THE CLOCK LAYERS
 # The detailed router takes one layer range for every net that it routes
