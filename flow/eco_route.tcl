@@ -27,12 +27,16 @@ utl::info FLW 86 "$unrouted signal nets without wires after the ECO rounds and t
 if {$unrouted > 0} {
   set route_arguments [list -output_drc $::env(REPORTS_DIR)/eco_route_drc_[file tail $::env(ECO_DIR)].rpt -drc_report_iter_step 10 -verbose 1]
   detailed_route {*}$route_arguments
-  for {set round 1} {$round <= 3 && [check_antennas] > 0} {incr round} {
-    repair_antennas sg13g2_antennanp -iterations 3 -ratio_margin 10
+  # Diodes, then another route, at most four times; from the third round
+  # with a ratio margin of 30% in place of 10%. A trial of this route on the
+  # trial build's ECO database (clock nets first) left one net over the ratio
+  # after each of two rounds at 10%.
+  for {set round 1} {$round <= 4 && [check_antennas] > 0} {incr round} {
+    repair_antennas sg13g2_antennanp -iterations 3 -ratio_margin [expr {$round <= 2 ? 10 : 30}]
     detailed_route {*}$route_arguments
   }
 }
-if {[check_antennas] > 0} {
+if {[check_antennas -verbose] > 0} {
   utl::error FLW 83 "antenna violations after the ECO route"
 }
 
