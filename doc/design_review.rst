@@ -6,7 +6,7 @@ the plan later. Rows R18 to R22 come from the review of the release 1.2 plan (re
 note), which also raised the target for routed clock wire on Metal4 and Metal5 from 80% to 95%,
 since pin access took only 1.2 of release 1.1's 136 mm; R23 and R24 are hazards of the release
 1.2 clock gates found on reading the design note against the specification (Clocks, Test mode)
-when these rows were written. Each finding below has its failing case, the fix that the specification now carries,
+when these rows were written; R25 was found in the release builds of 1.2. Each finding below has its failing case, the fix that the specification now carries,
 and the test or run that shows it. The state column says what has been run; a row stays open
 until its test passes on the current RTL or layout.
 
@@ -207,7 +207,7 @@ corner that a host can reach, low a budget or bookkeeping fault.
      - Trial of b84ba61 on 8bf2cdc's placement, tree stage: skew clk_core 0.550 ns, clk_cfg
        0.219 ns, cross-domain 0.463 ns (scan pins 0.544 ns), insertion clk_core 2.871 ns, all
        within the limits at three corners; SRAM clock advance outside 0.1 to 0.3 ns on 2 of 10
-       pins (``u_mem_acc0`` A_CLK +0.022 ns, ``u_mem_perm`` +0.371 ns). Release run (release build of 8e580a4 (make signoff at f44ebbe), routed): skew within 0.6 ns at typical and fast and in clk_cfg and clk_smp at slow, cross-domain within 0.6 ns at every corner (0.582 ns at slow on scan pins), but clk_core at slow misses: insertion 3.090 ns against 3.0 ns, skew 0.614 ns against 0.6 ns, and 7 of 10 SRAM pins 0.040 to 0.089 ns ahead; open (``signoff/pending``)
+       pins (``u_mem_acc0`` A_CLK +0.022 ns, ``u_mem_perm`` +0.371 ns). Release run (release build of 8e580a4 (make signoff at f44ebbe), routed): skew within 0.6 ns at typical and fast and in clk_cfg and clk_smp at slow, cross-domain within 0.6 ns at every corner (0.582 ns at slow on scan pins), but clk_core at slow misses: insertion 3.090 ns against 3.0 ns, skew 0.614 ns against 0.6 ns, and 7 of 10 SRAM pins 0.040 to 0.089 ns ahead. Third release build (fb83761, make signoff at c64cb2b): the report passes at every corner, clk_core insertion 2.800 ns, skew 0.489 ns, cross-domain 0.410 ns at slow, every SRAM pin within 0.1 to 0.3 ns (R25); closed
    * - R19
      - The power target of release 1.2 was first measured over the whole workload run, which is
        mostly start-up and drain: there the correlator and deconvolver work about 40% of the
@@ -222,7 +222,7 @@ corner that a host can reach, low a budget or bookkeeping fault.
        gives the whole run's figure beside it.
      - Sign-off's power check with that window on release 1.1's database and on 1.2's.
      - Release 1.1 (525b0dd's release build, sign-off's power check): 44.226 mW over the window,
-       31.392 mW over the whole run (power plan, Runs S and W). Release 1.2 (release build of 8e580a4 (make signoff at f44ebbe)): 36.040 mW over the window against the goal of 38.5 mW, 23.853 mW over the whole run (``make power-whole-run``)
+       31.392 mW over the whole run (power plan, Runs S and W). Release 1.2 (release build of 8e580a4 (make signoff at f44ebbe)): 36.040 mW over the window against the goal of 38.5 mW, 23.853 mW over the whole run (``make power-whole-run``); third release build: 35.467 mW and 23.296 mW
    * - R20
      - Gated banks keep random state after reset: a bank with an asynchronous reset or a
        synchronous clear behind a gate whose enable comes from random power-up state sees no edge
@@ -302,3 +302,32 @@ corner that a host can reach, low a budget or bookkeeping fault.
        0549a9b's RTL with ``u_deconvolver.u_depth_gate``'s test enable inverted (runs ``shift``
        and ``phases``: ``PROBE clock gate u_deconvolver.u_depth_gate pulsed 0 times at 32
        scan_clk rising edges in shift mode``). Release run (release build of 8e580a4 (make signoff at f44ebbe)): ``make bench-probes`` 12 of 12, and ``make scan-flush`` on the routed netlist passes, 8 chains of 403 to 449 flops
+   * - R25
+     - Clock balance on placement estimates: the tree stage balances the gated trees and sets
+       the SRAM clock pins on placement estimates, and routing moves arrivals by different
+       amounts, so a tree stage that passes the clock report can fail it routed. Routed, the
+       deconvolver's tree gained about 0.32 ns at slow against 0.25 ns for the small gated
+       trees, and the SRAM pins with delay cells came out -0.01 to +0.13 ns further ahead of
+       their registers than estimated. Found in the first release build of 1.2 (clk_core
+       insertion 3.090 ns, skew 0.614 ns, 7 of 10 SRAM pins 0.040 to 0.089 ns ahead) and the
+       trials after it.
+     - high
+     - The builder's own tree at the trunk end goes and the trunk has two buffers (0.3 ns of
+       every domain's insertion); the gated trees are set 0.05 ns and clk_cfg 0.15 ns short of
+       the deconvolver's tree; the SRAM pins aim at 0.12 ns ahead at the tree stage, judged on
+       whole-design estimates, and the ECO stage trims them on the routed database's extraction
+       to 0.12 to 0.25 ns ahead and to no more than 0.57 ns before the latest clk_core register
+       (``flow/cts.tcl``, ``flow/eco.tcl``; specification, Clocks).
+     - ``make clock-report CLOCK_STAGE=eco`` at three corners in ``make signoff``; the ECO
+       stage's FLW-0156 lines give each SRAM pin before and after the trim.
+     - Trials on the release placement: with the SRAM target at 0.2 ns the routed skew was
+       0.682 ns (six pins over 0.3 ns); with two trunk buffers and 0.14 ns, routed clk_core
+       insertion 2.814 ns, skew 0.491 ns, SRAM advance 0.152 to 0.222 ns. Second release build
+       (9bb9a63, three trunk buffers, no trim): after the ECO stage clk_core insertion 2.965 ns,
+       skew 0.512 ns, and ``u_mem_acc0``'s pins 0.067 ns ahead, so the report failed; the trim
+       was written for that. Third release build: (clone of fb83761, fast-forwarded to c64cb2b): after the ECO stage the report passes
+       at slow, typical and fast: clk_core insertion 2.800 ns, skew 0.489 ns, every SRAM pin 0.1
+       to 0.3 ns ahead (the trim replaced one delay cell ahead of ``u_mem_acc0``'s A_CLK in the
+       first pass and changed nothing in the second), cross-domain 0.410 ns at most. Sign-off's
+       ``clocks`` check found the clock slew on the two phase-counter flops at 152.93 ps against
+       150 ps at typical, on a clk_smp leaf 860 um long; open (``signoff/pending``)

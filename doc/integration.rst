@@ -8,8 +8,8 @@ note gives what the chip must provide and what it can rely on. The views that th
 views" below.
 
 The section "Release 1.2" below gives what the current release changes for the chip; its
-figures come from its release build (a fresh clone of 8e580a4, ``make signoff`` at f44ebbe; run
-record of release 1.2). Unless a table names another
+figures come from its third release build (a fresh clone of fb83761, ``make signoff`` at c64cb2b;
+run record of release 1.2) unless they name the first (8e580a4). Unless a table names another
 run, every other figure here comes from release 1.0 (commit 0ebbe95,
 whole sign-off run of the fresh-clone build), called release 1.0 below. That build is a fresh
 clone of commit 688ae83 (RTL 8acaf7b) built by ``make views`` from an empty build folder; its
@@ -47,10 +47,10 @@ What the chip sees of the change:
 - **Timing at the ports** is that of 1.2's Liberty models, written by ``make views`` from 1.2's
   database, committed in ``views/`` (each read back against the flat timing in ``make signoff``).
   The figures in the sections below are release 1.0's where no table names release 1.2; the
-  clock arrives later at the block's registers: at slow, clk_core registers 2.714 to 3.090 ns,
-  clk_cfg registers 2.776 to 2.936 ns, ``clk_core_o`` 3.066 ns and ``clk_cfg_o`` 2.926 ns from the
-  ``clk_smp`` pin (``make clock-report CLOCK_STAGE=eco``; release 1.1: ``clk_core`` at most
-  2.876 ns).
+  clock arrives at the block's registers, at slow, clk_core registers 2.487 to 2.800 ns,
+  clk_cfg registers 2.427 to 2.587 ns, ``clk_core_o`` 2.759 ns and ``clk_cfg_o`` 2.581 ns from the
+  ``clk_smp`` pin (``make clock-report CLOCK_STAGE=eco`` on the third release build; release 1.1:
+  ``clk_core`` at most 2.876 ns).
 - **Macros inside the block.** The eight SRAMs stand in two rows (Halo and keep-outs). Nothing of
   this reaches the outline or the pins.
 - **Spare cells** over the logic band (Spare cells below; ``doc/spares.rst`` gives the bound and
@@ -58,8 +58,8 @@ What the chip sees of the change:
 - **Scan chains.** Eight chains between the same ports, stitched again after detailed placement,
   domains mixed, with the spare flops on them: 8 chains of 403 to 449 flops, 3,406 scan flops
   (Scan).
-- **Power:** 36.040 mW over the window of sustained records and 23.853 mW over the whole
-  workload run at typical (release 1.1: 44.226 and 31.392 mW); static IR drop 0.112% (1.344 mV). The power-grid script (``flow/pdn.tcl``), ``flow/power_sources.tcl`` and the feed
+- **Power:** 35.467 mW over the window of sustained records and 23.296 mW over the whole
+  workload run at typical (release 1.1: 44.226 and 31.392 mW); static IR drop 0.104% (1.242 mV). The power-grid script (``flow/pdn.tcl``), ``flow/power_sources.tcl`` and the feed
   points (``signoff/power_sources.toml``) are unchanged since release 1.1 (``git diff v1.1``).
   Whether 1.2's TopMetal1 supply straps equal 1.1's is decided by ``make lef-pins`` on 1.2's
   abstract, which compares the supply pins too: they are equal.

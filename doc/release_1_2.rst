@@ -268,6 +268,8 @@ price: 87% of release 1.1's, where 90% is the ceiling.
 Results
 -------
 
-The release record (``runs/release_1_2.rst``) gives the release build against each target above.
-The targets were not moved after the run; those that it missed stand in ``signoff/pending`` with
-their figures and reasons.
+The release record (``runs/release_1_2.rst``) gives the release builds against each target above.
+The targets were not moved after the runs. The first release build (8e580a4) missed six of them;
+the third (fb83761, signed off at c64cb2b) meets every one but the congestion at the end of global
+placement, which stands in ``signoff/pending`` after three attempts with its figure and reason,
+beside a sign-off limit that the third build missed (the clock slew at two phase-counter flops).

@@ -531,10 +531,37 @@ Not done
 
 - The clock report (skew and insertion by sink class) was not run on the new route, nor finish,
   the ECO stage or sign-off.
-- The ECO route (``flow/eco_route.tcl``) takes the wires off every net when the ECO rounds left
-  any unrouted, and routes all of them together from the guides; it would put the clock wire
-  back on Metal2 and Metal3 as in the release build (90.2% after it). It needs the same
-  clock-first route; it was not changed or run here.
+- The ECO route (``flow/eco_route.tcl``) took the wires off every net when the ECO rounds left
+  any unrouted, and routed all of them together from the guides; it would have put the clock wire
+  back on Metal2 and Metal3 as in the release build (90.2% after it). It was not changed or run
+  in this section; the next one does it.
+
+The ECO route, clock nets first
+-------------------------------
+
+Keeping the clock nets' wire through the ECO route and routing the signals around it was tried
+first, on the trial build's ECO database (``7_eco2_shift_fast.odb``, routed by the earlier flow;
+4 threads): the router stopped on wire that it read back with a short diagonal piece at an
+off-grid pin (``[ERROR DRT-1010] Unsupported non-orthogonal wire ... on net sram_clock_4``, then
+``... on net clk_cfg_o`` once the SRAM clock nets were routed again), and with the clock nets to
+macro pins and ports routed again as well it went from 26,904 violations to 20,256 in two
+iterations, against 7,741 and 1,321 for a route of every net; it was stopped.
+
+The ECO route now runs ``flow/detail_route_clock.tcl`` first (``CLOCK_ROUTE_INPUT``,
+``CLOCK_ROUTE_OUTPUT``): where a round took the wires off a net, it takes every wire off, clears
+the pin accesses that the earlier routes stored, and routes the clock nets alone on Metal4 and
+Metal5; ``flow/eco_route.tcl`` then routes the other nets in a session of its own. On the same
+database the clock route crashed while writing its result (``Signal 11`` in
+``dbITerm::setAccessPoint``, from ``drt::io::Writer::updateDbAccessPoints``) in the same session
+as the wire removal and in a fresh session on a copy without wires; with the stored accesses
+cleared it ran to 0 violations (2,210, 28, 13, 0). The signal route after it went from 7,049 to 0
+violations, and two antenna rounds left one net over the ratio after each, so the route has four
+rounds, the third and fourth with a ratio margin of 30%.
+
+The third release build's figures are in the release record (``runs/release_1_2.rst``): 99.7% of the clock wire on Metal4 and Metal5 after the
+detailed-route stage (``clock_layers_route.txt``) and 99.9% on the ECO database
+(``flow/clock_layers.py``), with no router violation and no antenna violation after either ECO
+route.
 - The SRAM clock nets (0.16 mm) are routed with the signals; a clock-first route of them would
   need the pin reached on Metal2 outside the macro before the via stack. Not tried.
 - The via-access options, non-default rules and a finer routing-cell grid were not tried

@@ -2,10 +2,243 @@ Release 1.2 run record
 ======================
 
 This record gives release 1.2 against the targets of its design note (``doc/release_1_2.rst``,
-Targets) and against release 1.1, from the release run, and what failed on the way there.
+Targets) and against release 1.1, from its release builds, and what failed on the way there. The
+third release build is the release's; the first and second are kept for what they showed.
 
-The release run
----------------
+The third release build
+-----------------------
+
+The third release build is a fresh clone of commit fb83761 in ``/work/release12c`` with an empty
+build folder, on 8 threads, fast-forwarded while it ran (log ``times.txt`` of the run, not
+committed; What failed on the way, Release build restarted):
+
+.. code-block:: text
+
+   clone fb83761 at 11:28:10, empty build folder
+   fast-forward to 903fe17, detailed-route stage stopped and run again: resume at 11:40:27
+   fast-forward to ef2d10d before the ECO stage
+   make views-build exit 0, 50 min, ended 12:31:07
+   fast-forward to c64cb2b at 12:32:07
+   make signoff exit 2, 37 min, ended at the digest table about 13:09
+   fast-forward to a7c717b (the build's report files), make digests passes
+
+903fe17 and ef2d10d change ``flow/detail_route_clock.tcl`` and ``flow/eco_route.tcl`` alone, inputs
+of no stage that had run when they were pulled; c64cb2b commits the Liberty models that this build
+wrote (the LEF is unchanged) and the pending list. ``make signoff`` found every stage up to date.
+The stage digests are ``runs/stage_digests_release_1_2.txt``.
+
+``make signoff`` (``signoff run signoff/hinterland_lwr.toml -j 8 --record``, then the own
+checks), 37 minutes:
+
+.. code-block:: text
+
+   SIGNOFF FAIL hinterland_lwr (not signed off): 29 passed; failed: clocks; not applicable: frozen, levels, faults, record
+   fail slew/func/typ_1p20V_25C: 152.93 ps (at most 150), u_clocks/phase[1]$_DFF_P_/CLK; 2 of 3406 pins over
+   fail slew/shift/typ_1p20V_25C: 152.93 ps (at most 150), u_clocks/phase[1]$_DFF_P_/CLK; 2 of 3406 pins over
+   PASS  goals        22 of 22 items passed
+   signoff: failed: sign-off digests
+
+Every other check passed, among them ``lock``, ``rebuilt`` (7 of 7), ``gatesim`` 24 of 24,
+``equiv`` 6 of 6, ``rtl`` 7 of 7, ``drc`` (no marker), ``lvs`` 12 of 12, ``power``, ``ir``,
+``slack`` 36 of 36, ``electrical`` 19 of 19, ``coverage`` and ``mutants``. Own checks: views
+read-back (LEF and six models, 278 slacks each), ``make lef-pins`` (155 pins equal to 1.1's),
+``make power-whole-run`` (23.296 mW), ``make clock-report CLOCK_STAGE=eco`` (every corner),
+``make xcheck``, ``make reset-random`` (80 runs), ``make bench-probes`` (12 runs, 58 clock gates),
+``make scan-flush`` on the routed netlist (8 chains of 403 to 450 flops, a 514-bit pattern) and
+``make functional-paths`` (longest stitch 310.4 um) passed. ``make digests`` failed: two report
+files of the eco-report stages (``runs/timing_eco_func.txt``, ``runs/timing_eco_shift.txt``) had
+been put back to their committed copies in the clone so that a pull could proceed; the build's own
+copies were committed (a7c717b, MD5 equal to the stages' records) and pulled, and ``make digests``
+then passed: ``stage digests: 60 outputs of 40 stages``.
+
+The clock-slew miss was put in ``signoff/pending`` with its reason (5c5d27d), the clone
+fast-forwarded to it, and the whole sign-off run again on the same build (``signoff run
+signoff/hinterland_lwr.toml -j 6 --out build/signoff/hinterland_lwr_pending``, 29 minutes) beside
+``make release`` (15 minutes):
+
+.. code-block:: text
+
+   SIGNOFF OPEN hinterland_lwr (not signed off): 30 passed; open: clocks; not applicable: frozen, levels, faults
+   PASS  record       21 of 21 items passed
+   make release: SIGNOFF FAIL hinterland_lwr (not signed off): 30 passed; failed: clocks; not applicable: frozen, levels, faults
+
+The release bars allow nothing open, so ``make release`` fails on the one miss, and no ``v1.2``
+tag is set.
+
+What changed after the first release build
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each change answers a miss of the first build at its cause (What failed on the way):
+
+- **Shared tie cells** (``flow/place.tcl``): one tie cell serves up to 8 tied pins within a 40 um
+  square of the global placement; ``[INFO FLW-0026] ties shared: 4544 tie cells, 3265 removed``.
+- **Reset synchronisers at their pins** (``flow/place.tcl``): each reset input's port buffer and its
+  synchroniser's two stages stand beside the pin, fixed (``FLW-0148``).
+- **Trunk end** (``flow/cts.tcl``): the tree builder's cells ahead of the dividing gates go
+  (``[INFO FLW-0150] 18 buffers and dummy loads of the tree builder removed``); two trunk buffers in
+  place of three; the gated trees 0.05 ns and clk_cfg 0.15 ns short of the deconvolver's tree.
+- **SRAM clock pins** (``flow/cts.tcl``, ``flow/eco.tcl``): judged one at a time on whole-design
+  estimates at 0.12 ns ahead, and trimmed on the routed database in the ECO stage's functional
+  rounds at slow to 0.12 to 0.25 ns (``FLW-0156``; in this build the first pass replaced one delay
+  cell ahead of ``u_mem_acc0``'s A_CLK, 0.113 ns to 0.183 ns, and the second found every pin
+  within 0.147 to 0.218 ns).
+- **Hold margins** (``flow/eco.tcl``): each mode and corner repaired to release 1.1's slack plus
+  0.04 ns.
+- **Clock nets routed first** (``flow/detail_route_clock.tcl``, ``flow/detail_route.tcl``,
+  ``flow/eco_route.tcl``): in the detailed-route stage and in each ECO route, the clock nets on
+  Metal4 and Metal5 on their own, then the other nets around them (``runs/clock_layers.rst``).
+
+Figures against the targets
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table:: Targets of the design note: third build, first build and release 1.1
+   :header-rows: 1
+
+   * - figure
+     - target
+     - third build
+     - first build
+     - release 1.1
+   * - power over the window, typical
+     - at most 38.5 mW
+     - 35.467 mW (met)
+     - 36.040 mW
+     - 44.226 mW
+   * - power over the whole workload run, typical
+     - reported
+     - 23.296 mW
+     - 23.853 mW
+     - 31.392 mW
+   * - cell area, spares and gates included
+     - at most 639,110 um2
+     - 613,293 um2 (met)
+     - 640,004 um2
+     - 639,110 um2
+   * - setup, func, slow / typ / fast
+     - no worse than 1.1
+     - +0.439 / +1.121 / +1.491 ns (met)
+     - +0.472 / +1.143 / +1.502 ns
+     - +0.225 / +1.019 / +1.434 ns
+   * - hold, func, slow / typ / fast
+     - no worse than 1.1
+     - +0.223 / +0.190 / +0.091 ns (met)
+     - +0.208 / +0.149 / +0.074 ns
+     - +0.161 / +0.099 / +0.068 ns
+   * - setup, shift, slow / typ / fast
+     - no worse than 1.1
+     - 4.538 / 4.712 / 4.818 ns (met)
+     - 4.462 / 4.672 / 4.795 ns
+     - 4.497 / 4.690 / 4.806 ns
+   * - hold, shift, slow / typ / fast
+     - no worse than 1.1
+     - 0.351 / 0.208 / 0.118 ns (met)
+     - 0.251 / 0.153 / 0.074 ns
+     - 0.305 / 0.166 / 0.081 ns
+   * - longest scan stitch through buffers
+     - at most 400 um
+     - 310.4 um routed, 1 over 300 um (met)
+     - 311.2 um routed
+     - 1,061 um
+   * - routed clock wire on Metal4 and Metal5
+     - at least 95%
+     - 99.9% (met)
+     - 90.2%
+     - 46%
+   * - weighted congestion at the end of global placement
+     - below 1.0, without giving up
+     - 1.0007, the same global placement (missed after three attempts)
+     - 1.0007
+     - 1.166, giving up
+   * - global route overflow
+     - none
+     - none (met)
+     - none
+     - none
+   * - skew per domain and cross-domain difference, every corner
+     - at most 0.6 ns
+     - clk_core skew 0.489 ns, cross-domain 0.410 ns at slow (met)
+     - clk_core skew 0.614 ns
+     - within
+   * - spare cells
+     - a 36-cell change within the stated distance
+     - 32 clusters, within 379.7 um of any point (met)
+     - the same
+     - none
+
+Sign-off's goals (``goals``, 22 of 22) hold the power, area and slack rows of this table; the
+other rows are the project's own measures, named with each figure above.
+
+Power by group, mW, typical corner (sign-off's power check; ``flow/power_by_unit.py`` groups):
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - third build, window
+     - first build, window
+     - 1.1, window
+   * - clock network
+     - 8.368
+     - 8.811
+     - 13.679
+   * - registers
+     - 10.650
+     - 10.694
+     - 13.667
+   * - logic
+     - 4.628
+     - 4.714
+     - 4.964
+   * - SRAMs
+     - 11.821
+     - 11.821
+     - 11.916
+   * - total
+     - 35.467
+     - 36.040
+     - 44.226
+
+Clock tree after the ECO stage, slow corner (``make clock-report CLOCK_STAGE=eco``;
+``runs/clock_report_eco.txt``): insertion to clk_smp / clk_core / clk_cfg registers and SRAM
+pins 2.317 / 2.800 / 2.587 / 2.457 ns (limits 2.7 / 3.0 / 3.0 / 3.0); skew 0.102 / 0.489 / 0.160 ns
+in clk_smp / clk_core / clk_cfg (limit 0.6); cross-domain difference 0.390 ns on data pins and
+0.410 ns on scan pins (limit 0.6); SRAM clock pins 0.1 to 0.3 ns ahead of their registers, every
+one. ``CLOCK REPORT slow: PASS``, ``typ: PASS``, ``fast: PASS``. The latest clk_core register is
+the deconvolver's ``backward_low[0][123]``; the earliest clk_core sink is ``u_mem_acc1``'s B_CLK.
+
+Worst setup path of each clock at slow (``runs/timing_functional_eco.txt``, ``make
+functional-paths``; all endpoints / functional endpoints, ns), against the first build: clk_smp
+0.769 / 2.082 (0.867 / 2.032), endpoint ``u_capture/sample_pin[10]``, the ADC input's 2 ns
+external delay as before; clk_core 0.439 / 0.847 (0.472 / 0.815), functional endpoint
+``u_deconvolver/backward_high[0][89]``, the deconvolver's datapath as before; clk_cfg 3.093
+(1.662), ``u_regs/reg_rdata_o[21]``, the register read-data multiplexer; ``clk_core_o`` 4.407
+(4.484) at ``seq_chip_o`` and ``clk_cfg_o`` 7.204 (7.316) at ``reg_rdata_o[21]``, the output
+budgets against the forwarded clocks. The 0.033 ns lost on clk_core's worst path and the 1.43 ns
+gained on clk_cfg's come with the earlier clocks of the two-buffer trunk (clk_core 2.800 ns
+against 3.090 ns at slow) and the new placement of the reset synchronisers; each path's cause was
+read from the report, the share of each change was not measured.
+
+Routed timing after the ECO stage, the flow's extraction (``runs/timing_eco_func.txt``,
+``runs/timing_eco_shift.txt``; setup WNS / hold WNS in ns, worst clock of each corner):
+functional 0.439 / 0.223 at slow (clk_core / clk_smp), 1.121 / 0.190 at typical, 1.491 / 0.091 at
+fast; shift, scan_clk hold 0.351 / 0.208 / 0.118 ns, and setup on ``rst_cfg_n`` to its first stage
+(``set_max_delay``) 4.54 / 4.71 / 4.82 ns at slow / typical / fast (``report_checks`` on the ECO database with the ECO report's parasitics).
+
+Layout: cell area 613,293 um2 without the macros, by a count of the ECO database's cells by name and
+master (not a flow script): logic 312,182, registers 234,417, clock buffers 37,255, clock delay
+cells 1,570, spares 13,296, ties 7,192, hold cells named by the ECO rounds 4,748; 991 tie cells
+(4,256 in the first build). Clock wire on Metal4 and Metal5: 99.7% after
+the detailed-route stage (``clock_layers_route.txt``) and 99.9% on the ECO database
+(``flow/clock_layers.py``). Global placement's final weighted congestion 1.0007 (``GPL-1005``;
+the same global placement as the first build), global route without overflow. Scan stitches after
+detailed placement: 3,414, longest 296.8 um (``FLW-0025``); routed, 310.4 um from
+``u_capture/sample_pin[2]`` to ``u_mem_acc1/wr_data_q`` (``make functional-paths``). Sign-off's
+figures: 30,641 logic cells, 3,374 registers, utilisation 60.2%; wire 1,907,482 um (first build
+2,014,290), Metal2 519,129, Metal3 755,848, Metal4 306,263, Metal5 326,242 um; 248,187 vias; IR
+drop 0.104% (1.242 mV); DRC no marker; LVS clean.
+
+The first release build
+-----------------------
 
 The release build is a fresh clone of commit 8e580a4 in ``/work/release12`` with an empty build
 folder, on 8 threads (log ``times.txt`` of the run, not committed):
@@ -61,8 +294,8 @@ build (``signoff run signoff/hinterland_lwr.toml -j 7 --out build/signoff/hinter
 beside ``make release``: ``SIGNOFF OPEN hinterland_lwr (not signed off): 30 passed; open: goals`` (29 minutes, the record check 21 of 21 against the csv that make signoff wrote); ``make release`` gave ``SIGNOFF FAIL hinterland_lwr (not signed off): 30 passed; failed: goals`` (15 minutes), since the release bars allow nothing open.
 
 
-Figures against the targets
----------------------------
+Figures of the first release build
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Release 1.1's figures are those of its release run (525b0dd), and its window power is the power
 plan's run S on that build.
@@ -266,3 +499,67 @@ otherwise.
   clocks now come from leaves of the free trees only (8e580a4); a tree-stage trial on that
   build's placement took ``clk_cfg_o`` from ``clknet_5_2__leaf_clk_cfg_regs``. A first release
   run started at ea3d46f was stopped for this.
+- **The first release build's misses (8e580a4).** Each was traced to its cause on that build's
+  databases before the next build:
+
+  - *Insertion.* The tree builder had put a tree of its own on the trunk's last net ahead of the
+    three dividing gates (two buffer levels, delay buffers and dummy loads, 18 cells): 0.25 ns of
+    every domain's insertion at slow. The tree stage now removes it; with two trunk buffers in
+    place of three as well, a trial routed clk_core at 2.814 ns at slow against 3.090 ns.
+  - *SRAM clock advance.* Six pins had taken no delay cell because the stage judged them on
+    estimates of the two nets it had changed, before the buffer was legalised; the stage's own
+    final estimates put them 0.03 to 0.10 ns ahead. The stage now judges each pin on the whole
+    design's estimates, one pin at a time.
+  - *Cell area.* 4,256 tie cells, one a tied pin (30,888 um2); the place stage now shares them,
+    at most 8 pins a tie within a 40 um square (3,265 removed).
+  - *Shift-mode setup.* The worst path was ``rst_cfg_n`` to its synchroniser's first stage, with
+    the port buffer 109 um from the pin and the stage 91 um further; the synchronisers now stand
+    at their pins. A trial's routed slack: 4.536 / 4.711 / 4.817 ns at slow / typical / fast.
+  - *Shift-mode hold.* The ECO stage had repaired every mode to 0.08 ns; it now repairs each mode
+    and corner to release 1.1's figure plus 0.04 ns. A trial's routed shift hold: 0.324 / 0.201 /
+    0.108 ns.
+- **Trials after the first build.** Each ran from copies of the first build's folder, 8 threads.
+  With the SRAM target at 0.2 ns, the routed pins came out 0.19 to 0.35 ns ahead and clk_core's
+  skew, which counts them, 0.682 ns; the target went to 0.14 ns and then 0.12 ns. With 0.08 ns of
+  hold margin in functional mode a trial ended at 0.060 ns at fast on ``u_mem_acc0``'s
+  ``B_DIN[25]``, under 1.1's 0.068 ns: hence the per-corner margins. A test of the ECO round's
+  SRAM trim stopped in the timing summary after it: the trim's loop variable had overwritten the
+  global list of corners; it was renamed before the trim was committed.
+- **Second release build (9bb9a63, fresh clone, 8 threads, views stage 63 minutes on a machine
+  shared with trials).** After the ECO stage: clk_core insertion 2.965 ns, skew 0.512 ns, shift
+  hold 0.358 / 0.204 / 0.114 ns and functional hold 0.213 / 0.185 / 0.096 ns, but ``u_mem_acc0``'s
+  two SRAM clock pins 0.067 ns ahead of their registers: the tree stage had moved them up the
+  free tree while they were less than 0.1 ns early and then overshot with delay cells (0.056 ns
+  at the tree stage). The ECO stage now trims the pins on the routed database, and the tree stage
+  moves a pin up only when it is late. Sign-off's structure, equiv and lvs passed on this build
+  (``signoff run ... --only structure,lvs,equiv,...``, stopped after those three); it was not
+  signed off further.
+- **Clock wire after the ECO stage.** The clock-first detailed route (``runs/clock_layers.rst``,
+  Release 1.2, detailed route) gave 99.7% on Metal4 and Metal5, but the ECO route routed every net
+  again together. Keeping the clock nets' wire in the ECO route failed twice on the trial build's
+  ECO database (the router stopped on read-back wire at off-grid pins, DRT-1010 on ``sram_clock_4``,
+  then on ``clk_cfg_o``) and, with those nets routed again, converged slowly (26,904 violations, then
+  20,256). The ECO route now routes the clock nets first again, as the detailed-route stage does;
+  on that database the router then crashed while writing its result (signal 11 in
+  ``dbITerm::setAccessPoint``) until the pin accesses stored by the earlier routes were cleared,
+  and the signal route after it left one antenna violation after two rounds, so the ECO route now
+  has four rounds, the last two with a larger margin.
+- **Release build restarted.** The third release build was cloned at fb83761 and fast-forwarded
+  to 903fe17 (the pin-access clearing, in ``flow/detail_route_clock.tcl`` alone) while its
+  detailed-route stage had just started; that stage was stopped and ``make views-build`` run again
+  in the same folder, so that the stage ran on the new script. Its earlier stages' inputs are the
+  same at both commits. The clone was fast-forwarded to ef2d10d (the antenna rounds, in
+  ``flow/eco_route.tcl`` alone) before its ECO stage began.
+- **Clock slew at the phase counter (third build).** Sign-off's ``clocks`` check failed on two
+  pins at typical: ``fail slew/func/typ_1p20V_25C: 152.93 ps (at most 150),
+  u_clocks/phase[1]$_DFF_P_/CLK; 2 of 3406 pins over`` (the same in shift mode). The two
+  phase-counter flops, fixed beside the dividing gates at the band centre, hang on the clk_smp
+  leaf ``clknet_2_1__leaf_clk_smp_tree``, whose ``sg13g2_buf_16`` stands at x = 351 um among four
+  capture registers at the west pins: 860 um of wire to the phase counter. The first build, with
+  another tree, passed the check. A tree-stage trial of a general rule (every register clock pin
+  more than 300 um from its leaf driver behind a ``sg13g2_buf_4`` at the far pins' centre) split
+  27 leaf nets, not the phase counter's alone, and at the tree stage put clk_core's skew at 0.556
+  ns and the scan pins' cross-domain difference at 0.598 ns against 0.6 ns; it was stopped there
+  and is not in the flow. The fix at the cause is in the tree stage for the phase counter's two
+  flops alone (a buffer beside them, or their own leaf from the clk_smp gate's driver, which stands
+  beside them); it was not run. The miss stands in ``signoff/pending``.

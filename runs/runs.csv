@@ -45,3 +45,6 @@ release-1.0.1-b11,8acaf7b,525b0dd,signoff release,make record,sign-off,43234,639
 release-1.2-first,8e580a4,8e580a4,signoff,make record,sign-off,42438,640004,60.9,,,,,,,,,0.472,0.0744,,,,0,0,"FAIL, 29 passed, failed goals",29.7,"first release build of 1.2, make signoff; runs/release_1_2.rst"
 release-1.2-first-pending,8e580a4,2627f50,signoff,make record,sign-off,42438,640004,60.9,,,,,,,,,0.472,0.0744,,,,0,0,"OPEN, 30 passed, open goals",29.2,the same build with the pending list; runs/release_1_2.rst
 release-1.2-first-release,8e580a4,2627f50,signoff release,make record,sign-off,42438,640004,60.9,,,,,,,,,0.472,0.0744,,,,0,0,"FAIL, 30 passed, failed goals",14.9,make release on the same build; runs/release_1_2.rst
+release-1.2-third,fb83761,c64cb2b,signoff,make record,sign-off,39020,613293,60.2,,,,,,,,,0.439,0.0908,,,,0,0,"FAIL, 29 passed, failed clocks",30.2,"third release build of 1.2, make signoff; runs/release_1_2.rst"
+release-1.2-third-pending,fb83761,5c5d27d,signoff,make record,sign-off,39020,613293,60.2,,,,,,,,,0.439,0.0908,,,,0,0,"OPEN, 30 passed, open clocks",28.8,the same build with the pending list; runs/release_1_2.rst
+release-1.2-third-release,fb83761,5c5d27d,signoff release,make record,sign-off,39020,613293,60.2,,,,,,,,,0.439,0.0908,,,,0,0,"FAIL, 30 passed, failed clocks",15.2,make release on the same build; runs/release_1_2.rst

@@ -9,29 +9,27 @@ eight SRAM macros and a 100 MHz core clock.
 
 Release 1.2 is the current release: release 1.1's function re-implemented with clock gates on
 the register banks, `sg13g2_buf_4` leaf clock buffers, the eight SRAMs in two rows, the scan chains
-stitched again after detailed placement, the leaf clock nets routed on Metal4 and Metal5, and
-spare-cell clusters over the logic band. The outline, every pin, the register map, the report
-format and every cycle count are release 1.1's, so the chip top takes it in 1.1's place without a
-change. It draws 36.04 mW over a window of sustained records at typical, against 44.23 mW for
-release 1.1 (81%), and 23.85 mW over the whole workload run, against 31.39 mW. It is not signed
-off: the whole sign-off run ends `SIGNOFF OPEN` with the misses listed in `signoff/pending`
-(Closed and open below).
+stitched again after detailed placement, the clock nets routed first on Metal4 and Metal5, shared
+tie cells and spare-cell clusters over the logic band. The outline, every pin, the register map,
+the report format and every cycle count are release 1.1's, so the chip top takes it in 1.1's place
+without a change. It draws 35.47 mW over a window of sustained records at typical, against 44.23 mW for release 1.1 (80%), on 613,293 um2 of cells against 1.1's 639,110. It is not signed off: the whole sign-off run fails on one check, the clock slew at typical on two phase-counter flops (152.93 ps against 150 ps), which stands in `signoff/pending` with the congestion target (Closed and open below).
 
 ![Routed layout of release 1.2](runs/routed.png)
 
-The picture is release 1.2's routed layout, from the release build's GDS (`flow/routed_png.py`,
-as `make route-report` writes it).
+The picture is release 1.2's routed layout, from the third release build's ECO GDS
+(`flow/routed_png.py`, as `make route-report` writes it for the final GDS).
 
 ## Release 1.2
 
 Release 1.2 is built from the repository's head: `make signoff`, then `make release`. Its design
 note (`doc/release_1_2.rst`) gives the reasons, the budget and the targets, set before the first
 full run; its run record (`runs/release_1_2.rst`) gives the figures against them and what failed on
-the way. The release build is a fresh clone of 8e580a4 with an empty build folder, fast-forwarded
-after its views stage to f44ebbe (which adds only the views that the build wrote) and to 2627f50
-(which adds the pending list and the run's reports); no stage input changed, so no stage ran
-again. No tag `v1.2` is set: the release bars fail on the listed misses, and the targets they
-name have had one or two attempts, not the three after which a miss may stand in a release.
+the way. The figures below are those of the third release build: a fresh clone of fb83761 with an
+empty build folder, fast-forwarded while it ran to 903fe17 and ef2d10d (which changed no input of
+the stages that had run; the detailed-route stage was started again), `make views-build`, then
+`make signoff` at c64cb2b, which adds only the views that the build wrote and the pending list,
+on 8 threads. The first release build (8e580a4) missed six targets; the record gives its figures
+and what was changed at each cause. No tag `v1.2` is set: the release bars fail on the clock-slew miss, which has had one attempt.
 
 What changes from 1.1, and why (design note; design review rows where a fix has one):
 
@@ -51,8 +49,9 @@ What changes from 1.1, and why (design note; design review rows where a fix has 
 - **Scan order.** The chains are stitched again after detailed placement and repair, domains
   mixed, each chain out from its west `scan_in` and back to its `scan_out`; stitches are measured
   through buffers and bounded at 400 um (R21).
-- **Clock layers.** Every leaf clock net is routed again on Metal4 and Metal5 after each global
-  route and in the antenna rounds (`runs/clock_layers.rst`).
+- **Clock layers.** Every leaf clock net is routed again on Metal4 and Metal5 after the global
+  route, and the clock nets are routed first, on their own, on Metal4 and Metal5 in the detailed
+  route and in each ECO route, the signals after them (`runs/clock_layers.rst`).
 - **Spare cells.** 32 clusters of 35 cells on the two-row floorplan, so that a change of release
   1.1's size finds its cells within 400 um of any point of the band, with the spare flops on clock leaves and scan chains
   (`doc/spares.rst`, R22).
@@ -61,10 +60,11 @@ What changes from 1.1, and why (design note; design review rows where a fix has 
   cells go (about 23,700 um2).
 - **Reset synchronisers at their pins.** Each reset input's port buffer and its synchroniser's
   two stages stand beside the input's pin (specification, Floorplan).
-- **Clock trunk end and SRAM clock pins.** The tree builder's own buffers, delay buffers and dummy
-  loads ahead of the three dividing gates go (0.2 ns of every domain's insertion at slow); the
-  SRAM clock pins are set on the tree stage's estimates and trimmed on the routed database in the
-  ECO stage to 0.12 to 0.25 ns ahead of their registers.
+- **Clock trunk and SRAM clock pins.** The tree builder's own buffers, delay buffers and dummy
+  loads ahead of the three dividing gates go, and the trunk has two buffers in place of three:
+  clk_core's routed insertion at slow is 2.800 ns against the first build's 3.090 ns. The SRAM
+  clock pins are set on the tree stage's estimates and trimmed on the routed database in the ECO
+  stage to 0.12 to 0.25 ns ahead of their registers (design review R25).
 - **Hold margins.** The ECO stage repairs hold in every mode and corner to release 1.1's slack
   there plus 0.04 ns.
 - **Sign-off.** Power is signed off over a window of sustained records, with goals on power,
@@ -82,8 +82,10 @@ What changes from 1.1, and why (design note; design review rows where a fix has 
 | spare-cell clusters | `flow/spares.tcl` | `make spares`, checked by `make spares-check` (`flow/spares_check.tcl`) |
 | spare-cell position tables | `doc/spare_positions.rst` (committed, generated) | `make spare-table` (`flow/spare_table.tcl`) |
 | scan order and re-stitch after global and after detailed placement | `flow/scan_order.py`, `flow/scan_stitch.tcl`, called by `flow/place.tcl` | `make place` |
-| clock tree: leaf `sg13g2_buf_4` buffers, the gated trees' balance with delay cells (step GATED TREES), SRAM clock pins on the free tree | `flow/cts.tcl` | `make cts` |
-| leaf clock nets on Metal4 and Metal5, and their bound | `flow/clock_leaf_route.tcl`, `flow/clock_layers.py` | `make global-route`, `make detail-route` |
+| shared tie cells, reset synchronisers at their pins | `flow/place.tcl` (SHARED TIES, RESET SYNCHRONISERS) | `make place` |
+| clock tree: two trunk buffers and the builder's cells at the trunk end removed, leaf `sg13g2_buf_4` buffers, the gated trees' balance with delay cells (step GATED TREES), SRAM clock pins on the free tree | `flow/cts.tcl` | `make cts` |
+| SRAM clock advance trimmed on the routed database, hold margins per mode and corner | `flow/eco.tcl` | `make eco` |
+| leaf clock nets on Metal4 and Metal5 in the global route; clock nets routed first, on their own, in the detailed route and each ECO route; the bound on the routed clock wire (95%) | `flow/clock_leaf_route.tcl`, `flow/detail_route_clock.tcl`, `flow/detail_route.tcl`, `flow/eco_route.tcl`, `flow/clock_layers.py`, `flow/clock_low_wire.py` | `make global-route`, `make detail-route`, `make eco` |
 | scan stitch bound (400 um, through buffers) | `flow/functional_paths.tcl`, `flow/scan_stitch.tcl` | `make functional-paths` |
 | outline and pins against release 1.1's abstract | `flow/lef_pins_check.py`, reference `views/1.1/hinterland_lwr.lef` | `make lef-pins` |
 | logic depth of every clock gate's enable | `flow/gate_enables.py`, `runs/gate_enables.txt` (generated) | `make gate-enables` |
@@ -96,47 +98,59 @@ What changes from 1.1, and why (design note; design review rows where a fix has 
 
 ### Closed and open
 
-Sign-off, release build (runs/release_1_2.rst):
+Sign-off, third release build (`runs/release_1_2.rst`):
 
-- `make signoff` (37 minutes after the 45-minute views stage, 8 threads): `SIGNOFF FAIL
-  hinterland_lwr: 29 passed; failed: goals`, on cell area and the shift-mode slacks. Every own
-  check passed but the clock-tree report: views read-back (LEF and six models), `lef-pins`,
-  `power-whole-run`, the four-state check, `reset-random` (40 seeds, 80 runs), `bench-probes`,
-  the scan flush of the routed netlist (8 chains of 403 to 449 flops), `functional-paths` (no
-  stitch over 400 um) and the digest table.
-- The whole sign-off run again on the same build with the misses in `signoff/pending`:
-  `SIGNOFF OPEN hinterland_lwr (not signed off): 30 passed; open: goals` (29 minutes). `make release`: `SIGNOFF FAIL hinterland_lwr (not signed off): 30 passed; failed: goals` (15 minutes; the release bars allow nothing open).
+- `make signoff` (37 minutes after the 50-minute views stage, 8 threads): `SIGNOFF FAIL hinterland_lwr (not signed off): 29 passed; failed: clocks; not applicable: frozen, levels, faults, record`.
+  Own checks: views read-back (LEF and six models), `lef-pins` (155 pins), `power-whole-run`,
+  the clock-tree report (every corner), the four-state check, `reset-random` (40 seeds, 80 runs),
+  `bench-probes` (12 runs, 58 gates), the scan flush of the routed netlist (8 chains of 403 to 450
+  flops) and `functional-paths` (no stitch over 400 um) passed. The digest table failed on two
+  report files that had been put back to their committed copies in the clone before a pull; once
+  the build's own copies were committed (a7c717b) and pulled, `make digests` passed (60 outputs of
+  40 stages).
+- The whole sign-off run again on the same build with the clock-slew miss in `signoff/pending`:
+  `SIGNOFF OPEN hinterland_lwr (not signed off): 30 passed; open: clocks` (29 minutes). `make
+  release`: `SIGNOFF FAIL hinterland_lwr (not signed off): 30 passed; failed: clocks` (15 minutes;
+  the release bars allow nothing open).
 
 Closed (targets of the design note met):
 
-- Power over the window at typical: 36.040 mW against at most 38.5 mW (release 1.1: 44.226 mW);
-  clock network 8.811, registers 10.694, logic 4.714, SRAMs 11.821 mW (1.1: 13.679, 13.667,
-  4.964, 11.916). Over the whole workload run: 23.853 mW (1.1: 31.392).
-- Functional-mode setup and hold at every corner no worse than 1.1's: setup +0.472 / +1.143 /
-  +1.502 ns, hold +0.208 / +0.149 / +0.074 ns at slow / typical / fast (1.1: +0.225 / +1.019 /
-  +1.434 and +0.161 / +0.099 / +0.068).
-- Scan stitches: none over 400 um through buffers (longest 311.2 um, 3 over 300 um; 1.1: 28 over
-  400 um, longest 1,061 um); the worst setup path at slow is not a stitch in either mode.
+- Power over the window at typical: 35.467 mW against at most 38.5 mW (release 1.1: 44.226 mW);
+  clock network 8.368, registers 10.650, logic 4.628, SRAMs 11.821 mW (1.1: 13.679, 13.667,
+  4.964, 11.916). Over the whole workload run: 23.296 mW (1.1: 31.392).
+- Cell area 613,293 um2 against at most 639,110 um2 (the first build: 640,004): the place stage
+  shares tie cells, 991 in place of 4,256.
+- Setup and hold in both modes at every corner no worse than 1.1's: functional setup +0.439 / +1.121 / +1.491
+  and hold +0.223 / +0.190 / +0.091 ns, shift setup 4.538 / 4.712 / 4.818 and hold 0.351 / 0.208 / 0.118 ns at slow / typical / fast
+  (1.1: +0.225 / +1.019 / +1.434, +0.161 / +0.099 / +0.068, 4.497 / 4.690 / 4.806 and 0.305 /
+  0.166 / 0.081).
+- Clock tree after the ECO stage, every corner (`make clock-report CLOCK_STAGE=eco`): at slow,
+  clk_core insertion 2.800 ns (limit 3.0), skew 0.489 ns (0.6), every SRAM clock pin 0.1 to 0.3 ns
+  ahead of its registers, cross-domain difference at most 0.410 ns (0.6).
+- Routed clock wire on Metal4 and Metal5: 99.9% on the ECO database, 99.7% after the detailed
+  route (target 95%; 1.1: 46%; the first build: 90.2%).
+- Scan stitches: none over 400 um through buffers (the longest 310.4 um routed, 1 over 300 um); the worst setup path at slow is not
+  a stitch in either mode.
 - Global route without overflow; pins and outline equal to release 1.1's (`make lef-pins`).
 - Spare cells: 32 clusters of 35 cells (13,296 um2), a change of release 1.1's size within 379.7 um
   of any point of the band (bound 400 um; `doc/spares.rst`, `doc/spare_positions.rst`); structure,
   equivalence and LVS pass with them.
 - Gates: 45 bank gates, each closing in the workload run when its bank is idle (`make
   bench-probes`), all open in shift mode; `make reset-random` passes 40 seeds.
-- Gate-level simulation 24 of 24, coverage 98.76% of lines and 97.68% of branches, mutants 28 of
-  30 and 17 of 20, DRC without marker, LVS clean, IR drop 0.112%.
+- Gate-level simulation 24 of 24, equivalence 6 of 6, `rtl` 7 of 7, coverage 98.76% of lines and
+  97.68% of branches, mutants 28 of 30 and 17 of 20, DRC without marker, LVS clean (12 of 12), IR
+  drop 0.104% (1.242 mV).
 
 Open (in `signoff/pending` with their reasons):
 
-- Cell area 640,004 um2 against at most 639,110 um2 (894 um2, 0.14% over).
-- Shift-mode setup 4.462 / 4.672 / 4.795 ns against 1.1's 4.497 / 4.690 / 4.806 ns, and hold
-  0.251 / 0.153 / 0.074 ns against 0.305 / 0.166 / 0.081 ns.
-- Clock-tree report at slow: clk_core insertion 3.090 ns against the plan's 3.0 ns, skew 0.614 ns
-  against 0.6 ns, and 7 of 10 SRAM clock pins 0.040 to 0.089 ns ahead of their registers against
-  0.1 to 0.3 ns. Typical and fast pass; cross-domain differences are within 0.6 ns at every corner
-  (0.582 ns at slow on scan pins).
-- Global placement ends at a weighted congestion of 1.0007, not below 1.0 (1.1: 1.166, giving up).
-- 90.2% of the routed clock wire is on Metal4 and Metal5, against at least 95% (1.1: 46%).
+- Clock slew at typical on the two phase-counter flops: 152.93 ps against sign-off's 150 ps
+  (`clocks`, both modes). The tree builder hung them, beside the dividing gates, on a clk_smp
+  leaf whose buffer stands 860 um west; a general split of far leaf pins tried at the tree stage
+  moved 27 nets and was not taken. One attempt so far; no `v1.2` tag while it is open.
+- Global placement ends at a weighted congestion of 1.0007, not below 1.0 (1.1: 1.166, giving up),
+  after three attempts: with every layer's capacity in full the placer's figure still ends at
+  1.0002, so the floor is not the cells' density (`runs/congestion.rst`). The global route has no
+  overflow.
 - Mutant survivors 20, 21 (all) and 91, 97, 106 (control); 91 and 104, in the new gate enables,
   fail `make bench-probes` (doc/verification.rst, Release 1.2).
 
@@ -169,52 +183,53 @@ are in `doc/releases.rst`. Each is built from its own commit (`git checkout v1.1
 ## Targets against measured results
 
 Release 1.2's targets (design note, Targets), with the specification's limits that every release
-is held to. "release build" is the release run of `runs/release_1_2.rst`: a fresh clone of
-8e580a4 with an empty build folder, `make views-build`, then `make signoff` at f44ebbe, on 8
-threads. Release 1.1's figures
-against the same limits are in `doc/releases.rst`.
+is held to. "third build" is the third release build of `runs/release_1_2.rst`: a fresh clone of
+fb83761 with an empty build folder, fast-forwarded to 903fe17 and ef2d10d while it ran (no input
+of a stage that had run changed), `make views-build`, then `make signoff` at c64cb2b, on 8
+threads. Release 1.1's figures against the same limits are in `doc/releases.rst`.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| power over the window of sustained records, typical (`power_mw`, 338,407.5 to 934,537.5 ns) | at most 38.5 mW (release 1.1: 44.226 mW) | 36.040 mW (81% of 1.1's) | release build |
-| power over the whole workload run, typical (`make power-whole-run`) | reported (release 1.1: 31.392 mW) | 23.853 mW | release build |
-| cell area, spare cells and clock gates included (`cell_area_um2`) | at most 639,110 um2 | 640,004 um2: missed by 894 um2 (pending) | release build |
-| setup slack, functional mode, slow / typical / fast | at least +0.225 / +1.019 / +1.434 ns | +0.472 / +1.143 / +1.502 ns | release build |
-| setup slack, shift mode, slow / typical / fast | at least 4.497 / 4.690 / 4.806 ns | 4.462 / 4.672 / 4.795 ns: missed by 35 / 18 / 11 ps (pending) | release build |
-| hold slack, functional mode, slow / typical / fast | at least +0.161 / +0.099 / +0.068 ns | +0.208 / +0.149 / +0.074 ns | release build |
-| hold slack, shift mode, slow / typical / fast | at least 0.305 / 0.166 / 0.081 ns | 0.251 / 0.153 / 0.074 ns: missed (pending) | release build |
-| clock-gating checks at the gates' enables, both modes, every corner | no negative slack | no negative slack (sign-off's slack check, 36 of 36 items) | release build |
-| longest scan stitch, through buffers (`make functional-paths`) | at most 400 um; the worst setup path at slow in either mode not a stitch | 311.2 um routed, 3 over 300 um; worst setup path at slow not a stitch in either mode | release build |
-| routed clock wire on Metal4 and Metal5 | at least 95% | 90.2%: missed (pending) | release build |
-| weighted congestion at the end of global placement | below 1.0, without giving up | 1.0007, without giving up: missed (pending) | release build |
-| global route overflow | none | none | release build |
-| spare cells | a 36-cell change of 1.1's mix within 400 um anywhere in the band (`make spares-check`) | 32 clusters of 35 cells, 379.7 um at worst over the band (spares stage, FLW-0086); spares check passes in CI | release build; CI |
-| outline and pins (`make lef-pins`) | equal to release 1.1's abstract | equal (155 pins) | release build |
-| bench on the RTL, design.json's runs | all pass, on the RTL and the synthesised and routed netlists | 16 of 16 runs; gate-level 24 of 24 | release build |
-| record interval, sustained | 16,368 clk_core cycles or less | 16,368 cycles | release build |
-| record start to first chip | 4 cycles or less | 2 cycles | release build |
-| start latency spread over the four counter phases | 0 | 0 | release build |
-| deconvolver depth | 40 cycles or less | 28 cycles | release build |
-| resets from random power-up states (`make reset-random`, seeds 1 to 40) | every register at its reset value | 80 of 80 runs pass | release build |
-| every clock gate open in shift, and closing when its bank is idle (`make bench-probes`) | all runs pass | 12 of 12 runs pass | release build |
-| line and branch coverage | 90% each | 98.76% / 97.68% | release build |
-| mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 17 of 20 (survivors 20, 21, 91, 97, 106) | release build |
-| cell count (estimate) | about 32,000 | 30,641 logic cells placed; 36,157 synthesised with ABC's buffers and ties | release build |
-| cell ceiling | 64,000 | 36,157 synthesised | release build |
-| setup at placement, slow corner, ideal clocks | within 5% of each period | not run in the release build (make report is not part of make signoff) | - |
-| setup and hold after routing, both modes, slow, typical and fast with OCV | no negative slack | no negative slack: worst setup +0.472 ns, worst hold +0.074 ns | release build |
-| slew, capacitance, fanout | Liberty and SDC limits | met (sign-off's electrical check, 19 of 19) | release build |
-| insertion from the clk_smp pin, slow | 2.7 ns (clk_smp sinks), 3.0 ns (divided) | 2.486 ns (clk_smp), 3.090 ns (clk_core): missed; clk_cfg 2.936, SRAM pins 2.829 (pending) | release build |
-| skew within each domain, every corner | 0.6 ns or less | clk_core 0.614 ns at slow: missed; 0.416 typical, 0.291 fast; clk_cfg 0.160, clk_smp 0.063 at slow (pending) | release build |
-| cross-domain arrival difference, every corner | 0.6 ns or less | 0.582 ns at slow (scan pins), 0.518 (data pins); 0.369 typical, 0.231 fast | release build |
-| SRAM clock pins ahead of their registers (plan) | 0.1 to 0.3 ns at slow | 3 of 10 pins within; 7 at 0.040 to 0.089 ns: missed (pending) | release build |
-| outline (goals of the limits) | die area at most 3,792,577 um2; width / height 1.49 to 1.51 | 3,792,577 um2, 1.498 | release build |
-| utilization | 56% at synthesis (outline set at freeze) | 60.9% of the core after routing (sign-off's placement check) | release build |
-| layers | Metal1 to Metal5 and TopMetal1, nothing on TopMetal2 | met (sign-off's routing and grid checks) | release build |
-| static IR drop | 3% or less per rail | 0.112% (1.344 mV) | release build |
-| DRC and LVS | no marker | DRC no marker, LVS clean | release build |
-| hand-off views | read back | LEF check and six model checks pass | release build |
-| scan flush on the routed netlist (`make scan-flush`) | every chain shifts its pattern in its length | 8 chains of 403 to 449 flops shift a 513-bit pattern | release build |
+| power over the window of sustained records, typical (`power_mw`, 338,407.5 to 934,537.5 ns) | at most 38.5 mW (release 1.1: 44.226 mW) | 35.467 mW (80% of 1.1's) | third build |
+| power over the whole workload run, typical (`make power-whole-run`) | reported (release 1.1: 31.392 mW) | 23.296 mW | third build |
+| cell area, spare cells and clock gates included (`cell_area_um2`) | at most 639,110 um2 | 613,293 um2 | third build |
+| setup slack, functional mode, slow / typical / fast | at least +0.225 / +1.019 / +1.434 ns | +0.439 / +1.121 / +1.491 ns | third build |
+| setup slack, shift mode, slow / typical / fast | at least 4.497 / 4.690 / 4.806 ns | 4.538 / 4.712 / 4.818 ns | third build |
+| hold slack, functional mode, slow / typical / fast | at least +0.161 / +0.099 / +0.068 ns | +0.223 / +0.190 / +0.091 ns | third build |
+| hold slack, shift mode, slow / typical / fast | at least 0.305 / 0.166 / 0.081 ns | 0.351 / 0.208 / 0.118 ns | third build |
+| clock-gating checks at the gates' enables, both modes, every corner | no negative slack | no negative slack (sign-off's slack check, 36 of 36 items) | third build |
+| longest scan stitch, through buffers (`make functional-paths`) | at most 400 um; the worst setup path at slow in either mode not a stitch | 310.4 um routed, 1 over 300 um; worst setup path at slow not a stitch in either mode | third build |
+| routed clock wire on Metal4 and Metal5 | at least 95% | 99.9% on the ECO database (`flow/clock_layers.py`), 99.7% after the detailed route | third build |
+| weighted congestion at the end of global placement | below 1.0, without giving up | 1.0007, without giving up: missed after three attempts (pending; `runs/congestion.rst`) | first and third builds (the same global placement) |
+| global route overflow | none | none | third build |
+| spare cells | a 36-cell change of 1.1's mix within 400 um anywhere in the band (`make spares-check`) | 32 clusters of 35 cells, 379.7 um at worst over the band; spares check passes in CI | first build (the spares stage is unchanged since); CI |
+| outline and pins (`make lef-pins`) | equal to release 1.1's abstract | equal (155 pins) | third build |
+| bench on the RTL, design.json's runs | all pass, on the RTL and the synthesised and routed netlists | 16 of 16 runs; gate-level 24 of 24 | third build |
+| record interval, sustained | 16,368 clk_core cycles or less | 16,368 cycles | third build |
+| record start to first chip | 4 cycles or less | 2 cycles | first build (the RTL is unchanged since) |
+| start latency spread over the four counter phases | 0 | 0 | first build (the RTL is unchanged since) |
+| deconvolver depth | 40 cycles or less | 28 cycles | third build |
+| resets from random power-up states (`make reset-random`, seeds 1 to 40) | every register at its reset value | 80 of 80 runs pass | third build |
+| every clock gate open in shift, and closing when its bank is idle (`make bench-probes`) | all runs pass | 12 of 12 runs pass, 58 clock gates | third build |
+| line and branch coverage | 90% each | 98.76% / 97.68% | third build |
+| mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 17 of 20 (survivors 20, 21, 91, 97, 106) | third build |
+| cell count (estimate) | about 32,000 | 30,641 logic cells placed; 36,157 synthesised with ABC's buffers and ties | third build |
+| cell ceiling | 64,000 | 36,157 synthesised | third build |
+| setup at placement, slow corner, ideal clocks | within 5% of each period | not run in the release builds (make report is not part of make signoff) | - |
+| setup and hold after routing, both modes, slow, typical and fast with OCV | no negative slack | no negative slack: worst setup +0.439 ns, worst hold +0.091 ns | third build |
+| slew, capacitance, fanout | Liberty and SDC limits | met (sign-off's electrical check, 19 of 19); clock slew: see below | third build |
+| clock slew at register clock pins (sign-off's `clocks`) | 150 ps at typical | 152.93 ps on two phase-counter flops at typical, both modes: missed (pending, one attempt) | third build |
+| insertion from the clk_smp pin, slow | 2.7 ns (clk_smp sinks), 3.0 ns (divided) | 2.317 ns (clk_smp), 2.800 ns (clk_core), 2.587 ns (clk_cfg), 2.457 ns (SRAM pins) | third build |
+| skew within each domain, every corner | 0.6 ns or less | clk_core 0.489 ns, clk_cfg 0.160, clk_smp 0.102 at slow; typical and fast pass | third build |
+| cross-domain arrival difference, every corner | 0.6 ns or less | 0.410 ns at slow (scan pins), 0.390 ns (data pins); typical and fast pass | third build |
+| SRAM clock pins ahead of their registers (plan) | 0.1 to 0.3 ns at slow | every pin within | third build |
+| outline (goals of the limits) | die area at most 3,792,577 um2; width / height 1.49 to 1.51 | 3,792,577 um2, 1.498 | third build |
+| utilization | 56% at synthesis (outline set at freeze) | 60.2% of the core after routing (sign-off's placement check) | third build |
+| layers | Metal1 to Metal5 and TopMetal1, nothing on TopMetal2 | met (sign-off's routing and grid checks) | third build |
+| static IR drop | 3% or less per rail | 0.104% (1.242 mV) | third build |
+| DRC and LVS | no marker | DRC no marker, LVS clean | third build |
+| hand-off views | read back | LEF check and six model checks pass (278 slacks each) | third build |
+| scan flush on the routed netlist (`make scan-flush`) | every chain shifts its pattern in its length | 8 chains of 403 to 450 flops shift a 514-bit pattern | third build |
 
 `KERNEL_TAPS` was set from the first synthesis: with 6 taps the block synthesised to 37,162
 logic cells (43,769 with ABC's buffers and ties), and each tap costs about 3,500 cells in the
