@@ -255,7 +255,7 @@ corner that a host can reach, low a budget or bookkeeping fault.
        (``FLW-0092``); the worst setup path at slow in each mode.
      - Run of 9ab11bd (to the detailed route): longest stitch 363 um placed and routed, none over
        400 um; the worst setup path at slow in func and shift not a stitch at placement, tree
-       stage and global route. Release run (release build of 8e580a4 (make signoff at f44ebbe)): 3,414 stitches, none over 400 um, longest 311.2 um routed (``runs/timing_functional_eco.txt``); the worst setup path at slow is the clk_core reset synchroniser to ``u_deconvolver/est_record_o[10]`` in functional mode and ``rst_cfg_n`` to its synchroniser in shift mode, not a stitch
+       stage and global route. Release run (release build of 8e580a4 (make signoff at f44ebbe)): 3,414 stitches, none over 400 um, longest 311.2 um routed (``runs/timing_functional_eco.txt``); the worst setup path at slow is the clk_core reset synchroniser to ``u_deconvolver/est_record_o[10]`` in functional mode and ``rst_cfg_n`` to its synchroniser in shift mode, not a stitch. Third release build (fb83761, make signoff at c64cb2b): none over 400 um, longest 310.4 um routed; but the worst setup path at slow in functional mode is the first stitch of chain 4, ``scan_in[4]`` to ``u_mem_acc0/wr_data_q[1]``, 0.439 ns, through two hold cells that the ECO stage's hold repair added; open (``signoff/pending``)
    * - R22
      - Spare cells too few and unconnected for a metal-only change: 1% of the logic cells spread
        by area leaves about 15 spares near the report unit, where 1.1's change needed 36 cells;

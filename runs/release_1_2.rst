@@ -134,9 +134,10 @@ Figures against the targets
      - 0.351 / 0.208 / 0.118 ns (met)
      - 0.251 / 0.153 / 0.074 ns
      - 0.305 / 0.166 / 0.081 ns
-   * - longest scan stitch through buffers
-     - at most 400 um
-     - 310.4 um routed, 1 over 300 um (met)
+   * - longest scan stitch through buffers; worst setup path at slow no stitch
+     - at most 400 um; no stitch in either mode
+     - 310.4 um routed, 1 over 300 um (met); functional mode's worst path is a stitch from
+       ``scan_in[4]`` (missed)
      - 311.2 um routed
      - 1,061 um
    * - routed clock wire on Metal4 and Metal5
@@ -213,7 +214,14 @@ external delay as before; clk_core 0.439 / 0.847 (0.472 / 0.815), functional end
 ``u_deconvolver/backward_high[0][89]``, the deconvolver's datapath as before; clk_cfg 3.093
 (1.662), ``u_regs/reg_rdata_o[21]``, the register read-data multiplexer; ``clk_core_o`` 4.407
 (4.484) at ``seq_chip_o`` and ``clk_cfg_o`` 7.204 (7.316) at ``reg_rdata_o[21]``, the output
-budgets against the forwarded clocks. The 0.033 ns lost on clk_core's worst path and the 1.43 ns
+budgets against the forwarded clocks. The worst clk_core path of all (0.439 ns) is a chain's
+first stitch, from ``scan_in[4]`` (input delay 2.5 ns against clk_smp) through two
+``sg13g2_dlygate4sd3_1`` (1.26 ns) and a port buffer to the SCD pin of
+``u_mem_acc0/wr_data_q[1]`` (``report_checks`` on the ECO database with the ECO report's
+parasitics): the hold cells came from the ECO stage's hold repair, whose margins this build
+raised. In the first build the worst path of all was the clk_core reset synchroniser's output;
+the design note's aim that the worst setup path at slow be no stitch is missed in functional mode
+(found after sign-off, no attempt yet; ``signoff/pending``). The 0.033 ns lost on clk_core's worst path and the 1.43 ns
 gained on clk_cfg's come with the earlier clocks of the two-buffer trunk (clk_core 2.800 ns
 against 3.090 ns at slow) and the new placement of the reset synchronisers; each path's cause was
 read from the report, the share of each change was not measured.

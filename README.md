@@ -129,8 +129,7 @@ Closed (targets of the design note met):
   ahead of its registers, cross-domain difference at most 0.410 ns (0.6).
 - Routed clock wire on Metal4 and Metal5: 99.9% on the ECO database, 99.7% after the detailed
   route (target 95%; 1.1: 46%; the first build: 90.2%).
-- Scan stitches: none over 400 um through buffers (the longest 310.4 um routed, 1 over 300 um); the worst setup path at slow is not
-  a stitch in either mode.
+- Scan stitches: none over 400 um through buffers (the longest 310.4 um routed, 1 over 300 um).
 - Global route without overflow; pins and outline equal to release 1.1's (`make lef-pins`).
 - Spare cells: 32 clusters of 35 cells (13,296 um2), a change of release 1.1's size within 379.7 um
   of any point of the band (bound 400 um; `doc/spares.rst`, `doc/spare_positions.rst`); structure,
@@ -151,6 +150,12 @@ Open (in `signoff/pending` with their reasons):
   after three attempts: with every layer's capacity in full the placer's figure still ends at
   1.0002, so the floor is not the cells' density (`runs/congestion.rst`). The global route has no
   overflow.
+- The worst setup path at slow in functional mode is a chain's first stitch: `scan_in[4]` to the SCD
+  pin of `u_mem_acc0/wr_data_q[1]`, 0.439 ns (the worst functional endpoint: 0.847 ns), through two
+  `sg13g2_dlygate4sd3_1` that the ECO stage's hold repair put on the port's path, 1.26 ns of the
+  path. The design note asks that the worst setup path at slow in either mode be no stitch; in
+  shift mode it is not (`rst_cfg_n` to its synchroniser). Found after the third build's sign-off,
+  no attempt yet (`signoff/pending`).
 - Mutant survivors 20, 21 (all) and 91, 97, 106 (control); 91 and 104, in the new gate enables,
   fail `make bench-probes` (doc/verification.rst, Release 1.2).
 
@@ -198,7 +203,7 @@ threads. Release 1.1's figures against the same limits are in `doc/releases.rst`
 | hold slack, functional mode, slow / typical / fast | at least +0.161 / +0.099 / +0.068 ns | +0.223 / +0.190 / +0.091 ns | third build |
 | hold slack, shift mode, slow / typical / fast | at least 0.305 / 0.166 / 0.081 ns | 0.351 / 0.208 / 0.118 ns | third build |
 | clock-gating checks at the gates' enables, both modes, every corner | no negative slack | no negative slack (sign-off's slack check, 36 of 36 items) | third build |
-| longest scan stitch, through buffers (`make functional-paths`) | at most 400 um; the worst setup path at slow in either mode not a stitch | 310.4 um routed, 1 over 300 um; worst setup path at slow not a stitch in either mode | third build |
+| longest scan stitch, through buffers (`make functional-paths`) | at most 400 um; the worst setup path at slow in either mode not a stitch | 310.4 um routed, 1 over 300 um; the worst setup path at slow in functional mode is the first stitch of chain 4 from `scan_in[4]` (0.439 ns, through two hold cells): missed (pending); in shift mode not a stitch | third build |
 | routed clock wire on Metal4 and Metal5 | at least 95% | 99.9% on the ECO database (`flow/clock_layers.py`), 99.7% after the detailed route | third build |
 | weighted congestion at the end of global placement | below 1.0, without giving up | 1.0007, without giving up: missed after three attempts (pending; `runs/congestion.rst`) | first and third builds (the same global placement) |
 | global route overflow | none | none | third build |
