@@ -56,7 +56,7 @@ What the chip sees of the change:
 - **Spare cells** over the logic band (Spare cells below; ``doc/spares.rst`` gives the bound and
   the derivation, ``doc/spare_positions.rst`` the clusters, their places and their cells).
 - **Scan chains.** Eight chains between the same ports, stitched again after detailed placement,
-  domains mixed, with the spare flops on them: 8 chains of 403 to 449 flops, 3,406 scan flops
+  domains mixed, with the spare flops on them: 8 chains of 403 to 450 flops, 3,406 scan flops
   (Scan).
 - **Power:** 35.467 mW over the window of sustained records and 23.296 mW over the whole
   workload run at typical (release 1.1: 44.226 and 31.392 mW); static IR drop 0.104% (1.242 mV). The power-grid script (``flow/pdn.tcl``), ``flow/power_sources.tcl`` and the feed
@@ -548,8 +548,9 @@ ring out from its west ``scan_in`` pin and back to its ``scan_out`` pin (``flow/
 ``flow/scan_stitch.tcl``; specification, Test mode, Scan chain order). ``make functional-paths``
 measures every stitch from the previous scan flop or ``scan_in`` pin through buffers and fails
 on one over 400 um. In the run of commit 9ab11bd the longest routed stitch was 363 um and the
-chains held 404 to 443 flops (specification, Scan chain order); in the release build the longest
-routed stitch is 311.2 um and the chains hold 403 to 449 flops.
+chains held 404 to 443 flops (specification, Scan chain order); in the first release build the
+longest routed stitch was 311.2 um and the chains held 403 to 449 flops, in the third 310.4 um and
+403 to 450 flops.
 
 In releases 1.0 to 1.1, the rest of this section, the chains were built in the placement stage
 (``flow/place.tcl``) on the globally placed design by OpenROAD's ``execute_dft_plan`` with every clock domain mixed on a chain; their order is the
@@ -579,8 +580,8 @@ chip sees of them:
 - Each cluster's flop is a scan flop on the chains and on the clock tree: clk_core, or clk_cfg
   for the clusters of the east column. The chains are stitched again after detailed placement
   (specification, Scan chain order), so each spare flop sits on the chain that passes it; in the
-  release build ``make scan-flush`` passes on the routed netlist (8 chains of 403 to 449 flops,
-  3,406 scan flops).
+  third release build ``make scan-flush`` passes on the routed netlist (8 chains of 403 to 450
+  flops, 3,406 scan flops).
 - Every input is tied by a tie cell of its cluster and every output but the flop's is
   unconnected. The flops' clock pins load the tree in every mode; their data stay constant in
   functional mode and shift with the chain in shift mode.
