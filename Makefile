@@ -279,7 +279,7 @@ ROUTE_ENV := env REPORTS_DIR=$(REPORTS) FINAL_DIR=$(FINAL)
 
 cts: place
 	@$(STAGE) --stamp $(STAMPS)/cts --log $(LOGS)/4_cts.log \
-	  --inputs $(RESULTS)/3_place.odb $(SDC) flow/cts.tcl flow/fixed_cells.tcl flow/clock_latency.tcl flow/parasitics.tcl \
+	  --inputs $(RESULTS)/3_place.odb $(SDC) flow/cts.tcl flow/fixed_cells.tcl flow/netlist_edit.tcl flow/clock_latency.tcl flow/parasitics.tcl \
 	  flow/timing_summary.tcl $(LIBRARIES) \
 	  --settings MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_ROUTING_LAYER --outputs $(RESULTS)/4_cts.odb \
 	  -- $(ROUTE_ENV) $(OPENROAD) flow/cts.tcl
@@ -386,7 +386,7 @@ define eco_pass
 for round in $(ECO_ROUNDS); do \
   mode=$${round%/*}; corner=$${round#*/}; output=$(RESULTS)/7_eco$(1)_$${mode}_$$corner.odb; \
   $(STAGE) --stamp $(STAMPS)/eco$(1)_$${mode}_$$corner --log $(LOGS)/7_eco$(1)_$${mode}_$$corner.log \
-    --inputs $$input constraints/$$mode.sdc constraints/environment.sdc flow/eco.tcl flow/parasitics.tcl \
+    --inputs $$input constraints/$$mode.sdc constraints/environment.sdc flow/eco.tcl flow/parasitics.tcl flow/clock_latency.tcl flow/netlist_edit.tcl flow/scan_stitch.tcl \
     flow/timing_summary.tcl $(LIBRARIES) --settings MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_ROUTING_LAYER --outputs $$output \
     -- env MODE=$$mode MODE_SDC=constraints/$$mode.sdc CORNER=$$corner ECO_INPUT=$$input ECO_OUTPUT=$$output \
     ECO_PASS=$(1) REPORTS_DIR=$(REPORTS) $(OPENROAD) flow/eco.tcl || exit 1; \

@@ -67,3 +67,15 @@ proc report_branches {{channel stdout}} {
   }
   return $branches
 }
+
+# A pin's rising arrival of CLOCK at the slow corner, on the current
+# parasitics (the tree stage's estimates, an ECO round's extraction).
+proc clock_rise {pin_name {clock clk_core}} {
+  sta::worst_slack_cmd max
+  set vertex [lindex [[sta::find_pin $pin_name] vertices] 0]
+  set arrivals [::clock_arrival::at_vertex $vertex rise 1]
+  if {![dict exists $arrivals $clock slow]} {
+    utl::error FLW 59 "no $clock arrival at the slow corner on $pin_name"
+  }
+  return [dict get $arrivals $clock slow]
+}

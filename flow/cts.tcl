@@ -12,6 +12,7 @@ set core [$block getCoreArea]
 set site_width [expr {[[[lindex [$block getRows] 0] getSite] getWidth] / double($dbu)}]
 
 source $::env(FLOW_DIR)/fixed_cells.tcl
+source $::env(FLOW_DIR)/netlist_edit.tcl
 hold_fixed_cells
 
 # BUFFER CHAINS
@@ -283,18 +284,6 @@ foreach net [$block getNets] {
 # and dummy loads; 18 cells in the trial of this step. They go, and the last
 # trunk buffer drives the gates itself; the balance below (GATED TREES,
 # CLK_SMP TREE) delays the clk_cfg and clk_smp trees by delay cells instead.
-proc bypass_buffer {inst} {
-  set input_net [[$inst findITerm A] getNet]
-  set output_net [[$inst findITerm X] getNet]
-  foreach iterm [$output_net getITerms] {
-    if {[$iterm getInst] ne $inst} {
-      $iterm disconnect
-      $iterm connect $input_net
-    }
-  }
-  odb::dbInst_destroy $inst
-  odb::dbNet_destroy $output_net
-}
 set trunk_end [$block findNet clock_trunk_$trunk_buffers]
 set collapsed 0
 set again 1
@@ -414,17 +403,9 @@ detailed_placement
 estimate_parasitics -placement
 
 # ARRIVAL MEASURES
-# A pin's rising clock arrival at the slow corner, and a clock's mean
-# register arrival there, on the current estimates (flow/clock_latency.tcl).
-proc clock_rise {pin_name {clock clk_core}} {
-  sta::worst_slack_cmd max
-  set vertex [lindex [[sta::find_pin $pin_name] vertices] 0]
-  set arrivals [::clock_arrival::at_vertex $vertex rise 1]
-  if {![dict exists $arrivals $clock slow]} {
-    utl::error FLW 59 "no $clock arrival at the slow corner on $pin_name"
-  }
-  return [dict get $arrivals $clock slow]
-}
+# A pin's rising clock arrival at the slow corner (clock_rise, in
+# flow/clock_latency.tcl), and a clock's mean register arrival there, on the
+# current estimates.
 proc mean_latency {clock} {
   set means [lindex [::clock_arrival::measure $clock] 2]
   if {![dict exists $means slow]} {
@@ -616,6 +597,124 @@ dict for {name value} [tree_means $unit_gates] {
 }
 utl::info FLW 143 [format "gated trees: %d delay cells in all, tree means at slow from %.3f to %.3f ns" \
   $delay_count [tcl::mathfunc::min {*}$spread] [tcl::mathfunc::max {*}$spread]]
+
+# FAR REGISTERS
+# The builder's clusters can hang a register far from its leaf buffer. In the
+# third release build of release 1.2 the two phase-counter flops, which stand
+# beside the dividing gates, hung on a clk_smp leaf whose sg13g2_buf_16 stood
+# 860 um west among the capture registers, and their clock slew at the
+# typical corner was 152.93 ps against sign-off's 150 ps. A register more
+# than 400 um from its leaf buffer and within 100 um of the gate driver at
+# the root of its tree leaves that leaf for one of its own: an sg13g2_buf_4
+# beside it, fed from the gate driver's net through delay cells that bring
+# it to the mean arrival of its clock's registers at the slow corner, in two
+# rounds, the first 0.1 ns short, as the clk_smp tree above. A general split
+# of far leaf pins, tried on the same build, moved 27 nets and raised the
+# scan pins' cross-domain difference to 0.598 ns; this step moves only
+# registers that stand at their tree's root.
+set far_from_leaf 400.0
+set near_root 100.0
+proc centre_distance {a b} {
+  global block
+  set dbu [$block getDefUnits]
+  set box_a [$a getBBox]
+  set box_b [$b getBBox]
+  set dx [expr {([$box_a xMin] + [$box_a xMax] - [$box_b xMin] - [$box_b xMax]) / 2.0}]
+  set dy [expr {([$box_a yMin] + [$box_a yMax] - [$box_b yMin] - [$box_b yMax]) / 2.0}]
+  return [expr {(abs($dx) + abs($dy)) / $dbu}]
+}
+# The net of the gate driver above NET, through buffers and delay cells, or
+# NULL where the tree has none.
+proc gate_driver_net {net} {
+  while {1} {
+    set driver [$net getFirstDriverInst]
+    if {$driver eq "NULL"} {
+      return "NULL"
+    }
+    if {[string match clock_gate_driver_* [$driver getName]]} {
+      return $net
+    }
+    if {![regexp {^sg13g2_(buf|dlygate4sd\d)_\d+$} [[$driver getMaster] getName]]} {
+      return "NULL"
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+}
+set far {}
+foreach net [by_name [$block getNets]] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set leaf [$net getFirstDriverInst]
+  if {$leaf eq "NULL" || [string match clock_gate_driver_* [$leaf getName]] || ![string match sg13g2_buf_* [[$leaf getMaster] getName]]} {
+    continue
+  }
+  set root [gate_driver_net $net]
+  if {$root eq "NULL"} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {![$iterm isInputSignal] || ![$master isSequential] || [$master isBlock] || [string match sg13g2_*lgcp_* [$master getName]]} {
+      continue
+    }
+    if {[centre_distance $inst $leaf] > $far_from_leaf && [centre_distance $inst [$root getFirstDriverInst]] < $near_root} {
+      dict lappend far [$root getName] $iterm
+    }
+  }
+}
+set far_leaves 0
+dict for {root_name iterms} $far {
+  set root [$block findNet $root_name]
+  set gate [branch_of [lindex $iterms 0]]
+  set dividing {u_clocks/u_gate_smp/u_cell clk_smp u_clocks/u_gate_core/u_cell clk_core u_clocks/u_gate_cfg/u_cell clk_cfg}
+  set clock [expr {[dict exists $dividing $gate] ? [dict get $dividing $gate] : [clock_of_gate [find_inst $gate]]}]
+  incr far_leaves
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] clock_far_buffer_$far_leaves]
+  set leaf_net [odb::dbNet_create $block clock_far_$far_leaves]
+  $leaf_net setSigType CLOCK
+  set x 0
+  set y 0
+  set names {}
+  foreach iterm $iterms {
+    set box [[$iterm getInst] getBBox]
+    set x [expr {$x + ([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {$y + ([$box yMin] + [$box yMax]) / 2}]
+    lappend names [[$iterm getInst] getName]
+    $iterm disconnect
+    $iterm connect $leaf_net
+  }
+  [$buffer findITerm A] connect $root
+  [$buffer findITerm X] connect $leaf_net
+  set x [expr {$x / [llength $iterms]}]
+  set y [expr {$y / [llength $iterms]}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  detailed_placement
+  estimate_parasitics -placement
+  set cells 0
+  foreach round {1 2} {
+    set total 0.0
+    foreach name $names {
+      set total [expr {$total + [clock_rise $name/CLK $clock]}]
+    }
+    set need [expr {[mean_latency $clock] - $total / [llength $names] - ($round == 1 ? 0.1e-9 : 0.03e-9)}]
+    if {$need >= 0.08e-9} {
+      incr cells [llength [insert_delay [$buffer findITerm A] $need $x $y]]
+      detailed_placement
+      estimate_parasitics -placement
+    }
+  }
+  set total 0.0
+  foreach name $names {
+    set total [expr {$total + [clock_rise $name/CLK $clock]}]
+  }
+  utl::info FLW 167 [format "%s: %d far registers (%s) on a leaf of their own from %s with %d delay cells, %+.3f ns from the %s mean at slow" \
+    [$buffer getName] [llength $names] [join $names {, }] $root_name $cells \
+    [expr {($total / [llength $names] - [mean_latency $clock]) * 1e9}] $clock]
+}
+utl::info FLW 168 "$far_leaves leaves for registers far from their leaf buffer and near their tree's root"
 
 # SRAM CLOCK ADVANCE
 # Each SRAM clock pin is driven by a buffer of its own (sg13g2_buf_4) beside

@@ -1,6 +1,8 @@
 set corners [list $::env(CORNER)]
 source $::env(FLOW_DIR)/libraries.tcl
 source $::env(FLOW_DIR)/parasitics.tcl
+source $::env(FLOW_DIR)/clock_latency.tcl
+source $::env(FLOW_DIR)/netlist_edit.tcl
 read_db $::env(ECO_INPUT)
 set_dont_use $dont_use_cells
 set_estimate_rc
@@ -100,15 +102,6 @@ utl::info FLW 82 "buffers at $sram_outputs SRAM outputs and $sram_inputs SRAM in
 # the lower bound; three steps at most.
 set sram_clock_steps 0
 if {$mode eq "func" && $corner eq "slow"} {
-  proc core_rise {pin_name} {
-    sta::worst_slack_cmd max
-    set vertex [lindex [[sta::find_pin $pin_name] vertices] 0]
-    set arrivals [::clock_arrival::at_vertex $vertex rise 1]
-    if {![dict exists $arrivals clk_core slow]} {
-      utl::error FLW 152 "no clk_core arrival at the slow corner on $pin_name"
-    }
-    return [dict get $arrivals clk_core slow]
-  }
   sta::worst_slack_cmd max
   set latest 0.0
   set latencies [::clock_arrival::latencies [::clock_arrival::macros]]
@@ -143,16 +136,16 @@ if {$mode eq "func" && $corner eq "slow"} {
       set times {}
       foreach register [$block getInsts] {
         if {[string match $wrapper/* [$register getName]] && [[$register getMaster] isSequential] && ![[$register getMaster] isBlock]} {
-          lappend times [core_rise [$register getName]/CLK]
+          lappend times [clock_rise [$register getName]/CLK]
         }
       }
       set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
       set low 0.12e-9
       set high [expr {min(0.25e-9, $mean - $latest + 0.57e-9)}]
-      set before [expr {$mean - [core_rise $name]}]
+      set before [expr {$mean - [clock_rise $name]}]
       set steps {}
       for {set step 0} {$step < 3} {incr step} {
-        set advance [expr {$mean - [core_rise $name]}]
+        set advance [expr {$mean - [clock_rise $name]}]
         set feed [[$buffer findITerm A] getNet]
         if {$advance < $low} {
           set cell [$feed getFirstDriverInst]
@@ -181,7 +174,7 @@ if {$mode eq "func" && $corner eq "slow"} {
           est::estimate_parasitic_net [sta::find_net [$feed getName]]
           est::estimate_parasitic_net [sta::find_net [$net getName]]
           sta::worst_slack_cmd max
-          if {$mean - [core_rise $name] < $low} {
+          if {$mean - [clock_rise $name] < $low} {
             sram_clock_bypass $buffer $cell
             odb::dbInst_destroy $cell
             odb::dbNet_destroy $net
@@ -193,7 +186,7 @@ if {$mode eq "func" && $corner eq "slow"} {
         }
         sta::worst_slack_cmd max
       }
-      set after [expr {$mean - [core_rise $name]}]
+      set after [expr {$mean - [clock_rise $name]}]
       utl::info FLW 156 [format "%s %.3f ns ahead of its registers (bounds %.3f to %.3f), %s, then %.3f ns" \
         $name [expr {$before * 1e9}] [expr {$low * 1e9}] [expr {$high * 1e9}] \
         [expr {[llength $steps] ? [join $steps " "] : "unchanged"}] [expr {$after * 1e9}]]
@@ -222,8 +215,140 @@ if {$mode eq "func" && $corner eq "slow"} {
 # (u_mem_acc0/u_macro/B_DIN[25]), 0.024 ns under its estimate after the
 # round. Typical lies between slow and fast and is not repaired.
 set hold_margins {func_slow 0.201 func_fast 0.108 shift_slow 0.345 shift_fast 0.121}
+set margin [dict get $hold_margins ${mode}_$corner]
+
+# CHAIN ENDS
+# The first stitch of each scan chain, from its scan_in port buffer to the
+# first flop's SCD pin, and the last, from the last flop to its scan_out port
+# buffer, are port paths, timed in functional mode against clk_smp's 5 ns
+# period. The tree and global-route stages give them hold cells on placement
+# estimates, and repair gives an sg13g2_dlygate4sd3_1 (0.61 ns at slow, 0.23
+# ns at fast) where less would do: in the third release build of release 1.2
+# the worst setup path at slow in functional mode was scan_in[4] to
+# u_mem_acc0/wr_data_q[1] SCD through two of them, 0.439 ns, against 0.85 ns
+# on the worst functional endpoint, and each scan_out stitch kept one that no
+# mode and corner needed after the route (on its ECO database, scan_out[7]'s
+# hold slack at fast less the cell's 0.24 ns left 0.32 ns functional and 0.14
+# ns shift, against margins of 0.108 and 0.121 ns). The first
+# round of the ECO (func/slow of the first pass, as the Makefile orders the
+# rounds) takes every buffer and delay cell off these stitches; the port
+# buffers stay. Each round, after the design repair, gives each chain end
+# whose hold slack lies under the round's margin the smallest cell of
+# chain_hold_cells that brings it there, measured on this round's timing (the
+# largest where none does, then another), before the other endpoints' repair.
+# A trial of the first pass's four rounds on that build's final database took
+# 24 cells off, gave the first stitches an sg13g2_dlygate4sd3_1 with a
+# buf_1 or dlygate4sd1 each (the slow hold margin binds them) and six scan_out
+# stitches a buf_1 or dlygate4sd1 for shift mode at slow; after the pass, on
+# calibrated estimates, the first stitches had 0.90 to 1.06 ns of setup slack
+# at slow in functional mode and the last 1.32 to 1.44 ns, against 0.86 ns on
+# the worst functional endpoint.
+source $::env(FLOW_DIR)/scan_stitch.tcl
+set chain_hold_cells {sg13g2_buf_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+# The buffer or delay cell INST leaves the netlist, its input net estimated again.
+proc bypass_stitch_cell {inst} {
+  set input_net [bypass_buffer $inst]
+  est::estimate_parasitic_net [sta::find_net [$input_net getName]]
+}
+# Chain K's ends: a list of two entries {ENDPOINT LOAD CELLS}, the first
+# stitch's and the last's. ENDPOINT is the pin or port whose hold slack is
+# judged, LOAD the input pin ahead of which cells go, CELLS the buffers and
+# delay cells on the stitch.
+proc chain_ends {k} {
+  global block
+  set net [lindex [chain_head $k] 0]
+  set cells {}
+  set endpoint ""
+  while {$endpoint eq ""} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    if {[llength $loads] != 1} {
+      utl::error FLW 169 "the first stitch of chain $k has [llength $loads] loads on [$net getName]"
+    }
+    set load [lindex $loads 0]
+    if {[[$load getMTerm] getName] eq "SCD"} {
+      set endpoint [$load getName]
+    } elseif {[stitch_cell [$load getInst]]} {
+      lappend cells [$load getInst]
+      set net [[[$load getInst] findITerm X] getNet]
+    } else {
+      utl::error FLW 170 "the first stitch of chain $k reaches [$load getName], no scan data pin"
+    }
+  }
+  set head [list $endpoint $endpoint $cells]
+  lassign [chain_tail $k] pin buffer
+  if {$buffer eq ""} {
+    utl::error FLW 171 "scan_out\[$k\] has no port buffer"
+  }
+  set net [$pin getNet]
+  set cells {}
+  while {1} {
+    set driver [$net getFirstDriverInst]
+    if {$driver eq "NULL" || ![stitch_cell $driver] || [$net getITermCount] != 2} {
+      break
+    }
+    lappend cells $driver
+    set net [[$driver findITerm A] getNet]
+  }
+  return [list $head [list "scan_out\[$k\]" [$pin getName] $cells]]
+}
+proc chain_end_slack {endpoint} {
+  if {[string match scan_out* $endpoint]} {
+    return [get_property [get_ports $endpoint] slack_min]
+  }
+  return [get_property [get_pins $endpoint] slack_min]
+}
+if {$::env(ECO_PASS) == 1 && $mode eq "func" && $corner eq "slow"} {
+  set stripped 0
+  for {set k 0} {$k < 8} {incr k} {
+    foreach end [chain_ends $k] {
+      foreach cell [lindex $end 2] {
+        bypass_stitch_cell $cell
+        incr stripped
+      }
+    }
+  }
+  utl::info FLW 172 "$stripped buffers and delay cells taken off the scan chains' first and last stitches"
+}
 repair_design -slew_margin 30 -cap_margin 30 -verbose
-repair_timing -hold -hold_margin [dict get $hold_margins ${mode}_$corner] -skip_buffer_removal -verbose
+set chain_hold 0
+for {set k 0} {$k < 8} {incr k} {
+  foreach end [chain_ends $k] {
+    lassign $end endpoint load
+    set before [chain_end_slack $endpoint]
+    set added {}
+    for {set step 0} {$step < 6 && [chain_end_slack $endpoint] < $margin} {incr step} {
+      set location [lmap value [pin_centre [[$block findITerm $load] getBBox]] {expr {$value / [$block getDefUnits]}}]
+      incr chain_hold
+      set name chain_hold_${round}_$chain_hold
+      # insert_buffer names the cell in the load's module and numbers it:
+      # the cell is found as the load's new driver. It takes the next larger
+      # master while the slack stays under the margin; cells are swapped,
+      # never taken out again, which leaves the timing graph's levels whole.
+      insert_buffer -buffer_cell [lindex $chain_hold_cells 0] -load_pins [list $load] -location $location \
+        -buffer_name $name -net_name ${name}_net
+      set cell [[[$block findITerm $load] getNet] getFirstDriverInst]
+      est::estimate_parasitic_net [sta::find_net [[[$cell findITerm X] getNet] getName]]
+      est::estimate_parasitic_net [sta::find_net [[[$cell findITerm A] getNet] getName]]
+      foreach master [lrange $chain_hold_cells 1 end] {
+        if {[chain_end_slack $endpoint] >= $margin} {
+          break
+        }
+        replace_cell [$cell getName] $master
+      }
+      lappend added [[$cell getMaster] getName]
+    }
+    if {[llength $added] > 0} {
+      utl::info FLW 173 [format "%s: hold slack %.3f ns, %s, then %.3f ns (margin %.3f ns)" \
+        $endpoint $before [join $added " "] [chain_end_slack $endpoint] $margin]
+    }
+  }
+}
+repair_timing -hold -hold_margin $margin -skip_buffer_removal -verbose
 timing_summary "After the ECO round, calibrated placement estimates on changed nets" $summary
 close $summary
 report_check_types -max_slew -max_capacitance -violators > $::env(REPORTS_DIR)/eco_${round}_after.rpt
