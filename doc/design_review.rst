@@ -6,7 +6,7 @@ the plan later. Rows R18 to R22 come from the review of the release 1.2 plan (re
 note), which also raised the target for routed clock wire on Metal4 and Metal5 from 80% to 95%,
 since pin access took only 1.2 of release 1.1's 136 mm; R23 and R24 are hazards of the release
 1.2 clock gates found on reading the design note against the specification (Clocks, Test mode)
-when these rows were written; R25 was found in the release builds of 1.2. Each finding below has its failing case, the fix that the specification now carries,
+when these rows were written; R25 and R26 were found in the release builds of 1.2. Each finding below has its failing case, the fix that the specification now carries,
 and the test or run that shows it. The state column says what has been run; a row stays open
 until its test passes on the current RTL or layout.
 
@@ -255,7 +255,7 @@ corner that a host can reach, low a budget or bookkeeping fault.
        (``FLW-0092``); the worst setup path at slow in each mode.
      - Run of 9ab11bd (to the detailed route): longest stitch 363 um placed and routed, none over
        400 um; the worst setup path at slow in func and shift not a stitch at placement, tree
-       stage and global route. Release run (release build of 8e580a4 (make signoff at f44ebbe)): 3,414 stitches, none over 400 um, longest 311.2 um routed (``runs/timing_functional_eco.txt``); the worst setup path at slow is the clk_core reset synchroniser to ``u_deconvolver/est_record_o[10]`` in functional mode and ``rst_cfg_n`` to its synchroniser in shift mode, not a stitch. Third release build (fb83761, make signoff at c64cb2b): none over 400 um, longest 310.4 um routed; but the worst setup path at slow in functional mode is the first stitch of chain 4, ``scan_in[4]`` to ``u_mem_acc0/wr_data_q[1]``, 0.439 ns, through two hold cells that the ECO stage's hold repair added; open (``signoff/pending``)
+       stage and global route. Release run (release build of 8e580a4 (make signoff at f44ebbe)): 3,414 stitches, none over 400 um, longest 311.2 um routed (``runs/timing_functional_eco.txt``); the worst setup path at slow is the clk_core reset synchroniser to ``u_deconvolver/est_record_o[10]`` in functional mode and ``rst_cfg_n`` to its synchroniser in shift mode, not a stitch. Third release build (fb83761, make signoff at c64cb2b): none over 400 um, longest 310.4 um routed; but the worst setup path at slow in functional mode is the first stitch of chain 4, ``scan_in[4]`` to ``u_mem_acc0/wr_data_q[1]``, 0.439 ns, through two ``sg13g2_dlygate4sd3_1`` of the flow's hold repair. Fix (a58501c): the ECO stage takes the earlier stages' hold cells off each chain's first and last stitch and gives each the smallest cell that meets each round's hold margin (``flow/eco.tcl``, CHAIN ENDS; ``FLW-0171`` seen to fail on a database without a ``scan_out`` port buffer). Fourth release build (a58501c, make signoff and make release at a680959): none over 400 um, longest 310.4 um; the worst setup path at slow in functional mode is ``u_deconvolver/backward_high[0][89]``, 0.800 ns, the first stitches following from 0.89 ns (``report_checks`` on the ECO database with the views stage's slow SPEF), and in shift mode ``rst_cfg_n`` to its synchroniser; closed
    * - R22
      - Spare cells too few and unconnected for a metal-only change: 1% of the logic cells spread
        by area leaves about 15 spares near the report unit, where 1.1's change needed 36 cells;
@@ -330,4 +330,27 @@ corner that a host can reach, low a budget or bookkeeping fault.
        to 0.3 ns ahead (the trim replaced one delay cell ahead of ``u_mem_acc0``'s A_CLK in the
        first pass and changed nothing in the second), cross-domain 0.410 ns at most. Sign-off's
        ``clocks`` check found the clock slew on the two phase-counter flops at 152.93 ps against
-       150 ps at typical, on a clk_smp leaf 860 um long; open (``signoff/pending``)
+       150 ps at typical, on a clk_smp leaf 860 um long (R26). Fourth release build (a58501c,
+       make signoff at a680959): the report passes at every corner, clk_core insertion 2.805 ns,
+       skew 0.483 ns, cross-domain 0.346 ns at slow, every SRAM pin within 0.1 to 0.3 ns (the
+       trim changed none), and sign-off's ``clocks`` check passes; closed
+   * - R26
+     - A register far from its leaf buffer: the tree builder's clusters hung the two
+       phase-counter flops, which stand beside the dividing gates at the band centre, on a
+       clk_smp leaf whose ``sg13g2_buf_16`` stood 860 um west among capture registers, and the
+       clock slew at their pins reached 152.93 ps at typical against sign-off's 150 ps. Found by
+       sign-off's ``clocks`` check in the third release build of 1.2; the first build, with
+       another tree, passed it.
+     - medium
+     - The tree stage gives a register more than 400 um from its leaf buffer and within 100 um of
+       the gate driver at its tree's root a leaf of its own, an ``sg13g2_buf_4`` beside it fed
+       from that driver's net through delay cells that bring it to its clock's mean arrival at
+       slow (``flow/cts.tcl``, FAR REGISTERS; specification, Clocks). A general split of every
+       far leaf pin, tried first, moved 27 nets and raised the scan pins' cross-domain difference
+       to 0.598 ns at the tree stage, and was not taken.
+     - Sign-off's ``clocks`` check (slew at every clock pin) in ``make signoff``; the tree
+       stage's ``FLW-0167`` line names each register moved.
+     - Fourth release build (a58501c, make signoff at a680959): ``FLW-0167`` moved the two
+       phase-counter flops alone, with one delay cell, 0.058 ns before the clk_smp mean at the
+       tree stage; routed they arrive 0.097 ns before the latest clk_smp register at slow, and
+       ``clocks`` passes 16 of 16 items (sign-off's ``clock_slew_ps`` 101.1); closed

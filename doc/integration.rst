@@ -8,8 +8,9 @@ note gives what the chip must provide and what it can rely on. The views that th
 views" below.
 
 The section "Release 1.2" below gives what the current release changes for the chip; its
-figures come from its third release build (a fresh clone of fb83761, ``make signoff`` at c64cb2b;
-run record of release 1.2) unless they name the first (8e580a4). Unless a table names another
+figures come from its fourth release build (a fresh clone of a58501c, ``make signoff`` and ``make
+release`` at a680959; run record of release 1.2) unless they name the first (8e580a4) or the third
+(fb83761). Unless a table names another
 run, every other figure here comes from release 1.0 (commit 0ebbe95,
 whole sign-off run of the fresh-clone build), called release 1.0 below. That build is a fresh
 clone of commit 688ae83 (RTL 8acaf7b) built by ``make views`` from an empty build folder; its
@@ -47,9 +48,9 @@ What the chip sees of the change:
 - **Timing at the ports** is that of 1.2's Liberty models, written by ``make views`` from 1.2's
   database, committed in ``views/`` (each read back against the flat timing in ``make signoff``).
   The figures in the sections below are release 1.0's where no table names release 1.2; the
-  clock arrives at the block's registers, at slow, clk_core registers 2.487 to 2.800 ns,
-  clk_cfg registers 2.427 to 2.587 ns, ``clk_core_o`` 2.759 ns and ``clk_cfg_o`` 2.581 ns from the
-  ``clk_smp`` pin (``make clock-report CLOCK_STAGE=eco`` on the third release build; release 1.1:
+  clock arrives at the block's registers, at slow, clk_core registers 2.496 to 2.805 ns,
+  clk_cfg registers 2.436 to 2.590 ns, ``clk_core_o`` 2.772 ns and ``clk_cfg_o`` 2.590 ns from the
+  ``clk_smp`` pin (``make clock-report CLOCK_STAGE=eco`` on the fourth release build; release 1.1:
   ``clk_core`` at most 2.876 ns).
 - **Macros inside the block.** The eight SRAMs stand in two rows (Halo and keep-outs). Nothing of
   this reaches the outline or the pins.
@@ -58,8 +59,8 @@ What the chip sees of the change:
 - **Scan chains.** Eight chains between the same ports, stitched again after detailed placement,
   domains mixed, with the spare flops on them: 8 chains of 403 to 450 flops, 3,406 scan flops
   (Scan).
-- **Power:** 35.467 mW over the window of sustained records and 23.296 mW over the whole
-  workload run at typical (release 1.1: 44.226 and 31.392 mW); static IR drop 0.104% (1.242 mV). The power-grid script (``flow/pdn.tcl``), ``flow/power_sources.tcl`` and the feed
+- **Power:** 35.456 mW over the window of sustained records and 23.283 mW over the whole
+  workload run at typical (release 1.1: 44.226 and 31.392 mW); static IR drop 0.107% (1.283 mV). The power-grid script (``flow/pdn.tcl``), ``flow/power_sources.tcl`` and the feed
   points (``signoff/power_sources.toml``) are unchanged since release 1.1 (``git diff v1.1``).
   Whether 1.2's TopMetal1 supply straps equal 1.1's is decided by ``make lef-pins`` on 1.2's
   abstract, which compares the supply pins too: they are equal.
@@ -549,8 +550,8 @@ ring out from its west ``scan_in`` pin and back to its ``scan_out`` pin (``flow/
 measures every stitch from the previous scan flop or ``scan_in`` pin through buffers and fails
 on one over 400 um. In the run of commit 9ab11bd the longest routed stitch was 363 um and the
 chains held 404 to 443 flops (specification, Scan chain order); in the first release build the
-longest routed stitch was 311.2 um and the chains held 403 to 449 flops, in the third 310.4 um and
-403 to 450 flops.
+longest routed stitch was 311.2 um and the chains held 403 to 449 flops, in the third and fourth
+310.4 um and 403 to 450 flops.
 
 In releases 1.0 to 1.1, the rest of this section, the chains were built in the placement stage
 (``flow/place.tcl``) on the globally placed design by OpenROAD's ``execute_dft_plan`` with every clock domain mixed on a chain; their order is the
@@ -580,7 +581,7 @@ chip sees of them:
 - Each cluster's flop is a scan flop on the chains and on the clock tree: clk_core, or clk_cfg
   for the clusters of the east column. The chains are stitched again after detailed placement
   (specification, Scan chain order), so each spare flop sits on the chain that passes it; in the
-  third release build ``make scan-flush`` passes on the routed netlist (8 chains of 403 to 450
+  fourth release build ``make scan-flush`` passes on the routed netlist (8 chains of 403 to 450
   flops, 3,406 scan flops).
 - Every input is tied by a tie cell of its cluster and every output but the flop's is
   unconnected. The flops' clock pins load the tree in every mode; their data stay constant in

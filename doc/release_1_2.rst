@@ -269,7 +269,12 @@ Results
 -------
 
 The release record (``runs/release_1_2.rst``) gives the release builds against each target above.
-The targets were not moved after the runs. The first release build (8e580a4) missed six of them;
-the third (fb83761, signed off at c64cb2b) meets every one but the congestion at the end of global
-placement, which stands in ``signoff/pending`` after three attempts with its figure and reason,
-beside a sign-off limit that the third build missed (the clock slew at two phase-counter flops).
+The targets were not moved after the runs. The first release build (8e580a4) missed six of them.
+The third (fb83761, make signoff at c64cb2b) met every one but the congestion at the end of global
+placement and the aim that the worst setup path at slow be no stitch, and missed a sign-off limit
+(the clock slew at two phase-counter flops). The fourth (a58501c, ``make signoff`` and ``make
+release`` at a680959, both ``SIGNOFF PASS``) meets every target but the congestion at the end of
+global placement, 1.0007, which stands in ``signoff/pending`` after three attempts with its figure
+and reason: 35.456 mW over the window (at most 38.5), 612,498 um2 of cells (at most 639,110), every
+setup and hold slack no worse than 1.1's, the worst setup path at slow a functional one in both
+modes.

@@ -874,6 +874,11 @@ The tree stage (``flow/cts.tcl``) builds this structure as follows.
   follows the clk_core mean in the same way.
 - Where the builder leaves a net of more than 8 loads (the root of the report's clk_core tree),
   its loads are split into groups of at most 8, each behind an ``sg13g2_buf_16``.
+- A register more than 400 um from its leaf buffer and within 100 um of the gate driver at the
+  root of its tree (the two phase-counter flops, which stand beside the dividing gates, where the
+  builder's clusters had hung them on a clk_smp leaf 860 um west) gets a leaf of its own: an
+  ``sg13g2_buf_4`` beside it, fed from that driver's net through delay cells that bring it to its
+  clock's mean arrival at slow, so that its clock slew stays under the 150 ps limit.
 - The forwarded clocks leave from leaves of the free trees only, never from a leaf behind a bank
   gate.
 - The ten SRAM clock pins stay off the tree while it is built, and then hang on the free
@@ -1049,6 +1054,14 @@ scratch script on the previous order's placed database removed 7. The rule on re
 synchronisers was not needed in that run (no chain came to end on one); on a copy of its order
 input with the last flop of chain 0 marked as a first stage, the flop before it took the last
 place.
+
+The first stitch of each chain (from the ``scan_in`` port buffer) and the last (to the
+``scan_out`` port buffer) are port paths, timed in functional mode against clk_smp's 5 ns period.
+The ECO stage's first round takes the hold cells of the earlier stages off them, and each round
+gives a chain end under its hold margin the smallest of ``sg13g2_buf_1``, ``sg13g2_dlygate4sd1_1``,
+``sg13g2_dlygate4sd2_1`` and ``sg13g2_dlygate4sd3_1`` that meets it (``flow/eco.tcl``, CHAIN
+ENDS; design review R21). In the fourth release build of 1.2 the first stitches then had 0.89 ns
+and more of setup slack at slow in functional mode, against 0.800 ns on the worst functional path.
 
 A stitch is measured from the previous scan flop's output pin, or the ``scan_in`` pin, to the
 scan data pin, or from the last flop to the ``scan_out`` pin, through any buffers, delay cells

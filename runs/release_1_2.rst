@@ -3,7 +3,136 @@ Release 1.2 run record
 
 This record gives release 1.2 against the targets of its design note (``doc/release_1_2.rst``,
 Targets) and against release 1.1, from its release builds, and what failed on the way there. The
-third release build is the release's; the first and second are kept for what they showed.
+fourth release build is the release's; the first, second and third are kept for what they showed.
+
+The fourth release build
+------------------------
+
+The fourth release build is a fresh clone of commit a58501c in ``/work/release13`` with an empty
+build folder, on 8 threads (log ``times.txt`` of the run, not committed):
+
+.. code-block:: text
+
+   clone a58501c at 14:31:53, empty build folder
+   make views-build exit 0, 47 min, ended 15:18:53
+   fast-forward to a58501c at 15:21:33
+   stopped the make signoff started at a58501c (the pull had failed on the build's own files);
+     stash, fast-forward to a680959 at 15:22:12
+   make signoff exit 0, 32 min, ended 15:54:15
+
+a680959 commits the Liberty models that this build wrote (the LEF is unchanged), the routed
+timing of its ECO stage (``runs/timing_eco_func.txt``, ``runs/timing_eco_shift.txt``), its
+congestion picture and the pending list; none is a stage input. The run script's ``git pull
+--ff-only`` refused to overwrite the build's own copies of those files in the clone, so the first
+``make signoff`` started at a58501c with the third build's pending list; it was stopped a minute
+in, the clone's copies were stashed (they equal the committed ones), the clone fast-forwarded to
+a680959, the stash dropped and ``make signoff`` run again. It found every stage up to date. The
+stage digests are ``runs/stage_digests_release_1_2.txt``.
+
+``make signoff`` (``signoff run signoff/hinterland_lwr.toml -j 8 --record``, then the own
+checks), 32 minutes:
+
+.. code-block:: text
+
+   SIGNOFF PASS hinterland_lwr: 30 passed; not applicable: frozen, levels, faults, record
+   PASS  clocks       16 of 16 items passed, 168 s
+   PASS  goals        22 of 22 items passed
+   signoff: the sign-off run and all own checks passed
+
+Every check passed, among them ``lock``, ``rebuilt`` (7 of 7), ``gatesim`` 24 of 24, ``equiv``
+6 of 6, ``rtl`` 7 of 7, ``drc``, ``lvs`` 12 of 12, ``power``, ``ir``, ``slack`` 36 of 36,
+``electrical`` 19 of 19, ``coverage`` and ``mutants``. Own checks: views read-back (LEF and six
+models, 278 slacks each), ``make lef-pins`` (155 pins equal to 1.1's), ``make power-whole-run``
+(23.283 mW), ``make clock-report CLOCK_STAGE=eco`` (every corner), ``make xcheck``, ``make
+reset-random`` (80 runs), ``make bench-probes`` (12 runs, 58 clock gates), ``make scan-flush`` on
+the routed netlist (8 chains of 403 to 450 flops, a 514-bit pattern), ``make functional-paths``
+(longest stitch 310.4 um) and ``make digests`` (60 outputs of 40 stages) passed.
+
+``make release`` (``signoff run signoff/hinterland_lwr.toml -j 8 --release --out
+build/signoff/release``, then the digest table) on the same build, 13 minutes:
+
+.. code-block:: text
+
+   SIGNOFF PASS hinterland_lwr: 31 passed; not applicable: frozen, levels, faults
+   PASS  record       21 of 21 items passed, 0 s
+   stage digests: 60 outputs of 40 stages in build/flow/stage_digests.txt
+
+The release bars pass with the project's own congestion row in ``signoff/pending``, which no
+sign-off check reads. The tag ``v1.2`` is set on the commit that records this build; its stage
+inputs are a680959's. ``runs/runs.csv`` has the two runs (``release-1.2-fourth``,
+``release-1.2-fourth-release``).
+
+What changed after the third release build
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each change answers a miss of the third build at its cause (What failed on the way, Clock slew at
+the phase counter; Worst path a stitch):
+
+- **Far registers on a leaf of their own** (``flow/cts.tcl``, FAR REGISTERS): a register more than
+  400 um from its leaf buffer and within 100 um of the gate driver at its tree's root gets an
+  ``sg13g2_buf_4`` beside it, fed from that driver's net through delay cells that bring it to its
+  clock's mean arrival at slow. In this build it moved the two phase-counter flops alone:
+  ``[INFO FLW-0167] clock_far_buffer_1: 2 far registers (u_clocks/phase\[0\]$_DFF_P_,
+  u_clocks/phase\[1\]$_DFF_P_) on a leaf of their own from clk_smp_tree with 1 delay cells, -0.058
+  ns from the clk_smp mean at slow``. Sign-off's ``clocks`` check passes (the worst clock slew 101
+  ps, against 152.93 ps on those flops in the third build).
+- **Chain ends** (``flow/eco.tcl``, CHAIN ENDS): the first ECO round takes the hold cells of the
+  earlier stages off each chain's first stitch (from the ``scan_in`` port buffer) and last stitch
+  (to the ``scan_out`` port buffer), ``[INFO FLW-0172] 24 buffers and delay cells taken off``; each
+  round then gives a chain end under its hold margin the smallest of ``sg13g2_buf_1``,
+  ``dlygate4sd1``, ``dlygate4sd2`` and ``dlygate4sd3`` that meets it (``FLW-0173``). In this build
+  the first stitches took a ``dlygate4sd3`` in the first round (functional, slow; five with a
+  ``buf_1`` as well) and a ``dlygate4sd1`` or ``buf_1`` in the second (functional, fast), and seven
+  last stitches a ``buf_1`` for shift mode. The worst setup path at slow in functional mode is now
+  a functional one (below).
+- ``bypass_buffer`` moves to ``flow/netlist_edit.tcl`` and ``clock_rise`` to
+  ``flow/clock_latency.tcl``, shared by the tree and ECO stages; the rest of the flow is the third
+  build's.
+
+Figures of the fourth build
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off's figures (``build/signoff/hinterland_lwr/report.json`` of the release build):
+
+- Power over the window at typical 35.456 mW (target at most 38.5; release 1.1 44.226): clock
+  network 8.342, registers 10.653, logic 4.641, SRAMs 11.820 mW. Over the whole workload run
+  23.283 mW (1.1: 31.392).
+- Cell area 612,498 um2 (at most 639,110); 30,641 logic cells; utilisation 60.1%.
+- Setup slack, functional mode, slow / typical / fast: +0.800 / +1.392 / +1.687 ns; hold +0.260 /
+  +0.198 / +0.112 ns. Shift mode setup 4.538 / 4.712 / 4.818 ns, hold 0.351 / 0.206 / 0.117 ns.
+  Each no worse than release 1.1's (+0.225 / +1.019 / +1.434, +0.161 / +0.099 / +0.068, 4.497 /
+  4.690 / 4.806, 0.305 / 0.166 / 0.081).
+- IR drop 0.107% (1.283 mV); DRC without marker; LVS 12 of 12; coverage 98.76% of lines and
+  97.68% of branches; mutants 28 of 30 and 17 of 20 (survivors 20, 21, 91, 97, 106, as in the
+  third build).
+
+Clock tree after the ECO stage, slow corner (``make clock-report CLOCK_STAGE=eco``,
+``runs/clock_report_eco.txt``): insertion to clk_smp / clk_core / clk_cfg registers and SRAM pins
+2.329 / 2.805 / 2.590 / 2.472 ns (limits 2.7 / 3.0 / 3.0 / 3.0); skew 0.097 / 0.483 / 0.154 ns in
+clk_smp / clk_core / clk_cfg (limit 0.6); cross-domain difference 0.306 ns on data pins and 0.346
+ns on scan pins (limit 0.6); every SRAM clock pin 0.1 to 0.3 ns ahead of its registers (the ECO
+stage's trim found every pin within 0.121 to 0.215 ns and changed none). ``CLOCK REPORT slow:
+PASS``, ``typ: PASS``, ``fast: PASS``. The phase-counter flops arrive at 2.232 ns, 0.097 ns before
+the latest clk_smp register.
+
+Worst setup path of each clock at slow (``runs/timing_functional_eco.txt``, ``make
+functional-paths``; all endpoints / functional endpoints, ns): clk_smp 1.385 / 1.436 (the scan_out
+budget; ``u_capture/sample_pin[0]``), clk_core 0.800 / 0.800, ``u_deconvolver/backward_high[0][89]``,
+the deconvolver's datapath, clk_cfg 3.097, ``u_regs/reg_rdata_o[1]``; ``clk_core_o`` 4.412 at
+``seq_chip_o`` and ``clk_cfg_o`` 7.205 at ``reg_rdata_o[21]``. The worst setup path of all at slow in
+functional mode is that deconvolver path; the chains' first stitches follow from 0.89 ns
+(``spare_r2_c00_ff0`` SCD) to 1.06 ns, and the last stitches have 1.385 ns and
+more (``report_checks`` on the ECO database with the views stage's slow SPEF, read after the
+build). In shift mode the worst setup path at slow is ``rst_cfg_n`` to its synchroniser
+(``set_max_delay``, 4.538 ns), as before. The aim of the design note that the worst setup path at
+slow be no stitch in either mode is met.
+
+Scan stitches (``make functional-paths``): 3,414, 19 over 200 um, 1 over 300 um, none over 400 um,
+the longest 310.4 um (``u_capture/sample_pin[2]`` to ``u_mem_acc1/wr_data_q[0]``). Clock wire on
+Metal4 and Metal5: 99.6% after the detailed-route stage (``clock_layers_route.txt``), 99.8% on the
+ECO database (``flow/clock_layers.py``). Global placement's final weighted congestion 1.0007
+(``GPL-1005``), the same global placement as the first and third builds; the global route has no
+overflow.
 
 The third release build
 -----------------------
@@ -91,77 +220,91 @@ Each change answers a miss of the first build at its cause (What failed on the w
 Figures against the targets
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-.. list-table:: Targets of the design note: third build, first build and release 1.1
+.. list-table:: Targets of the design note: fourth, third and first builds and release 1.1
    :header-rows: 1
 
    * - figure
      - target
+     - fourth build
      - third build
      - first build
      - release 1.1
    * - power over the window, typical
      - at most 38.5 mW
+     - 35.456 mW (met)
      - 35.467 mW (met)
      - 36.040 mW
      - 44.226 mW
    * - power over the whole workload run, typical
      - reported
+     - 23.283 mW
      - 23.296 mW
      - 23.853 mW
      - 31.392 mW
    * - cell area, spares and gates included
      - at most 639,110 um2
+     - 612,498 um2 (met)
      - 613,293 um2 (met)
      - 640,004 um2
      - 639,110 um2
    * - setup, func, slow / typ / fast
      - no worse than 1.1
+     - +0.800 / +1.392 / +1.687 ns (met)
      - +0.439 / +1.121 / +1.491 ns (met)
      - +0.472 / +1.143 / +1.502 ns
      - +0.225 / +1.019 / +1.434 ns
    * - hold, func, slow / typ / fast
      - no worse than 1.1
+     - +0.260 / +0.198 / +0.112 ns (met)
      - +0.223 / +0.190 / +0.091 ns (met)
      - +0.208 / +0.149 / +0.074 ns
      - +0.161 / +0.099 / +0.068 ns
    * - setup, shift, slow / typ / fast
      - no worse than 1.1
      - 4.538 / 4.712 / 4.818 ns (met)
+     - 4.538 / 4.712 / 4.818 ns (met)
      - 4.462 / 4.672 / 4.795 ns
      - 4.497 / 4.690 / 4.806 ns
    * - hold, shift, slow / typ / fast
      - no worse than 1.1
+     - 0.351 / 0.206 / 0.117 ns (met)
      - 0.351 / 0.208 / 0.118 ns (met)
      - 0.251 / 0.153 / 0.074 ns
      - 0.305 / 0.166 / 0.081 ns
    * - longest scan stitch through buffers; worst setup path at slow no stitch
      - at most 400 um; no stitch in either mode
+     - 310.4 um routed, 1 over 300 um (met); the worst path is a functional one in both modes (met)
      - 310.4 um routed, 1 over 300 um (met); functional mode's worst path is a stitch from
        ``scan_in[4]`` (missed)
      - 311.2 um routed
      - 1,061 um
    * - routed clock wire on Metal4 and Metal5
      - at least 95%
+     - 99.8% (met)
      - 99.9% (met)
      - 90.2%
      - 46%
    * - weighted congestion at the end of global placement
      - below 1.0, without giving up
      - 1.0007, the same global placement (missed after three attempts)
+     - 1.0007, the same global placement (missed after three attempts)
      - 1.0007
      - 1.166, giving up
    * - global route overflow
      - none
      - none (met)
+     - none (met)
      - none
      - none
    * - skew per domain and cross-domain difference, every corner
      - at most 0.6 ns
+     - clk_core skew 0.483 ns, cross-domain 0.346 ns at slow (met)
      - clk_core skew 0.489 ns, cross-domain 0.410 ns at slow (met)
      - clk_core skew 0.614 ns
      - within
    * - spare cells
      - a 36-cell change within the stated distance
+     - 32 clusters, within 379.7 um of any point (met)
      - 32 clusters, within 379.7 um of any point (met)
      - the same
      - none
@@ -175,26 +318,32 @@ Power by group, mW, typical corner (sign-off's power check; ``flow/power_by_unit
    :header-rows: 1
 
    * - group
+     - fourth build, window
      - third build, window
      - first build, window
      - 1.1, window
    * - clock network
+     - 8.342
      - 8.368
      - 8.811
      - 13.679
    * - registers
+     - 10.653
      - 10.650
      - 10.694
      - 13.667
    * - logic
+     - 4.641
      - 4.628
      - 4.714
      - 4.964
    * - SRAMs
+     - 11.820
      - 11.821
      - 11.821
      - 11.916
    * - total
+     - 35.456
      - 35.467
      - 36.040
      - 44.226
@@ -570,4 +719,21 @@ otherwise.
   ns and the scan pins' cross-domain difference at 0.598 ns against 0.6 ns; it was stopped there
   and is not in the flow. The fix at the cause is in the tree stage for the phase counter's two
   flops alone (a buffer beside them, or their own leaf from the clk_smp gate's driver, which stands
-  beside them); it was not run. The miss stands in ``signoff/pending``.
+  beside them); it was not run. The miss stands in ``signoff/pending``. The fourth build carries that fix
+  (What changed after the third release build).
+- **Worst path a stitch (third build).** After the third build's sign-off, ``report_checks`` on its
+  ECO database showed the worst setup path at slow in functional mode to be the first stitch of
+  chain 4, ``scan_in[4]`` to ``u_mem_acc0/wr_data_q[1]`` SCD, 0.439 ns, through two
+  ``sg13g2_dlygate4sd3_1`` of the flow's hold repair (one of them already in the tree stage's
+  database, repaired on placement estimates), against 0.847 ns on the worst functional endpoint. The path is timed
+  in functional mode against clk_smp's 5 ns period (input delay 2.5 ns); its hold at fast needed
+  about 0.24 ns and the two cells gave 0.475 ns there and 1.26 ns at slow. Each scan_out stitch
+  also kept one such cell that no mode and corner needed after the route. The fourth build's ECO
+  stage strips and re-sizes those cells (What changed after the third release build).
+- **Pull refused in the fourth build.** The run script's ``git pull --ff-only`` to a680959 stopped
+  with ``Your local changes to the following files would be overwritten by merge``: the build had
+  written ``runs/congestion.png``, ``runs/timing_eco_*.txt`` and ``make views-copy`` the Liberty
+  models in the clone, the same files that a680959 commits. The script went on with ``make
+  signoff`` at a58501c, whose pending list still had the two rows that this build closes; it was
+  stopped a minute in, and the clone's copies stashed, the clone fast-forwarded and the stash
+  dropped before ``make signoff`` was run again.

@@ -12,11 +12,11 @@ the register banks, `sg13g2_buf_4` leaf clock buffers, the eight SRAMs in two ro
 stitched again after detailed placement, the clock nets routed first on Metal4 and Metal5, shared
 tie cells and spare-cell clusters over the logic band. The outline, every pin, the register map,
 the report format and every cycle count are release 1.1's, so the chip top takes it in 1.1's place
-without a change. It draws 35.47 mW over a window of sustained records at typical, against 44.23 mW for release 1.1 (80%), on 613,293 um2 of cells against 1.1's 639,110. It is not signed off: the whole sign-off run fails on one check, the clock slew at typical on two phase-counter flops (152.93 ps against 150 ps), which stands in `signoff/pending` with the congestion target (Closed and open below).
+without a change. It draws 35.46 mW over a window of sustained records at typical, against 44.23 mW for release 1.1 (80%), on 612,498 um2 of cells against 1.1's 639,110. It is signed off: `make signoff` gave `SIGNOFF PASS` with every own check passing, and `make release` `SIGNOFF PASS` on the release bars (tag `v1.2`). One target of the design note, the congestion at the end of global placement, is missed after three attempts and stands in `signoff/pending` as the project's own row (Closed and open below).
 
 ![Routed layout of release 1.2](runs/routed.png)
 
-The picture is release 1.2's routed layout, from the third release build's ECO GDS
+The picture is release 1.2's routed layout, from the fourth release build's ECO GDS
 (`flow/routed_png.py`, as `make route-report` writes it for the final GDS).
 
 ## Release 1.2
@@ -24,12 +24,12 @@ The picture is release 1.2's routed layout, from the third release build's ECO G
 Release 1.2 is built from the repository's head: `make signoff`, then `make release`. Its design
 note (`doc/release_1_2.rst`) gives the reasons, the budget and the targets, set before the first
 full run; its run record (`runs/release_1_2.rst`) gives the figures against them and what failed on
-the way. The figures below are those of the third release build: a fresh clone of fb83761 with an
-empty build folder, fast-forwarded while it ran to 903fe17 and ef2d10d (which changed no input of
-the stages that had run; the detailed-route stage was started again), `make views-build`, then
-`make signoff` at c64cb2b, which adds only the views that the build wrote and the pending list,
-on 8 threads. The first release build (8e580a4) missed six targets; the record gives its figures
-and what was changed at each cause. No tag `v1.2` is set: the release bars fail on the clock-slew miss, which has had one attempt.
+the way. The figures below are those of the fourth release build: a fresh clone of a58501c with an
+empty build folder, `make views-build`, then `make signoff` and `make release` at a680959, which
+adds only the views and reports that the build wrote and the pending list, on 8 threads. The first
+release build (8e580a4) missed six targets and the third (fb83761) two targets of the design note
+and one sign-off limit; the record gives their figures and what was changed at each cause. The tag `v1.2` marks the commit whose README gives these
+figures; its stage inputs are those of a680959.
 
 What changes from 1.1, and why (design note; design review rows where a fix has one):
 
@@ -67,6 +67,12 @@ What changes from 1.1, and why (design note; design review rows where a fix has 
   stage to 0.12 to 0.25 ns ahead of their registers (design review R25).
 - **Hold margins.** The ECO stage repairs hold in every mode and corner to release 1.1's slack
   there plus 0.04 ns.
+- **Far registers.** A register more than 400 um from its leaf clock buffer and beside its tree's
+  root gate driver gets a leaf of its own there (the two phase-counter flops, whose clock slew at
+  typical was 152.93 ps in the third build against sign-off's 150 ps).
+- **Chain ends.** The ECO stage takes the earlier stages' hold cells off each scan chain's first
+  and last stitch and gives each the smallest cell that meets each mode's and corner's hold margin,
+  so that the worst setup path at slow is no stitch (R21).
 - **Sign-off.** Power is signed off over a window of sustained records, with goals on power,
   cell area and every setup and hold slack (R19).
 
@@ -83,8 +89,8 @@ What changes from 1.1, and why (design note; design review rows where a fix has 
 | spare-cell position tables | `doc/spare_positions.rst` (committed, generated) | `make spare-table` (`flow/spare_table.tcl`) |
 | scan order and re-stitch after global and after detailed placement | `flow/scan_order.py`, `flow/scan_stitch.tcl`, called by `flow/place.tcl` | `make place` |
 | shared tie cells, reset synchronisers at their pins | `flow/place.tcl` (SHARED TIES, RESET SYNCHRONISERS) | `make place` |
-| clock tree: two trunk buffers and the builder's cells at the trunk end removed, leaf `sg13g2_buf_4` buffers, the gated trees' balance with delay cells (step GATED TREES), SRAM clock pins on the free tree | `flow/cts.tcl` | `make cts` |
-| SRAM clock advance trimmed on the routed database, hold margins per mode and corner | `flow/eco.tcl` | `make eco` |
+| clock tree: two trunk buffers and the builder's cells at the trunk end removed, leaf `sg13g2_buf_4` buffers, the gated trees' balance with delay cells (step GATED TREES), far registers on a leaf of their own (FAR REGISTERS), SRAM clock pins on the free tree | `flow/cts.tcl`, `flow/netlist_edit.tcl`, `flow/clock_latency.tcl` | `make cts` |
+| SRAM clock advance trimmed on the routed database, the scan chains' end stitches (CHAIN ENDS), hold margins per mode and corner | `flow/eco.tcl` | `make eco` |
 | leaf clock nets on Metal4 and Metal5 in the global route; clock nets routed first, on their own, in the detailed route and each ECO route; the bound on the routed clock wire (95%) | `flow/clock_leaf_route.tcl`, `flow/detail_route_clock.tcl`, `flow/detail_route.tcl`, `flow/eco_route.tcl`, `flow/clock_layers.py`, `flow/clock_low_wire.py` | `make global-route`, `make detail-route`, `make eco` |
 | scan stitch bound (400 um, through buffers) | `flow/functional_paths.tcl`, `flow/scan_stitch.tcl` | `make functional-paths` |
 | outline and pins against release 1.1's abstract | `flow/lef_pins_check.py`, reference `views/1.1/hinterland_lwr.lef` | `make lef-pins` |
@@ -98,38 +104,41 @@ What changes from 1.1, and why (design note; design review rows where a fix has 
 
 ### Closed and open
 
-Sign-off, third release build (`runs/release_1_2.rst`):
+Sign-off, fourth release build (`runs/release_1_2.rst`):
 
-- `make signoff` (37 minutes after the 50-minute views stage, 8 threads): `SIGNOFF FAIL hinterland_lwr (not signed off): 29 passed; failed: clocks; not applicable: frozen, levels, faults, record`.
-  Own checks: views read-back (LEF and six models), `lef-pins` (155 pins), `power-whole-run`,
-  the clock-tree report (every corner), the four-state check, `reset-random` (40 seeds, 80 runs),
-  `bench-probes` (12 runs, 58 gates), the scan flush of the routed netlist (8 chains of 403 to 450
-  flops) and `functional-paths` (no stitch over 400 um) passed. The digest table failed on two
-  report files that had been put back to their committed copies in the clone before a pull; once
-  the build's own copies were committed (a7c717b) and pulled, `make digests` passed (60 outputs of
-  40 stages).
-- The whole sign-off run again on the same build with the clock-slew miss in `signoff/pending`:
-  `SIGNOFF OPEN hinterland_lwr (not signed off): 30 passed; open: clocks` (29 minutes). `make
-  release`: `SIGNOFF FAIL hinterland_lwr (not signed off): 30 passed; failed: clocks` (15 minutes;
-  the release bars allow nothing open).
+- `make signoff` (32 minutes after the 47-minute views stage, 8 threads): `SIGNOFF PASS
+  hinterland_lwr: 30 passed; not applicable: frozen, levels, faults, record`, then `signoff: the
+  sign-off run and all own checks passed`. Own checks: views read-back (LEF and six models),
+  `lef-pins` (155 pins), `power-whole-run`, the clock-tree report (every corner), the four-state
+  check, `reset-random` (40 seeds, 80 runs), `bench-probes` (12 runs, 58 gates), the scan flush of
+  the routed netlist (8 chains of 403 to 450 flops), `functional-paths` (no stitch over 400 um)
+  and the digest table (60 outputs of 40 stages).
+- `make release` on the same build (13 minutes): `SIGNOFF PASS hinterland_lwr: 31 passed; not
+  applicable: frozen, levels, faults`, the record check 21 of 21, the digest table passing.
 
 Closed (targets of the design note met):
 
-- Power over the window at typical: 35.467 mW against at most 38.5 mW (release 1.1: 44.226 mW);
-  clock network 8.368, registers 10.650, logic 4.628, SRAMs 11.821 mW (1.1: 13.679, 13.667,
-  4.964, 11.916). Over the whole workload run: 23.296 mW (1.1: 31.392).
-- Cell area 613,293 um2 against at most 639,110 um2 (the first build: 640,004): the place stage
-  shares tie cells, 991 in place of 4,256.
-- Setup and hold in both modes at every corner no worse than 1.1's: functional setup +0.439 / +1.121 / +1.491
-  and hold +0.223 / +0.190 / +0.091 ns, shift setup 4.538 / 4.712 / 4.818 and hold 0.351 / 0.208 / 0.118 ns at slow / typical / fast
+- Power over the window at typical: 35.456 mW against at most 38.5 mW (release 1.1: 44.226 mW);
+  clock network 8.342, registers 10.653, logic 4.641, SRAMs 11.820 mW (1.1: 13.679, 13.667,
+  4.964, 11.916). Over the whole workload run: 23.283 mW (1.1: 31.392).
+- Cell area 612,498 um2 against at most 639,110 um2 (the first build: 640,004): the place stage
+  shares tie cells.
+- Setup and hold in both modes at every corner no worse than 1.1's: functional setup +0.800 / +1.392 / +1.687
+  and hold +0.260 / +0.198 / +0.112 ns, shift setup 4.538 / 4.712 / 4.818 and hold 0.351 / 0.206 / 0.117 ns at slow / typical / fast
   (1.1: +0.225 / +1.019 / +1.434, +0.161 / +0.099 / +0.068, 4.497 / 4.690 / 4.806 and 0.305 /
   0.166 / 0.081).
 - Clock tree after the ECO stage, every corner (`make clock-report CLOCK_STAGE=eco`): at slow,
-  clk_core insertion 2.800 ns (limit 3.0), skew 0.489 ns (0.6), every SRAM clock pin 0.1 to 0.3 ns
-  ahead of its registers, cross-domain difference at most 0.410 ns (0.6).
-- Routed clock wire on Metal4 and Metal5: 99.9% on the ECO database, 99.7% after the detailed
+  clk_core insertion 2.805 ns (limit 3.0), skew 0.483 ns (0.6), every SRAM clock pin 0.1 to 0.3 ns
+  ahead of its registers, cross-domain difference at most 0.346 ns (0.6). Sign-off's `clocks`
+  check passes: the two phase-counter flops, whose clock slew at typical was 152.93 ps in the
+  third build, now have a leaf of their own beside the dividing gates (R26).
+- Routed clock wire on Metal4 and Metal5: 99.8% on the ECO database, 99.6% after the detailed
   route (target 95%; 1.1: 46%; the first build: 90.2%).
 - Scan stitches: none over 400 um through buffers (the longest 310.4 um routed, 1 over 300 um).
+  The worst setup path at slow is no stitch in either mode: in functional mode it is the
+  deconvolver's `backward_high[0][89]` (0.800 ns), the chains' first stitches following from
+  0.89 ns, after the ECO stage re-sized their hold cells (R21); in shift mode it is `rst_cfg_n` to
+  its synchroniser.
 - Global route without overflow; pins and outline equal to release 1.1's (`make lef-pins`).
 - Spare cells: 32 clusters of 35 cells (13,296 um2), a change of release 1.1's size within 379.7 um
   of any point of the band (bound 400 um; `doc/spares.rst`, `doc/spare_positions.rst`); structure,
@@ -138,24 +147,14 @@ Closed (targets of the design note met):
   bench-probes`), all open in shift mode; `make reset-random` passes 40 seeds.
 - Gate-level simulation 24 of 24, equivalence 6 of 6, `rtl` 7 of 7, coverage 98.76% of lines and
   97.68% of branches, mutants 28 of 30 and 17 of 20, DRC without marker, LVS clean (12 of 12), IR
-  drop 0.104% (1.242 mV).
+  drop 0.107% (1.283 mV).
 
-Open (in `signoff/pending` with their reasons):
+Open:
 
-- Clock slew at typical on the two phase-counter flops: 152.93 ps against sign-off's 150 ps
-  (`clocks`, both modes). The tree builder hung them, beside the dividing gates, on a clk_smp
-  leaf whose buffer stands 860 um west; a general split of far leaf pins tried at the tree stage
-  moved 27 nets and was not taken. One attempt so far; no `v1.2` tag while it is open.
 - Global placement ends at a weighted congestion of 1.0007, not below 1.0 (1.1: 1.166, giving up),
   after three attempts: with every layer's capacity in full the placer's figure still ends at
   1.0002, so the floor is not the cells' density (`runs/congestion.rst`). The global route has no
-  overflow.
-- The worst setup path at slow in functional mode is a chain's first stitch: `scan_in[4]` to the SCD
-  pin of `u_mem_acc0/wr_data_q[1]`, 0.439 ns (the worst functional endpoint: 0.847 ns), through two
-  `sg13g2_dlygate4sd3_1` that the ECO stage's hold repair put on the port's path, 1.26 ns of the
-  path. The design note asks that the worst setup path at slow in either mode be no stitch; in
-  shift mode it is not (`rst_cfg_n` to its synchroniser). Found after the third build's sign-off,
-  no attempt yet (`signoff/pending`).
+  overflow. In `signoff/pending` as the project's own row; sign-off does not judge it.
 - Mutant survivors 20, 21 (all) and 91, 97, 106 (control); 91 and 104, in the new gate enables,
   fail `make bench-probes` (doc/verification.rst, Release 1.2).
 
@@ -188,53 +187,53 @@ are in `doc/releases.rst`. Each is built from its own commit (`git checkout v1.1
 ## Targets against measured results
 
 Release 1.2's targets (design note, Targets), with the specification's limits that every release
-is held to. "third build" is the third release build of `runs/release_1_2.rst`: a fresh clone of
-fb83761 with an empty build folder, fast-forwarded to 903fe17 and ef2d10d while it ran (no input
-of a stage that had run changed), `make views-build`, then `make signoff` at c64cb2b, on 8
-threads. Release 1.1's figures against the same limits are in `doc/releases.rst`.
+is held to. "fourth build" is the fourth release build of `runs/release_1_2.rst`: a fresh clone of
+a58501c with an empty build folder, `make views-build`, then `make signoff` at a680959 (which adds
+only the views and reports that the build wrote and the pending list), on 8 threads; "first build"
+and "third build" are earlier release builds of the same record. Release 1.1's figures against the same limits are in `doc/releases.rst`.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| power over the window of sustained records, typical (`power_mw`, 338,407.5 to 934,537.5 ns) | at most 38.5 mW (release 1.1: 44.226 mW) | 35.467 mW (80% of 1.1's) | third build |
-| power over the whole workload run, typical (`make power-whole-run`) | reported (release 1.1: 31.392 mW) | 23.296 mW | third build |
-| cell area, spare cells and clock gates included (`cell_area_um2`) | at most 639,110 um2 | 613,293 um2 | third build |
-| setup slack, functional mode, slow / typical / fast | at least +0.225 / +1.019 / +1.434 ns | +0.439 / +1.121 / +1.491 ns | third build |
-| setup slack, shift mode, slow / typical / fast | at least 4.497 / 4.690 / 4.806 ns | 4.538 / 4.712 / 4.818 ns | third build |
-| hold slack, functional mode, slow / typical / fast | at least +0.161 / +0.099 / +0.068 ns | +0.223 / +0.190 / +0.091 ns | third build |
-| hold slack, shift mode, slow / typical / fast | at least 0.305 / 0.166 / 0.081 ns | 0.351 / 0.208 / 0.118 ns | third build |
-| clock-gating checks at the gates' enables, both modes, every corner | no negative slack | no negative slack (sign-off's slack check, 36 of 36 items) | third build |
-| longest scan stitch, through buffers (`make functional-paths`) | at most 400 um; the worst setup path at slow in either mode not a stitch | 310.4 um routed, 1 over 300 um; the worst setup path at slow in functional mode is the first stitch of chain 4 from `scan_in[4]` (0.439 ns, through two hold cells): missed (pending); in shift mode not a stitch | third build |
-| routed clock wire on Metal4 and Metal5 | at least 95% | 99.9% on the ECO database (`flow/clock_layers.py`), 99.7% after the detailed route | third build |
-| weighted congestion at the end of global placement | below 1.0, without giving up | 1.0007, without giving up: missed after three attempts (pending; `runs/congestion.rst`) | first and third builds (the same global placement) |
-| global route overflow | none | none | third build |
+| power over the window of sustained records, typical (`power_mw`, 338,407.5 to 934,537.5 ns) | at most 38.5 mW (release 1.1: 44.226 mW) | 35.456 mW (80% of 1.1's) | fourth build |
+| power over the whole workload run, typical (`make power-whole-run`) | reported (release 1.1: 31.392 mW) | 23.283 mW | fourth build |
+| cell area, spare cells and clock gates included (`cell_area_um2`) | at most 639,110 um2 | 612,498 um2 | fourth build |
+| setup slack, functional mode, slow / typical / fast | at least +0.225 / +1.019 / +1.434 ns | +0.800 / +1.392 / +1.687 ns | fourth build |
+| setup slack, shift mode, slow / typical / fast | at least 4.497 / 4.690 / 4.806 ns | 4.538 / 4.712 / 4.818 ns | fourth build |
+| hold slack, functional mode, slow / typical / fast | at least +0.161 / +0.099 / +0.068 ns | +0.260 / +0.198 / +0.112 ns | fourth build |
+| hold slack, shift mode, slow / typical / fast | at least 0.305 / 0.166 / 0.081 ns | 0.351 / 0.206 / 0.117 ns | fourth build |
+| clock-gating checks at the gates' enables, both modes, every corner | no negative slack | no negative slack (sign-off's slack check, 36 of 36 items) | fourth build |
+| longest scan stitch, through buffers (`make functional-paths`) | at most 400 um; the worst setup path at slow in either mode not a stitch | 310.4 um routed, 1 over 300 um; the worst setup path at slow is `u_deconvolver/backward_high[0][89]` (0.800 ns) in functional mode, the first stitches from 0.89 ns; `rst_cfg_n` to its synchroniser in shift mode | fourth build |
+| routed clock wire on Metal4 and Metal5 | at least 95% | 99.8% on the ECO database (`flow/clock_layers.py`), 99.6% after the detailed route | fourth build |
+| weighted congestion at the end of global placement | below 1.0, without giving up | 1.0007, without giving up: missed after three attempts (pending; `runs/congestion.rst`) | first, third and fourth builds (the same global placement) |
+| global route overflow | none | none | fourth build |
 | spare cells | a 36-cell change of 1.1's mix within 400 um anywhere in the band (`make spares-check`) | 32 clusters of 35 cells, 379.7 um at worst over the band; spares check passes in CI | first build (the spares stage is unchanged since); CI |
-| outline and pins (`make lef-pins`) | equal to release 1.1's abstract | equal (155 pins) | third build |
-| bench on the RTL, design.json's runs | all pass, on the RTL and the synthesised and routed netlists | 16 of 16 runs; gate-level 24 of 24 | third build |
-| record interval, sustained | 16,368 clk_core cycles or less | 16,368 cycles | third build |
-| record start to first chip | 4 cycles or less | 2 cycles | first build (the RTL is unchanged since) |
-| start latency spread over the four counter phases | 0 | 0 | first build (the RTL is unchanged since) |
-| deconvolver depth | 40 cycles or less | 28 cycles | third build |
-| resets from random power-up states (`make reset-random`, seeds 1 to 40) | every register at its reset value | 80 of 80 runs pass | third build |
-| every clock gate open in shift, and closing when its bank is idle (`make bench-probes`) | all runs pass | 12 of 12 runs pass, 58 clock gates | third build |
-| line and branch coverage | 90% each | 98.76% / 97.68% | third build |
-| mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 17 of 20 (survivors 20, 21, 91, 97, 106) | third build |
-| cell count (estimate) | about 32,000 | 30,641 logic cells placed; 36,157 synthesised with ABC's buffers and ties | third build |
-| cell ceiling | 64,000 | 36,157 synthesised | third build |
+| outline and pins (`make lef-pins`) | equal to release 1.1's abstract | equal (155 pins) | fourth build |
+| bench on the RTL, design.json's runs | all pass, on the RTL and the synthesised and routed netlists | 16 of 16 runs; gate-level 24 of 24 | fourth build |
+| record interval, sustained | 16,368 clk_core cycles or less | 16,368 cycles | fourth build |
+| record start to first chip | 4 cycles or less | 2 cycles | fourth build |
+| start latency spread over the four counter phases | 0 | 0 | fourth build |
+| deconvolver depth | 40 cycles or less | 28 cycles | fourth build |
+| resets from random power-up states (`make reset-random`, seeds 1 to 40) | every register at its reset value | 80 of 80 runs pass | fourth build |
+| every clock gate open in shift, and closing when its bank is idle (`make bench-probes`) | all runs pass | 12 of 12 runs pass, 58 clock gates | fourth build |
+| line and branch coverage | 90% each | 98.76% / 97.68% | fourth build |
+| mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 17 of 20 (survivors 20, 21, 91, 97, 106) | fourth build |
+| cell count (estimate) | about 32,000 | 30,641 logic cells placed; 36,157 synthesised with ABC's buffers and ties | fourth build |
+| cell ceiling | 64,000 | 36,157 synthesised | fourth build |
 | setup at placement, slow corner, ideal clocks | within 5% of each period | not run in the release builds (make report is not part of make signoff) | - |
-| setup and hold after routing, both modes, slow, typical and fast with OCV | no negative slack | no negative slack: worst setup +0.439 ns, worst hold +0.091 ns | third build |
-| slew, capacitance, fanout | Liberty and SDC limits | met (sign-off's electrical check, 19 of 19); clock slew: see below | third build |
-| clock slew at register clock pins (sign-off's `clocks`) | 150 ps at typical | 152.93 ps on two phase-counter flops at typical, both modes: missed (pending, one attempt) | third build |
-| insertion from the clk_smp pin, slow | 2.7 ns (clk_smp sinks), 3.0 ns (divided) | 2.317 ns (clk_smp), 2.800 ns (clk_core), 2.587 ns (clk_cfg), 2.457 ns (SRAM pins) | third build |
-| skew within each domain, every corner | 0.6 ns or less | clk_core 0.489 ns, clk_cfg 0.160, clk_smp 0.102 at slow; typical and fast pass | third build |
-| cross-domain arrival difference, every corner | 0.6 ns or less | 0.410 ns at slow (scan pins), 0.390 ns (data pins); typical and fast pass | third build |
-| SRAM clock pins ahead of their registers (plan) | 0.1 to 0.3 ns at slow | every pin within | third build |
-| outline (goals of the limits) | die area at most 3,792,577 um2; width / height 1.49 to 1.51 | 3,792,577 um2, 1.498 | third build |
-| utilization | 56% at synthesis (outline set at freeze) | 60.2% of the core after routing (sign-off's placement check) | third build |
-| layers | Metal1 to Metal5 and TopMetal1, nothing on TopMetal2 | met (sign-off's routing and grid checks) | third build |
-| static IR drop | 3% or less per rail | 0.104% (1.242 mV) | third build |
-| DRC and LVS | no marker | DRC no marker, LVS clean | third build |
-| hand-off views | read back | LEF check and six model checks pass (278 slacks each) | third build |
-| scan flush on the routed netlist (`make scan-flush`) | every chain shifts its pattern in its length | 8 chains of 403 to 450 flops shift a 514-bit pattern | third build |
+| setup and hold after routing, both modes, slow, typical and fast with OCV | no negative slack | no negative slack: worst setup +0.800 ns, worst hold +0.112 ns | fourth build |
+| slew, capacitance, fanout | Liberty and SDC limits | met (sign-off's electrical check, 19 of 19) | fourth build |
+| clock slew at register clock pins (sign-off's `clocks`) | 150 ps at typical | met (sign-off's clocks check, 16 of 16 items; its clock_slew_ps figure 101.1 ps); 152.93 ps on the two phase-counter flops in the third build | fourth build |
+| insertion from the clk_smp pin, slow | 2.7 ns (clk_smp sinks), 3.0 ns (divided) | 2.329 ns (clk_smp), 2.805 ns (clk_core), 2.590 ns (clk_cfg), 2.472 ns (SRAM pins) | fourth build |
+| skew within each domain, every corner | 0.6 ns or less | clk_core 0.483 ns, clk_cfg 0.154, clk_smp 0.097 at slow; typical and fast pass | fourth build |
+| cross-domain arrival difference, every corner | 0.6 ns or less | 0.346 ns at slow (scan pins), 0.306 ns (data pins); typical and fast pass | fourth build |
+| SRAM clock pins ahead of their registers (plan) | 0.1 to 0.3 ns at slow | every pin within | fourth build |
+| outline (goals of the limits) | die area at most 3,792,577 um2; width / height 1.49 to 1.51 | 3,792,577 um2, 1.498 | fourth build |
+| utilization | 56% at synthesis (outline set at freeze) | 60.1% of the core after routing (sign-off's placement check) | fourth build |
+| layers | Metal1 to Metal5 and TopMetal1, nothing on TopMetal2 | met (sign-off's routing and grid checks) | fourth build |
+| static IR drop | 3% or less per rail | 0.107% (1.283 mV) | fourth build |
+| DRC and LVS | no marker | DRC no marker, LVS clean | fourth build |
+| hand-off views | read back | LEF check and six model checks pass (278 slacks each) | fourth build |
+| scan flush on the routed netlist (`make scan-flush`) | every chain shifts its pattern in its length | 8 chains of 403 to 450 flops shift a 514-bit pattern | fourth build |
 
 `KERNEL_TAPS` was set from the first synthesis: with 6 taps the block synthesised to 37,162
 logic cells (43,769 with ABC's buffers and ties), and each tap costs about 3,500 cells in the
@@ -290,15 +289,14 @@ netlist, `functional-paths` and the digest table), each whatever the others give
 the end if any failed; `make release` runs the release bars on the same build; `make correlation`
 puts the flow's timing beside the last whole sign-off run's (`runs/correlation.rst`); `make
 record RUN=name` adds a row to `runs/runs.csv`. On this machine, on 8 threads and from an empty
-build folder, release 1.2's `make views-build` took 45 minutes and `make signoff` then 37 (runs/release_1_2.rst).
+build folder, release 1.2's `make views-build` took 47 minutes, `make signoff` then 32 and `make release` 13 (the fourth release build, runs/release_1_2.rst).
 
 ## Open items
 
 What fails stands in `signoff/pending`, a row each with its reason; sign-off reads the list.
-Release 1.2's rows: the goals on cell area and on the shift-mode setup and hold slacks, and, as the
-project's own rows (keys `own:`), the clock-tree report at slow, the placement congestion and the
-clock wire on Metal4 and Metal5. Each is a target of the design note missed in the release build,
-with one or two attempts behind it; none was relaxed. `tb/pending` does not exist. The other
+Release 1.2 has one row, the project's own (key `own:`): the weighted congestion at the end of
+global placement, a target of the design note missed after three attempts (`runs/congestion.rst`);
+it was not relaxed. No sign-off check has a row. `tb/pending` does not exist. The other
 weaknesses are listed under Release 1.2, Closed and open.
 
 ## What was not checked
