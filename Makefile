@@ -440,7 +440,7 @@ FECO_PREFIX := feco_
 FECO_ENV := env FLOW_DIR=flow MODE_SDC=$(FUNC_SDC) REPORTS_DIR=$(REPORTS) ECO_PREFIX=$(FECO_PREFIX) \
   ECO_NETS=$(FECO_RESULTS)/cones_nets.txt ECO_REGISTERS=$(FECO_RESULTS)/cones_registers.txt \
   ECO_HOLD_PINS=$(FECO_RESULTS)/hold_pins.txt
-FECO_TCL := flow/functional_eco_common.tcl flow/parasitics.tcl flow/timing_summary.tcl $(LIBRARIES)
+FECO_TCL := flow/functional_eco_common.tcl flow/netlist_edit.tcl flow/parasitics.tcl flow/timing_summary.tcl $(LIBRARIES)
 
 .PHONY: functional-eco-source functional-eco-synth functional-eco functional-eco-views
 

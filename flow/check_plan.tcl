@@ -1,3 +1,5 @@
+# Scan procs (port_behind) shared with the place stage.
+source $::env(FLOW_DIR)/scan_stitch.tcl
 read_db $::env(PLACED_DB)
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
@@ -302,16 +304,6 @@ proc through_buffers {net} {
   }
   return $ends
 }
-proc source_port {net} {
-  while {[llength [$net getBTerms]] == 0} {
-    set driver [$net getFirstDriverInst]
-    if {$driver eq "NULL" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
-      return ""
-    }
-    set net [[$driver findITerm A] getNet]
-  }
-  return [[lindex [$net getBTerms] 0] getName]
-}
 set flops {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -321,7 +313,7 @@ foreach inst [$block getInsts] {
       fail "register [$inst getName] is a [$master getName]"
     }
     set sce [$inst findITerm SCE]
-    if {$sce ne "NULL" && [source_port [$sce getNet]] ne "scan_en"} {
+    if {$sce ne "NULL" && [port_behind [$sce getNet]] ne "scan_en"} {
       fail "scan enable of [$inst getName] does not come from scan_en"
     }
   }
@@ -365,7 +357,7 @@ for {set chain 0} {$chain < 8} {incr chain} {
   if {[llength $out_ports] == 1 && [lindex $out_ports 0] ne "scan_out\[$chain\]"} {
     fail "chain $chain ends on [lindex $out_ports 0]"
   }
-  if {$last ne "" && [lsearch -exact {rst_core_n rst_cfg_n} [source_port [[$last findITerm D] getNet]]] >= 0} {
+  if {$last ne "" && [lsearch -exact {rst_core_n rst_cfg_n} [port_behind [[$last findITerm D] getNet]]] >= 0} {
     fail "chain $chain ends on the synchroniser stage [$last getName]"
   }
   puts "chain $chain: $length flops"

@@ -79,3 +79,20 @@ proc clock_rise {pin_name {clock clk_core}} {
   }
   return [dict get $arrivals $clock slow]
 }
+
+# The mean rising arrival at the slow corner of the registers of the wrapper
+# that holds the macro MACRO (the instances under the macro's parent module),
+# on the current parasitics.
+proc wrapper_register_mean {macro} {
+  set wrapper [file dirname [$macro getName]]
+  set times {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match $wrapper/* [$inst getName]] && [[$inst getMaster] isSequential] && ![[$inst getMaster] isBlock]} {
+      lappend times [clock_rise [$inst getName]/CLK]
+    }
+  }
+  if {[llength $times] == 0} {
+    utl::error FLW 62 "no registers in $wrapper"
+  }
+  return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+}

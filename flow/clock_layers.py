@@ -257,4 +257,5 @@ def main():
         report(path)
 
 
-main()
+if __name__ == "__main__":
+    main()

@@ -13,18 +13,15 @@
 # one without clock wire.
 import collections
 import os
+import sys
 
 import odb
 
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from clock_layers import net_class  # noqa: E402
+
 LOW = {"Metal1", "Metal2", "Metal3"}
 MID = {"Metal2", "Metal3"}
-
-
-def net_class(net):
-    for iterm in net.getITerms():
-        if iterm.isInputSignal() and iterm.isClocked():
-            return "leaf"
-    return "non-leaf"
 
 
 def overlaps(a, b):

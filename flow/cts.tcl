@@ -739,7 +739,9 @@ utl::info FLW 168 "$far_leaves leaves for registers far from their leaf buffer a
 # delay cell there, but the stage's own final estimates put them 0.03 to
 # 0.10 ns ahead of their registers, and routed 0.00 to 0.03 ns (the buffer
 # with its wire from the tree net took up to 0.28 ns); the four pins with
-# delay cells came out within 0.07 ns of their estimate.
+# delay cells came out within 0.07 ns of their estimate. The ECO stage then
+# trims each pin on the routed database's extraction to 0.12 to 0.25 ns ahead
+# (flow/eco.tcl, SRAM CLOCK ADVANCE).
 # The nets of the free clk_core tree below its root: the macros take an access
 # in the cycle after the request that opened their wrapper's input gate, when
 # that gate may be closed, so their clock pins stay off the gated trees.
@@ -771,18 +773,8 @@ set sram_short 0.1e-9
 set sram_buffers 0
 set sram_buffer_master [[ord::get_db] findMaster sg13g2_buf_4]
 proc sram_target {iterm} {
-  global block sram_advance
-  set wrapper [file dirname [[$iterm getInst] getName]]
-  set times {}
-  foreach inst [$block getInsts] {
-    if {[string match $wrapper/* [$inst getName]] && [[$inst getMaster] isSequential] && ![[$inst getMaster] isBlock]} {
-      lappend times [clock_rise [$inst getName]/CLK]
-    }
-  }
-  if {[llength $times] == 0} {
-    utl::error FLW 62 "no registers in $wrapper"
-  }
-  return [expr {[tcl::mathop::+ {*}$times] / [llength $times] - $sram_advance}]
+  global sram_advance
+  return [expr {[wrapper_register_mean [$iterm getInst]] - $sram_advance}]
 }
 set sram_feeds {}
 foreach iterm $sram_clock_pins {

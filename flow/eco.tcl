@@ -132,14 +132,7 @@ if {$mode eq "func" && $corner eq "slow"} {
       if {$buffer eq "NULL" || ![string match sram_clock_buffer_* [$buffer getName]]} {
         utl::error FLW 154 "$name is not driven by an SRAM clock buffer of the tree stage"
       }
-      set wrapper [file dirname [$inst getName]]
-      set times {}
-      foreach register [$block getInsts] {
-        if {[string match $wrapper/* [$register getName]] && [[$register getMaster] isSequential] && ![[$register getMaster] isBlock]} {
-          lappend times [clock_rise [$register getName]/CLK]
-        }
-      }
-      set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+      set mean [wrapper_register_mean $inst]
       set low 0.12e-9
       set high [expr {min(0.25e-9, $mean - $latest + 0.57e-9)}]
       set before [expr {$mean - [clock_rise $name]}]
@@ -173,7 +166,6 @@ if {$mode eq "func" && $corner eq "slow"} {
           $cell setPlacementStatus PLACED
           est::estimate_parasitic_net [sta::find_net [$feed getName]]
           est::estimate_parasitic_net [sta::find_net [$net getName]]
-          sta::worst_slack_cmd max
           if {$mean - [clock_rise $name] < $low} {
             sram_clock_bypass $buffer $cell
             odb::dbInst_destroy $cell
@@ -184,7 +176,6 @@ if {$mode eq "func" && $corner eq "slow"} {
         } else {
           break
         }
-        sta::worst_slack_cmd max
       }
       set after [expr {$mean - [clock_rise $name]}]
       utl::info FLW 156 [format "%s %.3f ns ahead of its registers (bounds %.3f to %.3f), %s, then %.3f ns" \
@@ -355,20 +346,12 @@ report_check_types -max_slew -max_capacitance -violators > $::env(REPORTS_DIR)/e
 
 # LEGALISATION
 # Only new and resized cells move: the others are locked around the placer.
-set held {}
-foreach inst [$block getInsts] {
+proc resized_or_new {inst} {
+  global cells
   set name [$inst getName]
-  if {[$inst getPlacementStatus] eq "PLACED" && [info exists cells($name)]
-      && [lindex $cells($name) 0] eq [[$inst getMaster] getName]} {
-    $inst setPlacementStatus LOCKED
-    lappend held $inst
-  }
+  return [expr {!([info exists cells($name)] && [lindex $cells($name) 0] eq [[$inst getMaster] getName])}]
 }
-detailed_placement
-foreach inst $held {
-  $inst setPlacementStatus PLACED
-}
-set violations [check_placement -verbose]
+set violations [legalise_cells $block resized_or_new]
 if {$violations > 0} {
   utl::error FLW 80 "$violations placement violations after the ECO round"
 }

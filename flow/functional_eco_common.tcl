@@ -1,3 +1,6 @@
+# Procs of the functional ECO stages; the legalisation is flow/netlist_edit.tcl's.
+source $::env(FLOW_DIR)/netlist_edit.tcl
+
 # A cell that the functional ECO added: its name ends in the ECO's prefix.
 proc eco_cell {inst} {
   return [string match $::env(ECO_PREFIX)* [lindex [split [$inst getName] /] end]]
@@ -52,18 +55,7 @@ proc new_path_slack {channel delay} {
 # Legalisation of the cells that IS_NEW accepts, with every other placed cell locked around the
 # placer and placed again after it; a placement violation stops the stage.
 proc legalise_new_cells {block is_new} {
-  set held {}
-  foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && ![{*}$is_new $inst]} {
-      $inst setPlacementStatus LOCKED
-      lappend held $inst
-    }
-  }
-  detailed_placement
-  foreach inst $held {
-    $inst setPlacementStatus PLACED
-  }
-  set violations [check_placement -verbose]
+  set violations [legalise_cells $block $is_new]
   if {$violations > 0} {
     utl::error FLW 111 "$violations placement violations after the ECO placement"
   }

@@ -51,10 +51,6 @@ utl::info FLW 21 "removed [llength $unloaded] unloaded ties"
 set tie_square 40.0
 set tie_fanout 8
 set dbu [$block getDbUnitsPerMicron]
-proc inst_centre {inst} {
-  set box [$inst getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
-}
 set ties_before 0
 set ties_removed 0
 foreach {tie_master tie_pin} {sg13g2_tiehi L_HI sg13g2_tielo L_LO} {
@@ -76,7 +72,7 @@ foreach {tie_master tie_pin} {sg13g2_tiehi L_HI sg13g2_tielo L_LO} {
         set load $iterm
       }
     }
-    lassign [inst_centre [$load getInst]] x y
+    lassign [pin_centre [[$load getInst] getBBox]] x y
     set key [list [expr {int($x / $dbu / $tie_square)}] [expr {int($y / $dbu / $tie_square)}]]
     dict lappend squares $key [list $x $y $inst $net $load]
   }
@@ -91,7 +87,7 @@ foreach {tie_master tie_pin} {sg13g2_tiehi L_HI sg13g2_tielo L_LO} {
       set cy [expr {[tcl::mathop::+ {*}[lmap member $group {lindex $member 1}]] / [llength $group]}]
       set keeper ""
       foreach member $group {
-        lassign [inst_centre [lindex $member 2]] tx ty
+        lassign [pin_centre [[lindex $member 2] getBBox]] tx ty
         set distance [expr {abs($tx - $cx) + abs($ty - $cy)}]
         if {$keeper eq "" || $distance < $best} {
           set keeper $member
