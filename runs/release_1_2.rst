@@ -58,8 +58,8 @@ build/signoff/release``, then the digest table) on the same build, 13 minutes:
    stage digests: 60 outputs of 40 stages in build/flow/stage_digests.txt
 
 The release bars pass with the project's own congestion row in ``signoff/pending``, which no
-sign-off check reads. The tag ``v1.2`` is set on the commit that records this build; its stage
-inputs are a680959's. ``runs/runs.csv`` has the two runs (``release-1.2-fourth``,
+sign-off check reads. The tag ``v1.2`` is set on the commit that records this build and the
+rebuild below, whose flow differs from a680959's only in how its scripts share code. ``runs/runs.csv`` has the two runs (``release-1.2-fourth``,
 ``release-1.2-fourth-release``).
 
 What changed after the third release build
@@ -127,12 +127,50 @@ build). In shift mode the worst setup path at slow is ``rst_cfg_n`` to its synch
 (``set_max_delay``, 4.538 ns), as before. The aim of the design note that the worst setup path at
 slow be no stitch in either mode is met.
 
+Placement, slow corner, ideal clocks (``flow/report.tcl`` run by hand from ``/work/main`` on the
+build's ``3_place.odb`` after its sign-off, as ``make report`` runs it; ``make report`` is not part
+of ``make signoff``; ``runs/timing_place_func_release_1_2.txt``,
+``runs/timing_place_shift_release_1_2.txt``): 35,319 cells, 58.1% utilization; setup WNS clk_core
++0.932 ns (``u_deconvolver/divide_denominator[0][1]`` to ``divide_remainder[0][27]``, 41 levels),
+clk_smp +1.561 ns, clk_cfg +4.567 ns, shift 14.345 ns; no negative setup slack. Hold before the tree
+is -0.684 ns on clk_core, which the tree and ECO stages repair.
+
 Scan stitches (``make functional-paths``): 3,414, 19 over 200 um, 1 over 300 um, none over 400 um,
 the longest 310.4 um (``u_capture/sample_pin[2]`` to ``u_mem_acc1/wr_data_q[0]``). Clock wire on
 Metal4 and Metal5: 99.6% after the detailed-route stage (``clock_layers_route.txt``), 99.8% on the
 ECO database (``flow/clock_layers.py``). Global placement's final weighted congestion 1.0007
 (``GPL-1005``), the same global placement as the first and third builds; the global route has no
 overflow.
+
+Rebuild after the code-sharing change
+-------------------------------------
+
+b5bb024 changes how the flow's scripts share code and nothing of what they do (``flow/netlist_edit.tcl``,
+``flow/clock_latency.tcl``, ``flow/place.tcl``, ``flow/eco.tcl``, ``flow/cts.tcl``,
+``flow/check_plan.tcl``, the functional ECO's common procs, ``flow/clock_layers.py`` and
+``flow/clock_low_wire.py``). A fresh clone of it at the fourth build's path (``/work/release13``),
+with an empty build folder, on 8 threads:
+
+.. code-block:: text
+
+   clone b5bb024 at 16:11:45, empty build folder
+   make views-build exit 0, 45 min, ended 16:57:24
+   make signoff exit 0, 34 min, ended 17:31:55
+   SIGNOFF PASS hinterland_lwr: 30 passed; not applicable: frozen, levels, faults, record
+   signoff: the sign-off run and all own checks passed
+   make release exit 0, 13 min, ended 17:45:10
+   SIGNOFF PASS hinterland_lwr: 31 passed; not applicable: frozen, levels, faults
+
+Its stage digests, compared line by line with ``runs/stage_digests_release_1_2.txt``, are equal for
+48 of the 60 outputs, every database, netlist, DEF and Liberty model among them. The 12 others are
+dated: the two GDS files (a record-by-record comparison that leaves out the dates of the library and
+structure records, a scratch script not committed, found no other difference), the three SPEF
+files (their ``*DATE`` line), the six flat SDC files (their date line) and the views stage's clock
+report (its header's date and commit). Sign-off's figures equal the fourth build's to the last
+digit (power 35.456 mW, cell area 612,498 um2, every slack). ``runs/runs.csv`` has the two runs
+(``release-1.2-rebuild``, ``release-1.2-rebuild-release``). The ``git status`` of the clone after
+``make views-build`` was empty: the ECO stage's timing reports and the congestion picture equal the
+committed ones.
 
 The third release build
 -----------------------

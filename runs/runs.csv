@@ -50,3 +50,5 @@ release-1.2-third-pending,fb83761,5c5d27d,signoff,make record,sign-off,39020,613
 release-1.2-third-release,fb83761,5c5d27d,signoff release,make record,sign-off,39020,613293,60.2,,,,,,,,,0.439,0.0908,,,,0,0,"FAIL, 30 passed, failed clocks",15.2,make release on the same build; runs/release_1_2.rst
 release-1.2-fourth,a58501c,a680959,signoff,make record,sign-off,38973,612498,60.1,,,,,,,,,0.800,0.1125,,,,0,0,"PASS, 30 passed",26.2,"fourth release build of 1.2, make signoff; runs/release_1_2.rst"
 release-1.2-fourth-release,a58501c,a680959,signoff release,make record,sign-off,38973,612498,60.1,,,,,,,,,0.800,0.1125,,,,0,0,"PASS, 31 passed",13.6,make release on the same build; runs/release_1_2.rst
+release-1.2-rebuild,b5bb024,b5bb024,signoff,make record,sign-off,38973,612498,60.1,,,,,,,,,0.800,0.1125,,,,0,0,"PASS, 30 passed",27.1,"rebuild of the fourth build's flow after the code-sharing change, make signoff; runs/release_1_2.rst"
+release-1.2-rebuild-release,b5bb024,b5bb024,signoff release,make record,sign-off,38973,612498,60.1,,,,,,,,,0.800,0.1125,,,,0,0,"PASS, 31 passed",13.0,make release on the same build; runs/release_1_2.rst

@@ -28,8 +28,12 @@ the way. The figures below are those of the fourth release build: a fresh clone 
 empty build folder, `make views-build`, then `make signoff` and `make release` at a680959, which
 adds only the views and reports that the build wrote and the pending list, on 8 threads. The first
 release build (8e580a4) missed six targets and the third (fb83761) two targets of the design note
-and one sign-off limit; the record gives their figures and what was changed at each cause. The tag `v1.2` marks the commit whose README gives these
-figures; its stage inputs are those of a680959.
+and one sign-off limit; the record gives their figures and what was changed at each cause.
+b5bb024 then changed only how the flow's scripts share code: a fresh build of it at the same path
+gave every database, netlist, DEF and Liberty model equal to the fourth build's (the GDS, SPEF and
+SDC files differ in their dates alone), and `make signoff` and `make release` gave `SIGNOFF PASS`
+on it with the same figures (Rebuild after the code-sharing change). The tag `v1.2` marks the
+commit whose README gives these figures.
 
 What changes from 1.1, and why (design note; design review rows where a fix has one):
 
@@ -115,6 +119,9 @@ Sign-off, fourth release build (`runs/release_1_2.rst`):
   and the digest table (60 outputs of 40 stages).
 - `make release` on the same build (13 minutes): `SIGNOFF PASS hinterland_lwr: 31 passed; not
   applicable: frozen, levels, faults`, the record check 21 of 21, the digest table passing.
+- A fresh build of b5bb024 (code sharing only): `make signoff` and `make release` `SIGNOFF PASS`
+  with every own check passing, the same figures, and every database, netlist, DEF and Liberty
+  model equal to the fourth build's.
 
 Closed (targets of the design note met):
 
@@ -219,7 +226,7 @@ and "third build" are earlier release builds of the same record. Release 1.1's f
 | mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 17 of 20 (survivors 20, 21, 91, 97, 106) | fourth build |
 | cell count (estimate) | about 32,000 | 30,641 logic cells placed; 36,157 synthesised with ABC's buffers and ties | fourth build |
 | cell ceiling | 64,000 | 36,157 synthesised | fourth build |
-| setup at placement, slow corner, ideal clocks | within 5% of each period | not run in the release builds (make report is not part of make signoff) | - |
+| setup at placement, slow corner, ideal clocks | within 5% of each period | no negative slack: worst +0.932 ns (clk_core, the deconvolver's divider), shift 14.345 ns (`flow/report.tcl` run by hand on the placed database, `runs/timing_place_func_release_1_2.txt`, `runs/timing_place_shift_release_1_2.txt`; `make report` is not part of `make signoff`) | fourth build |
 | setup and hold after routing, both modes, slow, typical and fast with OCV | no negative slack | no negative slack: worst setup +0.800 ns, worst hold +0.112 ns | fourth build |
 | slew, capacitance, fanout | Liberty and SDC limits | met (sign-off's electrical check, 19 of 19) | fourth build |
 | clock slew at register clock pins (sign-off's `clocks`) | 150 ps at typical | met (sign-off's clocks check, 16 of 16 items; its clock_slew_ps figure 101.1 ps); 152.93 ps on the two phase-counter flops in the third build | fourth build |
