@@ -325,17 +325,22 @@ module lwr_report (
   assign records_o = records_q;
 
   // BUSY
+  // The clk_core part, a record from the full bank to the FIFO, clears with the record reset. The
+  // port's part (a beat offered or in the skid entry, a record open or its closing beat to come)
+  // is clk_cfg state that only rst_cfg_n clears, so it stays out of the clk_core flop: the
+  // register block's clk_cfg sample sees it also while the record reset is in effect.
   logic busy_q;
+  logic port_busy;
 
   always_ff @(posedge clk_core_i or negedge rst_core_n_i) begin
     if (!rst_core_n_i) begin
       busy_q <= 1'b0;
     end else begin
-      busy_q <= est_full_i || (write_ptr_q != read_ptr_q) || out_valid_q || skid_valid_q || open_q
-                || closing_q;
+      busy_q <= est_full_i || (write_ptr_q != read_ptr_q);
     end
   end
 
-  assign busy_o = busy_q;
+  assign port_busy = out_valid_q || skid_valid_q || open_q || closing_q;
+  assign busy_o = busy_q || port_busy;
 
 endmodule

@@ -1381,6 +1381,44 @@ module hinterland_lwr_tb;
     restart_after(1'b0, 1'b1);
   endtask
 
+  // rst_core_n held while a cut record's beat is offered with ready low and RUN cleared: STATUS.BUSY
+  // reads 1 in the reset and after its release until the closing beat is taken, so SHIFT is
+  // refused throughout, and then reads 0.
+  task automatic busy_through_cut();
+    logic [31:0] rdata;
+    longint limit;
+    int latency;
+    limit = core_edges + 4 * RECORD_CYCLES;
+    ready_mode = READY_RANDOM;
+    while (beat_index < 100) begin
+      @(cfg_tick);
+      if (core_edges > limit) fail("no record reached the report port");
+    end
+    ready_mode = READY_MANUAL;
+    rpt_ready_i = 1'b0;
+    while (!rpt_valid_o) @(cfg_tick);
+    stop();
+    @(negedge clk_smp);
+    rst_core_n = 1'b0;
+    note_core_fall();
+    wait_cfg(6);
+    read_status(rdata);
+    if (rdata[2:0] != 3'b110) fail($sformatf("STATUS reads %08h in rst_core_n with a cut record's beat offered", rdata));
+    reg_read(ADDR_SHIFT, ERR, rdata);
+    @(negedge clk_smp);
+    rst_core_n = 1'b1;
+    note_core_rise();
+    wait_release(1'b1, 1'b0);
+    wait_cfg(8);
+    read_status(rdata);
+    if (rdata[2:0] != 3'b010) fail($sformatf("STATUS reads %08h after rst_core_n with the closing beat to come", rdata));
+    reg_read(ADDR_SHIFT, ERR, rdata);
+    ready_mode = READY_RANDOM;
+    wait_idle();
+    reg_expect(ADDR_SHIFT, {27'd0, case_shift});
+    start(latency);
+  endtask
+
   // rst_cfg_n alone in the middle of a record run at the case's SHIFT (7 for drops), then a
   // record with only the taps loaded: SHIFT reads its reset value 8, and the record's header and
   // data equal the case at that shift.
@@ -1438,6 +1476,7 @@ module hinterland_lwr_tb;
       end
     end
     if (cfg && !core) closing_then_cfg_reset();
+    if (core && !cfg) busy_through_cut();
     // COMPLETE RECORD AFTERWARDS
     ready_mode = READY_RANDOM;
     finish_records(1, records_complete + 1);
