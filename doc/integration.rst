@@ -344,9 +344,10 @@ assertion and release are both clocked.
      - what it does alone
    * - ``rst_core_n``
      - 4 clk_core cycles, 40 ns
-     - Clears the record pipeline. Records in flight are lost, a record on the report port is
-       closed with an abort beat, and the registers, kernel and table are kept. If
-       ``CTRL.RUN`` is 1, a new record starts after release.
+     - Clears the record pipeline. A record on the report port is closed with an abort beat.
+       Records in flight are gone, and ``DROPS`` and ``DECONV_DEPTH`` read 0. The other
+       registers, the kernel and the table are kept. If ``CTRL.RUN`` is 1, a new record starts
+       after release.
    * - ``rst_cfg_n``
      - 4 clk_cfg cycles, 80 ns
      - Clears the register side and, through the block, the record pipeline. The registers

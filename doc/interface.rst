@@ -157,9 +157,11 @@ Register port
 
 A transfer starts when ``reg_req_i`` is high at a clk_cfg edge while the port is idle. The host
 holds ``reg_req_i``, ``reg_we_i``, ``reg_addr_i`` and ``reg_wdata_i`` until it sees
-``reg_ack_o``. The block answers with ``reg_ack_o`` high for exactly one cycle, at least two and
-at most 12 cycles after the request, with ``reg_err_o`` and ``reg_rdata_o`` valid in that cycle.
-The host lowers ``reg_req_i``, or presents the next request, in the cycle after the
+``reg_ack_o``. The block answers with ``reg_ack_o`` high for exactly one cycle, with
+``reg_err_o`` and ``reg_rdata_o`` valid in that cycle: ``reg_ack_o`` is sampled high at the 2nd
+to the 12th clk_cfg edge after the edge that first samples ``reg_req_i``. A request held through
+the end of ``rst_cfg_n`` is first sampled at the clk_cfg edge after the one at which the reset
+ends. The host lowers ``reg_req_i``, or presents the next request, in the cycle after the
 acknowledgement; the block never takes the request of that cycle as a new one. ``reg_rdata_o``
 is 0 for a write and for an error, and ``reg_err_o`` is 0 outside an acknowledgement. An
 access with an error has no effect.
@@ -187,8 +189,9 @@ ranger is stopped and idle when ``CTRL.RUN`` is 0 and ``STATUS.BUSY`` is 0.
      - ``STATUS``
      - RO
      -
-     - [0] ``RUNNING``: the sequence is sent. [1] ``BUSY``: a record is in the accumulator,
-       correlator, deconvolver or report. [2] ``CORE_RESET``: the clk_core side is in reset.
+     - [0] ``RUNNING``: the sequence is sent, from one clk_core cycle before the first chip.
+       [1] ``BUSY``: the sequence is sent, or a record is in the accumulator, correlator,
+       deconvolver or report. [2] ``CORE_RESET``: the clk_core side is in reset.
    * - 0x002
      - ``SHIFT``
      - RW, idle
@@ -257,18 +260,20 @@ A record is one header beat and 1,023 data beats. ``rpt_last_o`` is 1 on the las
    * - [6:2]
      - ``SHIFT`` with which the record was computed (release 1.1); 0 in releases 1.0 and 1.0.1
    * - [1]
-     - deconvolution flag: an estimate saturated in some iteration
+     - deconvolution flag: an estimate of some iteration exceeded 65535 and was limited to it
    * - [0]
-     - correlation flag: a correlation value saturated
+     - correlation flag: a correlation value exceeded 65535 and was limited to it
 
 Data beat ``j`` (``j = 0 .. 1022``) carries bin ``2j`` in [15:0] and bin ``2j + 1`` in [31:16]
 of the final estimate.
 
-When ``rst_core_n`` takes effect while a record is on the port, the beat already offered stays
-offered until it is transferred, and any beat held in the skid buffer is discarded. If the
-transferred beat was the record's last, the record is complete. Otherwise the block then offers
-one closing beat with data 0, ``rpt_last_o`` = 1 and ``rpt_abort_o`` = 1, and the record is
-aborted. A record that has not started on the port when the reset takes effect is never sent.
+When ``rst_core_n`` takes effect while a record is on the port, the beat on the port just after
+the clk_core edge at which the reset takes effect stays offered until it is transferred, and any
+beat held in the skid buffer is discarded. If the transferred beat was the record's last, the
+record is complete. Otherwise the block then offers one closing beat with data 0,
+``rpt_last_o`` = 1 and ``rpt_abort_o`` = 1, and the record is aborted. ``STATUS.BUSY`` stays 1
+until the closing beat, or the offered last beat, is transferred, also while ``rst_core_n`` is
+in effect. A record that has not started on the port when the reset takes effect is never sent.
 While ``rst_cfg_n`` is in effect ``rpt_valid_o`` is 0, and a record cut by it gets no closing
 beat.
 
@@ -398,8 +403,10 @@ plan, Checkers).
        beat stays until taken
      - ``drops``; every run for the offered beat
    * - report beat offered when ``rst_core_n`` takes effect
-     - the beat stays until taken, then the closing beat unless it was the last
-     - ``reset_core`` (20 resets on the port), ``abort_last``
+     - the beat stays until taken, then the closing beat unless it was the last;
+       ``STATUS.BUSY`` reads 1, and ``SHIFT`` is refused, until then, in the reset and after it
+     - ``reset_core`` (20 resets on the port, and one held over an offered beat with ``RUN``
+       cleared), ``abort_last``
    * - report beat offered when ``rst_cfg_n`` takes effect, or the closing beat offered
      - ``rpt_valid_o`` falls; no closing beat
      - ``reset_cfg``

@@ -86,7 +86,8 @@ free before its out-gather, and the deconvolver waits for EST0 to be free before
 iteration, which is the first to write EST0. With ``rpt_ready_i`` high the chain keeps up: a
 report may start about ``2T + 8,600`` cycles after the record's first sample and must free EST0
 before the next record's second iteration, about ``2T + 14,500``. That leaves 5,900 clk_core
-cycles for the 2,048 that the report needs.
+cycles for the 2,048 that the report needs. These two figures are estimates, not port timing. A
+host may hold ``rpt_ready_i`` low for up to 1,900 clk_cfg cycles of each record without a drop.
 
 Capture
 ~~~~~~~
@@ -107,10 +108,13 @@ The LFSR is a 10-bit Fibonacci register for ``x^10 + x^7 + 1``. Its state ``r`` 
 Record start is the acknowledgement of the register write that sets ``CTRL.RUN``. The first chip
 of the sequence reaches ``seq_chip_o`` at most 4 clk_core cycles after the clk_core edge that
 launches that acknowledgement, and the count is the same in every phase of the clock counter.
-While the ranger is stopped or in reset, ``seq_chip_o`` is 0.
+After ``rst_core_n`` ends with ``CTRL.RUN`` at 1, the first chip reaches ``seq_chip_o`` 2
+clk_core cycles after the edge at which the reset ends. While the ranger is stopped or in reset,
+``seq_chip_o`` is 0.
 
 The first sequence period after record start is sent but not accumulated, so every accumulated
-period sees a periodic sequence, also for a return from beyond one period. Records then follow
+period sees a periodic sequence, also for a return delayed by up to one period (2,046 bins); a
+longer delay finds no chips in part of record 0. Records then follow
 back to back: record ``r`` accumulates periods ``16r + 1`` to ``16r + 16`` after the start.
 
 Clearing ``CTRL.RUN`` stops the sequence at once: ``seq_chip_o`` returns to 0 and the partial
@@ -149,7 +153,7 @@ sequence onto the Hadamard transform:
 The negation is needed because the transform maps chip 1 to -1 and an m-sequence has 512 ones:
 without it every return comes out negative and the clamp removes it. With it, a target of
 amplitude ``A`` over a background ``B`` gives ``16 (512 A + B)`` at its lag and ``16 B``
-elsewhere. A record's correlation flag is set when any value saturated at 65535.
+elsewhere. A record's correlation flag is set when any value exceeded 65535 and was limited to it.
 
 The table is computed offline from the LFSR. ``PERM[k].in`` is the chip index ``c`` whose LFSR
 state equals ``k`` (1023 for ``k = 0``), and ``PERM[t].out`` is the mask ``a_t`` for which
@@ -175,7 +179,7 @@ cycle. ``y`` is CORR, ``x0 = y``, ``h`` is the kernel of ``KERNEL_TAPS`` 16-bit 
 
 ``q`` and ``g`` are Q4.14. The result for a zero denominator is 0, so a bin whose window holds
 no estimate stays at 0 as the algorithm requires. A record's deconvolution flag is set when any
-``x'`` of any iteration saturated at 65535.
+``x'`` of any iteration exceeded 65535 and was limited to it.
 
 Iteration 1 reads CORR for both ``x`` and ``y`` and writes EST1. Each later iteration reads CORR
 and the estimate memory that the previous one wrote, and writes the other, so iteration 6
@@ -929,11 +933,13 @@ while the register side is in reset. In scan mode both synchronised resets are h
      - every clk_core register but the memory address and data flops
      - ``seq_chip_o`` is 0 and samples are ignored. Accesses that need clk_core state (the
        table, ``DROPS``, ``DECONV_DEPTH``, a write that sets ``CTRL.RUN``) are answered with
-       ``reg_err_o`` and no effect. A report beat already offered stays offered until taken;
-       the record is then closed by a beat with ``rpt_last_o`` and ``rpt_abort_o``, unless the
-       offered beat was the last one.
-     - Records in flight are gone. Registers, kernel and table are kept. If ``CTRL.RUN``
-       is 1, a new record starts, numbered 0.
+       ``reg_err_o`` and no effect. The report beat on the port just after the clk_core edge
+       at which the reset takes effect stays offered until taken; the record is then closed by
+       a beat with ``rpt_last_o`` and ``rpt_abort_o``, unless the offered beat was the last
+       one. ``STATUS.BUSY`` stays 1 until the closing beat, or the offered last beat, is taken.
+     - Records in flight are gone, and ``DROPS`` and ``DECONV_DEPTH`` read 0. The other
+       registers, the kernel and the table are kept. If ``CTRL.RUN`` is 1, a new record
+       starts, numbered 0.
    * - ``rst_cfg_n``
      - every clk_cfg register; through its clk_core copy, the same clk_core state as
        ``rst_core_n``
