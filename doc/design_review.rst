@@ -6,7 +6,8 @@ the plan later. Rows R18 to R22 come from the review of the release 1.2 plan (re
 note), which also raised the target for routed clock wire on Metal4 and Metal5 from 80% to 95%,
 since pin access took only 1.2 of release 1.1's 136 mm; R23 and R24 are hazards of the release
 1.2 clock gates found on reading the design note against the specification (Clocks, Test mode)
-when these rows were written; R25 and R26 were found in the release builds of 1.2. Each finding below has its failing case, the fix that the specification now carries,
+when these rows were written; R25 and R26 were found in the release builds of 1.2, and R27 in a
+bench case against release 1.2's RTL. Each finding below has its failing case, the fix that the specification now carries,
 and the test or run that shows it. The state column says what has been run; a row stays open
 until its test passes on the current RTL or layout.
 
@@ -354,3 +355,21 @@ corner that a host can reach, low a budget or bookkeeping fault.
        phase-counter flops alone, with one delay cell, 0.058 ns before the clk_smp mean at the
        tree stage; routed they arrive 0.097 ns before the latest clk_smp register at slow, and
        ``clocks`` passes 16 of 16 items (sign-off's ``clock_slew_ps`` 101.1); closed
+   * - R27
+     - A record cut by ``rst_core_n`` while a beat waits on the report port with ready low:
+       ``STATUS.BUSY`` read 0 while the reset was in effect and 1 after it, until the closing
+       beat was taken, so ``SHIFT``, kernel and table accesses were taken in the reset and
+       refused after it. The report unit's busy flop was a clk_core flop on the record reset,
+       loaded from the port's clk_cfg state, which only ``rst_cfg_n`` clears.
+     - medium
+     - The report unit's clk_core busy flop holds only the record's clk_core part (full bank,
+       beat FIFO); the port's clk_cfg terms (beat offered, skid entry, record open, closing beat
+       to come) join its busy output beside it, where the register block's clk_cfg sample sees
+       them (``rtl/lwr_report.sv``, BUSY; interface, Report port).
+     - The bench's run ``reset_core``, task ``busy_through_cut``: ``STATUS`` and ``SHIFT`` in the
+       reset, after the release and after the closing beat.
+     - On release 1.2's RTL the run failed (``STATUS reads 00000004 in rst_core_n with a cut
+       record's beat offered``); with the fix all 12 bench runs pass with the probes bound in
+       (``tests/probes/run.py``). Release 1.2.1's release build (clone of e7272a2): the run
+       passes on the RTL and, in sign-off's ``gatesim``, on the synthesised and routed
+       netlists; ``make signoff`` ``SIGNOFF PASS``; closed

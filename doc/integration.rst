@@ -7,10 +7,11 @@ note gives what the chip must provide and what it can rely on. The views that th
 (GDS, LEF, Liberty models, netlist, SPEF and constraints) are listed in the section "Hand-off
 views" below.
 
-The section "Release 1.2" below gives what the current release changes for the chip; its
-figures come from its fourth release build (a fresh clone of a58501c, ``make signoff`` and ``make
-release`` at a680959; run record of release 1.2) unless they name the first (8e580a4) or the third
-(fb83761). Unless a table names another
+The sections "Release 1.2.1" and "Release 1.2" below give what the current release changes for
+the chip; their figures come from release 1.2.1's release build (a fresh clone of e7272a2,
+``make signoff`` and ``make release`` at a3600d5; run record of release 1.2.1) unless they name a
+release 1.2 build (run record of release 1.2: the first, 8e580a4, the third, fb83761, or the
+fourth, a58501c). Unless a table names another
 run, every other figure here comes from release 1.0 (commit 0ebbe95,
 whole sign-off run of the fresh-clone build), called release 1.0 below. That build is a fresh
 clone of commit 688ae83 (RTL 8acaf7b) built by ``make views`` from an empty build folder; its
@@ -27,6 +28,28 @@ The floorplan is that of the earlier signed-off run of commit a0ac9ad (RTL f04b2
 the core, the pin positions, the supply straps and the SRAM positions of release 1.0 were
 compared with the figures that this note gave for that run and are the same, and the abstract
 LEF of release 1.0 is byte-identical to the one committed from the view run of b20cb34.
+
+Release 1.2.1
+-------------
+
+Release 1.2.1 is release 1.2 with one RTL change, laid out again from synthesis with release
+1.2's flow. What the chip sees of it:
+
+- **Register map: one bit's timing.** ``STATUS.BUSY`` stays 1 through ``rst_core_n`` while a
+  record cut on the report port still has its offered beat or its closing beat to transfer, in
+  the reset and after it; release 1.2 read 0 while the reset was in effect and 1 after it, so a
+  host that waited for ``RUN`` = 0 and ``BUSY`` = 0 in the reset then had its table, kernel and
+  ``SHIFT`` accesses refused after the release (``doc/interface.rst``, Report port; design
+  review R27).
+- **Pins, outline and constraints: nothing.** The abstract LEF is byte for byte release 1.2's
+  (and 1.1's), ``make lef-pins`` passes (155 pins), and the constraints are unchanged.
+- **Timing at the ports** is that of 1.2.1's Liberty models in ``views/``, each read back against
+  the flat timing in ``make signoff``. The clock arrives, at slow, at clk_core registers 2.416 to
+  2.762 ns, clk_cfg registers 2.390 to 2.693 ns, ``clk_core_o`` 2.671 ns and ``clk_cfg_o`` 2.558 ns
+  from the ``clk_smp`` pin (``make clock-report CLOCK_STAGE=eco``).
+- **Scan chains.** 8 chains of 403 to 448 flops between the same ports, 3,406 scan flops.
+- **Power:** 35.381 mW over the window of sustained records and 23.207 mW over the whole workload
+  run at typical; static IR drop 0.108% (1.300 mV).
 
 Release 1.2
 -----------
@@ -47,8 +70,8 @@ What the chip sees of the change:
   ``constraints/environment.sdc`` are release 1.1's, and so are the port budgets (Port budgets).
 - **Timing at the ports** is that of 1.2's Liberty models, written by ``make views`` from 1.2's
   database, committed in ``views/`` (each read back against the flat timing in ``make signoff``).
-  The figures in the sections below are release 1.0's where no table names release 1.2; the
-  clock arrives at the block's registers, at slow, clk_core registers 2.496 to 2.805 ns,
+  The figures in the sections below are release 1.0's where no table names release 1.2 or
+  1.2.1; in release 1.2's fourth build the clock arrived, at slow, at clk_core registers 2.496 to 2.805 ns,
   clk_cfg registers 2.436 to 2.590 ns, ``clk_core_o`` 2.772 ns and ``clk_cfg_o`` 2.590 ns from the
   ``clk_smp`` pin (``make clock-report CLOCK_STAGE=eco`` on the fourth release build; release 1.1:
   ``clk_core`` at most 2.876 ns).

@@ -1,15 +1,15 @@
 Release history
 ===============
 
-The releases before 1.2, each with its commit and tag, what it contains and what stayed open. The
-current release is described in the README.
+The releases before 1.2.1, each with its commit and tag, what it contains and what stayed open.
+The current release is described in the README.
 
-A checkout of the repository's head builds release 1.2 alone. Each earlier release is built from
+A checkout of the repository's head builds release 1.2.1 alone. Each earlier release is built from
 its own commit, with the scripts, configurations and views that the commit holds::
 
-   git checkout v1.1 && make signoff && make release
+   git checkout v1.2 && make signoff && make release
 
-and the same with ``v1.0.1`` or ``v1.0``. Release 1.1's ECO patches (``eco/*.patch``), its
+and the same with ``v1.1``, ``v1.0.1`` or ``v1.0``. Release 1.1's ECO patches (``eco/*.patch``), its
 sign-off configuration (``signoff/hinterland_lwr_1_1.toml``), its ECO stages
 (``flow/eco_1_1_*.tcl``) and the ``eco-1.1`` targets exist only at v1.1; the paths and make
 targets named in the sections below are those of the release's commit. The frozen figures of
@@ -23,6 +23,10 @@ each release are in its run record in ``runs/``.
      - commit
      - tag
      - built from that commit by
+   * - 1.2
+     - 80c760e
+     - ``v1.2``
+     - ``git checkout v1.2 && make signoff``, then ``make release`` (``runs/release_1_2.rst``)
    * - 1.1
      - 525b0dd
      - ``v1.1``
@@ -36,6 +40,34 @@ each release are in its run record in ``runs/``.
      - 0ebbe95
      - ``v1.0``
      - ``git checkout v1.0 && make signoff``, then ``make release`` (``runs/release_1_0.rst``)
+
+Release 1.2
+-----------
+
+Release 1.2 is commit 80c760e (tag ``v1.2``) and is built from that commit: ``git checkout v1.2
+&& make signoff``, then ``make release``. It is release 1.1's function re-implemented for power:
+clock gates on the register banks, ``sg13g2_buf_4`` leaf clock buffers, the eight SRAMs in two
+rows, the scan chains stitched again after detailed placement, the clock nets routed first on
+Metal4 and Metal5, shared tie cells and spare-cell clusters over the logic band. Its outline,
+pins, register map, report format and cycle counts are release 1.1's. Its design note is
+``doc/release_1_2.rst`` and its run record ``runs/release_1_2.rst``: the fourth release build
+gave ``SIGNOFF PASS hinterland_lwr: 30 passed`` from ``make signoff`` with every own check
+passing and ``SIGNOFF PASS hinterland_lwr: 31 passed`` from ``make release``; 35.456 mW over the
+window of sustained records at typical (1.1: 44.226 mW), 612,498 um2 of cells, functional setup
++0.800 / +1.392 / +1.687 ns and hold +0.260 / +0.198 / +0.112 ns at slow / typical / fast. The
+weighted congestion at the end of global placement, 1.0007 against below 1.0, stayed open after
+three attempts. Release 1.2.1 replaces it: in 1.2, ``STATUS.BUSY`` read 0 while ``rst_core_n``
+was in effect and 1 after it for a record cut on the report port (design review R27).
+
+- **Release 1.2 on a second machine.** A clean build of 80c760e on a second machine of the same
+  kind (an Intel Xeon at 2.0 GHz, 15 cores), with an empty build folder and 8 threads, gave
+  ``SIGNOFF PASS hinterland_lwr: 30 passed`` from ``make signoff`` with every own check passing
+  (147 minutes with the views stage) and ``SIGNOFF PASS hinterland_lwr: 31 passed`` from ``make
+  release`` (26 minutes), with sign-off's figures equal to the release record's. Every database,
+  netlist, DEF, Liberty model and the LEF equal ``runs/stage_digests_release_1_2.txt``; the GDS,
+  SPEF, flat SDC and clock-report files, which carry a date, differ, and the GDS was not compared
+  beyond its digest there. ``make signoff`` rewrote the date and commit line of the committed
+  ``runs/clock_report_eco.txt``.
 
 Release 1.1
 -----------

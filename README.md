@@ -7,34 +7,57 @@ fast Hadamard transform, sharpens it with six Richardson-Lucy iterations against
 system response, and streams the estimate to the host. It is one flat block in IHP SG13G2 with
 eight SRAM macros and a 100 MHz core clock.
 
-Release 1.2 is the current release: release 1.1's function re-implemented with clock gates on
-the register banks, `sg13g2_buf_4` leaf clock buffers, the eight SRAMs in two rows, the scan chains
-stitched again after detailed placement, the clock nets routed first on Metal4 and Metal5, shared
-tie cells and spare-cell clusters over the logic band. The outline, every pin, the register map,
-the report format and every cycle count are release 1.1's, so the chip top takes it in 1.1's place
-without a change. It draws 35.46 mW over a window of sustained records at typical, against 44.23 mW for release 1.1 (80%), on 612,498 um2 of cells against 1.1's 639,110. It is signed off: `make signoff` gave `SIGNOFF PASS` with every own check passing, and `make release` `SIGNOFF PASS` on the release bars (tag `v1.2`). One target of the design note, the congestion at the end of global placement, is missed after three attempts and stands in `signoff/pending` as the project's own row (Closed and open below).
+Release 1.2.1 is the current release: release 1.2 with one RTL change, laid out again from
+synthesis with release 1.2's flow. `STATUS.BUSY` now stays 1 through `rst_core_n` while a cut
+record's offered beat or closing beat is still to be transferred, where release 1.2 read 0 in the
+reset and 1 after it (design review R27; interface, Report port). Release 1.2 is release 1.1's
+function re-implemented with clock gates on the register banks, `sg13g2_buf_4` leaf clock
+buffers, the eight SRAMs in two rows, the scan chains stitched again after detailed placement, the
+clock nets routed first on Metal4 and Metal5, shared tie cells and spare-cell clusters over the
+logic band. The outline, every pin, the register map, the report format and every cycle count are
+release 1.1's, so the chip top takes it in 1.1's place without a change. Release 1.2.1 draws 35.38
+mW over a window of sustained records at typical, against 44.23 mW for release 1.1 (80%), on
+612,313 um2 of cells against 1.1's 639,110. It is signed off: `make signoff` gave `SIGNOFF PASS`
+with every own check passing, and `make release` `SIGNOFF PASS` on the release bars (tag
+`v1.2.1`). Two targets of the design note are open: the congestion at the end of global placement
+(1.0004), missed after three attempts, and the aim that the worst setup path at slow be no stitch,
+missed in this build by 0.055 ns (Closed and open below).
 
-![Routed layout of release 1.2](runs/routed.png)
+![Routed layout of release 1.2.1](runs/routed.png)
 
-The picture is release 1.2's routed layout, from the fourth release build's ECO GDS
+The picture is release 1.2.1's routed layout, from its release build's ECO GDS
 (`flow/routed_png.py`, as `make route-report` writes it for the final GDS).
+
+## Release 1.2.1
+
+Release 1.2.1 is built from the repository's head: `make signoff`, then `make release`. Its run
+record (`runs/release_1_2_1.rst`) gives the change, the figures against release 1.2's targets and
+the runs. The figures below are those of its release build: a fresh clone of e7272a2 with an
+empty build folder, `make views-build`, then `make signoff` and `make release` at a3600d5, which
+adds only the views and reports that the build wrote, on 8 threads.
+
+- **The change** (e7272a2). The report unit's clk_core busy flop, on the record reset, holds only
+  the record's clk_core part (full bank, beat FIFO); the report port's clk_cfg state (a beat
+  offered, the skid entry, a record open, a closing beat to come), which only `rst_cfg_n` clears,
+  joins the unit's busy output beside it, where the register block's clk_cfg sample sees it also
+  while `rst_core_n` is in effect (`rtl/lwr_report.sv`, BUSY).
+- **Its test.** The bench's run `reset_core` holds `rst_core_n` over a cut record's offered beat
+  with ready low and `CTRL.RUN` cleared (task `busy_through_cut`) and reads `STATUS` and `SHIFT`
+  in the reset, after it and after the closing beat. It fails on release 1.2's RTL (`STATUS reads
+  00000004 in rst_core_n with a cut record's beat offered`) and passes on 1.2.1's.
+- **Documents.** The interface and the specification state the register port's latency in
+  clk_cfg edges, `RUNNING` and `BUSY` while the sequence is sent, the saturation flags, `DROPS`
+  and `DECONV_DEPTH` after `rst_core_n`, the periodic-sequence rule's reach, the first chip after
+  `rst_core_n`, the beat that stays offered and `BUSY` through `rst_core_n`, and the report's stall
+  budget.
+- **Layout.** A new implementation run with release 1.2's flow, constraints and sign-off
+  configuration; no ECO on release 1.2's database. The functional ECO stages (`make
+  functional-eco`) were not used; they stay in the tree for a later metal-level change.
 
 ## Release 1.2
 
-Release 1.2 is built from the repository's head: `make signoff`, then `make release`. Its design
-note (`doc/release_1_2.rst`) gives the reasons, the budget and the targets, set before the first
-full run; its run record (`runs/release_1_2.rst`) gives the figures against them and what failed on
-the way. The figures below are those of the fourth release build: a fresh clone of a58501c with an
-empty build folder, `make views-build`, then `make signoff` and `make release` at a680959, which
-adds only the views and reports that the build wrote and the pending list, on 8 threads. The first
-release build (8e580a4) missed six targets and the third (fb83761) two targets of the design note
-and one sign-off limit; the record gives their figures and what was changed at each cause.
-b5bb024 then changed only how the flow's scripts share code: a fresh build of it at the same path
-gave every database, netlist, DEF and Liberty model equal to the fourth build's (the GDS, SPEF and
-SDC files differ in their dates alone), and `make signoff` and `make release` gave `SIGNOFF PASS`
-on it with the same figures (Rebuild after the code-sharing change). The tag `v1.2` marks the
-commit whose README gives these figures.
-
+Release 1.2 (80c760e, tag `v1.2`; design note `doc/release_1_2.rst`, run record
+`runs/release_1_2.rst`, release history) is the implementation that 1.2.1 keeps, stage for stage.
 What changes from 1.1, and why (design note; design review rows where a fix has one):
 
 - **Bank clock gates.** 45 clock gates, instances of `lwr_clk_gate` on the root clocks, stop the
@@ -76,15 +99,15 @@ What changes from 1.1, and why (design note; design review rows where a fix has 
   typical was 152.93 ps in the third build against sign-off's 150 ps).
 - **Chain ends.** The ECO stage takes the earlier stages' hold cells off each scan chain's first
   and last stitch and gives each the smallest cell that meets each mode's and corner's hold margin,
-  so that the worst setup path at slow is no stitch (R21).
+  so that the stitches keep as much setup slack as the hold margins leave (R21).
 - **Sign-off.** Power is signed off over a window of sustained records, with goals on power,
   cell area and every setup and hold slack (R19).
 
-### What 1.2 contains
+### What 1.2.1 contains
 
 | part | where | made by |
 |---|---|---|
-| RTL: release 1.1's function folded into the sources (6a49d8e), bank clock gates and wrapper registers (f6b1290, 0549a9b) | `rtl/`, `design.json` | hand-written |
+| RTL: release 1.1's function folded into the sources (6a49d8e), bank clock gates and wrapper registers (f6b1290, 0549a9b), `STATUS.BUSY` through `rst_core_n` (e7272a2) | `rtl/`, `design.json` | hand-written |
 | bench, probes, model and cases | `tb/`, `model/`, `tests/cases/` | hand-written; the cases by `make cases` |
 | constraints | `constraints/func.sdc`, `constraints/shift.sdc`, `constraints/environment.sdc` | hand-written |
 | floorplan: the two macro rows, the gate block | `flow/floorplan.tcl` | `make floorplan` |
@@ -100,53 +123,49 @@ What changes from 1.1, and why (design note; design review rows where a fix has 
 | outline and pins against release 1.1's abstract | `flow/lef_pins_check.py`, reference `views/1.1/hinterland_lwr.lef` | `make lef-pins` |
 | logic depth of every clock gate's enable | `flow/gate_enables.py`, `runs/gate_enables.txt` (generated) | `make gate-enables` |
 | power analysis: window, register banks, power by unit, savings | `tests/power/window.py`, `tests/power/register_banks.py`, `tests/power/hinterland_lwr_window_probes.sv`, `flow/power_by_unit.py`, `flow/power_savings.py` | run by hand (`doc/power_plan.rst`, Runs) |
-| general functional ECO stages for a later change (not used in 1.2) | `flow/eco_source.py`, `flow/eco_cones.py`, `flow/functional_eco_*.tcl` | `make functional-eco`, `make functional-eco-views` |
+| general functional ECO stages for a later change (not used in 1.2 or 1.2.1) | `flow/eco_source.py`, `flow/eco_cones.py`, `flow/functional_eco_*.tcl` | `make functional-eco`, `make functional-eco-views` |
 | abstract LEF, Liberty models of both modes at slow, typical and fast | `views/` (committed, generated by the release build; the LEF is unchanged since 1.0.1) | `make views`, `make views-copy`, checked by sign-off's `rebuilt` |
 | GDS, netlist, SPEF and flat SDC per corner, clock-tree report | `build/flow/views/` (not committed) | `make views` |
-| stage digests of the release build | `runs/stage_digests_release_1_2.txt` | `make digests` |
+| stage digests of the release build | `runs/stage_digests_release_1_2_1.txt` | `make digests` |
 | sign-off configurations | `signoff/hinterland_lwr_block.toml` (the implementation), included by `signoff/hinterland_lwr.toml` (the release: power window and goals) and `signoff/hinterland_lwr_whole_run.toml` (power over the whole workload run) | `make signoff`, `make release`, `make power-whole-run` |
 
 ### Closed and open
 
-Sign-off, fourth release build (`runs/release_1_2.rst`):
+Sign-off, release 1.2.1's release build (`runs/release_1_2_1.rst`):
 
-- `make signoff` (32 minutes after the 47-minute views stage, 8 threads): `SIGNOFF PASS
+- `make signoff` (32 minutes after the 43-minute views stage, 8 threads): `SIGNOFF PASS
   hinterland_lwr: 30 passed; not applicable: frozen, levels, faults, record`, then `signoff: the
   sign-off run and all own checks passed`. Own checks: views read-back (LEF and six models),
   `lef-pins` (155 pins), `power-whole-run`, the clock-tree report (every corner), the four-state
   check, `reset-random` (40 seeds, 80 runs), `bench-probes` (12 runs, 58 gates), the scan flush of
-  the routed netlist (8 chains of 403 to 450 flops), `functional-paths` (no stitch over 400 um)
+  the routed netlist (8 chains of 403 to 448 flops), `functional-paths` (no stitch over 400 um)
   and the digest table (60 outputs of 40 stages).
 - `make release` on the same build (13 minutes): `SIGNOFF PASS hinterland_lwr: 31 passed; not
-  applicable: frozen, levels, faults`, the record check 21 of 21, the digest table passing.
-- A fresh build of b5bb024 (code sharing only): `make signoff` and `make release` `SIGNOFF PASS`
-  with every own check passing, the same figures, and every database, netlist, DEF and Liberty
-  model equal to the fourth build's.
+  applicable: frozen, levels, faults`, the record check
+  21 of 21, the digest table passing.
 
 Closed (targets of the design note met):
 
-- Power over the window at typical: 35.456 mW against at most 38.5 mW (release 1.1: 44.226 mW);
-  clock network 8.342, registers 10.653, logic 4.641, SRAMs 11.820 mW (1.1: 13.679, 13.667,
-  4.964, 11.916). Over the whole workload run: 23.283 mW (1.1: 31.392).
-- Cell area 612,498 um2 against at most 639,110 um2 (the first build: 640,004): the place stage
-  shares tie cells.
-- Setup and hold in both modes at every corner no worse than 1.1's: functional setup +0.800 / +1.392 / +1.687
-  and hold +0.260 / +0.198 / +0.112 ns, shift setup 4.538 / 4.712 / 4.818 and hold 0.351 / 0.206 / 0.117 ns at slow / typical / fast
-  (1.1: +0.225 / +1.019 / +1.434, +0.161 / +0.099 / +0.068, 4.497 / 4.690 / 4.806 and 0.305 /
-  0.166 / 0.081).
+- `STATUS.BUSY` through `rst_core_n` (R27): the bench's `reset_core` run passes on the RTL and,
+  in sign-off's `gatesim`, on the synthesised and routed netlists.
+- Power over the window at typical: 35.381 mW against at most 38.5 mW (release 1.1: 44.226 mW;
+  1.2: 35.456); clock network 8.260, registers 10.699, logic 4.604, SRAMs 11.818 mW (1.1: 13.679,
+  13.667, 4.964, 11.916). Over the whole workload run: 23.207 mW (1.1: 31.392).
+- Cell area 612,313 um2 against at most 639,110 um2 (1.2: 612,498).
+- Setup and hold in both modes at every corner no worse than 1.1's: functional setup +0.925 /
+  +1.411 / +1.696 and hold +0.214 / +0.188 / +0.113 ns, shift setup 4.536 / 4.710 / 4.817 and
+  hold 0.345 / 0.202 / 0.119 ns at slow / typical / fast (1.1: +0.225 / +1.019 / +1.434, +0.161 /
+  +0.099 / +0.068, 4.497 / 4.690 / 4.806 and 0.305 / 0.166 / 0.081).
 - Clock tree after the ECO stage, every corner (`make clock-report CLOCK_STAGE=eco`): at slow,
-  clk_core insertion 2.805 ns (limit 3.0), skew 0.483 ns (0.6), every SRAM clock pin 0.1 to 0.3 ns
-  ahead of its registers, cross-domain difference at most 0.346 ns (0.6). Sign-off's `clocks`
-  check passes: the two phase-counter flops, whose clock slew at typical was 152.93 ps in the
-  third build, now have a leaf of their own beside the dividing gates (R26).
-- Routed clock wire on Metal4 and Metal5: 99.8% on the ECO database, 99.6% after the detailed
-  route (target 95%; 1.1: 46%; the first build: 90.2%).
-- Scan stitches: none over 400 um through buffers (the longest 310.4 um routed, 1 over 300 um).
-  The worst setup path at slow is no stitch in either mode: in functional mode it is the
-  deconvolver's `backward_high[0][89]` (0.800 ns), the chains' first stitches following from
-  0.89 ns, after the ECO stage re-sized their hold cells (R21); in shift mode it is `rst_cfg_n` to
-  its synchroniser.
-- Global route without overflow; pins and outline equal to release 1.1's (`make lef-pins`).
+  clk_core insertion 2.762 ns (limit 3.0), skew 0.472 ns (0.6), every SRAM clock pin 0.1 to 0.3 ns
+  ahead of its registers, cross-domain difference at most 0.450 ns (0.6). Sign-off's `clocks`
+  check passes (clock slew 112.1 ps at typical, limit 150 ps); the two phase-counter flops have a
+  leaf of their own beside the dividing gates (R26).
+- Routed clock wire on Metal4 and Metal5: 99.8% on the ECO database, 99.0% after the detailed
+  route (target 95%; 1.1: 46%).
+- Scan stitches: none over 400 um through buffers (the longest 265.6 um routed, none over 300 um).
+- Global route without overflow; pins and outline equal to release 1.1's (`make lef-pins`), and
+  the abstract LEF byte for byte release 1.2's.
 - Spare cells: 32 clusters of 35 cells (13,296 um2), a change of release 1.1's size within 379.7 um
   of any point of the band (bound 400 um; `doc/spares.rst`, `doc/spare_positions.rst`); structure,
   equivalence and LVS pass with them.
@@ -154,21 +173,32 @@ Closed (targets of the design note met):
   bench-probes`), all open in shift mode; `make reset-random` passes 40 seeds.
 - Gate-level simulation 24 of 24, equivalence 6 of 6, `rtl` 7 of 7, coverage 98.76% of lines and
   97.68% of branches, mutants 28 of 30 and 17 of 20, DRC without marker, LVS clean (12 of 12), IR
-  drop 0.107% (1.283 mV).
+  drop 0.108% (1.300 mV).
 
 Open:
 
-- Global placement ends at a weighted congestion of 1.0007, not below 1.0 (1.1: 1.166, giving up),
-  after three attempts: with every layer's capacity in full the placer's figure still ends at
-  1.0002, so the floor is not the cells' density (`runs/congestion.rst`). The global route has no
-  overflow. In `signoff/pending` as the project's own row; sign-off does not judge it.
+- Global placement ends at a weighted congestion of 1.0004, not below 1.0 (1.1: 1.166, giving up;
+  1.2: 1.0007), after three attempts in release 1.2: with every layer's capacity in full the
+  placer's figure still ended at 1.0002, so the floor is not the cells' density
+  (`runs/congestion.rst`). The global route has no overflow. In `signoff/pending` as the project's
+  own row; sign-off does not judge it.
+- The worst setup path at slow in functional mode is a stitch: `scan_in[0]` to
+  `u_resets/u_sync_core/stage1_n` SCD, +0.925 ns, against +0.980 ns on the worst functional
+  endpoint (`u_mem_xfa/rdata_o[11]`, the SRAM read path; `runs/timing_functional_eco.txt`). The
+  chains' first stitches kept release 1.2's slack (+0.92 to +1.09 ns, against +0.89 to +1.06);
+  the functional worst moved from +0.800 to +0.980 ns. Each first stitch is a port path to a
+  clk_core flop whose hold margin at fast sets its delay cells, which leaves it about 1.0 ns of
+  setup at slow at best (`runs/release_1_2_1.rst`, Worst paths and scan stitches). The design
+  note's aim had two attempts and is missed here by 0.055 ns; in `signoff/pending` as the
+  project's own row. In shift mode the worst path is `rst_cfg_n` to its synchroniser.
 - Mutant survivors 20, 21 (all) and 91, 97, 106 (control); 91 and 104, in the new gate enables,
   fail `make bench-probes` (doc/verification.rst, Release 1.2).
 
 ## Release history
 
-Releases 1.1, 1.0.1 and 1.0, each with its commit and tag, what it contains and what stayed open,
-are in `doc/releases.rst`. Each is built from its own commit (`git checkout v1.1 && make signoff`).
+Releases 1.2, 1.1, 1.0.1 and 1.0, each with its commit and tag, what it contains and what stayed
+open, are in `doc/releases.rst`. Each is built from its own commit (`git checkout v1.2 && make
+signoff`).
 
 ## Documents
 
@@ -189,58 +219,60 @@ are in `doc/releases.rst`. Each is built from its own commit (`git checkout v1.1
 - `doc/eco_1_1.rst`: the plan of release 1.1's functional ECO and its targets.
 - `doc/verification.rst`: the bench runs and the project's own checks.
 - `doc/integration.rst`: clocks, resets, power and scan for the chip.
-- `doc/releases.rst`: the release history: releases 1.1, 1.0.1 and 1.0.
+- `doc/releases.rst`: the release history: releases 1.2, 1.1, 1.0.1 and 1.0.
 
 ## Targets against measured results
 
-Release 1.2's targets (design note, Targets), with the specification's limits that every release
-is held to. "fourth build" is the fourth release build of `runs/release_1_2.rst`: a fresh clone of
-a58501c with an empty build folder, `make views-build`, then `make signoff` at a680959 (which adds
-only the views and reports that the build wrote and the pending list), on 8 threads; "first build"
-and "third build" are earlier release builds of the same record. Release 1.1's figures against the same limits are in `doc/releases.rst`.
+Release 1.2's targets (design note, Targets), which release 1.2.1 is held to, with the
+specification's limits that every release is held to. "1.2.1 build" is the release build of
+`runs/release_1_2_1.rst`: a fresh clone of e7272a2 with an empty build folder, `make
+views-build`, then `make signoff` and `make release` at a3600d5 (which adds only the views and
+reports that the build wrote), on 8 threads. Release 1.2's figures are in `runs/release_1_2.rst`,
+release 1.1's against the same limits in `doc/releases.rst`.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| power over the window of sustained records, typical (`power_mw`, 338,407.5 to 934,537.5 ns) | at most 38.5 mW (release 1.1: 44.226 mW) | 35.456 mW (80% of 1.1's) | fourth build |
-| power over the whole workload run, typical (`make power-whole-run`) | reported (release 1.1: 31.392 mW) | 23.283 mW | fourth build |
-| cell area, spare cells and clock gates included (`cell_area_um2`) | at most 639,110 um2 | 612,498 um2 | fourth build |
-| setup slack, functional mode, slow / typical / fast | at least +0.225 / +1.019 / +1.434 ns | +0.800 / +1.392 / +1.687 ns | fourth build |
-| setup slack, shift mode, slow / typical / fast | at least 4.497 / 4.690 / 4.806 ns | 4.538 / 4.712 / 4.818 ns | fourth build |
-| hold slack, functional mode, slow / typical / fast | at least +0.161 / +0.099 / +0.068 ns | +0.260 / +0.198 / +0.112 ns | fourth build |
-| hold slack, shift mode, slow / typical / fast | at least 0.305 / 0.166 / 0.081 ns | 0.351 / 0.206 / 0.117 ns | fourth build |
-| clock-gating checks at the gates' enables, both modes, every corner | no negative slack | no negative slack (sign-off's slack check, 36 of 36 items) | fourth build |
-| longest scan stitch, through buffers (`make functional-paths`) | at most 400 um; the worst setup path at slow in either mode not a stitch | 310.4 um routed, 1 over 300 um; the worst setup path at slow is `u_deconvolver/backward_high[0][89]` (0.800 ns) in functional mode, the first stitches from 0.89 ns; `rst_cfg_n` to its synchroniser in shift mode | fourth build |
-| routed clock wire on Metal4 and Metal5 | at least 95% | 99.8% on the ECO database (`flow/clock_layers.py`), 99.6% after the detailed route | fourth build |
-| weighted congestion at the end of global placement | below 1.0, without giving up | 1.0007, without giving up: missed after three attempts (pending; `runs/congestion.rst`) | first, third and fourth builds (the same global placement) |
-| global route overflow | none | none | fourth build |
-| spare cells | a 36-cell change of 1.1's mix within 400 um anywhere in the band (`make spares-check`) | 32 clusters of 35 cells, 379.7 um at worst over the band; spares check passes in CI | first build (the spares stage is unchanged since); CI |
-| outline and pins (`make lef-pins`) | equal to release 1.1's abstract | equal (155 pins) | fourth build |
-| bench on the RTL, design.json's runs | all pass, on the RTL and the synthesised and routed netlists | 16 of 16 runs; gate-level 24 of 24 | fourth build |
-| record interval, sustained | 16,368 clk_core cycles or less | 16,368 cycles | fourth build |
-| record start to first chip | 4 cycles or less | 2 cycles | fourth build |
-| start latency spread over the four counter phases | 0 | 0 | fourth build |
-| deconvolver depth | 40 cycles or less | 28 cycles | fourth build |
-| resets from random power-up states (`make reset-random`, seeds 1 to 40) | every register at its reset value | 80 of 80 runs pass | fourth build |
-| every clock gate open in shift, and closing when its bank is idle (`make bench-probes`) | all runs pass | 12 of 12 runs pass, 58 clock gates | fourth build |
-| line and branch coverage | 90% each | 98.76% / 97.68% | fourth build |
-| mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 17 of 20 (survivors 20, 21, 91, 97, 106) | fourth build |
-| cell count (estimate) | about 32,000 | 30,641 logic cells placed; 36,157 synthesised with ABC's buffers and ties | fourth build |
-| cell ceiling | 64,000 | 36,157 synthesised | fourth build |
-| setup at placement, slow corner, ideal clocks | within 5% of each period | no negative slack: worst +0.932 ns (clk_core, the deconvolver's divider), shift 14.345 ns (`flow/report.tcl` run by hand on the placed database, `runs/timing_place_func_release_1_2.txt`, `runs/timing_place_shift_release_1_2.txt`; `make report` is not part of `make signoff`) | fourth build |
-| setup and hold after routing, both modes, slow, typical and fast with OCV | no negative slack | no negative slack: worst setup +0.800 ns, worst hold +0.112 ns | fourth build |
-| slew, capacitance, fanout | Liberty and SDC limits | met (sign-off's electrical check, 19 of 19) | fourth build |
-| clock slew at register clock pins (sign-off's `clocks`) | 150 ps at typical | met (sign-off's clocks check, 16 of 16 items; its clock_slew_ps figure 101.1 ps); 152.93 ps on the two phase-counter flops in the third build | fourth build |
-| insertion from the clk_smp pin, slow | 2.7 ns (clk_smp sinks), 3.0 ns (divided) | 2.329 ns (clk_smp), 2.805 ns (clk_core), 2.590 ns (clk_cfg), 2.472 ns (SRAM pins) | fourth build |
-| skew within each domain, every corner | 0.6 ns or less | clk_core 0.483 ns, clk_cfg 0.154, clk_smp 0.097 at slow; typical and fast pass | fourth build |
-| cross-domain arrival difference, every corner | 0.6 ns or less | 0.346 ns at slow (scan pins), 0.306 ns (data pins); typical and fast pass | fourth build |
-| SRAM clock pins ahead of their registers (plan) | 0.1 to 0.3 ns at slow | every pin within | fourth build |
-| outline (goals of the limits) | die area at most 3,792,577 um2; width / height 1.49 to 1.51 | 3,792,577 um2, 1.498 | fourth build |
-| utilization | 56% at synthesis (outline set at freeze) | 60.1% of the core after routing (sign-off's placement check) | fourth build |
-| layers | Metal1 to Metal5 and TopMetal1, nothing on TopMetal2 | met (sign-off's routing and grid checks) | fourth build |
-| static IR drop | 3% or less per rail | 0.107% (1.283 mV) | fourth build |
-| DRC and LVS | no marker | DRC no marker, LVS clean | fourth build |
-| hand-off views | read back | LEF check and six model checks pass (278 slacks each) | fourth build |
-| scan flush on the routed netlist (`make scan-flush`) | every chain shifts its pattern in its length | 8 chains of 403 to 450 flops shift a 514-bit pattern | fourth build |
+| power over the window of sustained records, typical (`power_mw`, 338,407.5 to 934,537.5 ns) | at most 38.5 mW (release 1.1: 44.226 mW) | 35.381 mW (80% of 1.1's) | 1.2.1 build |
+| power over the whole workload run, typical (`make power-whole-run`) | reported (release 1.1: 31.392 mW) | 23.207 mW | 1.2.1 build |
+| cell area, spare cells and clock gates included (`cell_area_um2`) | at most 639,110 um2 | 612,313 um2 | 1.2.1 build |
+| setup slack, functional mode, slow / typical / fast | at least +0.225 / +1.019 / +1.434 ns | +0.925 / +1.411 / +1.696 ns | 1.2.1 build |
+| setup slack, shift mode, slow / typical / fast | at least 4.497 / 4.690 / 4.806 ns | 4.536 / 4.710 / 4.817 ns | 1.2.1 build |
+| hold slack, functional mode, slow / typical / fast | at least +0.161 / +0.099 / +0.068 ns | +0.214 / +0.188 / +0.113 ns | 1.2.1 build |
+| hold slack, shift mode, slow / typical / fast | at least 0.305 / 0.166 / 0.081 ns | 0.345 / 0.202 / 0.119 ns | 1.2.1 build |
+| clock-gating checks at the gates' enables, both modes, every corner | no negative slack | no negative slack (sign-off's slack check, 36 of 36 items) | 1.2.1 build |
+| longest scan stitch, through buffers (`make functional-paths`) | at most 400 um; the worst setup path at slow in either mode not a stitch | 265.6 um routed, none over 300 um (met); the worst setup path at slow in functional mode is the first stitch of chain 0, `scan_in[0]` to `u_resets/u_sync_core/stage1_n` SCD (+0.925 ns), against +0.980 ns on the worst functional endpoint: missed by 0.055 ns (pending); `rst_cfg_n` to its synchroniser in shift mode | 1.2.1 build |
+| routed clock wire on Metal4 and Metal5 | at least 95% | 99.8% on the ECO database (`flow/clock_layers.py`), 99.0% after the detailed route | 1.2.1 build |
+| weighted congestion at the end of global placement | below 1.0, without giving up | 1.0004, without giving up: missed after three attempts (pending; `runs/congestion.rst`) | 1.2.1 build (three attempts in release 1.2) |
+| global route overflow | none | none | 1.2.1 build |
+| spare cells | a 36-cell change of 1.1's mix within 400 um anywhere in the band (`make spares-check`) | 32 clusters of 35 cells, 379.7 um at worst over the band; spares check passes | 1.2.1 build; CI |
+| outline and pins (`make lef-pins`) | equal to release 1.1's abstract | equal (155 pins) | 1.2.1 build |
+| bench on the RTL, design.json's runs | all pass, on the RTL and the synthesised and routed netlists | 16 of 16 runs; gate-level 24 of 24 | 1.2.1 build |
+| `STATUS.BUSY` through `rst_core_n` over a cut record's beat (`reset_core`, `busy_through_cut`) | `STATUS` 6 in the reset, 2 after it, 0 after the closing beat | passes; fails on release 1.2's RTL | 1.2.1 build; `tests/probes/run.py` on e7272a2 and on 80c760e's RTL |
+| record interval, sustained | 16,368 clk_core cycles or less | 16,368 cycles | 1.2.1 build |
+| record start to first chip | 4 cycles or less | 2 cycles | 1.2.1 build |
+| start latency spread over the four counter phases | 0 | 0 | 1.2.1 build |
+| deconvolver depth | 40 cycles or less | 28 cycles | 1.2.1 build |
+| resets from random power-up states (`make reset-random`, seeds 1 to 40) | every register at its reset value | 80 of 80 runs pass | 1.2.1 build |
+| every clock gate open in shift, and closing when its bank is idle (`make bench-probes`) | all runs pass | 12 of 12 runs pass, 58 clock gates | 1.2.1 build |
+| line and branch coverage | 90% each | 98.76% / 97.68% | 1.2.1 build |
+| mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 17 of 20 (survivors 20, 21, 91, 97, 106) | 1.2.1 build |
+| cell count (estimate) | about 32,000 | 30,632 logic cells placed; 36,150 synthesised with ABC's buffers and ties | 1.2.1 build |
+| cell ceiling | 64,000 | 36,150 synthesised | 1.2.1 build |
+| setup at placement, slow corner, ideal clocks | within 5% of each period | no negative slack: worst +0.854 ns (clk_core), shift 14.500 ns (`flow/report.tcl` run by hand on the placed database, `runs/timing_place_func_release_1_2_1.txt`, `runs/timing_place_shift_release_1_2_1.txt`; `make report` is not part of `make signoff`) | 1.2.1 build |
+| setup and hold after routing, both modes, slow, typical and fast with OCV | no negative slack | no negative slack: worst setup +0.925 ns, worst hold +0.113 ns | 1.2.1 build |
+| slew, capacitance, fanout | Liberty and SDC limits | met (sign-off's electrical check, 19 of 19) | 1.2.1 build |
+| clock slew at register clock pins (sign-off's `clocks`) | 150 ps at typical | met (sign-off's clocks check, 16 of 16 items; its clock_slew_ps figure 112.1 ps) | 1.2.1 build |
+| insertion from the clk_smp pin, slow | 2.7 ns (clk_smp sinks), 3.0 ns (divided) | 2.238 ns (clk_smp), 2.762 ns (clk_core), 2.693 ns (clk_cfg), 2.364 ns (SRAM pins) | 1.2.1 build |
+| skew within each domain, every corner | 0.6 ns or less | clk_core 0.472 ns, clk_cfg 0.303, clk_smp 0.110 at slow; typical and fast pass | 1.2.1 build |
+| cross-domain arrival difference, every corner | 0.6 ns or less | 0.450 ns at slow (scan pins), 0.358 ns (data pins); typical and fast pass | 1.2.1 build |
+| SRAM clock pins ahead of their registers (plan) | 0.1 to 0.3 ns at slow | every pin within | 1.2.1 build |
+| outline (goals of the limits) | die area at most 3,792,577 um2; width / height 1.49 to 1.51 | 3,792,577 um2, 1.498 | 1.2.1 build |
+| utilization | 56% at synthesis (outline set at freeze) | 60.1% of the core after routing (sign-off's placement check) | 1.2.1 build |
+| layers | Metal1 to Metal5 and TopMetal1, nothing on TopMetal2 | met (sign-off's routing and grid checks) | 1.2.1 build |
+| static IR drop | 3% or less per rail | 0.108% (1.300 mV) | 1.2.1 build |
+| DRC and LVS | no marker | DRC no marker, LVS clean | 1.2.1 build |
+| hand-off views | read back | LEF check and six model checks pass (278 slacks each) | 1.2.1 build |
+| scan flush on the routed netlist (`make scan-flush`) | every chain shifts its pattern in its length | 8 chains of 403 to 448 flops shift a 512-bit pattern | 1.2.1 build |
 
 `KERNEL_TAPS` was set from the first synthesis: with 6 taps the block synthesised to 37,162
 logic cells (43,769 with ABC's buffers and ties), and each tap costs about 3,500 cells in the
@@ -257,7 +289,7 @@ Verilator 5, Icarus Verilog, KLayout, Python 3 with pytest, and the IHP SG13G2 k
 
 ## Use
 
-`make signoff` builds release 1.2 from synthesis to the hand-off views and signs it off; `make
+`make signoff` builds release 1.2.1 from synthesis to the hand-off views and signs it off; `make
 release` then runs the release bars on the same build. Only `SIGNOFF PASS` is signed off.
 
 The test command, which CI runs through `.ci/run`:
@@ -296,15 +328,18 @@ netlist, `functional-paths` and the digest table), each whatever the others give
 the end if any failed; `make release` runs the release bars on the same build; `make correlation`
 puts the flow's timing beside the last whole sign-off run's (`runs/correlation.rst`); `make
 record RUN=name` adds a row to `runs/runs.csv`. On this machine, on 8 threads and from an empty
-build folder, release 1.2's `make views-build` took 47 minutes, `make signoff` then 32 and `make release` 13 (the fourth release build, runs/release_1_2.rst).
+build folder, release 1.2.1's `make views-build` took 43 minutes, `make signoff` then 32 and
+`make release` 13 (the release build, runs/release_1_2_1.rst).
 
 ## Open items
 
 What fails stands in `signoff/pending`, a row each with its reason; sign-off reads the list.
-Release 1.2 has one row, the project's own (key `own:`): the weighted congestion at the end of
-global placement, a target of the design note missed after three attempts (`runs/congestion.rst`);
-it was not relaxed. No sign-off check has a row. `tb/pending` does not exist. The other
-weaknesses are listed under Release 1.2, Closed and open.
+Release 1.2.1 has two rows, both the project's own (key `own:`), which sign-off does not judge:
+the weighted congestion at the end of global placement, a target of the design note missed after
+three attempts (`runs/congestion.rst`), and the aim that the worst setup path at slow be no
+stitch, missed in the 1.2.1 build after two attempts (`runs/release_1_2_1.rst`). Neither was
+relaxed. No sign-off check has a row. `tb/pending` does not exist. The other weaknesses are listed
+under Closed and open.
 
 ## What was not checked
 
@@ -316,14 +351,16 @@ was not checked, gives the detail and release 1.0's figures):
   fills the block and checks density.
 - The kit's extra DRC rules in the release run: `--release` runs 590 rules and leaves the extra
   ones out for a design of over 10,000 cells. Release 1.1's whole run ran all 862 on the same
-  GDS, with no marker, and so did release 1.2's `make signoff` (862 rules, no marker).
+  GDS, with no marker, and so did the `make signoff` runs of release 1.2 and 1.2.1 (862 rules, no
+  marker).
 - The inside of the SRAMs: DRC and LVS take the kit's three SRAM macros as black boxes and check
   only their pins and the spacing and shorts to their metal.
 - Equivalence is not a full proof: the RTL-to-netlist check of releases 1.0.1 and 1.1 proved
   3,288 of 3,364 register next states and left 76 of 11,948 compare points undecided (adder and
   divider bits of the deconvolver), which rest on 64 random runs of 20,000 cycles; release 1.2's
-  figures are the same: 3,288 of 3,364 and 76 of 11,948 (release build). Both equivalence checks
-  compare functional mode only.
+  figures are the same: 3,288 of 3,364 and 76 of 11,948 (release build), and release 1.2.1's
+  3,290 of 3,364 and 74 of 11,948 (release build). Both equivalence checks compare functional mode
+  only.
 - SRAM models: the kit gives every macro slow, typical and fast Liberty files, and none looks
   scaled from typical. Their fast corner is at -55 C while the cells' is at -40 C, so every
   fast-corner figure at an SRAM pin is an estimate, the 0.068 ns hold margin of releases 1.0.1
