@@ -296,7 +296,7 @@ CLOCK_LAYERS := openroad -threads 1 -python -exit flow/clock_layers.py
 
 global-route: cts
 	@$(STAGE) --stamp $(STAMPS)/global_route --log $(LOGS)/5_1_global_route.log \
-	  --inputs $(RESULTS)/4_cts.odb $(SDC) flow/global_route.tcl flow/clock_leaf_route.tcl flow/parasitics.tcl \
+	  --inputs $(RESULTS)/4_cts.odb $(SDC) flow/global_route.tcl flow/macro_diodes.tcl flow/clock_leaf_route.tcl flow/parasitics.tcl \
 	  flow/timing_summary.tcl flow/clock_layers.py $(LIBRARIES) \
 	  --settings MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_ROUTING_LAYER --outputs $(RESULTS)/5_1_grt.odb $(RESULTS)/route.guide \
 	  -- sh -c '$(ROUTE_ENV) $(OPENROAD) flow/global_route.tcl && \
@@ -386,7 +386,7 @@ define eco_pass
 for round in $(ECO_ROUNDS); do \
   mode=$${round%/*}; corner=$${round#*/}; output=$(RESULTS)/7_eco$(1)_$${mode}_$$corner.odb; \
   $(STAGE) --stamp $(STAMPS)/eco$(1)_$${mode}_$$corner --log $(LOGS)/7_eco$(1)_$${mode}_$$corner.log \
-    --inputs $$input constraints/$$mode.sdc constraints/environment.sdc flow/eco.tcl flow/parasitics.tcl flow/clock_latency.tcl flow/netlist_edit.tcl flow/scan_stitch.tcl \
+    --inputs $$input constraints/$$mode.sdc constraints/environment.sdc flow/eco.tcl flow/macro_diodes.tcl flow/parasitics.tcl flow/clock_latency.tcl flow/netlist_edit.tcl flow/scan_stitch.tcl \
     flow/timing_summary.tcl $(LIBRARIES) --settings MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_ROUTING_LAYER --outputs $$output \
     -- env MODE=$$mode MODE_SDC=constraints/$$mode.sdc CORNER=$$corner ECO_INPUT=$$input ECO_OUTPUT=$$output \
     ECO_PASS=$(1) REPORTS_DIR=$(REPORTS) $(OPENROAD) flow/eco.tcl || exit 1; \
@@ -655,6 +655,27 @@ functional-paths:
 	@sed -n 4,10p $(FUNCTIONAL_OUT)
 	@grep -E '^[0-9]+ scan stitches|^PASS' $(FUNCTIONAL_OUT)
 
+# ANTENNAS IN THE GDS
+# The antenna ratios of the ECO GDS with the metal and gates inside the SRAMs, which check_antennas
+# and sign-off's antenna check do not see, by the kit's KLayout deck with a driver or diode counted
+# only from the metal layer that joins it (flow/antenna_gds.sh); the report names the instance under
+# each flagged gate. It takes over half an hour. antenna-case runs the same check on the two layouts of
+# tests/cases/antenna_case.py and fails unless it fails on the one without a diode and passes on the
+# other.
+.PHONY: antenna-gds antenna-case
+
+ANTENNA_GDS ?= $(ECO)/hinterland_lwr.gds
+ANTENNA_DB ?= $(ECO)/hinterland_lwr.odb
+ANTENNA_OUT ?= runs/antenna_gds.txt
+ANTENNA_THREADS ?= 4
+
+antenna-gds:
+	env ANTENNA_THREADS=$(ANTENNA_THREADS) flow/antenna_gds.sh $(ANTENNA_GDS) hinterland_lwr $(CHECKS_WORK)/antenna_gds \
+	  $(ANTENNA_OUT) $(ANTENNA_DB)
+
+antenna-case:
+	tests/antenna/run.sh $(CHECKS_WORK)/antenna_case
+
 # SIGN-OFF
 .PHONY: power-sources signoff release digests
 
@@ -683,6 +704,7 @@ SIGNOFF_LOGS := build/signoff/logs
 
 signoff: views-build power-sources
 	@mkdir -p $(SIGNOFF_LOGS); failed=""; \
+	$(MAKE) --no-print-directory antenna-gds > $(SIGNOFF_LOGS)/antenna_gds.log 2>&1 & antenna=$$!; \
 	signoff run signoff/hinterland_lwr.toml -j 8 --record > $(SIGNOFF_LOGS)/signoff.log 2>&1 || failed="$$failed sign-off"; \
 	cat $(SIGNOFF_LOGS)/signoff.log; \
 	$(MAKE) --no-print-directory views-check || failed="$$failed views-check"; \
@@ -695,6 +717,8 @@ signoff: views-build power-sources
 	$(MAKE) --no-print-directory scan-flush SCAN_NETLIST=$(ECO)/hinterland_lwr.v || failed="$$failed scan-flush"; \
 	$(MAKE) --no-print-directory functional-paths || failed="$$failed functional-paths"; \
 	$(MAKE) --no-print-directory digests || failed="$$failed digests"; \
+	wait $$antenna || failed="$$failed antenna-gds"; \
+	cat $(SIGNOFF_LOGS)/antenna_gds.log; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: the sign-off run and all own checks passed"
 

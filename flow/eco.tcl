@@ -344,6 +344,13 @@ timing_summary "After the ECO round, calibrated placement estimates on changed n
 close $summary
 report_check_types -max_slew -max_capacitance -violators > $::env(REPORTS_DIR)/eco_${round}_after.rpt
 
+# MACRO DIODES
+# Buffers at SRAM pins and cells that the repairs put ahead of SRAM inputs or
+# behind SRAM outputs change the nets beside the SRAMs: the diodes follow
+# (flow/macro_diodes.tcl) and are legalised with the other new cells.
+source $::env(FLOW_DIR)/macro_diodes.tcl
+macro_diodes $block $round
+
 # LEGALISATION
 # Only new and resized cells move: the others are locked around the placer.
 proc resized_or_new {inst} {
@@ -355,6 +362,7 @@ set violations [legalise_cells $block resized_or_new]
 if {$violations > 0} {
   utl::error FLW 80 "$violations placement violations after the ECO round"
 }
+check_macro_diodes $block $round
 
 # CHANGED NETS
 # Nets on new, resized or moved cells and nets whose pins changed lose their

@@ -39,7 +39,17 @@ set_false_path -hold -from [get_clocks {clk_core_o clk_cfg_o}]
 set_false_path -hold -to [get_clocks {clk_core_o clk_cfg_o}]
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -verbose
 repair_timing -hold -hold_margin 0.05 -verbose
+
+# MACRO DIODES
+# After the last repair: a diode beside each SRAM input pin and each gate
+# that an SRAM output drives (flow/macro_diodes.tcl), legalised with the
+# other cells and joined to the supplies.
+source $::env(FLOW_DIR)/macro_diodes.tcl
+set block [ord::get_db_block]
+macro_diodes $block grt
 detailed_placement
+global_connect
+check_macro_diodes $block grt
 
 # GLOBAL ROUTE AGAIN
 # The whole design, about a quarter of a minute: the incremental route after

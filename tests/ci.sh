@@ -32,6 +32,7 @@ check reset-random make reset-random
 check bench-probes make bench-probes
 check scan-flush make scan-flush
 check spares make spares-check
+check antenna-case make antenna-case
 
 [ -n "$failures" ] && echo "ci: failed:$failures"
 echo "ci: $passed passed, $failed failed"
