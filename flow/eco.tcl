@@ -113,15 +113,11 @@ if {$mode eq "func" && $corner eq "slow"} {
   }
   set delay_master [[ord::get_db] findMaster sg13g2_buf_1]
   # The buffer takes the input of the delay cell CELL, which drives it.
-  # The names of the nets that the steps below change.
-  set advance_nets {}
   proc sram_clock_bypass {buffer cell} {
-    global advance_nets
     set input_net [[$cell findITerm A] getNet]
     [$buffer findITerm A] disconnect
     [$buffer findITerm A] connect $input_net
     est::estimate_parasitic_net [sta::find_net [$input_net getName]]
-    lappend advance_nets [$input_net getName]
   }
   foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} {
@@ -170,7 +166,6 @@ if {$mode eq "func" && $corner eq "slow"} {
           $cell setPlacementStatus PLACED
           est::estimate_parasitic_net [sta::find_net [$feed getName]]
           est::estimate_parasitic_net [sta::find_net [$net getName]]
-          lappend advance_nets [$feed getName] [$net getName]
           if {$mean - [clock_rise $name] < $low} {
             sram_clock_bypass $buffer $cell
             odb::dbInst_destroy $cell
@@ -187,26 +182,6 @@ if {$mode eq "func" && $corner eq "slow"} {
         $name [expr {$before * 1e9}] [expr {$low * 1e9}] [expr {$high * 1e9}] \
         [expr {[llength $steps] ? [join $steps " "] : "unchanged"}] [expr {$after * 1e9}]]
     }
-  }
-  # The parasitics are set up again as at the start of the round, from this
-  # round's extraction, and the nets that the steps changed are estimated
-  # by placement again. Without this, repair_design stopped with EST-0104
-  # (inconsistent parasitics state) in the second pass of a build where a
-  # step took off the cell that the first pass had added. The extraction is
-  # read back, not run again: in one session a second extraction came out
-  # without adjust_rc's corner factor (0.0595 pF against 0.0666 pF on the
-  # first net at slow).
-  if {[llength $advance_nets] > 0} {
-    estimate_parasitics -placement
-    read_spef -corner $corner $::env(REPORTS_DIR)/eco_$round.spef
-    set estimated 0
-    foreach name [lsort -unique $advance_nets] {
-      if {[$block findNet $name] ne "NULL"} {
-        est::estimate_parasitic_net [sta::find_net $name]
-        incr estimated
-      }
-    }
-    utl::info FLW 157 "SRAM clock advance: parasitics read back from this round's extraction, $estimated changed nets estimated"
   }
 }
 
@@ -277,7 +252,7 @@ proc chain_ends {k} {
   set endpoint ""
   while {$endpoint eq ""} {
     set loads {}
-    foreach iterm [$net getITerms] {
+    foreach iterm [stitch_iterms $net] {
       if {[$iterm isInputSignal]} {
         lappend loads $iterm
       }
@@ -304,7 +279,7 @@ proc chain_ends {k} {
   set cells {}
   while {1} {
     set driver [$net getFirstDriverInst]
-    if {$driver eq "NULL" || ![stitch_cell $driver] || [$net getITermCount] != 2} {
+    if {$driver eq "NULL" || ![stitch_cell $driver] || [llength [stitch_iterms $net]] != 2} {
       break
     }
     lappend cells $driver
@@ -329,6 +304,33 @@ if {$::env(ECO_PASS) == 1 && $mode eq "func" && $corner eq "slow"} {
     }
   }
   utl::info FLW 172 "$stripped buffers and delay cells taken off the scan chains' first and last stitches"
+}
+
+# PARASITICS AGAIN
+# Where the steps above changed nets (SRAM pin buffers, the SRAM clock
+# advance, the chain ends' cells), the parasitics are set up again as at the
+# start of the round, from this round's extraction, and every net whose pins
+# changed is estimated by placement after it. Without this, repair_design
+# stopped with EST-0104 (inconsistent parasitics state) in the second pass
+# of a build where the clock advance took off the cell that the first pass
+# had added, with no SRAM pin buffer ahead of it. The extraction is read
+# back, not run again: in one session a second extraction came out without
+# adjust_rc's corner factor (0.0595 pF against 0.0666 pF on the first net
+# at slow). Read back, it holds the changed nets as they were (STA-1650 and
+# STA-1651 warnings), so those are estimated after it.
+set changed_nets {}
+foreach net [$block getNets] {
+  if {![$net isSpecial] && !([info exists pins([$net getName])] && $pins([$net getName]) eq [net_pins $net])} {
+    lappend changed_nets [$net getName]
+  }
+}
+if {[llength $changed_nets] > 0} {
+  estimate_parasitics -placement
+  read_spef -corner $corner $::env(REPORTS_DIR)/eco_$round.spef
+  foreach name $changed_nets {
+    est::estimate_parasitic_net [sta::find_net $name]
+  }
+  utl::info FLW 157 "parasitics read back from this round's extraction, [llength $changed_nets] changed nets estimated"
 }
 repair_design -slew_margin 30 -cap_margin 30 -verbose
 set chain_hold 0

@@ -53,6 +53,18 @@ proc is_first_stage {inst} {
 # The net that chain K starts from: the output of the scan_in[K] port buffer
 # where there is one, else the port's own net. The pin that chain K ends on:
 # the input of the scan_out[K] port buffer, else the port itself.
+# The instance terminals on NET other than antenna diodes' (repair_antennas
+# and flow/macro_diodes.tcl put sg13g2_antennanp cells on nets, the scan
+# ports' nets among them): a diode is no load of a stitch.
+proc stitch_iterms {net} {
+  set iterms {}
+  foreach iterm [$net getITerms] {
+    if {[[[$iterm getInst] getMaster] getType] ne "CORE_ANTENNACELL"} {
+      lappend iterms $iterm
+    }
+  }
+  return $iterms
+}
 proc chain_head {k} {
   set bterm [[ord::get_db_block] findBTerm "scan_in\[$k\]"]
   if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
@@ -61,7 +73,7 @@ proc chain_head {k} {
   set net [$bterm getNet]
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
-    if {[$iterm isInputSignal] && [string match sg13g2_buf_* [[$inst getMaster] getName]] && [$net getITermCount] == 1} {
+    if {[$iterm isInputSignal] && [string match sg13g2_buf_* [[$inst getMaster] getName]] && [llength [stitch_iterms $net]] == 1} {
       return [list [[$inst findITerm X] getNet] $inst]
     }
   }
@@ -73,7 +85,7 @@ proc chain_tail {k} {
     utl::error FLW 71 "scan_out\[$k\] is missing or unconnected"
   }
   set driver [[$bterm getNet] getFirstDriverInst]
-  if {$driver ne "NULL" && [string match sg13g2_buf_* [[$driver getMaster] getName]] && [[$bterm getNet] getITermCount] == 1} {
+  if {$driver ne "NULL" && [string match sg13g2_buf_* [[$driver getMaster] getName]] && [llength [stitch_iterms [$bterm getNet]]] == 1} {
     return [list [$driver findITerm A] $driver]
   }
   return [list $bterm ""]
