@@ -99,7 +99,15 @@ utl::info FLW 82 "buffers at $sram_outputs SRAM outputs and $sram_inputs SRAM in
 # differed from them by -0.01 to +0.13 ns per pin, more than the plan's range
 # allows for. A pin too late loses the delay cell nearest its buffer; a pin too
 # early gains an sg13g2_buf_1 ahead of its buffer, unless that brings it under
-# the lower bound; three steps at most.
+# the lower bound; three steps at most. Steps are taken in the first pass only;
+# the second pass reports each pin's advance on the first pass's route. A
+# step changes the net that feeds the pin's buffer, which can be a root clock
+# net (clknet_0_clk_core_regs), and a changed net is estimated by placement
+# until the next route: in the second pass of a release 1.2.2 build, a step
+# on u_mem_acc0's A_CLK left that root net estimated for the remaining
+# rounds, which read u_mem_acc1's B_CLK 0.143 ns earlier at fast than the
+# final route gave, and functional hold at fast ended at 0.008 ns on
+# u_mem_acc1/u_macro/B_DIN[20] against the round's margin of 0.108 ns.
 set sram_clock_steps 0
 if {$mode eq "func" && $corner eq "slow"} {
   sta::worst_slack_cmd max
@@ -137,7 +145,8 @@ if {$mode eq "func" && $corner eq "slow"} {
       set high [expr {min(0.25e-9, $mean - $latest + 0.57e-9)}]
       set before [expr {$mean - [clock_rise $name]}]
       set steps {}
-      for {set step 0} {$step < 3} {incr step} {
+      set max_steps [expr {$::env(ECO_PASS) == 1 ? 3 : 0}]
+      for {set step 0} {$step < $max_steps} {incr step} {
         set advance [expr {$mean - [clock_rise $name]}]
         set feed [[$buffer findITerm A] getNet]
         if {$advance < $low} {
