@@ -24,6 +24,12 @@ fail() {
 }
 
 [ -f "$gds" ] || fail "missing GDS $gds"
+# KLayout takes a relative report path from the GDS's folder: every path is
+# made absolute.
+gds=$(realpath "$gds")
+work=$(realpath -m "$work")
+report=$(realpath -m "$report")
+[ -z "$database" ] || database=$(realpath "$database")
 [ -f "$deck_dir/antenna.drc" ] || fail "missing deck $deck_dir/antenna.drc"
 command -v klayout >/dev/null || fail "klayout not found"
 command -v openroad >/dev/null || fail "openroad not found"
