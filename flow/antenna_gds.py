@@ -3,8 +3,9 @@ report: each flagged gate shape with its rule, the cumulative ratio at the
 first layer where it breaks the limit and at its worst layer, its location and,
 given the layout's OpenROAD database, the instance under it. Gate shapes with
 equal ratios on every layer belong to one net piece and are listed as one
-group. Exit 0 when the deck flagged nothing, 1 otherwise; an item that cannot
-be read fails the run.
+group. Exit 0 when no net piece is over 220 on metal (ANTENNA_STAND_RATIO) or
+20 on vias, the pieces between 200 and 220 listed as standing; 1 otherwise. An
+item that cannot be read fails the run.
 
 Run by openroad -python, with ANTENNA_RDB, ANTENNA_GDS, ANTENNA_TOP,
 ANTENNA_REPORT, ANTENNA_SECONDS, ANTENNA_THREADS and ANTENNA_DB (empty for no
@@ -22,6 +23,12 @@ VIA_NAMES = ["Via1", "Via2", "Via3", "Via4", "TopVia1", "TopVia2"]
 # diode, which the strict deck applies to every net).
 METAL_LIMIT = 200.0
 VIA_LIMIT = 20.0
+# A metal ratio over the kit's limit up to this figure stands: the fault report
+# on release 1.2.1 that asked for this check lets a ratio up to 220 stand in
+# this stricter count. A net piece in that range is listed as standing, with
+# its figure; the check fails on any piece above it and on any via ratio over
+# the kit's limit.
+METAL_STAND = float(os.environ.get("ANTENNA_STAND_RATIO", "220"))
 RULE = re.compile(r"^'?(Ant\.[a-z])(?:_([A-Za-z0-9]+))?'?$")
 VALUE = re.compile(r"^\[#(\w+)\] float: (\S+)$")
 POLYGON = re.compile(r"^polygon: \((.*)\)$")
@@ -125,22 +132,32 @@ def main():
         points = sorted(group["shapes"])[0]
         x = sum(p[0] for p in points) / len(points)
         y = sum(p[1] for p in points) / len(points)
-        rows.append((first, worst_metal, worst_via, len(group["shapes"]), x, y, sorted(group["rules"])))
+        stands = worst_metal[1] <= METAL_STAND and worst_via[1] < VIA_LIMIT
+        rows.append((first, worst_metal, worst_via, len(group["shapes"]), x, y, sorted(group["rules"]), stands))
     rows.sort(key=lambda row: -(row[0][1] / row[0][2]) if row[0] else 0.0)
-    for index, (first, worst_metal, worst_via, shapes, x, y, rules) in enumerate(rows):
+    for index, (first, worst_metal, worst_via, shapes, x, y, rules, stands) in enumerate(rows):
         where = find(x, y) if index < 200 else "not looked up"
         if first:
             head = f"{first[1]:.1f} on {first[0]} against {first[2]:.0f}"
         else:
             head = "over no limit by the report's ratios"
-        lines.append(f"  {head}; worst metal {worst_metal[1]:.1f} ({worst_metal[0]}), via {worst_via[1]:.2f} ({worst_via[0]});"
-                     f" {shapes} gate shapes at ({x:.2f}, {y:.2f}) um, instance: {where}; rules {' '.join(rules)}")
-    verdict = "PASS: the deck flags no gate" if not items else f"FAIL: {len(groups)} net pieces over the limits"
+        lines.append(f"  {'STANDS' if stands else 'OVER'} {head}; worst metal {worst_metal[1]:.1f} ({worst_metal[0]}),"
+                     f" via {worst_via[1]:.2f} ({worst_via[0]}); {shapes} gate shapes at ({x:.2f}, {y:.2f}) um,"
+                     f" instance: {where}; rules {' '.join(rules)}")
+    over = sum(1 for row in rows if not row[7])
+    standing = len(rows) - over
+    if not items:
+        verdict = "PASS: the deck flags no gate"
+    elif over == 0:
+        verdict = (f"PASS with {standing} net pieces over the kit's limit of {METAL_LIMIT:.0f} and within the"
+                   f" {METAL_STAND:.0f} that may stand, listed above as STANDS")
+    else:
+        verdict = f"FAIL: {over} net pieces over {METAL_STAND:.0f} on metal or {VIA_LIMIT:.0f} on vias, {standing} standing"
     lines.append(verdict)
     with open(env["ANTENNA_REPORT"], "w") as report:
         report.write("\n".join(lines) + "\n")
     print("\n".join(lines[:5] + lines[5:25] + ([verdict] if len(lines) > 26 else [])))
-    sys.exit(0 if not items else 1)
+    sys.exit(0 if over == 0 else 1)
 
 
 main()

@@ -6,7 +6,9 @@
 # on a copy in the work folder; the kit's deck is not changed or committed.
 #   flow/antenna_gds.sh GDS TOP WORK REPORT [DATABASE]
 # DATABASE, an OpenROAD database of the same layout, names the instance under
-# each flagged gate. Exit 0 when the deck flags nothing, 1 otherwise; a deck
+# each flagged gate. Exit 0 when no net piece is over 220 on metal
+# (ANTENNA_STAND_RATIO; the report lists the pieces between the kit's 200 and
+# 220 as standing) or over 20 on vias, 1 otherwise; a deck
 # that cannot be made, a KLayout run that fails or does not reach its last
 # rule, and a report that cannot be read fail as well.
 set -u
