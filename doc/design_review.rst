@@ -6,8 +6,8 @@ the plan later. Rows R18 to R22 come from the review of the release 1.2 plan (re
 note), which also raised the target for routed clock wire on Metal4 and Metal5 from 80% to 95%,
 since pin access took only 1.2 of release 1.1's 136 mm; R23 and R24 are hazards of the release
 1.2 clock gates found on reading the design note against the specification (Clocks, Test mode)
-when these rows were written; R25 and R26 were found in the release builds of 1.2, and R27 in a
-bench case against release 1.2's RTL. Each finding below has its failing case, the fix that the specification now carries,
+when these rows were written; R25 and R26 were found in the release builds of 1.2, R27 in a
+bench case against release 1.2's RTL, and R28 in release 1.2.1's GDS. Each finding below has its failing case, the fix that the specification now carries,
 and the test or run that shows it. The state column says what has been run; a row stays open
 until its test passes on the current RTL or layout.
 
@@ -373,3 +373,23 @@ corner that a host can reach, low a budget or bookkeeping fault.
        (``tests/probes/run.py``). Release 1.2.1's release build (clone of e7272a2): the run
        passes on the RTL and, in sign-off's ``gatesim``, on the synthesised and routed
        netlists; ``make signoff`` ``SIGNOFF PASS``; closed
+   * - R28
+     - Antenna ratios at the SRAMs in the GDS: on release 1.2.1's ECO GDS, with the macros' own
+       metal and gates, four net pieces at SRAM inputs of ``u_mem_acc0`` and ``u_mem_acc1``
+       were over the kit's limit of 200 on Metal2 (240.9, 211.4, 206.3, 204.3); the first lies
+       under ``u_mem_acc0``'s pins ``B_BIST_ADDR[9]`` and ``B_ADDR[9]``, where the fault report
+       on 1aaa525 named ``B_BIST_ADDR[9]`` at 242. ``check_antennas`` and sign-off's antenna check
+       judge an SRAM pin by its abstract and passed; a driver joined to the net only on a
+       higher metal protects nothing below that layer.
+     - high
+     - A diode of its own beside every SRAM input pin and every gate that an SRAM output
+       drives, after the global-route stage's repair and after each ECO round
+       (``flow/macro_diodes.tcl``; specification, Floorplan).
+     - ``make antenna-gds`` on the ECO GDS, in ``make signoff``; ``FLW-0183`` in the
+       global-route and ECO stages.
+     - On release 1.2.1's ECO GDS (rebuilt from 1aaa525, its database equal to the release
+       build's) the check failed with the four pieces. Release 1.2.2's release build: 2,156 pins
+       with a diode each, the farthest 27.1 um; no piece at an SRAM over 200, and one piece at a
+       standard cell standing at 200.3 on Metal3, within the 220 that the fault report lets
+       stand (``signoff/pending``, ``own:antenna``); ``make signoff`` ``SIGNOFF PASS`` with every
+       own check; closed for the SRAMs

@@ -7,10 +7,11 @@ note gives what the chip must provide and what it can rely on. The views that th
 (GDS, LEF, Liberty models, netlist, SPEF and constraints) are listed in the section "Hand-off
 views" below.
 
-The sections "Release 1.2.1" and "Release 1.2" below give what the current release changes for
-the chip; their figures come from release 1.2.1's release build (a fresh clone of e7272a2,
-``make signoff`` and ``make release`` at a3600d5; run record of release 1.2.1) unless they name a
-release 1.2 build (run record of release 1.2: the first, 8e580a4, the third, fb83761, or the
+The sections "Release 1.2.2", "Release 1.2.1" and "Release 1.2" below give what the current
+release changes for the chip. Release 1.2.2's figures come from its release build (run record of
+release 1.2.2); those of the other two sections come from release 1.2.1's release build (a fresh
+clone of e7272a2, ``make signoff`` and ``make release`` at a3600d5; run record of release 1.2.1)
+unless they name a release 1.2 build (run record of release 1.2: the first, 8e580a4, the third, fb83761, or the
 fourth, a58501c). Unless a table names another
 run, every other figure here comes from release 1.0 (commit 0ebbe95,
 whole sign-off run of the fresh-clone build), called release 1.0 below. That build is a fresh
@@ -28,6 +29,37 @@ The floorplan is that of the earlier signed-off run of commit a0ac9ad (RTL f04b2
 the core, the pin positions, the supply straps and the SRAM positions of release 1.0 were
 compared with the figures that this note gave for that run and are the same, and the abstract
 LEF of release 1.0 is byte-identical to the one committed from the view run of b20cb34.
+
+Release 1.2.2
+-------------
+
+Release 1.2.2 is release 1.2.1's RTL laid out again from synthesis, with an antenna diode beside
+every SRAM input pin and every gate that an SRAM output drives (design review R28;
+specification, Floorplan). What the chip sees of it:
+
+- **Antennas inside the block.** Release 1.2.1's GDS had four net pieces at SRAM inputs over the
+  kit's antenna ratio on Metal2 when the SRAMs' own metal and gates are counted, which
+  ``check_antennas`` and sign-off's antenna check, reading the SRAMs' abstracts, did not see.
+  Release 1.2.2 has 2,156 such diodes, and ``make antenna-gds`` on its ECO GDS finds no piece at
+  an SRAM over 200; one piece at a gate of a standard-cell flop stands at 200.3 on Metal3, within
+  the 220 that the fault report on release 1.2.1 lets stand in that count (README, Open).
+- **Antennas across the block's edge.** The abstract LEF gives the block's pins no antenna
+  areas (no ``ANTENNAGATEAREA`` or ``ANTENNADIFFAREA``), so the chip's ``check_antennas`` cannot
+  judge a top-level wire into one of the block's inputs, or a top-level gate that one of its
+  outputs drives. The chip places an antenna diode beside each such input pin and beside each
+  gate that the block drives, or judges the merged GDS with an antenna deck that reads the
+  block's inside; ``make antenna-gds`` (``flow/antenna_gds.sh``) runs the kit's deck in that form
+  on any GDS and top cell.
+- **Pins, outline and constraints: nothing.** The abstract LEF is byte for byte release 1.2.1's
+  (and 1.1's), ``make lef-pins`` passes (155 pins), and the constraints are unchanged.
+- **Timing at the ports** is that of 1.2.2's Liberty models in ``views/``, each read back against
+  the flat timing in ``make signoff``. The clock arrives, at slow, at clk_core registers up to
+  2.798 ns, clk_cfg registers up to 2.724 ns and clk_smp registers up to 2.287 ns from the
+  ``clk_smp`` pin, and at the SRAM clock pins 2.298 to 2.405 ns (``make clock-report
+  CLOCK_STAGE=eco``).
+- **Power:** 35.431 mW over the window of sustained records and 23.253 mW over the whole workload
+  run at typical; static IR drop 0.109% (1.311 mV).
+- **Scan chains.** 8 chains of 403 to 448 flops between the same ports, 3,406 scan flops.
 
 Release 1.2.1
 -------------

@@ -1,15 +1,15 @@
 Release history
 ===============
 
-The releases before 1.2.1, each with its commit and tag, what it contains and what stayed open.
+The releases before 1.2.2, each with its commit and tag, what it contains and what stayed open.
 The current release is described in the README.
 
-A checkout of the repository's head builds release 1.2.1 alone. Each earlier release is built from
+A checkout of the repository's head builds release 1.2.2 alone. Each earlier release is built from
 its own commit, with the scripts, configurations and views that the commit holds::
 
-   git checkout v1.2 && make signoff && make release
+   git checkout v1.2.1 && make signoff && make release
 
-and the same with ``v1.1``, ``v1.0.1`` or ``v1.0``. Release 1.1's ECO patches (``eco/*.patch``), its
+and the same with ``v1.2``, ``v1.1``, ``v1.0.1`` or ``v1.0``. Release 1.1's ECO patches (``eco/*.patch``), its
 sign-off configuration (``signoff/hinterland_lwr_1_1.toml``), its ECO stages
 (``flow/eco_1_1_*.tcl``) and the ``eco-1.1`` targets exist only at v1.1; the paths and make
 targets named in the sections below are those of the release's commit. The frozen figures of
@@ -23,6 +23,10 @@ each release are in its run record in ``runs/``.
      - commit
      - tag
      - built from that commit by
+   * - 1.2.1
+     - 1aaa525
+     - ``v1.2.1``
+     - ``git checkout v1.2.1 && make signoff``, then ``make release`` (``runs/release_1_2_1.rst``)
    * - 1.2
      - 80c760e
      - ``v1.2``
@@ -41,6 +45,30 @@ each release are in its run record in ``runs/``.
      - ``v1.0``
      - ``git checkout v1.0 && make signoff``, then ``make release`` (``runs/release_1_0.rst``)
 
+Release 1.2.1
+-------------
+
+Release 1.2.1 is commit 1aaa525 (tag ``v1.2.1``; the views and reports of its release build are
+a3600d5, the RTL change e7272a2) and is built from that commit: ``git checkout v1.2.1 && make
+signoff``, then ``make release``. It is release 1.2 with one RTL change, laid out again from
+synthesis with release 1.2's flow: ``STATUS.BUSY`` stays 1 through ``rst_core_n`` while a cut
+record's offered beat or closing beat is still to be transferred, where release 1.2 read 0 in the
+reset and 1 after it (design review R27; interface, Report port). Its run record is
+``runs/release_1_2_1.rst``: ``make signoff`` gave ``SIGNOFF PASS hinterland_lwr: 30 passed`` with
+every own check passing and ``make release`` ``SIGNOFF PASS hinterland_lwr: 31 passed``; 35.381
+mW over the window of sustained records at typical, 612,313 um2 of cells, functional setup +0.925
+/ +1.411 / +1.696 ns and hold +0.214 / +0.188 / +0.113 ns at slow / typical / fast. Two targets
+of the design note stayed open: the weighted congestion at the end of global placement (1.0004)
+and the aim that the worst setup path at slow be no stitch (the first stitch of chain 0, +0.925
+ns, against +0.980 ns on the worst functional endpoint). Release 1.2.2 replaces it: release
+1.2.1's GDS had four net pieces at SRAM inputs over the kit's antenna ratio on Metal2, which
+sign-off's antenna check, reading the SRAMs' abstracts, did not see (design review R28).
+
+- **Release 1.2.1 rebuilt.** A clean clone of 1aaa525 in the same folder as the release build
+  (``/work/release13``), with an empty build folder and 8 threads, ran ``make eco`` for release
+  1.2.2's work (the release's ECO GDS as the failing input of ``make antenna-gds``): the ECO
+  database, DEF and netlist equal ``runs/stage_digests_release_1_2_1.txt``.
+
 Release 1.2
 -----------
 
@@ -56,7 +84,7 @@ passing and ``SIGNOFF PASS hinterland_lwr: 31 passed`` from ``make release``; 35
 window of sustained records at typical (1.1: 44.226 mW), 612,498 um2 of cells, functional setup
 +0.800 / +1.392 / +1.687 ns and hold +0.260 / +0.198 / +0.112 ns at slow / typical / fast. The
 weighted congestion at the end of global placement, 1.0007 against below 1.0, stayed open after
-three attempts. Release 1.2.1 replaces it: in 1.2, ``STATUS.BUSY`` read 0 while ``rst_core_n``
+three attempts. Release 1.2.1 replaced it: in 1.2, ``STATUS.BUSY`` read 0 while ``rst_core_n``
 was in effect and 1 after it for a record cut on the report port (design review R27).
 
 - **Release 1.2 on a second machine.** A clean build of 80c760e on a second machine of the same

@@ -1220,6 +1220,16 @@ record). The channels need no more than the halos: the TopMetal1 straps cross th
 each SRAM's own grid reaches its pins (Power grid). The floorplan stops if a channel would be
 narrower than one halo, 10 um.
 
+Every SRAM input pin has an antenna diode (``sg13g2_antennanp``) of its own beside it, in the
+first rows outside the halo, and so has every gate that an SRAM output drives. The SRAM abstracts
+give the flow's antenna check the pins' areas, but in the GDS the macros' own wire and gates are
+on the net as well, and a driver joined only on a higher metal protects nothing below it: release
+1.2.1's GDS had four net pieces at SRAM inputs over the kit's ratio on Metal2 (design review
+R28). The global-route stage places the diodes after its repair, each ECO round brings them up to
+date with its own changes, and both stop unless each such pin has its diode within 40 um
+(``flow/macro_diodes.tcl``); ``make antenna-gds`` judges the GDS with the macros' metal and
+gates.
+
 At RTL freeze (RTL of commit f04b2e3) the synthesised standard cells, 33,050 without ABC's
 buffers and the tie cells (38,831 with them), take 458,717 um2 at the slow corner, and the
 eight SRAMs 1,616,958 um2 (``make utilization``). The 56% outline is a die of 2,383.20 x

@@ -54,3 +54,5 @@ release-1.2-rebuild,b5bb024,b5bb024,signoff,make record,sign-off,38973,612498,60
 release-1.2-rebuild-release,b5bb024,b5bb024,signoff release,make record,sign-off,38973,612498,60.1,,,,,,,,,0.800,0.1125,,,,0,0,"PASS, 31 passed",13.0,make release on the same build; runs/release_1_2.rst
 release-1.2.1,e7272a2,a3600d5,signoff,make record,sign-off,38925,612313,60.1,,,,,,,,,0.925,0.1132,,,,0,0,"PASS, 30 passed",26.9,"release build of 1.2.1, make signoff; runs/release_1_2_1.rst"
 release-1.2.1-release,e7272a2,a3600d5,signoff release,make record,sign-off,38925,612313,60.1,,,,,,,,,0.925,0.1132,,,,0,0,"PASS, 31 passed",13.1,make release on the same build; runs/release_1_2_1.rst
+release-1.2.2,e7272a2,b2b791c,signoff,make record,sign-off,41122,624696,60.5,,,,,,,,,0.862,0.1073,,,,0,0,"PASS, 30 passed",34.5,"release build of 1.2.2, make signoff; runs/release_1_2_2.rst"
+release-1.2.2-release,e7272a2,b2b791c,signoff release,make record,sign-off,41122,624696,60.5,,,,,,,,,0.862,0.1073,,,,0,0,"PASS, 31 passed",18.6,make release on the same build; runs/release_1_2_2.rst
