@@ -659,9 +659,10 @@ functional-paths:
 # The antenna ratios of the ECO GDS with the metal and gates inside the SRAMs, which check_antennas
 # and sign-off's antenna check do not see, by the kit's KLayout deck with a driver or diode counted
 # only from the metal layer that joins it (flow/antenna_gds.sh); the report names the instance under
-# each flagged gate. It takes over half an hour. antenna-case runs the same check on the two layouts of
-# tests/cases/antenna_case.py and fails unless it fails on the one without a diode and passes on the
-# other.
+# each flagged gate, and lists a piece between the kit's 200 and 220 on metal as standing. It took 14
+# minutes on 4 threads here. antenna-case runs the same check on the three layouts of
+# tests/cases/antenna_case.py and fails unless it fails on the long wire without a diode, passes with
+# the diode, and passes the shorter wire as standing.
 .PHONY: antenna-gds antenna-case
 
 ANTENNA_GDS ?= $(ECO)/hinterland_lwr.gds

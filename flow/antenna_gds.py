@@ -132,7 +132,11 @@ def main():
         points = sorted(group["shapes"])[0]
         x = sum(p[0] for p in points) / len(points)
         y = sum(p[1] for p in points) / len(points)
-        stands = worst_metal[1] <= METAL_STAND and worst_via[1] < VIA_LIMIT
+        # Only a piece that breaks the metal rule (Ant.b) alone, by the report's
+        # own ratios, can stand: any other rule, or a flag that the ratios do
+        # not explain, is over.
+        stands = (first is not None and first[2] == METAL_LIMIT and worst_metal[1] <= METAL_STAND
+                  and worst_via[1] < VIA_LIMIT and all(rule.startswith("Ant.b_") for rule in group["rules"]))
         rows.append((first, worst_metal, worst_via, len(group["shapes"]), x, y, sorted(group["rules"]), stands))
     rows.sort(key=lambda row: -(row[0][1] / row[0][2]) if row[0] else 0.0)
     for index, (first, worst_metal, worst_via, shapes, x, y, rules, stands) in enumerate(rows):

@@ -7,8 +7,9 @@
 # and gates are on the net as well, and a driver or a diode protects a net
 # piece only from the metal layer that joins it: with the router's choice of
 # layers, a net can break the kit's ratio there while check_antennas passes
-# (release 1.2.1's ECO GDS: u_mem_acc0/u_macro/B_BIST_ADDR[9], 242 on Metal2
-# against 200, measured by the antenna-gds check of the Makefile). So every
+# (release 1.2.1's ECO GDS: four net pieces at SRAM inputs, up to 240.9 on
+# Metal2 against 200 under u_mem_acc0's B_BIST_ADDR[9], by the antenna-gds
+# check of the Makefile). So every
 # SRAM input pin has an sg13g2_antennanp beside it, and so has every gate
 # that an SRAM output drives; the route then joins each diode to its pin over
 # a short run, on the lowest layers.

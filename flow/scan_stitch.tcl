@@ -50,9 +50,6 @@ proc is_first_stage {inst} {
 }
 
 # CHAIN ENDS
-# The net that chain K starts from: the output of the scan_in[K] port buffer
-# where there is one, else the port's own net. The pin that chain K ends on:
-# the input of the scan_out[K] port buffer, else the port itself.
 # The instance terminals on NET other than antenna diodes' (repair_antennas
 # and flow/macro_diodes.tcl put sg13g2_antennanp cells on nets, the scan
 # ports' nets among them): a diode is no load of a stitch.
@@ -65,6 +62,9 @@ proc stitch_iterms {net} {
   }
   return $iterms
 }
+# The net that chain K starts from: the output of the scan_in[K] port buffer
+# where there is one, else the port's own net. The pin that chain K ends on:
+# the input of the scan_out[K] port buffer, else the port itself.
 proc chain_head {k} {
   set bterm [[ord::get_db_block] findBTerm "scan_in\[$k\]"]
   if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
