@@ -39,7 +39,11 @@ the runs. The figures below are those of its release build, on 8 threads: a clon
 stages up to the clock tree are those of a clean build of release 1.2.1 (ca8d076 does not change
 them, and their outputs equal release 1.2.1's digests), `make views-build`, then `make signoff`
 and `make release` at b2b791c; ea4eb9f adds the views and reports that the build wrote, and
-1d05f1e and b2b791c change only the antenna check, which is no stage input.
+1d05f1e and b2b791c change only the antenna check, which is no stage input. The records are
+7a1a50c (tag `v1.2.2`). 0cea4af, after the tag, lets only a piece that Ant.b alone flags stand in
+`make antenna-gds` (the release build's report passes the same way) and changes comments in
+`flow/scan_stitch.tcl` and `flow/macro_diodes.tcl`, which are stage inputs: a build of the head
+runs those stages again, and that build was not run.
 
 - **The change** (5a08f2b). After the global-route stage's repair, `flow/macro_diodes.tcl` gives
   every SRAM input pin, and every standard-cell input that an SRAM output drives, an
